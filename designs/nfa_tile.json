@@ -1,0 +1,52 @@
+{
+  "top": "nfa_tile",
+  "files": [
+    "rtl/nfa_pkg.sv",
+    "rtl/nfa_clock_gate.sv",
+    "rtl/nfa_state_array.sv",
+    "rtl/nfa_counter_bank.sv",
+    "rtl/nfa_accept_reduce.sv",
+    "rtl/nfa_tile_ctx.sv",
+    "rtl/nfa_tile_cfg.sv",
+    "rtl/nfa_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "nfa_cluster_tb",
+    "files": [
+      "rtl/nfa_sync.sv",
+      "rtl/nfa_reset_ctrl.sv",
+      "rtl/nfa_async_fifo.sv",
+      "rtl/nfa_class_mem.sv",
+      "rtl/nfa_ctx_mem.sv",
+      "rtl/nfa_ctx_store.sv",
+      "rtl/nfa_dispatch.sv",
+      "rtl/nfa_byte_issue.sv",
+      "rtl/nfa_swap_ctrl.sv",
+      "rtl/nfa_result_arb.sv",
+      "rtl/nfa_ring_node.sv",
+      "rtl/nfa_cfg_ctrl.sv",
+      "rtl/nfa_mbist.sv",
+      "rtl/nfa_cluster.sv",
+      "tb/models/fakeram7_256x256.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/nfa_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/nfa_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/nfa_tile/config.mk", "sdc": ["constraints/nfa_tile.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,443 @@
+Lashings-NFA interface specification
+====================================
+
+This document gives every port and register of ``nfa_cluster`` and
+``nfa_tile``, the ring frame format, and the outcome wherever two requests can
+meet on one resource. Behaviour behind the ports is in the Lashings-NFA
+specification.
+
+Cluster ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1176 ps, enters at the south-west corner
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - beat accepted when both are 1; 0 in core reset
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - core
+     - bytes, lane j in bits 8j+7:8j
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - core
+     - contiguous mask from lane 0
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - last beat of the flow's packet
+   * - ``s_axis_tuser``
+     - in
+     - 8
+     - core
+     - flow ID
+   * - ``m_res_valid``
+     - out
+     - 1
+     - core
+     - result valid; 0 in core reset
+   * - ``m_res_ready``
+     - in
+     - 1
+     - core
+     - result taken when both are 1
+   * - ``m_res_data``
+     - out
+     - 32
+     - core
+     - result, format in the specification
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - ring word valid
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ring
+     - ring word taken when both are 1; 0 in ring reset
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - ring word valid; 0 in ring reset
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - ring
+     - ring word taken when both are 1
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring
+     - ring word
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; forces every clock gate on
+   * - ``scan_in``
+     - in
+     - 10
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 10
+     -
+     - scan chain outputs
+
+Scan chains 0 to 7 are core-domain chains, chain k running through the top's
+flops near tile k and then through ``u_tile<k>``'s two chains. Chain 8 holds
+the rest of the top's core-domain flops and chain 9 the ring-domain flops.
+The scan outputs are driven only after scan insertion; the RTL ties them to 0.
+
+Tile ports
+----------
+
+All tile signals are in the ``core_clk`` domain. Timing at these pins is
+given in the specification under tile boundary timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's synchronizer, active low
+   * - ``cls_valid``
+     - in
+     - 1
+     - a byte's class row is present
+   * - ``cls_first``
+     - in
+     - 1
+     - first byte of a swapped-in flow's packet: exchange live and shadow
+   * - ``cls_last``
+     - in
+     - 1
+     - last byte of a packet
+   * - ``cls_row``
+     - in
+     - 256
+     - class row of the byte
+   * - ``ctx_rest_valid``
+     - in
+     - 1
+     - restore beat present
+   * - ``ctx_rest_beat``
+     - in
+     - 1
+     - beat number (0 state vector, 1 counters, offset and tag)
+   * - ``ctx_rest_flow``
+     - in
+     - 8
+     - flow being restored
+   * - ``ctx_rest_data``
+     - in
+     - 256
+     - restore beat
+   * - ``ctx_save_grant``
+     - in
+     - 1
+     - save beat granted
+   * - ``ctx_save_beat``
+     - in
+     - 1
+     - beat number
+   * - ``ctx_save_live``
+     - in
+     - 1
+     - save the live context instead of the shadow
+   * - ``ctx_save_data``
+     - out
+     - 256
+     - save beat, two cycles after its grant, zero otherwise
+   * - ``res_valid``
+     - out
+     - 1
+     - result pulse
+   * - ``res_credit``
+     - in
+     - 1
+     - one result credit returned
+   * - ``res_data``
+     - out
+     - 32
+     - result
+   * - ``res_full``
+     - out
+     - 1
+     - result FIFO near full: stop class bytes
+   * - ``cfg_valid``
+     - in
+     - 1
+     - configuration request
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 write, 0 read
+   * - ``cfg_addr``
+     - in
+     - 10
+     - configuration word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, from two cycles after the request
+   * - ``tile_busy``
+     - out
+     - 1
+     - any byte, context beat or result inside the tile
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 2
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - scan chain outputs, 0 in the RTL
+
+Tile configuration words
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Bits
+     - Field
+   * - ``0x000 + i``
+     - W-1:0
+     - ``pred``: bit d-1 admits state i-d
+   * -
+     - 2W-1:W
+     - ``eps``: bit W+d-1 admits an epsilon hop from state i-d
+   * -
+     - 2W
+     - ``self``
+   * -
+     - 2W+1
+     - ``start``: active on every byte
+   * -
+     - 2W+2
+     - ``anchor``: active on the flow's first byte
+   * -
+     - 2W+3
+     - ``accept``
+   * - ``0x100 + k``
+     - 7:0
+     - counter k ``lo``
+   * -
+     - 15:8
+     - counter k ``hi``
+   * -
+     - 19:16
+     - counting state, 16k + this value
+   * -
+     - 23:20
+     - exit state, 16k + this value
+   * -
+     - 24
+     - counter enable
+
+Bits not listed, and predecessor or epsilon bits whose source would lie below
+state 0, read 0 and ignore writes. Other addresses read 0 and ignore writes.
+Configuration words are not reset.
+
+Ring frames
+-----------
+
+The ring is a daisy chain of 32-bit stages with valid and ready. A frame is
+two words, header then data, and a node never interleaves the words of two
+frames on its output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Request
+     - Response
+   * - header
+     - 31
+     - 0
+     - 1
+   * -
+     - 30:27
+     - hop count
+     - 0
+   * -
+     - 26
+     - 1 write, 0 read
+     - as in the request
+   * -
+     - 17:16
+     - 0
+     - status
+   * -
+     - 15:0
+     - register address
+     - as in the request
+   * - data
+     - 31:0
+     - write data (reads: ignored)
+     - read data (writes: 0)
+
+A node takes a request whose hop count is 0 and forwards any other request
+with its hop count lowered by one. Responses are forwarded unchanged. The
+cluster answers every request it takes with one response, in the order the
+requests were taken. It holds at most four requests that are not yet
+answered; a fifth waits on ``ring_in_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Meaning
+   * - 0
+     - ``OK``
+     - done
+   * - 1
+     - ``REJECTED``
+     - rule write or BIST start while a tile is enabled or not drained, or
+       while BIST runs; no effect
+   * - 2
+     - ``UNKNOWN``
+     - no register at that address, or a read of a broadcast address; no effect
+   * - 3
+     - ``ABORTED``
+     - lost to a core reset
+
+Cluster registers
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - ``0x0000``
+     - ``CTRL``
+     - RW
+     - 7:0 tile enable, reset 0
+   * - ``0x0001``
+     - ``STATUS``
+     - R
+     - 7:0 tile drained; 15:8 tile has a bound flow or queued bytes
+   * - ``0x0002``
+     - ``FLOW_RESET``
+     - W
+     - 7:0 flow; answered once the reset has taken effect; reads 0
+   * - ``0x0003``
+     - ``BIST``
+     - RW
+     - write bit 0 = 1 starts; read 0 running, 1 done, 2 pass, 15:4 fail
+       by macro (4 to 11 class macros 0 to 7, 12 to 15 context macros 0
+       to 3)
+   * - ``0x0004``
+     - ``CLASS_ROW``
+     - RW
+     - 3:0 tile (0 to 7, 8 all tiles), 15:8 byte value
+   * - ``0x0010 + k``
+     - ``CLASS_DATA``
+     - RW
+     - bits 32k+31:32k of the row being assembled, k = 0 to 7; writing
+       word 7 writes the row into the selected class SRAMs
+   * - ``0x8000 + 0x800 t + a``
+     - ``TILE_CFG``
+     - RW
+     - tile configuration word a of tile t (t = 8 for all tiles, write only)
+
+A tile is drained when it is disabled, its FIFO and byte issue are empty, it
+is not busy, and it holds no bound flow (its last flow has been saved and
+released). Writes to ``CLASS_DATA`` word 7 and to ``TILE_CFG``, and a BIST
+start, are rejected unless every tile is drained. Writes to ``CLASS_ROW`` and
+``CLASS_DATA`` words 0 to 6 are always accepted. ``BIST`` reads are always
+accepted.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two packets of one flow
+     - the second waits for the first to close; it continues in the same
+       tile if the flow is still its tail flow, else it waits for the save
+       and binds afresh
+   * - save and restore of one flow
+     - the restore starts only after the save is written; the dispatcher
+       binds no flow that is being saved
+   * - results of several tiles in one cycle
+     - one leaves per cycle, round robin; order between tiles is free
+   * - configuration or BIST against traffic
+     - rejected unless every tile is drained
+   * - flow reset against traffic of that flow
+     - the reset waits for the flow's open or queued packet and its save
+   * - ring request against a core reset
+     - answered ``ABORTED``
+   * - configuration request against a ring reset
+     - abandoned, no response; a write already applied stays applied

@@ -1,0 +1,2 @@
+include = "signoff/nfa_cluster.limits.toml"
+design = "design.json"
