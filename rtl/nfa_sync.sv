@@ -6,4 +6,14 @@ module nfa_sync #(
   output logic [WIDTH-1:0] q
 );
 
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
 endmodule
