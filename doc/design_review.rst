@@ -1,0 +1,154 @@
+Lashings-NFA design review
+==========================
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. Each fault below was shown with
+a failing case, and the plan was changed as stated. A second reading of the
+plan against the requirements added the cases R14 to R18. No requirement was
+eased. Bench runs are named by their plusargs (``test=config``); the protocol
+models are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Nine open packets with beats in round robin: the ninth first beat finds
+       no free next slot, ``s_axis_tready`` falls, the TLAST beats of the
+       eight bound packets wait behind it and the stream deadlocks. The same
+       happens with eight open packets after one tile is disabled.
+     - serious
+     - Stream contract of at most one open packet per enabled tile, lowered
+       before a tile is disabled. Only a first beat can stall for want of a
+       next slot.
+     - ``test=throughput`` (eight open packets from 64 flows); the bench's
+       assertion of the contract; ``test=config`` (tiles disabled under
+       traffic)
+   * - R2
+     - Flow F is resident in tile 0 with its packet closed, flow G takes tile
+       0's next slot, and F's next packet, still bound to tile 0, joins the
+       FIFO behind G's beats and runs on G's context.
+     - serious
+     - Beats follow a binding only while the flow's packet is open. A first
+       beat of a flow that is live behind a queued flow waits for its save
+       and binds afresh.
+     - protocol models; ``test=directed`` (case directed_r2)
+   * - R3
+     - Valid and ready across a boundary registered on both sides: the
+       arbiter sees a result twice, and two tiles' save beats overlap on the
+       OR bus and are written into one row.
+     - serious
+     - Results cross on credits. The OR bus merges a tile's save beat only in
+       the cycle of its registered grant, and a tile drives zeros otherwise.
+     - ``test=directed`` (case directed_r3)
+   * - R4
+     - A flow matches on every byte while ``m_res_ready`` is low; bytes
+       already issued when the stall is seen overflow a four-entry result
+       FIFO.
+     - serious
+     - Result FIFO depth and ``res_full`` threshold derived from the loop in
+       the specification, section Tile boundary timing.
+     - ``test=backpressure``
+   * - R5
+     - A full-load rule set whose accepting states are always active asks for
+       eight results per cycle against one, so power is taken at the wrong
+       rate.
+     - serious
+     - Rated and full-load rule sets fire about once per packet.
+     - ``test=workload``, ``test=throughput``, ``test=two_tiles``
+   * - R6
+     - At power-up an idle tile's root gate is off, so its synchronously reset
+       flops never reset.
+     - serious
+     - Every gate whose flops have a reset is forced on while the reset is
+       asserted.
+     - four-state reset simulation; gate-level runs from all ones
+   * - R7
+     - A core reset alone clears the crossing FIFO's read pointer but not its
+       write pointer, and stale entries replay.
+     - serious
+     - Both pointers reset by either reset; each side idle until the other is
+       released; requests lost to a core reset answered ``ABORTED``.
+     - ``test=resets_core``, ``test=resets_ring``, ``test=resets_both``
+   * - R8
+     - The ring ports had no ready, so frames offered during or just after a
+       ring reset were lost.
+     - serious
+     - ``ring_in_ready`` and ``ring_out_ready`` added; ready is 0 in reset.
+     - ``test=resets_ring``
+   * - R9
+     - Clock insertion of 580 ps nominal is 609 ps with the 5% derate, and a
+       tree branching at the corner adds about 55 ps of skew under OCV.
+     - serious
+     - One trunk to the spine centre, an H-tree from there; budgets of 540 ps
+       and 60 ps nominal.
+     - flat clock report after the first routed pass (not run yet)
+   * - R10
+     - With LVT flops and SLVT loop logic, idle leakage at SS 100 C is about
+       20% of full load (limit 15%).
+     - serious
+     - Configuration flops and slack-rich logic in RVT, the loop in LVT,
+       SLVT only where needed; ratios judged at SS 100 C.
+     - own power script on the idle, two-tile and workload runs (not run yet)
+   * - R11
+     - Byte 7 of an 8-byte beat is matched 17 cycles after the beat.
+     - serious as worded
+     - The limit applies to the first byte of a beat; the wait of later bytes
+       is contention and is reported separately.
+     - ``test=latency`` (both figures)
+   * - R12
+     - The cell ceilings read as 40,000 and 36,000 while the size check
+       allows 1.5 times ``cells``.
+     - minor
+     - ``cells`` is twice each level's estimate on purpose.
+     - first synthesis counts in runs/
+   * - R13
+     - With one bump array shared by both rails, each rail has half the
+       bumps and the top's drop under the SRAM pairs roughly doubles.
+     - minor
+     - Checkerboard of VDD and VSS bumps at 50 um assumed.
+     - sign-off IR at both levels (not run yet)
+   * - R14
+     - A flow's context stays resident after its packet (lazy save), software
+       resets the flow, its ID is reused and the next packet continues from
+       the old state, or the old context is saved after the reset.
+     - serious
+     - A flow reset waits for the flow's open or queued packet and its save,
+       drops a resident copy without saving it, and clears the valid bit.
+     - protocol models; ``test=config``
+   * - R15
+     - An idle tile with a resident flow is disabled, counts as drained, and
+       the flow's next packet can go nowhere else, so the input blocks.
+     - serious
+     - A disabled idle tile saves its live flow without a next flow, and is
+       drained only after that save.
+     - protocol models; ``test=config``
+   * - R16
+     - A counter's exit enable reaches every state of its group, and a fixed
+       exit target would skip the epsilon hops (``a{3}b?c`` misses
+       ``aaac``).
+     - serious
+     - Each counter names a counting state and an exit state, and the exit
+       enters ``h0`` of the exit state ahead of both epsilon hops.
+     - reference model unit tests; ``test=workload``
+   * - R17
+     - One tile is loaded with a new rule set while the others run the old
+       one, and a context saved under the old rules is restored under the new.
+     - serious
+     - One rule set in every tile. Rule writes only while every tile is
+       disabled and drained; all valid bits cleared before a tile is enabled
+       again.
+     - protocol models; ``test=config``
+   * - R18
+     - A ring reset alone leaves a configuration read in the core, whose old
+       response later answers a new request; a half-assembled class row is
+       completed by the next load.
+     - serious
+     - The configuration controller abandons its request, discards the
+       response and clears the row buffer when it sees a ring reset.
+     - ``test=resets_ring``
