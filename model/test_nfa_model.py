@@ -1,5 +1,6 @@
 import unittest
 
+import gen_cases
 from nfa_model import (
     REG_CTRL,
     REG_FLOW_RESET,
@@ -299,6 +300,27 @@ class ContextTest(unittest.TestCase):
         rules.place("a", 0)
         context = Context(offset=0x8001)
         self.assertEqual(run(rules, b"a", flow=9, context=context), [result(9, 0, 1)])
+
+
+class VectorTest(unittest.TestCase):
+
+    def test_committed_vectors_match_the_generator(self):
+        files, rows = gen_cases.build(WINDOW)
+        for name, text in files.items():
+            self.assertEqual((gen_cases.CASES_DIR / name).read_text(), text, name)
+        readme = (gen_cases.CASES_DIR / "README.rst").read_text()
+        self.assertIn(gen_cases.figures_table(rows), readme)
+
+    def test_interleave_keeps_open_limit(self):
+        packets = [(flow % 5, bytes(20)) for flow in range(15)]
+        beats = gen_cases.interleave(packets, 3)
+        open_flows = set()
+        for flow, _, _, last in beats:
+            open_flows.add(flow)
+            self.assertLessEqual(len(open_flows), 3)
+            if last:
+                open_flows.discard(flow)
+        self.assertEqual(len(beats), 15 * 3)
 
 
 if __name__ == "__main__":

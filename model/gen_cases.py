@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from nfa_model import (
+    REG_CTRL,
+    REG_FLOW_RESET,
+    TILE_BROADCAST,
+    Cluster,
+    read_window,
+    ring_header,
+    run_phase,
+    tile_cfg_address,
+)
+from nfa_rules import RuleSet
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+README = CASES_DIR / "README.rst"
+
+ALPHABET = b"abcdefghijklmn\x00\xff"
+NOT_CHECKED = 0xF
+
+
+# rule sets
+
+def background(rules, block, stride, skip=()):
+    # broad classes with self-loops keep about three quarters of these states active
+    rng = random.Random(1000 + block)
+    base = 16 * block
+    free = [state for state in range(base, base + 16) if state not in skip]
+    counted = False
+    for lane in range(stride):
+        states = [state for state in free if (state - base - lane) % stride == 0 and state >= base + lane]
+        if not states:
+            continue
+        runs = [states[0]]
+        for state in states[1:]:
+            if state - runs[-1] == stride:
+                runs.append(state)
+        elements = []
+        for index in range(len(runs)):
+            members = sorted(rng.sample(sorted(ALPHABET), 13))
+            text = "[" + "".join(f"\\x{byte:02x}" for byte in members) + "]"
+            if not counted and index + 1 < len(runs):
+                text += f"{{2,{rng.randint(3, 6)}}}"
+                counted = True
+            elif index % 3 == 1:
+                text += "*"
+            else:
+                text += "+"
+            elements.append(text)
+        rules.add("".join(elements), runs, accept=False)
+
+
+def load_rules(window, accepting):
+    # accepting rules take the top states of their blocks, background fills the rest
+    rules = RuleSet(window)
+    strides = [1, 2, 3, 4, 5, 6, min(7, window), window]
+    reserved = {}
+    for pattern, states in accepting:
+        rules.add(pattern, states)
+        for state in states:
+            reserved.setdefault(state // 16, set()).add(state)
+    for block in range(16):
+        background(rules, block, strides[block % len(strides)], reserved.get(block, ()))
+    return rules
+
+
+def workload_rules(window):
+    return load_rules(window, [("ad", [254, 255]), ("\\x00k", [190, 191]), ("jj", [126, 127]),
+                               ("\\xffe", [62, 63])])
+
+
+def throughput_rules(window):
+    return load_rules(window, [("gc", [254, 255])])
+
+
+def backpressure_rules(window):
+    return load_rules(window, [("ad", [254, 255]), ("mn", [126, 127]), ("[a-l\\xff]", [95])])
+
+
+def directed_rules(window):
+    rules = RuleSet(window)
+    rules.place("a{3}b", 0)
+    rules.place("lb", 8)
+    rules.place("e{2,4}f?g", 16)
+    rules.place("h[i-k]?j?k", 20)
+    rules.place("^ab", 32)
+    rules.place("^\\x00+c", 36)
+    rules.place("[b-e]{5}a", 40)
+    rules.place("mn", 48, stride=window)
+    rules.place("n", 50)
+    rules.place("\\x00\\xff", 64, stride=3)
+    rules.place("a+n", 80)
+    rules.place("d[a-c]*e", 84)
+    rules.place("gh{2}i", 128)
+    rules.place("i[^i]{6,9}i", 144)
+    rules.place("\\xff", 240)
+    rules.place("k[l-n]", 254)
+    return rules
+
+
+def latency_rules(window):
+    rules = RuleSet(window)
+    rules.place("n", 0)
+    rules.place("kn", 8)
+    return rules
+
+
+# traffic
+
+def random_bytes(rng, length, alphabet=ALPHABET):
+    return bytes(rng.choice(alphabet) for _ in range(length))
+
+
+def packet_beats(flow, data):
+    beats = []
+    for start in range(0, len(data), 8):
+        chunk = data[start:start + 8]
+        beats.append((flow, int.from_bytes(chunk, "little"), (1 << len(chunk)) - 1, start + 8 >= len(data)))
+    return beats
+
+
+def interleave(packets, open_limit):
+    """Beats of the packets, at most open_limit open, one beat per open packet in turn."""
+    queue = list(packets)
+    slots = [None] * open_limit
+    open_flows = set()
+    beats = []
+    while queue or any(slots):
+        for slot in range(open_limit):
+            if slots[slot] is None:
+                waiting = set()
+                for position, (flow, data) in enumerate(queue):
+                    if flow not in open_flows and flow not in waiting:
+                        slots[slot] = packet_beats(flow, data)
+                        open_flows.add(flow)
+                        del queue[position]
+                        break
+                    waiting.add(flow)
+            if slots[slot]:
+                beat = slots[slot].pop(0)
+                beats.append(beat)
+                if beat[3]:
+                    open_flows.discard(beat[0])
+                    slots[slot] = None
+    return beats
+
+
+def traffic_bytes(phases):
+    used = set()
+    for _, beats in phases:
+        for _, data, keep, _ in beats:
+            used.update((data >> (8 * lane) & 0xFF) for lane in range(keep.bit_length()))
+    return used
+
+
+def with_configuration(rules, phases, enable=0xFF):
+    # configuration is not reset, so phase 0 writes every word
+    requests, beats = phases[0]
+    configuration = rules.requests(traffic_bytes(phases), enable)
+    return [(configuration + requests, beats)] + phases[1:]
+
+
+def workload_case(window):
+    rng = random.Random(1)
+    packets = [(flow, random_bytes(rng, 64)) for _ in range(3) for flow in range(16)]
+    return workload_rules(window), [([], interleave(packets, 8))]
+
+
+def throughput_case(window):
+    rng = random.Random(2)
+    packets = [(flow, random_bytes(rng, 256)) for _ in range(2) for flow in range(64)]
+    return throughput_rules(window), [([], interleave(packets, 8))]
+
+
+def latency_case(window):
+    rng = random.Random(3)
+    quiet = b"abcdefghij"
+    warm = [(flow, random_bytes(rng, 7, quiet) + b"k") for flow in range(24)]
+    measured = [(flow, b"n" + random_bytes(rng, 6, quiet) + b"n") for flow in range(8)]
+    return latency_rules(window), [([], interleave(warm, 1)), ([], interleave(measured, 1))]
+
+
+def idle_case(window):
+    rules = workload_rules(window)
+    return rules, [(rules.requests(ALPHABET), [])]
+
+
+def two_tiles_case(window):
+    rng = random.Random(5)
+    packets = [(flow, random_bytes(rng, 64)) for _ in range(24) for flow in range(2)]
+    return workload_rules(window), [([], interleave(packets, 2))]
+
+
+def backpressure_case(window):
+    rng = random.Random(6)
+    packets = [(flow, random_bytes(rng, 64)) for _ in range(2) for flow in range(16)]
+    return backpressure_rules(window), [([], interleave(packets, 8))]
+
+
+def planted_bytes(rng, length, planted):
+    data = bytearray(random_bytes(rng, length))
+    for text in planted:
+        position = rng.randrange(0, length - len(text) + 1)
+        data[position:position + len(text)] = text
+    return bytes(data)
+
+
+PLANTS = [b"aaab", b"eeeg", b"eefg", b"hk", b"hijk", b"bcdea", b"mn", b"\x00\xff",
+          b"aan", b"dcae", b"ghhi", b"iabcdefgi", b"kl", b"lb"]
+
+
+def config_case(window):
+    rng = random.Random(7)
+    phases = []
+
+    def round_of(flows, open_limit, first_text=None):
+        packets = []
+        for flow in flows:
+            data = planted_bytes(rng, rng.randint(12, 70), rng.sample(PLANTS, 3))
+            if first_text and flow in first_text:
+                data = first_text[flow] + data
+            packets.append((flow, data))
+        return interleave(packets, open_limit)
+
+    anchored = {0: b"ab", 5: b"\x00\x00c", 9: b"ab"}
+    phases.append(([], round_of(range(12), 8, anchored)))
+
+    rejected = (ring_header(tile_cfg_address(TILE_BROADCAST, 33), True), 0)
+    disable = (ring_header(REG_CTRL, True), 0x3F)
+    phases.append(([rejected, disable], round_of(range(12), 6)))
+
+    reset = (ring_header(REG_FLOW_RESET, True), 3)
+    phases.append(([reset], round_of(range(12), 6, {3: b"ab"})))
+
+    enable = (ring_header(REG_CTRL, True), 0xFF)
+    phases.append(([enable], round_of(range(12), 8, {3: b"\x00c"})))
+    return directed_rules(window), phases
+
+
+def directed_r2_case(window):
+    # claimers take tile 0 in turn, so each victim is the flow that tile 0 ran last
+    rng = random.Random(8)
+    resident = [(flow, planted_bytes(rng, 16, rng.sample(PLANTS, 2))) for flow in range(8)]
+    claimers = [8, 9, 10, 11]
+    victims = [0] + claimers[:-1]
+    beats = []
+    for claimer, victim in zip(claimers, victims):
+        claim = packet_beats(claimer, planted_bytes(rng, 24, rng.sample(PLANTS, 2)))
+        parts = [
+            random_bytes(rng, rng.randint(0, 3)) + b"aa",
+            b"ab" + random_bytes(rng, rng.randint(0, 3)) + b"ee",
+            b"g" + random_bytes(rng, rng.randint(0, 9)) + b"h",
+            b"jk" + random_bytes(rng, rng.randint(0, 3)),
+        ]
+        beats.append(claim[0])
+        for part in parts:
+            beats.extend(packet_beats(victim, part))
+        beats.extend(claim[1:])
+    return directed_rules(window), [([], interleave(resident, 8)), ([], beats)]
+
+
+def directed_r3_case(window):
+    rng = random.Random(9)
+    warm = [(flow, random_bytes(rng, 8)) for flow in range(8)]
+    packets = []
+    for group in (1, 0, 2, 1, 0, 2):
+        for flow in range(8 * group, 8 * group + 8):
+            packets.append((flow, b"\xff" + random_bytes(rng, 6) + b"\xff"))
+    return directed_rules(window), [([], interleave(warm, 8)), ([], interleave(packets, 1))]
+
+
+CASES = {
+    "workload": workload_case,
+    "throughput": throughput_case,
+    "latency": latency_case,
+    "idle": idle_case,
+    "two_tiles": two_tiles_case,
+    "backpressure": backpressure_case,
+    "config": config_case,
+    "directed_r2": directed_r2_case,
+    "directed_r3": directed_r3_case,
+}
+
+
+# files
+
+def ring_text(requests, statuses):
+    lines = [f"{status:x}{header:08x}{data:08x}" for (header, data), status in zip(requests, statuses)]
+    return "\n".join(lines + ["f" * 17]) + "\n"
+
+
+def beats_text(beats):
+    lines = []
+    for flow, data, keep, last in beats:
+        lines.append(f"{flow << 76 | int(last) << 72 | keep << 64 | data:022x}")
+    return "\n".join(lines + ["f" * 22]) + "\n"
+
+
+def results_text(results):
+    return "\n".join([f"{result:09x}" for result in results] + ["f" * 9]) + "\n"
+
+
+def build(window):
+    files = {}
+    rows = []
+    for name, make in CASES.items():
+        rules, phases = make(window)
+        if name != "idle":
+            phases = with_configuration(rules, phases)
+        cluster = Cluster(window)
+        longest = 0
+        for index, (requests, beats) in enumerate(phases):
+            statuses, results = run_phase(cluster, requests, beats)
+            files[f"{name}.{index}.ring.hex"] = ring_text(requests, statuses)
+            files[f"{name}.{index}.beats.hex"] = beats_text(beats)
+            files[f"{name}.{index}.results.hex"] = results_text(results)
+            longest = max(longest, len(requests), len(beats), len(results))
+        rows.append((name, len(phases), cluster.byte_count, cluster.packet_count, cluster.result_count,
+                     cluster.active_sum / (256 * cluster.byte_count) if cluster.byte_count else None,
+                     longest + 1))
+    return files, rows
+
+
+def figures_table(rows):
+    header = ("Case", "Phases", "Bytes", "Packets", "Results", "Results per packet", "Active states",
+              "Longest file")
+    body = []
+    for name, phases, count, packets, results, active, longest in rows:
+        per_packet = f"{results / packets:.2f}" if packets else "none"
+        fraction = f"{100 * active:.1f}%" if active is not None else "none"
+        body.append((name, str(phases), str(count), str(packets), str(results), per_packet, fraction,
+                     str(longest)))
+    widths = [max(len(row[column]) for row in [header] + body) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in body:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors in tests/cases.")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in the output directory instead of writing")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    arguments = parser.parse_args()
+
+    window = read_window()
+    files, rows = build(window)
+    table = figures_table(rows)
+    print(f"WINDOW = {window}")
+    print(table, end="")
+
+    stale = sorted(path.name for path in arguments.out.glob("*.hex") if path.name not in files)
+    if arguments.check:
+        failures = [name for name, text in files.items()
+                    if not (arguments.out / name).is_file() or (arguments.out / name).read_text() != text]
+        failures += stale
+        readme = arguments.out / "README.rst"
+        if not readme.is_file() or table not in readme.read_text():
+            failures.append("README.rst (figures table)")
+        for name in failures:
+            print(f"differs: {name}")
+        print(f"{len(files) - len(failures)} of {len(files)} files match" if failures else
+              f"all {len(files)} files match")
+        return 1 if failures else 0
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for name in stale:
+        (arguments.out / name).unlink()
+    for name, text in files.items():
+        (arguments.out / name).write_text(text)
+    print(f"wrote {len(files)} files to {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
