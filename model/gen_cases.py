@@ -7,6 +7,7 @@ from pathlib import Path
 from nfa_model import (
     REG_CTRL,
     REG_FLOW_RESET,
+    REG_STATUS,
     TILE_BROADCAST,
     Cluster,
     read_window,
@@ -236,8 +237,14 @@ def config_case(window):
     reset = (ring_header(REG_FLOW_RESET, True), 3)
     phases.append(([reset], round_of(range(12), 6, {3: b"ab"})))
 
+    reads = [
+        (ring_header(REG_STATUS, False), 0),
+        (ring_header(tile_cfg_address(2, 33), False), 0),
+        (ring_header(tile_cfg_address(TILE_BROADCAST, 33), False), 0),
+        (ring_header(0x0005, True), 0xFF),
+    ]
     enable = (ring_header(REG_CTRL, True), 0xFF)
-    phases.append(([enable], round_of(range(12), 8, {3: b"\x00c"})))
+    phases.append((reads + [enable], round_of(range(12), 8, {3: b"\x00c"})))
     return directed_rules(window), phases
 
 
