@@ -363,7 +363,9 @@ def main():
     print(f"WINDOW = {window}")
     print(table, end="")
 
-    stale = sorted(path.name for path in arguments.out.glob("*.hex") if path.name not in files)
+    # files of cases that this generator does not make are left alone
+    stale = sorted(path.name for path in arguments.out.glob("*.hex")
+                   if path.name.split(".")[0] in CASES and path.name not in files)
     if arguments.check:
         failures = [name for name, text in files.items()
                     if not (arguments.out / name).is_file() or (arguments.out / name).read_text() != text]
@@ -373,8 +375,7 @@ def main():
             failures.append("README.rst (figures table)")
         for name in failures:
             print(f"differs: {name}")
-        print(f"{len(files) - len(failures)} of {len(files)} files match" if failures else
-              f"all {len(files)} files match")
+        print(f"{len(failures)} files differ" if failures else f"all {len(files)} files match")
         return 1 if failures else 0
 
     arguments.out.mkdir(parents=True, exist_ok=True)
