@@ -30,7 +30,8 @@ module nfa_cfg_ctrl (
   input  logic         bist_running,
   input  logic         bist_done,
   input  logic         bist_pass,
-  input  logic [11:0]  bist_fail
+  input  logic [11:0]  bist_fail,
+  input  logic         scan_en
 );
 
 endmodule

@@ -18,7 +18,8 @@ module nfa_ring_node (
   input  logic        rsp_valid,
   output logic        rsp_ready,
   input  logic [1:0]  rsp_status,
-  input  logic [31:0] rsp_rdata
+  input  logic [31:0] rsp_rdata,
+  input  logic        scan_en
 );
 
 endmodule
