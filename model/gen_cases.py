@@ -311,13 +311,36 @@ def results_text(results):
     return "\n".join([f"{result:09x}" for result in results] + ["f" * 9]) + "\n"
 
 
+def case_phases(name, window):
+    rules, phases = CASES[name](window)
+    if name != "idle":
+        phases = with_configuration(rules, phases)
+    return phases
+
+
+def trace_flow(name, flow, window):
+    def show(traced, byte, context):
+        if traced == flow:
+            states = [state for state in range(256) if context.state >> state & 1]
+            counts = " ".join(f"{count}" for count in context.counters)
+            print(f"  offset {context.offset - 1:5d} byte {byte:02x} counters {counts} "
+                  f"active {len(states)}: {states}")
+
+    cluster = Cluster(window)
+    cluster.trace = show
+    for index, (requests, beats) in enumerate(case_phases(name, window)):
+        print(f"{name} phase {index}")
+        _, results = run_phase(cluster, requests, beats)
+        for result in results:
+            if result >> 24 == flow:
+                print(f"  result {result:08x}")
+
+
 def build(window):
     files = {}
     rows = []
-    for name, make in CASES.items():
-        rules, phases = make(window)
-        if name != "idle":
-            phases = with_configuration(rules, phases)
+    for name in CASES:
+        phases = case_phases(name, window)
         cluster = Cluster(window)
         longest = 0
         for index, (requests, beats) in enumerate(phases):
@@ -355,9 +378,15 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in the output directory instead of writing")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--trace", nargs=2, metavar=("CASE", "FLOW"),
+                        help="print the state after every byte of one flow of a case, then stop")
     arguments = parser.parse_args()
 
     window = read_window()
+    if arguments.trace:
+        trace_flow(arguments.trace[0], int(arguments.trace[1], 0), window)
+        return 0
+
     files, rows = build(window)
     table = figures_table(rows)
     print(f"WINDOW = {window}")
