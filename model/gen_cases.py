@@ -18,10 +18,8 @@ from nfa_model import (
 from nfa_rules import RuleSet
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
-README = CASES_DIR / "README.rst"
 
 ALPHABET = b"abcdefghijklmn\x00\xff"
-NOT_CHECKED = 0xF
 
 
 # rule sets

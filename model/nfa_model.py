@@ -114,9 +114,6 @@ class Context:
     counters: list = field(default_factory=lambda: [0] * NUM_COUNTERS)
     offset: int = 0
 
-    def copy(self):
-        return Context(self.state, list(self.counters), self.offset)
-
 
 def step(rules, context, class_row, flow):
     """Advance one flow's context by one byte; return the result word or None."""
@@ -185,15 +182,6 @@ def run_bytes(rules, rows, data, flow=0, context=None):
         if result is not None:
             results.append(result)
     return results, context
-
-
-def result_fields(result):
-    return {
-        "flow": result >> 24 & 0xFF,
-        "match": result >> 16 & 0xFF,
-        "multiple": result >> 15 & 1,
-        "offset": result & 0x7FFF,
-    }
 
 
 def ring_header(address, write):

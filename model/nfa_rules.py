@@ -197,9 +197,6 @@ class RuleSet:
     def tile_rules(self):
         return TileRules(self.state_words, self.counter_words, self.window)
 
-    def accept_states(self):
-        return [state for state in range(NUM_STATES) if self.state_words[state] >> (2 * self.window + 3) & 1]
-
     def requests(self, byte_values, enable=0xFF):
         """Ring requests that load this rule set into every tile and enable tiles."""
         requests = []
