@@ -40,7 +40,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=latency",
+      "+test=idle",
+      "+test=two_tiles",
+      "+test=bist",
+      "+test=resets_core",
+      "+test=resets_ring",
+      "+test=resets_both +verilator+rand+reset+2",
+      "+test=config",
+      "+test=backpressure",
+      "+test=directed"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/nfa_model.py",
