@@ -143,8 +143,7 @@ t = 16k + ``exit_state``, and an enable. With the counter enabled:
    cnt'     = a'[s] ? (a[s] ? min(cnt + 1, hi) : 1) : 0
 
 The exit enters ``h0`` of the exit state, ahead of both epsilon hops. A
-disabled counter holds 0 and drives no exit. Two enabled counters may name the
-same exit state, whose ``exit`` is then the OR of both. The counter's value
+disabled counter holds 0 and drives no exit. The counter's value
 counts the bytes for which the counting state has been active without a
 break, and it saturates at ``hi``. The pattern ``a{3}b`` uses state 0 for
 ``a`` (self-loop, counting state of counter 0, lo = hi = 3) and state 1 for
