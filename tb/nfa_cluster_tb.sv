@@ -34,7 +34,8 @@ module nfa_cluster_tb;
   localparam real RESET_MIN = 40.0;
   localparam real RESET_START = 100.0;
   localparam int QUIET_CYCLES = 100;
-  localparam int STALL_CYCLES = 20000;
+  localparam int STALL_CYCLES = 5000;
+  localparam int RING_STALL_CYCLES = 2000;
   localparam int LATENCY_GAP = 48;
 
   logic core_clk = 1'b0;
@@ -222,7 +223,6 @@ module nfa_cluster_tb;
   int res_held_run = 0;
   int res_held_run_max = 0;
   int results_seen = 0;
-  int results_idle_cycles = 0;
 
   // latency
   bit latency_on = 1'b0;
@@ -399,9 +399,6 @@ module nfa_cluster_tb;
 
     if (core_judged && m_res_valid === 1'b1 && m_res_ready) begin
       result_taken(m_res_data, core_cycle + 1);
-      results_idle_cycles = 0;
-    end else begin
-      results_idle_cycles++;
     end
 
     if (core_judged && m_res_valid === 1'b1 && m_res_ready) begin
@@ -456,7 +453,6 @@ module nfa_cluster_tb;
   bit core_reset_recent = 1'b0;
   bit ring_rx_data = 1'b0;
   logic [31:0] ring_rx_header = 0;
-  int ring_idle_cycles = 0;
 
   function automatic logic [31:0] request_header(logic [15:0] address, bit write, int hops = 0);
     return {1'b0, 4'(hops), write, 10'd0, address};
@@ -587,7 +583,6 @@ module nfa_cluster_tb;
     end
 
     if (ring_judged && ring_out_valid === 1'b1 && ring_out_ready) begin
-      ring_idle_cycles = 0;
       if (ring_rx_data) begin
         ring_rx_data = 1'b0;
         response_taken(ring_rx_header, ring_out_data);
@@ -595,8 +590,6 @@ module nfa_cluster_tb;
         ring_rx_header = ring_out_data;
         ring_rx_data = 1'b1;
       end
-    end else begin
-      ring_idle_cycles++;
     end
   end
 
@@ -616,7 +609,7 @@ module nfa_cluster_tb;
   end
 
   // waits
-  task automatic wait_ring_idle(int limit_cycles = 20000);
+  task automatic wait_ring_idle(int limit_cycles = RING_STALL_CYCLES);
     int still = 0;
     int queued_then;
     queued_then = ring_queue.size() + ring_waiting.size() + ring_passing.size();
@@ -636,10 +629,12 @@ module nfa_cluster_tb;
   task automatic ring_access(logic [15:0] address, bit write, logic [31:0] data, logic [3:0] expect_status,
                              output logic [3:0] status, output logic [31:0] read_data);
     int id;
+    int still;
     id = queue_request(request_header(address, write), data, expect_status);
+    still = 0;
     while (!request_done(id)) begin
       @(posedge ring_clk);
-      if (ring_idle_cycles > 20000) begin
+      if (++still > RING_STALL_CYCLES) begin
         fail($sformatf("no answer to request for address %04x", address));
         finish_run();
       end
@@ -710,9 +705,16 @@ module nfa_cluster_tb;
   endtask
 
   task automatic wait_results_done();
+    int left_then;
+    int still;
+    left_then = expected_left;
+    still = 0;
     while (expected_left > 0) begin
       @(posedge core_clk);
-      if (results_idle_cycles > STALL_CYCLES) begin
+      if (expected_left != left_then) begin
+        left_then = expected_left;
+        still = 0;
+      end else if (++still > STALL_CYCLES) begin
         fail($sformatf("%0d expected results did not arrive", expected_left));
         foreach (expected_count[value])
           if (expected_count[value] > 0) $display("  missing %08x x%0d", value, expected_count[value]);
@@ -1113,6 +1115,7 @@ module nfa_cluster_tb;
       "resets_ring": test_resets_ring();
       "resets_both": test_resets_both();
       "config": begin
+        ring_limit = 2 * RING_OUTSTANDING;
         ring_gaps = 1'b1;
         ring_out_stalls = 1'b1;
         stream_gaps = 1'b1;
@@ -1133,7 +1136,7 @@ module nfa_cluster_tb;
   // watchdog
   initial begin
     real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 2000.0;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 400.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog after %.0f us", limit_us));
     finish_run();
