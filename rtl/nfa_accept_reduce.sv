@@ -176,13 +176,17 @@ module nfa_accept_reduce
 
   nfa_clock_gate u_send_gate (
     .clk         (clk),
-    .enable      (send),
+    .enable      (send | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (send_clk)
   );
 
   always_ff @(posedge send_clk) begin
-    res_data <= send_queued ? entry[read_pointer] : result;
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= send_queued ? entry[read_pointer] : result;
+    end
   end
 
   assign busy = update_valid | reduce_valid | (fill != '0) | res_valid;
