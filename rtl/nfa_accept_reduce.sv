@@ -25,10 +25,10 @@ module nfa_accept_reduce
   localparam int POINTER_WIDTH = $clog2(FIFO_DEPTH);
   localparam int CREDIT_WIDTH = $clog2(RES_CREDITS + 1);
 
-  // Bytes at the pins up to five cycles after res_full was computed low, and
-  // three already inside, can still add an entry, so the fifo stops the
-  // stream as soon as one entry will be held.
-  localparam int FULL_LEVEL = FIFO_DEPTH - 7;
+  // after res_full is computed low, three bytes inside the tile and five more
+  // at the pins can still reach the fifo
+  localparam int IN_FLIGHT = 8;
+  localparam int FULL_LEVEL = FIFO_DEPTH - IN_FLIGHT + 1;
 
   // state update stage
   logic                    byte_clk;

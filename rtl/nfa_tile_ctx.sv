@@ -33,33 +33,33 @@ module nfa_tile_ctx
   localparam int COUNTERS_WIDTH = NUM_COUNTERS * COUNTER_WIDTH;
   localparam int TAIL_WIDTH = CTX_BEAT_WIDTH - CTX_FLOW_LSB - FLOW_WIDTH;
 
-  logic                     exchange;
-  logic                     restore_state;
-  logic                     restore_rest;
-  logic [31:0]              restore_offset;
-  logic [31:0]              present_offset;
+  logic                      exchange;
+  logic                      restore_state;
+  logic                      restore_counters;
+  logic [31:0]               restore_offset;
+  logic [31:0]               present_offset;
 
-  logic                     live_clk;
-  logic [31:0]              live_offset;
-  logic                     live_offset_zero;
-  logic [FLOW_WIDTH-1:0]    live_flow;
+  logic                      live_clk;
+  logic [31:0]               live_offset;
+  logic                      live_offset_zero;
+  logic [FLOW_WIDTH-1:0]     live_flow;
 
-  logic                     shadow_state_clk;
-  logic                     shadow_running_clk;
-  logic                     shadow_rest_clk;
-  logic                     shadow_limit_clk;
-  logic [31:0]              shadow_offset;
-  logic                     shadow_offset_zero;
-  logic [FLOW_WIDTH-1:0]    shadow_flow;
+  logic                      shadow_state_clk;
+  logic                      shadow_running_clk;
+  logic                      shadow_counters_clk;
+  logic                      shadow_limit_clk;
+  logic [31:0]               shadow_offset;
+  logic                      shadow_offset_zero;
+  logic [FLOW_WIDTH-1:0]     shadow_flow;
 
-  logic                     save_clk;
+  logic                      save_clk;
   logic [CTX_BEAT_WIDTH-1:0] live_beat;
   logic [CTX_BEAT_WIDTH-1:0] shadow_beat;
   logic [CTX_BEAT_WIDTH-1:0] save_next;
 
   assign exchange = byte_valid & byte_first;
   assign restore_state = restore_valid & ~restore_beat;
-  assign restore_rest = restore_valid & restore_beat;
+  assign restore_counters = restore_valid & restore_beat;
   assign restore_offset = restore_data[CTX_OFFSET_LSB +: 32];
 
   // present offset and flow
@@ -121,14 +121,14 @@ module nfa_tile_ctx
   end
 
   // shadow counters, offset and flow tag
-  nfa_clock_gate u_shadow_rest_gate (
+  nfa_clock_gate u_shadow_counters_gate (
     .clk         (clk),
-    .enable      (exchange | restore_rest),
+    .enable      (exchange | restore_counters),
     .test_enable (scan_en),
-    .gated_clk   (shadow_rest_clk)
+    .gated_clk   (shadow_counters_clk)
   );
 
-  always_ff @(posedge shadow_rest_clk) begin
+  always_ff @(posedge shadow_counters_clk) begin
     if (exchange) begin
       shadow_count <= live_count;
       shadow_offset <= live_offset;
@@ -143,7 +143,7 @@ module nfa_tile_ctx
   // limits of the restored counters, ready for the first byte
   nfa_clock_gate u_shadow_limit_gate (
     .clk         (clk),
-    .enable      (restore_rest),
+    .enable      (restore_counters),
     .test_enable (scan_en),
     .gated_clk   (shadow_limit_clk)
   );
