@@ -69,6 +69,9 @@ module nfa_mbist (
   end
 
   assign fail_next = fail | (bist_mismatch & {12{bist_check}});
+  assign bist_active = running;
+  assign bist_ce = issuing;
+  assign bist_addr = address;
 
   // sequencer
   always_ff @(posedge clk) begin
@@ -82,10 +85,7 @@ module nfa_mbist (
       done <= 1'b0;
       pass <= 1'b0;
       fail <= 12'd0;
-      bist_active <= 1'b0;
-      bist_ce <= 1'b0;
       bist_we <= 1'b0;
-      bist_addr <= 8'd0;
       bist_wdata <= 1'b0;
       bist_check <= 1'b0;
       bist_expect <= 1'b0;
@@ -103,22 +103,17 @@ module nfa_mbist (
         done <= 1'b0;
         pass <= 1'b0;
         fail <= 12'd0;
-        bist_active <= 1'b1;
-        bist_ce <= 1'b1;
         bist_we <= 1'b1;
-        bist_addr <= 8'd0;
         bist_wdata <= 1'b0;
       end else if (issuing && final_op) begin
         issuing <= 1'b0;
         draining <= 1'b1;
-        bist_ce <= 1'b0;
         bist_we <= 1'b0;
       end else if (issuing) begin
         element <= element_next;
         address <= address_next;
         second_op <= second_op_next;
         bist_we <= next_is_write;
-        bist_addr <= address_next;
         bist_wdata <= next_is_write ? next_write_value : next_read_value;
       end
 
@@ -128,7 +123,6 @@ module nfa_mbist (
         running <= 1'b0;
         done <= 1'b1;
         pass <= fail_next == 12'd0;
-        bist_active <= 1'b0;
       end
     end
   end

@@ -30,10 +30,10 @@ module nfa_ring_node
   assign core_up = core_rst_in_ring_n;
   assign ring_side_rst_n = ring_rst_n & core_rst_in_ring_n;
 
-  // input buffer, two frames
+  // input buffer, two frames; a frame always starts in an even slot
   logic [3:0][31:0] in_words;
   logic [1:0]       in_write_index;
-  logic [1:0]       in_read_index;
+  logic             in_read_frame;
   logic [2:0]       in_count;
   logic [2:0]       in_count_next;
   logic             in_push;
@@ -50,8 +50,8 @@ module nfa_ring_node
   assign ring_in_ready = in_ready & ring_rst_n;
   assign ring_out_valid = out_valid & ring_rst_n;
   assign in_push = ring_in_valid & ring_in_ready;
-  assign head_word = in_words[in_read_index];
-  assign data_word = in_words[in_read_index + 2'd1];
+  assign head_word = in_words[{in_read_frame, 1'b0}];
+  assign data_word = in_words[{in_read_frame, 1'b1}];
   assign frame_present = in_count >= 3'd2;
   assign frame_local = !head_word[31] && (head_word[30:27] == 4'd0);
   assign forward_header = head_word[31] ? head_word : {1'b0, head_word[30:27] - 4'd1, head_word[26:0]};
@@ -78,7 +78,7 @@ module nfa_ring_node
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       in_write_index <= 2'd0;
-      in_read_index <= 2'd0;
+      in_read_frame <= 1'b0;
       in_count <= 3'd0;
       in_ready <= 1'b0;
     end else begin
@@ -88,7 +88,7 @@ module nfa_ring_node
         in_write_index <= in_write_index + 2'd1;
       end
       if (in_pop) begin
-        in_read_index <= in_read_index + 2'd2;
+        in_read_frame <= !in_read_frame;
       end
     end
   end
