@@ -23,6 +23,9 @@ export FLOORPLAN_MARGIN = 1.08
 export FLOORPLAN_PIN_EDGE = S
 export FLOORPLAN_PIN_CORNER = 2.0
 export FLOORPLAN_TAP_DISTANCE = 25
+export FLOORPLAN_PIN_SIDES = *:S
+export FLOORPLAN_CLOCK_AT = core_clk 0.5 0 0.5
+export FLOORPLAN_SUPPLY_PIN_LAYER = M6
 export FLOORPLAN_OUT ?= $(PROJECT_DIR)/build/flow/nfa_tile
 include $(FLOORPLAN_OUT)/floorplan.mk
 export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pins.tcl
@@ -39,3 +42,4 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = core_clk core_clk
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_ENABLE_MAX_FANOUT = 64
