@@ -1,0 +1,75 @@
+# layout steps on OpenROAD-flow-scripts, run on laypnr
+BUILD ?= build
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(BUILD)/flow
+FLOW_THREADS ?= 8
+LAYPNR ?= /usr/local/bin/laypnr
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: flow-tile-place flow-tile-report flow-tile-check flow-tile-image flow-tile-early flow-tile-clean flow-tile \
+	flow-check-test
+
+# engine tile
+TILE_CONFIG = $(abspath flow/nfa_tile/config.mk)
+TILE_RESULTS = $(FLOW_WORK)/results/asap7/nfa_tile/base
+TILE_LOGS = $(FLOW_WORK)/logs/asap7/nfa_tile/base
+TILE_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_tile/base
+TILE_NETLIST ?= $(BUILD)/synth/nfa_tile/nfa_tile.v
+TILE_SDC ?= constraints/nfa_tile.func.sdc
+TILE_FLOORPLAN = $(FLOW_WORK)/nfa_tile
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) FLOORPLAN_OUT=$(abspath $(TILE_FLOORPLAN))
+TILE_SYNTH_OUT = -o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc
+
+# A new netlist or SDC restarts the flow from the floorplan. The flow is told
+# (-o) that the netlist and SDC are made, so it never synthesizes itself.
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+	mkdir -p $(TILE_RESULTS)
+	rm -f $(TILE_RESULTS)/[1-6]_*
+	cp $< $@
+
+$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.v
+	rm -f $(TILE_RESULTS)/[2-6]_* $(TILE_RESULTS)/1_synth.*
+	cp $< $@
+
+$(TILE_FLOORPLAN)/floorplan.mk: $(TILE_NETLIST) scripts/tile_floorplan.py flow/nfa_tile/config.mk
+	$(PYTHON) scripts/tile_floorplan.py --netlist $< --config flow/nfa_tile/config.mk $(addprefix --lef ,$(CELL_LEFS)) \
+		--make $@ --pins $(TILE_FLOORPLAN)/pins.tcl
+	rm -f $(TILE_RESULTS)/[2-6]_*
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_FLOORPLAN)/floorplan.mk
+	$(TILE_ORFS) $(TILE_SYNTH_OUT) place
+
+$(TILE_RESULTS)/3_place.def: $(TILE_RESULTS)/3_place.odb flow/common/placed_report.tcl
+	$(TILE_ORFS) $(TILE_SYNTH_OUT) run RUN_SCRIPT=$(abspath flow/common/placed_report.tcl) \
+		RUN_LOG_NAME_STEM=3_9_placed_report
+
+flow-tile-place: $(TILE_RESULTS)/3_place.odb
+
+flow-tile-report: $(TILE_RESULTS)/3_place.def
+
+# constraints that match nothing are only warned about when the SDC is read
+flow-tile-check: $(TILE_RESULTS)/3_place.def
+	! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(TILE_LOGS)/1_synth.log
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/nfa_tile/config.mk \
+		--signoff signoff/nfa_tile.toml $(addprefix --lef ,$(CELL_LEFS))
+
+flow-check-test:
+	$(PYTHON) -m unittest discover -s scripts -p 'test_*.py'
+
+flow-tile-image: $(TILE_RESULTS)/3_place.def
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(TILE_REPORTS))/nfa_tile_placed.png QT_QPA_PLATFORM=offscreen \
+		$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) RUN_LOG_NAME_STEM=3_10_image \
+		OPENROAD_EXE=$(shell command -v openroad)
+
+flow-tile: flow-tile-check
+
+flow-tile-clean:
+	rm -rf $(TILE_RESULTS) $(TILE_LOGS) $(TILE_REPORTS) $(FLOW_WORK)/objects/asap7/nfa_tile $(TILE_FLOORPLAN)
+
+flow-tile-early: $(TILE_RESULTS)/3_place.def
+	signoff run signoff/nfa_tile.toml --early $< --out $(BUILD)/signoff/nfa_tile.early
