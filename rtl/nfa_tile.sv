@@ -38,13 +38,13 @@ module nfa_tile
   end
 
   // input registers, valid bits cleared from the pin reset
-  logic                   cls_valid_q;
-  logic                   rest_valid_q;
-  logic                   save_grant_q;
-  logic                   save_beat_q;
-  logic                   save_live_q;
-  logic                   credit_q;
-  logic                   cfg_valid_q;
+  logic cls_valid_q;
+  logic rest_valid_q;
+  logic save_grant_q;
+  logic save_beat_q;
+  logic save_live_q;
+  logic credit_q;
+  logic cfg_valid_q;
 
   always_ff @(posedge core_clk) begin
     cls_valid_q <= cls_valid & core_rst_n;
@@ -97,11 +97,13 @@ module nfa_tile
     rest_data_q <= ctx_rest_data;
   end
 
-  // configuration request
+  // configuration request, as wide as the widest word
+  localparam int CONFIG_BITS = (CFG_STATE_BITS > CNT_ENABLE_BIT + 1) ? CFG_STATE_BITS : CNT_ENABLE_BIT + 1;
+
   logic                           request_clk;
   logic                           cfg_write_q;
   logic [TILE_CFG_ADDR_WIDTH-1:0] cfg_addr_q;
-  logic [31:0]                    cfg_wdata_q;
+  logic [CONFIG_BITS-1:0]         cfg_wdata_q;
 
   nfa_clock_gate u_request_gate (
     .clk         (core_clk),
@@ -113,7 +115,7 @@ module nfa_tile
   always_ff @(posedge request_clk) begin
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
-    cfg_wdata_q <= cfg_wdata;
+    cfg_wdata_q <= cfg_wdata[CONFIG_BITS-1:0];
   end
 
   // root gate of the working logic
@@ -143,6 +145,7 @@ module nfa_tile
   logic [NUM_STATES-1:0]                     anchor;
   logic [NUM_STATES-1:0]                     accept;
   logic [NUM_COUNTERS-1:0][CNT_ENABLE_BIT:0] counter_config;
+  logic [CONFIG_BITS-1:0]                    read_word;
 
   nfa_tile_cfg u_cfg (
     .clk             (core_clk),
@@ -152,7 +155,7 @@ module nfa_tile
     .request_write   (cfg_write_q),
     .request_address (cfg_addr_q),
     .request_data    (cfg_wdata_q),
-    .read_data       (cfg_rdata),
+    .read_data       (read_word),
     .pred            (pred),
     .eps             (eps),
     .self_loop       (self_loop),
@@ -161,6 +164,8 @@ module nfa_tile
     .accept          (accept),
     .counter_config  (counter_config)
   );
+
+  assign cfg_rdata = 32'(read_word);
 
   // state update
   logic [NUM_STATES-1:0]                      state;
@@ -260,11 +265,11 @@ module nfa_tile
     .busy          (result_busy)
   );
 
-  // the last-byte flag needs no action in the tile, and the scan ports are
-  // joined when the chains are stitched
+  // the last-byte flag needs no action in the tile, no word has bits above
+  // CONFIG_BITS, and the scan ports are joined when the chains are stitched
   logic unused_inputs;
 
-  assign unused_inputs = ^{cls_last, scan_in};
+  assign unused_inputs = ^{cls_last, cfg_wdata[31:CONFIG_BITS], scan_in};
   assign scan_out = '0;
 
 endmodule

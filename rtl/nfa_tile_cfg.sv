@@ -1,14 +1,16 @@
 module nfa_tile_cfg
   import nfa_pkg::*;
-(
+#(
+  localparam int WORD_BITS = (CFG_STATE_BITS > CNT_ENABLE_BIT + 1) ? CFG_STATE_BITS : CNT_ENABLE_BIT + 1
+) (
   input  logic                                      clk,
   input  logic                                      rst_n,
   input  logic                                      scan_en,
   input  logic                                      request_valid,
   input  logic                                      request_write,
   input  logic [TILE_CFG_ADDR_WIDTH-1:0]            request_address,
-  input  logic [31:0]                               request_data,
-  output logic [31:0]                               read_data,
+  input  logic [WORD_BITS-1:0]                      request_data,
+  output logic [WORD_BITS-1:0]                      read_data,
   output logic [NUM_STATES-1:0][WINDOW-1:0]         pred,
   output logic [NUM_STATES-1:0][WINDOW-1:0]         eps,
   output logic [NUM_STATES-1:0]                     self_loop,
@@ -109,7 +111,7 @@ module nfa_tile_cfg
 
   // read data
   logic [NUM_STATES-1:0][CFG_STATE_BITS-1:0] state_word;
-  logic [31:0]                               read_next;
+  logic [WORD_BITS-1:0]                      read_next;
   logic                                      read_clk;
 
   for (genvar target = 0; target < NUM_STATES; target++) begin : g_view
