@@ -336,6 +336,28 @@ Context beats:
      - 255:168
      - zero
 
+Result FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The tile's result FIFO holds eight results, and ``res_full`` is 1 in every
+cycle in which the FIFO holds at least one result. Both figures follow from
+the loop between ``res_full`` and the class bytes.
+
+A byte at the tile pins in cycle k is registered in cycle k+1, updates the
+state vector at the end of that cycle, is reduced in cycles k+2 and k+3, and
+enters the FIFO at the end of cycle k+3. With a threshold of L results, let n
+be the last cycle in which ``res_full`` is 0, so the FIFO holds at most L-1
+results in cycle n. The stop rule still admits bytes up to cycle n+4, and the
+bytes of cycles n-3 to n+4 were not yet counted in cycle n. These eight bytes
+can each produce a result while the tile holds no credit, so the FIFO must
+hold L+7 results. The tile uses L = 1 and eight entries. A larger threshold
+would only need a deeper FIFO, because the FIFO holds a result only while all
+``RES_CREDITS`` credits are in use.
+
+The top registers ``res_full`` once, and the issue and class read stages add
+two cycles, so the top stops the class bytes from cycle n+3, one cycle ahead
+of the rule.
+
 Latency
 -------
 
@@ -369,3 +391,411 @@ The limit of 12 cycles applies to a byte that finds its tile free, which is
 the first byte of a beat. Byte k of the same beat waits k cycles behind the
 earlier bytes, because the tile consumes one byte per cycle; that wait is
 contention and is reported separately.
+
+Throughput
+----------
+
+The peak rate of the cluster is eight bytes per cycle, since the stream port
+takes one 64-bit beat per cycle and each of the eight tiles consumes one byte
+per cycle. The requirement is at least seven bytes per cycle on the rated
+workload: 256-byte packets drawn from 64 flows, with eight packets open and
+their beats interleaved.
+
+With 64 flows on eight tiles nearly every packet needs a swap. The restore is
+hidden behind the drain of the previous packet. A first beat binds as the
+tile's next flow as soon as the tile's tail packet is closed, its restore
+reaches the shadow register about four cycles later (section Latency), and
+the exchange at the packet boundary takes no cycle. A tile therefore loses
+cycles only when its beat FIFO runs empty at a packet boundary, and then it
+waits for the binding and the class read, about three cycles. The plan
+assumes about three lost cycles per packet and tile:
+
+.. code-block:: text
+
+   8 x 256 / (256 + 3) = 7.9 bytes per cycle      (plan)
+   8 x 256 / 7 - 256   = 36 lost cycles allowed per packet and tile
+
+The context store needs at least two cycles for each save and each restore,
+one for each beat. At the rated load it serves about eight saves and eight
+restores in every 256 cycles, so it is busy for at least 32 of them, and for
+at least 32 of every 64 cycles on the 64-byte packets of the full-load
+workload. The throughput run measures the rate (``FIGURE
+stream_bytes_per_cycle``).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Wrapper
+     - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - ``u_cls_mem0`` to ``u_cls_mem7``
+     - ``nfa_class_mem``
+     - ``fakeram7_256x256``
+     - 33.25 x 84
+     - 8
+     - class rows of one tile, read once per issued byte, written by
+       configuration
+   * - ``u_ctx_store.u_ctx_mem0`` to ``u_ctx_mem3``
+     - ``nfa_ctx_mem``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 4
+     - flow contexts, one row per flow
+
+Every macro has one port that performs one read or one write per cycle. The
+wrapper contains the BIST test mux, which takes over the port while BIST
+runs.
+
+Both macros have a typical view only, so their arcs carry a 10% derate in
+place of the 5% used for the cells. Read data is valid 218 ps after the clock,
+240 ps with the derate. Every input needs 50 ps of hold at every corner, which
+is met with delay cells in front of the macro pins. The class macros alone
+have about 2,100 input pins, so these cells are a visible part of the top's
+cell count.
+
+The SRAM models carry no power. The plan uses 4 mW for a ``fakeram7_256x256``
+and 1.5 mW for a ``fakeram_256x128`` reading every cycle, and every figure
+that contains them is an estimate. At full load every class macro reads in
+every cycle, and the context macros are counted at the full 1.5 mW each,
+which gives 38 mW (estimate). An idle tile's class macro takes no reads. The
+idle and two-tile ratios are taken on standard-cell power, and the SRAM
+estimates are reported beside them.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile outline is derived from its cell area. Every figure in this
+subsection is a plan, and the floorplan script derives the final outline from
+the synthesized netlist with the same rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - Derivation
+   * - flops
+     - about 7,600
+     - 5,480 configuration, about 900 state, counter and shadow, about 830
+       boundary registers, about 450 in the accept reducer
+   * - flop area
+     - about 2,800 um2
+     - SDFHx1 after the scan swap, 0.36 um2 each
+   * - other cells
+     - about 12,400, 900 um2
+     - next-state logic, configuration read mux, clock gates and buffers
+   * - cell area
+     - about 3,700 um2
+     - about 20,000 instances
+   * - core area
+     - about 6,400 um2
+     - 3,700 / 0.58
+   * - outline
+     - about 114 x 57 um
+     - 2:1, rounded to rows of 0.27 um and sites of 0.054 um
+
+Every signal pin lies on one long edge, the edge that faces the spine, with
+the clock pin at its middle. In the tile's own frame that is the south edge.
+There are 902 signal pins. On M5, with one pin on every second track (96 nm),
+they need 87 um of the 114 um edge. The pins follow the data flow along the
+edge, and bit i of ``cls_row``, ``ctx_rest_data`` and ``ctx_save_data`` stand
+side by side, because all three serve state i.
+
+The tile routes on M1 to M6.
+
+Cluster
+~~~~~~~
+
+.. code-block:: text
+
+   N  [ tile4 R0 ]  [ tile5 R0 ]  [ tile6 R0 ]  [ tile7 R0 ]   pins south
+   W  spine: class SRAM pair and byte issue in each column,
+   |         swap controller and context store in the centre
+   |  [ tile0 MX ]  [ tile1 MX ]  [ tile2 MX ]  [ tile3 MX ]   pins north
+   S  core_clk and ring node at the south-west corner
+
+The tiles stand in two rows of four. Column c holds tile c (south row, MX) and
+tile c+4 (north row, R0), so that every tile's pin edge faces the spine
+between the rows. The class SRAMs of both tiles of a column form a pair in the
+spine under that column. They are not rotated, and the west macro of a pair is
+mirrored so that both pin edges face the byte-issue logic between them.
+Rotated fakeram pins are not used until a trial route shows them reachable.
+The four context macros stand with the swap controller in the two centre
+columns. The dispatcher, the result arbiter and the configuration controller
+sit in a strip along the west edge, and the ring node at its south end.
+Soft blockages keep the placer out of the mouths of the channels between the
+tiles. The floorplan script reads the tile's abstract and derives every
+position from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - Derivation
+   * - column pitch
+     - 126 um
+     - tile width 114 um and a channel of 12 um, the largest allowed
+   * - spine height
+     - 100 um
+     - 84 um macros and 16 um for cells and for the turn of the class rows
+       toward the tile pins
+   * - die width
+     - about 520 um
+     - west strip 20 + 4 x 114 + 3 x 12 = 512 um, and the edge margins
+   * - die height
+     - about 215 um
+     - 57 + 100 + 57 = 214 um, and the edge margins
+   * - macro width in a centre column
+     - 100 um of 126 um
+     - a class pair (66.5 um) and two context macros (33.4 um)
+
+The buses along the spine are the densest routing of the top. Between columns
+0 and 1 it carries about 1,200 wires: the restore bus (273), the save OR bus
+and its grants (266), the results and credits of six tiles (210), the
+configuration bus with six read buses (241), the beat broadcast to the beat
+FIFOs (about 80) and the status signals. The fakeram macros block M1 to M4,
+so over them only M6 runs east-west. M6 gives about 1,300 tracks over the
+84 um macro height, and the 16 um beside the macros add about 580 on M4 and
+M6. After the power straps about 1,350 tracks remain, so congestion in the
+spine is judged at global route before any detailed route. This assumes that
+each beat FIFO is placed in its own column and written from one broadcast of
+the input beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - stream (``s_axis_*``, 83) and results (``m_res_*``, 34)
+   * - south
+     - ``core_clk`` at the south-west corner, the other clocks and resets,
+       the ring ports (68), ``scan_en``, ``scan_in`` and ``scan_out``
+   * - north, east
+     - none
+
+Signals of the top route on M1 to M7. M8 and M9 carry power only.
+
+Clocking
+--------
+
+``core_clk`` enters at the south-west corner and runs as one unbranched trunk
+of about 380 um to the centre of the spine. There it branches as an H-tree to
+every tile clock pin, to the SRAMs and to the top's own flops, the registers
+at the west end included. The tile clock pins lie at the middle of each tile's
+spine edge, so the H-tree reaches all eight over equal wire. The tree builder
+balances each tile pin by the tile's own insertion delay, taken from the
+tile's timing view, so that the tile's flops and the top's flops see the edge
+together.
+
+Branching only at the centre keeps most of the insertion common to every pair
+of sinks. The trunk carries about 140 ps of the insertion, so the part that
+differs between two sinks is about 400 ps, and a 5% derate on each side adds
+about 40 ps of skew. A tree that branched at the corner would differ over
+about 550 ps and add about 55 ps.
+
+Each tile has one clock gate at the root of its working logic. It is off while
+the tile is idle and forced on during reset. The boundary registers, the
+configuration words and the shadow registers have gates of their own, and
+``scan_en`` forces every gate on. The root gate's delay is part of the tile's
+insertion budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - Limit
+   * - top tree to the tile pins, nominal at SS
+     - 350 ps
+     -
+   * - tile tree, nominal at SS
+     - 190 ps
+     -
+   * - insertion, nominal
+     - 540 ps
+     -
+   * - insertion with the 5% late derate
+     - 567 ps
+     - 600 ps
+   * - skew, nominal, over every flop and SRAM clock pin of the flat design
+     - 60 ps
+     -
+   * - skew with OCV
+     - 100 ps
+     - 100 ps
+
+The skew budget has no margin left, so the 60 ps nominal figure is binding
+for the tree builder. ``ring_clk`` has a small tree of its own for the ring
+node and the ring side of the crossing FIFOs, and is not balanced against
+``core_clk``.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+   * - ``nfa_tile``
+     - rails on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um, supply
+       pins on M6
+   * - ``nfa_cluster``
+     - M7 straps over the tiles' M6 pins, M8 and M9 meshes under the bumps,
+       and a macro grid that joins the SRAMs' M4 supply pins
+
+The bumps form one array at a pitch of 50 um over the whole die, with VDD and
+VSS alternating in a checkerboard. Each rail's nearest bumps are therefore
+71 um apart. This is the stricter of the two readings of the bump map.
+
+Static drop scales with current, so the limit of 3% at 1.25 times full load
+is 2.4% at full load. It is shared between the levels, because their drops
+add. The top is given 1.8%, from the bumps to the tile and SRAM supply pins,
+and the tile 0.6%, from its M6 pins to its rails. Both are measured on the
+full-load workload at the corner where full-load power is highest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - Limit
+   * - full-load power, standard cells
+     - about 25 mW
+     -
+   * - full-load power, SRAMs
+     - 38 mW (estimate)
+     -
+   * - idle, standard cells
+     -
+     - 15% of full load
+   * - two of eight tiles busy, standard cells
+     -
+     - 40% of full load
+   * - flops behind clock gates
+     -
+     - at least 92%
+   * - static drop at full load, top
+     - 1.8%
+     - 3% at 1.25 times full load, both levels together
+   * - static drop at full load, tile
+     - 0.6%
+     -
+
+The idle and two-tile ratios are judged at SS and 100 C, where leakage is
+about seven times that at TT, and are reported at TT. Threshold voltages are
+chosen to keep leakage within them. Configuration flops and slack-rich logic
+use RVT, the state loop uses LVT, and SLVT is used only on paths that need it.
+SLVT must stay at or below 32% of the instances of each level. The
+configuration flops alone are about 27% of the tile's instances.
+
+Scan
+----
+
+Every flop is replaced by a scan flop. ASAP7's SDFH has only the inverted
+output QN, so every stage of a chain inverts, and the shift simulation
+compares each chain's output with the parity of its length. There is one
+chain per clock domain and segment. The tile has two chains, and the cluster
+has the ten chains given in the Lashings-NFA interface specification, section
+Cluster ports. Chain k of the cluster runs through the top's flops near tile k
+and then through both chains of that tile.
+
+Chains are stitched by location after global placement. No chain ends on the
+first stage of a synchronizer, so that no port is driven from a stage that
+can go metastable. The tile's two chains hold about 3,800 flops each, and the
+longest cluster chain about 8,000, which is 80 us per load at the 100 MHz
+shift clock (plan).
+
+Timing budgets
+--------------
+
+State loop
+~~~~~~~~~~
+
+The state update is a one-cycle loop, because the next byte needs its
+result. From the state flops it passes the present-state mux (live or
+shadow), the predecessor terms into ``h0``, the two epsilon hops and the class
+AND, back to the state flops.
+
+.. code-block:: text
+
+   1176 ps period
+    -35 ps setup uncertainty
+    -90 ps clock-to-output and setup (about)
+   ----
+   1051 ps, divided by 1.05 for the late derate: about 1000 ps
+
+``h0`` has W+4 terms and each hop W+1, so the loop is about 12 levels of
+logic. In LVT at SS a level takes 40 to 50 ps, which leaves about 400 ps for
+the wire and fan-out of the state bits, each of which feeds the W states
+above it. The loop is planned in LVT because SLVT leakage at SS and 100 C
+would break the idle power ratio.
+
+Ports
+~~~~~
+
+Budgets at the ports count from the clock at the registers, at SS with
+35 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside
+   * - stream inputs (``s_axis_*``)
+     - 440 ps
+     - 701 ps from the pin to the input register
+   * - result outputs (``m_res_*``)
+     - 620 ps
+     - 521 ps from the output register to the pin
+   * - ring ports, each way
+     - 4 ns
+     - 5.965 ns of the 10 ns ring period
+   * - tile pins, both ways
+     - 600 ps in the top
+     - 541 ps in the tile
+
+Every tile pin is registered on both sides, so the period is split about
+evenly between the spine and the tile, and the spine's share holds the
+channel wire. On the class rows the top's 600 ps hold the derated SRAM read
+of 240 ps, which leaves 360 ps for the wire from the macro pins to the tile
+pins.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - ``cells`` in the limits
+     - Size check
+   * - ``nfa_tile``, W = 8
+     - about 20,000
+     - 40,000
+     - 60,000
+   * - ``nfa_cluster``, own logic
+     - about 18,000
+     - 36,000
+     - 54,000
+
+Eight tiles and the top's own logic make about 178,000 placed instances,
+beside the twelve macros. ``cells`` is set at twice each estimate on purpose,
+because synthesis settings alone move the count by half, and the size check
+of sign-off allows 1.5 times ``cells``. The predecessor window moves the tile
+size the most. Each state holds 2W+4 configuration bits, 16 at W = 6 and 28
+at W = 12 against 20 at the planned W = 8, and the loop's fan-in grows with W.
+W does not change throughput.
