@@ -217,7 +217,7 @@ given in the specification under tile boundary timing.
    * - ``res_full``
      - out
      - 1
-     - result FIFO near full: stop class bytes
+     - the result FIFO holds a result: stop class bytes
    * - ``cfg_valid``
      - in
      - 1
@@ -254,6 +254,10 @@ given in the specification under tile boundary timing.
      - out
      - 2
      - scan chain outputs, 0 in the RTL
+
+The tile's result FIFO holds eight results, and ``res_full`` is 1 in every
+cycle in which it holds at least one. The specification derives both from the
+tile's loop in its section Result FIFO depth.
 
 Tile configuration words
 ------------------------
@@ -329,6 +333,10 @@ frames on its output.
      - 1 write, 0 read
      - as in the request
    * -
+     - 25:18
+     - ignored
+     - 0
+   * -
      - 17:16
      - 0
      - status
@@ -345,7 +353,9 @@ A node takes a request whose hop count is 0 and forwards any other request
 with its hop count lowered by one. Responses are forwarded unchanged. The
 cluster answers every request it takes with one response, in the order the
 requests were taken. It holds at most four requests that are not yet
-answered; a fifth waits on ``ring_in_ready``.
+answered. A fifth request for the cluster waits in the node's input buffer,
+which holds two frames, and the frames behind it wait too. ``ring_in_ready``
+is 0 while that buffer is full.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +408,7 @@ Cluster registers
    * - ``0x0004``
      - ``CLASS_ROW``
      - RW
-     - 3:0 tile (0 to 7, 8 all tiles), 15:8 byte value
+     - 3:0 tile (0 to 7, 8 all tiles, 9 to 15 none), 15:8 byte value
    * - ``0x0010 + k``
      - ``CLASS_DATA``
      - RW
@@ -407,7 +417,8 @@ Cluster registers
    * - ``0x8000 + 0x800 t + a``
      - ``TILE_CFG``
      - RW
-     - tile configuration word a of tile t (t = 8 for all tiles, write only)
+     - tile configuration word a (0 to ``0x3FF``) of tile t (t = 8 for all
+       tiles, write only)
 
 A tile is drained when it is disabled, its FIFO and byte issue are empty, it
 is not busy, and it holds no bound flow (its last flow has been saved and
