@@ -5,7 +5,7 @@ module nfa_counter_bank
   input  logic                                       rst_n,
   input  logic                                       scan_en,
   input  logic                                       byte_valid,
-  input  logic                                       byte_first,
+  input  logic [NUM_COUNTERS-1:0]                    group_first,
   input  logic [NUM_STATES-1:0]                      state_next,
   input  logic [NUM_STATES-1:0]                      self_loop,
   input  logic [NUM_COUNTERS-1:0][CNT_ENABLE_BIT:0]  counter_config,
@@ -59,10 +59,10 @@ module nfa_counter_bank
     assign enable = counter_config[counter][CNT_ENABLE_BIT];
 
     // present counter, restored from the shadow on a first byte
-    assign running = byte_first ? shadow_running[counter] : live_running;
-    assign value = byte_first ? shadow_count[counter] : live_value;
-    assign below_hi = byte_first ? shadow_below_hi[counter] : live_below_hi;
-    assign at_lo = byte_first ? shadow_at_lo[counter] : live_at_lo;
+    assign running = group_first[counter] ? shadow_running[counter] : live_running;
+    assign value = group_first[counter] ? shadow_count[counter] : live_value;
+    assign below_hi = group_first[counter] ? shadow_below_hi[counter] : live_below_hi;
+    assign at_lo = group_first[counter] ? shadow_at_lo[counter] : live_at_lo;
 
     // self-loop limit and exit
     for (genvar member = 0; member < GROUP_SIZE; member++) begin : g_member

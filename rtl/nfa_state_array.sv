@@ -5,7 +5,7 @@ module nfa_state_array
   input  logic                              rst_n,
   input  logic                              scan_en,
   input  logic                              byte_valid,
-  input  logic                              byte_first,
+  input  logic [NUM_COUNTERS-1:0]           group_first,
   input  logic [NUM_STATES-1:0]             class_row,
   input  logic [NUM_STATES-1:0]             shadow_state,
   input  logic                              offset_zero,
@@ -18,6 +18,8 @@ module nfa_state_array
   output logic [NUM_STATES-1:0]             state,
   output logic [NUM_STATES-1:0]             state_next
 );
+
+  localparam int GROUP_SIZE = NUM_STATES / NUM_COUNTERS;
 
   function automatic logic [NUM_STATES-1:0] window_reach(
     input logic [NUM_STATES-1:0]             source,
@@ -43,7 +45,11 @@ module nfa_state_array
   logic [NUM_STATES-1:0] hop2;
 
   // present state, restored from the shadow on a first byte
-  assign present = byte_first ? shadow_state : state;
+  for (genvar group = 0; group < NUM_COUNTERS; group++) begin : g_present
+    localparam int LOW = GROUP_SIZE * group;
+
+    assign present[LOW +: GROUP_SIZE] = group_first[group] ? shadow_state[LOW +: GROUP_SIZE] : state[LOW +: GROUP_SIZE];
+  end
 
   // terms that do not depend on the state
   assign entry = start | (anchor & {NUM_STATES{offset_zero}}) | counter_exit;

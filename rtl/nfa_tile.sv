@@ -57,10 +57,13 @@ module nfa_tile
   end
 
   // class bundle, zero during reset so that the state vector clears
-  logic                  class_clk;
-  logic                  cls_first_q;
-  logic [NUM_STATES-1:0] cls_row_q;
+  logic                    class_clk;
+  logic                    cls_first_q;
+  logic [NUM_COUNTERS-1:0] group_first_q;
+  logic [NUM_STATES-1:0]   cls_row_q;
 
+  // The first flag selects the restore mux of every state. One copy per
+  // group of sixteen states keeps a buffer tree out of the state loop.
   nfa_clock_gate u_class_gate (
     .clk         (core_clk),
     .enable      (cls_valid | ~core_rst_n),
@@ -71,9 +74,11 @@ module nfa_tile
   always_ff @(posedge class_clk) begin
     if (!core_rst_n) begin
       cls_first_q <= 1'b0;
+      group_first_q <= '0;
       cls_row_q <= '0;
     end else begin
       cls_first_q <= cls_first;
+      group_first_q <= {NUM_COUNTERS{cls_first}};
       cls_row_q <= cls_row;
     end
   end
@@ -187,7 +192,7 @@ module nfa_tile
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .byte_valid   (cls_valid_q),
-    .byte_first   (cls_first_q),
+    .group_first  (group_first_q),
     .class_row    (cls_row_q),
     .shadow_state (shadow_state),
     .offset_zero  (offset_zero),
@@ -206,7 +211,7 @@ module nfa_tile
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .byte_valid      (cls_valid_q),
-    .byte_first      (cls_first_q),
+    .group_first     (group_first_q),
     .state_next      (state_next),
     .self_loop       (self_loop),
     .counter_config  (counter_config),
