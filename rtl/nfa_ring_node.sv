@@ -45,6 +45,13 @@ module nfa_ring_node
   logic [31:0]      forward_header;
   logic             in_ready;
   logic             out_valid;
+  logic             in_expect_data;
+  logic             in_header_local;
+  logic [1:0]       buffered_requests;
+  logic [1:0]       buffered_requests_next;
+  logic [2:0]       held_requests_next;
+  logic             out_response;
+  logic             out_response_next;
 
   // both handshake outputs fall in the first cycle of a reset
   assign ring_in_ready = in_ready & ring_rst_n;
@@ -81,9 +88,15 @@ module nfa_ring_node
       in_read_frame <= 1'b0;
       in_count <= 3'd0;
       in_ready <= 1'b0;
+      in_expect_data <= 1'b0;
+      buffered_requests <= 2'd0;
     end else begin
       in_count <= in_count_next;
-      in_ready <= in_count_next != 3'd4;
+      in_ready <= (in_count_next != 3'd4) && ((in_expect_data ^ in_push) || (held_requests_next < 3'd4));
+      buffered_requests <= buffered_requests_next;
+      if (in_push) begin
+        in_expect_data <= !in_expect_data;
+      end
       if (in_push) begin
         in_write_index <= in_write_index + 2'd1;
       end
@@ -126,11 +139,18 @@ module nfa_ring_node
   logic             head_write;
   logic [15:0]      head_addr;
 
-  assign take_request = frame_present && frame_local && (pending_count != 3'd4) && req_fifo_ready;
+  assign take_request = frame_present && frame_local && req_fifo_ready;
   assign pending_count_next = pending_count + {2'b00, take_request} - {2'b00, pending_pop};
   assign head_lost = (lost_count != 3'd0) || !core_up;
   assign head_write = pending[pending_read_index][16];
   assign head_addr = pending[pending_read_index][15:0];
+
+  // Requests waiting in the buffer and a response still in the output register
+  // count against the four that the node may hold, so the input stops before
+  // the header of a fifth request. A data word is always taken.
+  assign in_header_local = in_push && !in_expect_data && (ring_in_data[31:27] == 5'd0);
+  assign buffered_requests_next = buffered_requests + {1'b0, in_header_local} - {1'b0, take_request};
+  assign held_requests_next = pending_count_next + {1'b0, buffered_requests_next} + {2'b00, out_response_next};
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_pending
     logic        entry_clk;
@@ -224,12 +244,23 @@ module nfa_ring_node
   assign rsp_fifo_pop = send_response && !head_lost;
   assign in_pop = send_forward || take_request;
 
+  always_comb begin
+    out_response_next = out_response;
+    if (send_response || send_forward) begin
+      out_response_next = send_response;
+    end else if (ring_out_valid && ring_out_ready && !out_second_valid) begin
+      out_response_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       out_valid <= 1'b0;
       out_second_valid <= 1'b0;
       prefer_response <= 1'b0;
+      out_response <= 1'b0;
     end else begin
+      out_response <= out_response_next;
       if (send_response || send_forward) begin
         out_valid <= 1'b1;
         out_second_valid <= 1'b1;
