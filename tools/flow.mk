@@ -11,7 +11,7 @@ CELL_LEFS = $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: flow-tile-place flow-tile-report flow-tile-check flow-tile-image flow-tile-early flow-tile-clean flow-tile \
+.PHONY: flow-tile-place flow-tile-report flow-tile-check flow-tile-image flow-tile-early flow-tile-abstract flow-tile-clean flow-tile \
 	flow-check-test
 
 # engine tile
@@ -48,7 +48,13 @@ $(TILE_RESULTS)/3_place.def: $(TILE_RESULTS)/3_place.odb flow/common/placed_repo
 	$(TILE_ORFS) $(TILE_SYNTH_OUT) run RUN_SCRIPT=$(abspath flow/common/placed_report.tcl) \
 		RUN_LOG_NAME_STEM=3_9_placed_report
 
+$(TILE_RESULTS)/nfa_tile.lef $(TILE_RESULTS)/nfa_tile.lib &: $(TILE_RESULTS)/3_place.odb flow/common/write_abstract.tcl
+	$(TILE_ORFS) $(TILE_SYNTH_OUT) run RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
+		RUN_LOG_NAME_STEM=3_11_abstract
+
 flow-tile-place: $(TILE_RESULTS)/3_place.odb
+
+flow-tile-abstract: $(TILE_RESULTS)/nfa_tile.lef $(TILE_RESULTS)/nfa_tile.lib
 
 flow-tile-report: $(TILE_RESULTS)/3_place.def
 
