@@ -44,12 +44,11 @@ module nfa_ring_node
   logic             frame_local;
   logic [31:0]      forward_header;
   logic             in_ready;
-  logic             out_valid;
-  logic             in_expect_data;
   logic             in_header_local;
   logic [1:0]       buffered_requests;
   logic [1:0]       buffered_requests_next;
   logic [2:0]       held_requests_next;
+  logic             out_valid;
   logic             out_response;
   logic             out_response_next;
 
@@ -88,15 +87,11 @@ module nfa_ring_node
       in_read_frame <= 1'b0;
       in_count <= 3'd0;
       in_ready <= 1'b0;
-      in_expect_data <= 1'b0;
       buffered_requests <= 2'd0;
     end else begin
       in_count <= in_count_next;
-      in_ready <= (in_count_next != 3'd4) && ((in_expect_data ^ in_push) || (held_requests_next < 3'd4));
+      in_ready <= (in_count_next != 3'd4) && ((in_write_index[0] ^ in_push) || (held_requests_next < 3'd4));
       buffered_requests <= buffered_requests_next;
-      if (in_push) begin
-        in_expect_data <= !in_expect_data;
-      end
       if (in_push) begin
         in_write_index <= in_write_index + 2'd1;
       end
@@ -148,7 +143,7 @@ module nfa_ring_node
   // Requests waiting in the buffer and a response still in the output register
   // count against the four that the node may hold, so the input stops before
   // the header of a fifth request. A data word is always taken.
-  assign in_header_local = in_push && !in_expect_data && (ring_in_data[31:27] == 5'd0);
+  assign in_header_local = in_push && !in_write_index[0] && (ring_in_data[31:27] == 5'd0);
   assign buffered_requests_next = buffered_requests + {1'b0, in_header_local} - {1'b0, take_request};
   assign held_requests_next = pending_count_next + {1'b0, buffered_requests_next} + {2'b00, out_response_next};
 
