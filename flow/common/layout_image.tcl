@@ -5,10 +5,10 @@ foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution 0.1 $::env(IMAGE_FILE)
+# Outside the GUI, save_image takes one display option per call and keeps it
+# for the calls after, so the rails are hidden one layer at a time and the
+# last call writes the picture.
+foreach layer {M1 M2 V1} {
+  save_image -width 100 -display_option [list Layers/$layer false] $::env(IMAGE_FILE)
+}
+save_image -width 800 -display_option {Layers/V2 false} $::env(IMAGE_FILE)
