@@ -59,11 +59,12 @@ module nfa_tile
   // class bundle, zero during reset so that the state vector clears
   logic                    class_clk;
   logic                    cls_first_q;
-  logic [NUM_COUNTERS-1:0] group_first_q;
   logic [NUM_STATES-1:0]   cls_row_q;
 
-  // The first flag selects the restore mux of every state. One copy per
-  // group of sixteen states keeps a buffer tree out of the state loop.
+  // the first flag selects the restore mux of every state; one copy per group
+  // of sixteen states keeps a buffer tree out of the state loop
+  logic [NUM_COUNTERS-1:0] group_first_q;
+
   nfa_clock_gate u_class_gate (
     .clk         (core_clk),
     .enable      (cls_valid | ~core_rst_n),
