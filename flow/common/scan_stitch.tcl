@@ -58,6 +58,11 @@ proc output_net {block inst pin} {
   return $net
 }
 
+proc microns {value} {
+  upvar dbu dbu
+  expr {double($value) / $dbu}
+}
+
 # flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -69,7 +74,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 911 "scan stitch: no clock port found behind [$inst getName]"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $root [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  dict lappend domains $root [list $inst [microns $x] [microns $y]]
 }
 
 # chain k takes the clock named at position k
@@ -80,9 +85,31 @@ dict for {root flops} $domains {
   }
 }
 
-set core [$block getCoreArea]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
-set core_top [expr {double([$core yMax]) / $dbu}]
+# A chain whose scan input already feeds a hardened block runs through the
+# top's flops first and then on through the block, and the block's pin is its
+# anchor. Other chains take their anchor from SCAN_CHAIN_ANCHORS (chain x y).
+set anchors {}
+set tails {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    utl::error FLW 914 "scan stitch: no scan_in\[$chain\] or scan_out\[$chain\] port"
+  }
+  set loads [lmap pin [[$scan_in getNet] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  dict set tails $chain $loads
+  foreach pin $loads {
+    set box [[$pin getInst] getBBox]
+    dict set anchors $chain [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                  [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+if {[info exists ::env(SCAN_CHAIN_ANCHORS)]} {
+  foreach {chain x y} $::env(SCAN_CHAIN_ANCHORS) {
+    dict set anchors $chain [list $x $y]
+  }
+}
+
 set sync_pattern [expr {[info exists ::env(SCAN_SYNC_FIRST)] ? $::env(SCAN_SYNC_FIRST) : ""}]
 set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -90,35 +117,58 @@ set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach root [lsort -unique $chain_clocks] {
   set chains [lsearch -all $chain_clocks $root]
   set flops [lsort -real -index 1 [dict get $domains $root]]
-  set share [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+
+  # share the domain's flops: by nearest anchor where every chain has one,
+  # else in equal slices from west to east
+  set members {}
+  if {[llength $chains] > 1 && [llength [lmap chain $chains {expr {[dict exists $anchors $chain] ? 1 : [continue]}}]] == [llength $chains]} {
+    foreach flop $flops {
+      lassign $flop inst x y
+      set best ""
+      foreach chain $chains {
+        lassign [dict get $anchors $chain] ax ay
+        set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+        if {$best eq "" || $distance < $nearest} {
+          set best $chain
+          set nearest $distance
+        }
+      }
+      dict lappend members $best $flop
+    }
+  } else {
+    set share [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+    foreach chain $chains {
+      set index [lsearch $chains $chain]
+      dict set members $chain [lrange $flops [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+    }
+  }
 
   foreach chain $chains {
-    set index [lsearch $chains $chain]
-    set members [lrange $flops [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
-    if {[llength $members] == 0} {
+    if {![dict exists $members $chain] || [llength [dict get $members $chain]] == 0} {
       utl::error FLW 913 "scan stitch: chain $chain has no flops"
     }
+    set cells [lsort -real -index 1 [dict get $members $chain]]
 
     # snake through an even number of columns, so the chain starts and ends
-    # at the south edge where the scan pins are
-    set west [lindex $members 0 1]
-    set east [lindex $members end 1]
+    # on the same side
+    set west [lindex $cells 0 1]
+    set east [lindex $cells end 1]
     set columns [expr {max(2, 2 * round(($east - $west) / 16.0))}]
     set width [expr {max(1e-3, ($east - $west) / $columns)}]
     set ordered {}
     for {set column 0} {$column < $columns} {incr column} {
-      set cells {}
-      foreach flop $members {
+      set stack {}
+      foreach flop $cells {
         set slot [expr {min($columns - 1, int(([lindex $flop 1] - $west) / $width))}]
         if {$slot == $column} {
-          lappend cells $flop
+          lappend stack $flop
         }
       }
-      set cells [lsort -real -index 2 $cells]
+      set stack [lsort -real -index 2 $stack]
       if {$column % 2} {
-        set cells [lreverse $cells]
+        set stack [lreverse $stack]
       }
-      lappend ordered {*}$cells
+      lappend ordered {*}$stack
     }
     set ordered [lmap flop $ordered {lindex $flop 0}]
 
@@ -133,11 +183,13 @@ foreach root [lsort -unique $chain_clocks] {
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      utl::error FLW 914 "scan stitch: no scan_in\[$chain\] or scan_out\[$chain\] port"
+    set head [$scan_in getNet]
+    set tail [dict get $tails $chain]
+    foreach pin $tail {
+      $pin disconnect
     }
 
-    set previous [$scan_in getNet]
+    set previous $head
     foreach flop $ordered {
       set si [$flop findITerm SI]
       if {[$si getNet] ne "NULL"} {
@@ -147,35 +199,44 @@ foreach root [lsort -unique $chain_clocks] {
       set previous [output_net $block $flop QN]
     }
 
-    # the RTL ties each scan output low, through a buffer or straight from a tie cell
-    set out_net [$scan_out getNet]
-    set driver ""
-    foreach pin [$out_net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
+    if {[llength $tail] > 0} {
+      # on into the hardened block, whose last chain already drives scan_out
+      foreach pin $tail {
+        $pin connect $previous
       }
-    }
-    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-      [$driver findITerm A] disconnect
-      [$driver findITerm A] connect $previous
     } else {
-      if {$driver ne ""} {
-        foreach pin [$driver getITerms] {
-          if {[$pin isOutputSignal] && [$pin getNet] eq $out_net} {
-            $pin disconnect
-          }
+      # the RTL ties the scan output low, through a buffer or from a tie cell
+      set out_net [$scan_out getNet]
+      set driver ""
+      foreach pin [$out_net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
         }
       }
-      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $out_net
+      if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $previous
+      } else {
+        if {$driver ne ""} {
+          foreach pin [$driver getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] eq $out_net} {
+              $pin disconnect
+            }
+          }
+        }
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $out_net
+      }
     }
 
-    puts $report "chain $chain clock $root flops [llength $ordered] first [[lindex $ordered 0] getName] last [[lindex $ordered end] getName]"
+    set through [join [lmap pin $tail {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}] " "]
+    puts $report "chain $chain clock $root flops [llength $ordered] first [[lindex $ordered 0] getName]\
+      last [[lindex $ordered end] getName][expr {$through ne "" ? " then $through" : ""}]"
     foreach flop $ordered {
       puts $report "  [$flop getName]"
     }
-    utl::info FLW 916 "scan stitch: chain $chain on $root, [llength $ordered] flops"
+    utl::info FLW 916 "scan stitch: chain $chain on $root, [llength $ordered] flops[expr {$through ne "" ? ", then $through" : ""}]"
   }
 }
 close $report
