@@ -201,6 +201,10 @@ class Checker:
                     break
         self.result(not outside, f"every cell inside the core and every macro inside the die"
                     + (f": {len(outside)} not, such as {outside[0]}" if outside else ""))
+        overlaps = [(a, b) for i, a in enumerate(macros) for b in macros[i + 1:]
+                    if a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6]
+        if macros:
+            self.result(not overlaps, f"{len(macros)} macros apart" + (f": {len(overlaps)} pairs overlap" if overlaps else ""))
         self.result(not blocked, f"no cell on a hard blockage or within {halo[0]:g} x {halo[1]:g} um of a macro"
                     + (f": {len(blocked)} are, such as {blocked[0]}" if blocked else ""))
         channels = int(self.settings.get("FLOORPLAN_CHANNEL_BLOCKAGES", "0"))
@@ -344,8 +348,10 @@ class Checker:
                 problem = f"clocked by {', '.join(sorted(str(r) for r in roots))}, not {clock} alone"
             if not problem and members and sync and fnmatch.fnmatchcase(members[-1].replace("\\", ""), sync):
                 problem = f"ends on the synchronizer stage {members[-1]}"
+            blocks = [m for m in members if "/" in m]
             self.result(problem is None and bool(members),
-                        f"chain {chain}: scan_in[{chain}] to scan_out[{chain}] through {len(members)} flops on {clock}"
+                        f"chain {chain}: scan_in[{chain}] to scan_out[{chain}] through {len(members) - len(blocks)} "
+                        f"flops on {clock}" + (f" and {len(blocks)} block chains" if blocks else "")
                         + (f": {problem}" if problem else ""))
         missing = sorted(flops - set(stitched))
         self.result(not missing, f"every scan flop on a chain" + (f": {len(missing)} not, such as {missing[0]}" if missing else ""))

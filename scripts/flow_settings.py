@@ -8,7 +8,8 @@ ASSIGNMENT = re.compile(r"^\s*(?:export\s+)?([A-Z0-9_]+)\s*(\?=|:=|=|\+=)\s*(.*?
 
 def read_settings(path, settings=None):
     settings = {} if settings is None else settings
-    for line in Path(path).read_text().splitlines():
+    text = re.sub(r"\\\n", " ", Path(path).read_text())
+    for line in text.splitlines():
         line = line.split("#", 1)[0]
         match = ASSIGNMENT.match(line)
         if not match:

@@ -1,0 +1,60 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME = nfa_cluster
+export DESIGN_NICKNAME = nfa_cluster
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/nfa_cluster.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/nfa_cluster.func.sdc
+
+# libraries
+# The tile enters as the abstract and timing model of its placed layout.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export TILE_VIEWS ?= $(PROJECT_DIR)/build/flow/results/asap7/nfa_tile/base
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/nfa_tile.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/nfa_tile.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+# scripts/cluster_floorplan.py derives the outline, the macro positions, the
+# keep-outs and the pins from the tile's abstract and these targets.
+export FLOORPLAN_MARGIN = 1.08
+export FLOORPLAN_CHANNEL = 12
+export FLOORPLAN_WEST_STRIP = 20
+export FLOORPLAN_SPINE_CELLS = 16
+export FLOORPLAN_PIN_GAP = 17.28
+export FLOORPLAN_MOUTH_DEPTH = 5.4
+export FLOORPLAN_PIN_CORNER = 2.0
+export FLOORPLAN_TAP_DISTANCE = 25
+export FLOORPLAN_PIN_SIDES = s_axis_*:W m_res_*:W *:S
+export FLOORPLAN_CLOCK_AT = core_clk 0 0 5
+export FLOORPLAN_MACRO_ORIENT = u_tile[0-3]:MX u_tile[4-7]:R0 u_cls_mem[0-3]*:R0 u_cls_mem[4-7]*:MY \
+	u_ctx_store.u_ctx_mem[02]*:MY u_ctx_store.u_ctx_mem[13]*:R0
+export FLOORPLAN_MACRO_HALO = 1 1
+export FLOORPLAN_CHANNEL_BLOCKAGES = 12
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export FLOORPLAN_OUT ?= $(PROJECT_DIR)/build/flow/nfa_cluster
+include $(FLOORPLAN_OUT)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# Chains 0 to 7 run through the top's flops near tile k and then through the
+# tile; chain 8 takes the rest of the core domain and chain 9 the ring domain.
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk
+export SCAN_SYNC_FIRST = *stage1*
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_ENABLE_MAX_FANOUT = 64

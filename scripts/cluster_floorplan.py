@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+"""Derive the cluster's outline, macro positions, keep-outs and pins from the
+tile's abstract, the macros' LEF and the synthesized top netlist."""
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+from flow_settings import read_settings
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+
+# south-edge pins on M5, west-edge pins on M4
+VERTICAL = ("M5", 0.012, 0.048, (0.024, 0.48))
+HORIZONTAL = ("M4", 0.012, 0.048, (0.48, 0.024))
+
+
+def up(value, grid):
+    return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+def down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
+
+
+def read_macros(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"pins": {}}
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and len(words) >= 5 and words[0] == "RECT" and pin is not None:
+                x0, y0, x1, y1 = (float(v) for v in words[1:5])
+                macros[name]["pins"].setdefault(pin, ((x0 + x1) / 2, (y0 + y1) / 2))
+            elif name and words[:1] == ["END"] and len(words) > 1 and words[1] == (pin or ""):
+                pin = None
+    return macros
+
+
+def pin_edge(macro):
+    # the edge that most signal pins lie on, in the macro's own frame
+    width, height = macro["size"]
+    votes = {"W": 0, "E": 0, "S": 0, "N": 0}
+    for name, (x, y) in macro["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        distance = {"W": x, "E": width - x, "S": y, "N": height - y}
+        votes[min(distance, key=distance.get)] += 1
+    return max(votes, key=votes.get)
+
+
+def read_instances(path, top):
+    text = Path(path).read_text()
+    start = re.search(r"\bmodule\s+%s\b" % re.escape(top), text)
+    if not start:
+        sys.exit(f"cluster_floorplan: module {top} not found in {path}")
+    body = text[start.end():text.find("endmodule", start.end())]
+    instances = {}
+    for master, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[\w.$\[\]]+)\s*\(", body, re.M):
+        instances.setdefault(master, []).append(name.lstrip("\\"))
+    ports = []
+    for match in re.finditer(r"^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
+        direction, msb, lsb, names = match.groups()
+        for name in names.split(","):
+            name = name.strip()
+            if msb is None:
+                ports.append(name)
+            else:
+                low, high = sorted((int(msb), int(lsb)))
+                ports.extend(f"{name}[{bit}]" for bit in range(low, high + 1))
+    return instances, ports
+
+
+def index_of(name, pattern):
+    match = re.search(pattern, name)
+    if not match:
+        sys.exit(f"cluster_floorplan: no index in the instance name {name}")
+    return int(match.group(1))
+
+
+def spread(count, start, end, track):
+    # evenly over [start, end], on the layer's tracks
+    layer, offset, pitch, _ = track
+    if count == 0:
+        return []
+    step = (end - start) / max(1, count - 1)
+    if count > 1 and step < 2 * pitch:
+        sys.exit(f"cluster_floorplan: {count} pins do not fit between {start:.2f} and {end:.2f} um on {layer}")
+    return [round(offset + round((start + i * step - offset) / pitch) * pitch, 4) for i in range(count)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="nfa_cluster")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--lef", action="append", required=True, help="the tile's abstract and the SRAMs' LEF")
+    parser.add_argument("--make", required=True)
+    parser.add_argument("--macros", required=True)
+    parser.add_argument("--pins", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.config)
+    margin = float(settings["FLOORPLAN_MARGIN"])
+    channel = down(float(settings["FLOORPLAN_CHANNEL"]), SITE_WIDTH)
+    west_strip = up(float(settings["FLOORPLAN_WEST_STRIP"]), SITE_WIDTH)
+    spine_cells = float(settings["FLOORPLAN_SPINE_CELLS"])
+    pin_gap = up(float(settings["FLOORPLAN_PIN_GAP"]), SITE_WIDTH)
+    halo = float(settings["MACRO_ROWS_HALO_X"])
+    mouth = float(settings["FLOORPLAN_MOUTH_DEPTH"])
+    tile_master = settings.get("FLOORPLAN_TILE", "nfa_tile")
+    class_master = settings.get("FLOORPLAN_CLASS_MACRO", "fakeram7_256x256")
+    context_master = settings.get("FLOORPLAN_CONTEXT_MACRO", "fakeram_256x128")
+
+    macros = read_macros(args.lef)
+    instances, ports = read_instances(args.netlist, args.top)
+    for master in (tile_master, class_master, context_master):
+        if master not in macros:
+            sys.exit(f"cluster_floorplan: no LEF for {master}")
+        if master not in instances:
+            sys.exit(f"cluster_floorplan: the netlist has no {master}")
+
+    tiles = sorted(instances[tile_master], key=lambda n: index_of(n, r"u_tile(\d+)"))
+    classes = sorted(instances[class_master], key=lambda n: index_of(n, r"u_cls_mem(\d+)"))
+    contexts = sorted(instances[context_master], key=lambda n: index_of(n, r"u_ctx_mem(\d+)"))
+    columns = len(tiles) // 2
+    if len(tiles) != 2 * columns or len(classes) != len(tiles) or len(contexts) != 4:
+        sys.exit(f"cluster_floorplan: {len(tiles)} tiles, {len(classes)} class and {len(contexts)} context macros")
+    if pin_edge(macros[tile_master]) != "S":
+        sys.exit("cluster_floorplan: the tile's pins are not on its south edge")
+    for master in (class_master, context_master):
+        if pin_edge(macros[master]) != "W":
+            sys.exit(f"cluster_floorplan: the pins of {master} are not on its west edge")
+
+    tile_width, tile_height = macros[tile_master]["size"]
+    class_width, memory_height = macros[class_master]["size"]
+    context_width, context_height = macros[context_master]["size"]
+    spine = up(max(memory_height, context_height) + spine_cells, ROW_HEIGHT)
+    pitch = tile_width + channel
+
+    core_width = west_strip + columns * tile_width + (columns - 1) * channel
+    core_height = 2 * tile_height + spine
+    die_width = round(core_width + 2 * margin, 4)
+    die_height = round(core_height + 2 * margin, 4)
+    south_y = margin
+    spine_y = margin + tile_height
+    north_y = spine_y + spine
+    memory_y = spine_y + down((spine - memory_height) / 2, ROW_HEIGHT)
+
+    placements = []
+
+    # tile c below the spine (MX), tile c + columns above it (R0), pins facing the spine
+    for column in range(columns):
+        x = margin + west_strip + column * pitch
+        placements.append((tiles[column], x, south_y, "MX"))
+        placements.append((tiles[column + columns], x, north_y, "R0"))
+
+    # Each pair of memories faces a gap of FLOORPLAN_PIN_GAP that holds its
+    # logic, so the west one is mirrored. The class pair of a column sits at
+    # the column's centre, and the context pairs stand next to the centre line
+    # of the spine, between the two middle columns.
+    pair_width = 2 * class_width + pin_gap
+    context_pair = 2 * context_width + pin_gap
+    centre_line = margin + west_strip + (columns // 2) * pitch - channel / 2
+    memory_boxes = []
+    for column in range(columns):
+        x = margin + west_strip + column * pitch
+        pair = None
+        if column == columns // 2 - 1:
+            context_start = down(centre_line - halo - context_pair, SITE_WIDTH)
+            start = down(context_start - 2 * halo - pair_width, SITE_WIDTH)
+            pair = (contexts[0], contexts[1])
+        elif column == columns // 2:
+            context_start = up(centre_line + halo, SITE_WIDTH)
+            start = up(context_start + context_pair + 2 * halo, SITE_WIDTH)
+            pair = (contexts[2], contexts[3])
+        else:
+            start = up(x + (tile_width - pair_width) / 2, SITE_WIDTH)
+        west, east = classes[column + columns], classes[column]
+        placements.append((west, start, memory_y, "MY"))
+        placements.append((east, up(start + class_width + pin_gap, SITE_WIDTH), memory_y, "R0"))
+        memory_boxes.append((start, start + pair_width))
+        if pair:
+            placements.append((pair[0], context_start, memory_y, "MY"))
+            placements.append((pair[1], up(context_start + context_width + pin_gap, SITE_WIDTH), memory_y, "R0"))
+            memory_boxes.append((context_start, context_start + context_pair))
+
+    memory_boxes.sort()
+    for (_, end), (start, _) in zip(memory_boxes, memory_boxes[1:]):
+        if start < end + 2 * halo - 1e-6:
+            sys.exit(f"cluster_floorplan: memory groups overlap at x = {start:.2f} um")
+    if memory_boxes[0][0] < margin + west_strip or memory_boxes[-1][1] > margin + core_width:
+        sys.exit("cluster_floorplan: the spine's memories do not fit the core")
+
+    # keep-outs
+    # Soft blockages keep the placer out of the channels between tiles and out
+    # of the spine in front of each channel's mouth, and leave room for the
+    # buffers that repair puts there. The channels' short rows keep their end
+    # caps, which are taps on this platform.
+    blockages = []
+    for column in range(columns - 1):
+        x0 = margin + west_strip + column * pitch + tile_width
+        x1 = x0 + channel
+        blockages.append(("soft", x0, south_y, x1, spine_y))
+        blockages.append(("soft", x0, north_y, x1, north_y + tile_height))
+        blockages.append(("soft", x0, spine_y, x1, spine_y + mouth))
+        blockages.append(("soft", x0, north_y - mouth, x1, north_y))
+
+    # pins
+    sides = [rule.rsplit(":", 1) for rule in settings["FLOORPLAN_PIN_SIDES"].split()]
+    clock, fx, fy, _ = settings["FLOORPLAN_CLOCK_AT"].split()
+    west_pins, south_pins = [], []
+    for port in ports:
+        if port == clock:
+            continue
+        for pattern, edge in sides:
+            if re.fullmatch(pattern.replace("*", ".*").replace("[", r"\[").replace("]", r"\]"), port):
+                (west_pins if edge == "W" else south_pins).append(port)
+                break
+        else:
+            sys.exit(f"cluster_floorplan: port {port} has no edge in FLOORPLAN_PIN_SIDES")
+    corner = float(settings["FLOORPLAN_PIN_CORNER"])
+    clock_x = VERTICAL[1] + round((corner - VERTICAL[1]) / VERTICAL[2]) * VERTICAL[2]
+    south_x = spread(len(south_pins), clock_x + 4 * VERTICAL[2], margin + west_strip - corner, VERTICAL)
+    west_y = spread(len(west_pins), spine_y + mouth, north_y - mouth, HORIZONTAL)
+
+    Path(args.make).parent.mkdir(parents=True, exist_ok=True)
+    with open(args.make, "w") as out:
+        out.write(f"# tile {tile_width} x {tile_height} um, spine {spine} um, channel {channel} um\n")
+        out.write(f"export DIE_AREA = 0 0 {die_width} {die_height}\n")
+        out.write(f"export CORE_AREA = {margin} {margin} {round(margin + core_width, 4)} "
+                  f"{round(margin + core_height, 4)}\n")
+
+    with open(args.macros, "w") as out:
+        for name, x, y, orient in placements:
+            out.write(f"place_macro -macro_name {{{name}}} -location {{{round(x, 4)} {round(y, 4)}}} "
+                      f"-orientation {orient} -exact\n")
+        for kind, x0, y0, x1, y1 in blockages:
+            soft = " -soft" if kind == "soft" else ""
+            out.write(f"create_blockage -region {{{round(x0, 4)} {round(y0, 4)} {round(x1, 4)} {round(y1, 4)}}}{soft}\n")
+
+    with open(args.pins, "w") as out:
+        layer, _, _, size = VERTICAL
+        out.write(f"place_pin -pin_name {clock} -layer {layer} -location {{{clock_x} {size[1] / 2}}} "
+                  f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary\n")
+        for name, x in zip(south_pins, south_x):
+            out.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x} {size[1] / 2}}} "
+                      f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary\n")
+        layer, _, _, size = HORIZONTAL
+        for name, y in zip(west_pins, west_y):
+            out.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{size[0] / 2} {y}}} "
+                      f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary\n")
+
+    print(f"cluster_floorplan: die {die_width} x {die_height} um, {len(placements)} macros, "
+          f"{len(blockages)} keep-outs, {len(west_pins)} west and {len(south_pins) + 1} south pins")
+
+
+if __name__ == "__main__":
+    main()
