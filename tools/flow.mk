@@ -79,3 +79,62 @@ flow-tile-clean:
 
 flow-tile-early: $(TILE_RESULTS)/3_place.def
 	signoff run signoff/nfa_tile.toml --early $< --out $(BUILD)/signoff/nfa_tile.early
+
+# cluster, with the placed tile as a macro
+.PHONY: flow-cluster-place flow-cluster-report flow-cluster-check flow-cluster-image flow-cluster-early flow-cluster-clean
+
+CLUSTER_CONFIG = $(abspath flow/nfa_cluster/config.mk)
+CLUSTER_RESULTS = $(FLOW_WORK)/results/asap7/nfa_cluster/base
+CLUSTER_LOGS = $(FLOW_WORK)/logs/asap7/nfa_cluster/base
+CLUSTER_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_cluster/base
+CLUSTER_NETLIST ?= $(BUILD)/synth/nfa_cluster/nfa_cluster.v
+CLUSTER_SDC ?= constraints/nfa_cluster.func.sdc
+CLUSTER_FLOORPLAN = $(FLOW_WORK)/nfa_cluster
+CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) \
+	TILE_VIEWS=$(abspath $(TILE_RESULTS))
+CLUSTER_SYNTH_OUT = -o $(abspath $(CLUSTER_RESULTS))/1_2_yosys.v -o $(abspath $(CLUSTER_RESULTS))/1_2_yosys.sdc
+MEMORY_LEFS = $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram_256x128.lef
+
+$(CLUSTER_RESULTS)/1_2_yosys.v: $(CLUSTER_NETLIST)
+	mkdir -p $(CLUSTER_RESULTS)
+	rm -f $(CLUSTER_RESULTS)/[1-6]_*
+	cp $< $@
+
+$(CLUSTER_RESULTS)/1_2_yosys.sdc: $(CLUSTER_SDC) $(CLUSTER_RESULTS)/1_2_yosys.v
+	rm -f $(CLUSTER_RESULTS)/[2-6]_* $(CLUSTER_RESULTS)/1_synth.*
+	cp $< $@
+
+$(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(TILE_RESULTS)/nfa_tile.lef scripts/cluster_floorplan.py \
+		flow/nfa_cluster/config.mk
+	$(PYTHON) scripts/cluster_floorplan.py --netlist $< --config flow/nfa_cluster/config.mk \
+		--lef $(TILE_RESULTS)/nfa_tile.lef $(addprefix --lef ,$(MEMORY_LEFS)) --make $@ \
+		--macros $(CLUSTER_FLOORPLAN)/macros.tcl --pins $(CLUSTER_FLOORPLAN)/pins.tcl
+	rm -f $(CLUSTER_RESULTS)/[2-6]_*
+
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_2_yosys.sdc \
+		$(CLUSTER_FLOORPLAN)/floorplan.mk $(TILE_RESULTS)/nfa_tile.lib
+	$(CLUSTER_ORFS) $(CLUSTER_SYNTH_OUT) place
+
+$(CLUSTER_RESULTS)/3_place.def: $(CLUSTER_RESULTS)/3_place.odb flow/common/placed_report.tcl
+	$(CLUSTER_ORFS) $(CLUSTER_SYNTH_OUT) run RUN_SCRIPT=$(abspath flow/common/placed_report.tcl) \
+		RUN_LOG_NAME_STEM=3_9_placed_report
+
+flow-cluster-place: $(CLUSTER_RESULTS)/3_place.odb
+
+flow-cluster-report: $(CLUSTER_RESULTS)/3_place.def
+
+flow-cluster-check: $(CLUSTER_RESULTS)/3_place.def
+	! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(CLUSTER_LOGS)/1_synth.log
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/nfa_cluster/config.mk \
+		--signoff signoff/nfa_cluster.toml $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(TILE_RESULTS)/nfa_tile.lef)
+
+flow-cluster-image: $(CLUSTER_RESULTS)/3_place.def
+	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(CLUSTER_REPORTS))/nfa_cluster_placed.png QT_QPA_PLATFORM=offscreen \
+		$(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) RUN_LOG_NAME_STEM=3_10_image \
+		OPENROAD_EXE=$(shell command -v openroad)
+
+flow-cluster-early: $(CLUSTER_RESULTS)/3_place.def
+	signoff run signoff/nfa_cluster.toml --early $< --out $(BUILD)/signoff/nfa_cluster.early
+
+flow-cluster-clean:
+	rm -rf $(CLUSTER_RESULTS) $(CLUSTER_LOGS) $(CLUSTER_REPORTS) $(FLOW_WORK)/objects/asap7/nfa_cluster $(CLUSTER_FLOORPLAN)
