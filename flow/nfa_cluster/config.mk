@@ -12,6 +12,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/nfa_cluster.func.sdc
 # The tile enters as the abstract and timing model of its placed layout.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
+# The scan flops replace every flop, so repair must be free to size them;
+# the platform's list bars every SDF cell and is replaced by this one.
+export FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*
 export TILE_VIEWS ?= $(PROJECT_DIR)/build/flow/results/asap7/nfa_tile/base
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/nfa_tile.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
