@@ -8,8 +8,11 @@ LAYPNR ?= /usr/local/bin/laypnr
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# The platform sets DONT_USE_CELLS outright, so only the command line can
+# replace it; the value names the design's own list, kept in its config.mk.
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$$(FLOW_DONT_USE_CELLS)'
 
 .PHONY: flow-tile-place flow-tile-report flow-tile-check flow-tile-image flow-tile-early flow-tile-abstract flow-tile-clean flow-tile \
 	flow-check-test
