@@ -11,4 +11,4 @@ read_def $::env(DEF_FILE)
 foreach layer {M1 M2 V1} {
   save_image -width 100 -display_option [list Layers/$layer false] $::env(IMAGE_FILE)
 }
-save_image -width 800 -display_option {Layers/V2 false} $::env(IMAGE_FILE)
+save_image -width 600 -display_option {Layers/V2 false} $::env(IMAGE_FILE)

@@ -1,0 +1,91 @@
+Tile placement
+==============
+
+The first placed tiles, from the synthesized netlist of 21,925 cells (7,706
+flops) through the scan swap, the stitch and detailed placement. The runs
+below used ``make -f tools/flow.mk flow-tile-check
+FLOW_WORK=build/flow/trial/work TILE_SDC=build/flow/trial/tile.sdc``, with 8
+threads, where ``tile.sdc`` is the tile's functional SDC plus an input delay
+of 600 ps on ``scan_in``. The committed SDC has no delay on those ports, so
+the stitched chains' first SI pins are unconstrained there, and the placed
+report stops with FLW-923 on them. Sign-off's early run on the same DEF fails
+``constrained`` for the same reason (``2 inputs have no set_input_delay:
+scan_in[0], scan_in[1]``); the SDC needs that delay before this step can run
+in CI unchanged.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Figure
+   * - cell area with scan flops, before placement
+     - 4,482 um2, and 41 um2 of taps
+   * - die
+     - 126.63 x 64.80 um
+   * - core
+     - 124.47 x 62.64 um, 1.08 um inside the die
+   * - utilization at the floorplan
+     - 58%
+   * - utilization placed
+     - 61% (port buffers and repair)
+   * - placed instances
+     - 25,856, of which 932 taps
+   * - signal pins
+     - 903 on the south edge, ``core_clk`` at x = 63.32 um
+
+Scan
+----
+
+Every DFFHQN became an SDFH, and the two chains hold 3,853 flops each, both
+on ``core_clk``. ``scan_en`` reaches its 7,706 flops and the clock gates
+through a tree of 320 nets, the largest with a fan-out of 51.
+
+Timing
+------
+
+The first run missed by 33 ps, on one endpoint:
+
+.. code-block:: text
+
+   Startpoint: u_state_array.state[156]$_DFF_P_
+   Endpoint: u_counter_bank.g_counter[10].live_running$_DFF_P_
+        5   12.5  201.5  158.8  158.8 ^ u_state_array.state[156]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+                                 -33.2   slack (VIOLATED)
+
+The platform bars every SDF cell from repair, so the swapped flops stayed at
+SDFHx1 whatever they drive. With SDFH freed (SDFL and the clock gates still
+barred), repair upsized 147 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - SDF cells barred
+     - -33.2
+     - -33.2
+     - 38.6
+   * - SDFH free
+     - +67.8
+     - 0
+     - 39.4
+
+The worst path after the change runs from ``group_first_q[12]`` to
+``u_counter_bank.g_counter[12].live_at_lo`` (1,031 ps of arrival against
+1,099 ps required). Both figures are at SS with ideal clocks, placement
+parasitics, 35 ps of setup uncertainty and the SDC's 5% derate.
+
+The CI part (floorplan to detailed placement, the placed report and the
+check) took 36 s.
+
+Not run
+-------
+
+No clock tree, routing or extraction. The tile's abstract and timing model
+for the cluster come from this placed database, so the cluster's view of the
+tile has no clock insertion yet.
