@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--make", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--pins", required=True)
+    parser.add_argument("--bumps", required=True, help="sign-off's [power] sources, one point per bump")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -261,8 +262,27 @@ def main():
             out.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{size[0] / 2} {y}}} "
                       f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary\n")
 
+    # Bumps stand on a square grid from the die's corner, VDD and VSS in a
+    # checkerboard. Each feeds its own M9 strap of the pair centred on its
+    # column, VDD to the west and VSS to the east of the bump line.
+    bump_pitch = float(settings["FLOORPLAN_BUMP_PITCH"])
+    bump_strap = float(settings["FLOORPLAN_BUMP_STRAP_OFFSET"])
+    sources = {"VDD": [], "VSS": []}
+    for i in range(int((die_width - bump_pitch / 2) // bump_pitch) + 1):
+        for j in range(int((die_height - bump_pitch / 2) // bump_pitch) + 1):
+            x = bump_pitch / 2 + i * bump_pitch
+            y = bump_pitch / 2 + j * bump_pitch
+            net = "VDD" if (i + j) % 2 == 0 else "VSS"
+            strap = x - bump_strap if net == "VDD" else x + bump_strap
+            sources[net].append(f'["M9", {strap:g}, {y:g}]')
+    with open(args.bumps, "w") as out:
+        out.write("[power]\n")
+        for net, points in sources.items():
+            out.write(f"sources.{net} = [{', '.join(points)}]\n")
+
     print(f"cluster_floorplan: die {die_width} x {die_height} um, {len(placements)} macros, "
-          f"{len(blockages)} keep-outs, {len(west_pins)} west and {len(south_pins) + 1} south pins")
+          f"{len(blockages)} keep-outs, {len(west_pins)} west and {len(south_pins) + 1} south pins, "
+          f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS bumps")
 
 
 if __name__ == "__main__":

@@ -37,10 +37,21 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 921 "supply pins off their net: $open_supplies"
 
+# every supply net one connected grid
+set open_grids {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && ![check_power_grid -net [$net getName]]} {
+    lappend open_grids [$net getName]
+  }
+}
+
 check_placement -verbose
 
 if {$open_supplies > 0} {
   utl::error FLW 922 "$open_supplies supply pins are not connected"
+}
+if {[llength $open_grids] > 0} {
+  utl::error FLW 924 "the grid of [join $open_grids {, }] is not connected"
 }
 if {$unconstrained ne ""} {
   puts $unconstrained

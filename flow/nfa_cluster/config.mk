@@ -37,6 +37,8 @@ export FLOORPLAN_CLOCK_AT = core_clk 0 0 5
 export FLOORPLAN_MACRO_ORIENT = u_tile[0-3]:MX u_tile[4-7]:R0 u_cls_mem[0-3]*:R0 u_cls_mem[4-7]*:MY \
 	u_ctx_store.u_ctx_mem[02]*:MY u_ctx_store.u_ctx_mem[13]*:R0
 export FLOORPLAN_MACRO_HALO = 1 1
+export FLOORPLAN_BUMP_PITCH = 50
+export FLOORPLAN_BUMP_STRAP_OFFSET = 2
 export FLOORPLAN_CHANNEL_BLOCKAGES = 12
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

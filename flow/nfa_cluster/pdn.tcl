@@ -16,8 +16,8 @@ add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follo
 add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 0.7
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 2.4 -pitch 50 -offset 21.92
-add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 2.4 -pitch 50 -offset 21.92
+add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 2.4 -pitch 50 -offset 21.92 -extend_to_boundary
+add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 2.4 -pitch 50 -offset 21.92 -extend_to_boundary
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}
