@@ -111,7 +111,8 @@ $(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(TILE_RESULTS)/nfa_tile.l
 		flow/nfa_cluster/config.mk
 	$(PYTHON) scripts/cluster_floorplan.py --netlist $< --config flow/nfa_cluster/config.mk \
 		--lef $(TILE_RESULTS)/nfa_tile.lef $(addprefix --lef ,$(MEMORY_LEFS)) --make $@ \
-		--macros $(CLUSTER_FLOORPLAN)/macros.tcl --pins $(CLUSTER_FLOORPLAN)/pins.tcl
+		--macros $(CLUSTER_FLOORPLAN)/macros.tcl --pins $(CLUSTER_FLOORPLAN)/pins.tcl \
+		--bumps $(CLUSTER_FLOORPLAN)/bumps.toml
 	rm -f $(CLUSTER_RESULTS)/[2-6]_*
 
 $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_2_yosys.sdc \
