@@ -1,7 +1,7 @@
 package nfa_pkg;
 
   // sizing
-  localparam int WINDOW = 8;
+  localparam int WINDOW = 6;
   localparam int NUM_TILES = 8;
   localparam int NUM_STATES = 256;
   localparam int NUM_COUNTERS = 16;
