@@ -56,10 +56,12 @@ $(CLUSTER_SYNTH)/nfa_cluster.v: $(CLUSTER_SYNTH)/inputs.sha
 synth-cluster: $(CLUSTER_SYNTH)/nfa_cluster.v
 
 # Equivalence of the tile's last netlist: the placed one with its scan chains
-# once the flow has placed it, else the synthesized one.
-TILE_PLACED_ODB = $(BUILD)/flow/results/asap7/nfa_tile/base/3_place.odb
+# once the flow has placed the current synthesized netlist, else that netlist.
+TILE_FLOW_RESULTS = $(BUILD)/flow/results/asap7/nfa_tile/base
+TILE_PLACED_ODB = $(TILE_FLOW_RESULTS)/3_place.odb
 TILE_EQ = $(EQ_DIR)/nfa_tile
-TILE_EQ_NETLIST = $(if $(wildcard $(TILE_PLACED_ODB)),$(TILE_EQ)/placed.v,$(TILE_SYNTH)/nfa_tile.v)
+TILE_PLACED_CURRENT = $(and $(wildcard $(TILE_PLACED_ODB)),$(shell cmp -s $(TILE_FLOW_RESULTS)/1_2_yosys.v $(TILE_SYNTH)/nfa_tile.v && echo yes))
+TILE_EQ_NETLIST = $(if $(TILE_PLACED_CURRENT),$(TILE_EQ)/placed.v,$(TILE_SYNTH)/nfa_tile.v)
 
 $(TILE_EQ)/placed.v: $(TILE_PLACED_ODB) tools/write_netlist.tcl
 	mkdir -p $(@D)
@@ -75,7 +77,9 @@ $(TILE_EQ)/proved: $(TILE_EQ)/inputs.sha $(TILE_SYNTH)/nfa_tile.v
 		$(TILE_EQ)/work $(TILE_RTL)
 	cp $< $@
 
-eq-tile: $(TILE_EQ)/proved
+# the netlist is chosen after synthesis, by a second make
+eq-tile: $(TILE_SYNTH)/nfa_tile.v
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TILE_EQ)/proved
 
 # early sign-off: constraints at every mode and corner, on the netlist
 TILE_EARLY = $(SYNTH_DIR)/early-tile
