@@ -1,0 +1,75 @@
+set core_period 1176
+set ring_period 10000
+
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM models have only a typical view, so they carry twice the derate
+set macros [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
+
+# test mode
+# scan shift is timed in the shift mode, so the enable is held low here
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports m_res_*]
+
+source /opt/signoff/sdc.tcl
+
+# stream input, west edge
+# the parser that drives it is adjacent
+set core [at_mean_arrival core_clk]
+set stream_in [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser*}]
+set_input_delay {*}$core -max 440 $stream_in
+set_input_delay {*}$core -min 0 $stream_in
+set_output_delay {*}$core -max 440 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0 [get_ports s_axis_tready]
+
+# result output, west edge
+# the result queue is across the die
+set_input_delay {*}$core -max 620 [get_ports m_res_ready]
+set_input_delay {*}$core -min 0 [get_ports m_res_ready]
+set_output_delay {*}$core -max 620 [get_ports {m_res_valid m_res_data*}]
+set_output_delay {*}$core -min 0 [get_ports {m_res_valid m_res_data*}]
+
+# register ring, south edge
+set ring [at_mean_arrival ring_clk]
+set ring_in [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 4000 $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+set_output_delay {*}$ring -max 4000 $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# resets
+# Both resets are asynchronous at the ports and enter two-stage synchronizers
+# in each domain, so the port paths are bounded to one core period with hold cut.
+set resets [get_ports {core_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency -from $resets $core_period
+set_false_path -hold -from $resets
+
+# crossings between core_clk and ring_clk
+# The clocks are asynchronous. Gray pointers, reset flags and the FIFO words
+# cross through synchronizers, so each path is bounded to one core period to
+# keep pointer bits and words within one cycle of each other, with hold cut.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# scan outputs
+# the chains carry data only while scan_en is high, which the shift mode times
+set_false_path -to [get_ports scan_out*]
