@@ -265,6 +265,24 @@ class Checker:
         self.result(bool(macros) and not wrong, f"{len(macros)} macros in their orientations"
                     + (f": {len(wrong)} not, such as {wrong[0]}" if wrong else ""))
 
+    # channels between neighbouring tiles of a row
+    def channels(self):
+        limit = self.settings.get("FLOORPLAN_CHANNEL_MAX")
+        master = self.settings.get("FLOORPLAN_TILE")
+        if not limit or not master:
+            return
+        rows = defaultdict(list)
+        for name, part in self.design.components.items():
+            if part["master"] == master:
+                box = self.box(name)
+                rows[round(box[1], 3)].append(box)
+        gaps = []
+        for boxes in rows.values():
+            boxes.sort()
+            gaps.extend(b[0] - a[2] for a, b in zip(boxes, boxes[1:]))
+        self.result(bool(gaps) and max(gaps) <= float(limit) + 1e-6,
+                    f"{len(gaps)} channels between tiles, widest {max(gaps, default=0):.3f} um, at most {limit} um")
+
     def reach(self, net, seen):
         # loads behind buffers and inverters
         found = []
@@ -421,6 +439,7 @@ def main():
     checker.keepouts()
     checker.pin_sides()
     checker.orientation()
+    checker.channels()
     checker.chains()
     checker.layers()
     for line in checker.lines:

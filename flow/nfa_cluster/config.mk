@@ -26,6 +26,8 @@ export ADDITIONAL_LIBS = $(TILE_VIEWS)/nfa_tile.lib \
 # keep-outs and the pins from the tile's abstract and these targets.
 export FLOORPLAN_MARGIN = 1.08
 export FLOORPLAN_CHANNEL = 12
+export FLOORPLAN_CHANNEL_MAX = 12
+export FLOORPLAN_TILE = nfa_tile
 export FLOORPLAN_WEST_STRIP = 20
 export FLOORPLAN_SPINE_CELLS = 16
 export FLOORPLAN_PIN_GAP = 17.28
