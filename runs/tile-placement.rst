@@ -83,6 +83,42 @@ parasitics, 35 ps of setup uncertainty and the SDC's 5% derate.
 The CI part (floorplan to detailed placement, the placed report and the
 check) took 36 s.
 
+Predecessor window of 6
+-----------------------
+
+With ``WINDOW`` at 6 the tile was synthesized again by the project's synthesis
+script into ``build/flow/trial/syn`` and placed by the same command with
+``TILE_NETLIST=build/flow/trial/syn/nfa_tile.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - W = 8
+     - W = 6
+   * - synthesized cells (flops)
+     - 21,925 (7,706)
+     - 19,687 (6,712)
+   * - die (um)
+     - 126.63 x 64.80
+     - 119.23 x 60.75
+   * - placed instances
+     - 25,856
+     - 23,120
+   * - utilization placed
+     - 61%
+     - 61%
+   * - WNS, TNS (ps)
+     - +67.8, 0
+     - +37.2, 0
+
+The worst path at W = 6 runs from ``u_state_array.state[79]`` to
+``u_counter_bank.g_counter[5].live_running`` (1,073 ps of arrival against
+1,110 ps required). A global route of this placement, outside the flow,
+ended with 1,871 tracks over the adjusted capacity on 1,829 gcell edges, all
+within the free tracks, and 5.9% of the die above 100% of what detailed
+routing can fill, the tightest near (47, 42) um in the middle of the tile.
+
 Not run
 -------
 
