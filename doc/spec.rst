@@ -38,7 +38,7 @@ Levels, clocks and modes
      - in ``shift`` both clocks run at 10 ns and ``scan_en`` is 1
    * - Predecessor window
      - ``WINDOW``
-     - 8, a localparam of ``nfa_pkg`` (allowed 6 to 12)
+     - 6, a localparam of ``nfa_pkg`` (allowed 6 to 12)
 
 Resets
 ------
@@ -155,7 +155,7 @@ set when more than one accepting state is active. The byte offset of the flow
 then advances by one.
 
 Configuration per state is ``pred[W]``, ``eps[W]``, ``self``, ``start``,
-``anchor`` and ``accept``, 2W+4 bits, 20 at W = 8. A predecessor or epsilon
+``anchor`` and ``accept``, 2W+4 bits, 16 at W = 6. A predecessor or epsilon
 bit whose source state would lie below 0 is not stored. The counter words add
 25 bits for each counter.
 
@@ -484,15 +484,16 @@ the synthesized netlist with the same rules.
      - Plan
      - Derivation
    * - flops
-     - about 7,600
-     - 5,480 configuration, about 900 state, counter and shadow, about 830
-       boundary registers, about 450 in the accept reducer
+     - about 6,700
+     - 4,480 configuration at W = 6, about 900 state, counter and shadow,
+       about 830 boundary registers, about 450 in the accept reducer
    * - flop area
-     - about 2,800 um2
+     - about 2,400 um2
      - SDFHx1 after the scan swap, 0.36 um2 each
    * - other cells
-     - about 12,400, 900 um2
-     - next-state logic, configuration read mux, clock gates and buffers
+     - about 13,300, 1,300 um2
+     - next-state logic, configuration read mux, clock gates and buffers,
+       about 0.1 um2 each
    * - cell area
      - about 3,700 um2
      - about 20,000 instances
@@ -529,8 +530,10 @@ between the rows. The class SRAMs of both tiles of a column form a pair in the
 spine under that column. They are not rotated, and the west macro of a pair is
 mirrored so that both pin edges face the byte-issue logic between them.
 Rotated fakeram pins are not used until a trial route shows them reachable.
-The four context macros stand with the swap controller in the two centre
-columns. The dispatcher, the result arbiter and the configuration controller
+Each memory pair leaves a gap of 17.3 um between its pin edges for its logic.
+The four context macros form two such pairs with the swap controller, one on
+each side of the spine's centre line, and the class pairs of the two middle
+columns stand beside them, away from the centre. The dispatcher, the result arbiter and the configuration controller
 sit in a strip along the west edge, and the ring node at its south end.
 Soft blockages keep the placer out of the mouths of the channels between the
 tiles. The floorplan script reads the tile's abstract and derives every
@@ -555,9 +558,10 @@ position from it.
    * - die height
      - about 215 um
      - 57 + 100 + 57 = 214 um, and the edge margins
-   * - macro width in a centre column
-     - 100 um of 126 um
-     - a class pair (66.5 um) and two context macros (33.4 um)
+   * - memory pair widths
+     - 83.8 um and 50.7 um
+     - two class macros (66.5 um) or two context macros (33.4 um), each
+       with the 17.3 um gap
 
 The buses along the spine are the densest routing of the top. Between columns
 0 and 1 it carries about 1,200 wires: the restore bus (273), the save OR bus
@@ -577,7 +581,8 @@ the input beat.
    * - Edge
      - Pins
    * - west
-     - stream (``s_axis_*``, 83) and results (``m_res_*``, 34)
+     - stream (``s_axis_*``, 83) and results (``m_res_*``, 34), within the
+       height of the spine
    * - south
      - ``core_clk`` at the south-west corner, the other clocks and resets,
        the ring ports (68), ``scan_en``, ``scan_in`` and ``scan_out``
@@ -783,7 +788,7 @@ Size
      - Estimate
      - ``cells`` in the limits
      - Size check
-   * - ``nfa_tile``, W = 8
+   * - ``nfa_tile``, W = 6
      - about 20,000
      - 40,000
      - 60,000
@@ -797,5 +802,7 @@ beside the twelve macros. ``cells`` is set at twice each estimate on purpose,
 because synthesis settings alone move the count by half, and the size check
 of sign-off allows 1.5 times ``cells``. The predecessor window moves the tile
 size the most. Each state holds 2W+4 configuration bits, 16 at W = 6 and 28
-at W = 12 against 20 at the planned W = 8, and the loop's fan-in grows with W.
-W does not change throughput.
+at W = 12, and the loop's fan-in grows with W. W does not change throughput.
+The window was planned at 8 and is set to 6, because trial synthesis at 6 to
+12 brought the placed tile nearest the estimate at 6 (run record Tile
+synthesis and the predecessor window).
