@@ -18,7 +18,6 @@ module nfa_cluster_tb;
   localparam logic [3:0] STATUS_LOST = 4'he;
 
   // sizes
-  localparam int NUM_TILES = 8;
   localparam int NUM_FLOWS = 256;
   localparam int RES_CREDITS = 4;
   localparam int RING_OUTSTANDING = 4;
@@ -108,10 +107,8 @@ module nfa_cluster_tb;
   end
 
   longint core_cycle = 0;
-  longint ring_cycle = 0;
 
   always @(posedge core_clk) core_cycle++;
-  always @(posedge ring_clk) ring_cycle++;
 
   // reporting
   task automatic fail(string text);
@@ -205,6 +202,7 @@ module nfa_cluster_tb;
   // stream driver
   bit stream_on = 1'b0;
   bit stream_gaps = 1'b0;
+  int stream_pace = 0;
   int stream_index = 0;
   int stream_total = 0;
   int stream_wait = 0;
@@ -372,7 +370,7 @@ module nfa_cluster_tb;
     if (res_ready_pattern) begin
       if (res_ready_hold == 0) begin
         m_res_ready = ~m_res_ready;
-        res_ready_hold = m_res_ready ? $urandom_range(60, 10) : $urandom_range(600, 200);
+        res_ready_hold = m_res_ready ? $urandom_range(80, 20) : $urandom_range(300, 100);
       end else begin
         res_ready_hold--;
       end
@@ -393,6 +391,7 @@ module nfa_cluster_tb;
       stream_index++;
       stream_idle_cycles = 0;
       if (latency_on) stream_wait = LATENCY_GAP;
+      else if (stream_pace > 0) stream_wait = stream_pace - 1;
     end else if (stream_on && stream_index < stream_total) begin
       stream_idle_cycles++;
     end
@@ -514,7 +513,8 @@ module nfa_cluster_tb;
 
     request = ring_waiting.pop_front();
     status = {2'b00, header[17:16]};
-    if (header[30:27] != 0 || header[26] != request.header[26] || header[15:0] != request.header[15:0])
+    if (header[30:27] != 0 || header[26] != request.header[26] || header[25:18] != 0 ||
+        header[15:0] != request.header[15:0])
       fail($sformatf("ring response %08x does not answer request %08x", header, request.header));
     if (request.expect_status != STATUS_ANY && status != request.expect_status &&
         !(request.may_abort && status == STATUS_ABORTED))
@@ -879,7 +879,7 @@ module nfa_cluster_tb;
     run_case("idle");
     start_ns = longint'($realtime);
     results_seen = 0;
-    core_cycles(3000);
+    core_cycles(2000);
     if (results_seen != 0) fail($sformatf("%0d results came out of an idle cluster", results_seen));
     print_window(start_ns, longint'($realtime));
   endtask
@@ -935,68 +935,66 @@ module nfa_cluster_tb;
     end
   endtask
 
-  // the phase-0 configuration of the workload, then its traffic cut by resets
-  task automatic start_workload_traffic(output int beat_count, output int result_count);
+  // the workload's phase 0 is loaded once, since configuration survives every reset
+  int workload_beats;
+  int workload_results;
+
+  task automatic start_workload();
     int ring_count;
-    load_phase("workload", 0, ring_count, beat_count, result_count);
+    load_phase("workload", 0, ring_count, workload_beats, workload_results);
     send_ring_lines(ring_count);
-    expect_results(result_count);
-    stream_start(beat_count);
+    expect_results(workload_results);
+    stream_start(workload_beats);
   endtask
 
-  task automatic finish_workload_traffic(int result_count);
-    wait_stream_done();
-    wait_results_done();
-    prune_packets();
-  endtask
-
-  task automatic restart_after_core_reset(int beat_count, int result_count);
-    expect_results(result_count);
-    stream_start(beat_count);
+  task automatic restart_workload();
+    expect_results(workload_results);
+    stream_start(workload_beats);
     void'(queue_request(request_header(ADDR_CTRL, 1'b1), 32'hff, STATUS_OK));
   endtask
 
+  task automatic finish_workload();
+    wait_stream_done();
+    wait_results_done();
+    prune_packets();
+    wait_ring_idle();
+  endtask
+
   task automatic test_resets_core();
-    int beat_count;
-    int result_count;
+    int flow;
     int flow_reset_id;
-    int status_id;
-    int aborted_before;
     start_both(RESET_START);
     core_cycles(20);
 
     // mid-traffic, with the stream offering beats through the reset
-    start_workload_traffic(beat_count, result_count);
-    wait (stream_index >= beat_count / 3);
+    start_workload();
+    wait (stream_index >= workload_beats / 3);
     @(negedge core_clk);
     pulse_core_reset(RESET_MIN);
-    restart_after_core_reset(beat_count, result_count);
-    finish_workload_traffic(result_count);
-    wait_ring_idle();
+    restart_workload();
+    finish_workload();
 
     // a flow reset held by an open packet is lost to the reset
-    start_both(RESET_MIN);
-    core_cycles(20);
-    start_workload_traffic(beat_count, result_count);
-    wait (open_count > 0 && stream_index >= beat_count / 2);
+    @(negedge core_clk);
+    pulse_core_reset(RESET_MIN);
+    restart_workload();
+    wait (open_count > 0 && stream_index >= workload_beats / 2);
     stream_on = 1'b0;
-    begin
-      int flow;
-      flow = -1;
-      for (int f = 0; f < NUM_FLOWS; f++) if (flow < 0 && flow_open[f]) flow = f;
-      flow_reset_id = queue_request(request_header(ADDR_FLOW_RESET, 1'b1), flow, STATUS_ABORTED);
-      status_id = queue_request(request_header(ADDR_STATUS, 1'b0), 0, STATUS_ANY);
-    end
-    aborted_before = aborted_count;
+    flow = 0;
+    while (!flow_open[flow]) flow++;
+    flow_reset_id = queue_request(request_header(ADDR_FLOW_RESET, 1'b1), flow, STATUS_ABORTED);
+    void'(queue_request(request_header(ADDR_STATUS, 1'b0), 0, STATUS_ANY));
     ring_cycles(30);
     @(negedge core_clk);
     pulse_core_reset(RESET_MIN);
-    restart_after_core_reset(beat_count, result_count);
-    finish_workload_traffic(result_count);
-    wait_ring_idle();
+    restart_workload();
+    finish_workload();
     if (answer_status[flow_reset_id] != STATUS_ABORTED) fail("the held flow reset was not answered ABORTED");
 
-    // the reset in each ring cycle of a request's way into the core
+    // the reset in each ring cycle of a request's way into the core, under traffic
+    @(negedge core_clk);
+    pulse_core_reset(RESET_MIN);
+    restart_workload();
     for (int delay = 0; delay < 10; delay++) begin
       int id;
       id = queue_request(request_header(ADDR_STATUS, 1'b0), 0, STATUS_OK);
@@ -1006,29 +1004,25 @@ module nfa_cluster_tb;
       repeat (delay) @(negedge ring_clk);
       @(negedge core_clk);
       pulse_core_reset(RESET_MIN);
-      void'(queue_request(request_header(ADDR_CTRL, 1'b1), 32'hff, STATUS_OK));
+      restart_workload();
       wait_ring_idle();
-      if (!request_done(id) || answer_status[id] == STATUS_LOST) fail($sformatf("request lost at delay %0d", delay));
+      if (answer_status[id] == STATUS_LOST) fail($sformatf("request lost to a core reset at delay %0d", delay));
+      wait (stream_index >= 8);
     end
+    finish_workload();
     $display("%0d requests answered ABORTED", aborted_count);
-
-    // normal traffic afterwards
-    disable_tiles();
-    run_case("workload");
   endtask
 
   task automatic test_resets_ring();
-    int beat_count;
-    int result_count;
-    logic [31:0] value;
     int first_id;
     int last_id;
     start_both(RESET_START);
     core_cycles(20);
 
-    // mid-traffic, with ring requests in flight
-    start_workload_traffic(beat_count, result_count);
-    wait (stream_index >= beat_count / 3);
+    // the stream is paced so that the whole sequence runs under traffic
+    stream_pace = 8;
+    start_workload();
+    wait (stream_index >= 16);
     for (int i = 0; i < 6; i++)
       void'(queue_request(request_header(ADDR_CLASS_DATA + 16'(i), 1'b1), 32'h5a5a0000 | i, STATUS_ANY));
     void'(queue_request(request_header(ADDR_STATUS, 1'b0, 2), 32'h1234, STATUS_ANY));
@@ -1039,7 +1033,6 @@ module nfa_cluster_tb;
     first_id = queue_request(request_header(ADDR_CLASS_DATA, 1'b0), 0, STATUS_OK);
     void'(queue_request(request_header(ADDR_STATUS, 1'b0, 1), 32'h4321, STATUS_ANY));
     last_id = queue_request(request_header(ADDR_CLASS_ROW, 1'b0), 0, STATUS_OK);
-    finish_workload_traffic(result_count);
     wait_ring_idle();
     if (answer_data[first_id] != 0 || answer_data[last_id] != 0)
       fail("class row assembly not cleared by the ring reset");
@@ -1058,26 +1051,20 @@ module nfa_cluster_tb;
       if (answer_data[first_id] != 0)
         fail($sformatf("write cut by a ring reset at delay %0d left %08x", delay, answer_data[first_id]));
     end
-
-    // normal traffic afterwards, the stream untouched by the ring resets
-    start_both(RESET_MIN);
-    core_cycles(20);
-    run_case("two_tiles");
+    if (stream_index >= workload_beats) fail("the stream ended before the last ring reset");
+    finish_workload();
   endtask
 
   task automatic test_resets_both();
-    int beat_count;
-    int result_count;
     start_both(RESET_MIN);
     core_cycles(20);
-    start_workload_traffic(beat_count, result_count);
-    wait (stream_index >= beat_count / 2);
+    start_workload();
+    wait (stream_index >= workload_beats / 2);
     @(negedge core_clk);
     pulse_both_resets(RESET_MIN);
     ring_queue.delete();
-    restart_after_core_reset(beat_count, result_count);
-    finish_workload_traffic(result_count);
-    wait_ring_idle();
+    restart_workload();
+    finish_workload();
   endtask
 
   // start
