@@ -54,6 +54,14 @@ set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
+# scan inputs, south edge
+# Chains 0 to 8 shift on core_clk and chain 9 on ring_clk. The inputs reach
+# only scan pins, which scan_en holds off here, so half a period is ample.
+set_input_delay {*}$core -max 588 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[9]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[9]}]
+
 # resets
 # Both resets are asynchronous at the ports and enter two-stage synchronizers
 # in each domain, so the port paths are bounded to one core period with hold cut.

@@ -12,6 +12,19 @@ sdc = ["constraints/nfa_cluster.func.sdc"]
 name = "shift"
 sdc = ["constraints/nfa_cluster.shift.sdc"]
 
+# While shifting, the tester drives and strobes every port like the scan ports.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# In functional mode the scan inputs reach only scan pins, which scan_en holds off.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+
 [[macro]]
 name = "fakeram7_256x256"
 
