@@ -35,3 +35,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cls_last", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the tile takes no action on a packet's last byte, and no configuration word has bits above 24"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no configuration word has bits above 24, and unlisted bits read 0"
