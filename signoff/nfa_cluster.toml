@@ -41,3 +41,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "while shifting every flop takes its scan input and the tester holds both resets inactive"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each passed through a two-stage synchronizer in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_request_fifo.wr_gray", "u_ring_node.u_request_fifo.rd_gray", "u_ring_node.u_response_fifo.wr_gray", "u_ring_node.u_response_fifo.rd_gray"]
+reason = "Gray-coded pointers of the two crossing FIFOs, each taken through two stages in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_request_fifo.g_entry*", "u_ring_node.u_response_fifo.g_entry*"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows written and held until the read pointer passes them"
