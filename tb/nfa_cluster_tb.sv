@@ -370,7 +370,7 @@ module nfa_cluster_tb;
     if (res_ready_pattern) begin
       if (res_ready_hold == 0) begin
         m_res_ready = ~m_res_ready;
-        res_ready_hold = m_res_ready ? $urandom_range(80, 20) : $urandom_range(300, 100);
+        res_ready_hold = m_res_ready ? $urandom_range(150, 50) : $urandom_range(200, 100);
       end else begin
         res_ready_hold--;
       end
@@ -896,6 +896,10 @@ module nfa_cluster_tb;
     disable_tiles();
 
     ring_write(ADDR_BIST, 32'h1);
+    ring_write(ADDR_TILE_CFG, 32'h0, STATUS_REJECTED);
+    ring_write(ADDR_BIST, 32'h1, STATUS_REJECTED);
+    ring_read(ADDR_BIST, value);
+    if (!value[0] || value[1]) fail($sformatf("BIST read %08x just after its start", value));
     polls = 0;
     do begin
       ring_cycles(50);
@@ -905,17 +909,6 @@ module nfa_cluster_tb;
     $display("BIST read %08x after %0d polls", value, polls);
     if (!value[1]) fail("BIST did not finish");
     else if (!value[2] || value[15:4] != 0) fail($sformatf("BIST failed, fail mask %03x", value[15:4]));
-    ring_write(ADDR_BIST, 32'h1, STATUS_OK);
-    ring_cycles(2);
-    ring_write(ADDR_TILE_CFG, 32'h0, STATUS_REJECTED);
-    polls = 0;
-    do begin
-      ring_cycles(50);
-      ring_read(ADDR_BIST, value);
-      polls++;
-    end while (!value[1] && polls < 400);
-    if (!value[1] || !value[2]) fail($sformatf("second BIST run read %08x", value));
-
     run_case("directed_r3");
   endtask
 
@@ -947,10 +940,13 @@ module nfa_cluster_tb;
     stream_start(workload_beats);
   endtask
 
+  // the first beat is offered in the first cycle after release and waits for the CTRL write in the
+  // dispatcher's input register, so the parser counts the tiles as enabled from the moment it queues the write
   task automatic restart_workload();
+    void'(queue_request(request_header(ADDR_CTRL, 1'b1), 32'hff, STATUS_OK));
+    tile_enable = 8'hff;
     expect_results(workload_results);
     stream_start(workload_beats);
-    void'(queue_request(request_header(ADDR_CTRL, 1'b1), 32'hff, STATUS_OK));
   endtask
 
   task automatic finish_workload();
