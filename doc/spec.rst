@@ -415,12 +415,13 @@ assumes about three lost cycles per packet and tile:
    8 x 256 / (256 + 3) = 7.9 bytes per cycle      (plan)
    8 x 256 / 7 - 256   = 36 lost cycles allowed per packet and tile
 
-The context store needs at least two cycles for each save and each restore,
-one for each beat. At the rated load it serves about eight saves and eight
-restores in every 256 cycles, so it is busy for at least 32 of them, and for
-at least 32 of every 64 cycles on the 64-byte packets of the full-load
-workload. The throughput run measures the rate (``FIGURE
-stream_bytes_per_cycle``).
+The swap controller serves one operation at a time. A restore holds it for
+two cycles and a save for six (the grants, the two cycles to the save beats
+and the two writes), so a swap costs eight cycles. At the rated load the
+store serves about eight swaps in every 256 cycles and is busy for about 64
+of them. On 64-byte packets that all swap, eight swaps would need all 64
+cycles, so the store, and not the tiles, sets the rate of such a workload.
+The throughput run measures the rate (``FIGURE stream_bytes_per_cycle``).
 
 Memories
 --------
