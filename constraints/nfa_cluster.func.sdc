@@ -19,8 +19,12 @@ set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 
 # test mode
-# scan shift is timed in the shift mode, so the enable is held low here
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is timed in the shift mode, so the enable is held low here. The
+# layout flow sets SCAN_EN_FREE to leave it free, so that hold repair also
+# covers the shift paths.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

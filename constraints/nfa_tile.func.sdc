@@ -12,8 +12,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test mode
-# scan shift is timed in the shift mode, so the enable is held low here
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is timed in the shift mode, so the enable is held low here. The
+# layout flow sets SCAN_EN_FREE to leave it free, so that hold repair also
+# covers the shift paths.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set inputs [get_ports {core_rst_n cls_* ctx_rest_* ctx_save_grant ctx_save_beat ctx_save_live res_credit cfg_valid cfg_write cfg_addr* cfg_wdata*}]
