@@ -25,4 +25,875 @@ module nfa_cluster
   output logic [TOP_SCAN_CHAINS-1:0] scan_out
 );
 
+  // resets
+  logic core_rst_sync_n;
+  logic ring_rst_sync_n;
+  logic core_rst_in_ring_n;
+  logic ring_rst_in_core_n;
+  logic tile_rst_n;
+
+  nfa_reset_ctrl u_reset_ctrl (
+    .core_clk           (core_clk),
+    .ring_clk           (ring_clk),
+    .core_rst_n         (core_rst_n),
+    .ring_rst_n         (ring_rst_n),
+    .core_rst_sync_n    (core_rst_sync_n),
+    .ring_rst_sync_n    (ring_rst_sync_n),
+    .core_rst_in_ring_n (core_rst_in_ring_n),
+    .ring_rst_in_core_n (ring_rst_in_core_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    tile_rst_n <= core_rst_sync_n;
+  end
+
+  // ring node and configuration
+  logic         req_valid;
+  logic         req_ready;
+  logic         req_write;
+  logic [15:0]  req_addr;
+  logic [31:0]  req_wdata;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic [1:0]   rsp_status;
+  logic [31:0]  rsp_rdata;
+  logic [NUM_TILES-1:0] tile_enable;
+  logic [NUM_TILES-1:0] tile_drained;
+  logic [NUM_TILES-1:0] tile_bound;
+  logic         flow_reset_valid;
+  logic [FLOW_WIDTH-1:0] flow_reset_flow;
+  logic         flow_reset_done;
+  logic         invalidate_all;
+  logic [NUM_TILES-1:0] class_wr_en;
+  logic [7:0]   class_wr_addr;
+  logic [NUM_STATES-1:0] class_wr_data;
+  logic [NUM_TILES-1:0] tile_cfg_valid;
+  logic         tile_cfg_write;
+  logic [TILE_CFG_ADDR_WIDTH-1:0] tile_cfg_addr;
+  logic [31:0]  tile_cfg_wdata;
+  logic [NUM_TILES*32-1:0] tile_cfg_rdata;
+  logic         bist_start;
+  logic         bist_running;
+  logic         bist_done;
+  logic         bist_pass;
+  logic [11:0]  bist_fail;
+
+  nfa_ring_node u_ring_node (
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_sync_n),
+    .core_rst_in_ring_n (core_rst_in_ring_n),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_ready      (ring_in_ready),
+    .ring_in_data       (ring_in_data),
+    .ring_out_valid     (ring_out_valid),
+    .ring_out_ready     (ring_out_ready),
+    .ring_out_data      (ring_out_data),
+    .core_clk           (core_clk),
+    .core_side_rst_n    (core_rst_sync_n & ring_rst_in_core_n),
+    .req_valid          (req_valid),
+    .req_ready          (req_ready),
+    .req_write          (req_write),
+    .req_addr           (req_addr),
+    .req_wdata          (req_wdata),
+    .rsp_valid          (rsp_valid),
+    .rsp_ready          (rsp_ready),
+    .rsp_status         (rsp_status),
+    .rsp_rdata          (rsp_rdata),
+    .scan_en            (scan_en)
+  );
+
+  nfa_cfg_ctrl u_cfg_ctrl (
+    .clk                (core_clk),
+    .rst_n              (core_rst_sync_n),
+    .ring_rst_in_core_n (ring_rst_in_core_n),
+    .req_valid          (req_valid),
+    .req_ready          (req_ready),
+    .req_write          (req_write),
+    .req_addr           (req_addr),
+    .req_wdata          (req_wdata),
+    .rsp_valid          (rsp_valid),
+    .rsp_ready          (rsp_ready),
+    .rsp_status         (rsp_status),
+    .rsp_rdata          (rsp_rdata),
+    .tile_enable        (tile_enable),
+    .tile_drained       (tile_drained),
+    .tile_bound         (tile_bound),
+    .flow_reset_valid   (flow_reset_valid),
+    .flow_reset_flow    (flow_reset_flow),
+    .flow_reset_done    (flow_reset_done),
+    .invalidate_all     (invalidate_all),
+    .class_wr_en        (class_wr_en),
+    .class_wr_addr      (class_wr_addr),
+    .class_wr_data      (class_wr_data),
+    .tile_cfg_valid     (tile_cfg_valid),
+    .tile_cfg_write     (tile_cfg_write),
+    .tile_cfg_addr      (tile_cfg_addr),
+    .tile_cfg_wdata     (tile_cfg_wdata),
+    .tile_cfg_rdata     (tile_cfg_rdata),
+    .bist_start         (bist_start),
+    .bist_running       (bist_running),
+    .bist_done          (bist_done),
+    .bist_pass          (bist_pass),
+    .bist_fail          (bist_fail),
+    .scan_en            (scan_en)
+  );
+
+  // memory bist
+  logic        bist_active;
+  logic        bist_ce;
+  logic        bist_we;
+  logic [7:0]  bist_addr;
+  logic        bist_wdata;
+  logic        bist_check;
+  logic        bist_expect;
+  logic [11:0] bist_mismatch;
+
+  nfa_mbist u_mbist (
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .start         (bist_start),
+    .running       (bist_running),
+    .done          (bist_done),
+    .pass          (bist_pass),
+    .fail          (bist_fail),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch)
+  );
+
+  // dispatcher and beat fifos
+  logic [NUM_TILES-1:0]         fifo_valid;
+  logic [NUM_TILES-1:0][63:0]   fifo_data;
+  logic [NUM_TILES-1:0][2:0]    fifo_size;
+  logic [NUM_TILES-1:0]         fifo_last;
+  logic [NUM_TILES-1:0]         fifo_swap;
+  logic [NUM_TILES-1:0]         fifo_pop;
+  logic [NUM_TILES-1:0]         exchange;
+  logic [NUM_TILES-1:0]         issue_idle;
+  logic [NUM_TILES-1:0]         tile_busy;
+  logic [NUM_TILES-1:0]         tile_active;
+  logic [NUM_TILES-1:0]         rest_req;
+  logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] rest_flow;
+  logic [NUM_TILES-1:0]         save_req;
+  logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] save_flow;
+  logic [NUM_TILES-1:0]         save_live;
+  logic [NUM_TILES-1:0]         rest_start;
+  logic [NUM_TILES-1:0]         save_start;
+  logic [NUM_TILES-1:0]         save_done;
+  logic                         valid_clear;
+  logic [FLOW_WIDTH-1:0]        valid_clear_flow;
+
+  nfa_dispatch u_dispatch (
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tkeep     (s_axis_tkeep),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tuser     (s_axis_tuser),
+    .fifo_valid       (fifo_valid),
+    .fifo_data        (fifo_data),
+    .fifo_size        (fifo_size),
+    .fifo_last        (fifo_last),
+    .fifo_swap        (fifo_swap),
+    .fifo_pop         (fifo_pop),
+    .exchange         (exchange),
+    .issue_idle       (issue_idle),
+    .tile_busy        (tile_busy),
+    .tile_active      (tile_active),
+    .rest_req         (rest_req),
+    .rest_flow        (rest_flow),
+    .save_req         (save_req),
+    .save_flow        (save_flow),
+    .save_live        (save_live),
+    .rest_start       (rest_start),
+    .save_start       (save_start),
+    .save_done        (save_done),
+    .tile_enable      (tile_enable),
+    .tile_drained     (tile_drained),
+    .tile_bound       (tile_bound),
+    .flow_reset_valid (flow_reset_valid),
+    .flow_reset_flow  (flow_reset_flow),
+    .flow_reset_done  (flow_reset_done),
+    .valid_clear      (valid_clear),
+    .valid_clear_flow (valid_clear_flow)
+  );
+
+  // byte issue and class memories
+  logic [NUM_TILES-1:0]                 cls_rd_en;
+  logic [NUM_TILES-1:0][7:0]            cls_rd_addr;
+  logic [NUM_TILES-1:0][NUM_STATES-1:0] cls_row;
+  logic [NUM_TILES-1:0]                 cls_valid;
+  logic [NUM_TILES-1:0]                 cls_first;
+  logic [NUM_TILES-1:0]                 cls_last;
+  logic [NUM_TILES-1:0]                 res_full;
+
+  nfa_byte_issue u_byte_issue0 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .fifo_valid  (fifo_valid[0]),
+    .fifo_data   (fifo_data[0]),
+    .fifo_size   (fifo_size[0]),
+    .fifo_last   (fifo_last[0]),
+    .fifo_swap   (fifo_swap[0]),
+    .fifo_pop    (fifo_pop[0]),
+    .rest_sent   (rest_start[0]),
+    .res_full    (res_full[0]),
+    .exchange    (exchange[0]),
+    .idle        (issue_idle[0]),
+    .cls_rd_en   (cls_rd_en[0]),
+    .cls_rd_addr (cls_rd_addr[0]),
+    .cls_valid   (cls_valid[0]),
+    .cls_first   (cls_first[0]),
+    .cls_last    (cls_last[0])
+  );
+
+  nfa_byte_issue u_byte_issue1 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .fifo_valid  (fifo_valid[1]),
+    .fifo_data   (fifo_data[1]),
+    .fifo_size   (fifo_size[1]),
+    .fifo_last   (fifo_last[1]),
+    .fifo_swap   (fifo_swap[1]),
+    .fifo_pop    (fifo_pop[1]),
+    .rest_sent   (rest_start[1]),
+    .res_full    (res_full[1]),
+    .exchange    (exchange[1]),
+    .idle        (issue_idle[1]),
+    .cls_rd_en   (cls_rd_en[1]),
+    .cls_rd_addr (cls_rd_addr[1]),
+    .cls_valid   (cls_valid[1]),
+    .cls_first   (cls_first[1]),
+    .cls_last    (cls_last[1])
+  );
+
+  nfa_byte_issue u_byte_issue2 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .fifo_valid  (fifo_valid[2]),
+    .fifo_data   (fifo_data[2]),
+    .fifo_size   (fifo_size[2]),
+    .fifo_last   (fifo_last[2]),
+    .fifo_swap   (fifo_swap[2]),
+    .fifo_pop    (fifo_pop[2]),
+    .rest_sent   (rest_start[2]),
+    .res_full    (res_full[2]),
+    .exchange    (exchange[2]),
+    .idle        (issue_idle[2]),
+    .cls_rd_en   (cls_rd_en[2]),
+    .cls_rd_addr (cls_rd_addr[2]),
+    .cls_valid   (cls_valid[2]),
+    .cls_first   (cls_first[2]),
+    .cls_last    (cls_last[2])
+  );
+
+  nfa_byte_issue u_byte_issue3 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .fifo_valid  (fifo_valid[3]),
+    .fifo_data   (fifo_data[3]),
+    .fifo_size   (fifo_size[3]),
+    .fifo_last   (fifo_last[3]),
+    .fifo_swap   (fifo_swap[3]),
+    .fifo_pop    (fifo_pop[3]),
+    .rest_sent   (rest_start[3]),
+    .res_full    (res_full[3]),
+    .exchange    (exchange[3]),
+    .idle        (issue_idle[3]),
+    .cls_rd_en   (cls_rd_en[3]),
+    .cls_rd_addr (cls_rd_addr[3]),
+    .cls_valid   (cls_valid[3]),
+    .cls_first   (cls_first[3]),
+    .cls_last    (cls_last[3])
+  );
+
+  nfa_byte_issue u_byte_issue4 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .fifo_valid  (fifo_valid[4]),
+    .fifo_data   (fifo_data[4]),
+    .fifo_size   (fifo_size[4]),
+    .fifo_last   (fifo_last[4]),
+    .fifo_swap   (fifo_swap[4]),
+    .fifo_pop    (fifo_pop[4]),
+    .rest_sent   (rest_start[4]),
+    .res_full    (res_full[4]),
+    .exchange    (exchange[4]),
+    .idle        (issue_idle[4]),
+    .cls_rd_en   (cls_rd_en[4]),
+    .cls_rd_addr (cls_rd_addr[4]),
+    .cls_valid   (cls_valid[4]),
+    .cls_first   (cls_first[4]),
+    .cls_last    (cls_last[4])
+  );
+
+  nfa_byte_issue u_byte_issue5 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .fifo_valid  (fifo_valid[5]),
+    .fifo_data   (fifo_data[5]),
+    .fifo_size   (fifo_size[5]),
+    .fifo_last   (fifo_last[5]),
+    .fifo_swap   (fifo_swap[5]),
+    .fifo_pop    (fifo_pop[5]),
+    .rest_sent   (rest_start[5]),
+    .res_full    (res_full[5]),
+    .exchange    (exchange[5]),
+    .idle        (issue_idle[5]),
+    .cls_rd_en   (cls_rd_en[5]),
+    .cls_rd_addr (cls_rd_addr[5]),
+    .cls_valid   (cls_valid[5]),
+    .cls_first   (cls_first[5]),
+    .cls_last    (cls_last[5])
+  );
+
+  nfa_byte_issue u_byte_issue6 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .fifo_valid  (fifo_valid[6]),
+    .fifo_data   (fifo_data[6]),
+    .fifo_size   (fifo_size[6]),
+    .fifo_last   (fifo_last[6]),
+    .fifo_swap   (fifo_swap[6]),
+    .fifo_pop    (fifo_pop[6]),
+    .rest_sent   (rest_start[6]),
+    .res_full    (res_full[6]),
+    .exchange    (exchange[6]),
+    .idle        (issue_idle[6]),
+    .cls_rd_en   (cls_rd_en[6]),
+    .cls_rd_addr (cls_rd_addr[6]),
+    .cls_valid   (cls_valid[6]),
+    .cls_first   (cls_first[6]),
+    .cls_last    (cls_last[6])
+  );
+
+  nfa_byte_issue u_byte_issue7 (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .fifo_valid  (fifo_valid[7]),
+    .fifo_data   (fifo_data[7]),
+    .fifo_size   (fifo_size[7]),
+    .fifo_last   (fifo_last[7]),
+    .fifo_swap   (fifo_swap[7]),
+    .fifo_pop    (fifo_pop[7]),
+    .rest_sent   (rest_start[7]),
+    .res_full    (res_full[7]),
+    .exchange    (exchange[7]),
+    .idle        (issue_idle[7]),
+    .cls_rd_en   (cls_rd_en[7]),
+    .cls_rd_addr (cls_rd_addr[7]),
+    .cls_valid   (cls_valid[7]),
+    .cls_first   (cls_first[7]),
+    .cls_last    (cls_last[7])
+  );
+
+  nfa_class_mem u_cls_mem0 (
+    .clk           (core_clk),
+    .rd_en         (cls_rd_en[0]),
+    .rd_addr       (cls_rd_addr[0]),
+    .rd_data       (cls_row[0]),
+    .wr_en         (class_wr_en[0]),
+    .wr_addr       (class_wr_addr),
+    .wr_data       (class_wr_data),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[0])
+  );
+
+  nfa_class_mem u_cls_mem1 (
+    .clk           (core_clk),
+    .rd_en         (cls_rd_en[1]),
+    .rd_addr       (cls_rd_addr[1]),
+    .rd_data       (cls_row[1]),
+    .wr_en         (class_wr_en[1]),
+    .wr_addr       (class_wr_addr),
+    .wr_data       (class_wr_data),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[1])
+  );
+
+  nfa_class_mem u_cls_mem2 (
+    .clk           (core_clk),
+    .rd_en         (cls_rd_en[2]),
+    .rd_addr       (cls_rd_addr[2]),
+    .rd_data       (cls_row[2]),
+    .wr_en         (class_wr_en[2]),
+    .wr_addr       (class_wr_addr),
+    .wr_data       (class_wr_data),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[2])
+  );
+
+  nfa_class_mem u_cls_mem3 (
+    .clk           (core_clk),
+    .rd_en         (cls_rd_en[3]),
+    .rd_addr       (cls_rd_addr[3]),
+    .rd_data       (cls_row[3]),
+    .wr_en         (class_wr_en[3]),
+    .wr_addr       (class_wr_addr),
+    .wr_data       (class_wr_data),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[3])
+  );
+
+  nfa_class_mem u_cls_mem4 (
+    .clk           (core_clk),
+    .rd_en         (cls_rd_en[4]),
+    .rd_addr       (cls_rd_addr[4]),
+    .rd_data       (cls_row[4]),
+    .wr_en         (class_wr_en[4]),
+    .wr_addr       (class_wr_addr),
+    .wr_data       (class_wr_data),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[4])
+  );
+
+  nfa_class_mem u_cls_mem5 (
+    .clk           (core_clk),
+    .rd_en         (cls_rd_en[5]),
+    .rd_addr       (cls_rd_addr[5]),
+    .rd_data       (cls_row[5]),
+    .wr_en         (class_wr_en[5]),
+    .wr_addr       (class_wr_addr),
+    .wr_data       (class_wr_data),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[5])
+  );
+
+  nfa_class_mem u_cls_mem6 (
+    .clk           (core_clk),
+    .rd_en         (cls_rd_en[6]),
+    .rd_addr       (cls_rd_addr[6]),
+    .rd_data       (cls_row[6]),
+    .wr_en         (class_wr_en[6]),
+    .wr_addr       (class_wr_addr),
+    .wr_data       (class_wr_data),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[6])
+  );
+
+  nfa_class_mem u_cls_mem7 (
+    .clk           (core_clk),
+    .rd_en         (cls_rd_en[7]),
+    .rd_addr       (cls_rd_addr[7]),
+    .rd_data       (cls_row[7]),
+    .wr_en         (class_wr_en[7]),
+    .wr_addr       (class_wr_addr),
+    .wr_data       (class_wr_data),
+    .bist_active   (bist_active),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[7])
+  );
+
+  // swap controller and context store
+  logic [NUM_TILES-1:0]                     ctx_rest_valid;
+  logic                                     ctx_rest_beat;
+  logic [FLOW_WIDTH-1:0]                    ctx_rest_flow;
+  logic [CTX_BEAT_WIDTH-1:0]                ctx_rest_data;
+  logic [NUM_TILES-1:0]                     ctx_save_grant;
+  logic                                     ctx_save_beat;
+  logic                                     ctx_save_live;
+  logic [NUM_TILES-1:0][CTX_BEAT_WIDTH-1:0] ctx_save_data;
+  logic [NUM_TILES-1:0]                     save_gate;
+  logic                                     pair_a_ce;
+  logic                                     pair_a_we;
+  logic [FLOW_WIDTH-1:0]                    pair_a_addr;
+  logic                                     pair_b_ce;
+  logic                                     pair_b_we;
+  logic [FLOW_WIDTH-1:0]                    pair_b_addr;
+  logic                                     rest_init;
+  logic [FLOW_WIDTH-1:0]                    lookup_flow;
+  logic                                     lookup_valid;
+  logic                                     valid_set;
+  logic [FLOW_WIDTH-1:0]                    valid_set_flow;
+
+  nfa_swap_ctrl u_swap_ctrl (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .rest_req       (rest_req),
+    .rest_flow      (rest_flow),
+    .save_req       (save_req),
+    .save_flow      (save_flow),
+    .save_live      (save_live),
+    .rest_start     (rest_start),
+    .save_start     (save_start),
+    .save_done      (save_done),
+    .ctx_rest_valid (ctx_rest_valid),
+    .ctx_rest_beat  (ctx_rest_beat),
+    .ctx_rest_flow  (ctx_rest_flow),
+    .ctx_save_grant (ctx_save_grant),
+    .ctx_save_beat  (ctx_save_beat),
+    .ctx_save_live  (ctx_save_live),
+    .save_gate      (save_gate),
+    .pair_a_ce      (pair_a_ce),
+    .pair_a_we      (pair_a_we),
+    .pair_a_addr    (pair_a_addr),
+    .pair_b_ce      (pair_b_ce),
+    .pair_b_we      (pair_b_we),
+    .pair_b_addr    (pair_b_addr),
+    .rest_init      (rest_init),
+    .lookup_flow    (lookup_flow),
+    .lookup_valid   (lookup_valid),
+    .valid_set      (valid_set),
+    .valid_set_flow (valid_set_flow)
+  );
+
+  nfa_ctx_store u_ctx_store (
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
+    .save_data        (ctx_save_data),
+    .save_gate        (save_gate),
+    .pair_a_ce        (pair_a_ce),
+    .pair_a_we        (pair_a_we),
+    .pair_a_addr      (pair_a_addr),
+    .pair_b_ce        (pair_b_ce),
+    .pair_b_we        (pair_b_we),
+    .pair_b_addr      (pair_b_addr),
+    .rest_beat        (ctx_rest_beat),
+    .rest_init        (rest_init),
+    .rest_flow        (ctx_rest_flow),
+    .rest_data        (ctx_rest_data),
+    .lookup_flow      (lookup_flow),
+    .lookup_valid     (lookup_valid),
+    .valid_set        (valid_set),
+    .valid_set_flow   (valid_set_flow),
+    .valid_clear      (valid_clear),
+    .valid_clear_flow (valid_clear_flow),
+    .invalidate_all   (invalidate_all),
+    .bist_active      (bist_active),
+    .bist_ce          (bist_ce),
+    .bist_we          (bist_we),
+    .bist_addr        (bist_addr),
+    .bist_wdata       (bist_wdata),
+    .bist_check       (bist_check),
+    .bist_expect      (bist_expect),
+    .bist_mismatch    (bist_mismatch[11:8])
+  );
+
+  // results
+  logic [NUM_TILES-1:0]       res_valid;
+  logic [NUM_TILES-1:0][31:0] res_data;
+  logic [NUM_TILES-1:0]       res_credit;
+
+  nfa_result_arb u_result_arb (
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .res_credit  (res_credit),
+    .m_res_valid (m_res_valid),
+    .m_res_ready (m_res_ready),
+    .m_res_data  (m_res_data)
+  );
+
+  // tiles, each with its two scan segments in series
+  logic [NUM_TILES-1:0] tile_scan_link;
+
+  assign tile_active = cls_valid | ctx_rest_valid | ctx_save_grant;
+  assign scan_out[TOP_SCAN_CHAINS-1:NUM_TILES] = '0;
+
+  nfa_tile u_tile0 (
+    .core_clk       (core_clk),
+    .core_rst_n     (tile_rst_n),
+    .cls_valid      (cls_valid[0]),
+    .cls_first      (cls_first[0]),
+    .cls_last       (cls_last[0]),
+    .cls_row        (cls_row[0]),
+    .ctx_rest_valid (ctx_rest_valid[0]),
+    .ctx_rest_beat  (ctx_rest_beat),
+    .ctx_rest_flow  (ctx_rest_flow),
+    .ctx_rest_data  (ctx_rest_data),
+    .ctx_save_grant (ctx_save_grant[0]),
+    .ctx_save_beat  (ctx_save_beat),
+    .ctx_save_live  (ctx_save_live),
+    .ctx_save_data  (ctx_save_data[0]),
+    .res_valid      (res_valid[0]),
+    .res_credit     (res_credit[0]),
+    .res_data       (res_data[0]),
+    .res_full       (res_full[0]),
+    .cfg_valid      (tile_cfg_valid[0]),
+    .cfg_write      (tile_cfg_write),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_cfg_rdata[31:0]),
+    .tile_busy      (tile_busy[0]),
+    .scan_en        (scan_en),
+    .scan_in        ({tile_scan_link[0], scan_in[0]}),
+    .scan_out       ({scan_out[0], tile_scan_link[0]})
+  );
+
+  nfa_tile u_tile1 (
+    .core_clk       (core_clk),
+    .core_rst_n     (tile_rst_n),
+    .cls_valid      (cls_valid[1]),
+    .cls_first      (cls_first[1]),
+    .cls_last       (cls_last[1]),
+    .cls_row        (cls_row[1]),
+    .ctx_rest_valid (ctx_rest_valid[1]),
+    .ctx_rest_beat  (ctx_rest_beat),
+    .ctx_rest_flow  (ctx_rest_flow),
+    .ctx_rest_data  (ctx_rest_data),
+    .ctx_save_grant (ctx_save_grant[1]),
+    .ctx_save_beat  (ctx_save_beat),
+    .ctx_save_live  (ctx_save_live),
+    .ctx_save_data  (ctx_save_data[1]),
+    .res_valid      (res_valid[1]),
+    .res_credit     (res_credit[1]),
+    .res_data       (res_data[1]),
+    .res_full       (res_full[1]),
+    .cfg_valid      (tile_cfg_valid[1]),
+    .cfg_write      (tile_cfg_write),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_cfg_rdata[63:32]),
+    .tile_busy      (tile_busy[1]),
+    .scan_en        (scan_en),
+    .scan_in        ({tile_scan_link[1], scan_in[1]}),
+    .scan_out       ({scan_out[1], tile_scan_link[1]})
+  );
+
+  nfa_tile u_tile2 (
+    .core_clk       (core_clk),
+    .core_rst_n     (tile_rst_n),
+    .cls_valid      (cls_valid[2]),
+    .cls_first      (cls_first[2]),
+    .cls_last       (cls_last[2]),
+    .cls_row        (cls_row[2]),
+    .ctx_rest_valid (ctx_rest_valid[2]),
+    .ctx_rest_beat  (ctx_rest_beat),
+    .ctx_rest_flow  (ctx_rest_flow),
+    .ctx_rest_data  (ctx_rest_data),
+    .ctx_save_grant (ctx_save_grant[2]),
+    .ctx_save_beat  (ctx_save_beat),
+    .ctx_save_live  (ctx_save_live),
+    .ctx_save_data  (ctx_save_data[2]),
+    .res_valid      (res_valid[2]),
+    .res_credit     (res_credit[2]),
+    .res_data       (res_data[2]),
+    .res_full       (res_full[2]),
+    .cfg_valid      (tile_cfg_valid[2]),
+    .cfg_write      (tile_cfg_write),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_cfg_rdata[95:64]),
+    .tile_busy      (tile_busy[2]),
+    .scan_en        (scan_en),
+    .scan_in        ({tile_scan_link[2], scan_in[2]}),
+    .scan_out       ({scan_out[2], tile_scan_link[2]})
+  );
+
+  nfa_tile u_tile3 (
+    .core_clk       (core_clk),
+    .core_rst_n     (tile_rst_n),
+    .cls_valid      (cls_valid[3]),
+    .cls_first      (cls_first[3]),
+    .cls_last       (cls_last[3]),
+    .cls_row        (cls_row[3]),
+    .ctx_rest_valid (ctx_rest_valid[3]),
+    .ctx_rest_beat  (ctx_rest_beat),
+    .ctx_rest_flow  (ctx_rest_flow),
+    .ctx_rest_data  (ctx_rest_data),
+    .ctx_save_grant (ctx_save_grant[3]),
+    .ctx_save_beat  (ctx_save_beat),
+    .ctx_save_live  (ctx_save_live),
+    .ctx_save_data  (ctx_save_data[3]),
+    .res_valid      (res_valid[3]),
+    .res_credit     (res_credit[3]),
+    .res_data       (res_data[3]),
+    .res_full       (res_full[3]),
+    .cfg_valid      (tile_cfg_valid[3]),
+    .cfg_write      (tile_cfg_write),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_cfg_rdata[127:96]),
+    .tile_busy      (tile_busy[3]),
+    .scan_en        (scan_en),
+    .scan_in        ({tile_scan_link[3], scan_in[3]}),
+    .scan_out       ({scan_out[3], tile_scan_link[3]})
+  );
+
+  nfa_tile u_tile4 (
+    .core_clk       (core_clk),
+    .core_rst_n     (tile_rst_n),
+    .cls_valid      (cls_valid[4]),
+    .cls_first      (cls_first[4]),
+    .cls_last       (cls_last[4]),
+    .cls_row        (cls_row[4]),
+    .ctx_rest_valid (ctx_rest_valid[4]),
+    .ctx_rest_beat  (ctx_rest_beat),
+    .ctx_rest_flow  (ctx_rest_flow),
+    .ctx_rest_data  (ctx_rest_data),
+    .ctx_save_grant (ctx_save_grant[4]),
+    .ctx_save_beat  (ctx_save_beat),
+    .ctx_save_live  (ctx_save_live),
+    .ctx_save_data  (ctx_save_data[4]),
+    .res_valid      (res_valid[4]),
+    .res_credit     (res_credit[4]),
+    .res_data       (res_data[4]),
+    .res_full       (res_full[4]),
+    .cfg_valid      (tile_cfg_valid[4]),
+    .cfg_write      (tile_cfg_write),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_cfg_rdata[159:128]),
+    .tile_busy      (tile_busy[4]),
+    .scan_en        (scan_en),
+    .scan_in        ({tile_scan_link[4], scan_in[4]}),
+    .scan_out       ({scan_out[4], tile_scan_link[4]})
+  );
+
+  nfa_tile u_tile5 (
+    .core_clk       (core_clk),
+    .core_rst_n     (tile_rst_n),
+    .cls_valid      (cls_valid[5]),
+    .cls_first      (cls_first[5]),
+    .cls_last       (cls_last[5]),
+    .cls_row        (cls_row[5]),
+    .ctx_rest_valid (ctx_rest_valid[5]),
+    .ctx_rest_beat  (ctx_rest_beat),
+    .ctx_rest_flow  (ctx_rest_flow),
+    .ctx_rest_data  (ctx_rest_data),
+    .ctx_save_grant (ctx_save_grant[5]),
+    .ctx_save_beat  (ctx_save_beat),
+    .ctx_save_live  (ctx_save_live),
+    .ctx_save_data  (ctx_save_data[5]),
+    .res_valid      (res_valid[5]),
+    .res_credit     (res_credit[5]),
+    .res_data       (res_data[5]),
+    .res_full       (res_full[5]),
+    .cfg_valid      (tile_cfg_valid[5]),
+    .cfg_write      (tile_cfg_write),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_cfg_rdata[191:160]),
+    .tile_busy      (tile_busy[5]),
+    .scan_en        (scan_en),
+    .scan_in        ({tile_scan_link[5], scan_in[5]}),
+    .scan_out       ({scan_out[5], tile_scan_link[5]})
+  );
+
+  nfa_tile u_tile6 (
+    .core_clk       (core_clk),
+    .core_rst_n     (tile_rst_n),
+    .cls_valid      (cls_valid[6]),
+    .cls_first      (cls_first[6]),
+    .cls_last       (cls_last[6]),
+    .cls_row        (cls_row[6]),
+    .ctx_rest_valid (ctx_rest_valid[6]),
+    .ctx_rest_beat  (ctx_rest_beat),
+    .ctx_rest_flow  (ctx_rest_flow),
+    .ctx_rest_data  (ctx_rest_data),
+    .ctx_save_grant (ctx_save_grant[6]),
+    .ctx_save_beat  (ctx_save_beat),
+    .ctx_save_live  (ctx_save_live),
+    .ctx_save_data  (ctx_save_data[6]),
+    .res_valid      (res_valid[6]),
+    .res_credit     (res_credit[6]),
+    .res_data       (res_data[6]),
+    .res_full       (res_full[6]),
+    .cfg_valid      (tile_cfg_valid[6]),
+    .cfg_write      (tile_cfg_write),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_cfg_rdata[223:192]),
+    .tile_busy      (tile_busy[6]),
+    .scan_en        (scan_en),
+    .scan_in        ({tile_scan_link[6], scan_in[6]}),
+    .scan_out       ({scan_out[6], tile_scan_link[6]})
+  );
+
+  nfa_tile u_tile7 (
+    .core_clk       (core_clk),
+    .core_rst_n     (tile_rst_n),
+    .cls_valid      (cls_valid[7]),
+    .cls_first      (cls_first[7]),
+    .cls_last       (cls_last[7]),
+    .cls_row        (cls_row[7]),
+    .ctx_rest_valid (ctx_rest_valid[7]),
+    .ctx_rest_beat  (ctx_rest_beat),
+    .ctx_rest_flow  (ctx_rest_flow),
+    .ctx_rest_data  (ctx_rest_data),
+    .ctx_save_grant (ctx_save_grant[7]),
+    .ctx_save_beat  (ctx_save_beat),
+    .ctx_save_live  (ctx_save_live),
+    .ctx_save_data  (ctx_save_data[7]),
+    .res_valid      (res_valid[7]),
+    .res_credit     (res_credit[7]),
+    .res_data       (res_data[7]),
+    .res_full       (res_full[7]),
+    .cfg_valid      (tile_cfg_valid[7]),
+    .cfg_write      (tile_cfg_write),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_cfg_rdata[255:224]),
+    .tile_busy      (tile_busy[7]),
+    .scan_en        (scan_en),
+    .scan_in        ({tile_scan_link[7], scan_in[7]}),
+    .scan_out       ({scan_out[7], tile_scan_link[7]})
+  );
+
 endmodule
