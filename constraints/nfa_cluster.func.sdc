@@ -58,13 +58,19 @@ set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
-# scan inputs, south edge
-# Chains 0 to 8 shift on core_clk and chain 9 on ring_clk. The inputs reach
-# only scan pins, which scan_en holds off here, so half a period is ample.
-set_input_delay {*}$core -max 588 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+# scan ports, south edge
+# Chains 0 to 8 shift on core_clk and chain 9 on ring_clk. The chains carry
+# no functional data, so each side gets half a period.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max 588 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 588 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[9]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[9]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[9]}]
 
 # resets
 # Both resets are asynchronous at the ports and enter two-stage synchronizers
@@ -81,7 +87,3 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-
-# scan outputs
-# the chains carry data only while scan_en is high, which the shift mode times
-set_false_path -to [get_ports scan_out*]

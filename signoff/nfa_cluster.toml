@@ -1,6 +1,9 @@
 include = "signoff/nfa_cluster.limits.toml"
 design = "design.json"
 
+[vars]
+tile_views = "build/flow/results/asap7/nfa_tile/base"
+
 [files]
 synth = "build/synth/nfa_cluster/nfa_cluster.v"
 
@@ -19,11 +22,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# In functional mode the scan inputs reach only scan pins, which scan_en holds off.
+# In functional mode the chains carry no data, so each side of a scan port
+# gets half a core period.
 [[timing.port]]
-name = "scan_in*"
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -33,8 +38,8 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "nfa_tile"
-lef = "build/flow/results/asap7/nfa_tile/base/nfa_tile.lef"
-lib = { slow = "build/flow/results/asap7/nfa_tile/base/nfa_tile.lib" }
+lef = "$tile_views/nfa_tile.lef"
+lib = { slow = "$tile_views/nfa_tile.lib", typical = "$tile_views/nfa_tile_typical.lib", fast = "$tile_views/nfa_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
