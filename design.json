@@ -54,7 +54,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/nfa_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x128"],
+  "macros": ["fakeram7_256x256", "fakeram_256x128", "nfa_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/nfa_cluster/config.mk", "sdc": ["constraints/nfa_cluster.func.sdc"]},
   "goal": {"figure": "bench_stream_bytes_per_cycle", "claimed": null},
