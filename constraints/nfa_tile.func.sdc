@@ -20,7 +20,7 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 }
 
 # drivers and loads
-set inputs [get_ports {core_rst_n cls_* ctx_rest_* ctx_save_grant ctx_save_beat ctx_save_live res_credit cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set inputs [get_ports {core_rst_n cls_* ctx_rest_* ctx_save_grant ctx_save_beat ctx_save_live res_credit cfg_valid cfg_write cfg_addr* cfg_wdata* scan_in*}]
 set outputs [get_ports {ctx_save_data* res_valid res_data* res_full cfg_rdata* tile_busy scan_out*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 $outputs
