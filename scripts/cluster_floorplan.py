@@ -241,6 +241,9 @@ def main():
         out.write(f"export DIE_AREA = 0 0 {die_width} {die_height}\n")
         out.write(f"export CORE_AREA = {margin} {margin} {round(margin + core_width, 4)} "
                   f"{round(margin + core_height, 4)}\n")
+        # the west strip's chain collects the core-domain flops nearer to it than to any tile
+        out.write(f"export SCAN_CHAIN_ANCHORS = {settings['FLOORPLAN_WEST_CHAIN']} "
+                  f"{round(margin + west_strip / 2, 3)} {round(spine_y + spine / 2, 3)}\n")
 
     with open(args.macros, "w") as out:
         for name, x, y, orient in placements:

@@ -118,25 +118,31 @@ foreach root [lsort -unique $chain_clocks] {
   set chains [lsearch -all $chain_clocks $root]
   set flops [lsort -real -index 1 [dict get $domains $root]]
 
-  # share the domain's flops: by nearest anchor where every chain has one,
-  # else in equal slices from west to east
+  # Share the domain's flops equally: nearest anchor first where every chain
+  # has one, so that each chain takes its share from around its anchor, else
+  # in slices from west to east.
   set members {}
+  set share [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
   if {[llength $chains] > 1 && [llength [lmap chain $chains {expr {[dict exists $anchors $chain] ? 1 : [continue]}}]] == [llength $chains]} {
+    set pairs {}
     foreach flop $flops {
       lassign $flop inst x y
-      set best ""
       foreach chain $chains {
         lassign [dict get $anchors $chain] ax ay
-        set distance [expr {abs($x - $ax) + abs($y - $ay)}]
-        if {$best eq "" || $distance < $nearest} {
-          set best $chain
-          set nearest $distance
-        }
+        lappend pairs [list [expr {abs($x - $ax) + abs($y - $ay)}] $chain $flop]
       }
-      dict lappend members $best $flop
+    }
+    set taken {}
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance chain flop
+      set inst [lindex $flop 0]
+      if {[dict exists $taken $inst] || ([dict exists $members $chain] && [llength [dict get $members $chain]] >= $share)} {
+        continue
+      }
+      dict set taken $inst 1
+      dict lappend members $chain $flop
     }
   } else {
-    set share [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
     foreach chain $chains {
       set index [lsearch $chains $chain]
       dict set members $chain [lrange $flops [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]

@@ -63,5 +63,6 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk
 export SCAN_SYNC_FIRST = *stage1*
+export FLOORPLAN_WEST_CHAIN = 8
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_ENABLE_MAX_FANOUT = 64
