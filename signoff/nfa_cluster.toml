@@ -36,6 +36,9 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x128"
 
+# The tile's timing views are written one corner to a session, from its
+# functional constraints without the set_driving_cell line, which would
+# otherwise add the driver's delay to every arc.
 [[macro]]
 name = "nfa_tile"
 lef = "$tile_views/nfa_tile.lef"
