@@ -301,7 +301,8 @@ module nfa_dispatch
     end
   end
 
-  assign dispatch = head_valid & (|target) & ~(|(target & fifo_full));
+  // a full FIFO whose head leaves in this cycle takes the beat
+  assign dispatch = head_valid & (|target) & ~(|(target & fifo_full & ~fifo_pop));
   assign push = target & {NUM_TILES{dispatch}};
   assign push_swap = new_binding;
 

@@ -43,7 +43,9 @@ module nfa_swap_ctrl
   logic [FLOW_WIDTH-1:0] op_flow;
   logic [NUM_TILES-1:0]  last_tile;
 
-  // saves go before restores, tiles round robin
+  // restores first, so that they overlap the drain of the previous packet,
+  // except into a tile whose own shadow save still waits
+  logic [NUM_TILES-1:0]  ready_restore;
   logic [NUM_TILES-1:0]  candidates;
   logic [NUM_TILES-1:0]  pick;
   logic                  start_save;
@@ -51,7 +53,8 @@ module nfa_swap_ctrl
   logic [FLOW_WIDTH-1:0] pick_save_flow;
   logic                  pick_save_live;
 
-  assign candidates = (|save_req) ? save_req : rest_req;
+  assign ready_restore = rest_req & ~save_req;
+  assign candidates = (|ready_restore) ? ready_restore : save_req;
 
   always_comb begin
     logic found;
@@ -67,8 +70,8 @@ module nfa_swap_ctrl
     end
   end
 
-  assign start_save = (op == IDLE) & (|save_req);
-  assign start_restore = (op == IDLE) & ~(|save_req) & (|rest_req);
+  assign start_restore = (op == IDLE) & (|ready_restore);
+  assign start_save = (op == IDLE) & ~(|ready_restore) & (|save_req);
 
   always_comb begin
     lookup_flow = '0;
