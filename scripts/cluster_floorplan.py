@@ -174,6 +174,7 @@ def main():
     context_pair = 2 * context_width + pin_gap
     centre_line = margin + west_strip + (columns // 2) * pitch - channel / 2
     memory_boxes = []
+    pin_gaps = {}
     for column in range(columns):
         x = margin + west_strip + column * pitch
         pair = None
@@ -191,10 +192,15 @@ def main():
         placements.append((west, start, memory_y, "MY"))
         placements.append((east, up(start + class_width + pin_gap, SITE_WIDTH), memory_y, "R0"))
         memory_boxes.append((start, start + pair_width))
+        pin_gaps[column] = (start + class_width + halo, memory_y, start + class_width + pin_gap - halo,
+                            memory_y + memory_height)
         if pair:
             placements.append((pair[0], context_start, memory_y, "MY"))
             placements.append((pair[1], up(context_start + context_width + pin_gap, SITE_WIDTH), memory_y, "R0"))
             memory_boxes.append((context_start, context_start + context_pair))
+            pin_gaps.setdefault("centre", []).append(
+                (context_start + context_width + halo, memory_y, context_start + context_width + pin_gap - halo,
+                 memory_y + memory_height))
 
     memory_boxes.sort()
     for (_, end), (start, _) in zip(memory_boxes, memory_boxes[1:]):
@@ -216,6 +222,26 @@ def main():
         blockages.append(("soft", x0, north_y, x1, north_y + tile_height))
         blockages.append(("soft", x0, spine_y, x1, spine_y + mouth))
         blockages.append(("soft", x0, north_y - mouth, x1, north_y))
+
+    # regions
+    # Each column's byte issue and beat FIFOs stand in its class pair's gap,
+    # the swap controller, context store and BIST engine in the gaps of the
+    # context pairs, and the result arbiter with the rest of the west-end
+    # units in the west strip. Left alone, the placer pulls the first two
+    # groups to the stream pins and the arbiter to the far end of the spine.
+    def name_pattern(unit, index=None):
+        text = re.escape(unit if index is None else unit.replace("%", str(index)))
+        return "^" + text.replace(r"\[", r"\\\[").replace(r"\]", r"\\\]") + r"\."
+    regions = []
+    for column in range(columns):
+        patterns = [name_pattern(unit, index) for unit in settings["FLOORPLAN_COLUMN_UNITS"].split()
+                    for index in (column, column + columns)]
+        regions.append((f"column{column}", [pin_gaps[column]], patterns))
+    regions.append(("centre", pin_gaps["centre"],
+                    [name_pattern(unit) for unit in settings["FLOORPLAN_CENTRE_UNITS"].split()]))
+    regions.append(("west", [(margin, spine_y, margin + west_strip, north_y)],
+                    [name_pattern(unit) for unit in settings["FLOORPLAN_WEST_UNITS"].split()]))
+    region_density = float(settings["FLOORPLAN_REGION_DENSITY"])
 
     # pins
     sides = [rule.rsplit(":", 1) for rule in settings["FLOORPLAN_PIN_SIDES"].split()]
@@ -252,6 +278,11 @@ def main():
         for kind, x0, y0, x1, y1 in blockages:
             soft = " -soft" if kind == "soft" else ""
             out.write(f"create_blockage -region {{{round(x0, 4)} {round(y0, 4)} {round(x1, 4)} {round(y1, 4)}}}{soft}\n")
+        out.write("source $::env(REGIONS_TCL)\n")
+        for name, boxes, patterns in regions:
+            allowed = " ".join("{" + " ".join(str(round(v, 3)) for v in box) + "}" for box in boxes)
+            listed = " ".join("{" + pattern + "}" for pattern in patterns)
+            out.write(f"hold_region {name} {{{allowed}}} {{{listed}}} {region_density}\n")
 
     with open(args.pins, "w") as out:
         layer, _, _, size = VERTICAL
