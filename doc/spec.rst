@@ -247,9 +247,13 @@ pair B. Each pair performs one read or one write per cycle.
   tag) without a read;
 * a flow reset from the configuration controller.
 
-Saves go before restores. Save data reaches the store on an OR bus along the
-spine; each tile's beat is merged only in the cycle that its registered grant
-names, and a tile drives zeros in every other cycle.
+Restores go before saves, so that a restore overlaps the drain of the
+previous packet. A restore into a tile whose own shadow save has not yet been
+granted waits for that save. Among requests of one kind the tiles take turns.
+A flow's restore still follows its own save, because its binding is held
+until the save has been written. Save data reaches the store on an OR bus
+along the spine. Each tile's beat is merged only in the cycle that its
+registered grant names, and a tile drives zeros in every other cycle.
 
 A flow reset of f waits until f has no open or queued packet and no save in
 progress. If f is then the resident live flow of a tile, its binding is
