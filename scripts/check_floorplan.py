@@ -420,6 +420,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--signoff", required=True, help="the level's sign-off configuration, for its routing layers")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--bumps", help="the supply sources that the floorplan wrote, to compare with sign-off's")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -428,6 +429,7 @@ def main():
     if "include" in data:
         routing.update(tomllib.loads(Path(data["include"]).read_text()).get("routing", {}))
     routing.update(data.get("routing", {}))
+    sources = data.get("power", {}).get("sources")
     design = Design(args.def_file)
     library = Library(args.lef)
     unknown = sorted({part["master"] for part in design.components.values() if part["master"] not in library.size})
@@ -442,6 +444,10 @@ def main():
     checker.channels()
     checker.chains()
     checker.layers()
+    if args.bumps:
+        wanted = tomllib.loads(Path(args.bumps).read_text())["power"]["sources"]
+        checker.result(sources == wanted, f"sign-off's supply sources are the {sum(len(v) for v in wanted.values())} "
+                       f"bumps of this floorplan" + ("" if sources == wanted else f", not the {sum(len(v) for v in (sources or {}).values())} given"))
     for line in checker.lines:
         print(line)
     if checker.failures:

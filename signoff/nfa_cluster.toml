@@ -7,6 +7,13 @@ tile_views = "build/flow/results/asap7/nfa_tile/base"
 [files]
 synth = "build/synth/nfa_cluster/nfa_cluster.v"
 
+# One bump array at a 50 um pitch covers the whole die, with VDD and VSS in a
+# checkerboard. Each bump feeds its own net's M9 strap beside the bump line.
+# The floorplan script writes these points from the die's outline.
+[power]
+sources.VDD = [["M9", 23, 25], ["M9", 23, 125], ["M9", 73, 75], ["M9", 73, 175], ["M9", 123, 25], ["M9", 123, 125], ["M9", 173, 75], ["M9", 173, 175], ["M9", 223, 25], ["M9", 223, 125], ["M9", 273, 75], ["M9", 273, 175], ["M9", 323, 25], ["M9", 323, 125], ["M9", 373, 75], ["M9", 373, 175], ["M9", 423, 25], ["M9", 423, 125], ["M9", 473, 75], ["M9", 473, 175], ["M9", 523, 25], ["M9", 523, 125]]
+sources.VSS = [["M9", 27, 75], ["M9", 27, 175], ["M9", 77, 25], ["M9", 77, 125], ["M9", 127, 75], ["M9", 127, 175], ["M9", 177, 25], ["M9", 177, 125], ["M9", 227, 75], ["M9", 227, 175], ["M9", 277, 25], ["M9", 277, 125], ["M9", 327, 75], ["M9", 327, 175], ["M9", 377, 25], ["M9", 377, 125], ["M9", 427, 75], ["M9", 427, 175], ["M9", 477, 25], ["M9", 477, 125], ["M9", 527, 75], ["M9", 527, 175]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nfa_cluster.func.sdc"]
@@ -51,12 +58,6 @@ stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "while shifting every flop takes its scan input and the tester holds both resets inactive"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -71,3 +72,14 @@ reason = "Gray-coded pointers of the two crossing FIFOs, each taken through two 
 scheme = "qualified"
 from = ["u_ring_node.u_request_fifo.g_entry*", "u_ring_node.u_response_fifo.g_entry*"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows written and held until the read pointer passes them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.cfg_rdata[25]", "u_tile*.cfg_rdata[26]", "u_tile*.cfg_rdata[27]", "u_tile*.cfg_rdata[28]", "u_tile*.cfg_rdata[29]", "u_tile*.cfg_rdata[30]", "u_tile*.cfg_rdata[31]"]
+to = ["u_cfg_ctrl.rsp_rdata"]
+reason = "the tile ties its read data above bit 24 low, so its timing view has no arc for them"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]"]
+reason = "a beat carries at least one byte and its keep mask is contiguous from lane 0, so lane 0 is always kept"
