@@ -130,7 +130,8 @@ flow-cluster-report: $(CLUSTER_RESULTS)/3_place.def
 flow-cluster-check: $(CLUSTER_RESULTS)/3_place.def
 	! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(CLUSTER_LOGS)/1_synth.log
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/nfa_cluster/config.mk \
-		--signoff signoff/nfa_cluster.toml $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(TILE_RESULTS)/nfa_tile.lef)
+		--signoff signoff/nfa_cluster.toml $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(TILE_RESULTS)/nfa_tile.lef) \
+		--bumps $(CLUSTER_FLOORPLAN)/bumps.toml
 
 flow-cluster-image: $(CLUSTER_RESULTS)/3_place.def
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(CLUSTER_REPORTS))/nfa_cluster_placed.png QT_QPA_PLATFORM=offscreen \
