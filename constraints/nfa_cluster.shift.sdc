@@ -59,7 +59,10 @@ set_output_delay {*}$ring -min 0 $ring_out
 # resets
 # Both resets are asynchronous at the ports and enter two-stage synchronizers
 # in each domain, so the port paths are bounded to one shift period with hold cut.
+# The zero input delays only give the timer an arrival to bound.
 set resets [get_ports {core_rst_n ring_rst_n}]
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency -from $resets $period
 set_false_path -hold -from $resets
 
