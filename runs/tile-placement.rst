@@ -119,6 +119,25 @@ ended with 1,871 tracks over the adjusted capacity on 1,829 gcell edges, all
 within the free tracks, and 5.9% of the die above 100% of what detailed
 routing can fill, the tightest near (47, 42) um in the middle of the tile.
 
+With the committed constraints
+------------------------------
+
+Once the tile's functional SDC budgeted ``scan_in``, ``make flow-tile-check``
+ran unchanged on the committed RTL (``WINDOW`` = 6) in 34 s: the placed
+report found no unconstrained endpoint and no open supply, all 14 checks
+passed, and the figures matched the W = 6 column above (WNS +37.2 ps, hold
++38.0 ps). ``make flow-tile-early`` on the placed DEF gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 4 s
+           note: only taps were judged, by the rows and by the 22248 of 22248 cells that lie on one
+   PASS  exceptions   3 of 3 items passed, 98 s
+   PASS  constrained  19 of 19 items passed, 99 s
+   PASS  sdc          20 of 20 items passed, 99 s
+   SIGNOFF PARTIAL nfa_tile (not signed off): 5 passed; ...
+
 Not run
 -------
 
