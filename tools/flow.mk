@@ -51,13 +51,18 @@ $(TILE_RESULTS)/3_place.def: $(TILE_RESULTS)/3_place.odb flow/common/placed_repo
 	$(TILE_ORFS) $(TILE_SYNTH_OUT) run RUN_SCRIPT=$(abspath flow/common/placed_report.tcl) \
 		RUN_LOG_NAME_STEM=3_9_placed_report
 
-$(TILE_RESULTS)/nfa_tile.lef $(TILE_RESULTS)/nfa_tile.lib &: $(TILE_RESULTS)/3_place.odb flow/common/write_abstract.tcl
-	$(TILE_ORFS) $(TILE_SYNTH_OUT) run RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
-		RUN_LOG_NAME_STEM=3_11_abstract
+# one session for each corner's timing model
+$(TILE_RESULTS)/nfa_tile.lef $(TILE_RESULTS)/nfa_tile.lib $(TILE_RESULTS)/nfa_tile_typical.lib \
+		$(TILE_RESULTS)/nfa_tile_fast.lib &: $(TILE_RESULTS)/3_place.odb flow/common/write_abstract.tcl
+	for corner in slow typical fast; do \
+		$(TILE_ORFS) $(TILE_SYNTH_OUT) run RUN_SCRIPT=$(abspath flow/common/write_abstract.tcl) \
+			RUN_LOG_NAME_STEM=3_11_abstract_$$corner VIEW_CORNER=$$corner || exit 1; \
+	done
 
 flow-tile-place: $(TILE_RESULTS)/3_place.odb
 
-flow-tile-abstract: $(TILE_RESULTS)/nfa_tile.lef $(TILE_RESULTS)/nfa_tile.lib
+flow-tile-abstract: $(TILE_RESULTS)/nfa_tile.lef $(TILE_RESULTS)/nfa_tile.lib $(TILE_RESULTS)/nfa_tile_typical.lib \
+	$(TILE_RESULTS)/nfa_tile_fast.lib
 
 flow-tile-report: $(TILE_RESULTS)/3_place.def
 
