@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the cluster's outline, macro positions, keep-outs and pins from the
-tile's abstract, the macros' LEF and the synthesized top netlist."""
+"""The cluster's outline, macros, keep-outs, regions and pins, from the tile's abstract."""
 
 import argparse
 import math

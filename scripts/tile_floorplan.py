@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the engine tile's outline and signal pin positions from its netlist.
-
-Writes a make fragment with DIE_AREA and CORE_AREA for the flow, and a Tcl
-file of place_pin commands that the floorplan step sources.
-"""
+"""The engine tile's outline and pin positions, from its netlist."""
 
 import argparse
 import math

@@ -116,6 +116,9 @@ set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
 foreach root [lsort -unique $chain_clocks] {
   set chains [lsearch -all $chain_clocks $root]
+  if {![dict exists $domains $root]} {
+    utl::error FLW 917 "scan stitch: chains [join $chains {, }] are on $root, which clocks no flop"
+  }
   set flops [lsort -real -index 1 [dict get $domains $root]]
 
   # Share the domain's flops equally: nearest anchor first where every chain
