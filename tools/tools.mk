@@ -63,9 +63,11 @@ TILE_EQ = $(EQ_DIR)/nfa_tile
 TILE_PLACED_CURRENT = $(and $(wildcard $(TILE_PLACED_ODB)),$(shell cmp -s $(TILE_FLOW_RESULTS)/1_2_yosys.v $(TILE_SYNTH)/nfa_tile.v && echo yes))
 TILE_EQ_NETLIST = $(if $(TILE_PLACED_CURRENT),$(TILE_EQ)/placed.v,$(TILE_SYNTH)/nfa_tile.v)
 
-$(TILE_EQ)/placed.v: $(TILE_PLACED_ODB) tools/write_netlist.tcl
-	mkdir -p $(@D)
-	LAYOUT_ODB=$< LAYOUT_NETLIST=$@ laypnr -exit -no_init tools/write_netlist.tcl \
+$(TILE_EQ)/placed.sha: FORCE
+	$(call content_stamp,$(TILE_PLACED_ODB) tools/write_netlist.tcl,laypnr -version)
+
+$(TILE_EQ)/placed.v: $(TILE_EQ)/placed.sha
+	LAYOUT_ODB=$(TILE_PLACED_ODB) LAYOUT_NETLIST=$@ laypnr -exit -no_init tools/write_netlist.tcl \
 		> $(TILE_EQ)/placed.log 2>&1 || { tail -n 20 $(TILE_EQ)/placed.log; exit 1; }
 
 $(TILE_EQ)/inputs.sha: FORCE $(TILE_EQ_NETLIST)
@@ -84,7 +86,7 @@ eq-tile: $(TILE_SYNTH)/nfa_tile.v
 # early sign-off: constraints at every mode and corner, on the netlist
 TILE_EARLY = $(SYNTH_DIR)/early-tile
 TILE_EARLY_INPUTS = $(TILE_SYNTH)/nfa_tile.v signoff/nfa_tile.toml signoff/nfa_tile.limits.toml \
-	designs/nfa_tile.json constraints/nfa_tile.func.sdc constraints/nfa_tile.shift.sdc
+	designs/nfa_tile.json constraints/nfa_tile.func.sdc constraints/nfa_tile.shift.sdc $(TILE_RTL)
 
 $(TILE_EARLY).sha: FORCE $(TILE_SYNTH)/nfa_tile.v
 	$(call content_stamp,$(TILE_EARLY_INPUTS),signoff --version)
@@ -98,7 +100,8 @@ early-tile: $(TILE_EARLY).passed
 
 CLUSTER_EARLY = $(SYNTH_DIR)/early-cluster
 CLUSTER_EARLY_INPUTS = $(CLUSTER_SYNTH)/nfa_cluster.v signoff/nfa_cluster.toml signoff/nfa_cluster.limits.toml \
-	design.json constraints/nfa_cluster.func.sdc constraints/nfa_cluster.shift.sdc
+	design.json constraints/nfa_cluster.func.sdc constraints/nfa_cluster.shift.sdc $(CLUSTER_RTL) \
+	$(wildcard $(TILE_FLOW_RESULTS)/nfa_tile.lef $(TILE_FLOW_RESULTS)/nfa_tile*.lib)
 
 $(CLUSTER_EARLY).sha: FORCE $(CLUSTER_SYNTH)/nfa_cluster.v
 	$(call content_stamp,$(CLUSTER_EARLY_INPUTS),signoff --version)
