@@ -179,6 +179,7 @@ module nfa_cluster
   logic [NUM_TILES-1:0]         tile_active;
   logic [NUM_TILES-1:0]         rest_req;
   logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] rest_flow;
+  logic [NUM_TILES-1:0]         rest_saved;
   logic [NUM_TILES-1:0]         save_req;
   logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] save_flow;
   logic [NUM_TILES-1:0]         save_live;
@@ -187,6 +188,8 @@ module nfa_cluster
   logic [NUM_TILES-1:0]         save_done;
   logic                         valid_clear;
   logic [FLOW_WIDTH-1:0]        valid_clear_flow;
+  logic [FLOW_WIDTH-1:0]        lookup_flow;
+  logic                         lookup_valid;
 
   nfa_dispatch u_dispatch (
     .clk              (core_clk),
@@ -210,6 +213,7 @@ module nfa_cluster
     .tile_active      (tile_active),
     .rest_req         (rest_req),
     .rest_flow        (rest_flow),
+    .rest_saved       (rest_saved),
     .save_req         (save_req),
     .save_flow        (save_flow),
     .save_live        (save_live),
@@ -223,7 +227,9 @@ module nfa_cluster
     .flow_reset_flow  (flow_reset_flow),
     .flow_reset_done  (flow_reset_done),
     .valid_clear      (valid_clear),
-    .valid_clear_flow (valid_clear_flow)
+    .valid_clear_flow (valid_clear_flow),
+    .lookup_flow      (lookup_flow),
+    .lookup_valid     (lookup_valid)
   );
 
   // byte issue and class memories
@@ -564,8 +570,6 @@ module nfa_cluster
   logic                                     pair_b_we;
   logic [FLOW_WIDTH-1:0]                    pair_b_addr;
   logic                                     rest_init;
-  logic [FLOW_WIDTH-1:0]                    lookup_flow;
-  logic                                     lookup_valid;
   logic                                     valid_set;
   logic [FLOW_WIDTH-1:0]                    valid_set_flow;
 
@@ -574,6 +578,7 @@ module nfa_cluster
     .rst_n          (core_rst_sync_n),
     .rest_req       (rest_req),
     .rest_flow      (rest_flow),
+    .rest_saved     (rest_saved),
     .save_req       (save_req),
     .save_flow      (save_flow),
     .save_live      (save_live),
@@ -594,8 +599,6 @@ module nfa_cluster
     .pair_b_we      (pair_b_we),
     .pair_b_addr    (pair_b_addr),
     .rest_init      (rest_init),
-    .lookup_flow    (lookup_flow),
-    .lookup_valid   (lookup_valid),
     .valid_set      (valid_set),
     .valid_set_flow (valid_set_flow)
   );

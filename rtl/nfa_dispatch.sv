@@ -22,6 +22,7 @@ module nfa_dispatch
   input  logic [NUM_TILES-1:0]                 tile_active,
   output logic [NUM_TILES-1:0]                 rest_req,
   output logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] rest_flow,
+  output logic [NUM_TILES-1:0]                 rest_saved,
   output logic [NUM_TILES-1:0]                 save_req,
   output logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] save_flow,
   output logic [NUM_TILES-1:0]                 save_live,
@@ -35,7 +36,9 @@ module nfa_dispatch
   input  logic [FLOW_WIDTH-1:0]                flow_reset_flow,
   output logic                                 flow_reset_done,
   output logic                                 valid_clear,
-  output logic [FLOW_WIDTH-1:0]                valid_clear_flow
+  output logic [FLOW_WIDTH-1:0]                valid_clear_flow,
+  output logic [FLOW_WIDTH-1:0]                lookup_flow,
+  input  logic                                 lookup_valid
 );
 
   typedef struct packed {
@@ -109,15 +112,52 @@ module nfa_dispatch
   // beat fifos, one gate per entry
   localparam int DEPTH = 4;
 
-  logic [NUM_TILES-1:0]            push;
-  logic                            push_swap;
-  logic [NUM_TILES-1:0][1:0]       write_ptr;
-  logic [NUM_TILES-1:0][1:0]       read_ptr;
-  logic [NUM_TILES-1:0][2:0]       fill;
-  logic [NUM_TILES-1:0]            fifo_full;
-  logic [NUM_TILES*DEPTH-1:0]      entry_write;
-  logic [NUM_TILES*DEPTH-1:0]      entry_clk;
+  logic [NUM_TILES-1:0]              push;
+  logic                              push_swap;
+  logic [NUM_TILES-1:0][2:0]         reserved;
+  logic [NUM_TILES-1:0]              fifo_full;
+  logic [NUM_TILES-1:0]              pop_seen;
+  logic [NUM_TILES-1:0]              write_next;
+  entry_t                            written_beat;
+  logic                              written_clk;
+  logic [NUM_TILES-1:0][1:0]         write_ptr;
+  logic [NUM_TILES-1:0][1:0]         read_ptr;
+  logic [NUM_TILES-1:0][2:0]         fill;
+  logic [NUM_TILES*DEPTH-1:0]        entry_write;
+  logic [NUM_TILES*DEPTH-1:0]        entry_clk;
   entry_t [NUM_TILES-1:0][DEPTH-1:0] entry;
+
+  // The placement is registered and broadcast along the spine, and each FIFO
+  // in its own column writes it a cycle later. The count of reserved entries
+  // here sees every pop a cycle late, so it never counts an entry as free early.
+  nfa_clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    written_beat <= {head.data, head.size, head.last, push_swap};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_next <= '0;
+      pop_seen <= '0;
+      reserved <= '0;
+    end else begin
+      write_next <= push;
+      pop_seen <= fifo_pop;
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        if (push[tile] & ~pop_seen[tile]) begin
+          reserved[tile] <= reserved[tile] + 3'd1;
+        end else if (~push[tile] & pop_seen[tile]) begin
+          reserved[tile] <= reserved[tile] - 3'd1;
+        end
+      end
+    end
+  end
 
   nfa_clock_gate u_tile0_entry0_gate (.clk(clk), .enable(entry_write[0]), .test_enable(scan_en), .gated_clk(entry_clk[0]));
   nfa_clock_gate u_tile0_entry1_gate (.clk(clk), .enable(entry_write[1]), .test_enable(scan_en), .gated_clk(entry_clk[1]));
@@ -156,12 +196,12 @@ module nfa_dispatch
     entry_t fifo_head;
 
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-      assign entry_write[tile*DEPTH+slot] = push[tile] & (write_ptr[tile] == 2'(slot));
+      assign entry_write[tile*DEPTH+slot] = write_next[tile] & (write_ptr[tile] == 2'(slot));
 
       entry_t slot_entry;
 
       always_ff @(posedge entry_clk[tile*DEPTH+slot]) begin
-        slot_entry <= {head.data, head.size, head.last, push_swap};
+        slot_entry <= written_beat;
       end
 
       assign entry[tile][slot] = slot_entry;
@@ -173,15 +213,15 @@ module nfa_dispatch
         read_ptr[tile] <= '0;
         fill[tile] <= '0;
       end else begin
-        if (push[tile]) begin
+        if (write_next[tile]) begin
           write_ptr[tile] <= write_ptr[tile] + 2'd1;
         end
         if (fifo_pop[tile]) begin
           read_ptr[tile] <= read_ptr[tile] + 2'd1;
         end
-        if (push[tile] & ~fifo_pop[tile]) begin
+        if (write_next[tile] & ~fifo_pop[tile]) begin
           fill[tile] <= fill[tile] + 3'd1;
-        end else if (~push[tile] & fifo_pop[tile]) begin
+        end else if (~write_next[tile] & fifo_pop[tile]) begin
           fill[tile] <= fill[tile] - 3'd1;
         end
       end
@@ -189,7 +229,7 @@ module nfa_dispatch
 
     assign fifo_head = entry[tile][read_ptr[tile]];
     assign fifo_valid[tile] = fill[tile] != 3'd0;
-    assign fifo_full[tile] = fill[tile] == 3'(DEPTH);
+    assign fifo_full[tile] = reserved[tile] == 3'(DEPTH);
     assign fifo_data[tile] = fifo_head.data;
     assign fifo_size[tile] = fifo_head.size;
     assign fifo_last[tile] = fifo_head.last;
@@ -223,7 +263,7 @@ module nfa_dispatch
   always_comb begin
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       quiet[tile] = quiet_count[tile] == 2'd3;
-      tile_idle[tile] = ~fifo_valid[tile] & issue_idle[tile];
+      tile_idle[tile] = (reserved[tile] == 3'd0) & issue_idle[tile];
     end
   end
 
@@ -301,8 +341,11 @@ module nfa_dispatch
     end
   end
 
-  // a full FIFO whose head leaves in this cycle takes the beat
-  assign dispatch = head_valid & (|target) & ~(|(target & fifo_full & ~fifo_pop));
+  // one tile holds the flow as its tail, or none does and the flow binds
+  logic bind_ready;
+
+  assign bind_ready = |(bind_pick & ~fifo_full);
+  assign dispatch = head_valid & ((|(tail_match & ~fifo_full)) | (~flow_bound & bind_ready));
   assign push = target & {NUM_TILES{dispatch}};
   assign push_swap = new_binding;
 
@@ -310,9 +353,10 @@ module nfa_dispatch
   logic [NUM_TILES-1:0] live_save;
   logic [NUM_TILES-1:0] reset_release;
 
-  // a first beat of the live flow in the input register wins over its save
+  // A first beat of the live flow in the input register wins over its save,
+  // and a pending flow reset holds every live save to keep the paths apart.
   assign live_save = ~tile_enable & live_valid & ~live_open & ~next_valid & ~save_valid & tile_idle & quiet
-    & ~(match_live & {NUM_TILES{head_valid}}) & ~reset_release;
+    & ~(match_live & {NUM_TILES{head_valid}}) & {NUM_TILES{~flow_reset_valid}};
 
   // table update
   always_ff @(posedge clk) begin
@@ -377,6 +421,7 @@ module nfa_dispatch
     logic                  live_open_q;
     logic [FLOW_WIDTH-1:0] next_flow_q;
     logic                  next_open_q;
+    logic                  next_saved_q;
     logic [FLOW_WIDTH-1:0] saving_flow_q;
     logic                  saving_live_q;
 
@@ -397,6 +442,7 @@ module nfa_dispatch
         if (new_binding) begin
           next_flow_q <= head.flow;
           next_open_q <= ~head.last;
+          next_saved_q <= lookup_valid;
         end else if (next_valid[tile] & ~exchange[tile]) begin
           next_open_q <= ~head.last;
         end else begin
@@ -409,10 +455,14 @@ module nfa_dispatch
     assign live_open[tile] = live_open_q;
     assign next_flow[tile] = next_flow_q;
     assign next_open[tile] = next_open_q;
+    assign rest_saved[tile] = next_saved_q;
     assign saving_flow[tile] = saving_flow_q;
     assign saving_live[tile] = saving_live_q;
   end
 
+  // A flow binds only while unbound, so no save of it is in flight and its
+  // valid bit holds until the restore; the bit is read here, a cycle early.
+  assign lookup_flow = head.flow;
   assign rest_req = rest_wait;
   assign rest_flow = next_flow;
   assign save_req = save_wait;

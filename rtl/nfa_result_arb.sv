@@ -141,7 +141,7 @@ module nfa_result_arb
 
   nfa_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (|pop),
+    .enable      (load & (|ready_tile)),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

@@ -5,6 +5,7 @@ module nfa_swap_ctrl
   input  logic                                 rst_n,
   input  logic [NUM_TILES-1:0]                 rest_req,
   input  logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] rest_flow,
+  input  logic [NUM_TILES-1:0]                 rest_saved,
   input  logic [NUM_TILES-1:0]                 save_req,
   input  logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] save_flow,
   input  logic [NUM_TILES-1:0]                 save_live,
@@ -25,8 +26,6 @@ module nfa_swap_ctrl
   output logic                                 pair_b_we,
   output logic [FLOW_WIDTH-1:0]                pair_b_addr,
   output logic                                 rest_init,
-  output logic [FLOW_WIDTH-1:0]                lookup_flow,
-  input  logic                                 lookup_valid,
   output logic                                 valid_set,
   output logic [FLOW_WIDTH-1:0]                valid_set_flow
 );
@@ -50,6 +49,8 @@ module nfa_swap_ctrl
   logic [NUM_TILES-1:0]  pick;
   logic                  start_save;
   logic                  start_restore;
+  logic [FLOW_WIDTH-1:0] pick_rest_flow;
+  logic                  pick_rest_saved;
   logic [FLOW_WIDTH-1:0] pick_save_flow;
   logic                  pick_save_live;
 
@@ -74,12 +75,14 @@ module nfa_swap_ctrl
   assign start_save = (op == IDLE) & ~(|ready_restore) & (|save_req);
 
   always_comb begin
-    lookup_flow = '0;
+    pick_rest_flow = '0;
+    pick_rest_saved = 1'b0;
     pick_save_flow = '0;
     pick_save_live = 1'b0;
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       if (pick[tile]) begin
-        lookup_flow = lookup_flow | rest_flow[tile];
+        pick_rest_flow = pick_rest_flow | rest_flow[tile];
+        pick_rest_saved = pick_rest_saved | rest_saved[tile];
         pick_save_flow = pick_save_flow | save_flow[tile];
         pick_save_live = pick_save_live | save_live[tile];
       end
@@ -106,7 +109,7 @@ module nfa_swap_ctrl
           end else if (start_restore) begin
             op <= RESTORE;
             op_tile <= pick;
-            op_flow <= lookup_flow;
+            op_flow <= pick_rest_flow;
             last_tile <= pick;
           end
         end
@@ -148,8 +151,8 @@ module nfa_swap_ctrl
     end else begin
       if (start_restore) begin
         ctx_rest_beat <= 1'b0;
-        ctx_rest_flow <= lookup_flow;
-        rest_init <= ~lookup_valid;
+        ctx_rest_flow <= pick_rest_flow;
+        rest_init <= ~pick_rest_saved;
       end else if (op == RESTORE) begin
         ctx_rest_beat <= 1'b1;
       end
@@ -176,9 +179,9 @@ module nfa_swap_ctrl
   end
 
   // context macro ports
-  assign pair_a_ce = (start_restore & lookup_valid) | (op == SAVE && step == 3'd4);
+  assign pair_a_ce = (start_restore & pick_rest_saved) | (op == SAVE && step == 3'd4);
   assign pair_a_we = op == SAVE;
-  assign pair_a_addr = (op == IDLE) ? lookup_flow : op_flow;
+  assign pair_a_addr = (op == IDLE) ? pick_rest_flow : op_flow;
   assign pair_b_ce = ((op == RESTORE) & ~rest_init) | (op == SAVE && step == 3'd5);
   assign pair_b_we = op == SAVE;
   assign pair_b_addr = op_flow;
