@@ -884,6 +884,149 @@ module nfa_cluster_tb;
     print_window(start_ns, longint'($realtime));
   endtask
 
+  // sweep: one active state walks through all 256 states, with a counted dwell and an epsilon
+  // side path in each block, so that a stray activation sets the multiple flag and a lost one
+  // drops results; the walk's states accept, so the match ID is its position
+  localparam int WINDOW = nfa_pkg::WINDOW;
+  localparam int SWEEP_FLOWS = 16;
+
+  function automatic logic [7:0] sweep_byte(int flow, int offset);
+    logic [7:0] values [4] = '{8'h00, 8'h5a, 8'ha5, 8'hff};
+    return values[(flow + offset) % 4];
+  endfunction
+
+  function automatic void sweep_block(int block, output int dwell_state, output int exit_state,
+                                      output int dwell, output int hop);
+    hop = block % (WINDOW + 1 < 10 ? WINDOW + 1 : 10);
+    dwell_state = 16 * block + 1 + block % 4;
+    exit_state = dwell_state + 1 + hop;
+    dwell = 1 + block % 5;
+  endfunction
+
+  function automatic logic [31:0] sweep_state_word(int state);
+    int dwell_state;
+    int exit_state;
+    int dwell;
+    int hop;
+    logic [31:0] word;
+    sweep_block(state / 16, dwell_state, exit_state, dwell, hop);
+    word = '0;
+    word[2 * WINDOW + 3] = 1'b1;
+
+    // the side path takes both epsilon hops through a middle state that does not accept
+    if (state == 0) begin
+      word[2 * WINDOW + 2] = 1'b1;
+    end else if (state > dwell_state && state < exit_state) begin
+      if (hop >= 2 && state == dwell_state + hop / 2) begin
+        word[WINDOW + hop / 2 - 1] = 1'b1;
+        word[2 * WINDOW + 3] = 1'b0;
+      end
+      if (hop >= 2 && state == dwell_state + hop) word[WINDOW + hop - hop / 2 - 1] = 1'b1;
+      if (hop == 1 && state == dwell_state + 1) word[WINDOW] = 1'b1;
+    end else if (state != exit_state) begin
+      word[0] = 1'b1;
+    end
+    if (state == dwell_state) word[2 * WINDOW] = 1'b1;
+    return word;
+  endfunction
+
+  function automatic logic [31:0] sweep_counter_word(int block);
+    int dwell_state;
+    int exit_state;
+    int dwell;
+    int hop;
+    sweep_block(block, dwell_state, exit_state, dwell, hop);
+    return {7'd0, 1'b1, 4'(exit_state - 16 * block), 4'(dwell_state - 16 * block), 8'(dwell), 8'(dwell)};
+  endfunction
+
+  // the walk's results for one flow, in byte order
+  function automatic int sweep_walk(int flow, ref logic [31:0] results [$]);
+    int position = 0;
+    int stay = 0;
+    int offset = 0;
+    int dwell_state;
+    int exit_state;
+    int dwell;
+    int hop;
+    while (position < 256) begin
+      sweep_block(position / 16, dwell_state, exit_state, dwell, hop);
+      results.push_back({8'(flow), 8'(position), position == dwell_state && hop > 0, 15'(offset)});
+      offset++;
+      if (position != dwell_state) begin
+        position++;
+      end else if (++stay >= dwell) begin
+        position = exit_state;
+        stay = 0;
+      end
+    end
+    return offset;
+  endfunction
+
+  task automatic run_sweep();
+    logic [31:0] results [$];
+    int walk;
+    int length [SWEEP_FLOWS][2];
+    int sent [SWEEP_FLOWS];
+    int beat_count;
+    int busy;
+    $display("sweep: window %0d", WINDOW);
+
+    for (int i = 0; i < 256; i++)
+      void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4000 + 16'(i), 1'b1), sweep_state_word(i), STATUS_OK));
+    for (int k = 0; k < 16; k++)
+      void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4100 + 16'(k), 1'b1), sweep_counter_word(k), STATUS_OK));
+    for (int v = 0; v < 4; v++) begin
+      void'(queue_request(request_header(ADDR_CLASS_ROW, 1'b1), {16'd0, sweep_byte(v, 0), 8'h08}, STATUS_OK));
+      for (int k = 0; k < 8; k++)
+        void'(queue_request(request_header(ADDR_CLASS_DATA + 16'(k), 1'b1), 32'hffffffff, STATUS_OK));
+    end
+    void'(queue_request(request_header(ADDR_CTRL, 1'b1), 32'hff, STATUS_OK));
+    wait_ring_idle();
+
+    // each walk is split over two packets, so that it crosses a save and a restore
+    for (int f = 0; f < SWEEP_FLOWS; f++) begin
+      walk = sweep_walk(f, results);
+      length[f][0] = 8 * (4 + f);
+      length[f][1] = walk + 8 - length[f][0];
+      sent[f] = 0;
+    end
+    foreach (result_lines[i]) result_lines[i] = '1;
+    foreach (results[i]) result_lines[i] = {4'h0, results[i]};
+
+    beat_count = 0;
+    for (int round = 0; round < 4; round++) begin
+      int first;
+      int part;
+      first = 8 * (round % 2);
+      part = round / 2;
+      do begin
+        busy = 0;
+        for (int f = first; f < first + 8; f++) begin
+          int total;
+          int bytes;
+          logic [63:0] data;
+          total = length[f][0] + (part == 1 ? length[f][1] : 0);
+          if (sent[f] < total) begin
+            bytes = total - sent[f] < 8 ? total - sent[f] : 8;
+            data = '0;
+            for (int j = 0; j < bytes; j++) data[8 * j +: 8] = sweep_byte(f, sent[f] + j);
+            sent[f] += bytes;
+            beat_lines[beat_count++] = {4'h0, 8'(f), 3'b000, sent[f] == total, 8'((16'h1 << bytes) - 1), data};
+            busy++;
+          end
+        end
+      end while (busy > 0);
+    end
+    beat_lines[beat_count] = '1;
+
+    expect_results(results.size());
+    stream_start(beat_count);
+    wait_stream_done();
+    wait_results_done();
+    prune_packets();
+    $display("sweep: %0d beats, %0d results", beat_count, results.size());
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     int polls;
@@ -893,7 +1036,12 @@ module nfa_cluster_tb;
     // refused while a tile is enabled
     ring_write(ADDR_CTRL, 32'h01);
     ring_write(ADDR_BIST, 32'h1, STATUS_REJECTED);
+    ring_write(ADDR_CLASS_ROW, 32'h4103);
+    for (int k = 0; k < 8; k++) ring_write(ADDR_CLASS_DATA + 16'(k), 32'h11111111 * k, k == 7 ? STATUS_REJECTED : STATUS_OK);
     disable_tiles();
+    ring_write(ADDR_CLASS_DATA + 16'h7, 32'h77777777);
+    ring_read(ADDR_CLASS_ROW, value);
+    if (value[15:0] != 16'h4103) fail($sformatf("CLASS_ROW read %08x", value));
 
     ring_write(ADDR_BIST, 32'h1);
     ring_write(ADDR_TILE_CFG, 32'h0, STATUS_REJECTED);
@@ -909,7 +1057,7 @@ module nfa_cluster_tb;
     $display("BIST read %08x after %0d polls", value, polls);
     if (!value[1]) fail("BIST did not finish");
     else if (!value[2] || value[15:4] != 0) fail($sformatf("BIST failed, fail mask %03x", value[15:4]));
-    run_case("directed_r3");
+    run_sweep();
   endtask
 
   task automatic test_directed();
@@ -1022,12 +1170,14 @@ module nfa_cluster_tb;
     for (int i = 0; i < 6; i++)
       void'(queue_request(request_header(ADDR_CLASS_DATA + 16'(i), 1'b1), 32'h5a5a0000 | i, STATUS_ANY));
     void'(queue_request(request_header(ADDR_STATUS, 1'b0, 2), 32'h1234, STATUS_ANY));
+    void'(queue_request(32'h8400_0001, 32'h0, STATUS_ANY));
     ring_cycles(3);
     @(negedge ring_clk);
     pulse_ring_reset(RESET_MIN);
     ring_queue.delete();
     first_id = queue_request(request_header(ADDR_CLASS_DATA, 1'b0), 0, STATUS_OK);
     void'(queue_request(request_header(ADDR_STATUS, 1'b0, 1), 32'h4321, STATUS_ANY));
+    void'(queue_request(32'h8001_0003, 32'h5678, STATUS_ANY));
     last_id = queue_request(request_header(ADDR_CLASS_ROW, 1'b0), 0, STATUS_OK);
     wait_ring_idle();
     if (answer_data[first_id] != 0 || answer_data[last_id] != 0)
