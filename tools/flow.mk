@@ -44,7 +44,13 @@ $(TILE_FLOORPLAN)/floorplan.mk: $(TILE_NETLIST) scripts/tile_floorplan.py flow/n
 		--make $@ --pins $(TILE_FLOORPLAN)/pins.tcl
 	rm -f $(TILE_RESULTS)/[2-6]_*
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_FLOORPLAN)/floorplan.mk
+# The flow's own stages do not see the hooks and settings, so any change to
+# them restarts it from the floorplan.
+TILE_FLOW_FILES = $(wildcard flow/nfa_tile/* flow/common/*)
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_FLOORPLAN)/floorplan.mk \
+		$(TILE_FLOW_FILES)
+	rm -f $(TILE_RESULTS)/[2-6]_*
 	$(TILE_ORFS) $(TILE_SYNTH_OUT) place
 
 $(TILE_RESULTS)/3_place.def: $(TILE_RESULTS)/3_place.odb flow/common/placed_report.tcl
@@ -120,8 +126,11 @@ $(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(TILE_RESULTS)/nfa_tile.l
 		--bumps $(CLUSTER_FLOORPLAN)/bumps.toml
 	rm -f $(CLUSTER_RESULTS)/[2-6]_*
 
+CLUSTER_FLOW_FILES = $(wildcard flow/nfa_cluster/* flow/common/*)
+
 $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_2_yosys.sdc \
-		$(CLUSTER_FLOORPLAN)/floorplan.mk $(TILE_RESULTS)/nfa_tile.lib
+		$(CLUSTER_FLOORPLAN)/floorplan.mk $(TILE_RESULTS)/nfa_tile.lib $(CLUSTER_FLOW_FILES)
+	rm -f $(CLUSTER_RESULTS)/[2-6]_*
 	$(CLUSTER_ORFS) $(CLUSTER_SYNTH_OUT) place
 
 $(CLUSTER_RESULTS)/3_place.def: $(CLUSTER_RESULTS)/3_place.odb flow/common/placed_report.tcl
