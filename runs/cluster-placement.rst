@@ -133,6 +133,26 @@ the configuration bus by up to 448 ps (``u_tile7/cfg_wdata``). Each group needs 
 spine (per wrapper for the BIST select and compare, per column for the FIFO
 pointers and the read return), which is a change to the RTL.
 
+With the tile's views written without driving cells
+----------------------------------------------------
+
+``make flow-cluster-early`` placed the cluster again after the tile's three
+corner models were written from its SDC without ``set_driving_cell``
+(61,573 instances). WNS moved to -1,949 ps and TNS to -1,567 ns, with the
+configuration read return now worst (``u_cfg_ctrl.request_addr[11]`` to
+``u_cfg_ctrl.rsp_rdata[15]``) and the same groups behind it. The early
+sign-off on that placed DEF passed every check it runs:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 17 s
+           note: only taps were judged, by the rows and by the 50756 of 50756 cells that lie on one
+   PASS  constrained  19 of 19 items passed, 96 s
+   PASS  sdc          21 of 21 items passed, 97 s
+   PASS  exceptions   3 of 3 items passed, 97 s
+   SIGNOFF PARTIAL nfa_cluster (not signed off): 5 passed; ...
+
 Not run
 -------
 
