@@ -770,22 +770,22 @@ module nfa_cluster_tb;
     pulse_both_resets(length);
   endtask
 
-  function automatic void core_reset_asserted();
+  task automatic core_reset_asserted();
     core_reset_recent = 1'b1;
     foreach (ring_waiting[i]) ring_waiting[i].may_abort = 1'b1;
-    foreach (ring_queue[i]) ring_queue[i].may_abort = 1'b1;
     if (ring_frame_on) ring_frame.may_abort = 1'b1;
-  endfunction
-
-  task automatic core_reset_released();
-    clear_stream_state();
-    tile_enable = 8'h00;
     fork
       begin
-        ring_cycles(8);
+        ring_cycles(4);
         core_reset_recent = 1'b0;
       end
     join_none
+  endtask
+
+  // a request taken after the node has seen the reset waits for its release and is answered normally
+  task automatic core_reset_released();
+    clear_stream_state();
+    tile_enable = 8'h00;
   endtask
 
   // resets change a little after a falling edge, away from the bench's own sampling
@@ -890,6 +890,10 @@ module nfa_cluster_tb;
   localparam int WINDOW = nfa_pkg::WINDOW;
   localparam int SWEEP_FLOWS = 16;
 
+  function automatic logic [7:0] sweep_flow(int index);
+    return 8'(17 * index);
+  endfunction
+
   function automatic logic [7:0] sweep_byte(int flow, int offset);
     logic [7:0] values [4] = '{8'h00, 8'h5a, 8'ha5, 8'hff};
     return values[(flow + offset) % 4];
@@ -985,7 +989,7 @@ module nfa_cluster_tb;
 
     // each walk is split over two packets, so that it crosses a save and a restore
     for (int f = 0; f < SWEEP_FLOWS; f++) begin
-      walk = sweep_walk(f, results);
+      walk = sweep_walk(sweep_flow(f), results);
       length[f][0] = 8 * (4 + f);
       length[f][1] = walk + 8 - length[f][0];
       sent[f] = 0;
@@ -1011,7 +1015,7 @@ module nfa_cluster_tb;
             data = '0;
             for (int j = 0; j < bytes; j++) data[8 * j +: 8] = sweep_byte(f, sent[f] + j);
             sent[f] += bytes;
-            beat_lines[beat_count++] = {4'h0, 8'(f), 3'b000, sent[f] == total, 8'((16'h1 << bytes) - 1), data};
+            beat_lines[beat_count++] = {4'h0, sweep_flow(f), 3'b000, sent[f] == total, 8'((16'h1 << bytes) - 1), data};
             busy++;
           end
         end
@@ -1127,7 +1131,7 @@ module nfa_cluster_tb;
     flow = 0;
     while (!flow_open[flow]) flow++;
     flow_reset_id = queue_request(request_header(ADDR_FLOW_RESET, 1'b1), flow, STATUS_ABORTED);
-    void'(queue_request(request_header(ADDR_STATUS, 1'b0), 0, STATUS_ANY));
+    for (int i = 0; i < 3; i++) void'(queue_request(request_header(ADDR_STATUS, 1'b0), 0, STATUS_ANY));
     ring_cycles(30);
     @(negedge core_clk);
     pulse_core_reset(RESET_MIN);
