@@ -393,6 +393,15 @@ class Checker:
             self.result(net is not None and worst <= limit,
                         f"scan_en tree of {len(seen)} nets, largest fanout {worst}, at most {limit}")
 
+        # every scan flop and clock gate takes its SE from scan_en
+        tree = set(self.reach(self.pin_net[("PIN", "scan_en")], {self.pin_net[("PIN", "scan_en")]})) \
+            if ("PIN", "scan_en") in self.pin_net else set()
+        enables = [(name, "SE") for name, part in self.design.components.items()
+                   if SCAN_FLOP.match(part["master"]) or CLOCK_GATE.match(part["master"])]
+        loose = [f"{name}/{pin}" for name, pin in enables if (name, pin) not in tree]
+        self.result(bool(enables) and not loose, f"{len(enables)} scan flops and clock gates enabled by scan_en"
+                    + (f": {len(loose)} not, such as {loose[0]}" if loose else ""))
+
     # routing layers of the settings and the pins
     def layers(self):
         def level(layer):
