@@ -380,8 +380,8 @@ module nfa_cluster_tb;
 
     #SETTLE;
 
-    if (core_judged && !core_rst_n && core_low_edges >= 5 || core_judged && core_rst_n && core_high_edges <= 1 &&
-        core_low_edges >= 5) begin
+    // ports stay closed from the fifth edge of a reset to the first edge after its release
+    if (core_judged && core_low_edges >= 5 && (!core_rst_n || core_high_edges <= 1)) begin
       if (s_axis_tready !== 1'b0) fail("s_axis_tready is not 0 while the core is in reset");
       if (m_res_valid !== 1'b0) fail("m_res_valid is not 0 while the core is in reset");
     end
@@ -398,9 +398,6 @@ module nfa_cluster_tb;
 
     if (core_judged && m_res_valid === 1'b1 && m_res_ready) begin
       result_taken(m_res_data, core_cycle + 1);
-    end
-
-    if (core_judged && m_res_valid === 1'b1 && m_res_ready) begin
       res_busy_run++;
       if (res_busy_run > res_busy_run_max) res_busy_run_max = res_busy_run;
     end else begin
@@ -567,8 +564,7 @@ module nfa_cluster_tb;
 
     #SETTLE;
 
-    if (ring_judged && (!ring_rst_n && ring_low_edges >= 4 || ring_rst_n && ring_high_edges <= 1 &&
-        ring_low_edges >= 4)) begin
+    if (ring_judged && ring_low_edges >= 4 && (!ring_rst_n || ring_high_edges <= 1)) begin
       if (ring_in_ready !== 1'b0) fail("ring_in_ready is not 0 while the ring is in reset");
       if (ring_out_valid !== 1'b0) fail("ring_out_valid is not 0 while the ring is in reset");
     end
