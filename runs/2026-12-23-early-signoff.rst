@@ -72,6 +72,10 @@ Results
      - 4 unconstrained endpoints; crossings and structure failed
      - partial, nothing failing; structure and crossings pass
 
+The sign-off equivalence and RTL checks of the tile's trial placement, which
+pair registers by name with the synthesized netlist and with the RTL, pass
+with ``scan_en`` held at 0 and the scan outputs left out.
+
 Unchecked
 ---------
 
