@@ -6,9 +6,9 @@ CC := gcc
 CFLAGS := -std=gnu11 -O2 -mcx16
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --colour off
 
-MODELS := messages
+MODELS := messages pipeline
 FAULTS_messages := 1 2 3 4 5
-FAULTS_pipeline :=
+FAULTS_pipeline := 2 4 5 6 7 8 9
 
 .PHONY: all faults clean $(MODELS)
 
@@ -48,7 +48,7 @@ faults: | $(BUILD)
 	    && $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread \
 	    || { echo "$$name: does not build"; failed=1; continue; }; \
 	  timeout 600 $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; status=$$?; \
-	  reason=$$(grep -h -A2 'following is the error\|^Status' $(BUILD)/$$name.log | grep -v '^--$$\|Status\|following' | sed '/^\s*$$/d' | head -1); \
+	  reason=$$(grep -h -A2 'following is the error' $(BUILD)/$$name.log | sed -n '3p'; grep -h 'violated' $(BUILD)/$$name.log | head -1); \
 	  if [ $$status -ne 0 ] && ! grep -q 'No error found' $(BUILD)/$$name.log; then \
 	    echo "$$name: found ($$reason)"; \
 	  else \
