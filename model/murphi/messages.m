@@ -842,11 +842,10 @@ invariant "an unbound flow's latest context is its store row or the initial cont
     | (!flow_valid[f] & latest_initial[f])
   endforall;
 
-liveness "the stream drains"
-  !input.valid & forall t: tile_t do fifo[t].count = 0 & link[t].count = 0 endforall;
-
-liveness "a flow reset is answered"
-  isundefined(reset_request);
-
-liveness "a disabled tile drains"
-  forall t: tile_t do enabled[t] | drained(t) endforall;
+-- one quiet state, reachable from every state: the stream drained, the
+-- flow reset answered and every disabled tile drained
+liveness "the cluster can always go quiet"
+  !input.valid & isundefined(reset_request)
+  & forall t: tile_t do
+      fifo[t].count = 0 & link[t].count = 0 & (enabled[t] | drained(t))
+    endforall;
