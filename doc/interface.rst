@@ -421,8 +421,9 @@ Cluster registers
        tiles, write only)
 
 A tile is drained when it is disabled, its FIFO and byte issue are empty, it
-is not busy, and it holds no bound flow (its last flow has been saved and
-released). Writes to ``CLASS_DATA`` word 7 and to ``TILE_CFG``, and a BIST
+is not busy, it holds no bound flow (its last flow has been saved and
+released), and no first beat accepted while it was enabled waits in the
+dispatcher's input register. Writes to ``CLASS_DATA`` word 7 and to ``TILE_CFG``, and a BIST
 start, are rejected unless every tile is drained. Writes to ``CLASS_ROW`` and
 ``CLASS_DATA`` words 0 to 6 are always accepted. ``BIST`` reads are always
 accepted.

@@ -195,7 +195,9 @@ tile holds or will hold once its queued bytes are processed) with a
 packet-open bit, one queued next flow with its own packet-open bit, and a
 flow being saved. A flow is bound to at most one tile, as live, next or being
 saved. The tail flow of a tile is its next flow if it has one, else its live
-flow.
+flow. When the byte issue sends a swap byte, the next flow becomes live and
+the live flow becomes the flow being saved. The open bit moves with its flow,
+including a write in the cycle of the exchange.
 
 A beat that is not a first beat belongs to the open packet of its flow, which
 is the tail flow of exactly one tile, and goes to that tile's beat FIFO. A
@@ -210,6 +212,11 @@ first beat of flow f is placed by the first rule that applies:
    next slot is free and whose tail packet is closed, preferring a tile with
    no live flow, then the lowest tile number. It goes to that tile's FIFO
    marked as a swap, and a restore of f is requested.
+
+A first beat may bind to a tile that was enabled when the beat was accepted,
+and such a tile is not drained while that beat waits in the input register.
+Rule 1 also applies to a disabled tile that is not yet drained, so a resident
+flow's next packet continues there and the tile drains after it.
 
 ``s_axis_tready`` is 0 while the target FIFO is full, while a first beat
 waits under rule 2, and while a first beat finds no tile under rule 3. Each
@@ -255,11 +262,20 @@ until the save has been written. Save data reaches the store on an OR bus
 along the spine. Each tile's beat is merged only in the cycle that its
 registered grant names, and a tile drives zeros in every other cycle.
 
-A flow reset of f waits until f has no open or queued packet and no save in
-progress. If f is then the resident live flow of a tile, its binding is
-released without a save. The valid bit of f is then cleared and the reset is
-answered. The parser must not send f's packets while the reset is pending;
-if it does, the reset waits for them.
+A flow reset of f waits until f has no open or queued packet, no byte between
+the byte issue and the tile's state update, no beat in the input register and
+no save requested or in progress. If f is the resident live flow of a tile
+that has a next flow, or of a disabled tile, the reset also waits until f's
+save has been written. If f is then the resident live flow of an enabled tile,
+its binding is released without a save. The valid bit of f is then cleared
+and the reset is answered. A waiting reset does not hold the swap controller.
+The parser must not send f's packets while the reset is pending; if it does,
+the reset waits for them.
+
+A live save moves the tile's live flow to being saved, so a first beat of that
+flow waits under rule 2 and then binds afresh. No live save is requested in a
+cycle in which the dispatcher places a beat into that tile's FIFO, and it is
+granted only while the tile holds no byte.
 
 Result arbiter
 ~~~~~~~~~~~~~~
@@ -279,6 +295,73 @@ answered ``REJECTED`` and has no effect. BIST starts only under the same
 condition. After an accepted rule write or a BIST run, the next write to
 ``CTRL`` that enables any tile first clears every flow's valid bit, so no
 context saved under the old rules is restored under the new ones.
+
+Flow-context protocol
+---------------------
+
+The bindings, the resident flows and their next slots, the saves and
+restores, the grants on the save bus and the store's one operation at a time
+form the protocol that moves flow contexts. It is model-checked in Murphi by
+two models, which ``make model`` runs. Both run at two tiles and three flows,
+the smallest size at which two flows compete for one tile while a third
+waits. The message model has the dispatcher, byte issue, swap controller,
+store and tiles exchanging messages over ordered links, and a message that
+its receiver does not expect is an error. The pipeline model steps every
+register of those units once per core cycle, with the tables and timing of
+this specification and no stall or bypass beyond those stated here.
+
+Each copy of a context (live or shadow register, a beat in flight, a store
+row) carries its flow and how far it is behind the flow's latest version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - ownership
+     - a flow is bound to at most one tile in one role, and an unbound flow's
+       latest context is its store row (valid bit set) or the initial context
+       (valid bit clear)
+   * - data
+     - every byte runs on the latest version of its own flow, and no save or
+       restore moves a context that is behind
+   * - order
+     - the beats of one context move in beat order, no restore beat
+       overwrites a shadow beat before its grant, and no save beat reaches
+       the bus outside the cycle that its grant names
+   * - progress
+     - the cluster can always reach a quiet state (stream drained, flow reset
+       answered, disabled tiles drained), and in the pipeline model no cycle
+       without input leaves waiting work unchanged
+
+The pipeline model found three faults in the rules as first written, and the
+rules above carry its fixes:
+
+* A TLAST beat placed in the cycle in which the byte issue moves its flow
+  from next to live was lost, so the packet stayed open and the tile took no
+  other flow. The open bit now moves with its flow, including a write in the
+  cycle of the exchange.
+* A flow reset that released a resident flow without a save could meet, in
+  the same cycle, the exchange that moves that flow to being saved (a next
+  flow queued behind it) or the live save of its disabled tile, and the old
+  context was written back after the reset. The reset now waits for those
+  saves.
+* A one-beat packet accepted just before a tile was disabled waited for a
+  tile with a closed tail while the TLAST beat of the open packet stood
+  behind it, so the stream stopped although the parser kept its limit. A
+  first beat now binds by the enables at its acceptance, and such a tile is
+  not drained until the beat is placed.
+
+The models leave out the bytes and the automaton (a context is only its flow
+and version), class rows, results, credits and ``res_full``, the core and
+ring resets, scan and BIST. Their beat FIFOs hold two beats instead of four.
+The regular pipeline run keeps one tile enabled and so has no rule write,
+which the message model checks, and it leaves out the reachability proof of
+the quiet state, which takes about eight minutes more. The state counts,
+run times and the seeded faults that each model must find are recorded with
+the models (Flow-context protocol models, sections Results and What the
+models leave out), and each counterexample is named there as a directed
+bench case.
 
 Tile boundary timing
 --------------------
