@@ -102,10 +102,10 @@ hop count, which is the number of nodes that it must pass before the one that
 takes it. Every node takes a request whose hop count is 0 and lowers the hop
 count of any other by one, and responses pass every node unchanged. The
 cluster answers each request it takes with exactly one response, in the order
-of the requests. It holds at most four unanswered requests. A further request
-for the cluster stops in its node and holds up every frame behind it,
-including frames for nodes further along, so the ring master should keep at
-most four requests outstanding for each cluster. The ring ports have 4 ns of
+of the requests. It holds at most four unanswered requests, and while it
+holds four its node takes no further frame, including frames for nodes
+further along. The ring master should therefore keep at most four requests
+outstanding for each cluster. The ring ports have 4 ns of
 the ring period on each side.
 
 Loading rules

@@ -353,9 +353,11 @@ A node takes a request whose hop count is 0 and forwards any other request
 with its hop count lowered by one. Responses are forwarded unchanged. The
 cluster answers every request it takes with one response, in the order the
 requests were taken. It holds at most four requests that are not yet
-answered. A fifth request for the cluster waits in the node's input buffer,
-which holds two frames, and the frames behind it wait too. ``ring_in_ready``
-is 0 while that buffer is full.
+answered, counting those still in its input buffer and a response still on
+its output. While it holds four, ``ring_in_ready`` is 0 before every header
+word, so a fifth request waits on ``ring_in_ready``, and so do frames for
+other nodes behind it. The data word of a frame whose header was taken is
+always accepted.
 
 .. list-table::
    :header-rows: 1
