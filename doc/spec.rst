@@ -806,9 +806,9 @@ and then through both chains of that tile.
 
 Chains are stitched by location after global placement. No chain ends on the
 first stage of a synchronizer, so that no port is driven from a stage that
-can go metastable. The tile's two chains hold about 3,800 flops each, and the
-longest cluster chain about 8,000, which is 80 us per load at the 100 MHz
-shift clock (plan).
+can go metastable. At W = 6 the tile's two chains hold about 3,350 flops
+each, and the longest cluster chain about 7,300, which is 73 us per load at
+the 100 MHz shift clock (plan).
 
 Timing budgets
 --------------
