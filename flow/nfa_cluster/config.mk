@@ -29,7 +29,10 @@ export FLOORPLAN_CHANNEL = 12
 export FLOORPLAN_CHANNEL_MAX = 12
 export FLOORPLAN_TILE = nfa_tile
 export FLOORPLAN_WEST_STRIP = 20
-export FLOORPLAN_SPINE_CELLS = 16
+# The spine's cut beside the context macros carries some 5,200 nets. With
+# 16 um beside the 84 um macros global routing overflowed 30% of the die, at
+# 36 um 11%, at 46 um it closed narrowly and at 56 um with free tracks left.
+export FLOORPLAN_SPINE_CELLS = 56
 export FLOORPLAN_PIN_GAP = 17.28
 export FLOORPLAN_MOUTH_DEPTH = 5.4
 export FLOORPLAN_PIN_CORNER = 2.0
