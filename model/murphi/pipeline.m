@@ -360,6 +360,7 @@ var n: machine_t;
     ready: boolean;
     expect_tile: tile_t;
     expect: boolean;
+    save_chosen: boolean;
 begin
   n := s;
 
@@ -658,9 +659,14 @@ begin
     found := false;
 
     -- saves go before restores
+    if FAULT = 4 then
+      found := exists t: tile_t do !isundefined(s.top[t].restore_request) endexists;
+    endif;
+    save_chosen := false;
     for t: tile_t do
       if !found & !isundefined(s.top[t].shadow_save_request) then
         found := true;
+        save_chosen := true;
         n.op.kind := OP_SAVE;
         n.op.tile := t;
         n.op.flow := s.top[t].shadow_save_request;
@@ -672,6 +678,7 @@ begin
     for t: tile_t do
       if !found & !isundefined(s.top[t].live_save_request) then
         found := true;
+        save_chosen := true;
         n.op.kind := OP_SAVE;
         n.op.tile := t;
         n.op.flow := s.top[t].live_save_request;
@@ -680,7 +687,7 @@ begin
         undefine n.top[t].live_save_request;
       endif;
     endfor;
-    if found then
+    if save_chosen then
       n.top[n.op.tile].grant_pin.valid := true;
       n.top[n.op.tile].grant_pin.beat := 0;
       n.top[n.op.tile].grant_pin.live := n.op.live;
@@ -690,6 +697,9 @@ begin
       endif;
     endif;
 
+    if FAULT = 4 then
+      found := save_chosen;
+    endif;
     for t: tile_t do
       if !found & (!save_pending() | FAULT = 4) & !isundefined(s.top[t].restore_request) then
         found := true;
