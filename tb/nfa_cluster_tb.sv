@@ -880,9 +880,10 @@ module nfa_cluster_tb;
     print_window(start_ns, longint'($realtime));
   endtask
 
-  // sweep: one active state walks through all 256 states, with a counted dwell and an epsilon
-  // side path in each block, so that a stray activation sets the multiple flag and a lost one
-  // drops results; the walk's states accept, so the match ID is its position
+  // sweep: one active state walks through all 256 states and every walk state accepts, so the
+  // match ID is the walk's position, a stray activation sets the multiple flag and a lost one drops
+  // results; in pass 0 each block has a counted dwell and a two-hop epsilon side path, in pass 1 the
+  // walk has neither and the counters are disabled with fields that would divert it
   localparam int WINDOW = nfa_pkg::WINDOW;
   localparam int SWEEP_FLOWS = 16;
 
@@ -895,21 +896,34 @@ module nfa_cluster_tb;
     return values[(flow + offset) % 4];
   endfunction
 
-  function automatic void sweep_block(int block, output int dwell_state, output int exit_state,
+  // odd blocks dwell in the upper half of the block, so both halves of the state fields are used
+  function automatic void sweep_block(int pass, int block, output int dwell_state, output int exit_state,
                                       output int dwell, output int hop);
-    hop = block % (WINDOW + 1 < 10 ? WINDOW + 1 : 10);
-    dwell_state = 16 * block + 1 + block % 4;
-    exit_state = dwell_state + 1 + hop;
-    dwell = 1 + block % 5;
+    if (pass == 1) begin
+      dwell_state = -1;
+      exit_state = -1;
+      dwell = 0;
+      hop = 0;
+    end else if (block % 2 == 0) begin
+      hop = block % (WINDOW + 1 < 10 ? WINDOW + 1 : 10);
+      dwell_state = 16 * block + 1 + block % 4;
+      exit_state = dwell_state + 1 + hop;
+      dwell = 1 + block % 5;
+    end else begin
+      hop = block % 5;
+      dwell_state = 16 * block + 8 + (block / 2) % 3;
+      exit_state = dwell_state + 1 + hop;
+      dwell = 17 + block % 5;
+    end
   endfunction
 
-  function automatic logic [31:0] sweep_state_word(int state);
+  function automatic logic [31:0] sweep_state_word(int pass, int state);
     int dwell_state;
     int exit_state;
     int dwell;
     int hop;
     logic [31:0] word;
-    sweep_block(state / 16, dwell_state, exit_state, dwell, hop);
+    sweep_block(pass, state / 16, dwell_state, exit_state, dwell, hop);
     word = '0;
     word[2 * WINDOW + 3] = 1'b1;
 
@@ -930,17 +944,18 @@ module nfa_cluster_tb;
     return word;
   endfunction
 
-  function automatic logic [31:0] sweep_counter_word(int block);
+  function automatic logic [31:0] sweep_counter_word(int pass, int block);
     int dwell_state;
     int exit_state;
     int dwell;
     int hop;
-    sweep_block(block, dwell_state, exit_state, dwell, hop);
+    sweep_block(pass, block, dwell_state, exit_state, dwell, hop);
+    if (pass == 1) return {7'd0, 1'b0, 4'(3 * block + 5), 4'(5 * block + 2), 8'hff, 8'h00};
     return {7'd0, 1'b1, 4'(exit_state - 16 * block), 4'(dwell_state - 16 * block), 8'(dwell), 8'(dwell)};
   endfunction
 
   // the walk's results for one flow, in byte order
-  function automatic int sweep_walk(int flow, ref logic [31:0] results [$]);
+  function automatic int sweep_walk(int pass, int flow, ref logic [31:0] results [$]);
     int position = 0;
     int stay = 0;
     int offset = 0;
@@ -949,7 +964,7 @@ module nfa_cluster_tb;
     int dwell;
     int hop;
     while (position < 256) begin
-      sweep_block(position / 16, dwell_state, exit_state, dwell, hop);
+      sweep_block(pass, position / 16, dwell_state, exit_state, dwell, hop);
       results.push_back({8'(flow), 8'(position), position == dwell_state && hop > 0, 15'(offset)});
       offset++;
       if (position != dwell_state) begin
@@ -962,30 +977,34 @@ module nfa_cluster_tb;
     return offset;
   endfunction
 
-  task automatic run_sweep();
+  task automatic run_sweep(int pass);
     logic [31:0] results [$];
     int walk;
     int length [SWEEP_FLOWS][2];
     int sent [SWEEP_FLOWS];
     int beat_count;
     int busy;
-    $display("sweep: window %0d", WINDOW);
 
+    disable_tiles();
     for (int i = 0; i < 256; i++)
-      void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4000 + 16'(i), 1'b1), sweep_state_word(i), STATUS_OK));
+      void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4000 + 16'(i), 1'b1), sweep_state_word(pass, i),
+                          STATUS_OK));
     for (int k = 0; k < 16; k++)
-      void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4100 + 16'(k), 1'b1), sweep_counter_word(k), STATUS_OK));
-    for (int v = 0; v < 4; v++) begin
-      void'(queue_request(request_header(ADDR_CLASS_ROW, 1'b1), {16'd0, sweep_byte(v, 0), 8'h08}, STATUS_OK));
-      for (int k = 0; k < 8; k++)
-        void'(queue_request(request_header(ADDR_CLASS_DATA + 16'(k), 1'b1), 32'hffffffff, STATUS_OK));
+      void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4100 + 16'(k), 1'b1), sweep_counter_word(pass, k),
+                          STATUS_OK));
+    if (pass == 0) begin
+      for (int v = 0; v < 4; v++) begin
+        void'(queue_request(request_header(ADDR_CLASS_ROW, 1'b1), {16'd0, sweep_byte(v, 0), 8'h08}, STATUS_OK));
+        for (int k = 0; k < 8; k++)
+          void'(queue_request(request_header(ADDR_CLASS_DATA + 16'(k), 1'b1), 32'hffffffff, STATUS_OK));
+      end
     end
     void'(queue_request(request_header(ADDR_CTRL, 1'b1), 32'hff, STATUS_OK));
     wait_ring_idle();
 
     // each walk is split over two packets, so that it crosses a save and a restore
     for (int f = 0; f < SWEEP_FLOWS; f++) begin
-      walk = sweep_walk(sweep_flow(f), results);
+      walk = sweep_walk(pass, sweep_flow(f), results);
       length[f][0] = 8 * (4 + f);
       length[f][1] = walk + 8 - length[f][0];
       sent[f] = 0;
@@ -1024,7 +1043,7 @@ module nfa_cluster_tb;
     wait_stream_done();
     wait_results_done();
     prune_packets();
-    $display("sweep: %0d beats, %0d results", beat_count, results.size());
+    $display("sweep pass %0d: %0d beats, %0d results at window %0d", pass, beat_count, results.size(), WINDOW);
   endtask
 
   task automatic test_bist();
@@ -1057,7 +1076,8 @@ module nfa_cluster_tb;
     $display("BIST read %08x after %0d polls", value, polls);
     if (!value[1]) fail("BIST did not finish");
     else if (!value[2] || value[15:4] != 0) fail($sformatf("BIST failed, fail mask %03x", value[15:4]));
-    run_sweep();
+    run_sweep(0);
+    run_sweep(1);
   endtask
 
   task automatic test_directed();
