@@ -8,6 +8,7 @@ module nfa_byte_issue (
   input  logic        fifo_last,
   input  logic        fifo_swap,
   output logic        fifo_pop,
+  output logic        fifo_popped,
   input  logic        rest_sent,
   input  logic        res_full,
   output logic        exchange,
@@ -52,6 +53,15 @@ module nfa_byte_issue (
       byte_index <= 3'd0;
     end else if (may_issue) begin
       byte_index <= beat_done ? 3'd0 : byte_index + 3'd1;
+    end
+  end
+
+  // the dispatcher's count of reserved entries takes the pop from here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_popped <= 1'b0;
+    end else begin
+      fifo_popped <= fifo_pop;
     end
   end
 

@@ -43,8 +43,20 @@ module nfa_cluster
     .ring_rst_in_core_n (ring_rst_in_core_n)
   );
 
+  // one reset register per unit, for fan-out; the path matches the tiles'
+  logic                 dispatch_rst_n;
+  logic [NUM_TILES-1:0] issue_rst_n;
+  logic                 swap_rst_n;
+  logic                 store_rst_n;
+  logic                 result_rst_n;
+
   always_ff @(posedge core_clk) begin
     tile_rst_n <= core_rst_sync_n;
+    dispatch_rst_n <= core_rst_sync_n;
+    issue_rst_n <= {NUM_TILES{core_rst_sync_n}};
+    swap_rst_n <= core_rst_sync_n;
+    store_rst_n <= core_rst_sync_n;
+    result_rst_n <= core_rst_sync_n;
   end
 
   // ring node and configuration
@@ -173,6 +185,7 @@ module nfa_cluster
   logic [NUM_TILES-1:0]         fifo_last;
   logic [NUM_TILES-1:0]         fifo_swap;
   logic [NUM_TILES-1:0]         fifo_pop;
+  logic [NUM_TILES-1:0]         fifo_popped;
   logic [NUM_TILES-1:0]         exchange;
   logic [NUM_TILES-1:0]         issue_idle;
   logic [NUM_TILES-1:0]         tile_busy;
@@ -183,6 +196,9 @@ module nfa_cluster
   logic [NUM_TILES-1:0]         save_req;
   logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] save_flow;
   logic [NUM_TILES-1:0]         save_live;
+  logic [NUM_TILES-1:0]         bind_tile;
+  logic [FLOW_WIDTH-1:0]        bind_flow;
+  logic                         bind_saved;
   logic [NUM_TILES-1:0]         rest_start;
   logic [NUM_TILES-1:0]         save_start;
   logic [NUM_TILES-1:0]         save_done;
@@ -193,7 +209,7 @@ module nfa_cluster
 
   nfa_dispatch u_dispatch (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (dispatch_rst_n),
     .scan_en          (scan_en),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (s_axis_tready),
@@ -207,6 +223,7 @@ module nfa_cluster
     .fifo_last        (fifo_last),
     .fifo_swap        (fifo_swap),
     .fifo_pop         (fifo_pop),
+    .fifo_popped      (fifo_popped),
     .exchange         (exchange),
     .issue_idle       (issue_idle),
     .tile_busy        (tile_busy),
@@ -217,6 +234,9 @@ module nfa_cluster
     .save_req         (save_req),
     .save_flow        (save_flow),
     .save_live        (save_live),
+    .bind_tile        (bind_tile),
+    .bind_flow        (bind_flow),
+    .bind_saved       (bind_saved),
     .rest_start       (rest_start),
     .save_start       (save_start),
     .save_done        (save_done),
@@ -243,7 +263,7 @@ module nfa_cluster
 
   nfa_byte_issue u_byte_issue0 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (issue_rst_n[0]),
     .scan_en     (scan_en),
     .fifo_valid  (fifo_valid[0]),
     .fifo_data   (fifo_data[0]),
@@ -251,6 +271,7 @@ module nfa_cluster
     .fifo_last   (fifo_last[0]),
     .fifo_swap   (fifo_swap[0]),
     .fifo_pop    (fifo_pop[0]),
+    .fifo_popped (fifo_popped[0]),
     .rest_sent   (rest_start[0]),
     .res_full    (res_full[0]),
     .exchange    (exchange[0]),
@@ -264,7 +285,7 @@ module nfa_cluster
 
   nfa_byte_issue u_byte_issue1 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (issue_rst_n[1]),
     .scan_en     (scan_en),
     .fifo_valid  (fifo_valid[1]),
     .fifo_data   (fifo_data[1]),
@@ -272,6 +293,7 @@ module nfa_cluster
     .fifo_last   (fifo_last[1]),
     .fifo_swap   (fifo_swap[1]),
     .fifo_pop    (fifo_pop[1]),
+    .fifo_popped (fifo_popped[1]),
     .rest_sent   (rest_start[1]),
     .res_full    (res_full[1]),
     .exchange    (exchange[1]),
@@ -285,7 +307,7 @@ module nfa_cluster
 
   nfa_byte_issue u_byte_issue2 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (issue_rst_n[2]),
     .scan_en     (scan_en),
     .fifo_valid  (fifo_valid[2]),
     .fifo_data   (fifo_data[2]),
@@ -293,6 +315,7 @@ module nfa_cluster
     .fifo_last   (fifo_last[2]),
     .fifo_swap   (fifo_swap[2]),
     .fifo_pop    (fifo_pop[2]),
+    .fifo_popped (fifo_popped[2]),
     .rest_sent   (rest_start[2]),
     .res_full    (res_full[2]),
     .exchange    (exchange[2]),
@@ -306,7 +329,7 @@ module nfa_cluster
 
   nfa_byte_issue u_byte_issue3 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (issue_rst_n[3]),
     .scan_en     (scan_en),
     .fifo_valid  (fifo_valid[3]),
     .fifo_data   (fifo_data[3]),
@@ -314,6 +337,7 @@ module nfa_cluster
     .fifo_last   (fifo_last[3]),
     .fifo_swap   (fifo_swap[3]),
     .fifo_pop    (fifo_pop[3]),
+    .fifo_popped (fifo_popped[3]),
     .rest_sent   (rest_start[3]),
     .res_full    (res_full[3]),
     .exchange    (exchange[3]),
@@ -327,7 +351,7 @@ module nfa_cluster
 
   nfa_byte_issue u_byte_issue4 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (issue_rst_n[4]),
     .scan_en     (scan_en),
     .fifo_valid  (fifo_valid[4]),
     .fifo_data   (fifo_data[4]),
@@ -335,6 +359,7 @@ module nfa_cluster
     .fifo_last   (fifo_last[4]),
     .fifo_swap   (fifo_swap[4]),
     .fifo_pop    (fifo_pop[4]),
+    .fifo_popped (fifo_popped[4]),
     .rest_sent   (rest_start[4]),
     .res_full    (res_full[4]),
     .exchange    (exchange[4]),
@@ -348,7 +373,7 @@ module nfa_cluster
 
   nfa_byte_issue u_byte_issue5 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (issue_rst_n[5]),
     .scan_en     (scan_en),
     .fifo_valid  (fifo_valid[5]),
     .fifo_data   (fifo_data[5]),
@@ -356,6 +381,7 @@ module nfa_cluster
     .fifo_last   (fifo_last[5]),
     .fifo_swap   (fifo_swap[5]),
     .fifo_pop    (fifo_pop[5]),
+    .fifo_popped (fifo_popped[5]),
     .rest_sent   (rest_start[5]),
     .res_full    (res_full[5]),
     .exchange    (exchange[5]),
@@ -369,7 +395,7 @@ module nfa_cluster
 
   nfa_byte_issue u_byte_issue6 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (issue_rst_n[6]),
     .scan_en     (scan_en),
     .fifo_valid  (fifo_valid[6]),
     .fifo_data   (fifo_data[6]),
@@ -377,6 +403,7 @@ module nfa_cluster
     .fifo_last   (fifo_last[6]),
     .fifo_swap   (fifo_swap[6]),
     .fifo_pop    (fifo_pop[6]),
+    .fifo_popped (fifo_popped[6]),
     .rest_sent   (rest_start[6]),
     .res_full    (res_full[6]),
     .exchange    (exchange[6]),
@@ -390,7 +417,7 @@ module nfa_cluster
 
   nfa_byte_issue u_byte_issue7 (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (issue_rst_n[7]),
     .scan_en     (scan_en),
     .fifo_valid  (fifo_valid[7]),
     .fifo_data   (fifo_data[7]),
@@ -398,6 +425,7 @@ module nfa_cluster
     .fifo_last   (fifo_last[7]),
     .fifo_swap   (fifo_swap[7]),
     .fifo_pop    (fifo_pop[7]),
+    .fifo_popped (fifo_popped[7]),
     .rest_sent   (rest_start[7]),
     .res_full    (res_full[7]),
     .exchange    (exchange[7]),
@@ -575,13 +603,17 @@ module nfa_cluster
 
   nfa_swap_ctrl u_swap_ctrl (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (swap_rst_n),
+    .scan_en        (scan_en),
     .rest_req       (rest_req),
     .rest_flow      (rest_flow),
     .rest_saved     (rest_saved),
     .save_req       (save_req),
     .save_flow      (save_flow),
     .save_live      (save_live),
+    .bind_tile      (bind_tile),
+    .bind_flow      (bind_flow),
+    .bind_saved     (bind_saved),
     .rest_start     (rest_start),
     .save_start     (save_start),
     .save_done      (save_done),
@@ -605,7 +637,7 @@ module nfa_cluster
 
   nfa_ctx_store u_ctx_store (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (store_rst_n),
     .scan_en          (scan_en),
     .save_data        (ctx_save_data),
     .save_gate        (save_gate),
@@ -643,7 +675,7 @@ module nfa_cluster
 
   nfa_result_arb u_result_arb (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (result_rst_n),
     .scan_en     (scan_en),
     .res_valid   (res_valid),
     .res_data    (res_data),

@@ -16,6 +16,7 @@ module nfa_dispatch
   output logic [NUM_TILES-1:0]                 fifo_last,
   output logic [NUM_TILES-1:0]                 fifo_swap,
   input  logic [NUM_TILES-1:0]                 fifo_pop,
+  input  logic [NUM_TILES-1:0]                 fifo_popped,
   input  logic [NUM_TILES-1:0]                 exchange,
   input  logic [NUM_TILES-1:0]                 issue_idle,
   input  logic [NUM_TILES-1:0]                 tile_busy,
@@ -26,6 +27,9 @@ module nfa_dispatch
   output logic [NUM_TILES-1:0]                 save_req,
   output logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] save_flow,
   output logic [NUM_TILES-1:0]                 save_live,
+  output logic [NUM_TILES-1:0]                 bind_tile,
+  output logic [FLOW_WIDTH-1:0]                bind_flow,
+  output logic                                 bind_saved,
   input  logic [NUM_TILES-1:0]                 rest_start,
   input  logic [NUM_TILES-1:0]                 save_start,
   input  logic [NUM_TILES-1:0]                 save_done,
@@ -116,7 +120,6 @@ module nfa_dispatch
   logic                              push_swap;
   logic [NUM_TILES-1:0][2:0]         reserved;
   logic [NUM_TILES-1:0]              fifo_full;
-  logic [NUM_TILES-1:0]              pop_seen;
   logic [NUM_TILES-1:0]              write_next;
   entry_t                            written_beat;
   logic                              written_clk;
@@ -129,7 +132,8 @@ module nfa_dispatch
 
   // The placement is registered and broadcast along the spine, and each FIFO
   // in its own column writes it a cycle later. The count of reserved entries
-  // here sees every pop a cycle late, so it never counts an entry as free early.
+  // here takes each pop a cycle late from the byte issue's register, so it
+  // never counts an entry as free early.
   nfa_clock_gate u_written_gate (
     .clk         (clk),
     .enable      (head_valid),
@@ -139,20 +143,22 @@ module nfa_dispatch
 
   always_ff @(posedge written_clk) begin
     written_beat <= {head.data, head.size, head.last, push_swap};
+    bind_flow <= head.flow;
+    bind_saved <= lookup_valid;
   end
+
+  assign bind_tile = write_next & {NUM_TILES{written_beat.swap}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_next <= '0;
-      pop_seen <= '0;
       reserved <= '0;
     end else begin
       write_next <= push;
-      pop_seen <= fifo_pop;
       for (int tile = 0; tile < NUM_TILES; tile++) begin
-        if (push[tile] & ~pop_seen[tile]) begin
+        if (push[tile] & ~fifo_popped[tile]) begin
           reserved[tile] <= reserved[tile] + 3'd1;
-        end else if (~push[tile] & pop_seen[tile]) begin
+        end else if (~push[tile] & fifo_popped[tile]) begin
           reserved[tile] <= reserved[tile] - 3'd1;
         end
       end

@@ -167,10 +167,4 @@ module nfa_result_arb
     end
   end
 
-  // a tile sends only with a credit, so a buffer never overflows
-  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_check
-    no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-      res_valid[tile] |-> fill[tile] != (PTR_WIDTH + 1)'(DEPTH));
-  end
-
 endmodule

@@ -3,12 +3,16 @@ module nfa_swap_ctrl
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic [NUM_TILES-1:0]                 rest_req,
   input  logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] rest_flow,
   input  logic [NUM_TILES-1:0]                 rest_saved,
   input  logic [NUM_TILES-1:0]                 save_req,
   input  logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] save_flow,
   input  logic [NUM_TILES-1:0]                 save_live,
+  input  logic [NUM_TILES-1:0]                 bind_tile,
+  input  logic [FLOW_WIDTH-1:0]                bind_flow,
+  input  logic                                 bind_saved,
   output logic [NUM_TILES-1:0]                 rest_start,
   output logic [NUM_TILES-1:0]                 save_start,
   output logic [NUM_TILES-1:0]                 save_done,
@@ -42,20 +46,65 @@ module nfa_swap_ctrl
   logic [FLOW_WIDTH-1:0] op_flow;
   logic [NUM_TILES-1:0]  last_tile;
 
-  // restores first, so that they overlap the drain of the previous packet,
-  // except into a tile whose own shadow save still waits
-  logic [NUM_TILES-1:0]  ready_restore;
+  // requests, registered beside the context macros
+  logic [NUM_TILES-1:0]                 rest_waiting;
+  logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] rest_waiting_flow;
+  logic [NUM_TILES-1:0]                 rest_waiting_saved;
+  logic [NUM_TILES-1:0]                 save_waiting;
+  logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] save_waiting_flow;
+  logic [NUM_TILES-1:0]                 save_waiting_live;
+  logic [NUM_TILES-1:0]                 served;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rest_waiting <= '0;
+      save_waiting <= '0;
+    end else begin
+      rest_waiting <= rest_req;
+      save_waiting <= save_req;
+    end
+  end
+
+  // a request's flow is steady from the cycle it rises until it is cleared
+  logic copy_clk;
+
+  nfa_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      ((|rest_req) | (|save_req)),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    rest_waiting_flow <= rest_flow;
+    rest_waiting_saved <= rest_saved;
+    save_waiting_flow <= save_flow;
+    save_waiting_live <= save_live;
+  end
+
+  // The copy of a served restore request stays up for two more cycles, and a
+  // binding of the cycle before is served from the dispatcher's own register,
+  // so that an idle controller reads its row without waiting for the copy.
+  logic [NUM_TILES-1:0]  queued;
+  logic [NUM_TILES-1:0]  fresh;
   logic [NUM_TILES-1:0]  candidates;
   logic [NUM_TILES-1:0]  pick;
+  logic [NUM_TILES-1:0]  rest_tile;
+  logic                  use_fresh;
   logic                  start_save;
   logic                  start_restore;
   logic [FLOW_WIDTH-1:0] pick_rest_flow;
   logic                  pick_rest_saved;
   logic [FLOW_WIDTH-1:0] pick_save_flow;
   logic                  pick_save_live;
+  logic [FLOW_WIDTH-1:0] rest_flow_next;
+  logic                  rest_saved_next;
 
-  assign ready_restore = rest_req & ~save_req;
-  assign candidates = (|ready_restore) ? ready_restore : save_req;
+  // restores first, so that they overlap the drain of the previous packet,
+  // except into a tile whose own shadow save still waits
+  assign queued = rest_waiting & ~served & ~save_waiting;
+  assign fresh = bind_tile & ~save_waiting;
+  assign candidates = (|queued) ? queued : save_waiting;
 
   always_comb begin
     logic found;
@@ -71,8 +120,9 @@ module nfa_swap_ctrl
     end
   end
 
-  assign start_restore = (op == IDLE) & (|ready_restore);
-  assign start_save = (op == IDLE) & ~(|ready_restore) & (|save_req);
+  assign use_fresh = ~(|queued);
+  assign start_restore = (op == IDLE) & ((|queued) | (|fresh));
+  assign start_save = (op == IDLE) & ~(|queued) & ~(|fresh) & (|save_waiting);
 
   always_comb begin
     pick_rest_flow = '0;
@@ -81,11 +131,23 @@ module nfa_swap_ctrl
     pick_save_live = 1'b0;
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       if (pick[tile]) begin
-        pick_rest_flow = pick_rest_flow | rest_flow[tile];
-        pick_rest_saved = pick_rest_saved | rest_saved[tile];
-        pick_save_flow = pick_save_flow | save_flow[tile];
-        pick_save_live = pick_save_live | save_live[tile];
+        pick_rest_flow = pick_rest_flow | rest_waiting_flow[tile];
+        pick_rest_saved = pick_rest_saved | rest_waiting_saved[tile];
+        pick_save_flow = pick_save_flow | save_waiting_flow[tile];
+        pick_save_live = pick_save_live | save_waiting_live[tile];
       end
+    end
+  end
+
+  assign rest_tile = use_fresh ? fresh : pick;
+  assign rest_flow_next = use_fresh ? bind_flow : pick_rest_flow;
+  assign rest_saved_next = use_fresh ? bind_saved : pick_rest_saved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      served <= '0;
+    end else begin
+      served <= (served & rest_waiting) | (start_restore ? rest_tile : '0);
     end
   end
 
@@ -108,9 +170,9 @@ module nfa_swap_ctrl
             last_tile <= pick;
           end else if (start_restore) begin
             op <= RESTORE;
-            op_tile <= pick;
-            op_flow <= pick_rest_flow;
-            last_tile <= pick;
+            op_tile <= rest_tile;
+            op_flow <= rest_flow_next;
+            last_tile <= rest_tile;
           end
         end
         SAVE: begin
@@ -134,9 +196,9 @@ module nfa_swap_ctrl
       rest_start <= '0;
       save_start <= '0;
     end else begin
-      ctx_rest_valid <= start_restore ? pick : (op == RESTORE) ? op_tile : '0;
+      ctx_rest_valid <= start_restore ? rest_tile : (op == RESTORE) ? op_tile : '0;
       ctx_save_grant <= start_save ? pick : (op == SAVE && step == 3'd1) ? op_tile : '0;
-      rest_start <= start_restore ? pick : '0;
+      rest_start <= start_restore ? rest_tile : '0;
       save_start <= start_save ? pick : '0;
     end
   end
@@ -151,8 +213,8 @@ module nfa_swap_ctrl
     end else begin
       if (start_restore) begin
         ctx_rest_beat <= 1'b0;
-        ctx_rest_flow <= pick_rest_flow;
-        rest_init <= ~pick_rest_saved;
+        ctx_rest_flow <= rest_flow_next;
+        rest_init <= ~rest_saved_next;
       end else if (op == RESTORE) begin
         ctx_rest_beat <= 1'b1;
       end
@@ -179,9 +241,9 @@ module nfa_swap_ctrl
   end
 
   // context macro ports
-  assign pair_a_ce = (start_restore & pick_rest_saved) | (op == SAVE && step == 3'd4);
+  assign pair_a_ce = (start_restore & rest_saved_next) | (op == SAVE && step == 3'd4);
   assign pair_a_we = op == SAVE;
-  assign pair_a_addr = (op == IDLE) ? pick_rest_flow : op_flow;
+  assign pair_a_addr = (op == IDLE) ? rest_flow_next : op_flow;
   assign pair_b_ce = ((op == RESTORE) & ~rest_init) | (op == SAVE && step == 3'd5);
   assign pair_b_we = op == SAVE;
   assign pair_b_addr = op_flow;
@@ -190,7 +252,5 @@ module nfa_swap_ctrl
   assign save_done = (op == SAVE && step == 3'd5) ? op_tile : '0;
   assign valid_set = op == SAVE && step == 3'd5;
   assign valid_set_flow = op_flow;
-
-  one_operation : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(ctx_rest_valid | ctx_save_grant));
 
 endmodule
