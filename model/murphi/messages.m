@@ -110,7 +110,7 @@ var
   -- ghost: tile whose live save released the flow, until it binds again
   drained_from: array[flow_t] of tile_t;
 
--- helpers
+-- queries
 
 function open_packets(): 0..FLOWS;
 var count: 0..FLOWS;

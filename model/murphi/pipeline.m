@@ -10,7 +10,7 @@ const
   -- 0 gives the full run of about six minutes
   ALWAYS_ENABLED: 1;
 
-  -- the reachability proof of the quiet state takes about eight minutes
+  -- the reachability proof of the quiet state takes about five minutes
   -- after the search; 0 leaves it out and keeps the stuck-cycle check
   PROGRESS_PROOF: 0;
 
@@ -136,7 +136,7 @@ type
 var
   s: machine_t;
 
--- helpers on the current state
+-- queries on the current state
 
 function open_packets(): 0..FLOWS;
 var count: 0..FLOWS;
