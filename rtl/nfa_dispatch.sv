@@ -198,6 +198,21 @@ module nfa_dispatch
   nfa_clock_gate u_tile7_entry2_gate (.clk(clk), .enable(entry_write[30]), .test_enable(scan_en), .gated_clk(entry_clk[30]));
   nfa_clock_gate u_tile7_entry3_gate (.clk(clk), .enable(entry_write[31]), .test_enable(scan_en), .gated_clk(entry_clk[31]));
 
+  // each column's pointers stop while its FIFO neither takes nor gives a beat
+  logic [NUM_TILES-1:0] pointer_enable;
+  logic [NUM_TILES-1:0] pointer_clk;
+
+  assign pointer_enable = write_next | fifo_pop | {NUM_TILES{~rst_n}};
+
+  nfa_clock_gate u_pointer_gate0 (.clk(clk), .enable(pointer_enable[0]), .test_enable(scan_en), .gated_clk(pointer_clk[0]));
+  nfa_clock_gate u_pointer_gate1 (.clk(clk), .enable(pointer_enable[1]), .test_enable(scan_en), .gated_clk(pointer_clk[1]));
+  nfa_clock_gate u_pointer_gate2 (.clk(clk), .enable(pointer_enable[2]), .test_enable(scan_en), .gated_clk(pointer_clk[2]));
+  nfa_clock_gate u_pointer_gate3 (.clk(clk), .enable(pointer_enable[3]), .test_enable(scan_en), .gated_clk(pointer_clk[3]));
+  nfa_clock_gate u_pointer_gate4 (.clk(clk), .enable(pointer_enable[4]), .test_enable(scan_en), .gated_clk(pointer_clk[4]));
+  nfa_clock_gate u_pointer_gate5 (.clk(clk), .enable(pointer_enable[5]), .test_enable(scan_en), .gated_clk(pointer_clk[5]));
+  nfa_clock_gate u_pointer_gate6 (.clk(clk), .enable(pointer_enable[6]), .test_enable(scan_en), .gated_clk(pointer_clk[6]));
+  nfa_clock_gate u_pointer_gate7 (.clk(clk), .enable(pointer_enable[7]), .test_enable(scan_en), .gated_clk(pointer_clk[7]));
+
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_fifo
     entry_t fifo_head;
 
@@ -213,7 +228,7 @@ module nfa_dispatch
       assign entry[tile][slot] = slot_entry;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pointer_clk[tile]) begin
       if (!rst_n) begin
         write_ptr[tile] <= '0;
         read_ptr[tile] <= '0;

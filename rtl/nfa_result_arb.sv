@@ -26,6 +26,16 @@ module nfa_result_arb
   logic [NUM_TILES-1:0]                last_pick;
   logic                                load;
 
+  // pointers, credits and the round robin stop while no result is in flight
+  logic work_clk;
+
+  nfa_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      ((|res_valid) | (|ready_tile) | m_res_valid | (|res_credit) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
   // per-tile buffers, one gate per entry
   logic [NUM_TILES*DEPTH-1:0] slot_write;
   logic [NUM_TILES*DEPTH-1:0] slot_clk;
@@ -76,7 +86,7 @@ module nfa_result_arb
       assign entry[tile][slot] = slot_data;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge work_clk) begin
       if (!rst_n) begin
         write_ptr[tile] <= '0;
         read_ptr[tile] <= '0;
@@ -118,7 +128,7 @@ module nfa_result_arb
   assign load = ~m_res_valid | m_res_ready;
   assign pop = pick & {NUM_TILES{load}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       last_pick <= NUM_TILES'(1) << (NUM_TILES - 1);
     end else if (|pop) begin
@@ -150,7 +160,7 @@ module nfa_result_arb
     m_res_data <= picked;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       m_res_valid <= 1'b0;
     end else if (load) begin
@@ -159,7 +169,7 @@ module nfa_result_arb
   end
 
   // one credit back for every freed entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       res_credit <= '0;
     end else begin

@@ -46,6 +46,17 @@ module nfa_swap_ctrl
   logic [FLOW_WIDTH-1:0] op_flow;
   logic [NUM_TILES-1:0]  last_tile;
 
+  // the controller's registers stop while no request or beat is in flight
+  logic work_clk;
+  logic active;
+
+  nfa_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (active | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
   // requests, registered beside the context macros
   logic [NUM_TILES-1:0]                 rest_waiting;
   logic [NUM_TILES-1:0][FLOW_WIDTH-1:0] rest_waiting_flow;
@@ -55,7 +66,7 @@ module nfa_swap_ctrl
   logic [NUM_TILES-1:0]                 save_waiting_live;
   logic [NUM_TILES-1:0]                 served;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       rest_waiting <= '0;
       save_waiting <= '0;
@@ -143,7 +154,7 @@ module nfa_swap_ctrl
   assign rest_flow_next = use_fresh ? bind_flow : pick_rest_flow;
   assign rest_saved_next = use_fresh ? bind_saved : pick_rest_saved;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       served <= '0;
     end else begin
@@ -152,7 +163,7 @@ module nfa_swap_ctrl
   end
 
   // operation sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       op <= IDLE;
       step <= '0;
@@ -162,9 +173,9 @@ module nfa_swap_ctrl
     end else begin
       case (op)
         IDLE: begin
-          step <= 3'd1;
           if (start_save) begin
             op <= SAVE;
+            step <= 3'd1;
             op_tile <= pick;
             op_flow <= pick_save_flow;
             last_tile <= pick;
@@ -189,7 +200,7 @@ module nfa_swap_ctrl
   end
 
   // tile pins: restore beats at r+1 and r+2, save grants at m+1 and m+2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       ctx_rest_valid <= '0;
       ctx_save_grant <= '0;
@@ -203,7 +214,7 @@ module nfa_swap_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       ctx_rest_beat <= 1'b0;
       ctx_rest_flow <= '0;
@@ -230,7 +241,7 @@ module nfa_swap_ctrl
   // a save beat reaches the tile pins two cycles after its grant
   logic [NUM_TILES-1:0] grant_delayed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if (!rst_n) begin
       grant_delayed <= '0;
       save_gate <= '0;
@@ -239,6 +250,9 @@ module nfa_swap_ctrl
       save_gate <= grant_delayed;
     end
   end
+
+  assign active = (op != IDLE) | (|rest_req) | (|save_req) | (|rest_waiting) | (|save_waiting) | (|served) | (|bind_tile)
+    | (|ctx_rest_valid) | (|ctx_save_grant) | (|grant_delayed) | (|save_gate) | (|rest_start) | (|save_start);
 
   // context macro ports
   assign pair_a_ce = (start_restore & rest_saved_next) | (op == SAVE && step == 3'd4);
