@@ -11,6 +11,7 @@ FAULTS_messages := 1 2 3 4 5
 FAULTS_pipeline := 2 4 5 6 7 8 9
 
 .PHONY: all faults clean $(MODELS)
+.SECONDARY:
 
 all: $(MODELS)
 
