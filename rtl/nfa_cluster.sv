@@ -43,7 +43,7 @@ module nfa_cluster
     .ring_rst_in_core_n (ring_rst_in_core_n)
   );
 
-  // one reset register per unit, for fan-out; the path matches the tiles'
+  // a reset register per unit, as at the tiles, for fan-out
   logic                 dispatch_rst_n;
   logic [NUM_TILES-1:0] issue_rst_n;
   logic                 swap_rst_n;

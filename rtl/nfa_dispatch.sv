@@ -524,7 +524,7 @@ module nfa_dispatch
     end
   end
 
-
+  // drain and binding status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_drained <= '0;
