@@ -766,6 +766,7 @@ module nfa_cluster_tb;
     pulse_both_resets(length);
   endtask
 
+  // a request taken after the node can have seen the reset waits for the release and is answered normally
   task automatic core_reset_asserted();
     core_reset_recent = 1'b1;
     foreach (ring_waiting[i]) ring_waiting[i].may_abort = 1'b1;
@@ -778,7 +779,6 @@ module nfa_cluster_tb;
     join_none
   endtask
 
-  // a request taken after the node has seen the reset waits for its release and is answered normally
   task automatic core_reset_released();
     clear_stream_state();
     tile_enable = 8'h00;
