@@ -156,8 +156,6 @@ module nfa_cluster
   logic        bist_we;
   logic [7:0]  bist_addr;
   logic        bist_wdata;
-  logic        bist_check;
-  logic        bist_expect;
   logic [11:0] bist_mismatch;
 
   nfa_mbist u_mbist (
@@ -173,8 +171,6 @@ module nfa_cluster
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch)
   );
 
@@ -450,8 +446,6 @@ module nfa_cluster
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[0])
   );
 
@@ -468,8 +462,6 @@ module nfa_cluster
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[1])
   );
 
@@ -486,8 +478,6 @@ module nfa_cluster
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[2])
   );
 
@@ -504,8 +494,6 @@ module nfa_cluster
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[3])
   );
 
@@ -522,8 +510,6 @@ module nfa_cluster
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[4])
   );
 
@@ -540,8 +526,6 @@ module nfa_cluster
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[5])
   );
 
@@ -558,8 +542,6 @@ module nfa_cluster
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[6])
   );
 
@@ -576,8 +558,6 @@ module nfa_cluster
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[7])
   );
 
@@ -663,8 +643,6 @@ module nfa_cluster
     .bist_we          (bist_we),
     .bist_addr        (bist_addr),
     .bist_wdata       (bist_wdata),
-    .bist_check       (bist_check),
-    .bist_expect      (bist_expect),
     .bist_mismatch    (bist_mismatch[11:8])
   );
 

@@ -10,10 +10,28 @@ module nfa_ctx_mem (
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
   input  logic         bist_wdata,
-  input  logic         bist_check,
-  input  logic         bist_expect,
   output logic         bist_mismatch
 );
+
+  logic         test_active;
+  logic         test_ce;
+  logic         test_we;
+  logic [7:0]   test_addr;
+  logic         test_wdata;
+  logic         test_read;
+  logic         test_expect;
+
+  // The engine's request is registered beside the macro, so the test mux
+  // select and the write data fan out locally. These flops load every cycle
+  // and have no reset, because the engine holds its request idle throughout
+  // a reset.
+  always_ff @(posedge clk) begin
+    test_active <= bist_active;
+    test_ce <= bist_ce;
+    test_we <= bist_we;
+    test_addr <= bist_addr;
+    test_wdata <= bist_wdata;
+  end
 
   logic         sram_ce;
   logic         sram_we;
@@ -22,11 +40,11 @@ module nfa_ctx_mem (
 
   // test mux
   always_comb begin
-    if (bist_active) begin
-      sram_ce = bist_ce;
-      sram_we = bist_we;
-      sram_addr = bist_addr;
-      sram_wdata = {128{bist_wdata}};
+    if (test_active) begin
+      sram_ce = test_ce;
+      sram_we = test_we;
+      sram_addr = test_addr;
+      sram_wdata = {128{test_wdata}};
     end else begin
       sram_ce = ce;
       sram_we = we;
@@ -44,7 +62,11 @@ module nfa_ctx_mem (
     .ce_in   (sram_ce)
   );
 
-  // bist compare, one cycle after the read
-  assign bist_mismatch = bist_check & (rdata != {128{bist_expect}});
+  // bist compare, registered here and gathered by the engine a cycle later
+  always_ff @(posedge clk) begin
+    test_read <= test_ce & ~test_we;
+    test_expect <= test_wdata;
+    bist_mismatch <= test_read & (rdata != {128{test_expect}});
+  end
 
 endmodule

@@ -28,8 +28,6 @@ module nfa_ctx_store
   input  logic                                      bist_we,
   input  logic [7:0]                                bist_addr,
   input  logic                                      bist_wdata,
-  input  logic                                      bist_check,
-  input  logic                                      bist_expect,
   output logic [3:0]                                bist_mismatch
 );
 
@@ -74,8 +72,6 @@ module nfa_ctx_store
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[0])
   );
 
@@ -91,8 +87,6 @@ module nfa_ctx_store
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[1])
   );
 
@@ -108,8 +102,6 @@ module nfa_ctx_store
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[2])
   );
 
@@ -125,8 +117,6 @@ module nfa_ctx_store
     .bist_we       (bist_we),
     .bist_addr     (bist_addr),
     .bist_wdata    (bist_wdata),
-    .bist_check    (bist_check),
-    .bist_expect   (bist_expect),
     .bist_mismatch (bist_mismatch[3])
   );
 

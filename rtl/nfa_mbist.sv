@@ -11,16 +11,16 @@ module nfa_mbist (
   output logic        bist_we,
   output logic [7:0]  bist_addr,
   output logic        bist_wdata,
-  output logic        bist_check,
-  output logic        bist_expect,
   input  logic [11:0] bist_mismatch
 );
 
   // march c- elements
   localparam logic [2:0] ELEMENT_LAST = 3'd5;
+  localparam logic [1:0] DRAIN_LAST = 2'd2;
 
   logic       issuing;
   logic       draining;
+  logic [1:0] drain_count;
   logic [2:0] element;
   logic [7:0] address;
   logic       second_op;
@@ -68,7 +68,7 @@ module nfa_mbist (
     next_is_write = (element_next == 3'd0) || second_op_next;
   end
 
-  assign fail_next = fail | (bist_mismatch & {12{bist_check}});
+  assign fail_next = fail | bist_mismatch;
   assign bist_active = running;
   assign bist_ce = issuing;
   assign bist_addr = address;
@@ -78,6 +78,7 @@ module nfa_mbist (
     if (!rst_n) begin
       issuing <= 1'b0;
       draining <= 1'b0;
+      drain_count <= 2'd0;
       element <= 3'd0;
       address <= 8'd0;
       second_op <= 1'b0;
@@ -87,11 +88,7 @@ module nfa_mbist (
       fail <= 12'd0;
       bist_we <= 1'b0;
       bist_wdata <= 1'b0;
-      bist_check <= 1'b0;
-      bist_expect <= 1'b0;
     end else begin
-      bist_check <= bist_ce & ~bist_we;
-      bist_expect <= bist_wdata;
       fail <= fail_next;
 
       if (start && !running) begin
@@ -117,12 +114,17 @@ module nfa_mbist (
         bist_wdata <= next_is_write ? next_write_value : next_read_value;
       end
 
-      // the last read is compared in the drain cycle
+      // Each wrapper registers the request and its compare, so the last
+      // read's mismatch arrives here in the third cycle after its issue.
       if (draining) begin
-        draining <= 1'b0;
-        running <= 1'b0;
-        done <= 1'b1;
-        pass <= fail_next == 12'd0;
+        drain_count <= drain_count + 2'd1;
+        if (drain_count == DRAIN_LAST) begin
+          draining <= 1'b0;
+          drain_count <= 2'd0;
+          running <= 1'b0;
+          done <= 1'b1;
+          pass <= fail_next == 12'd0;
+        end
       end
     end
   end
