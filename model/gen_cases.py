@@ -278,6 +278,131 @@ def directed_r3_case(window):
     return directed_rules(window), [([], interleave(warm, 8)), ([], interleave(packets, 1))]
 
 
+def write(address, data):
+    return (ring_header(address, True), data)
+
+
+def read(address):
+    return (ring_header(address, False), 0)
+
+
+def byte_beats(flow, data):
+    # one byte per beat, so that the stream moves at the rate of the tile
+    return [(flow, byte, 0x01, index + 1 == len(data)) for index, byte in enumerate(data)]
+
+
+def murphi_close_at_exchange(window):
+    # the TLAST beat of a swapped-in packet is placed a few cycles either side of its exchange, and
+    # is followed by the next packet of its own flow (flow 1) or by another flow's first beat (flow 2)
+    rng = random.Random(10)
+    beats = []
+    for length in range(2, 9):
+        for flow in (1, 2):
+            beats.extend(byte_beats(flow, planted_bytes(rng, length, [b"mn"]) if length > 2 else b"mn"))
+        beats[-length:-length] = byte_beats(1, random_bytes(rng, 1))
+    return directed_rules(window), [([write(REG_CTRL, 0x01)], beats)]
+
+
+def murphi_reset_at_exchange(window):
+    # flow 1 is saved by the exchange of flow 2 in phase 0 and left resident in phase 2
+    rng = random.Random(11)
+    phases = [
+        ([write(REG_CTRL, 0x01)], byte_beats(1, b"gaa") + byte_beats(2, random_bytes(rng, 2))),
+        ([write(REG_FLOW_RESET, 1)], byte_beats(1, b"ab" + random_bytes(rng, 4)) + byte_beats(2, b"mn")),
+        ([], byte_beats(2, random_bytes(rng, 3)) + byte_beats(1, b"aa")),
+        ([write(REG_FLOW_RESET, 1)], byte_beats(1, b"ab" + random_bytes(rng, 3)) + byte_beats(2, b"lb")),
+    ]
+    return directed_rules(window), phases
+
+
+def murphi_reset_with_disable(window):
+    # the reset follows the disable in phase 1 and goes ahead of it in phase 3
+    rng = random.Random(12)
+    phases = [
+        ([write(REG_CTRL, 0x03)], byte_beats(1, b"gaa")),
+        ([write(REG_CTRL, 0x02), write(REG_FLOW_RESET, 1), read(REG_STATUS)],
+         byte_beats(1, b"ab" + random_bytes(rng, 3)) + byte_beats(2, random_bytes(rng, 3))),
+        ([write(REG_CTRL, 0x03)], byte_beats(1, b"aa")),
+        ([write(REG_FLOW_RESET, 1), write(REG_CTRL, 0x01), read(REG_STATUS)],
+         byte_beats(1, b"ab" + random_bytes(rng, 3))),
+    ]
+    return directed_rules(window), phases
+
+
+def murphi_single_beat_at_disable(window):
+    # the one-beat packet binds to tile 1 while tile 0 holds an open packet, then tile 1 is disabled
+    # and the flow moves to tile 0, whose resident flow opens the next round
+    rng = random.Random(13)
+    phases = []
+    for opener, flow in ((1, 2), (2, 3)):
+        opening = byte_beats(opener, random_bytes(rng, 4, b"cdefghijk"))
+        single = packet_beats(flow, random_bytes(rng, 5, b"cdefghijk") + b"aa")
+        phases.append(([write(REG_CTRL, 0x03)], opening[:1] + single + opening[1:]))
+        phases.append(([write(REG_CTRL, 0x01), read(REG_STATUS)],
+                       byte_beats(opener, random_bytes(rng, 3)) + byte_beats(flow, b"ab" + random_bytes(rng, 2))))
+    return directed_rules(window), phases
+
+
+def directed_r14_case(window):
+    # flow 5 stays resident in tile 0 after phase 0, with a{3}b two bytes short
+    rng = random.Random(14)
+    phases = [
+        ([], packet_beats(5, b"ab" + random_bytes(rng, 9, b"cdefghijk") + b"aa")),
+        ([write(REG_FLOW_RESET, 5)], packet_beats(5, b"ab" + random_bytes(rng, 6, b"cdefghijk"))),
+    ]
+    return directed_rules(window), phases
+
+
+def directed_r15_case(window):
+    # flow 9 stays resident in tile 0 after phase 0, with a{3}b two bytes short
+    rng = random.Random(15)
+    phases = [
+        ([], packet_beats(9, random_bytes(rng, 10, b"cdefghijk") + b"aa")),
+        ([write(REG_CTRL, 0xFE), read(REG_STATUS)], packet_beats(9, b"ab" + random_bytes(rng, 5, b"cdefghijk"))),
+    ]
+    return directed_rules(window), phases
+
+
+def counter_group_rules(window):
+    rules = RuleSet(window)
+    rules.place("a{3}b", 0)
+    rules.place("xb", 8)
+    rules.place("a{3}b?c", 16)
+    return rules
+
+
+def directed_r16_case(window):
+    texts = [b"aaab", b"aaaab", b"xb", b"aab", b"aaac", b"aaabc", b"baaab", b"aaxb", b"b"]
+    packets = [(flow, text) for flow, text in enumerate(texts)]
+    return counter_group_rules(window), [([], interleave(packets, 8))]
+
+
+def rule_change_rules(window, final):
+    # states 0 and 1 hold a two-byte rule in both sets, so a kept context would complete B's
+    rules = RuleSet(window)
+    if final:
+        rules.place("dk", 0)
+        rules.place("^k", 32)
+    else:
+        rules.place("dc", 0)
+        rules.place("ab", 8)
+    return rules
+
+
+def directed_r17_case(window):
+    rng = random.Random(17)
+    first = rule_change_rules(window, False)
+    second = rule_change_rules(window, True)
+    phases = [
+        ([], interleave([(7, b"abdc" + random_bytes(rng, 6, b"efghij") + b"d"),
+                         (3, random_bytes(rng, 12, b"abcdefghij"))], 8)),
+        ([], packet_beats(7, b"kdk" + random_bytes(rng, 4, b"efghij"))),
+    ]
+    change = [write(REG_CTRL, 0), read(REG_STATUS), read(REG_STATUS), read(REG_STATUS)]
+    phases[1] = (change + second.requests(traffic_bytes(phases)), phases[1][1])
+    return first, phases
+
+
 CASES = {
     "workload": workload_case,
     "throughput": throughput_case,
@@ -288,6 +413,14 @@ CASES = {
     "config": config_case,
     "directed_r2": directed_r2_case,
     "directed_r3": directed_r3_case,
+    "directed_r14": directed_r14_case,
+    "directed_r15": directed_r15_case,
+    "directed_r16": directed_r16_case,
+    "directed_r17": directed_r17_case,
+    "murphi_0": murphi_close_at_exchange,
+    "murphi_1": murphi_reset_at_exchange,
+    "murphi_2": murphi_reset_with_disable,
+    "murphi_3": murphi_single_beat_at_disable,
 }
 
 

@@ -1,4 +1,5 @@
 import unittest
+from dataclasses import replace
 
 import gen_cases
 from nfa_model import (
@@ -321,6 +322,115 @@ class VectorTest(unittest.TestCase):
             if last:
                 open_flows.discard(flow)
         self.assertEqual(len(beats), 15 * 3)
+
+
+# faulty clusters
+
+def is_write(header, address):
+    return header >> 26 & 1 and header & 0xFFFF == address
+
+
+class ResetKeepsContext(Cluster):
+
+    def request(self, header, data):
+        if is_write(header, REG_FLOW_RESET):
+            return STATUS_OK
+        return super().request(header, data)
+
+
+class DisableLosesSave(Cluster):
+    # the flows named for each disable restore the initial context afterwards
+    lost = ()
+
+    def request(self, header, data):
+        if is_write(header, REG_CTRL) and self.ctrl & ~data & 0xFF and self.byte_count:
+            flows, *self.lost = self.lost
+            for flow in flows:
+                self.contexts.pop(flow, None)
+        return super().request(header, data)
+
+
+class EnableKeepsContexts(Cluster):
+
+    def request(self, header, data):
+        if is_write(header, REG_CTRL):
+            self.rules_changed = False
+        return super().request(header, data)
+
+
+class ExitToWholeGroup(Cluster):
+
+    def _compile(self):
+        super()._compile()
+        self.rules.counters = [replace(counter, exit_state=16 * counter.index + state)
+                               for counter in self.rules.counters for state in range(16)]
+
+
+class ExitAfterHops(Cluster):
+    # dropping the hops out of each exit state is the fault exactly while the exit is that state's only entry
+
+    def _compile(self):
+        super()._compile()
+        for counter in self.rules.counters:
+            for distance in range(1, WINDOW + 1):
+                self.rules.eps[distance] &= ~(1 << (counter.exit_state + distance))
+
+
+class ClosesLost(Cluster):
+    # the TLAST beat numbered lost_close is taken as a continuation
+    lost_close = 0
+    closes = 0
+
+    def beat(self, flow, data, keep, last):
+        if last:
+            self.closes += 1
+            last = self.closes != self.lost_close + 1
+        return super().beat(flow, data, keep, last)
+
+
+def case_outcome(name, cluster):
+    return [run_phase(cluster, requests, beats) for requests, beats in gen_cases.case_phases(name, WINDOW)]
+
+
+class DirectedCaseTest(unittest.TestCase):
+
+    def assertFaultShows(self, name, faulty):
+        self.assertNotEqual(case_outcome(name, faulty), case_outcome(name, Cluster(WINDOW)), name)
+
+    def test_reset_of_a_resident_flow(self):
+        for name in ("directed_r14", "murphi_1", "murphi_2"):
+            self.assertFaultShows(name, ResetKeepsContext(WINDOW))
+
+    def test_save_of_a_disabled_tile(self):
+        cases = {"directed_r15": [[9]], "murphi_3": [[2], [3]]}
+        for name, lost in cases.items():
+            faulty = DisableLosesSave(WINDOW)
+            faulty.lost = lost
+            self.assertFaultShows(name, faulty)
+
+    def test_counter_exit(self):
+        self.assertFaultShows("directed_r16", ExitToWholeGroup(WINDOW))
+        self.assertFaultShows("directed_r16", ExitAfterHops(WINDOW))
+
+    def test_rule_change(self):
+        self.assertFaultShows("directed_r17", EnableKeepsContexts(WINDOW))
+
+    def test_close_at_exchange(self):
+        # a lost close stops the stream at the next first beat of another flow
+        (_, beats), = gen_cases.case_phases("murphi_0", WINDOW)
+        handovers = []
+        closes = 0
+        for index, (flow, _, _, last) in enumerate(beats):
+            if last:
+                if index + 1 == len(beats) or beats[index + 1][0] != flow:
+                    handovers.append(closes)
+                closes += 1
+        self.assertGreaterEqual(len(handovers), 7)
+        for index in handovers:
+            faulty = ClosesLost(WINDOW)
+            faulty.lost_close = index
+            with self.assertRaises(StreamRuleError):
+                case_outcome("murphi_0", faulty)
 
 
 if __name__ == "__main__":
