@@ -113,7 +113,7 @@ module nfa_dispatch
     end
   end
 
-  // beat fifos, one gate per entry
+  // beat fifos
   localparam int DEPTH = 4;
 
   logic [NUM_TILES-1:0]              push;
@@ -123,12 +123,6 @@ module nfa_dispatch
   logic [NUM_TILES-1:0]              write_next;
   entry_t                            written_beat;
   logic                              written_clk;
-  logic [NUM_TILES-1:0][1:0]         write_ptr;
-  logic [NUM_TILES-1:0][1:0]         read_ptr;
-  logic [NUM_TILES-1:0][2:0]         fill;
-  logic [NUM_TILES*DEPTH-1:0]        entry_write;
-  logic [NUM_TILES*DEPTH-1:0]        entry_clk;
-  entry_t [NUM_TILES-1:0][DEPTH-1:0] entry;
 
   // The placement is registered and broadcast along the spine, and each FIFO
   // in its own column writes it a cycle later. The count of reserved entries
@@ -165,91 +159,65 @@ module nfa_dispatch
     end
   end
 
-  nfa_clock_gate u_tile0_entry0_gate (.clk(clk), .enable(entry_write[0]), .test_enable(scan_en), .gated_clk(entry_clk[0]));
-  nfa_clock_gate u_tile0_entry1_gate (.clk(clk), .enable(entry_write[1]), .test_enable(scan_en), .gated_clk(entry_clk[1]));
-  nfa_clock_gate u_tile0_entry2_gate (.clk(clk), .enable(entry_write[2]), .test_enable(scan_en), .gated_clk(entry_clk[2]));
-  nfa_clock_gate u_tile0_entry3_gate (.clk(clk), .enable(entry_write[3]), .test_enable(scan_en), .gated_clk(entry_clk[3]));
-  nfa_clock_gate u_tile1_entry0_gate (.clk(clk), .enable(entry_write[4]), .test_enable(scan_en), .gated_clk(entry_clk[4]));
-  nfa_clock_gate u_tile1_entry1_gate (.clk(clk), .enable(entry_write[5]), .test_enable(scan_en), .gated_clk(entry_clk[5]));
-  nfa_clock_gate u_tile1_entry2_gate (.clk(clk), .enable(entry_write[6]), .test_enable(scan_en), .gated_clk(entry_clk[6]));
-  nfa_clock_gate u_tile1_entry3_gate (.clk(clk), .enable(entry_write[7]), .test_enable(scan_en), .gated_clk(entry_clk[7]));
-  nfa_clock_gate u_tile2_entry0_gate (.clk(clk), .enable(entry_write[8]), .test_enable(scan_en), .gated_clk(entry_clk[8]));
-  nfa_clock_gate u_tile2_entry1_gate (.clk(clk), .enable(entry_write[9]), .test_enable(scan_en), .gated_clk(entry_clk[9]));
-  nfa_clock_gate u_tile2_entry2_gate (.clk(clk), .enable(entry_write[10]), .test_enable(scan_en), .gated_clk(entry_clk[10]));
-  nfa_clock_gate u_tile2_entry3_gate (.clk(clk), .enable(entry_write[11]), .test_enable(scan_en), .gated_clk(entry_clk[11]));
-  nfa_clock_gate u_tile3_entry0_gate (.clk(clk), .enable(entry_write[12]), .test_enable(scan_en), .gated_clk(entry_clk[12]));
-  nfa_clock_gate u_tile3_entry1_gate (.clk(clk), .enable(entry_write[13]), .test_enable(scan_en), .gated_clk(entry_clk[13]));
-  nfa_clock_gate u_tile3_entry2_gate (.clk(clk), .enable(entry_write[14]), .test_enable(scan_en), .gated_clk(entry_clk[14]));
-  nfa_clock_gate u_tile3_entry3_gate (.clk(clk), .enable(entry_write[15]), .test_enable(scan_en), .gated_clk(entry_clk[15]));
-  nfa_clock_gate u_tile4_entry0_gate (.clk(clk), .enable(entry_write[16]), .test_enable(scan_en), .gated_clk(entry_clk[16]));
-  nfa_clock_gate u_tile4_entry1_gate (.clk(clk), .enable(entry_write[17]), .test_enable(scan_en), .gated_clk(entry_clk[17]));
-  nfa_clock_gate u_tile4_entry2_gate (.clk(clk), .enable(entry_write[18]), .test_enable(scan_en), .gated_clk(entry_clk[18]));
-  nfa_clock_gate u_tile4_entry3_gate (.clk(clk), .enable(entry_write[19]), .test_enable(scan_en), .gated_clk(entry_clk[19]));
-  nfa_clock_gate u_tile5_entry0_gate (.clk(clk), .enable(entry_write[20]), .test_enable(scan_en), .gated_clk(entry_clk[20]));
-  nfa_clock_gate u_tile5_entry1_gate (.clk(clk), .enable(entry_write[21]), .test_enable(scan_en), .gated_clk(entry_clk[21]));
-  nfa_clock_gate u_tile5_entry2_gate (.clk(clk), .enable(entry_write[22]), .test_enable(scan_en), .gated_clk(entry_clk[22]));
-  nfa_clock_gate u_tile5_entry3_gate (.clk(clk), .enable(entry_write[23]), .test_enable(scan_en), .gated_clk(entry_clk[23]));
-  nfa_clock_gate u_tile6_entry0_gate (.clk(clk), .enable(entry_write[24]), .test_enable(scan_en), .gated_clk(entry_clk[24]));
-  nfa_clock_gate u_tile6_entry1_gate (.clk(clk), .enable(entry_write[25]), .test_enable(scan_en), .gated_clk(entry_clk[25]));
-  nfa_clock_gate u_tile6_entry2_gate (.clk(clk), .enable(entry_write[26]), .test_enable(scan_en), .gated_clk(entry_clk[26]));
-  nfa_clock_gate u_tile6_entry3_gate (.clk(clk), .enable(entry_write[27]), .test_enable(scan_en), .gated_clk(entry_clk[27]));
-  nfa_clock_gate u_tile7_entry0_gate (.clk(clk), .enable(entry_write[28]), .test_enable(scan_en), .gated_clk(entry_clk[28]));
-  nfa_clock_gate u_tile7_entry1_gate (.clk(clk), .enable(entry_write[29]), .test_enable(scan_en), .gated_clk(entry_clk[29]));
-  nfa_clock_gate u_tile7_entry2_gate (.clk(clk), .enable(entry_write[30]), .test_enable(scan_en), .gated_clk(entry_clk[30]));
-  nfa_clock_gate u_tile7_entry3_gate (.clk(clk), .enable(entry_write[31]), .test_enable(scan_en), .gated_clk(entry_clk[31]));
-
-  // each column's pointers stop while its FIFO neither takes nor gives a beat
-  logic [NUM_TILES-1:0] pointer_enable;
-  logic [NUM_TILES-1:0] pointer_clk;
-
-  assign pointer_enable = write_next | fifo_pop | {NUM_TILES{~rst_n}};
-
-  nfa_clock_gate u_pointer_gate0 (.clk(clk), .enable(pointer_enable[0]), .test_enable(scan_en), .gated_clk(pointer_clk[0]));
-  nfa_clock_gate u_pointer_gate1 (.clk(clk), .enable(pointer_enable[1]), .test_enable(scan_en), .gated_clk(pointer_clk[1]));
-  nfa_clock_gate u_pointer_gate2 (.clk(clk), .enable(pointer_enable[2]), .test_enable(scan_en), .gated_clk(pointer_clk[2]));
-  nfa_clock_gate u_pointer_gate3 (.clk(clk), .enable(pointer_enable[3]), .test_enable(scan_en), .gated_clk(pointer_clk[3]));
-  nfa_clock_gate u_pointer_gate4 (.clk(clk), .enable(pointer_enable[4]), .test_enable(scan_en), .gated_clk(pointer_clk[4]));
-  nfa_clock_gate u_pointer_gate5 (.clk(clk), .enable(pointer_enable[5]), .test_enable(scan_en), .gated_clk(pointer_clk[5]));
-  nfa_clock_gate u_pointer_gate6 (.clk(clk), .enable(pointer_enable[6]), .test_enable(scan_en), .gated_clk(pointer_clk[6]));
-  nfa_clock_gate u_pointer_gate7 (.clk(clk), .enable(pointer_enable[7]), .test_enable(scan_en), .gated_clk(pointer_clk[7]));
-
+  // Each column's pointers, entry gates and read mux stand in the FIFO's own
+  // block, so that they are placed in the column beside the byte issue that
+  // pops them. Only the write, a cycle after the decision, crosses the spine.
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_fifo
-    entry_t fifo_head;
+    entry_t              fifo_head;
+    logic [1:0]          write_ptr;
+    logic [1:0]          read_ptr;
+    logic [2:0]          fill;
+    logic                pointer_clk;
+    entry_t [DEPTH-1:0]  entry;
 
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-      assign entry_write[tile*DEPTH+slot] = write_next[tile] & (write_ptr[tile] == 2'(slot));
-
+      logic   entry_clk;
       entry_t slot_entry;
 
-      always_ff @(posedge entry_clk[tile*DEPTH+slot]) begin
+      nfa_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (write_next[tile] & (write_ptr == 2'(slot))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
         slot_entry <= written_beat;
       end
 
-      assign entry[tile][slot] = slot_entry;
+      assign entry[slot] = slot_entry;
     end
 
-    always_ff @(posedge pointer_clk[tile]) begin
+    // pointers stop while the FIFO neither takes nor gives a beat
+    nfa_clock_gate u_pointer_gate (
+      .clk         (clk),
+      .enable      (write_next[tile] | fifo_pop[tile] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
       if (!rst_n) begin
-        write_ptr[tile] <= '0;
-        read_ptr[tile] <= '0;
-        fill[tile] <= '0;
+        write_ptr <= '0;
+        read_ptr <= '0;
+        fill <= '0;
       end else begin
         if (write_next[tile]) begin
-          write_ptr[tile] <= write_ptr[tile] + 2'd1;
+          write_ptr <= write_ptr + 2'd1;
         end
         if (fifo_pop[tile]) begin
-          read_ptr[tile] <= read_ptr[tile] + 2'd1;
+          read_ptr <= read_ptr + 2'd1;
         end
         if (write_next[tile] & ~fifo_pop[tile]) begin
-          fill[tile] <= fill[tile] + 3'd1;
+          fill <= fill + 3'd1;
         end else if (~write_next[tile] & fifo_pop[tile]) begin
-          fill[tile] <= fill[tile] - 3'd1;
+          fill <= fill - 3'd1;
         end
       end
     end
 
-    assign fifo_head = entry[tile][read_ptr[tile]];
-    assign fifo_valid[tile] = fill[tile] != 3'd0;
+    assign fifo_head = entry[read_ptr];
+    assign fifo_valid[tile] = fill != 3'd0;
     assign fifo_full[tile] = reserved[tile] == 3'(DEPTH);
     assign fifo_data[tile] = fifo_head.data;
     assign fifo_size[tile] = fifo_head.size;
