@@ -27,7 +27,7 @@ module nfa_cfg_ctrl
   output logic         tile_cfg_write,
   output logic [9:0]   tile_cfg_addr,
   output logic [31:0]  tile_cfg_wdata,
-  input  logic [255:0] tile_cfg_rdata,
+  input  logic [31:0]  tile_cfg_rdata,
   output logic         bist_start,
   input  logic         bist_running,
   input  logic         bist_done,
@@ -45,12 +45,17 @@ module nfa_cfg_ctrl
     RESPOND
   } state_t;
 
+  // The cluster registers the request and the read data once in each column
+  // and returns the asked tile's word alone, held here from the fourth cycle
+  // after the request leaves.
+  localparam logic [2:0] READ_WAIT = 3'd4;
+
   state_t       state;
   state_t       state_next;
   logic         ring_up;
   logic         accept;
   logic         abandoned;
-  logic [1:0]   wait_count;
+  logic [2:0]   wait_count;
   logic         rules_changed;
 
   logic         request_write;
@@ -180,7 +185,7 @@ module nfa_cfg_ctrl
       TILE_READ: begin
         if (!ring_up) begin
           state_next = IDLE;
-        end else if (wait_count == 2'd3) begin
+        end else if (wait_count == READ_WAIT) begin
           state_next = RESPOND;
         end
       end
@@ -201,7 +206,7 @@ module nfa_cfg_ctrl
       req_ready <= 1'b0;
       rsp_valid <= 1'b0;
       abandoned <= 1'b0;
-      wait_count <= 2'd0;
+      wait_count <= 3'd0;
       rules_changed <= 1'b0;
       flow_reset_valid <= 1'b0;
       invalidate_all <= 1'b0;
@@ -216,7 +221,7 @@ module nfa_cfg_ctrl
       class_wr_en <= 8'd0;
       tile_cfg_valid <= 8'd0;
       bist_start <= 1'b0;
-      wait_count <= (state == TILE_READ) ? wait_count + 2'd1 : 2'd0;
+      wait_count <= (state == TILE_READ) ? wait_count + 3'd1 : 3'd0;
 
       if (state == EXECUTE && ring_up) begin
         if (is_ctrl && request_write && needs_invalidate) begin
@@ -368,8 +373,6 @@ module nfa_cfg_ctrl
     .gated_clk   (response_clk)
   );
 
-  // tile read data is held from two cycles after the request at the tile pin,
-  // and is taken one cycle later to allow a register on either path
   always_ff @(posedge response_clk) begin
     if (!rst_n) begin
       rsp_status <= STATUS_OK;
@@ -377,8 +380,8 @@ module nfa_cfg_ctrl
     end else if (state == EXECUTE) begin
       rsp_status <= status;
       rsp_rdata <= read_data;
-    end else if (wait_count == 2'd3) begin
-      rsp_rdata <= tile_cfg_rdata[32 * tile_select[2:0] +: 32];
+    end else if (wait_count == READ_WAIT) begin
+      rsp_rdata <= tile_cfg_rdata;
     end
   end
 

@@ -30,7 +30,6 @@ module nfa_cluster
   logic ring_rst_sync_n;
   logic core_rst_in_ring_n;
   logic ring_rst_in_core_n;
-  logic tile_rst_n;
 
   nfa_reset_ctrl u_reset_ctrl (
     .core_clk           (core_clk),
@@ -43,7 +42,7 @@ module nfa_cluster
     .ring_rst_in_core_n (ring_rst_in_core_n)
   );
 
-  // a reset register per unit, as at the tiles, for fan-out
+  // a reset register per unit, and per column for the tiles, for fan-out
   logic                 dispatch_rst_n;
   logic [NUM_TILES-1:0] issue_rst_n;
   logic                 swap_rst_n;
@@ -51,7 +50,6 @@ module nfa_cluster
   logic                 result_rst_n;
 
   always_ff @(posedge core_clk) begin
-    tile_rst_n <= core_rst_sync_n;
     dispatch_rst_n <= core_rst_sync_n;
     issue_rst_n <= {NUM_TILES{core_rst_sync_n}};
     swap_rst_n <= core_rst_sync_n;
@@ -83,7 +81,7 @@ module nfa_cluster
   logic         tile_cfg_write;
   logic [TILE_CFG_ADDR_WIDTH-1:0] tile_cfg_addr;
   logic [31:0]  tile_cfg_wdata;
-  logic [NUM_TILES*32-1:0] tile_cfg_rdata;
+  logic [31:0]  tile_cfg_rdata;
   logic         bist_start;
   logic         bist_running;
   logic         bist_done;
@@ -663,6 +661,131 @@ module nfa_cluster
     .m_res_data  (m_res_data)
   );
 
+  // configuration bus and tile resets, one register stage per column
+  localparam int COLUMNS = NUM_TILES / 2;
+  localparam int READ_BITS = CNT_ENABLE_BIT + 1;
+
+  logic [COLUMNS-1:0]                          tile_rst_n;
+  logic [NUM_TILES-1:0]                        column_cfg_valid;
+  logic [COLUMNS-1:0]                          column_cfg_write;
+  logic [COLUMNS-1:0][TILE_CFG_ADDR_WIDTH-1:0] column_cfg_addr;
+  logic [COLUMNS-1:0][31:0]                    column_cfg_wdata;
+  logic [NUM_TILES*32-1:0]                     tile_cfg_pins;
+  logic [COLUMNS-1:0][31:0]                    column_rdata;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    localparam int SOUTH = column;
+    localparam int NORTH = column + COLUMNS;
+
+    logic                           rst_n;
+    logic [1:0]                     valid;
+    logic                           any_valid;
+    logic [1:0]                     read_tile;
+    logic [1:0]                     read_due;
+    logic                           read_any;
+    logic                           read_load;
+    logic                           write;
+    logic [TILE_CFG_ADDR_WIDTH-1:0] addr;
+    logic [31:0]                    wdata;
+    logic [READ_BITS-1:0]           read_pins;
+    logic [READ_BITS-1:0]           rdata;
+    logic [1:0]                     asked;
+    logic [31:READ_BITS]            upper_pins;
+    logic                           bus_clk;
+    logic                           read_clk;
+
+    always_ff @(posedge core_clk) begin
+      rst_n <= core_rst_sync_n;
+    end
+
+    // A tile's read data is on its pins from the second cycle after its
+    // request. Every column takes a word in that cycle, zero unless one of
+    // its own tiles was asked, so the controller only ORs the columns.
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        valid <= '0;
+        any_valid <= 1'b0;
+        read_tile <= '0;
+        read_due <= '0;
+        read_any <= 1'b0;
+        read_load <= 1'b0;
+      end else begin
+        valid <= {tile_cfg_valid[NORTH], tile_cfg_valid[SOUTH]};
+        any_valid <= |tile_cfg_valid;
+        read_tile <= valid;
+        read_any <= any_valid;
+        read_due <= read_tile;
+        read_load <= read_any;
+      end
+    end
+
+    nfa_clock_gate u_bus_gate (
+      .clk         (core_clk),
+      .enable      (tile_cfg_valid[SOUTH] | tile_cfg_valid[NORTH] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
+      if (!rst_n) begin
+        write <= 1'b0;
+        addr <= '0;
+        wdata <= '0;
+      end else begin
+        write <= tile_cfg_write;
+        addr <= tile_cfg_addr;
+        wdata <= tile_cfg_wdata;
+      end
+    end
+
+    always_comb begin
+      read_pins = '0;
+      if (read_due[1]) begin
+        read_pins = tile_cfg_pins[32*NORTH +: READ_BITS];
+      end else if (read_due[0]) begin
+        read_pins = tile_cfg_pins[32*SOUTH +: READ_BITS];
+      end
+    end
+
+    nfa_clock_gate u_read_gate (
+      .clk         (core_clk),
+      .enable      (read_load),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      rdata <= read_pins;
+      asked <= read_due;
+    end
+
+    // The tile ties its read data above the widest word low, and its timing
+    // view has no arc for those bits, so they pass on unregistered.
+    always_comb begin
+      upper_pins = '0;
+      if (asked[1]) begin
+        upper_pins = tile_cfg_pins[32*NORTH+READ_BITS +: 32-READ_BITS];
+      end else if (asked[0]) begin
+        upper_pins = tile_cfg_pins[32*SOUTH+READ_BITS +: 32-READ_BITS];
+      end
+    end
+
+    assign column_rdata[column] = {upper_pins, rdata};
+    assign tile_rst_n[column] = rst_n;
+    assign column_cfg_valid[SOUTH] = valid[0];
+    assign column_cfg_valid[NORTH] = valid[1];
+    assign column_cfg_write[column] = write;
+    assign column_cfg_addr[column] = addr;
+    assign column_cfg_wdata[column] = wdata;
+  end
+
+  always_comb begin
+    tile_cfg_rdata = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      tile_cfg_rdata = tile_cfg_rdata | column_rdata[column];
+    end
+  end
+
   // tiles, each with its two scan segments in series
   logic [NUM_TILES-1:0] tile_scan_link;
 
@@ -671,7 +794,7 @@ module nfa_cluster
 
   nfa_tile u_tile0 (
     .core_clk       (core_clk),
-    .core_rst_n     (tile_rst_n),
+    .core_rst_n     (tile_rst_n[0]),
     .cls_valid      (cls_valid[0]),
     .cls_first      (cls_first[0]),
     .cls_last       (cls_last[0]),
@@ -688,11 +811,11 @@ module nfa_cluster
     .res_credit     (res_credit[0]),
     .res_data       (res_data[0]),
     .res_full       (res_full[0]),
-    .cfg_valid      (tile_cfg_valid[0]),
-    .cfg_write      (tile_cfg_write),
-    .cfg_addr       (tile_cfg_addr),
-    .cfg_wdata      (tile_cfg_wdata),
-    .cfg_rdata      (tile_cfg_rdata[31:0]),
+    .cfg_valid      (column_cfg_valid[0]),
+    .cfg_write      (column_cfg_write[0]),
+    .cfg_addr       (column_cfg_addr[0]),
+    .cfg_wdata      (column_cfg_wdata[0]),
+    .cfg_rdata      (tile_cfg_pins[31:0]),
     .tile_busy      (tile_busy[0]),
     .scan_en        (scan_en),
     .scan_in        ({tile_scan_link[0], scan_in[0]}),
@@ -701,7 +824,7 @@ module nfa_cluster
 
   nfa_tile u_tile1 (
     .core_clk       (core_clk),
-    .core_rst_n     (tile_rst_n),
+    .core_rst_n     (tile_rst_n[1]),
     .cls_valid      (cls_valid[1]),
     .cls_first      (cls_first[1]),
     .cls_last       (cls_last[1]),
@@ -718,11 +841,11 @@ module nfa_cluster
     .res_credit     (res_credit[1]),
     .res_data       (res_data[1]),
     .res_full       (res_full[1]),
-    .cfg_valid      (tile_cfg_valid[1]),
-    .cfg_write      (tile_cfg_write),
-    .cfg_addr       (tile_cfg_addr),
-    .cfg_wdata      (tile_cfg_wdata),
-    .cfg_rdata      (tile_cfg_rdata[63:32]),
+    .cfg_valid      (column_cfg_valid[1]),
+    .cfg_write      (column_cfg_write[1]),
+    .cfg_addr       (column_cfg_addr[1]),
+    .cfg_wdata      (column_cfg_wdata[1]),
+    .cfg_rdata      (tile_cfg_pins[63:32]),
     .tile_busy      (tile_busy[1]),
     .scan_en        (scan_en),
     .scan_in        ({tile_scan_link[1], scan_in[1]}),
@@ -731,7 +854,7 @@ module nfa_cluster
 
   nfa_tile u_tile2 (
     .core_clk       (core_clk),
-    .core_rst_n     (tile_rst_n),
+    .core_rst_n     (tile_rst_n[2]),
     .cls_valid      (cls_valid[2]),
     .cls_first      (cls_first[2]),
     .cls_last       (cls_last[2]),
@@ -748,11 +871,11 @@ module nfa_cluster
     .res_credit     (res_credit[2]),
     .res_data       (res_data[2]),
     .res_full       (res_full[2]),
-    .cfg_valid      (tile_cfg_valid[2]),
-    .cfg_write      (tile_cfg_write),
-    .cfg_addr       (tile_cfg_addr),
-    .cfg_wdata      (tile_cfg_wdata),
-    .cfg_rdata      (tile_cfg_rdata[95:64]),
+    .cfg_valid      (column_cfg_valid[2]),
+    .cfg_write      (column_cfg_write[2]),
+    .cfg_addr       (column_cfg_addr[2]),
+    .cfg_wdata      (column_cfg_wdata[2]),
+    .cfg_rdata      (tile_cfg_pins[95:64]),
     .tile_busy      (tile_busy[2]),
     .scan_en        (scan_en),
     .scan_in        ({tile_scan_link[2], scan_in[2]}),
@@ -761,7 +884,7 @@ module nfa_cluster
 
   nfa_tile u_tile3 (
     .core_clk       (core_clk),
-    .core_rst_n     (tile_rst_n),
+    .core_rst_n     (tile_rst_n[3]),
     .cls_valid      (cls_valid[3]),
     .cls_first      (cls_first[3]),
     .cls_last       (cls_last[3]),
@@ -778,11 +901,11 @@ module nfa_cluster
     .res_credit     (res_credit[3]),
     .res_data       (res_data[3]),
     .res_full       (res_full[3]),
-    .cfg_valid      (tile_cfg_valid[3]),
-    .cfg_write      (tile_cfg_write),
-    .cfg_addr       (tile_cfg_addr),
-    .cfg_wdata      (tile_cfg_wdata),
-    .cfg_rdata      (tile_cfg_rdata[127:96]),
+    .cfg_valid      (column_cfg_valid[3]),
+    .cfg_write      (column_cfg_write[3]),
+    .cfg_addr       (column_cfg_addr[3]),
+    .cfg_wdata      (column_cfg_wdata[3]),
+    .cfg_rdata      (tile_cfg_pins[127:96]),
     .tile_busy      (tile_busy[3]),
     .scan_en        (scan_en),
     .scan_in        ({tile_scan_link[3], scan_in[3]}),
@@ -791,7 +914,7 @@ module nfa_cluster
 
   nfa_tile u_tile4 (
     .core_clk       (core_clk),
-    .core_rst_n     (tile_rst_n),
+    .core_rst_n     (tile_rst_n[0]),
     .cls_valid      (cls_valid[4]),
     .cls_first      (cls_first[4]),
     .cls_last       (cls_last[4]),
@@ -808,11 +931,11 @@ module nfa_cluster
     .res_credit     (res_credit[4]),
     .res_data       (res_data[4]),
     .res_full       (res_full[4]),
-    .cfg_valid      (tile_cfg_valid[4]),
-    .cfg_write      (tile_cfg_write),
-    .cfg_addr       (tile_cfg_addr),
-    .cfg_wdata      (tile_cfg_wdata),
-    .cfg_rdata      (tile_cfg_rdata[159:128]),
+    .cfg_valid      (column_cfg_valid[4]),
+    .cfg_write      (column_cfg_write[0]),
+    .cfg_addr       (column_cfg_addr[0]),
+    .cfg_wdata      (column_cfg_wdata[0]),
+    .cfg_rdata      (tile_cfg_pins[159:128]),
     .tile_busy      (tile_busy[4]),
     .scan_en        (scan_en),
     .scan_in        ({tile_scan_link[4], scan_in[4]}),
@@ -821,7 +944,7 @@ module nfa_cluster
 
   nfa_tile u_tile5 (
     .core_clk       (core_clk),
-    .core_rst_n     (tile_rst_n),
+    .core_rst_n     (tile_rst_n[1]),
     .cls_valid      (cls_valid[5]),
     .cls_first      (cls_first[5]),
     .cls_last       (cls_last[5]),
@@ -838,11 +961,11 @@ module nfa_cluster
     .res_credit     (res_credit[5]),
     .res_data       (res_data[5]),
     .res_full       (res_full[5]),
-    .cfg_valid      (tile_cfg_valid[5]),
-    .cfg_write      (tile_cfg_write),
-    .cfg_addr       (tile_cfg_addr),
-    .cfg_wdata      (tile_cfg_wdata),
-    .cfg_rdata      (tile_cfg_rdata[191:160]),
+    .cfg_valid      (column_cfg_valid[5]),
+    .cfg_write      (column_cfg_write[1]),
+    .cfg_addr       (column_cfg_addr[1]),
+    .cfg_wdata      (column_cfg_wdata[1]),
+    .cfg_rdata      (tile_cfg_pins[191:160]),
     .tile_busy      (tile_busy[5]),
     .scan_en        (scan_en),
     .scan_in        ({tile_scan_link[5], scan_in[5]}),
@@ -851,7 +974,7 @@ module nfa_cluster
 
   nfa_tile u_tile6 (
     .core_clk       (core_clk),
-    .core_rst_n     (tile_rst_n),
+    .core_rst_n     (tile_rst_n[2]),
     .cls_valid      (cls_valid[6]),
     .cls_first      (cls_first[6]),
     .cls_last       (cls_last[6]),
@@ -868,11 +991,11 @@ module nfa_cluster
     .res_credit     (res_credit[6]),
     .res_data       (res_data[6]),
     .res_full       (res_full[6]),
-    .cfg_valid      (tile_cfg_valid[6]),
-    .cfg_write      (tile_cfg_write),
-    .cfg_addr       (tile_cfg_addr),
-    .cfg_wdata      (tile_cfg_wdata),
-    .cfg_rdata      (tile_cfg_rdata[223:192]),
+    .cfg_valid      (column_cfg_valid[6]),
+    .cfg_write      (column_cfg_write[2]),
+    .cfg_addr       (column_cfg_addr[2]),
+    .cfg_wdata      (column_cfg_wdata[2]),
+    .cfg_rdata      (tile_cfg_pins[223:192]),
     .tile_busy      (tile_busy[6]),
     .scan_en        (scan_en),
     .scan_in        ({tile_scan_link[6], scan_in[6]}),
@@ -881,7 +1004,7 @@ module nfa_cluster
 
   nfa_tile u_tile7 (
     .core_clk       (core_clk),
-    .core_rst_n     (tile_rst_n),
+    .core_rst_n     (tile_rst_n[3]),
     .cls_valid      (cls_valid[7]),
     .cls_first      (cls_first[7]),
     .cls_last       (cls_last[7]),
@@ -898,11 +1021,11 @@ module nfa_cluster
     .res_credit     (res_credit[7]),
     .res_data       (res_data[7]),
     .res_full       (res_full[7]),
-    .cfg_valid      (tile_cfg_valid[7]),
-    .cfg_write      (tile_cfg_write),
-    .cfg_addr       (tile_cfg_addr),
-    .cfg_wdata      (tile_cfg_wdata),
-    .cfg_rdata      (tile_cfg_rdata[255:224]),
+    .cfg_valid      (column_cfg_valid[7]),
+    .cfg_write      (column_cfg_write[3]),
+    .cfg_addr       (column_cfg_addr[3]),
+    .cfg_wdata      (column_cfg_wdata[3]),
+    .cfg_rdata      (tile_cfg_pins[255:224]),
     .tile_busy      (tile_busy[7]),
     .scan_en        (scan_en),
     .scan_in        ({tile_scan_link[7], scan_in[7]}),

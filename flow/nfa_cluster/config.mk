@@ -42,7 +42,7 @@ export FLOORPLAN_CLOCK_AT = core_clk 0 0 5
 export FLOORPLAN_MACRO_ORIENT = u_tile[0-3]:MX u_tile[4-7]:R0 u_cls_mem[0-3]*:R0 u_cls_mem[4-7]*:MY \
 	u_ctx_store.u_ctx_mem[02]*:MY u_ctx_store.u_ctx_mem[13]*:R0
 export FLOORPLAN_MACRO_HALO = 1 1
-export FLOORPLAN_COLUMN_UNITS = u_byte_issue% u_dispatch.g_fifo[%]
+export FLOORPLAN_COLUMN_UNITS = u_byte_issue% u_dispatch.g_fifo[%] g_column[%]
 export FLOORPLAN_CENTRE_UNITS = u_swap_ctrl u_ctx_store u_mbist
 export FLOORPLAN_WEST_UNITS = u_result_arb u_dispatch u_cfg_ctrl
 export FLOORPLAN_REGION_DENSITY = 0.6
