@@ -984,14 +984,37 @@ module nfa_cluster_tb;
     int sent [SWEEP_FLOWS];
     int beat_count;
     int busy;
+    int read_state [8];
+    int read_id [8][2];
 
     disable_tiles();
+
+    // pass 0 writes the counter words first, so that a state write reaching a counter word shows
+    for (int k = 0; k < 16 && pass == 0; k++)
+      void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4100 + 16'(k), 1'b1), sweep_counter_word(pass, k),
+                          STATUS_OK));
     for (int i = 0; i < 256; i++)
       void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4000 + 16'(i), 1'b1), sweep_state_word(pass, i),
                           STATUS_OK));
-    for (int k = 0; k < 16; k++)
+    for (int k = 0; k < 16 && pass == 1; k++)
       void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4100 + 16'(k), 1'b1), sweep_counter_word(pass, k),
                           STATUS_OK));
+
+    // read back one state word and one counter word of every tile; the walk then passes the state
+    for (int t = 0; t < 8; t++) begin
+      read_state[t] = (37 * t + 11 + 128 * pass) % 256;
+      read_id[t][0] = queue_request(request_header(ADDR_TILE_CFG + 16'(16'h800 * t + read_state[t]), 1'b0), 0,
+                                    STATUS_OK);
+      read_id[t][1] = queue_request(request_header(ADDR_TILE_CFG + 16'(16'h800 * t + 16'h100 + (3 * t + 1) % 16),
+                                                   1'b0), 0, STATUS_OK);
+    end
+    wait_ring_idle();
+    for (int t = 0; t < 8; t++) begin
+      if (answer_data[read_id[t][0]] != sweep_state_word(pass, read_state[t]))
+        fail($sformatf("tile %0d state word %0d read %08x", t, read_state[t], answer_data[read_id[t][0]]));
+      if (answer_data[read_id[t][1]] != sweep_counter_word(pass, (3 * t + 1) % 16))
+        fail($sformatf("tile %0d counter word %0d read %08x", t, (3 * t + 1) % 16, answer_data[read_id[t][1]]));
+    end
     if (pass == 0) begin
       for (int v = 0; v < 4; v++) begin
         void'(queue_request(request_header(ADDR_CLASS_ROW, 1'b1), {16'd0, sweep_byte(v, 0), 8'h08}, STATUS_OK));
