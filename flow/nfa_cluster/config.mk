@@ -68,10 +68,12 @@ export MAX_ROUTING_LAYER = M7
 # Chains 0 to 7 run through the top's flops near tile k and then through the
 # tile; chain 8 takes the rest of the core domain and chain 9 the ring domain.
 export PLACE_DENSITY_LB_ADDON = 0.10
-# Paths that cross the die in one cycle miss by more than a period, and the
-# timing-driven placer answers them with some 22,000 buffers. Placement is by
-# wire length until those paths are pipelined.
+# Placement is by wire length, and setup repair follows the buffering of long
+# wires. Timing-driven placement of the pipelined spine reached no better
+# slack and left some 9,000 more instances.
 export GPL_TIMING_DRIVEN = 0
+export PRE_RESIZE_TCL = $(FLOW_DIR)/release_regions.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_timing.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk
 export SCAN_SYNC_FIRST = *stage1*
