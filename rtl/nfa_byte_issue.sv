@@ -95,11 +95,18 @@ module nfa_byte_issue (
     .gated_clk   (issue_clk)
   );
 
+  // The exchange has its own register, so that the one wire to the
+  // dispatcher leaves the column from a flop and the class bundle's logic
+  // stays beside it.
+  logic exchange_valid;
+
   always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      exchange_valid <= 1'b0;
     end else begin
       issue_valid <= may_issue;
+      exchange_valid <= may_issue & swap_byte;
     end
   end
 
@@ -111,7 +118,7 @@ module nfa_byte_issue (
 
   assign cls_rd_en = issue_valid;
   assign cls_rd_addr = issue_byte;
-  assign exchange = issue_valid & issue_first;
+  assign exchange = exchange_valid;
 
   // class bundle, meets the sram row at the tile pins
   always_ff @(posedge clk) begin

@@ -144,15 +144,22 @@ module nfa_ctx_store
   localparam int GROUPS = NUM_FLOWS / 32;
 
   logic [NUM_FLOWS-1:0] flow_valid;
-  logic [GROUPS-1:0]    group_enable;
-  logic [GROUPS-1:0]    group_clk;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_valid
-    assign group_enable[group] = ~rst_n | invalidate_all | (valid_set & (valid_set_flow[7:5] == 3'(group))) | (valid_clear & (valid_clear_flow[7:5] == 3'(group)));
-
+    logic        group_enable;
+    logic        group_clk;
     logic [31:0] group_valid;
 
-    always_ff @(posedge group_clk[group]) begin
+    assign group_enable = ~rst_n | invalidate_all | (valid_set & (valid_set_flow[7:5] == 3'(group))) | (valid_clear & (valid_clear_flow[7:5] == 3'(group)));
+
+    nfa_clock_gate u_valid_gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
       for (int bit_index = 0; bit_index < 32; bit_index++) begin
         if (!rst_n || invalidate_all) begin
           group_valid[bit_index] <= 1'b0;
@@ -166,15 +173,6 @@ module nfa_ctx_store
 
     assign flow_valid[32*group +: 32] = group_valid;
   end
-
-  nfa_clock_gate u_valid_gate0 (.clk(clk), .enable(group_enable[0]), .test_enable(scan_en), .gated_clk(group_clk[0]));
-  nfa_clock_gate u_valid_gate1 (.clk(clk), .enable(group_enable[1]), .test_enable(scan_en), .gated_clk(group_clk[1]));
-  nfa_clock_gate u_valid_gate2 (.clk(clk), .enable(group_enable[2]), .test_enable(scan_en), .gated_clk(group_clk[2]));
-  nfa_clock_gate u_valid_gate3 (.clk(clk), .enable(group_enable[3]), .test_enable(scan_en), .gated_clk(group_clk[3]));
-  nfa_clock_gate u_valid_gate4 (.clk(clk), .enable(group_enable[4]), .test_enable(scan_en), .gated_clk(group_clk[4]));
-  nfa_clock_gate u_valid_gate5 (.clk(clk), .enable(group_enable[5]), .test_enable(scan_en), .gated_clk(group_clk[5]));
-  nfa_clock_gate u_valid_gate6 (.clk(clk), .enable(group_enable[6]), .test_enable(scan_en), .gated_clk(group_clk[6]));
-  nfa_clock_gate u_valid_gate7 (.clk(clk), .enable(group_enable[7]), .test_enable(scan_en), .gated_clk(group_clk[7]));
 
   assign lookup_valid = flow_valid[lookup_flow];
 

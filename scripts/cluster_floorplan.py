@@ -228,18 +228,22 @@ def main():
     # context pairs, and the result arbiter with the rest of the west-end
     # units in the west strip. Left alone, the placer pulls the first two
     # groups to the stream pins and the arbiter to the far end of the spine.
+    # A cell goes to the first region that names it, and the west strip comes
+    # before the centre, so that a part of a centre unit can be named there.
+    # In a unit's name, % stands for the column's tiles, or elsewhere any index.
     def name_pattern(unit, index=None):
         text = re.escape(unit if index is None else unit.replace("%", str(index)))
-        return "^" + text.replace(r"\[", r"\\\[").replace(r"\]", r"\\\]") + r"\."
+        text = text.replace(r"\[", r"\\\[").replace(r"\]", r"\\\]").replace("%", "[0-9]+")
+        return "^" + text + r"\."
     regions = []
     for column in range(columns):
         patterns = [name_pattern(unit, index) for unit in settings["FLOORPLAN_COLUMN_UNITS"].split()
                     for index in (column, column + columns)]
         regions.append((f"column{column}", [pin_gaps[column]], patterns))
-    regions.append(("centre", pin_gaps["centre"],
-                    [name_pattern(unit) for unit in settings["FLOORPLAN_CENTRE_UNITS"].split()]))
     regions.append(("west", [(margin, spine_y, margin + west_strip, north_y)],
                     [name_pattern(unit) for unit in settings["FLOORPLAN_WEST_UNITS"].split()]))
+    regions.append(("centre", pin_gaps["centre"],
+                    [name_pattern(unit) for unit in settings["FLOORPLAN_CENTRE_UNITS"].split()]))
     region_density = float(settings["FLOORPLAN_REGION_DENSITY"])
 
     # pins

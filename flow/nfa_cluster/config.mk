@@ -44,7 +44,9 @@ export FLOORPLAN_MACRO_ORIENT = u_tile[0-3]:MX u_tile[4-7]:R0 u_cls_mem[0-3]*:R0
 export FLOORPLAN_MACRO_HALO = 1 1
 export FLOORPLAN_COLUMN_UNITS = u_byte_issue% u_dispatch.g_fifo[%] g_column[%]
 export FLOORPLAN_CENTRE_UNITS = u_swap_ctrl u_ctx_store u_mbist
-export FLOORPLAN_WEST_UNITS = u_result_arb u_dispatch u_cfg_ctrl
+# The dispatcher looks up the context store's flow valid bits in the cycle
+# of each first beat, so those bits stand beside it in the west strip.
+export FLOORPLAN_WEST_UNITS = u_result_arb u_dispatch u_cfg_ctrl u_ctx_store.g_valid[%]
 export FLOORPLAN_REGION_DENSITY = 0.6
 export REGIONS_TCL = $(FLOW_DIR)/regions.tcl
 export FLOORPLAN_BUMP_PITCH = 50
