@@ -1085,6 +1085,24 @@ module nfa_cluster_tb;
     ring_read(ADDR_CLASS_ROW, value);
     if (value[15:0] != 16'h4103) fail($sformatf("CLASS_ROW read %08x", value));
 
+    // every stored bit of a state word and a counter word reads back, and no other
+    for (int t = 0; t < 8; t++) begin
+      int state;
+      logic [31:0] mask;
+      for (int k = 0; k < 3; k++) begin
+        state = k == 0 ? 200 + t : t;
+        mask = k == 2 ? 32'h01ff_ffff : 32'((64'h1 << (2 * WINDOW + 4)) - 1);
+        for (int d = state + 1; d <= WINDOW && k == 1; d++) begin
+          mask[d - 1] = 1'b0;
+          mask[WINDOW + d - 1] = 1'b0;
+        end
+        if (k == 2) state = 16'h100 + t;
+        ring_write(ADDR_TILE_CFG + 16'(16'h800 * t + state), 32'hffffffff);
+        ring_read(ADDR_TILE_CFG + 16'(16'h800 * t + state), value);
+        if (value != mask) fail($sformatf("tile %0d word %03x read %08x after all ones", t, state, value));
+      end
+    end
+
     ring_write(ADDR_BIST, 32'h1);
     ring_write(ADDR_TILE_CFG, 32'h0, STATUS_REJECTED);
     ring_write(ADDR_BIST, 32'h1, STATUS_REJECTED);
