@@ -4,8 +4,9 @@ Lashings-NFA design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each fault below was shown with
 a failing case, and the plan was changed as stated. A second reading of the
-plan against the requirements added the cases R14 to R18. No requirement was
-eased. Bench runs are named by their plusargs (``test=config``); the protocol
+plan against the requirements added the cases R14 to R18, and the cycle model
+of the flow-context protocol found R19 to R21 before the swap controller was
+written. No requirement was eased. Bench runs are named by their plusargs (``test=config``); the protocol
 models are run by ``make model``.
 
 .. list-table::
@@ -120,14 +121,16 @@ models are run by ``make model``.
      - serious
      - A flow reset waits for the flow's open or queued packet and its save,
        drops a resident copy without saving it, and clears the valid bit.
-     - protocol models; ``test=config``
+     - protocol models; ``test=directed`` (cases directed_r14, murphi_1,
+       murphi_2); ``test=config``
    * - R15
      - An idle tile with a resident flow is disabled, counts as drained, and
        the flow's next packet can go nowhere else, so the input blocks.
      - serious
      - A disabled idle tile saves its live flow without a next flow, and is
        drained only after that save.
-     - protocol models; ``test=config``
+     - protocol models; ``test=directed`` (cases directed_r15, murphi_3);
+       ``test=config``
    * - R16
      - A counter's exit enable reaches every state of its group, and a fixed
        exit target would skip the epsilon hops (``a{3}b?c`` misses
@@ -135,7 +138,7 @@ models are run by ``make model``.
      - serious
      - Each counter names a counting state and an exit state, and the exit
        enters ``h0`` of the exit state ahead of both epsilon hops.
-     - reference model unit tests; ``test=workload``
+     - reference model unit tests; ``test=directed`` (case directed_r16)
    * - R17
      - One tile is loaded with a new rule set while the others run the old
        one, and a context saved under the old rules is restored under the new.
@@ -143,7 +146,8 @@ models are run by ``make model``.
      - One rule set in every tile. Rule writes only while every tile is
        disabled and drained; all valid bits cleared before a tile is enabled
        again.
-     - protocol models; ``test=config``
+     - protocol models; ``test=directed`` (case directed_r17);
+       ``test=config`` (a rule write under traffic is rejected)
    * - R18
      - A ring reset alone leaves a configuration read in the core, whose old
        response later answers a new request; a half-assembled class row is
@@ -152,3 +156,26 @@ models are run by ``make model``.
      - The configuration controller abandons its request, discards the
        response and clears the row buffer when it sees a ring reset.
      - ``test=resets_ring``
+   * - R19
+     - A flow's TLAST beat is placed in the cycle in which byte issue moves
+       that flow from next to live; the close is lost, the packet stays open
+       and the tile takes no other flow.
+     - serious
+     - The open bit moves with its flow, a write in that cycle included.
+     - cycle model; ``test=directed`` (case murphi_0)
+   * - R20
+     - A flow reset releases a resident flow in the cycle of the exchange that
+       starts its save, or of its disabled tile's live-save request; the next
+       flow's binding is lost, or the old context is written back after the
+       reset.
+     - serious
+     - The flow reset waits for any save that it could meet.
+     - cycle model; ``test=directed`` (cases murphi_1, murphi_2)
+   * - R21
+     - A one-beat packet is accepted and a tile is disabled before the beat is
+       placed; the beat waits behind an open packet whose TLAST beat is stuck
+       behind it, and the stream deadlocks.
+     - serious
+     - A first beat binds to any tile that was enabled when it was accepted,
+       and that tile is not drained while the beat waits.
+     - cycle model; ``test=directed`` (case murphi_3)
