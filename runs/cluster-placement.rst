@@ -203,3 +203,140 @@ tile's insertion delay. The cluster's instance count (69,126 with taps) is
 far above the plan's 18,000 for the top's own logic, mostly buffers on the
 long wires of the broadcast buses, and above 1.5 times the top's ``cells`` limit
 of 36,000.
+
+After pipelining the spine crossings
+------------------------------------
+
+The RTL with a reset register per unit and registered requests across the
+spine placed at a WNS of -1,744 ps. Most of the paths that missed still
+crossed the die within one cycle. The beat FIFOs' pointers (-1,744 ps at
+``u_dispatch.fill``) were declared outside the FIFO's own block and so stood
+at the west end. The BIST select and write data (-1,258 ps at the class
+SRAMs' ``wd_in``) and the BIST compare left one register each for all twelve
+macros. The read return (-1,230 ps at ``u_cfg_ctrl.rsp_rdata``), the tile
+reset (-534 ps at ``u_tile7/core_rst_n``) and the configuration bus to the
+far tiles (-338 ps) crossed the die unregistered.
+
+The RTL now has a register stage at each of these crossings:
+
+* Every memory wrapper registers the BIST request (select, enable, address
+  and data) and its compare. The engine runs one cycle later and waits three
+  cycles for the last mismatch, so a BIST run takes two cycles longer.
+* Each beat FIFO's pointers, fill count and clock gates stand in the FIFO's
+  block, which the floorplan holds in its column.
+* Each column registers the requests to its two tiles, their read data and
+  the tiles' reset. A column returns the asked tile's word and zero
+  otherwise, and the configuration controller takes the OR of the four words
+  at wait count 4 instead of 3.
+* The byte issue's exchange to the dispatcher leaves from a flop of its own,
+  and the context store's flow valid bits stand in the west strip beside the
+  dispatcher, which looks them up in the cycle of each first beat.
+
+With the long paths pipelined, the misses that remained came from the
+regions. Repair put every buffer that it added into the region of the cell
+driving the net, and legalization pulled such a buffer back to its region
+from along the wire. The path from ``u_byte_issue2.fifo_popped`` (column 2)
+to ``u_dispatch.reserved`` (west strip) ran out and back (arrival in ps,
+position in um):
+
+.. code-block:: text
+
+    689 rebuffer35307/Y     (28, 135)
+   1185 load_slew1270/Y    (366, 145)
+   1721 _39013_/Y           (15, 196)
+
+The regions now hold the spine's units through global placement only and
+are released before repair. Setup repair then runs on placement parasitics
+ahead of detailed placement. Timing-driven placement of the same netlist
+gave -114 ps and -0.39 ns with 78,776 instances, so placement stays by wire
+length. Each figure below comes from ``make flow-cluster-check`` on the
+RTL of that step (8 threads, about 1 min each). Buffers are those that
+repair added; the last rows also count the setup repair (removed, added).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+     - Buffers
+   * - RTL with registered requests and unit resets
+     - -1,744
+     - -1,303
+     - 4,046
+     - 34,239
+   * - BIST request and compare in every wrapper
+     - -1,463
+     - -848
+     - 2,681
+     - 34,129
+   * - beat FIFO pointers in their columns
+     - -1,283
+     - -685
+     - 2,347
+     - 33,477
+   * - configuration bus, read data and tile reset per column
+     - -1,371
+     - -763
+     - 2,838
+     - 34,606
+   * - regions released before repair, setup repair
+     - -106
+     - -0.27
+     - 10
+     - 34,605, -6,630, +6,811
+   * - own exchange register, flow valid bits in the west strip
+     - -103
+     - -0.24
+     - 6
+     - 34,630, -7,586, +10,358
+
+The step with the per-column stages left WNS worse than the one before,
+because the binding paths from the dispatcher to the swap controller then
+led, and they moved with each placement. The last placement has 73,066
+instances, and hold is met (+38.3 ps). Every step passed the testbench
+(``signoff run signoff/nfa_cluster.toml --only design,bench``) with a
+first-byte latency of 11 cycles and 8 bytes per cycle, so the restore
+broadcast needed no register.
+
+Every remaining path but one ends at a scan output of chains 0 to 7, which
+leaves the tile's last scan flop and runs to the pins at the south-west
+corner against a budget of 553 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Slack (ps)
+     - Path
+   * - ``scan_out[7]``
+     - -103.4
+     - 134 ps in ``u_tile7``, then 523 ps of buffered wire
+   * - ``scan_out[3]``, ``[2]``, ``[6]``, ``[5]``
+     - -61.2 to -13.0
+     - the same from tiles 3, 2, 6 and 5
+   * - ``u_cls_mem3.u_sram/wd_in``
+     - -1.5
+     - class row write data from ``u_cfg_ctrl`` at the west end
+
+Excluding the scan outputs, the placed cluster meets within 2 ps. The scan
+outputs need the chain to end on one of the top's flops near the pins, or
+pins beside each column, which are changes to the scan stitching and the
+pin plan.
+
+A global route of the last placement (M2 to M7 at half capacity, outside
+the flow) left 4.1% of the die above what detailed routing can fill, up to
+158% near (190, 120) um in column 1's class pair gap. On global-route
+parasitics WNS is -362 ps and TNS -15.8 ns. The worst paths are the class
+row write data to the far class SRAMs (-362 ps), the swap controller's
+decision (-208 ps at ``u_swap_ctrl.ctx_rest_flow``) and a column's FIFO fill
+count (-196 ps at ``u_dispatch.g_fifo[7].fill``).
+
+``make early-cluster`` and ``make flow-cluster-early`` pass every check
+that they run (4 and 5) and end with SIGNOFF PARTIAL.
+
+No clock tree, detailed route or extraction was run, and the equivalence of
+the new netlist to the RTL is unchecked. The BIST wrappers' request and
+compare copies (180 flops) and each column's reset and request-tracking
+flops (40 in all) have no clock gate.
