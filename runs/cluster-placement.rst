@@ -333,6 +333,11 @@ row write data to the far class SRAMs (-362 ps), the swap controller's
 decision (-208 ps at ``u_swap_ctrl.ctx_rest_flow``) and a column's FIFO fill
 count (-196 ps at ``u_dispatch.g_fifo[7].fill``).
 
+A trial that held the class row assembly buffer at the centre of the spine
+shortened the class write data, but on the global route the worst path moved
+to the read return (-509 ps at ``u_cfg_ctrl.rsp_rdata``) and the FIFO fill
+counts (-419 ps), so the buffer stays in the west strip.
+
 ``make early-cluster`` and ``make flow-cluster-early`` pass every check
 that they run (4 and 5) and end with SIGNOFF PARTIAL.
 
