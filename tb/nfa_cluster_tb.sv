@@ -450,11 +450,16 @@ module nfa_cluster_tb;
   bit ring_rx_data = 1'b0;
   logic [31:0] ring_rx_header = 0;
 
+  // configuration as the bench last wrote it, which every reset keeps
+  logic [31:0] written_words [int];
+  logic [255:0] written_rows [int];
+  bit reuse_configuration = 1'b0;
+
   function automatic logic [31:0] request_header(logic [15:0] address, bit write, int hops = 0);
     return {1'b0, 4'(hops), write, 10'd0, address};
   endfunction
 
-  function automatic int queue_request(logic [31:0] header, logic [31:0] data, logic [3:0] expect_status);
+  function automatic int push_request(logic [31:0] header, logic [31:0] data, logic [3:0] expect_status);
     request_t request;
     request.id = next_request_id++;
     request.header = header;
@@ -463,6 +468,16 @@ module nfa_cluster_tb;
     request.may_abort = 1'b0;
     ring_queue.push_back(request);
     return request.id;
+  endfunction
+
+  // the bench's own configuration writes make its record of the configuration unknown
+  function automatic int queue_request(logic [31:0] header, logic [31:0] data, logic [3:0] expect_status);
+    if (header[26] && (header[15:0] == ADDR_BIST || header[15:0] >= ADDR_TILE_CFG || header[15:0] == ADDR_CLASS_ROW ||
+                       header[15:0] >= ADDR_CLASS_DATA && header[15:0] < ADDR_CLASS_DATA + 8)) begin
+      written_words.delete();
+      written_rows.delete();
+    end
+    return push_request(header, data, expect_status);
   endfunction
 
   function automatic bit request_done(int id);
@@ -720,10 +735,57 @@ module nfa_cluster_tb;
     core_cycles(QUIET_CYCLES);
   endtask
 
-  // phases
-  task automatic send_ring_lines(int count);
-    for (int i = 0; i < count; i++)
-      void'(queue_request(ring_lines[i][63:32], ring_lines[i][31:0], ring_lines[i][67:64]));
+  function automatic bit is_write(int line, logic [15:0] address);
+    return ring_lines[line][67:64] == STATUS_OK && ring_lines[line][63:32] == request_header(address, 1'b1);
+  endfunction
+
+  task automatic note_written(logic [31:0] header, logic [31:0] data);
+    if (!header[26]) return;
+    if (header[15:0] >= ADDR_TILE_CFG && header[14:11] != 4'd8 || header[15:0] == ADDR_BIST ||
+        header[15:0] == ADDR_CLASS_ROW || header[15:0] >= ADDR_CLASS_DATA && header[15:0] < ADDR_CLASS_DATA + 8) begin
+      written_words.delete();
+      written_rows.delete();
+    end else if (header[15:0] >= ADDR_TILE_CFG) begin
+      written_words[header[15:0]] = data;
+    end
+  endtask
+
+  // a class row goes as CLASS_ROW and eight CLASS_DATA writes; a row or word that already holds
+  // the value is skipped when the case starts after a reset, to save ring time
+  task automatic send_ring_lines(int count, bit skip_known = 1'b0);
+    int i;
+    int skipped;
+    logic [255:0] row;
+    bit group;
+    i = 0;
+    skipped = 0;
+    while (i < count) begin
+      group = i + 8 < count && is_write(i, ADDR_CLASS_ROW) && ring_lines[i][3:0] == 4'd8;
+      for (int k = 0; k < 8 && group; k++) begin
+        group = is_write(i + 1 + k, ADDR_CLASS_DATA + 16'(k));
+        row[32 * k +: 32] = ring_lines[i + 1 + k][31:0];
+      end
+      if (group) begin
+        if (skip_known && written_rows.exists(ring_lines[i][15:0]) && written_rows[ring_lines[i][15:0]] == row) begin
+          skipped += 9;
+        end else begin
+          for (int k = 0; k < 9; k++)
+            void'(push_request(ring_lines[i + k][63:32], ring_lines[i + k][31:0], ring_lines[i + k][67:64]));
+          written_rows[ring_lines[i][15:0]] = row;
+        end
+        i += 9;
+        continue;
+      end
+      if (skip_known && ring_lines[i][67:64] == STATUS_OK && ring_lines[i][58] && ring_lines[i][47:32] >= ADDR_TILE_CFG &&
+          written_words.exists(ring_lines[i][47:32]) && written_words[ring_lines[i][47:32]] == ring_lines[i][31:0]) begin
+        skipped++;
+      end else begin
+        void'(push_request(ring_lines[i][63:32], ring_lines[i][31:0], ring_lines[i][67:64]));
+        if (ring_lines[i][67:64] == STATUS_OK) note_written(ring_lines[i][63:32], ring_lines[i][31:0]);
+      end
+      i++;
+    end
+    if (skipped > 0) $display("  %0d configuration writes already held", skipped);
     wait_ring_idle();
   endtask
 
@@ -736,7 +798,7 @@ module nfa_cluster_tb;
     $display("%s phase %0d: %0d ring requests, %0d beats, %0d results", name, phase, ring_count, beat_count,
              result_count);
 
-    send_ring_lines(ring_count);
+    send_ring_lines(ring_count, reuse_configuration && phase == 0);
     expect_results(result_count);
 
     stream_first_cycle = -1;
@@ -795,6 +857,8 @@ module nfa_cluster_tb;
   endtask
 
   task automatic pulse_ring_reset(real length);
+    written_words.delete();
+    written_rows.delete();
     #1.0;
     ring_rst_n = 1'b0;
     #(length);
@@ -1125,11 +1189,14 @@ module nfa_cluster_tb;
     string names [$];
     int count;
     names = '{"directed_r2", "directed_r3"};
+    for (int n = 4; n < 100; n++)
+      if (file_exists(case_file($sformatf("directed_r%0d", n), 0, "ring"))) names.push_back($sformatf("directed_r%0d", n));
     count = 0;
     while (file_exists(case_file($sformatf("murphi_%0d", count), 0, "ring"))) begin
       names.push_back($sformatf("murphi_%0d", count));
       count++;
     end
+    reuse_configuration = 1'b1;
     foreach (names[i]) begin
       start_both(RESET_START);
       core_cycles(20);
