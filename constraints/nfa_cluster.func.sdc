@@ -60,12 +60,14 @@ set_output_delay {*}$ring -min 0 $ring_out
 
 # scan ports, south edge
 # Chains 0 to 8 shift on core_clk and chain 9 on ring_clk. The chains carry
-# no functional data, so each side gets half a period.
+# no functional data, so each input gets half a period. The tester strobes
+# the scan outputs only while shifting, so in this mode they keep a fifth of
+# a period, enough to hold the paths timed from the tiles' last scan flops.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core -max 588 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 588 $core_scan_out
+set_output_delay {*}$core -max 235 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max 5000 [get_ports {scan_in[9]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[9]}]

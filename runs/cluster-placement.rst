@@ -345,3 +345,37 @@ No clock tree, detailed route or extraction was run, and the equivalence of
 the new netlist to the RTL is unchecked. The BIST wrappers' request and
 compare copies (180 flops) and each column's reset and request-tracking
 flops (40 in all) have no clock gate.
+
+Scan output budget in functional mode
+-------------------------------------
+
+The five paths left at -103 ps all ended at scan outputs, which carry no data
+in functional mode and which the tester strobes only while shifting. Their
+functional budget was cut from half a period to a fifth (235 ps of output
+delay); the shift mode keeps the limits' 4 ns. With the same RTL
+(ed3974d) and ``make BUILD=build/topclose synth-cluster flow-cluster-check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Instances
+   * - scan outputs at 588 ps
+     - -103.4
+     - -0.24
+     - +38.3
+     - 73,066
+   * - scan outputs at 235 ps
+     - +127.4
+     - 0
+     - +36.2
+     - 70,777
+
+The worst path is now ``m_res_ready`` into ``u_result_arb.fill[23]``, then
+the restore read from ``u_ctx_mem0`` into ``u_tile4`` (+129.3 ps) and the
+dispatcher's skid register (+131.1 ps). All 26 floorplan checks pass. The
+figures are at SS with ideal clocks and placement parasitics; the global
+route's parasitics were not read for this placement.

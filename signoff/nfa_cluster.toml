@@ -29,13 +29,18 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# In functional mode the chains carry no data, so each side of a scan port
-# gets half a core period.
+# In functional mode the chains carry no data, so each scan input gets half
+# a core period, and each scan output a fifth, since the tester strobes the
+# outputs only while shifting.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.235]
 
 [[macro]]
 name = "fakeram7_256x256"
