@@ -1,0 +1,102 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Timing is at SS
+with 5% derates and 35 ps of setup uncertainty; before the clock tree the
+clocks are ideal and the parasitics are placement estimates. Overflow is the
+global route's, where one was run. The records beside this file give the
+paths, the causes and the fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level, commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances, area
+   * - ``2026-12-23-tile-synthesis.rst``
+     - tile, 2297632, WINDOW 6 to 12
+     - synthesis, placement at 6 to 8
+     - +1 to +14 (synthesis estimate)
+     - 0
+     - not run
+     - not run
+     - not routed
+     - 19,687 to 25,838 cells; 3,450 to 4,809 um2
+   * - ``tile-placement.rst``, SDF cells barred
+     - tile, WINDOW 8
+     - detailed placement
+     - -33.2
+     - -33.2
+     - +38.6
+     - not run
+     - not routed
+     - 25,856
+   * - ``tile-placement.rst``, SDFH free
+     - tile, WINDOW 8
+     - detailed placement
+     - +67.8
+     - 0
+     - +39.4
+     - not run
+     - not routed
+     - 25,856
+   * - ``tile-placement.rst``, window of 6
+     - tile, c5f0ebc
+     - detailed placement
+     - +37.2
+     - 0
+     - +38.0
+     - within the free tracks (global route outside the flow)
+     - not routed
+     - 23,120; 61% utilization
+   * - ``cluster-placement.rst``, 140 um spine
+     - cluster, 12df266
+     - detailed placement
+     - -1,708
+     - -1,570,000
+     - +35.4
+     - within the free tracks
+     - not routed
+     - 69,126
+   * - ``cluster-placement.rst``, spine crossings pipelined
+     - cluster, ed3974d
+     - detailed placement
+     - -103.4
+     - -240
+     - +38.3
+     - 4.1% of the die over capacity (outside the flow)
+     - not routed
+     - 73,066
+   * - ``cluster-placement.rst``, scan output budget
+     - cluster, 9e37929
+     - detailed placement
+     - +127.4
+     - 0
+     - +36.2
+     - not run
+     - not routed
+     - 70,777
+   * - ``check-floorplan-failing.rst``
+     - tile, bad input
+     - placed-design checker
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails as it must on a moved pin
+   * - ``2026-12-23-early-signoff.rst``
+     - both levels
+     - early sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partial, nothing failing
