@@ -36,7 +36,7 @@ flow-tile-final: $(TILE_RESULTS)/6_final.gds
 
 flow-tile-routed-image: $(TILE_RESULTS)/6_final.gds
 	DEF_FILE=$(abspath $(TILE_RESULTS))/6_final.def IMAGE_FILE=$(abspath $(TILE_REPORTS))/nfa_tile_routed.png \
-		QT_QPA_PLATFORM=offscreen $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) \
+		QT_QPA_PLATFORM=offscreen $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/routed_image.tcl) \
 		RUN_LOG_NAME_STEM=6_image OPENROAD_EXE=$(shell command -v openroad)
 
 flow-tile-signoff: $(TILE_RESULTS)/6_final.gds
