@@ -3,6 +3,8 @@ design = "designs/nfa_tile.json"
 
 [files]
 synth = "build/synth/nfa_tile/nfa_tile.v"
+def = "build/tileroute/work/results/asap7/nfa_tile/base/6_final.def"
+gds = "build/tileroute/work/results/asap7/nfa_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
