@@ -637,15 +637,18 @@ position from it.
      - 126 um
      - tile width 114 um and a channel of 12 um, the largest allowed
    * - spine height
-     - 100 um
-     - 84 um macros and 16 um for cells and for the turn of the class rows
-       toward the tile pins
+     - 140 um
+     - 84 um macros and 56 um for cells and for the turn of the buses toward
+       the tile pins; a first plan of 100 um overflowed 30% of the die at
+       global route, 120 um 11%, and 140 um left every edge within its free
+       tracks (the cluster placement record)
    * - die width
      - about 520 um
      - west strip 20 + 4 x 114 + 3 x 12 = 512 um, and the edge margins
    * - die height
-     - about 215 um
-     - 57 + 100 + 57 = 214 um, and the edge margins
+     - about 264 um
+     - 61 + 140 + 61 = 262 um at the tile height of the window of 6, and the
+       edge margins (263.79 um placed)
    * - memory pair widths
      - 83.8 um and 50.7 um
      - two class macros (66.5 um) or two context macros (33.4 um), each
