@@ -100,3 +100,21 @@ paths, the causes and the fixes.
      - 
      - 
      - partial, nothing failing
+   * - ``tile-first-pass.rst``
+     - tile, 9f9541a (files of 2479d61)
+     - GDS and one whole sign-off: every check passes but ``record``
+     - +70.5 (SS), every mode and corner met
+     - 0
+     - +7.9 (FF)
+     - within the free tracks
+     - 0
+     - 24,308 cells, 4,397 um2, 64.5% utilization
+   * - ``own-simulations.rst``
+     - cluster RTL and the routed tile netlist
+     - four-state reset simulation, scan shift through the tile's chains
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both pass; each fails on its bad input
