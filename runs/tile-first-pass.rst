@@ -187,3 +187,32 @@ tile's abstract and timing views for the cluster were not written again
 from the routed tile. A second build from the floorplan gave the same DEF
 and netlist, and a GDS whose layout KLayout's comparison found equal to
 the signed one.
+
+Recorded run
+------------
+
+The same layout was judged once more with ``--record``, at commit
+f7e1eda of the sources and with the testbench of that commit, by
+``signoff run signoff/nfa_tile.toml -j 6 --record``. It took 18 minutes
+and wrote the main figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 112 s
+   PASS  slack        30 of 30 items passed, 322 s
+   PASS  coverage     3 of 3 items passed, 601 s
+   PASS  clocks       10 of 10 items passed, 608 s
+   PASS  power        3 of 3 items passed, 726 s
+   PASS  ir           2 of 2 items passed, 816 s
+   PASS  drc          3 of 3 items passed, 827 s
+   PASS  gatesim      24 of 24 items passed, 879 s
+   PASS  mutants      2 of 2 items passed, 1068 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nfa_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+This is the tile's sign-off at the level of the tile. The tile's clock
+insertion of 229.6 ps against its planned share of 190 ps is not a check of
+the tile's own run, and it stays open until the cluster's flat clock report
+is made. The layout itself is rebuilt from committed files by
+``make flow-tile-final FLOW_WORK=build/tileroute/work``; CI does not run
+the whole sign-off.

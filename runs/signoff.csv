@@ -1,0 +1,21 @@
+name,figure,value
+nfa_tile,bench_cycles,7750
+nfa_tile,bench_match_latency_cycles,11
+nfa_tile,bench_match_latency_last_byte_cycles,18
+nfa_tile,bench_result_port_busy_run_max,2
+nfa_tile,bench_result_port_held_run_max,200
+nfa_tile,bench_stream_bytes_per_cycle,8
+nfa_tile,bench_window_end_ns,9115
+nfa_tile,bench_window_start_ns,123
+nfa_tile,cell_area_um2,4397.07
+nfa_tile,core_area_um2,6859.25
+nfa_tile,die_area_um2,7243.34
+nfa_tile,excepted_endpoints,0
+nfa_tile,exceptions,2
+nfa_tile,hold_slack_ns,0.007903
+nfa_tile,period_ns,1.176
+nfa_tile,power_mw,0.284779
+nfa_tile,setup_slack_ns,0.070502
+nfa_tile,synth_cells,19687
+nfa_tile,timed_endpoints,28078
+nfa_tile,wire_length_um,282776
