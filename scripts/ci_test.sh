@@ -14,16 +14,22 @@ step() {
   shift
   local log="build/ci/$name.log"
   local start=$SECONDS
+  local summary
   if "$@" >"$log" 2>&1; then
     passed=$((passed + 1))
     echo "ok    $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    echo "FAIL  $name ($((SECONDS - start)) s), see $log"
+  fi
+  # sign-off verdicts where the step has them, else the log's last lines on a failure
+  summary=$(grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|note: survivor)|^SIGNOFF ' "$log" | head -n 40)
+  if [ -n "$summary" ]; then
+    echo "$summary" | sed 's/^/      /'
+  elif [ "$failed" -gt 0 ] && [ "${failures[-1]}" = "$name" ]; then
     tail -n 25 "$log" | sed 's/^/      /'
   fi
-  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +(fail|note: survivor)|^SIGNOFF ' "$log" | head -n 40 | sed 's/^/      /' || true
 }
 
 # specification's limits and the reference model
@@ -48,5 +54,6 @@ step eq-tile make eq-tile
 step synth-cluster make synth-cluster
 step early-cluster make early-cluster
 
+[ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
