@@ -570,13 +570,6 @@ endruleset;
 
 -- swap controller
 
-function save_pending(): boolean;
-begin
-  return exists t: tile_t do
-    !isundefined(shadow_save_request[t]) | !isundefined(live_save_request[t])
-  endexists;
-end;
-
 function controller_free(): boolean;
 begin
   return !save_op.busy;
@@ -620,7 +613,8 @@ ruleset t: tile_t do
 
   -- saves go before restores
   rule "swap controller sends a restore"
-    controller_free() & (!save_pending() | FAULT = 4) & !isundefined(restore_request[t])
+    controller_free() & ((isundefined(shadow_save_request[t]) & isundefined(live_save_request[t])) | FAULT = 4)
+    & !isundefined(restore_request[t])
     & link[t].count + 2 <= LINK_DEPTH
   ==>
   var msg: tile_msg_t;

@@ -243,11 +243,9 @@ begin
   return s.input.enabled[t];
 end;
 
-function save_pending(): boolean;
+function own_save_clear(t: tile_t): boolean;
 begin
-  return exists t: tile_t do
-    !isundefined(s.top[t].shadow_save_request) | !isundefined(s.top[t].live_save_request)
-  endexists;
+  return isundefined(s.top[t].shadow_save_request) & isundefined(s.top[t].live_save_request);
 end;
 
 -- ghost version updates on the next state
@@ -658,10 +656,27 @@ begin
   case OP_IDLE:
     found := false;
 
-    -- saves go before restores
-    if FAULT = 4 then
-      found := exists t: tile_t do !isundefined(s.top[t].restore_request) endexists;
-    endif;
+    -- restores go first, except into a tile whose own save still waits
+    for t: tile_t do
+      if !found & !isundefined(s.top[t].restore_request)
+         & (own_save_clear(t) | FAULT = 4) then
+        found := true;
+        g := s.top[t].restore_request;
+        if !is_next(t, g) then
+          error "restore of a flow that is not the tile's next flow";
+        endif;
+        n.op.kind := OP_RESTORE;
+        n.op.tile := t;
+        n.op.flow := g;
+        n.op.step := 1;
+        undefine n.op.live;
+        undefine n.top[t].restore_request;
+        n.top[t].restore_pin.valid := true;
+        n.top[t].restore_pin.beat := 0;
+        n.top[t].restore_pin.data := restore_data(g, 0);
+      endif;
+    endfor;
+
     save_chosen := false;
     for t: tile_t do
       if !found & !isundefined(s.top[t].shadow_save_request) then
@@ -696,28 +711,6 @@ begin
         error "live save granted while the tile is not idle";
       endif;
     endif;
-
-    if FAULT = 4 then
-      found := save_chosen;
-    endif;
-    for t: tile_t do
-      if !found & (!save_pending() | FAULT = 4) & !isundefined(s.top[t].restore_request) then
-        found := true;
-        g := s.top[t].restore_request;
-        if !is_next(t, g) then
-          error "restore of a flow that is not the tile's next flow";
-        endif;
-        n.op.kind := OP_RESTORE;
-        n.op.tile := t;
-        n.op.flow := g;
-        n.op.step := 1;
-        undefine n.op.live;
-        undefine n.top[t].restore_request;
-        n.top[t].restore_pin.valid := true;
-        n.top[t].restore_pin.beat := 0;
-        n.top[t].restore_pin.data := restore_data(g, 0);
-      endif;
-    endfor;
 
     -- flow reset, once nothing of the flow is queued, open or being saved
     if !found & !isundefined(s.reset_request) then
