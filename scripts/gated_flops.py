@@ -93,6 +93,10 @@ class Netlist:
         source = self.driver.get(net)
         return source is not None and source[0] != "PORT" and bool(TIE_HIGH.match(self.masters[source[0]]))
 
+    def always_on(self):
+        return [name for name, master in self.masters.items() if CLOCK_GATE.match(master)
+                and (self.constant_high(self.pins[name].get("ENA")) or self.constant_high(self.pins[name].get("SE")))]
+
     # clock gates and root port behind a clock pin
     def trace(self, instance, pin):
         net = self.pins[instance].get(pin)
@@ -163,8 +167,7 @@ def main():
                 continue
             tile_flops[name] = (root, gated(gates))
     tile_latches = sum(1 for master in tile.masters.values() if LATCH.match(master))
-    always_on = [name for name, master in tile.masters.items() if CLOCK_GATE.match(master)
-                 and (tile.constant_high(tile.pins[name].get("ENA")) or tile.constant_high(tile.pins[name].get("SE")))]
+    always_on = tile.always_on()
     tile_gated = sum(1 for _, is_gated in tile_flops.values() if is_gated)
     roots = Counter(root for root, _ in tile_flops.values())
     note(f"tile: {tile_gated} of {len(tile_flops)} flops gated "
@@ -209,7 +212,7 @@ def main():
     top_roots = Counter(root for root, _ in top_flops.values())
     top_gates = sum(1 for m in top.masters.values() if CLOCK_GATE.match(m))
     note(f"top: {top_gated} of {len(top_flops)} flops gated ({100 * top_gated / max(len(top_flops), 1):.2f}%), "
-         f"{top_gates} clock gates, {top_latches} latches; roots "
+         f"{top_gates} clock gates, {len(top.always_on())} always on, {top_latches} latches; roots "
          + ", ".join(f"{r} {n}" for r, n in sorted(top_roots.items())))
     for root in sorted(top_roots):
         count = sum(1 for r, g in top_flops.values() if r == root and g)
