@@ -111,6 +111,41 @@ if {[info exists ::env(SCAN_CHAIN_ANCHORS)]} {
 }
 
 set sync_pattern [expr {[info exists ::env(SCAN_SYNC_FIRST)] ? $::env(SCAN_SYNC_FIRST) : ""}]
+
+# A chain that runs through a hardened block can end on the domain's flop
+# nearest its scan output port. The block's last scan flop is then timed to a
+# flop of the top in a full period, where its way to a far port would not
+# fit the port's budget.
+set terminals {}
+if {[info exists ::env(SCAN_CHAIN_TERMINAL)] && $::env(SCAN_CHAIN_TERMINAL)} {
+  for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+    if {[llength [dict get $tails $chain]] == 0} {
+      continue
+    }
+    set root [lindex $chain_clocks $chain]
+    set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set port_x [microns [$port_box xMin]]
+    set port_y [microns [$port_box yMin]]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop [dict get $domains $root] {
+      lassign $flop inst x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {($sync_pattern eq "" || ![string match $sync_pattern [$inst getName]]) &&
+          ($best < 0 || $distance < $best_distance)} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} {
+      utl::error FLW 918 "scan stitch: no flop on $root to end chain $chain"
+    }
+    dict set terminals $chain [lindex [dict get $domains $root] $best 0]
+    dict set domains $root [lreplace [dict get $domains $root] $best $best]
+  }
+}
 set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
@@ -213,6 +248,18 @@ foreach root [lsort -unique $chain_clocks] {
       foreach pin $tail {
         $pin connect $previous
       }
+      if {[dict exists $terminals $chain]} {
+        set terminal [dict get $terminals $chain]
+        set out_net [$scan_out getNet]
+        set block_out [lindex [lmap pin [$out_net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+        $block_out disconnect
+        set into_terminal [odb::dbNet_create $block "scan_terminal_in_$chain"]
+        $block_out connect $into_terminal
+        [$terminal findITerm SI] connect $into_terminal
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect [output_net $block $terminal QN]
+        [$buffer findITerm Y] connect $out_net
+      }
     } else {
       # the RTL ties the scan output low, through a buffer or from a tie cell
       set out_net [$scan_out getNet]
@@ -240,8 +287,9 @@ foreach root [lsort -unique $chain_clocks] {
     }
 
     set through [join [lmap pin $tail {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}] " "]
+    set end [expr {[dict exists $terminals $chain] ? " end [[dict get $terminals $chain] getName]" : ""}]
     puts $report "chain $chain clock $root flops [llength $ordered] first [[lindex $ordered 0] getName]\
-      last [[lindex $ordered end] getName][expr {$through ne "" ? " then $through" : ""}]"
+      last [[lindex $ordered end] getName][expr {$through ne "" ? " then $through" : ""}]$end"
     foreach flop $ordered {
       puts $report "  [$flop getName]"
     }

@@ -81,6 +81,9 @@ export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk
 export SCAN_SYNC_FIRST = *stage1*
 export FLOORPLAN_WEST_CHAIN = 8
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+# Every scan port stands at the south-west corner, some 400 um from the far
+# tiles, so each tile's chain ends on a top flop beside its port.
+export SCAN_CHAIN_TERMINAL = 1
 # repair sizes the scan_en tree by slew and load, which at the top left up
 # to 94 pins on one net
 export SCAN_ENABLE_MAX_FANOUT = 128

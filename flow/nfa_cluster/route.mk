@@ -1,0 +1,32 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# timing corners, with the tile's and the SRAMs' views in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/nfa_tile.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/nfa_tile_fast.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# The trunk's spans follow the optimum repeater distance for BUFx24 on M6
+# and M7. The tree below it is balanced against the tiles' own insertion,
+# which their timing views give, and held to 40 ps of skew, without which
+# the tree builder left the far tiles' pins 160 ps apart.
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_SPAN = 120
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+	-root_buf BUFx16f_ASAP7_75t_L -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CLUSTER_SDC_PATH ?= $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# GDS merge, with the routed tile
+export ADDITIONAL_GDS = $(TILE_GDS)
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
