@@ -94,7 +94,9 @@ flow-tile-clean:
 flow-tile-early: $(TILE_RESULTS)/3_place.def
 	signoff run signoff/nfa_tile.toml --early $< --out $(BUILD)/signoff/nfa_tile.early
 
-# cluster, with the placed tile as a macro
+# cluster, with the routed tile as a macro
+TILE_VIEWS_DIR = $(TILE_RESULTS)/views
+
 .PHONY: flow-cluster-place flow-cluster-report flow-cluster-check flow-cluster-image flow-cluster-early flow-cluster-clean
 
 CLUSTER_CONFIG = $(abspath flow/nfa_cluster/config.mk)
@@ -105,7 +107,7 @@ CLUSTER_NETLIST ?= $(BUILD)/synth/nfa_cluster/nfa_cluster.v
 CLUSTER_SDC ?= constraints/nfa_cluster.func.sdc
 CLUSTER_FLOORPLAN = $(FLOW_WORK)/nfa_cluster
 CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) \
-	TILE_VIEWS=$(abspath $(TILE_RESULTS))
+	TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR))
 CLUSTER_SYNTH_OUT = -o $(abspath $(CLUSTER_RESULTS))/1_2_yosys.v -o $(abspath $(CLUSTER_RESULTS))/1_2_yosys.sdc
 MEMORY_LEFS = $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram_256x128.lef
 
@@ -118,10 +120,10 @@ $(CLUSTER_RESULTS)/1_2_yosys.sdc: $(CLUSTER_SDC) $(CLUSTER_RESULTS)/1_2_yosys.v
 	rm -f $(CLUSTER_RESULTS)/[2-6]_* $(CLUSTER_RESULTS)/1_synth.*
 	cp $< $@
 
-$(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(TILE_RESULTS)/nfa_tile.lef scripts/cluster_floorplan.py \
+$(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(TILE_VIEWS_DIR)/nfa_tile.lef scripts/cluster_floorplan.py \
 		flow/nfa_cluster/config.mk
 	$(PYTHON) scripts/cluster_floorplan.py --netlist $< --config flow/nfa_cluster/config.mk \
-		--lef $(TILE_RESULTS)/nfa_tile.lef $(addprefix --lef ,$(MEMORY_LEFS)) --make $@ \
+		--lef $(TILE_VIEWS_DIR)/nfa_tile.lef $(addprefix --lef ,$(MEMORY_LEFS)) --make $@ \
 		--macros $(CLUSTER_FLOORPLAN)/macros.tcl --pins $(CLUSTER_FLOORPLAN)/pins.tcl \
 		--bumps $(CLUSTER_FLOORPLAN)/bumps.toml
 	rm -f $(CLUSTER_RESULTS)/[2-6]_*
@@ -129,7 +131,7 @@ $(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(TILE_RESULTS)/nfa_tile.l
 CLUSTER_FLOW_FILES = $(wildcard flow/nfa_cluster/* flow/common/*)
 
 $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_2_yosys.sdc \
-		$(CLUSTER_FLOORPLAN)/floorplan.mk $(TILE_RESULTS)/nfa_tile.lib $(CLUSTER_FLOW_FILES)
+		$(CLUSTER_FLOORPLAN)/floorplan.mk $(TILE_VIEWS_DIR)/nfa_tile.lib $(CLUSTER_FLOW_FILES)
 	rm -f $(CLUSTER_RESULTS)/[2-6]_*
 	$(CLUSTER_ORFS) $(CLUSTER_SYNTH_OUT) place
 
@@ -144,7 +146,7 @@ flow-cluster-report: $(CLUSTER_RESULTS)/3_place.def
 flow-cluster-check: $(CLUSTER_RESULTS)/3_place.def
 	! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(CLUSTER_LOGS)/1_synth.log
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/nfa_cluster/config.mk \
-		--signoff signoff/nfa_cluster.toml $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(TILE_RESULTS)/nfa_tile.lef) \
+		--signoff signoff/nfa_cluster.toml $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(TILE_VIEWS_DIR)/nfa_tile.lef) \
 		--bumps $(CLUSTER_FLOORPLAN)/bumps.toml
 
 flow-cluster-image: $(CLUSTER_RESULTS)/3_place.def
