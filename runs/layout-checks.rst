@@ -7,13 +7,14 @@ share and the share of flops behind clock gates. Each has a script in
 ``scripts/`` and a make target, and ``make layout-checks`` runs all four on
 the final layouts of both levels. The top level is not routed yet, so this
 run took the routed tile of ``tile-first-pass.rst`` and the placed top of
-``cluster-placement.rst``, with the scripts of commit 6738f07:
+``cluster-placement.rst``, at commit c311a79:
 
 .. code-block:: text
 
    make check-cluster-placed-netlist FLOW_WORK=build/topclose/flow
    make -k layout-checks FLOW_WORK=build/topclose/flow \
        CHECK_TILE_RESULTS=build/tileroute/work/results/asap7/nfa_tile/base \
+       CHECK_TILE_LEF=build/tileroute/work/results/asap7/nfa_tile/base/views/nfa_tile.lef \
        CHECK_CLUSTER_DEF=build/topclose/flow/results/asap7/nfa_cluster/base/3_place.def \
        CHECK_CLUSTER_NETLIST=build/checks/nfa_cluster_placed.v
 
@@ -40,7 +41,8 @@ The four scripts took under 4 s each on one thread.
      - f68bad61c28e
    * - top, netlist written from ``3_place.odb`` (7d97e9874791)
      - f62bd560b74a
-   * - tile abstract that the top placed, ``nfa_tile.lef``
+   * - tile abstract, ``views/nfa_tile.lef`` of the routed tile, equal to
+       the one that the top was placed with
      - 025c33a4e49c
 
 Results
@@ -172,8 +174,7 @@ Not checked
 
 - The routed top. The placed top has no clock tree, no fillers and no hold
   buffers yet, so its instance counts, its SLVT share and the paths of its
-  clock will change. The tile abstract was written from the placed tile,
-  not the routed one, though its size is the same.
+  clock will change.
 - Whether a clock gate ever turns off. The gating check is structural, so a
   gate whose enable is logic that is always true still counts. No gate had
   an enable or ``SE`` tied high.
