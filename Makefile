@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: all test lock bench model vectors model-test signoff-function ci clean
+.PHONY: all test lock bench model vectors model-test signoff-function signoff ci clean
 
 all: test
 
@@ -29,5 +29,99 @@ signoff-function:
 test:
 	bash scripts/ci_test.sh
 
+# both levels to GDS, sign-off at each, the own scripts and the hand-off views
+signoff:
+	bash scripts/signoff_all.sh
+
 clean:
 	rm -rf $(BUILD)/*
+
+# flat timing and clock insertion across the hierarchy, in OpenSTA, outside CI
+.PHONY: flat-timing flat-clock
+
+FLOW_HOME ?= /opt/orfs/flow
+STA ?= sta
+FLAT_THREADS ?= 2
+FLAT_DIR = $(BUILD)/flat
+CLUSTER_SIGNOFF ?= $(BUILD)/signoff/nfa_cluster
+TILE_SIGNOFF ?= $(BUILD)/signoff/nfa_tile
+FLAT_DESIGN ?= nfa_cluster
+FLAT_NAME ?= $(FLAT_DESIGN)
+FLAT_OUT = $(FLAT_DIR)/$(FLAT_NAME)
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+
+# A trial before the top is routed may set FLAT_TOP_PARASITICS=none and
+# FLAT_TOP_CLOCKS=ideal; its verdict is then PARTIAL at best.
+FLAT_TOP_PARASITICS ?= read
+FLAT_TOP_CLOCKS ?= propagated
+
+# the specification's limits across the hierarchy, section Clocking
+FLAT_INSERTION_LIMIT_PS = 600
+FLAT_SKEW_LIMIT_PS = 100
+
+ifeq ($(FLAT_DESIGN),nfa_tile)
+FLAT_TOP_SIGNOFF = $(TILE_SIGNOFF)
+FLAT_NETLISTS = $(TILE_SIGNOFF)/layout/final.v
+FLAT_BLOCK =
+FLAT_BLOCK_INSTANCES =
+else
+FLAT_TOP_SIGNOFF = $(CLUSTER_SIGNOFF)
+FLAT_NETLISTS = $(CLUSTER_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v
+FLAT_BLOCK = nfa_tile
+FLAT_BLOCK_INSTANCES = u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
+endif
+
+# unconstrained endpoints allowed in each mode
+FLAT_UNCONSTRAINED_nfa_tile = func 0 shift 0
+FLAT_UNCONSTRAINED_nfa_cluster = func 0 shift 0
+
+# The kit's clock gates qualify their clock arc with the enables, and the
+# timer then passes no rising edge through a gate whose ENA or SE is held
+# at 1, so every register behind it goes untimed in shift mode. A run-time
+# copy of the sequential Liberty drops that condition. Here % is the corner.
+ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_SEQ_LIBERTY = $(foreach vt,R L SL,$(FLAT_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)VT_%_nldm_220123.lib)
+FLAT_LIBERTY = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_%_nldm_211120 INVBUF_$(vt)VT_%_nldm_220122 \
+	OA_$(vt)VT_%_nldm_211120 SIMPLE_$(vt)VT_%_nldm_211120,$(ASAP7_NLDM)/asap7sc7p5t_$(group).lib.gz)) \
+	$(FLAT_SEQ_LIBERTY) $(ASAP7_NLDM)/fakeram7_256x256.lib $(ASAP7_NLDM)/fakeram_256x128.lib
+
+$(FLAT_DIR)/liberty/%.lib: $(ASAP7_NLDM)/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+# the session's inputs; the shell sets corner and mode
+FLAT_SESSION = FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBERTY="$(subst %,$${corner},$(FLAT_LIBERTY))" \
+	FLAT_TOP_PARASITICS=$(if $(filter none,$(FLAT_TOP_PARASITICS)),none,$(FLAT_TOP_SIGNOFF)/parasitics/$$corner.spef) \
+	FLAT_BLOCK="$(FLAT_BLOCK)" FLAT_BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" \
+	FLAT_BLOCK_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef FLAT_TOP_CLOCKS=$(FLAT_TOP_CLOCKS) FLAT_BLOCK_CLOCK_PINS=core_clk \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(FLAT_DESIGN).$$mode.sdc
+
+flat-timing: $(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_SEQ_LIBERTY)))
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+		for mode in $(FLAT_MODES); do \
+			reports=$(FLAT_OUT)/timing/$$mode/$$corner; \
+			mkdir -p $$reports; \
+			start=$$SECONDS; \
+			$(FLAT_SESSION) FLAT_REPORTS=$$reports FLAT_UNCONSTRAINED="$(FLAT_UNCONSTRAINED_$(FLAT_DESIGN))" \
+				$(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$reports/sta.log 2>&1 || status=1; \
+			grep -h -E "^(flat_timing|note|FLAT TIMING)" $$reports/sta.log || tail -n 20 $$reports/sta.log; \
+			grep -q -E "^FLAT TIMING (PASS|PARTIAL)" $$reports/sta.log || status=1; \
+			echo "flat_timing: $$mode $$corner took $$((SECONDS - start)) s, reports in $$reports"; \
+		done; \
+	done; \
+	exit $$status
+
+flat-clock: $(subst %,SS,$(FLAT_SEQ_LIBERTY))
+	@corner=SS; mode=func; reports=$(FLAT_OUT)/clock; mkdir -p $$reports; start=$$SECONDS; \
+	$(FLAT_SESSION) FLAT_REPORTS=$$reports FLAT_CLOCK=core_clk \
+		FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT_PS) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT_PS) \
+		$(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_clock.tcl > $$reports/sta.log 2>&1; \
+	status=$$?; \
+	grep -h -E "^(flat_clock|note|FLAT CLOCK)" $$reports/sta.log || tail -n 20 $$reports/sta.log; \
+	grep -q -E "^FLAT CLOCK (PASS|PARTIAL)" $$reports/sta.log || status=1; \
+	echo "flat_clock: took $$((SECONDS - start)) s, reports in $$reports"; \
+	exit $$status

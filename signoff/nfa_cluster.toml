@@ -1,11 +1,16 @@
 include = "signoff/nfa_cluster.limits.toml"
 design = "design.json"
 
+# the layout flow's results; -D NAME=FOLDER reads another build
 [vars]
-tile_views = "build/flow/results/asap7/nfa_tile/base"
+tile_results = "build/flow/results/asap7/nfa_tile/base"
+tile_views = "build/flow/results/asap7/nfa_tile/base/views"
+cluster_results = "build/flow/results/asap7/nfa_cluster/base"
 
 [files]
 synth = "build/synth/nfa_cluster/nfa_cluster.v"
+def = "$cluster_results/6_final.def"
+gds = "$cluster_results/6_final.gds"
 
 # One bump array at a 50 um pitch covers the whole die, with VDD and VSS in a
 # checkerboard. Each bump feeds its own net's M9 strap beside the bump line.
@@ -48,12 +53,13 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x128"
 
-# The tile's timing views are written one corner to a session, from its
-# functional constraints without the set_driving_cell line, which would
-# otherwise add the driver's delay to every arc.
+# The tile's timing views are written from its routed layout one corner to a
+# session, from its functional constraints without the set_driving_cell
+# line, which would otherwise add the driver's delay to every arc.
 [[macro]]
 name = "nfa_tile"
 lef = "$tile_views/nfa_tile.lef"
+gds = "$tile_results/6_final.gds"
 lib = { slow = "$tile_views/nfa_tile.lib", typical = "$tile_views/nfa_tile_typical.lib", fast = "$tile_views/nfa_tile_fast.lib" }
 
 [[inserted]]

@@ -1,10 +1,14 @@
 include = "signoff/nfa_tile.limits.toml"
 design = "designs/nfa_tile.json"
 
+# the layout flow's results; -D tile_results=FOLDER reads another build
+[vars]
+tile_results = "build/flow/results/asap7/nfa_tile/base"
+
 [files]
 synth = "build/synth/nfa_tile/nfa_tile.v"
-def = "build/tileroute/work/results/asap7/nfa_tile/base/6_final.def"
-gds = "build/tileroute/work/results/asap7/nfa_tile/base/6_final.gds"
+def = "$tile_results/6_final.def"
+gds = "$tile_results/6_final.gds"
 
 [[mode]]
 name = "func"
