@@ -297,3 +297,6 @@ foreach root [lsort -unique $chain_clocks] {
   }
 }
 close $report
+
+# new cells join the supply nets
+global_connect

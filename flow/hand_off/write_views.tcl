@@ -1,6 +1,6 @@
-# The top places the tile from this abstract and times it by one model a
-# corner, each written in a session of its own, because with several corners
-# loaded every model takes the slow corner's clock-to-output. The SDC is read
+# A level's abstract and its timing models, one a corner, each written in a
+# session of its own, because with several corners loaded every model takes
+# the slow corner's clock-to-output. The top places the tile from these. The SDC is read
 # without its set_driving_cell lines, which would add the driver's delay to
 # every arc of the model.
 set design $::env(DESIGN_NAME)
@@ -9,7 +9,7 @@ file mkdir $views
 
 set corner $::env(VIEW_CORNER)
 set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach library $::env($libraries) {
+foreach library [concat $::env($libraries) [expr {[info exists ::env(VIEW_MACRO_LIBS)] ? $::env(VIEW_MACRO_LIBS) : ""}]] {
   read_liberty $library
 }
 read_db $::env(VIEW_DB)
