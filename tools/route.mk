@@ -94,3 +94,39 @@ flow-cluster-routed-image: $(CLUSTER_RESULTS)/6_final.gds
 	DEF_FILE=$(abspath $(CLUSTER_RESULTS))/6_final.def IMAGE_FILE=$(abspath $(CLUSTER_REPORTS))/nfa_cluster_routed.png \
 		QT_QPA_PLATFORM=offscreen $(CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/common/routed_image.tcl) \
 		RUN_LOG_NAME_STEM=6_image OPENROAD_EXE=$(shell command -v openroad)
+
+# hand-off views of both levels
+.PHONY: hand-off
+
+CLUSTER_VIEWS_DIR = $(CLUSTER_RESULTS)/views
+CLUSTER_VIEW_FILES = $(addprefix $(CLUSTER_VIEWS_DIR)/,nfa_cluster.lef nfa_cluster.lib nfa_cluster_typical.lib \
+	nfa_cluster_fast.lib)
+MEMORY_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+CLUSTER_VIEW_MACROS_slow = $(abspath $(TILE_VIEWS_DIR))/nfa_tile.lib $(MEMORY_LIBS)
+CLUSTER_VIEW_MACROS_typical = $(abspath $(TILE_VIEWS_DIR))/nfa_tile_typical.lib $(MEMORY_LIBS)
+CLUSTER_VIEW_MACROS_fast = $(abspath $(TILE_VIEWS_DIR))/nfa_tile_fast.lib $(MEMORY_LIBS)
+
+$(CLUSTER_VIEW_FILES) &: $(CLUSTER_RESULTS)/6_final.gds flow/hand_off/write_views.tcl
+	for corner in slow typical fast; do \
+		$(CLUSTER_ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/hand_off/write_views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(CLUSTER_VIEWS_DIR)) VIEW_DB=$(abspath $(CLUSTER_RESULTS))/6_final.odb \
+			VIEW_SDC=$(abspath $(CLUSTER_RESULTS))/6_final.sdc VIEW_SPEF=$(abspath $(CLUSTER_RESULTS))/6_final.spef \
+			VIEW_MACRO_LIBS="$(CLUSTER_VIEW_MACROS_$$corner)" || exit 1; \
+	done
+
+HAND_OFF = $(BUILD)/hand-off
+
+hand-off: $(TILE_VIEW_FILES) $(CLUSTER_VIEW_FILES)
+	for level in nfa_tile nfa_cluster; do mkdir -p $(HAND_OFF)/$$level; done
+	cp $(TILE_RESULTS)/6_final.gds $(HAND_OFF)/nfa_tile/nfa_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HAND_OFF)/nfa_tile/nfa_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HAND_OFF)/nfa_tile/nfa_tile.spef
+	cp $(TILE_VIEW_FILES) $(HAND_OFF)/nfa_tile/
+	cp constraints/nfa_tile.func.sdc constraints/nfa_tile.shift.sdc $(HAND_OFF)/nfa_tile/
+	cp $(CLUSTER_RESULTS)/6_final.gds $(HAND_OFF)/nfa_cluster/nfa_cluster.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(HAND_OFF)/nfa_cluster/nfa_cluster.v
+	cp $(CLUSTER_RESULTS)/6_final.spef $(HAND_OFF)/nfa_cluster/nfa_cluster.spef
+	cp $(CLUSTER_VIEW_FILES) $(HAND_OFF)/nfa_cluster/
+	cp constraints/nfa_cluster.func.sdc constraints/nfa_cluster.shift.sdc $(HAND_OFF)/nfa_cluster/
+	ls -l $(HAND_OFF)/*
