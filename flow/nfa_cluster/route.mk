@@ -29,4 +29,6 @@ export SCAN_EN_FREE = 1
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # global route
+# clock nets above the leaves on the upper layers, the trunk on its own
+export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
