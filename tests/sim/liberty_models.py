@@ -122,20 +122,29 @@ def model(name, body):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", required=True, action="append")
     parser.add_argument("--out", required=True)
     parser.add_argument("liberty", nargs="+")
     args = parser.parse_args()
 
-    with open(args.netlist) as handle:
-        netlist = handle.read()
-    used = set(re.findall(r"^\s*([A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+)\s", netlist, re.M))
+    used = set()
+    connected = set()
+    for path in args.netlist:
+        with open(path) as handle:
+            text = handle.read()
+        used |= set(re.findall(r"^\s*([A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+)\s", text, re.M))
+        connected |= set(re.findall(r"^\s*([A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+)\s+\S+\s*\((?!\s*\)\s*;)", text, re.M))
 
     cells = {}
     for path in args.liberty:
         for name, body in groups(read_text(path), "cell"):
             if name in used and name not in cells:
                 cells[name] = model(name, body)
+
+    # Tap and filler cells have no Liberty and no pins in the netlist, so they
+    # get empty modules.
+    for name in used - connected - set(cells):
+        cells[name] = f"module {name};\nendmodule\n"
 
     missing = sorted(used - set(cells))
     if missing:
