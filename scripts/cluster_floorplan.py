@@ -157,6 +157,26 @@ def main():
     north_y = spine_y + spine
     memory_y = spine_y + down((spine - memory_height) / 2, ROW_HEIGHT)
 
+    # The SRAMs' pins are M4 stubs on their west edge, which the router reaches
+    # only where their centres lie on M4 tracks, so the pair row moves down by
+    # rows until every pin of both masters does.
+    def pins_on_tracks(y):
+        for master in (class_master, context_master):
+            for name, (_, pin_y) in macros[master]["pins"].items():
+                if name in ("VDD", "VSS"):
+                    continue
+                tracks = (y + pin_y - HORIZONTAL[1]) / HORIZONTAL[2]
+                if abs(tracks - round(tracks)) > 1e-3:
+                    return False
+        return True
+
+    for _ in range(64):
+        if pins_on_tracks(memory_y):
+            break
+        memory_y = round(memory_y - ROW_HEIGHT, 4)
+    else:
+        sys.exit("cluster_floorplan: no row puts the SRAM pins on M4 tracks")
+
     placements = []
 
     # tile c below the spine (MX), tile c + columns above it (R0), pins facing the spine
