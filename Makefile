@@ -96,7 +96,7 @@ $(FLAT_DIR)/liberty/%.lib: $(ASAP7_NLDM)/%.lib
 FLAT_SESSION = FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBERTY="$(subst %,$${corner},$(FLAT_LIBERTY))" \
 	FLAT_TOP_PARASITICS=$(if $(filter none,$(FLAT_TOP_PARASITICS)),none,$(FLAT_TOP_SIGNOFF)/parasitics/$$corner.spef) \
 	FLAT_BLOCK="$(FLAT_BLOCK)" FLAT_BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" \
-	FLAT_BLOCK_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef FLAT_TOP_CLOCKS=$(FLAT_TOP_CLOCKS) FLAT_BLOCK_CLOCK_PINS=core_clk \
+	FLAT_BLOCK_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef FLAT_TOP_CLOCKS=$(FLAT_TOP_CLOCKS) \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(FLAT_DESIGN).$$mode.sdc
 
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_SEQ_LIBERTY)))
@@ -117,7 +117,7 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_SEQ_LIB
 
 flat-clock: $(subst %,SS,$(FLAT_SEQ_LIBERTY))
 	@corner=SS; mode=func; reports=$(FLAT_OUT)/clock; mkdir -p $$reports; start=$$SECONDS; \
-	$(FLAT_SESSION) FLAT_REPORTS=$$reports FLAT_CLOCK=core_clk \
+	$(FLAT_SESSION) FLAT_TOP_CLOCKS=propagated FLAT_REPORTS=$$reports FLAT_CLOCK=core_clk FLAT_BLOCK_CLOCK_PIN=core_clk \
 		FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT_PS) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT_PS) \
 		$(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_clock.tcl > $$reports/sta.log 2>&1; \
 	status=$$?; \
