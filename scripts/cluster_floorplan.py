@@ -118,6 +118,7 @@ def main():
     pin_gap = up(float(settings["FLOORPLAN_PIN_GAP"]), SITE_WIDTH)
     halo = float(settings["MACRO_ROWS_HALO_X"])
     mouth = float(settings["FLOORPLAN_MOUTH_DEPTH"])
+    column_boxes = settings.get("FLOORPLAN_COLUMN_BOXES", "gap")
     tile_master = settings.get("FLOORPLAN_TILE", "nfa_tile")
     class_master = settings.get("FLOORPLAN_CLASS_MACRO", "fakeram7_256x256")
     context_master = settings.get("FLOORPLAN_CONTEXT_MACRO", "fakeram_256x128")
@@ -194,6 +195,7 @@ def main():
     centre_line = margin + west_strip + (columns // 2) * pitch - channel / 2
     memory_boxes = []
     pin_gaps = {}
+    bands = {}
     for column in range(columns):
         x = margin + west_strip + column * pitch
         pair = None
@@ -213,6 +215,8 @@ def main():
         memory_boxes.append((start, start + pair_width))
         pin_gaps[column] = (start + class_width + halo, memory_y, start + class_width + pin_gap - halo,
                             memory_y + memory_height)
+        bands[column] = [(start, spine_y + mouth, start + pair_width, memory_y - halo),
+                         (start, memory_y + memory_height + halo, start + pair_width, north_y - mouth)]
         if pair:
             placements.append((pair[0], context_start, memory_y, "MY"))
             placements.append((pair[1], up(context_start + context_width + pin_gap, SITE_WIDTH), memory_y, "R0"))
@@ -243,7 +247,8 @@ def main():
         blockages.append(("soft", x0, north_y - mouth, x1, north_y))
 
     # regions
-    # Each column's byte issue and beat FIFOs stand in its class pair's gap,
+    # Each column's byte issue and beat FIFOs stand in its class pair's gap or
+    # in the bands of cells above and below the pair (FLOORPLAN_COLUMN_BOXES),
     # the swap controller, context store and BIST engine in the gaps of the
     # context pairs, and the result arbiter with the rest of the west-end
     # units in the west strip. Left alone, the placer pulls the first two
@@ -259,7 +264,9 @@ def main():
     for column in range(columns):
         patterns = [name_pattern(unit, index) for unit in settings["FLOORPLAN_COLUMN_UNITS"].split()
                     for index in (column, column + columns)]
-        regions.append((f"column{column}", [pin_gaps[column]], patterns))
+        boxes = {"gap": [pin_gaps[column]], "both": [pin_gaps[column]] + bands[column],
+                 "bands": bands[column]}[column_boxes]
+        regions.append((f"column{column}", boxes, patterns))
     regions.append(("west", [(margin, spine_y, margin + west_strip, north_y)],
                     [name_pattern(unit) for unit in settings["FLOORPLAN_WEST_UNITS"].split()]))
     regions.append(("centre", pin_gaps["centre"],

@@ -16,8 +16,8 @@ gds = "$cluster_results/6_final.gds"
 # checkerboard. Each bump feeds its own net's M9 strap beside the bump line.
 # The floorplan script writes these points from the die's outline.
 [power]
-sources.VDD = [["M9", 23, 25], ["M9", 23, 125], ["M9", 23, 225], ["M9", 73, 75], ["M9", 73, 175], ["M9", 123, 25], ["M9", 123, 125], ["M9", 123, 225], ["M9", 173, 75], ["M9", 173, 175], ["M9", 223, 25], ["M9", 223, 125], ["M9", 223, 225], ["M9", 273, 75], ["M9", 273, 175], ["M9", 323, 25], ["M9", 323, 125], ["M9", 323, 225], ["M9", 373, 75], ["M9", 373, 175], ["M9", 423, 25], ["M9", 423, 125], ["M9", 423, 225], ["M9", 473, 75], ["M9", 473, 175], ["M9", 523, 25], ["M9", 523, 125], ["M9", 523, 225]]
-sources.VSS = [["M9", 27, 75], ["M9", 27, 175], ["M9", 77, 25], ["M9", 77, 125], ["M9", 77, 225], ["M9", 127, 75], ["M9", 127, 175], ["M9", 177, 25], ["M9", 177, 125], ["M9", 177, 225], ["M9", 227, 75], ["M9", 227, 175], ["M9", 277, 25], ["M9", 277, 125], ["M9", 277, 225], ["M9", 327, 75], ["M9", 327, 175], ["M9", 377, 25], ["M9", 377, 125], ["M9", 377, 225], ["M9", 427, 75], ["M9", 427, 175], ["M9", 477, 25], ["M9", 477, 125], ["M9", 477, 225], ["M9", 527, 75], ["M9", 527, 175]]
+sources.VDD = [["M9", 23, 25], ["M9", 23, 125], ["M9", 23, 225], ["M9", 73, 75], ["M9", 73, 175], ["M9", 73, 275], ["M9", 123, 25], ["M9", 123, 125], ["M9", 123, 225], ["M9", 173, 75], ["M9", 173, 175], ["M9", 173, 275], ["M9", 223, 25], ["M9", 223, 125], ["M9", 223, 225], ["M9", 273, 75], ["M9", 273, 175], ["M9", 273, 275], ["M9", 323, 25], ["M9", 323, 125], ["M9", 323, 225], ["M9", 373, 75], ["M9", 373, 175], ["M9", 373, 275], ["M9", 423, 25], ["M9", 423, 125], ["M9", 423, 225], ["M9", 473, 75], ["M9", 473, 175], ["M9", 473, 275], ["M9", 523, 25], ["M9", 523, 125], ["M9", 523, 225]]
+sources.VSS = [["M9", 27, 75], ["M9", 27, 175], ["M9", 27, 275], ["M9", 77, 25], ["M9", 77, 125], ["M9", 77, 225], ["M9", 127, 75], ["M9", 127, 175], ["M9", 127, 275], ["M9", 177, 25], ["M9", 177, 125], ["M9", 177, 225], ["M9", 227, 75], ["M9", 227, 175], ["M9", 227, 275], ["M9", 277, 25], ["M9", 277, 125], ["M9", 277, 225], ["M9", 327, 75], ["M9", 327, 175], ["M9", 327, 275], ["M9", 377, 25], ["M9", 377, 125], ["M9", 377, 225], ["M9", 427, 75], ["M9", 427, 175], ["M9", 427, 275], ["M9", 477, 25], ["M9", 477, 125], ["M9", 477, 225], ["M9", 527, 75], ["M9", 527, 175], ["M9", 527, 275]]
 
 [[mode]]
 name = "func"

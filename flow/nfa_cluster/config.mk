@@ -28,12 +28,15 @@ export FLOORPLAN_MARGIN = 1.08
 export FLOORPLAN_CHANNEL = 12
 export FLOORPLAN_CHANNEL_MAX = 12
 export FLOORPLAN_TILE = nfa_tile
-export FLOORPLAN_WEST_STRIP = 20
-# The spine's cut beside the context macros carries some 5,200 nets. With
-# 16 um beside the 84 um macros global routing overflowed 30% of the die, at
-# 36 um 11%, at 46 um it closed narrowly and at 56 um with free tracks left.
-export FLOORPLAN_SPINE_CELLS = 56
-export FLOORPLAN_PIN_GAP = 17.28
+export FLOORPLAN_WEST_STRIP = 32
+# The spine carries every wire between the columns, since the tiles close
+# M1 to M6 and M7 runs north and south. With the routed tile's abstract and
+# the SRAM pins reachable, the 56 um of cells beside the 84 um macros left
+# 181,863 tracks of global-route overflow; moving the column logic out of
+# the pair gaps into the bands above and below the pairs left 4,280, a 32 um
+# west strip and 86 um of cells 1,366 (runs/cluster-congestion.rst).
+export FLOORPLAN_SPINE_CELLS = 86
+export FLOORPLAN_PIN_GAP = 22
 export FLOORPLAN_MOUTH_DEPTH = 5.4
 export FLOORPLAN_PIN_CORNER = 2.0
 export FLOORPLAN_TAP_DISTANCE = 25
@@ -43,6 +46,8 @@ export FLOORPLAN_MACRO_ORIENT = u_tile[0-3]:MX u_tile[4-7]:R0 u_cls_mem[0-3]*:R0
 	u_ctx_store.u_ctx_mem[02]*:MY u_ctx_store.u_ctx_mem[13]*:R0
 export FLOORPLAN_MACRO_HALO = 1 1
 export FLOORPLAN_COLUMN_UNITS = u_byte_issue% u_dispatch.g_fifo[%] g_column[%]
+# the pair gaps keep their tracks for the SRAM pins and the wrappers' logic
+export FLOORPLAN_COLUMN_BOXES = bands
 export FLOORPLAN_CENTRE_UNITS = u_swap_ctrl u_ctx_store u_mbist
 # The dispatcher looks up the context store's flow valid bits in the cycle
 # of each first beat, so those bits stand beside it in the west strip.
