@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-CHAIN_LINE = re.compile(r"chain (\d+) clock (\S+) flops (\d+) first (\S+) last (\S+)(?: then (.+))?$")
+CHAIN_LINE = re.compile(r"chain (\d+) clock (\S+) flops (\d+) first (\S+) last (\S+)(?: then (.+?))?(?: end (\S+))?$")
 
 
 def read_report(path):
@@ -25,11 +25,13 @@ def read_report(path):
             if current in chains:
                 sys.exit(f"{path}:{number}: chain {current} given twice")
             through = match.group(6).split() if match.group(6) else []
-            chains[current] = (int(match.group(3)), through)
+            # a chain that leaves a block ends on one more flop of this level
+            terminal = 1 if match.group(7) else 0
+            chains[current] = (int(match.group(3)), through, terminal)
             listed[current] = 0
     if not chains:
         sys.exit(f"{path}: no chain")
-    for chain, (flops, _) in chains.items():
+    for chain, (flops, _, _) in chains.items():
         if listed[chain] != flops:
             sys.exit(f"{path}: chain {chain} gives {flops} flops and lists {listed[chain]}")
     if sorted(chains) != list(range(len(chains))):
@@ -61,8 +63,8 @@ def main():
     # A chain that enters a block at its first scan input runs through every
     # chain of that block in series, as the RTL links them.
     lines = []
-    for chain, (flops, through) in sorted(read_report(args.report).items()):
-        length = flops
+    for chain, (flops, through, terminal) in sorted(read_report(args.report).items()):
+        length = flops + terminal
         for pin in through:
             instance, port = pin.split("/", 1)
             cells = [cell for pattern, cell in instances if pattern.fullmatch(instance)]
@@ -71,7 +73,7 @@ def main():
             if port != "scan_in[0]":
                 sys.exit(f"chain {chain} enters {instance} at {port}, not at its first chain")
             block = blocks[cells[0]]
-            length += sum(block_flops for block_flops, _ in block.values())
+            length += sum(block_flops for block_flops, _, _ in block.values())
             print(f"chain {chain}: {flops} flops, then {instance} ({cells[0]}, {len(block)} chains), {length} in all")
         if not through:
             print(f"chain {chain}: {flops} flops")
