@@ -50,6 +50,7 @@ FLAT_NAME ?= $(FLAT_DESIGN)
 FLAT_OUT = $(FLAT_DIR)/$(FLAT_NAME)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
+FLAT_SDC_DIR ?= constraints
 
 # A trial before the top is routed may set FLAT_TOP_PARASITICS=none and
 # FLAT_TOP_CLOCKS=ideal; its verdict is then PARTIAL at best.
@@ -97,7 +98,7 @@ FLAT_SESSION = FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_
 	FLAT_TOP_PARASITICS=$(if $(filter none,$(FLAT_TOP_PARASITICS)),none,$(FLAT_TOP_SIGNOFF)/parasitics/$$corner.spef) \
 	FLAT_BLOCK="$(FLAT_BLOCK)" FLAT_BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" \
 	FLAT_BLOCK_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef FLAT_TOP_CLOCKS=$(FLAT_TOP_CLOCKS) \
-	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(FLAT_DESIGN).$$mode.sdc
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_DESIGN).$$mode.sdc
 
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_SEQ_LIBERTY)))
 	@status=0; \

@@ -96,6 +96,9 @@ foreach line [lrange [split $annotation \n] 1 end] {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 1} {
     set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
     set loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
   } elseif {[llength [get_ports -quiet $name]] == 1} {
     set net [get_nets -quiet $name]
