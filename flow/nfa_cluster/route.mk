@@ -32,3 +32,5 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 # clock nets above the leaves on the upper layers, the trunk on its own
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
