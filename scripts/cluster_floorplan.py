@@ -147,7 +147,20 @@ def main():
     class_width, memory_height = macros[class_master]["size"]
     context_width, context_height = macros[context_master]["size"]
     spine = up(max(memory_height, context_height) + spine_cells, ROW_HEIGHT)
-    pitch = tile_width + channel
+
+    # The tile's M5 pins lie on its own tracks, which meet the top's only where
+    # the tile stands on a multiple of the M5 pitch, so every tile's x is put
+    # on a grid of both that pitch and the site width.
+    tile_grid = math.lcm(round(VERTICAL[2] * 1000), round(SITE_WIDTH * 1000)) / 1000
+    west_strip = round(up(margin + west_strip, tile_grid) - margin, 4)
+    pitch = down(tile_width + channel, tile_grid)
+    channel = round(pitch - tile_width, 4)
+    for name, (pin_x, _) in macros[tile_master]["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        tracks = (margin + west_strip + pin_x - VERTICAL[1]) / VERTICAL[2]
+        if abs(tracks - round(tracks)) > 1e-3:
+            sys.exit(f"cluster_floorplan: the tile's pin {name} is off the top's {VERTICAL[0]} tracks")
 
     core_width = west_strip + columns * tile_width + (columns - 1) * channel
     core_height = 2 * tile_height + spine
