@@ -5,6 +5,9 @@ import sys
 from pathlib import Path
 
 from nfa_model import (
+    COUNTER_BASE,
+    NUM_COUNTERS,
+    NUM_STATES,
     REG_CTRL,
     REG_FLOW_RESET,
     REG_STATUS,
@@ -403,6 +406,168 @@ def directed_r17_case(window):
     return first, phases
 
 
+# cases that run one packet on each of the eight tiles
+
+def state_bits(window):
+    return {"self": 1 << (2 * window), "start": 1 << (2 * window + 1), "accept": 1 << (2 * window + 3)}
+
+
+COUNT_BYTE = ord("a")
+CLEAR_BYTE = ord("z")
+
+
+def exit_byte(counter):
+    return 0x80 + counter
+
+
+def counter_layout(window):
+    # the entry is a start state one predecessor distance below its block's counting state
+    layout = []
+    for block in range(NUM_COUNTERS):
+        distance = 1 + block % window
+        entry = 3 * block % (16 - distance)
+        count = entry + distance
+        exits = [member for member in range(16) if member not in (entry, count)]
+        layout.append((entry, count, distance, exits))
+    return layout
+
+
+def counter_rules(window, exits, limits, count_start=False):
+    bits = state_bits(window)
+    rules = RuleSet(window)
+    every_exit_byte = [exit_byte(counter) for counter in range(NUM_COUNTERS)]
+    for block, (entry, count, distance, _) in enumerate(counter_layout(window)):
+        for member in range(16):
+            state = 16 * block + member
+            if member == entry:
+                rules.state_words[state] = bits["start"]
+                rules.classes[state] = frozenset([COUNT_BYTE])
+            elif member == count:
+                rules.state_words[state] = bits["self"] | 1 << (distance - 1) | (bits["start"] if count_start else 0)
+                rules.classes[state] = frozenset([COUNT_BYTE] + every_exit_byte)
+            else:
+                rules.state_words[state] = bits["accept"]
+                rules.classes[state] = frozenset([exit_byte(block)])
+        low, high = limits[block]
+        rules.counter_words[block] = low | high << 8 | count << 16 | exits[block] << 20 | 1 << 24
+    return rules
+
+
+def counters_case(window):
+    # phase k exits every counter into the k-th of its 14 free members, with lo and hi at most two
+    # below and above the count that the middle string reaches at that counter's exit byte. Every
+    # counting state counts along the run of a, and the exit byte of block b admits only b's exit
+    # states. The last phase makes the counting states start states, so they count on to 255 and
+    # saturate there with lo and hi at 255
+    rng = random.Random(18)
+    layout = counter_layout(window)
+    sweeps = len(layout[0][3])
+    phases = []
+    first = None
+    previous = None
+    for sweep in range(sweeps + 1):
+        saturate = sweep == sweeps
+        middle = rng.randint(3, 8)
+        exits = []
+        limits = []
+        for block, (_, _, _, members) in enumerate(layout):
+            exits.append(members[(sweep + 5 * block) % len(members)])
+            if saturate:
+                limits.append((255, 255))
+            else:
+                level = middle - 1 + block
+                limits.append((max(level - rng.randint(0, 2), 0), level + rng.randint(0, 2)))
+        rules = counter_rules(window, exits, limits, count_start=saturate)
+
+        # a count that saturates at hi with bit k cleared climbs back to hi every 2^k + 1 bytes. A
+        # second pass over the exit bytes, 19 bytes after the first, finds it below hi in one of them
+        exit_bytes = bytes(map(exit_byte, range(NUM_COUNTERS)))
+        if saturate:
+            text = bytes([COUNT_BYTE]) * 256 + exit_bytes + bytes([COUNT_BYTE]) * 3 + exit_bytes + bytes([CLEAR_BYTE])
+        else:
+            text = b"".join(bytes([COUNT_BYTE]) * length + exit_bytes + bytes([CLEAR_BYTE])
+                            for length in (middle - 1, middle, middle + 1))
+        beats = interleave([(8 * sweep + flow, text) for flow in range(8)], 8)
+
+        requests = []
+        if previous is None:
+            first = rules
+        else:
+            # eight reads give the disabled tiles time to save their resident flows
+            requests = [write(REG_CTRL, 0)] + [read(REG_STATUS)] * 8
+            for state in range(NUM_STATES):
+                if rules.state_words[state] != previous.state_words[state]:
+                    requests.append(write(tile_cfg_address(TILE_BROADCAST, state), rules.state_words[state]))
+            for counter in range(NUM_COUNTERS):
+                if rules.counter_words[counter] != previous.counter_words[counter]:
+                    requests.append(write(tile_cfg_address(TILE_BROADCAST, COUNTER_BASE + counter),
+                                          rules.counter_words[counter]))
+            requests.append(write(REG_CTRL, 0xFF))
+        phases.append((requests, beats))
+        previous = rules
+    return first, phases
+
+
+WALK_RESTART = 0x2F
+
+
+def walk_byte(state, window):
+    return 0x30 + state % (window + 1)
+
+
+def window_rules(window):
+    # every state takes all its predecessor bits, and the byte names the state's residue modulo W+1,
+    # which is unique within the window, so each byte chooses the distance of one step
+    bits = state_bits(window)
+    rules = RuleSet(window)
+    for state in range(NUM_STATES):
+        if state == 0:
+            rules.state_words[state] = bits["start"]
+            rules.classes[state] = frozenset([WALK_RESTART])
+        else:
+            rules.state_words[state] = (1 << min(state, window)) - 1
+            rules.classes[state] = frozenset([walk_byte(state, window)])
+        if state % 8 == 7:
+            rules.state_words[state] |= bits["accept"]
+    return rules
+
+
+def window_walks(window):
+    # each walk goes from state 0 to 255 by the steps that reach the most (target, distance) pairs
+    # not yet taken, until every pair has been taken once
+    untaken = {(target, distance) for target in range(1, NUM_STATES) for distance in range(1, min(target, window) + 1)}
+    walks = []
+    while untaken:
+        score = [None] * NUM_STATES
+        source = [None] * NUM_STATES
+        score[0] = 0
+        for state in range(NUM_STATES):
+            if score[state] is None:
+                continue
+            for distance in range(1, window + 1):
+                target = state + distance
+                if target >= NUM_STATES:
+                    break
+                gain = 1000 if (target, distance) in untaken else -1
+                if score[target] is None or score[state] + gain > score[target]:
+                    score[target] = score[state] + gain
+                    source[target] = state
+        path = [NUM_STATES - 1]
+        while path[-1] != 0:
+            path.append(source[path[-1]])
+        path.reverse()
+        walks.append(path)
+        for state, target in zip(path, path[1:]):
+            untaken.discard((target, target - state))
+    return walks
+
+
+def window_case(window):
+    text = b"".join(bytes([WALK_RESTART] + [walk_byte(state, window) for state in path[1:]])
+                    for path in window_walks(window))
+    return window_rules(window), [([], interleave([(flow, text) for flow in range(8)], 8))]
+
+
 CASES = {
     "workload": workload_case,
     "throughput": throughput_case,
@@ -417,6 +582,8 @@ CASES = {
     "directed_r15": directed_r15_case,
     "directed_r16": directed_r16_case,
     "directed_r17": directed_r17_case,
+    "counters": counters_case,
+    "window": window_case,
     "murphi_0": murphi_close_at_exchange,
     "murphi_1": murphi_reset_at_exchange,
     "murphi_2": murphi_reset_with_disable,

@@ -1,7 +1,9 @@
 import unittest
 from dataclasses import replace
+from unittest import mock
 
 import gen_cases
+import nfa_model
 from nfa_model import (
     REG_CTRL,
     REG_FLOW_RESET,
@@ -388,6 +390,41 @@ class ClosesLost(Cluster):
         return super().beat(flow, data, keep, last)
 
 
+class ExitBitLost(Cluster):
+    # one counter's exit goes to its member with one bit of the exit field cleared
+    counter = 0
+    bit = 0
+
+    def _compile(self):
+        super()._compile()
+        self.rules.counters = [replace(counter, exit_state=counter.exit_state & ~(1 << self.bit))
+                               if counter.index == self.counter else counter for counter in self.rules.counters]
+
+
+class PredecessorLost(Cluster):
+    target = 1
+    distance = 1
+
+    def _compile(self):
+        super()._compile()
+        self.rules.pred[self.distance] &= ~(1 << self.target)
+
+
+def saturation_bit_lost(counter, bit):
+    # a count already at hi that stays active takes hi with one bit cleared
+    exact = nfa_model.step
+
+    def faulty(rules, context, class_row, flow):
+        before = list(context.counters)
+        result = exact(rules, context, class_row, flow)
+        for item in rules.counters:
+            if item.index == counter and before[counter] == item.high and context.counters[counter] == item.high:
+                context.counters[counter] = item.high & ~(1 << bit)
+        return result
+
+    return mock.patch.object(nfa_model, "step", faulty)
+
+
 def case_outcome(name, cluster):
     return [run_phase(cluster, requests, beats) for requests, beats in gen_cases.case_phases(name, WINDOW)]
 
@@ -411,6 +448,27 @@ class DirectedCaseTest(unittest.TestCase):
     def test_counter_exit(self):
         self.assertFaultShows("directed_r16", ExitToWholeGroup(WINDOW))
         self.assertFaultShows("directed_r16", ExitAfterHops(WINDOW))
+
+    def test_every_counter_exit(self):
+        for counter in range(16):
+            faulty = ExitBitLost(WINDOW)
+            faulty.counter = counter
+            faulty.bit = counter % 4
+            self.assertFaultShows("counters", faulty)
+
+    def test_every_saturation_bit(self):
+        exact = case_outcome("counters", Cluster(WINDOW))
+        for counter in range(16):
+            with saturation_bit_lost(counter, counter % 8):
+                self.assertNotEqual(case_outcome("counters", Cluster(WINDOW)), exact, counter)
+
+    def test_every_predecessor_distance(self):
+        for distance in range(1, WINDOW + 1):
+            for target in (distance, 128 + distance, 255):
+                faulty = PredecessorLost(WINDOW)
+                faulty.target = target
+                faulty.distance = distance
+                self.assertFaultShows("window", faulty)
 
     def test_rule_change(self):
         self.assertFaultShows("directed_r17", EnableKeepsContexts(WINDOW))
