@@ -215,6 +215,7 @@ module nfa_cluster_tb;
 
   // results
   bit res_ready_pattern = 1'b0;
+  bit res_ready_random = 1'b0;
   int res_ready_hold = 0;
   int res_busy_run = 0;
   int res_busy_run_max = 0;
@@ -374,6 +375,8 @@ module nfa_cluster_tb;
       end else begin
         res_ready_hold--;
       end
+    end else if (res_ready_random) begin
+      m_res_ready = $urandom_range(2) != 0;
     end else begin
       m_res_ready = 1'b1;
     end
@@ -442,6 +445,7 @@ module nfa_cluster_tb;
   int ring_limit = RING_OUTSTANDING;
   bit ring_gaps = 1'b0;
   bit ring_out_stalls = 1'b0;
+  bit ring_out_held = 1'b0;
   int next_request_id = 0;
   logic [3:0] answer_status [int];
   logic [31:0] answer_data [int];
@@ -575,7 +579,7 @@ module nfa_cluster_tb;
     end
     ring_in_valid = ring_frame_on;
     ring_in_data = ring_frame_data ? ring_frame.data : ring_frame.header;
-    ring_out_ready = !(ring_out_stalls && $urandom_range(2) == 0);
+    ring_out_ready = !ring_out_held && !(ring_out_stalls && $urandom_range(2) == 0);
 
     #SETTLE;
 
@@ -1167,22 +1171,61 @@ module nfa_cluster_tb;
       end
     end
 
-    ring_write(ADDR_BIST, 32'h1);
-    ring_write(ADDR_TILE_CFG, 32'h0, STATUS_REJECTED);
-    ring_write(ADDR_BIST, 32'h1, STATUS_REJECTED);
-    ring_read(ADDR_BIST, value);
-    if (!value[0] || value[1]) fail($sformatf("BIST read %08x just after its start", value));
-    polls = 0;
-    do begin
-      ring_cycles(50);
+    // the second run must start like the first, from the state that the first one left
+    for (int round = 0; round < 2; round++) begin
+      ring_write(ADDR_BIST, 32'h1);
+      if (round == 0) begin
+        ring_write(ADDR_TILE_CFG, 32'h0, STATUS_REJECTED);
+        ring_write(ADDR_BIST, 32'h1, STATUS_REJECTED);
+      end
       ring_read(ADDR_BIST, value);
-      polls++;
-    end while (!value[1] && polls < 400);
-    $display("BIST read %08x after %0d polls", value, polls);
-    if (!value[1]) fail("BIST did not finish");
-    else if (!value[2] || value[15:4] != 0) fail($sformatf("BIST failed, fail mask %03x", value[15:4]));
+      if (!value[0] || value[1]) fail($sformatf("BIST run %0d read %08x just after its start", round, value));
+      polls = 0;
+      do begin
+        ring_cycles(50);
+        ring_read(ADDR_BIST, value);
+        polls++;
+      end while (!value[1] && polls < 400);
+      $display("BIST run %0d read %08x after %0d polls", round, value, polls);
+      if (!value[1]) fail($sformatf("BIST run %0d did not finish", round));
+      else if (!value[2] || value[15:4] != 0) fail($sformatf("BIST run %0d failed, fail mask %03x", round, value[15:4]));
+    end
+
+    held_flow_resets();
     run_sweep(0);
     run_sweep(1);
+  endtask
+
+  // BIST leaves every class row zero, so these beats change no state and give no result
+  task automatic held_flow_resets();
+    for (int t = 0; t < 8; t++) begin
+      logic [7:0] flow;
+      int id;
+      flow = 8'(64 + t);
+      ring_write(ADDR_CTRL, 32'(1 << t));
+
+      // two packets of two beats each, then the first beat of an open one, all on tile t; the
+      // second packet's last beat arrives while its flow is still queued behind the first one
+      for (int i = 0; i < 4; i++) beat_lines[i] = {4'h0, 8'(32 + 16 * (i / 2) + t), 3'b000, 1'(i % 2), 8'hff, {8{8'h11}}};
+      beat_lines[4] = {4'h0, flow, 3'b000, 1'b0, 8'hff, {8{8'h11}}};
+      beat_lines[5] = '1;
+      expect_results(0);
+      stream_start(5);
+      wait_stream_done();
+      core_cycles(20);
+
+      id = queue_request(request_header(ADDR_FLOW_RESET, 1'b1), 32'(flow), STATUS_OK);
+      ring_cycles(40);
+      if (request_done(id)) fail($sformatf("flow reset of flow %0d answered while its packet was open on tile %0d", flow, t));
+
+      beat_lines[0] = {4'h0, flow, 3'b000, 1'b1, 8'h0f, 32'h0, {4{8'h11}}};
+      beat_lines[1] = '1;
+      stream_start(1);
+      wait_stream_done();
+      wait_ring_idle();
+      if (answer_status[id] != STATUS_OK) fail($sformatf("flow reset of flow %0d on tile %0d not answered OK", flow, t));
+      prune_packets();
+    end
   endtask
 
   task automatic test_directed();
@@ -1196,6 +1239,8 @@ module nfa_cluster_tb;
       names.push_back($sformatf("murphi_%0d", count));
       count++;
     end
+    names.push_back("counters");
+    names.push_back("window");
     reuse_configuration = 1'b1;
     foreach (names[i]) begin
       start_both(RESET_START);
@@ -1257,9 +1302,14 @@ module nfa_cluster_tb;
     flow_reset_id = queue_request(request_header(ADDR_FLOW_RESET, 1'b1), flow, STATUS_ABORTED);
     for (int i = 0; i < 3; i++) void'(queue_request(request_header(ADDR_STATUS, 1'b0), 0, STATUS_ANY));
     ring_cycles(30);
+
+    // the ring output is held through the reset, so all four requests are still lost at its release
+    ring_out_held = 1'b1;
     @(negedge core_clk);
     pulse_core_reset(RESET_MIN);
     restart_workload();
+    ring_cycles(8);
+    ring_out_held = 1'b0;
     finish_workload();
     if (answer_status[flow_reset_id] != STATUS_ABORTED) fail("the held flow reset was not answered ABORTED");
 
@@ -1380,6 +1430,7 @@ module nfa_cluster_tb;
         ring_gaps = 1'b1;
         ring_out_stalls = 1'b1;
         stream_gaps = 1'b1;
+        res_ready_random = 1'b1;
         test_case_run("config");
       end
       "backpressure": begin
