@@ -25,7 +25,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CLUSTER_SDC_PATH ?= $(SDC_FILE)
 export SCAN_EN_FREE = 1
 
-# GDS merge, with the routed tile
+# final report and GDS merge, with the routed tile
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # global route
