@@ -63,10 +63,10 @@ gds = "$tile_results/6_final.gds"
 lib = { slow = "$tile_views/nfa_tile.lib", typical = "$tile_views/nfa_tile_typical.lib", fast = "$tile_views/nfa_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; each tile's first chain is then fed by the last top flop of its chain, and a tile reads scan_in only while scan_en is 1, which its own sign-off proves"
 
 [[crossing]]
 scheme = "reset"
