@@ -1,0 +1,305 @@
+"""Idle and two-tile power against full load, from the power analysis of the testbench's runs."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+RUNS = ("idle", "two_tiles", "workload")
+FULL_LOAD = "workload"
+
+# the specification's limits on standard-cell power, as shares of full load
+LIMITS = {"idle": 0.15, "two_tiles": 0.40}
+
+# The SRAM models carry no power. Each macro is given the requirements'
+# figure for a read in every cycle, scaled by its share of cycles with the
+# enable asserted, since a macro with its enable low makes no access. The IR
+# loads take the full figure, as the specification counts them at full load.
+SRAM_MW = {256: 4.0, 128: 1.5}
+SRAM_KIND = {256: "class", 128: "context"}
+SRAM_COUNT = 12
+
+NET_LINE = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
+READ_BIT = re.compile(r"^rd_out\\?\[(\d+)\\?\]$")
+
+
+class Failures(list):
+    def check(self, condition, text):
+        if not condition:
+            self.append(text)
+        return condition
+
+
+def saif_macros(path):
+    """Duration in seconds and, for every instance with an SRAM's pins, its read width and enable share."""
+    duration = None
+    scale = None
+    stack = []
+    macros = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("(INSTANCE "):
+                stack.append({"name": line.split(None, 1)[1], "enable": None, "width": 0})
+            elif line == ")":
+                if stack:
+                    node = stack.pop()
+                    if node["enable"] is not None and node["width"]:
+                        path_name = "/".join(item["name"] for item in stack[2:] + [node]).replace("\\", "")
+                        macros.append((path_name, node["width"], node["enable"]))
+            elif line.startswith("(DURATION "):
+                duration = int(line.split()[1].rstrip(")"))
+            elif line.startswith("(TIMESCALE "):
+                number, unit = re.match(r"\(TIMESCALE (\d+) (\w+)\)", line).groups()
+                scale = int(number) * {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}[unit]
+            elif stack and line.startswith("(") and line != "(NET" and not line.startswith("(PORT"):
+                match = NET_LINE.match(line)
+                if not match:
+                    raise ValueError(f"{path}: unparsed line {line!r}")
+                name = match.group(1)
+                if name == "ce_in":
+                    stack[-1]["enable"] = int(match.group(3))
+                bit = READ_BIT.match(name)
+                if bit:
+                    stack[-1]["width"] = max(stack[-1]["width"], int(bit.group(1)) + 1)
+    if duration is None or scale is None:
+        raise ValueError(f"{path}: no DURATION or TIMESCALE")
+    return duration * scale, [(name, width, high / duration) for name, width, high in macros]
+
+
+def counts(path, pattern):
+    """Every line of a short report, each as a name and a count."""
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip():
+            continue
+        match = pattern.match(line.strip())
+        if not match:
+            raise ValueError(f"{path}: unparsed line {line!r}")
+        found[match.group(1)] = int(match.group(2))
+    return found
+
+
+ACTIVITY_LINE = re.compile(r"^(\w+)\s+(\d+)$")
+PARASITIC_LINE = re.compile(r"^(?:(nets) (\d+)|Found (\d+) (unannotated|partially unannotated) drivers\.)$")
+
+
+def activity(path):
+    """Pins annotated from the activity file, and all pins."""
+    found = counts(path, ACTIVITY_LINE)
+    if "unannotated" not in found or "saif" not in found:
+        raise ValueError(f"{path}: no count of annotated and unannotated pins")
+    return found["saif"], sum(found.values())
+
+
+def parasitics(path):
+    """Drivers without parasitics, and all nets."""
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip():
+            continue
+        match = PARASITIC_LINE.match(line.strip())
+        if not match:
+            raise ValueError(f"{path}: unparsed line {line!r}")
+        if match.group(1):
+            found["nets"] = int(match.group(2))
+        else:
+            found[match.group(4)] = int(match.group(3))
+    if set(found) != {"nets", "unannotated", "partially unannotated"}:
+        raise ValueError(f"{path}: no count of nets or of unannotated drivers")
+    return found["unannotated"] + found["partially unannotated"], found["nets"]
+
+
+def level_power(path, tiles):
+    """Standard-cell power in watts of the top's own cells and of each tile copy."""
+    levels = {"top": 0.0}
+    levels.update({tile: 0.0 for tile in tiles})
+    cells = {tile: 0 for tile in tiles}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise ValueError(f"{path}: unparsed line {line!r}")
+        try:
+            total = float(fields[5])
+        except ValueError:
+            raise ValueError(f"{path}: unparsed line {line!r}") from None
+        head = fields[0].split("/", 1)[0]
+        if head in cells and "/" in fields[0]:
+            levels[head] += total
+            cells[head] += 1
+        else:
+            levels["top"] += total
+    return levels, cells
+
+
+def nominal_voltage(liberty, corner):
+    text = (Path(liberty) / f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib").read_text()
+    return float(re.search(r"nom_voltage\s*:\s*([\d.]+)", text).group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True, help="power analysis results")
+    parser.add_argument("--sim", required=True, help="activity files and simulation logs")
+    parser.add_argument("--judge", default="SS")
+    parser.add_argument("--report", default="TT")
+    parser.add_argument("--min-annotated", type=float, default=0.99,
+                        help="least share of pins with simulated activity and of nets with parasitics")
+    parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty, for the supply of each corner")
+    parser.add_argument("--tiles", nargs="+", required=True, help="tile copies of the cluster")
+    parser.add_argument("--top-as-rtl", action="store_true", help="the top ran as RTL, so only the tiles were analysed")
+    args = parser.parse_args()
+
+    results = Path(args.dir)
+    failures = Failures()
+    tiles = args.tiles
+    parts = tiles if args.top_as_rtl else ["nfa_cluster"]
+    cases = [(run, corner) for corner in (args.judge, args.report) for run in RUNS] + [(FULL_LOAD, "FF")]
+
+    # activity windows and SRAM enables
+    runs = {}
+    for run in RUNS:
+        saif = Path(args.sim) / f"{run}.saif"
+        if not failures.check(saif.is_file(), f"missing input {saif}"):
+            continue
+        try:
+            seconds, macros = saif_macros(saif)
+        except ValueError as error:
+            failures.append(str(error))
+            continue
+        sram = [{"instance": name, "kind": SRAM_KIND.get(width, f"{width} bits"), "enable_share": share,
+                 "mw_estimate": SRAM_MW.get(width, 0.0) * share, "mw_full": SRAM_MW.get(width, 0.0)}
+                for name, width, share in macros]
+        failures.check(all(width in SRAM_MW for _, width, _ in macros), f"{run}: an SRAM of unknown width")
+        failures.check(len(macros) == SRAM_COUNT, f"{run}: {len(macros)} SRAMs in the activity file, not {SRAM_COUNT}")
+        runs[run] = {"window_ns": seconds * 1e9, "sram": sram,
+                     "sram_mw_estimate": sum(item["mw_estimate"] for item in sram),
+                     "class_macros_reading": sum(1 for item in sram if item["kind"] == "class" and item["enable_share"] > 0)}
+
+    # standard-cell power of each case
+    power = {}
+    for run, corner in cases:
+        name = f"{run}.{corner}"
+        files = [results / f"{name}.instances.tsv", results / f"{name}.parasitics.rpt"]
+        files += [results / f"{name}.{part}.{kind}" for part in parts for kind in ("annotation.rpt", "power.json")]
+        missing = [str(path) for path in files if not path.is_file()]
+        if not failures.check(not missing, f"missing input {', '.join(missing)}"):
+            continue
+        try:
+            levels, cells = level_power(results / f"{name}.instances.tsv", tiles)
+            unannotated, nets = parasitics(results / f"{name}.parasitics.rpt")
+            pins = annotated = 0
+            total = 0.0
+            for part in parts:
+                part_annotated, part_pins = activity(results / f"{name}.{part}.annotation.rpt")
+                annotated += part_annotated
+                pins += part_pins
+                total += json.loads((results / f"{name}.{part}.power.json").read_text())["Total"]["total"]
+        except (ValueError, KeyError, json.JSONDecodeError) as error:
+            failures.append(f"{name}: {error}")
+            continue
+        if args.top_as_rtl:
+            del levels["top"]
+        failures.check(all(cells.values()), f"{name}: no cells of {[tile for tile, count in cells.items() if not count]}")
+        failures.check(pins > 0 and annotated / pins >= args.min_annotated,
+                       f"{name}: {annotated} of {pins} pins have simulated activity, under {args.min_annotated:.0%}")
+        failures.check(nets > 0 and 1 - unannotated / nets >= args.min_annotated,
+                       f"{name}: {unannotated} of {nets} nets have no parasitics, over {1 - args.min_annotated:.0%}")
+        failures.check(abs(sum(levels.values()) - total) <= 1e-3 * total,
+                       f"{name}: the instances sum to {sum(levels.values()):.6e} W, the report to {total:.6e} W")
+        power[name] = {"std_w": total, "levels_w": levels, "pins": pins, "pins_annotated": annotated,
+                       "nets": nets, "nets_unannotated": unannotated}
+
+    # ratios
+    ratios = {}
+    for corner in (args.judge, args.report):
+        full = power.get(f"{FULL_LOAD}.{corner}")
+        for run, limit in LIMITS.items():
+            case = power.get(f"{run}.{corner}")
+            if full and case:
+                ratio = case["std_w"] / full["std_w"]
+                ratios.setdefault(corner, {})[run] = ratio
+                if corner == args.judge:
+                    failures.check(ratio <= limit, f"{run} at {corner}: {ratio:.1%} of full load, over {limit:.0%}")
+            elif corner == args.judge:
+                failures.append(f"{run} at {corner}: no ratio")
+
+    # an idle tile's class SRAM takes no reads
+    if "idle" in runs:
+        failures.check(runs["idle"]["class_macros_reading"] == 0,
+                       f"idle: {runs['idle']['class_macros_reading']} class SRAMs read")
+    if "two_tiles" in runs:
+        failures.check(runs["two_tiles"]["class_macros_reading"] <= 2,
+                       f"two_tiles: {runs['two_tiles']['class_macros_reading']} class SRAMs read")
+
+    # The drop is judged at the corner where full load draws most, SRAM
+    # estimates included.
+    ir = None
+    sram_full = sum(item["mw_full"] for item in runs.get(FULL_LOAD, {}).get("sram", []))
+    loaded = {corner: power[f"{FULL_LOAD}.{corner}"]["std_w"] * 1e3 + sram_full
+              for corner in (args.judge, args.report, "FF") if f"{FULL_LOAD}.{corner}" in power}
+    if loaded and FULL_LOAD in runs:
+        corner = max(loaded, key=loaded.get)
+        ir = {"corner": corner, "voltage": nominal_voltage(args.liberty, corner),
+              "instances": str(results / f"{FULL_LOAD}.{corner}.instances.tsv"), "top_as_rtl": args.top_as_rtl,
+              "tiles": tiles, "sram": runs[FULL_LOAD]["sram"], "total_mw_estimate": loaded[corner]}
+
+    incomplete = []
+    if args.top_as_rtl:
+        incomplete.append("the top ran as RTL, so its own cells are not in these sums")
+
+    # report
+    scope = "the eight tile copies" if args.top_as_rtl else "the cluster"
+    lines = [f"power of {scope}, standard cells from the simulated activity with parasitics; "
+             "SRAM figures are estimates", ""]
+    lines.append(f"{'run':<10} {'window ns':>9} {'pins simulated':>14} "
+                 + " ".join(f"{corner + ' std mW':>10}" for corner in (args.judge, args.report))
+                 + f" {'SRAM mW (estimate)':>18} {'class SRAMs reading':>19}")
+    for run in RUNS:
+        if run not in runs:
+            continue
+        shares = [power[f"{run}.{corner}"] for corner in (args.judge, args.report) if f"{run}.{corner}" in power]
+        simulated = min((item["pins_annotated"] / item["pins"] for item in shares), default=0.0)
+        lines.append(f"{run:<10} {runs[run]['window_ns']:>9.0f} {simulated:>14.2%} "
+                     + " ".join(f"{power[f'{run}.{corner}']['std_w'] * 1e3:>10.3f}" if f"{run}.{corner}" in power
+                                else f"{'missing':>10}" for corner in (args.judge, args.report))
+                     + f" {runs[run]['sram_mw_estimate']:>18.3f} {runs[run]['class_macros_reading']:>19}")
+    lines.append("")
+    lines.append(f"{'ratio of standard-cell power':<30} {'limit':>6} "
+                 + " ".join(f"{corner + (' (judged)' if corner == args.judge else ''):>12}"
+                            for corner in (args.judge, args.report)))
+    for run, limit in LIMITS.items():
+        lines.append(f"{run + ' / full load':<30} {limit:>6.0%} "
+                     + " ".join(f"{ratios[corner][run]:>12.1%}" if run in ratios.get(corner, {}) else f"{'missing':>12}"
+                                for corner in (args.judge, args.report)))
+    for run in RUNS:
+        case = power.get(f"{run}.{args.judge}")
+        if case:
+            lines.append("")
+            lines.append(f"{run} at {args.judge} by level, mW: "
+                         + ", ".join(f"{level} {watts * 1e3:.3f}" for level, watts in case["levels_w"].items()))
+    if ir:
+        lines.append("")
+        lines.append("full load with every SRAM at its full figure, mW (estimate): "
+                     + ", ".join(f"{corner} {value:.3f}" for corner, value in loaded.items())
+                     + f"; the IR drop is taken at {ir['corner']}")
+    lines.append("")
+    lines.extend(f"failed: {text}" for text in failures)
+    lines.extend(f"not analysed: {text}" for text in incomplete)
+    verdict = "FAIL" if failures else "INCOMPLETE" if incomplete else "PASS"
+    lines.append(f"POWER RATIOS {verdict}")
+    text = "\n".join(lines) + "\n"
+    (results / "power_report.txt").write_text(text)
+    print(text, end="")
+
+    summary = {"scope": "tiles" if args.top_as_rtl else "cluster", "judged_at": args.judge,
+               "reported_at": args.report, "runs": runs, "power": power, "ratios": ratios, "limits": LIMITS,
+               "ir": ir, "failures": list(failures), "incomplete": incomplete, "verdict": verdict,
+               "sram_note": "SRAM figures are estimates from the stated per-macro power"}
+    (results / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
