@@ -35,6 +35,22 @@ if {[catch {
     set unconstrained 0
   } elseif {![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.} $text -> unconstrained]} {
     error "unparsed unconstrained endpoint report: [string range $text 0 200]"
+  } else {
+    # One timer lists an input port that nothing reads as an endpoint, which
+    # the other leaves out, so such ports are not counted.
+    set names [lmap line [lrange [split $text \n] 1 end] { string trim $line }]
+    if {[llength $names] != $unconstrained} {
+      error "the unconstrained endpoint report names [llength $names] of $unconstrained endpoints"
+    }
+    foreach name $names {
+      set port [get_ports -quiet $name]
+      if {[llength $port] != 1 || [get_property $port direction] ne "input"} continue
+      set net [get_nets -quiet -of_objects $port]
+      if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} {
+        puts "note: input $name is read by nothing and is not counted as unconstrained"
+        incr unconstrained -1
+      }
+    }
   }
 } error]} {
   puts "$label error: $error"
