@@ -568,6 +568,145 @@ def window_case(window):
     return window_rules(window), [([], interleave([(flow, text) for flow in range(8)], 8))]
 
 
+HOP_RESTART = 0x3F
+
+
+def hop_span(window):
+    # a step reaches at most one predecessor and two epsilon distances above its state
+    return 3 * window + 1
+
+
+def hop_byte(state, window):
+    return HOP_RESTART if state == 0 else 0x40 + state % hop_span(window)
+
+
+def hop_links(window, config):
+    # every state takes the same epsilon distance in one configuration, and a predecessor
+    # distance that is neither it nor twice it, so that each state has one way in of each
+    # kind and a two-hop step is never also a predecessor step
+    hop = config + 1
+    others = [distance for distance in range(1, window + 1) if distance not in (hop, 2 * hop)]
+    pred = [others[state // 3 % len(others)] for state in range(NUM_STATES)]
+    return hop, pred
+
+
+def hop_rules(window, config, accepting):
+    bits = state_bits(window)
+    hop, pred = hop_links(window, config)
+    rules = RuleSet(window)
+    rules.state_words[0] = bits["self"] | 1 << (2 * window + 2)
+    rules.classes[0] = frozenset([HOP_RESTART])
+    for state in range(1, NUM_STATES):
+        word = bits["self"] | (bits["accept"] if state in accepting else 0)
+        if pred[state] <= state:
+            word |= 1 << (pred[state] - 1)
+        if hop <= state:
+            word |= 1 << (window + hop - 1)
+        rules.state_words[state] = word
+        rules.classes[state] = frozenset([hop_byte(state, window)])
+    return rules
+
+
+def hop_steps(window, config):
+    # each step goes from one active state to one state within the span above it, where the
+    # byte admits exactly one state; a term is exercised by a step when the step loses its
+    # target with that term alone stuck at 0
+    hop, pred = hop_links(window, config)
+
+    def source(state, distance):
+        return state - distance if distance <= state else None
+
+    def member(present, state, level, fault):
+        if state is None:
+            return False
+        if level == 0:
+            return (state == present and fault != ("self", state, 0)) or \
+                (source(state, pred[state]) == present and fault != ("pred", state, pred[state]))
+        before = source(state, hop)
+        kind = "hop1" if level == 1 else "hop2"
+        return member(present, state, level - 1, fault) or \
+            (member(present, before, level - 1, fault) and fault != (kind, state, hop))
+
+    steps = {}
+    for present in range(NUM_STATES):
+        for target in range(present, min(present + hop_span(window), NUM_STATES)):
+            if not member(present, target, 2, None):
+                continue
+            chain = [target, source(target, hop)]
+            chain.append(source(chain[1], hop) if chain[1] is not None else None)
+            faults = [(kind, state, 0 if kind == "self" else pred[state] if kind == "pred" else hop)
+                      for state in chain if state is not None for kind in ("self", "pred", "hop1", "hop2")]
+            steps[present, target] = {fault for fault in faults if not member(present, target, 2, fault)}
+    return steps
+
+
+def hop_walks(window, config, taken):
+    # each walk is the path from state 0 that exercises the most terms not yet taken, and
+    # walks are added until one exercises nothing new
+    steps = hop_steps(window, config)
+    walks = []
+    while True:
+        score = [None] * NUM_STATES
+        back = [None] * NUM_STATES
+        score[0] = 0
+        for state in range(NUM_STATES):
+            if score[state] is None:
+                continue
+            dwell = len(steps.get((state, state), set()) - taken)
+            for target in range(state + 1, min(state + hop_span(window), NUM_STATES)):
+                if (state, target) not in steps:
+                    continue
+                gain = score[state] + 1000 * (dwell + len(steps[state, target] - taken)) - 1
+                if score[target] is None or gain > score[target]:
+                    score[target] = gain
+                    back[target] = state
+        end = max(range(NUM_STATES), key=lambda state: (score[state] is not None, score[state] or 0))
+        path = [end]
+        while path[-1] != 0:
+            path.append(back[path[-1]])
+        path.reverse()
+        walk = []
+        gained = set()
+        for state, target in zip(path, path[1:] + [None]):
+            dwell = steps.get((state, state), set()) - taken - gained
+            if dwell:
+                walk.append(state)
+                gained |= dwell
+            if target is not None:
+                walk.append(target)
+                gained |= steps[state, target] - taken
+        if not gained:
+            return walks
+        taken |= gained
+        walks.append(walk)
+
+
+def hops_case(window):
+    taken = set()
+    phases = []
+    first = None
+    previous = None
+    for config in range(window):
+        # only the states that end walks accept, since a walk that loses its state never recovers
+        walks = hop_walks(window, config, taken)
+        rules = hop_rules(window, config, {walk[-1] for walk in walks})
+        # state 0 is anchored, so every walk takes a flow of its own at offset 0
+        packets = [(8 * index + copy, bytes([hop_byte(state, window) for state in [0] + walk]))
+                   for index, walk in enumerate(walks) for copy in range(8)]
+        requests = []
+        if previous is None:
+            first = rules
+        else:
+            requests = [write(REG_CTRL, 0)] + [read(REG_STATUS)] * 8
+            for state in range(NUM_STATES):
+                if rules.state_words[state] != previous.state_words[state]:
+                    requests.append(write(tile_cfg_address(TILE_BROADCAST, state), rules.state_words[state]))
+            requests.append(write(REG_CTRL, 0xFF))
+        phases.append((requests, interleave(packets, 8)))
+        previous = rules
+    return first, phases
+
+
 CASES = {
     "workload": workload_case,
     "throughput": throughput_case,
@@ -584,6 +723,7 @@ CASES = {
     "directed_r17": directed_r17_case,
     "counters": counters_case,
     "window": window_case,
+    "hops": hops_case,
     "murphi_0": murphi_close_at_exchange,
     "murphi_1": murphi_reset_at_exchange,
     "murphi_2": murphi_reset_with_disable,

@@ -410,6 +410,43 @@ class PredecessorLost(Cluster):
         self.rules.pred[self.distance] &= ~(1 << self.target)
 
 
+class HopMasks(list):
+    # step reads the epsilon masks of the first hop and then of the second, so the count of
+    # reads tells the hop
+    def __init__(self, masks, target, distance, hop):
+        super().__init__(masks)
+        self.target = target
+        self.distance = distance
+        self.hop = hop
+        self.reads = 0
+
+    def __getitem__(self, distance):
+        mask = super().__getitem__(distance)
+        hop = self.reads // (len(self) - 1) % 2 + 1
+        self.reads += 1
+        if hop == self.hop and distance == self.distance:
+            mask &= ~(1 << self.target)
+        return mask
+
+
+class EpsilonHopLost(Cluster):
+    target = 8
+    distance = 1
+    hop = 1
+
+    def _compile(self):
+        super()._compile()
+        self.rules.eps = HopMasks(self.rules.eps, self.target, self.distance, self.hop)
+
+
+class SelfLoopLost(Cluster):
+    target = 93
+
+    def _compile(self):
+        super()._compile()
+        self.rules.self_loop &= ~(1 << self.target)
+
+
 def saturation_bit_lost(counter, bit):
     # a count already at hi that stays active takes hi with one bit cleared
     exact = nfa_model.step
@@ -469,6 +506,36 @@ class DirectedCaseTest(unittest.TestCase):
                 faulty.target = target
                 faulty.distance = distance
                 self.assertFaultShows("window", faulty)
+
+    def test_every_epsilon_hop(self):
+        exact = case_outcome("hops", Cluster(WINDOW))
+        for distance in range(1, WINDOW + 1):
+            for hop, target in ((1, distance), (1, 255 - distance), (2, 2 * distance), (2, 255)):
+                faulty = EpsilonHopLost(WINDOW)
+                faulty.target = target
+                faulty.distance = distance
+                faulty.hop = hop
+                self.assertNotEqual(case_outcome("hops", faulty), exact, (hop, target, distance))
+
+    def test_every_self_loop(self):
+        exact = case_outcome("hops", Cluster(WINDOW))
+        for target in (0, 93, 255):
+            faulty = SelfLoopLost(WINDOW)
+            faulty.target = target
+            self.assertNotEqual(case_outcome("hops", faulty), exact, target)
+
+    def test_hop_walks_take_every_term(self):
+        # a hop1 term needs a state above its target to reach, and a hop2 term a hop1 term below
+        taken = set()
+        for config in range(WINDOW):
+            gen_cases.hop_walks(WINDOW, config, taken)
+        for distance in range(1, WINDOW + 1):
+            for target in range(distance, 256 - distance):
+                self.assertIn(("hop1", target, distance), taken)
+            for target in range(2 * distance, 256):
+                self.assertIn(("hop2", target, distance), taken)
+        for target in range(256):
+            self.assertIn(("self", target, 0), taken)
 
     def test_rule_change(self):
         self.assertFaultShows("directed_r17", EnableKeepsContexts(WINDOW))
