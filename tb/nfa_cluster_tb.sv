@@ -1054,6 +1054,7 @@ module nfa_cluster_tb;
     int busy;
     int read_state [8];
     int read_id [8][2];
+    int probe_id [256];
 
     disable_tiles();
 
@@ -1077,6 +1078,19 @@ module nfa_cluster_tb;
                                                    1'b0), 0, STATUS_OK);
     end
     wait_ring_idle();
+
+    // reads carry data and writes reach unmapped tile words, and neither may change a state word;
+    // a changed word takes all ones, so its state starts and accepts on every byte of the walk
+    for (int i = 0; i < 256 && pass == 0; i++) begin
+      probe_id[i] = queue_request(request_header(ADDR_TILE_CFG + 16'(16'h800 * (i % 8) + i), 1'b0), 32'hffffffff,
+                                  STATUS_OK);
+      void'(queue_request(request_header(ADDR_TILE_CFG + 16'h4200 + 16'(i), 1'b1), 32'hffffffff, STATUS_OK));
+    end
+    wait_ring_idle();
+    for (int i = 0; i < 256 && pass == 0; i++)
+      if (answer_data[probe_id[i]] != sweep_state_word(pass, i))
+        fail($sformatf("tile %0d state word %0d read %08x", i % 8, i, answer_data[probe_id[i]]));
+
     for (int t = 0; t < 8; t++) begin
       if (answer_data[read_id[t][0]] != sweep_state_word(pass, read_state[t]))
         fail($sformatf("tile %0d state word %0d read %08x", t, read_state[t], answer_data[read_id[t][0]]));
@@ -1241,6 +1255,7 @@ module nfa_cluster_tb;
     end
     names.push_back("counters");
     names.push_back("window");
+    names.push_back("hops");
     reuse_configuration = 1'b1;
     foreach (names[i]) begin
       start_both(RESET_START);
