@@ -10,6 +10,8 @@ from pathlib import Path
 NETS = ("VDD", "VSS")
 LEVELS = ("top", "tile")
 
+SRAM_CELLS = ("fakeram7_256x256", "fakeram_256x128")
+
 # the specification's shares of the drop at full load, section Power and IR drop
 BUDGET_PCT = {"top": 1.8, "tile": 0.6}
 
@@ -21,8 +23,8 @@ def plain(name):
 def loads(args):
     summary = json.loads(Path(args.summary).read_text())
     ir = summary.get("ir")
-    if not ir:
-        sys.exit("ir_budget: the power summary has no full-load analysis")
+    if not ir or summary.get("input_failures", ["no list of faults"]):
+        sys.exit(f"ir_budget: the power summary has no sound full-load analysis: {summary.get('input_failures')}")
     tiles = ir["tiles"]
     levels = ["tile"] if ir["top_as_rtl"] else list(LEVELS)
     out = Path(args.out)
@@ -30,6 +32,7 @@ def loads(args):
     # standard cells, each tile copy summed into its instance at the top
     top = {}
     copies = {tile: {} for tile in tiles}
+    macros = set()
     for line in Path(ir["instances"]).read_text().splitlines():
         fields = line.split("\t")
         if len(fields) != 6:
@@ -40,18 +43,23 @@ def loads(args):
             copies[head][rest] = float(fields[5])
         else:
             top[name] = top.get(name, 0.0) + float(fields[5])
+            if fields[1] in SRAM_CELLS:
+                macros.add(name)
     for tile, cells in copies.items():
         if not cells:
             sys.exit(f"ir_budget: no cells of {tile} in {ir['instances']}")
         top[tile] = sum(cells.values())
 
-    # SRAMs at their full figure, since their Liberty carries no power
+    # SRAMs at their full figure in place of their Liberty's
     if "top" in levels:
         for macro in ir["sram"]:
             name = plain(macro["instance"]).replace("/", ".")
-            if name not in top:
-                sys.exit(f"ir_budget: SRAM {name} is no instance of the top's netlist")
-            top[name] += macro["mw_full"] * 1e-3
+            if name not in macros:
+                sys.exit(f"ir_budget: SRAM {name} is no macro of the top's netlist")
+            top[name] = macro["mw_full"] * 1e-3
+            macros.remove(name)
+        if macros:
+            sys.exit(f"ir_budget: no estimate for the SRAMs {sorted(macros)}")
 
     # The tile's drop is taken with the loads of its busiest copy.
     busiest = max(tiles, key=lambda tile: top[tile])

@@ -20,6 +20,10 @@ SRAM_MW = {256: 4.0, 128: 1.5}
 SRAM_KIND = {256: "class", 128: "context"}
 SRAM_COUNT = 12
 
+# The macros' Liberty gives their clock pins an internal power that stands
+# for no real figure, so it is taken out of every standard-cell sum.
+SRAM_CELLS = ("fakeram7_256x256", "fakeram_256x128")
+
 NET_LINE = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
 READ_BIT = re.compile(r"^rd_out\\?\[(\d+)\\?\]$")
 
@@ -112,10 +116,11 @@ def parasitics(path):
 
 
 def level_power(path, tiles):
-    """Standard-cell power in watts of the top's own cells and of each tile copy."""
+    """Standard-cell power in watts of the top's own cells and of each tile copy, and the macros' power."""
     levels = {"top": 0.0}
     levels.update({tile: 0.0 for tile in tiles})
     cells = {tile: 0 for tile in tiles}
+    macros = 0.0
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         if len(fields) != 6:
@@ -125,12 +130,14 @@ def level_power(path, tiles):
         except ValueError:
             raise ValueError(f"{path}: unparsed line {line!r}") from None
         head = fields[0].split("/", 1)[0]
-        if head in cells and "/" in fields[0]:
+        if fields[1] in SRAM_CELLS:
+            macros += total
+        elif head in cells and "/" in fields[0]:
             levels[head] += total
             cells[head] += 1
         else:
             levels["top"] += total
-    return levels, cells
+    return levels, cells, macros
 
 
 def nominal_voltage(liberty, corner):
@@ -153,6 +160,7 @@ def main():
 
     results = Path(args.dir)
     failures = Failures()
+    over = Failures()
     tiles = args.tiles
     parts = tiles if args.top_as_rtl else ["nfa_cluster"]
     cases = [(run, corner) for corner in (args.judge, args.report) for run in RUNS] + [(FULL_LOAD, "FF")]
@@ -187,15 +195,17 @@ def main():
         if not failures.check(not missing, f"missing input {', '.join(missing)}"):
             continue
         try:
-            levels, cells = level_power(results / f"{name}.instances.tsv", tiles)
+            levels, cells, macros = level_power(results / f"{name}.instances.tsv", tiles)
             unannotated, nets = parasitics(results / f"{name}.parasitics.rpt")
             pins = annotated = 0
-            total = 0.0
+            total = macro_group = 0.0
             for part in parts:
                 part_annotated, part_pins = activity(results / f"{name}.{part}.annotation.rpt")
                 annotated += part_annotated
                 pins += part_pins
-                total += json.loads((results / f"{name}.{part}.power.json").read_text())["Total"]["total"]
+                groups = json.loads((results / f"{name}.{part}.power.json").read_text())
+                total += groups["Total"]["total"] - groups["Macro"]["total"]
+                macro_group += groups["Macro"]["total"]
         except (ValueError, KeyError, json.JSONDecodeError) as error:
             failures.append(f"{name}: {error}")
             continue
@@ -206,9 +216,11 @@ def main():
                        f"{name}: {annotated} of {pins} pins have simulated activity, under {args.min_annotated:.0%}")
         failures.check(nets > 0 and 1 - unannotated / nets >= args.min_annotated,
                        f"{name}: {unannotated} of {nets} nets have no parasitics, over {1 - args.min_annotated:.0%}")
+        failures.check(abs(macros - macro_group) <= 1e-3 * max(macro_group, total),
+                       f"{name}: the SRAM instances sum to {macros:.6e} W, the macro group to {macro_group:.6e} W")
         failures.check(abs(sum(levels.values()) - total) <= 1e-3 * total,
                        f"{name}: the instances sum to {sum(levels.values()):.6e} W, the report to {total:.6e} W")
-        power[name] = {"std_w": total, "levels_w": levels, "pins": pins, "pins_annotated": annotated,
+        power[name] = {"std_w": total, "levels_w": levels, "macro_liberty_w": macros, "pins": pins, "pins_annotated": annotated,
                        "nets": nets, "nets_unannotated": unannotated}
 
     # ratios
@@ -221,16 +233,16 @@ def main():
                 ratio = case["std_w"] / full["std_w"]
                 ratios.setdefault(corner, {})[run] = ratio
                 if corner == args.judge:
-                    failures.check(ratio <= limit, f"{run} at {corner}: {ratio:.1%} of full load, over {limit:.0%}")
+                    over.check(ratio <= limit, f"{run} at {corner}: {ratio:.1%} of full load, over {limit:.0%}")
             elif corner == args.judge:
                 failures.append(f"{run} at {corner}: no ratio")
 
     # an idle tile's class SRAM takes no reads
     if "idle" in runs:
-        failures.check(runs["idle"]["class_macros_reading"] == 0,
+        over.check(runs["idle"]["class_macros_reading"] == 0,
                        f"idle: {runs['idle']['class_macros_reading']} class SRAMs read")
     if "two_tiles" in runs:
-        failures.check(runs["two_tiles"]["class_macros_reading"] <= 2,
+        over.check(runs["two_tiles"]["class_macros_reading"] <= 2,
                        f"two_tiles: {runs['two_tiles']['class_macros_reading']} class SRAMs read")
 
     # The drop is judged at the corner where full load draws most, SRAM
@@ -285,9 +297,9 @@ def main():
                      + ", ".join(f"{corner} {value:.3f}" for corner, value in loaded.items())
                      + f"; the IR drop is taken at {ir['corner']}")
     lines.append("")
-    lines.extend(f"failed: {text}" for text in failures)
+    lines.extend(f"failed: {text}" for text in failures + over)
     lines.extend(f"not analysed: {text}" for text in incomplete)
-    verdict = "FAIL" if failures else "INCOMPLETE" if incomplete else "PASS"
+    verdict = "FAIL" if failures or over else "INCOMPLETE" if incomplete else "PASS"
     lines.append(f"POWER RATIOS {verdict}")
     text = "\n".join(lines) + "\n"
     (results / "power_report.txt").write_text(text)
@@ -295,7 +307,7 @@ def main():
 
     summary = {"scope": "tiles" if args.top_as_rtl else "cluster", "judged_at": args.judge,
                "reported_at": args.report, "runs": runs, "power": power, "ratios": ratios, "limits": LIMITS,
-               "ir": ir, "failures": list(failures), "incomplete": incomplete, "verdict": verdict,
+               "ir": ir, "input_failures": list(failures), "limit_failures": list(over), "incomplete": incomplete, "verdict": verdict,
                "sram_note": "SRAM figures are estimates from the stated per-macro power"}
     (results / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     return 0 if verdict == "PASS" else 1
