@@ -124,6 +124,7 @@ IR_TOP_DEF ?= $(CLUSTER_SIGNOFF)/layout/final.def
 IR_TILE_DEF ?= $(TILE_SIGNOFF)/layout/final.def
 IR_TILE_LEF ?= $(TILE_VIEWS_DIR)/nfa_tile.lef
 IR_SCALE ?= 1.25
+IR_BUMPS ?= signoff/nfa_cluster.toml
 IR_LIMIT_PCT ?= 3.0
 IR_UNITS_LIBERTY = $(POWER_NLDM)/asap7sc7p5t_DFFHQNV2X_RVT_SS_nldm_FAKE.lib
 IR_LEVELS = $(if $(POWER_TOP_NETLIST),top tile,tile)
@@ -134,7 +135,7 @@ ir_lefs = $(CELL_LEFS) $(if $(filter top,$(1)),$(MEMORY_LEFS) $(IR_TILE_LEF))
 $(addprefix $(IR_DIR)/,$(addsuffix .voltage.csv,$(IR_CASES))): $(IR_DIR)/%.voltage.csv:
 	@$(call power_inputs,$(call ir_def,$(basename $*)) $(IR_DIR)/$(basename $*).loads.tsv \
 		$(if $(filter top,$(basename $*)),$(IR_TILE_LEF) $(IR_DIR)/$*.vsrc))
-	@rm -f $(IR_DIR)/$*.*
+	@rm -f $(IR_DIR)/$*.log $(IR_DIR)/$*.voltage.csv
 	@start=$$SECONDS; \
 	FLOW_HOME=$(FLOW_HOME) IR_LEFS="$(call ir_lefs,$(basename $*))" IR_DEF=$(call ir_def,$(basename $*)) IR_NET=$(subst .,,$(suffix $*)) \
 		IR_LOADS=$(IR_DIR)/$(basename $*).loads.tsv IR_VOLTAGE=$$(cat $(IR_DIR)/volts.txt) IR_UNITS_LIBERTY=$(IR_UNITS_LIBERTY) \
@@ -144,10 +145,10 @@ $(addprefix $(IR_DIR)/,$(addsuffix .voltage.csv,$(IR_CASES))): $(IR_DIR)/%.volta
 	echo "ir_analysis: $* took $$((SECONDS - start)) s"
 
 ir-analysis:
-	@$(call power_inputs,$(POWER_DIR)/summary.json)
+	@$(call power_inputs,$(POWER_DIR)/summary.json $(IR_BUMPS))
 	rm -rf $(IR_DIR)
 	mkdir -p $(IR_DIR)
-	$(PYTHON) scripts/ir_budget.py loads --summary $(POWER_DIR)/summary.json --sources signoff/nfa_cluster.toml \
+	$(PYTHON) scripts/ir_budget.py loads --summary $(POWER_DIR)/summary.json --sources $(IR_BUMPS) \
 		--scale $(IR_SCALE) --out $(IR_DIR)
 	$(MAKE) --no-print-directory -j $(POWER_JOBS) $(addprefix $(IR_DIR)/,$(addsuffix .voltage.csv,$(IR_CASES)))
 
