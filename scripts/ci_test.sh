@@ -38,9 +38,9 @@ step model-unit make model-test
 step vectors python3 model/gen_cases.py --check
 
 # function at both levels
-step function-tile signoff run signoff/nfa_tile.toml --only lock,design,bench,mutants -j "$jobs" \
+step function-tile signoff run signoff/nfa_tile.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
   --out build/ci/signoff-tile
-step function-cluster signoff run signoff/nfa_cluster.toml --only lock,design,bench,mutants -j "$jobs" \
+step function-cluster signoff run signoff/nfa_cluster.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
   --out build/ci/signoff-cluster
 
 # tile through placement, its checks and its equivalence
