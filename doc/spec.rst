@@ -618,7 +618,10 @@ between the rows. The class SRAMs of both tiles of a column form a pair in the
 spine under that column. They are not rotated, and the west macro of a pair is
 mirrored so that both pin edges face the byte-issue logic between them.
 Rotated fakeram pins are not used until a trial route shows them reachable.
-Each memory pair leaves a gap of 17.3 um between its pin edges for its logic.
+Each memory pair leaves a gap of 22 um between its pin edges, which holds only
+the SRAM wrappers' own logic (write data select and BIST compare). The rest of
+each column's logic (byte issue, beat FIFO and register stages) stands in the
+bands of the spine above and below the SRAM row.
 The four context macros form two such pairs with the swap controller, one on
 each side of the spine's centre line, and the class pairs of the two middle
 columns stand beside them, away from the centre. The dispatcher, the result arbiter and the configuration controller
@@ -634,25 +637,27 @@ position from it.
      - Plan
      - Derivation
    * - column pitch
-     - 126 um
-     - tile width 114 um and a channel of 12 um, the largest allowed
+     - 130.9 um
+     - routed tile width 119.23 um and a channel of 11.66 um, the widest
+       under the 12 um limit that keeps each tile on a grid of 0.432 um, so
+       that its M5 pins meet the top's M5 tracks and its edges the sites
    * - spine height
-     - 140 um
-     - 84 um macros and 56 um for cells and for the turn of the buses toward
-       the tile pins; a first plan of 100 um overflowed 30% of the die at
-       global route, 120 um 11%, and 140 um left every edge within its free
-       tracks (the cluster placement record)
+     - 170.1 um
+     - 84 um macros and 86 um of cells in the bands above and below them;
+       with the routed tile's abstract, 140 um overflowed at global route,
+       and 170.1 um with a 32 um west strip left every edge within its free
+       tracks (the cluster congestion record)
    * - die width
-     - about 520 um
-     - west strip 20 + 4 x 114 + 3 x 12 = 512 um, and the edge margins
+     - 546.26 um
+     - west strip 32.18 + 4 x 119.23 + 3 x 11.66 = 544.1 um, and the edge
+       margins
    * - die height
-     - about 264 um
-     - 61 + 140 + 61 = 262 um at the tile height of the window of 6, and the
-       edge margins (263.79 um placed)
+     - 293.76 um
+     - 60.75 + 170.1 + 60.75 = 291.6 um, and the edge margins
    * - memory pair widths
-     - 83.8 um and 50.7 um
+     - 88.5 um and 55.4 um
      - two class macros (66.5 um) or two context macros (33.4 um), each
-       with the 17.3 um gap
+       with the 22 um gap
 
 The buses along the spine are the densest routing of the top. Between columns
 0 and 1 it carries about 1,200 wires: the restore bus (273), the save OR bus
@@ -748,8 +753,9 @@ Power and IR drop
      - rails on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um, supply
        pins on M6
    * - ``nfa_cluster``
-     - M7 straps over the tiles' M6 pins, M8 and M9 meshes under the bumps,
-       and a macro grid that joins the SRAMs' M4 supply pins
+     - M7 straps over the tiles' M6 pins, M8 and M9 meshes of 2 um straps
+       at a pitch of 10 um with every fifth pair under a bump line, and a
+       macro grid that joins the SRAMs' M4 supply pins
 
 The bumps form one array at a pitch of 50 um over the whole die, with VDD and
 VSS alternating in a checkerboard. Each rail's nearest bumps are therefore
@@ -897,3 +903,12 @@ at W = 12, and the loop's fan-in grows with W. W does not change throughput.
 The window was planned at 8 and is set to 6, because trial synthesis at 6 to
 12 brought the placed tile nearest the estimate at 6 (run record Tile
 synthesis and the predecessor window).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ed3974d, the last commit that changed ``rtl/``,
+once both levels were routed and signed off with it and the testbenches
+reached 99.2% of the cluster's lines and 98.0% of its branches (100% and
+100% in the tile). A later RTL change needs a reason from a report, a
+review or a failing test, and that reason goes in its commit message.

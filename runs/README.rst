@@ -118,3 +118,66 @@ paths, the causes and the fixes.
      - 
      - 
      - both pass; each fails on its bad input
+   * - ``cluster-first-pass.rst``, the flow's design repair at global route
+     - cluster
+     - global route
+     - -111.4
+     - -6,223
+     - met
+     - within the real tracks
+     - not routed
+     - 27,453 buffers added there
+   * - ``cluster-first-pass.rst``, timing repair only at global route
+     - cluster
+     - global route
+     - +48.2
+     - 0
+     - +11.5
+     - within the real tracks
+     - not routed
+     - 
+   * - ``cluster-first-pass.rst``, first grid
+     - cluster
+     - GDS and a sign-off run without coverage, mutants and DRC
+     - +82.1 (SS, sign-off)
+     - 0
+     - +6.8 (FF)
+     - within the real tracks
+     - 0 (router)
+     - fails ir: VDD drop 7.99%
+   * - ``cluster-first-pass.rst``
+     - cluster, 61deb54
+     - GDS and a whole sign-off run: every check passes
+     - +86.1 (SS), every mode and corner met
+     - 0
+     - +7.3 (FF)
+     - within the real tracks
+     - 0
+     - 65,131 placed cells, 8,751 um2, 59.9% utilization with the macros
+   * - ``cluster-first-pass.rst``, flat clock
+     - both levels' sign-off views
+     - flat clock report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails: 646.1 ps insertion, 123.8 ps skew with derates
+   * - ``power-ir.rst``
+     - both levels' final layouts
+     - power ratios and static IR
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: 13.6% and 36.6%; 1.80% and 1.76%
+   * - ``function-coverage.rst``
+     - both levels, RTL
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass at both levels
