@@ -208,9 +208,8 @@ The project's own scripts ran on the sign-off views of both levels
 (``make flat-timing flat-clock power-report ir-report layout-checks
 sim-reset-x sim-scan-tile sim-scan-cluster sim-bist-cluster hand-off``).
 All pass but ``flat-clock``. The flat hold at FF is 1.1 ps, against 7.3 ps
-at the top and 7.9 ps inside the tile when each level is timed alone,
-because the tiles' timing views lose some of the tile's clock and wire
-detail.
+at the top and 7.9 ps inside the tile when each level is timed alone.
+That gap was not traced.
 
 Result
 ------

@@ -203,3 +203,25 @@ Not checked
   them.
 - ``make power-placed-top`` (power of a placed top before routing) was not
   run on the top. Its script ran on the tile's placed DEF.
+
+Run on the sign-off views
+-------------------------
+
+Once both levels had their whole sign-off runs (``cluster-first-pass.rst``),
+``make power-report`` and ``make ir-report`` ran again with no variable, on
+the sign-off netlists and SPEF files of both levels and the same layout:
+
+.. code-block:: text
+
+   ratio of standard-cell power    limit  SS (judged)           TT
+   idle / full load                  15%        13.6%         9.0%
+   two_tiles / full load             40%        36.6%        33.2%
+   POWER RATIOS PASS
+
+   rail    top mV   top %  tile mV  tile %   sum mV   sum %  limit %
+   VDD      12.00   1.56%     1.89   0.25%    13.89   1.80%      3.0
+   VSS      11.60   1.51%     1.95   0.25%    13.55   1.76%      3.0
+   IR DROP PASS
+
+Full load was 26.7 mW of standard cells at SS, and the IR loads 98.8 mW at
+FF with the SRAM estimates.
