@@ -238,7 +238,7 @@ Result
      - +4,919.8 / +5,258.9 / +5,449.0 ps, TNS 0
    * - hold WNS, SS / TT / FF, both modes (sign-off)
      - +25.9 / +17.1 / +7.3 ps
-   * - flat timing (both netlists and parasitics, laypnr's timer)
+   * - flat timing (both netlists and parasitics, the layout tool's timer)
      - func SS +69.3 ps, FF hold +1.1 ps, shift SS +4,910.3 ps; all pass
    * - DRC (sign-off deck, 330 of 1,650 windows)
      - 0; 265,990 markers in 15 rules that stock blocks break too
