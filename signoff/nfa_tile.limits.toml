@@ -22,3 +22,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline fixed at RTL freeze: 2:1 at 58% utilization of the synthesized tile
+[[goal]]
+figure = "die_area_um2"
+max = 7250
