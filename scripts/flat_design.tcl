@@ -135,3 +135,20 @@ switch -- $top_clocks {
     error "FLAT_TOP_CLOCKS is $top_clocks, not propagated or ideal"
   }
 }
+
+# port delays as read
+# The SDC counts the port delays from the register nearest the mean clock
+# arrival. Flat, that mean takes in the copies' flops, so the register can
+# differ from the one that the top's own sign-off uses.
+write_sdc $::env(FLAT_REPORTS)/constraints.sdc
+set references {}
+set channel [open $::env(FLAT_REPORTS)/constraints.sdc]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> source_clock reference]} {
+    dict set references $source_clock $reference 1
+  }
+}
+close $channel
+dict for {source_clock pins} $references {
+  puts "note: input delays of $source_clock count from [join [dict keys $pins] {, }]"
+}
