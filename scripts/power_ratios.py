@@ -72,6 +72,27 @@ def saif_macros(path):
     return duration * scale, [(name, width, high / duration) for name, width, high in macros]
 
 
+SRAM_LINE = re.compile(r"^FIGURE sram (u_c(?:ls|tx)_mem\d) reads (\d+) writes (\d+)$")
+CYCLES_LINE = re.compile(r"^FIGURE power_cycles (\d+)$")
+SHORT_NAME = re.compile(r"(u_c(?:ls|tx)_mem\d)")
+
+
+def sram_accesses(path):
+    """Core cycles of the window and the reads and writes of each macro, counted at its pins in the simulation."""
+    cycles = None
+    accesses = {}
+    for line in Path(path).read_text().splitlines():
+        match = CYCLES_LINE.match(line)
+        if match:
+            cycles = int(match.group(1))
+        match = SRAM_LINE.match(line)
+        if match:
+            accesses[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    if not cycles or len(accesses) != SRAM_COUNT:
+        raise ValueError(f"{path}: no count of the window's cycles or of all {SRAM_COUNT} SRAMs")
+    return cycles, accesses
+
+
 def counts(path, pattern):
     """Every line of a short report, each as a name and a count."""
     found = {}
@@ -115,10 +136,12 @@ def parasitics(path):
     return found["unannotated"] + found["partially unannotated"], found["nets"]
 
 
+COMPONENTS = ("internal", "switching", "leakage", "total")
+
+
 def level_power(path, tiles):
-    """Standard-cell power in watts of the top's own cells and of each tile copy, and the macros' power."""
-    levels = {"top": 0.0}
-    levels.update({tile: 0.0 for tile in tiles})
+    """Standard-cell power in watts of the top's own cells and of each tile copy, by component, and the macros' power."""
+    levels = {level: dict.fromkeys(COMPONENTS, 0.0) for level in ["top"] + list(tiles)}
     cells = {tile: 0 for tile in tiles}
     macros = 0.0
     for line in Path(path).read_text().splitlines():
@@ -126,17 +149,20 @@ def level_power(path, tiles):
         if len(fields) != 6:
             raise ValueError(f"{path}: unparsed line {line!r}")
         try:
-            total = float(fields[5])
+            values = [float(field) for field in fields[2:]]
         except ValueError:
             raise ValueError(f"{path}: unparsed line {line!r}") from None
         head = fields[0].split("/", 1)[0]
         if fields[1] in SRAM_CELLS:
-            macros += total
-        elif head in cells and "/" in fields[0]:
-            levels[head] += total
+            macros += values[3]
+            continue
+        if head in cells and "/" in fields[0]:
+            level = head
             cells[head] += 1
         else:
-            levels["top"] += total
+            level = "top"
+        for component, value in zip(COMPONENTS, values):
+            levels[level][component] += value
     return levels, cells, macros
 
 
@@ -153,6 +179,8 @@ def main():
     parser.add_argument("--report", default="TT")
     parser.add_argument("--min-annotated", type=float, default=0.99,
                         help="least share of pins with simulated activity and of nets with parasitics")
+    parser.add_argument("--max-half-change", type=float, default=0.01,
+                        help="largest change of a run's power at the judged corner when its window is halved")
     parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty, for the supply of each corner")
     parser.add_argument("--tiles", nargs="+", required=True, help="tile copies of the cluster")
     parser.add_argument("--top-as-rtl", action="store_true", help="the top ran as RTL, so only the tiles were analysed")
@@ -163,27 +191,44 @@ def main():
     over = Failures()
     tiles = args.tiles
     parts = tiles if args.top_as_rtl else ["nfa_cluster"]
-    cases = [(run, corner) for corner in (args.judge, args.report) for run in RUNS] + [(FULL_LOAD, "FF")]
+    corners = (args.judge, args.report)
+    windows = [run for run in RUNS] + [f"{run}.half" for run in RUNS]
+    cases = [(run, corner) for corner in corners for run in RUNS] + [(FULL_LOAD, "FF")]
+    cases += [(f"{run}.half", args.judge) for run in RUNS]
 
-    # activity windows and SRAM enables
+    # activity windows and SRAM accesses
     runs = {}
-    for run in RUNS:
+    for run in windows:
         saif = Path(args.sim) / f"{run}.saif"
-        if not failures.check(saif.is_file(), f"missing input {saif}"):
+        log = Path(args.sim) / f"{run}.log"
+        if not failures.check(saif.is_file() and log.is_file(), f"missing input {saif} or {log}"):
             continue
         try:
             seconds, macros = saif_macros(saif)
+            cycles, accesses = sram_accesses(log)
         except ValueError as error:
             failures.append(str(error))
             continue
-        sram = [{"instance": name, "kind": SRAM_KIND.get(width, f"{width} bits"), "enable_share": share,
-                 "mw_estimate": SRAM_MW.get(width, 0.0) * share, "mw_full": SRAM_MW.get(width, 0.0)}
-                for name, width, share in macros]
-        failures.check(all(width in SRAM_MW for _, width, _ in macros), f"{run}: an SRAM of unknown width")
         failures.check(len(macros) == SRAM_COUNT, f"{run}: {len(macros)} SRAMs in the activity file, not {SRAM_COUNT}")
-        runs[run] = {"window_ns": seconds * 1e9, "sram": sram,
+        sram = []
+        for instance, width, share in macros:
+            short = SHORT_NAME.search(instance)
+            if not failures.check(short and short.group(1) in accesses and width in SRAM_MW,
+                                  f"{run}: SRAM {instance} of {width} bits has no count or no estimate"):
+                continue
+            reads, writes = accesses[short.group(1)]
+            access_share = (reads + writes) / cycles
+            failures.check(abs(access_share - share) <= 0.01,
+                           f"{run}: {instance} enabled in {share:.2%} of the activity file, "
+                           f"{access_share:.2%} of the counted cycles")
+            sram.append({"instance": instance, "name": short.group(1), "kind": SRAM_KIND[width], "reads": reads,
+                         "writes": writes, "read_share": reads / cycles, "access_share": access_share,
+                         "mw_estimate": SRAM_MW[width] * access_share, "mw_full": SRAM_MW[width]})
+        class_shares = [item["read_share"] for item in sram if item["kind"] == "class"]
+        runs[run] = {"window_ns": seconds * 1e9, "cycles": cycles, "sram": sram,
                      "sram_mw_estimate": sum(item["mw_estimate"] for item in sram),
-                     "class_macros_reading": sum(1 for item in sram if item["kind"] == "class" and item["enable_share"] > 0)}
+                     "class_read_share": sum(class_shares) / len(class_shares) if class_shares else 0.0,
+                     "class_macros_reading": sum(1 for share in class_shares if share > 0)}
 
     # standard-cell power of each case
     power = {}
@@ -211,6 +256,7 @@ def main():
             continue
         if args.top_as_rtl:
             del levels["top"]
+        whole = {component: sum(level[component] for level in levels.values()) for component in COMPONENTS}
         failures.check(all(cells.values()), f"{name}: no cells of {[tile for tile, count in cells.items() if not count]}")
         failures.check(pins > 0 and annotated / pins >= args.min_annotated,
                        f"{name}: {annotated} of {pins} pins have simulated activity, under {args.min_annotated:.0%}")
@@ -218,14 +264,27 @@ def main():
                        f"{name}: {unannotated} of {nets} nets have no parasitics, over {1 - args.min_annotated:.0%}")
         failures.check(abs(macros - macro_group) <= 1e-3 * max(macro_group, total),
                        f"{name}: the SRAM instances sum to {macros:.6e} W, the macro group to {macro_group:.6e} W")
-        failures.check(abs(sum(levels.values()) - total) <= 1e-3 * total,
-                       f"{name}: the instances sum to {sum(levels.values()):.6e} W, the report to {total:.6e} W")
-        power[name] = {"std_w": total, "levels_w": levels, "macro_liberty_w": macros, "pins": pins, "pins_annotated": annotated,
-                       "nets": nets, "nets_unannotated": unannotated}
+        failures.check(abs(whole["total"] - total) <= 1e-3 * total,
+                       f"{name}: the instances sum to {whole['total']:.6e} W, the report to {total:.6e} W")
+        power[name] = {"std_w": total, "levels_w": {level: values["total"] for level, values in levels.items()},
+                       "components_w": {**levels, "whole": whole}, "macro_liberty_w": macros, "pins": pins,
+                       "pins_annotated": annotated, "nets": nets, "nets_unannotated": unannotated}
+
+    # A window is steady when its first half gives the same power.
+    halving = {}
+    for run in RUNS:
+        whole, half = power.get(f"{run}.{args.judge}"), power.get(f"{run}.half.{args.judge}")
+        if whole and half:
+            change = half["std_w"] / whole["std_w"] - 1
+            halving[run] = change
+            failures.check(abs(change) <= args.max_half_change,
+                           f"{run}: the first half of the window gives {change:+.2%}, over {args.max_half_change:.0%}")
+        else:
+            failures.append(f"{run}: no halving test")
 
     # ratios
     ratios = {}
-    for corner in (args.judge, args.report):
+    for corner in corners:
         full = power.get(f"{FULL_LOAD}.{corner}")
         for run, limit in LIMITS.items():
             case = power.get(f"{run}.{corner}")
@@ -240,10 +299,10 @@ def main():
     # an idle tile's class SRAM takes no reads
     if "idle" in runs:
         over.check(runs["idle"]["class_macros_reading"] == 0,
-                       f"idle: {runs['idle']['class_macros_reading']} class SRAMs read")
+                   f"idle: {runs['idle']['class_macros_reading']} class SRAMs read")
     if "two_tiles" in runs:
         over.check(runs["two_tiles"]["class_macros_reading"] <= 2,
-                       f"two_tiles: {runs['two_tiles']['class_macros_reading']} class SRAMs read")
+                   f"two_tiles: {runs['two_tiles']['class_macros_reading']} class SRAMs read")
 
     # The drop is judged at the corner where full load draws most, SRAM
     # estimates included.
@@ -265,32 +324,38 @@ def main():
     scope = "the eight tile copies" if args.top_as_rtl else "the cluster"
     lines = [f"power of {scope}, standard cells from the simulated activity with parasitics; "
              "SRAM figures are estimates", ""]
-    lines.append(f"{'run':<10} {'window ns':>9} {'pins simulated':>14} "
-                 + " ".join(f"{corner + ' std mW':>10}" for corner in (args.judge, args.report))
-                 + f" {'SRAM mW (estimate)':>18} {'class SRAMs reading':>19}")
+    lines.append(f"{'run':<10} {'cycles':>6} {'pins simulated':>14} "
+                 + " ".join(f"{corner + ' std mW':>10}" for corner in corners)
+                 + f" {'half ' + args.judge:>9} {'SRAM mW (estimate)':>18} {'class reads':>11}")
     for run in RUNS:
         if run not in runs:
             continue
-        shares = [power[f"{run}.{corner}"] for corner in (args.judge, args.report) if f"{run}.{corner}" in power]
+        shares = [power[f"{run}.{corner}"] for corner in corners if f"{run}.{corner}" in power]
         simulated = min((item["pins_annotated"] / item["pins"] for item in shares), default=0.0)
-        lines.append(f"{run:<10} {runs[run]['window_ns']:>9.0f} {simulated:>14.2%} "
+        lines.append(f"{run:<10} {runs[run]['cycles']:>6} {simulated:>14.2%} "
                      + " ".join(f"{power[f'{run}.{corner}']['std_w'] * 1e3:>10.3f}" if f"{run}.{corner}" in power
-                                else f"{'missing':>10}" for corner in (args.judge, args.report))
-                     + f" {runs[run]['sram_mw_estimate']:>18.3f} {runs[run]['class_macros_reading']:>19}")
+                                else f"{'missing':>10}" for corner in corners)
+                     + (f" {halving[run]:>+9.2%}" if run in halving else f" {'missing':>9}")
+                     + f" {runs[run]['sram_mw_estimate']:>18.3f} {runs[run]['class_read_share']:>11.1%}")
     lines.append("")
     lines.append(f"{'ratio of standard-cell power':<30} {'limit':>6} "
-                 + " ".join(f"{corner + (' (judged)' if corner == args.judge else ''):>12}"
-                            for corner in (args.judge, args.report)))
+                 + " ".join(f"{corner + (' (judged)' if corner == args.judge else ''):>12}" for corner in corners))
     for run, limit in LIMITS.items():
         lines.append(f"{run + ' / full load':<30} {limit:>6.0%} "
                      + " ".join(f"{ratios[corner][run]:>12.1%}" if run in ratios.get(corner, {}) else f"{'missing':>12}"
-                                for corner in (args.judge, args.report)))
+                                for corner in corners))
     for run in RUNS:
-        case = power.get(f"{run}.{args.judge}")
-        if case:
+        if run in runs:
             lines.append("")
-            lines.append(f"{run} at {args.judge} by level, mW: "
-                         + ", ".join(f"{level} {watts * 1e3:.3f}" for level, watts in case["levels_w"].items()))
+            lines.append(f"{run}, SRAM accesses in {runs[run]['cycles']} cycles (reads/writes): "
+                         + ", ".join(f"{item['name']} {item['reads']}/{item['writes']}" for item in runs[run]["sram"]))
+        for corner in corners:
+            case = power.get(f"{run}.{corner}")
+            if not case:
+                continue
+            lines.append(f"{run} at {corner} by level, mW (internal, switching, leakage, total):")
+            for level, values in case["components_w"].items():
+                lines.append(f"  {level:<8} " + " ".join(f"{values[component] * 1e3:>8.3f}" for component in COMPONENTS))
     if ir:
         lines.append("")
         lines.append("full load with every SRAM at its full figure, mW (estimate): "
@@ -306,8 +371,9 @@ def main():
     print(text, end="")
 
     summary = {"scope": "tiles" if args.top_as_rtl else "cluster", "judged_at": args.judge,
-               "reported_at": args.report, "runs": runs, "power": power, "ratios": ratios, "limits": LIMITS,
-               "ir": ir, "input_failures": list(failures), "limit_failures": list(over), "incomplete": incomplete, "verdict": verdict,
+               "reported_at": args.report, "runs": runs, "power": power, "ratios": ratios, "halving": halving,
+               "limits": LIMITS, "ir": ir, "input_failures": list(failures), "limit_failures": list(over),
+               "incomplete": incomplete, "verdict": verdict,
                "sram_note": "SRAM figures are estimates from the stated per-macro power"}
     (results / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     return 0 if verdict == "PASS" else 1

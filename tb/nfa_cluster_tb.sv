@@ -1406,6 +1406,15 @@ module nfa_cluster_tb;
     finish_workload();
   endtask
 
+  // Power runs take a long case of their own, from +power_case, and leave the result port's burst
+  // check to the workload test, because at full load a long case will see four results in a row.
+  task automatic test_power();
+    string name;
+    if (!$value$plusargs("power_case=%s", name)) name = "workload";
+    test_case_run(name);
+    $display("FIGURE result_port_busy_run_max %0d", res_busy_run_max);
+  endtask
+
   // start
   initial begin
     ring_queue.delete();
@@ -1455,6 +1464,7 @@ module nfa_cluster_tb;
         if (res_held_run_max < 100) fail("results never waited long on m_res_ready");
       end
       "directed": test_directed();
+      "power": test_power();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
