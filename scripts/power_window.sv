@@ -69,13 +69,15 @@ module power_window;
     if (nfa_cluster_tb.s_axis_tvalid === 1'b1 && nfa_cluster_tb.s_axis_tready === 1'b1) beats++;
 
   // The window of a run with traffic opens once a given number of beats has been taken, so that the
-  // pipelines and the context store are full, and it must close before the last beat is offered.
+  // pipelines and the context store are full, and it must close before the last beat is offered. A
+  // recording run is given the window that this found, and ends at its close.
   longint skip_beats;
   longint window_cycles;
   bit window_open = 1'b0;
 
   initial begin
-    if ($value$plusargs("power_skip_beats=%d", skip_beats) && $value$plusargs("power_cycles=%d", window_cycles)) begin
+    if ($value$plusargs("power_skip_beats=%d", skip_beats) && $value$plusargs("power_cycles=%d", window_cycles) &&
+        !$test$plusargs("power_from_ps=")) begin
       wait (beats >= skip_beats);
       window_open = 1'b1;
       $display("FIGURE power_window_start_ps %0d", longint'($realtime * 1000.0));
