@@ -36,6 +36,11 @@ module nfa_cluster_tb;
   localparam int STALL_CYCLES = 5000;
   localparam int RING_STALL_CYCLES = 2000;
   localparam int LATENCY_GAP = 48;
+  localparam int RING_SWEEP_FIRST = 4;
+  localparam int RING_SWEEP_LAST = 20;
+  localparam int CORE_SWEEP_FIRST = 6;
+  localparam int CORE_SWEEP_LAST = 16;
+  localparam logic [31:0] SWEEP_WORD = 32'h0000a000;
 
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -1205,7 +1210,17 @@ module nfa_cluster_tb;
       else if (!value[2] || value[15:4] != 0) fail($sformatf("BIST run %0d failed, fail mask %03x", round, value[15:4]));
     end
 
+    // tile selects 9 to 15 write no class SRAM. Written into any tile, this row of all ones for byte
+    // 0x11 would let the start and accept states set above match the held flow resets' beats.
+    ring_write(ADDR_CLASS_ROW, 32'h1109);
+    for (int k = 0; k < 8; k++) ring_write(ADDR_CLASS_DATA + 16'(k), 32'hffffffff);
+    for (int select = 10; select < 16; select++) begin
+      ring_write(ADDR_CLASS_ROW, 32'h1100 | select);
+      ring_write(ADDR_CLASS_DATA + 16'h7, 32'hffffffff);
+    end
+
     held_flow_resets();
+    abandoned_flow_reset();
     run_sweep(0);
     run_sweep(1);
   endtask
@@ -1240,6 +1255,41 @@ module nfa_cluster_tb;
       if (answer_status[id] != STATUS_OK) fail($sformatf("flow reset of flow %0d on tile %0d not answered OK", flow, t));
       prune_packets();
     end
+  endtask
+
+  // a ring reset abandons a flow reset held by an open packet, which still finishes when the packet
+  // closes. Its response must never come, or it would answer the CTRL read queued behind it.
+  task automatic abandoned_flow_reset();
+    logic [7:0] flow;
+    int reset_id;
+    int read_id;
+    flow = 8'd72;
+    ring_write(ADDR_CTRL, 32'h80);
+    beat_lines[0] = {4'h0, flow, 3'b000, 1'b0, 8'hff, {8{8'h11}}};
+    beat_lines[1] = '1;
+    expect_results(0);
+    stream_start(1);
+    wait_stream_done();
+    core_cycles(20);
+
+    reset_id = queue_request(request_header(ADDR_FLOW_RESET, 1'b1), 32'(flow), STATUS_OK);
+    ring_cycles(40);
+    if (request_done(reset_id)) fail("flow reset of flow 72 answered while its packet was open");
+    @(negedge ring_clk);
+    pulse_ring_reset(RESET_MIN);
+    read_id = queue_request(request_header(ADDR_CTRL, 1'b0), 0, STATUS_OK);
+    ring_cycles(40);
+
+    beat_lines[0] = {4'h0, flow, 3'b000, 1'b1, 8'h0f, 32'h0, {4{8'h11}}};
+    beat_lines[1] = '1;
+    stream_start(1);
+    wait_stream_done();
+    wait_ring_idle();
+    if (answer_status[reset_id] != STATUS_LOST) fail("the flow reset cut by a ring reset was answered");
+    if (answer_status[read_id] != STATUS_OK || answer_data[read_id] != 32'h80)
+      fail($sformatf("CTRL read after the abandoned flow reset gave status %0d, data %08x", answer_status[read_id],
+                      answer_data[read_id]));
+    prune_packets();
   endtask
 
   task automatic test_directed();
@@ -1347,6 +1397,19 @@ module nfa_cluster_tb;
       wait (stream_index >= 8);
     end
     finish_workload();
+
+    // the reset in each core cycle of a read's stay in the configuration controller
+    for (int delay = CORE_SWEEP_FIRST; delay <= CORE_SWEEP_LAST; delay++) begin
+      int id;
+      id = queue_request(request_header(ADDR_STATUS, 1'b0), 0, STATUS_OK);
+      wait (ring_frame_on && ring_frame.id == id);
+      @(posedge ring_clk);
+      while (ring_frame_on) @(posedge ring_clk);
+      repeat (delay) @(negedge core_clk);
+      pulse_core_reset(RESET_MIN);
+      wait_ring_idle();
+      if (answer_status[id] == STATUS_LOST) fail($sformatf("read lost to a core reset at core cycle %0d", delay));
+    end
     $display("%0d requests answered ABORTED", aborted_count);
   endtask
 
@@ -1392,6 +1455,40 @@ module nfa_cluster_tb;
     end
     if (stream_index >= workload_beats) fail("the stream ended before the last ring reset");
     finish_workload();
+    ring_reset_sweep();
+  endtask
+
+  // the reset in each core cycle of a request's stay in the configuration controller, for a CTRL
+  // write that invalidates every flow after a rule write and for a tile read. The write may be
+  // dropped or applied. A response that outlived the reset would answer the read of the known word.
+  task automatic ring_reset_sweep();
+    logic [31:0] value;
+    disable_tiles();
+    ring_write(ADDR_TILE_CFG + 16'h0805, SWEEP_WORD);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int delay = RING_SWEEP_FIRST; delay <= RING_SWEEP_LAST; delay++) begin
+        int id;
+        if (kind == 0) begin
+          ring_write(ADDR_CLASS_ROW, 32'h0009);
+          ring_write(ADDR_CLASS_DATA + 16'h7, 32'h0);
+          id = queue_request(request_header(ADDR_CTRL, 1'b1), 32'h01, STATUS_ANY);
+        end else begin
+          id = queue_request(request_header(ADDR_TILE_CFG + 16'h0805, 1'b0), 0, STATUS_ANY);
+        end
+        wait (ring_frame_on && ring_frame.id == id);
+        @(posedge ring_clk);
+        while (ring_frame_on) @(posedge ring_clk);
+        repeat (delay) @(negedge core_clk);
+        pulse_ring_reset(RESET_MIN);
+        ring_read(ADDR_TILE_CFG + 16'h0805, value);
+        if (value != SWEEP_WORD)
+          fail($sformatf("tile 1 word 5 read %08x after a ring reset at core cycle %0d of kind %0d", value, delay, kind));
+        ring_read(ADDR_CTRL, value);
+        if (value != 0 && (kind == 1 || value != 1))
+          fail($sformatf("CTRL read %08x after a ring reset at core cycle %0d of kind %0d", value, delay, kind));
+        if (value != 0) ring_write(ADDR_CTRL, 32'h0);
+      end
+    end
   endtask
 
   task automatic test_resets_both();
