@@ -2,7 +2,8 @@
 # corner, each written in a session of its own, because with several corners
 # loaded every model takes the slow corner's clock-to-output. The SDC is read
 # without its set_driving_cell lines, which would add the driver's delay to
-# every arc of the model.
+# every arc of the model, and without its derates, which the top's SDC
+# applies to the model's arcs once more.
 source $::env(SCRIPTS_DIR)/util.tcl
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
@@ -18,7 +19,7 @@ set source [open $results/3_place.sdc]
 set sdc $results/3_place_views.sdc
 set target [open $sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {![string match "set_driving_cell *" $line] && ![string match "set_timing_derate *" $line]} {
     puts $target $line
   }
 }

@@ -2,7 +2,8 @@
 # session of its own, because with several corners loaded every model takes
 # the slow corner's clock-to-output. The top places the tile from these. The SDC is read
 # without its set_driving_cell lines, which would add the driver's delay to
-# every arc of the model.
+# every arc of the model, and without its derates, which the top's SDC
+# applies to the model's arcs once more.
 set design $::env(DESIGN_NAME)
 set views $::env(VIEW_DIR)
 file mkdir $views
@@ -18,7 +19,7 @@ set source [open $::env(VIEW_SDC)]
 set sdc $views/${design}_views.sdc
 set target [open $sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {![string match "set_driving_cell *" $line] && ![string match "set_timing_derate *" $line]} {
     puts $target $line
   }
 }
