@@ -15,3 +15,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 utl::info FLW 941 "released $released cells from their regions"
+
+# The layout tool's own settings for this level are kept with the tool and
+# stay in the database for the later stages.
+if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
+  source $::env(LAYOUT_TOOL_TCL)
+}
