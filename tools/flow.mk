@@ -109,8 +109,9 @@ CLUSTER_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_cluster/base
 CLUSTER_NETLIST ?= $(BUILD)/synth/nfa_cluster/nfa_cluster.v
 CLUSTER_SDC ?= constraints/nfa_cluster.func.sdc
 CLUSTER_FLOORPLAN = $(FLOW_WORK)/nfa_cluster
+CLUSTER_LAYOUT_TCL = tools/cluster_layout.tcl
 CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) \
-	TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR))
+	TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) LAYOUT_TOOL_TCL=$(abspath $(CLUSTER_LAYOUT_TCL))
 CLUSTER_SYNTH_OUT = -o $(abspath $(CLUSTER_RESULTS))/1_2_yosys.v -o $(abspath $(CLUSTER_RESULTS))/1_2_yosys.sdc
 MEMORY_LEFS = $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram_256x128.lef
 
@@ -134,7 +135,7 @@ $(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(TILE_VIEWS_DIR)/nfa_tile
 CLUSTER_FLOW_FILES = $(wildcard flow/nfa_cluster/* flow/common/*)
 
 $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_2_yosys.sdc \
-		$(CLUSTER_FLOORPLAN)/floorplan.mk $(TILE_VIEWS_DIR)/nfa_tile.lib $(CLUSTER_FLOW_FILES)
+		$(CLUSTER_FLOORPLAN)/floorplan.mk $(TILE_VIEWS_DIR)/nfa_tile.lib $(CLUSTER_FLOW_FILES) $(CLUSTER_LAYOUT_TCL)
 	rm -f $(CLUSTER_RESULTS)/[2-6]_*
 	$(CLUSTER_ORFS) $(CLUSTER_SYNTH_OUT) place
 
