@@ -737,7 +737,20 @@ insertion budget.
      - 100 ps
 
 The skew budget has no margin left, so the 60 ps nominal figure is binding
-for the tree builder. ``ring_clk`` has a small tree of its own for the ring
+for the tree builder.
+
+The skew of a pair of sinks is the late arrival at one less the early
+arrival at the other, with the derate of their common clock path removed, as
+the timer does for a path. The skew of the design is that of its worst pair
+over every flop and SRAM clock pin, tile flops included. The insertion is the
+latest late-derated arrival at any of those pins, from the ``core_clk`` port.
+
+The tile's configuration words sit behind two gates, the configuration gate
+and the word's own gate, and their tree sets the tile's insertion at 205 to
+233 ps, over the 190 ps of the plan. One gate level for those words would
+clock all 2,176 word gates of the cluster in every cycle, at about 4 mW of
+idle power, which the idle limit does not allow (run record Clock insertion
+across the hierarchy). ``ring_clk`` has a small tree of its own for the ring
 node and the ring side of the crossing FIFOs, and is not balanced against
 ``core_clk``.
 
@@ -882,27 +895,35 @@ Size
    :header-rows: 1
 
    * - Level
-     - Estimate
+     - Planned
      - ``cells`` in the limits
      - Size check
    * - ``nfa_tile``, W = 6
-     - about 20,000
+     - 24,308
      - 40,000
      - 60,000
    * - ``nfa_cluster``, own logic
-     - about 18,000
+     - 40,522
      - 36,000
      - 54,000
 
-Eight tiles and the top's own logic make about 178,000 placed instances,
-beside the twelve macros. ``cells`` is set at twice each estimate on purpose,
-because synthesis settings alone move the count by half, and the size check
-of sign-off allows 1.5 times ``cells``. The predecessor window moves the tile
-size the most. Each state holds 2W+4 configuration bits, 16 at W = 6 and 28
-at W = 12, and the loop's fan-in grows with W. W does not change throughput.
-The window was planned at 8 and is set to 6, because trial synthesis at 6 to
-12 brought the placed tile nearest the estimate at 6 (run record Tile
-synthesis and the predecessor window).
+The tile was estimated at about 20,000 instances. It synthesizes to 19,687
+cells at the smallest window allowed (W = 6), and placement, the clock tree
+and repair bring the routed tile to 24,308 instances, the planned size from
+the first pass on (run record Tile first pass). The top is planned at its
+22,375 cells from synthesis and 18,147 repeaters, not counting its clock tree.
+Of those repeaters, 4,847 keep the kit's slew limit on long nets from tile and
+SRAM pins, 1,212 keep it on routes that run longer than placed, 8,388 close
+setup and 3,700 close hold, 1,564 of them between scan flops (run record
+Top-level repeaters). Eight tiles and the top's own logic then make about
+235,000 placed instances, beside the twelve macros. ``cells`` was set at twice
+each first estimate on purpose, because synthesis settings alone move the
+count by half, and the size check of sign-off allows 1.5 times ``cells``. The
+predecessor window moves the tile size the most. Each state holds 2W+4
+configuration bits, 16 at W = 6 and 28 at W = 12, and the loop's fan-in grows
+with W. W does not change throughput. The window was planned at 8 and is set
+to 6, because trial synthesis at 6 to 12 brought the placed tile nearest the
+estimate at 6 (run record Tile synthesis and the predecessor window).
 
 RTL freeze
 ----------

@@ -1,0 +1,175 @@
+Clock insertion across the hierarchy
+====================================
+
+The flat clock report of the first pass missed both limits of the
+specification's clocking section: 646.1 ps of late-derated insertion and
+123.8 ps of skew at SS, against 600 ps and 100 ps
+(``cluster-first-pass.rst``). This record gives the breakdown of that
+insertion, the three attempts at a shorter tree, and what was kept.
+
+Skew with the common path credited
+----------------------------------
+
+The specification derives the skew limit with the derate of the common clock
+path removed, while the report took the latest late arrival less the earliest
+early arrival over all sinks. ``scripts/flat_clock.tcl`` now walks the tree
+from the port and takes, for the worst pair of sinks, the late arrival of one
+less the early arrival of the other, less the derate difference at their last
+common pin, as the timer does for a path (``flat-clock-and-hold.rst`` has the
+cross-checks and the failing runs). On the first-pass layouts it reads
+93.3 ps, so only the insertion misses.
+
+Where the insertion goes
+------------------------
+
+Nominal arrivals at SS on the first-pass layouts, from the port with its
+driving cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Plan (ps)
+     - Measured (ps)
+   * - trunk, port to the root at the spine's centre, 5 BUFx24 at 120 um
+     - 140
+     - 223
+   * - tree, root to the tile clock pins, three buffer levels
+     - 210
+     - 150
+   * - tile tree, pin to flops
+     - 190
+     - 205 to 233
+   * - latest flop
+     - 540
+     - 615.3 (646.1 derated)
+
+The tile's tree is the part over its plan. 4,454 of the tile's 6,712 flops
+are configuration words, and each sits behind two gates, the configuration
+gate (``u_cfg.u_config_gate``) and its word's gate. The latest tile flop is
+a configuration bit, whose path on the routed tile is the gate at the pin
+(31 ps), two buffer levels to the 272 word gates (76 ps), the word gate
+(25 ps) and two buffer levels to the word's 16 flops (77 ps), which lie
+60 um apart at the median because each bit is placed near the state logic
+that reads it. The tree builder balances every other branch of the tile to
+that path, so the working logic, whose flops sit behind the root gate and a
+unit gate, arrives within 27 ps of it.
+
+Attempt 1: the tile's tree
+--------------------------
+
+Each variant was judged by the tile's clock tree step alone, on the placed
+tile, at SS with placement parasitics (latest flop, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Latest
+   * - as built
+     - 260.8
+   * - unit gates on the ungated clock, the root enable ANDed into each
+     - 264.5
+   * - every gate in LVT
+     - 261.6
+   * - no BUFx4 in the tree
+     - 263.3
+   * - slew aim 30 ps
+     - 277.5
+   * - smaller sink clusters (12 sinks, 30 um)
+     - 282.4
+   * - word gates ICGx4 driving their flops without buffers
+     - 272.8
+
+A single gate level for the working logic (an RTL change, with each unit
+gate taking the root gate's enable beside its own) took nothing off,
+because the configuration words set the tile's insertion. Those words
+would need their gates on the ungated clock, which clocks 2,176 word gates
+in every cycle: about 0.5 mW a tile at SS by the gates' clock-pin load and
+the wire, which puts idle at about 20% of full load against the 15% limit
+(full load 35.3 mW, ``power-ir.rst``). The RTL change was not kept, and the
+RTL stays at its frozen commit.
+
+Attempt 2: the trunk
+--------------------
+
+The trunk's BUFx24 stages spent 37 ps in the cell and 15 ps in 120 um of
+wire. Longer spans on a wider wire cut the number of stages. Each variant
+was a full build of the top from its placement with the first-pass tile,
+timed flat with the flow's own extraction (ps; the flow's extraction reads
+about 8 ps under sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk
+     - Tile pin (nominal)
+     - Insertion
+     - Skew, credited
+     - Spread, nominal
+   * - 5 stages of 120 um, default width (as built)
+     - 372.7
+     - 638.3
+     - 92.0
+     - 42.0
+   * - 3 stages of 213 um, default width
+     - 368.8
+     - 661.0
+     - 116.7
+     - 62.3
+   * - 3 stages of 213 um, 0.16 um wide, 0.072 um spacing
+     - 337.3
+     - 609.2
+     - 103.5
+     - 48.3
+   * - the same, with the tile's views of attempt 3
+     - 354.0
+     - 631.8
+     - 109.9
+     - 54.5
+   * - 4 stages of 160 um, 0.16 um wide
+     - 363.8
+     - 632.1
+     - 97.0
+     - 44.9
+   * - 3 stages of 213 um, spacing 0.096 um only
+     - 371.0
+     - 666.1
+     - 119.8
+     - 65.2
+
+The wide trunk took up to 35 ps off the tile pins, but the router took its
+span over the SRAM row on detours of 80 to 150 um around the spine's buses
+on M6, so the gain moved by 20 ps from build to build. A shorter trunk also
+leaves less of the insertion common to every pair, so the credited skew
+rose over the limit in every variant that shortened the insertion. The tree
+builder's own settings (BUFx24 in its tree, full-width rules on every
+level, a 20 ps skew aim, evening out after the tree) gave 609 to 663 ps.
+
+Attempt 3: own branches to the tile columns
+-------------------------------------------
+
+One buffer for each half of the die and one for each tile column, on the
+wide wire, with the tree builder growing the rest from the four column taps,
+gave 745.0 ps of insertion and 169.1 ps of skew. Each BUFx24 drove two wide
+branches of 130 to 170 um and spent 50 to 65 ps in the cell, and the tree
+builder no longer balanced the column taps against each other. The tree
+builder also balances the top's registers against the tile pins through the
+tile's model: a copy of the views whose latest clock path was set to the
+mean of the earliest and latest made it delay the tile pins by 29 ps, and
+the insertion rose to 670.3 ps.
+
+What was kept
+-------------
+
+The tile's timing views are now written without the SDC's derates, which
+the top's SDC applies to the model's arcs once more. With the first-pass
+trunk, that build read 634.8 ps of insertion and 92.3 ps of credited skew
+(40.9 ps nominal spread). The trunk and the tree stay as built. The
+insertion limit stays open in ``signoff/pending`` with its figure from the
+last sign-off run, because meeting it needs the tile's configuration words
+behind one gate level, which the idle power limit rules out, or a tile tree
+that reaches 4,454 scattered flops in under 190 ps through two gates.
+
+Not done: the wide trunk was not taken through sign-off's DRC, and the
+column branches were judged on one build only.
