@@ -38,12 +38,12 @@ step() {
 
 # tile
 step tile-layout make "${make_args[@]}" synth-tile flow-tile-final flow-tile-views flow-tile-routed-image
-step tile-signoff signoff run signoff/nfa_tile.toml -j "$jobs" -D tile_results="$tile_results" \
+step tile-signoff signoff run signoff/nfa_tile.toml --record -j "$jobs" -D tile_results="$tile_results" \
   --out build/signoff/nfa_tile
 
 # top level
 step cluster-layout make "${make_args[@]}" synth-cluster flow-cluster-final flow-cluster-routed-image
-step cluster-signoff signoff run signoff/nfa_cluster.toml -j "$jobs" -D tile_results="$tile_results" \
+step cluster-signoff signoff run signoff/nfa_cluster.toml --record -j "$jobs" -D tile_results="$tile_results" \
   -D tile_views="$tile_results/views" -D cluster_results="$cluster_results" --out build/signoff/nfa_cluster
 
 # the project's own scripts
