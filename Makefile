@@ -100,6 +100,23 @@ FLAT_SESSION = FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_
 	FLAT_BLOCK_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef FLAT_TOP_CLOCKS=$(FLAT_TOP_CLOCKS) \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_DESIGN).$$mode.sdc
 
+# The top's port delays count from the register that the top's own sign-off
+# takes, found in a session of the top with the tile's view of the corner.
+FLAT_VIEW_SS = nfa_tile.lib
+FLAT_VIEW_TT = nfa_tile_typical.lib
+FLAT_VIEW_FF = nfa_tile_fast.lib
+ifeq ($(FLAT_DESIGN),nfa_tile)
+FLAT_REFERENCE_STEP = true
+FLAT_REFERENCE_FILE =
+else
+FLAT_REFERENCE_STEP = REFERENCE_DESIGN=$(FLAT_DESIGN) REFERENCE_NETLIST=$(CLUSTER_SIGNOFF)/layout/final.v \
+	REFERENCE_LIBERTY="$(subst %,$${corner},$(FLAT_LIBERTY)) $(abspath $(TILE_VIEWS_DIR))/$$view" \
+	REFERENCE_SPEF=$(CLUSTER_SIGNOFF)/parasitics/$$corner.spef REFERENCE_SDC=$(FLAT_SDC_DIR)/$(FLAT_DESIGN).$$mode.sdc \
+	REFERENCE_REPORTS=$$reports/reference $(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/top_reference.tcl \
+	> $$reports/reference.log 2>&1
+FLAT_REFERENCE_FILE = $$reports/reference/references.txt
+endif
+
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_SEQ_LIBERTY)))
 	@status=0; \
 	for corner in $(FLAT_CORNERS); do \
@@ -107,7 +124,13 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_SEQ_LIB
 			reports=$(FLAT_OUT)/timing/$$mode/$$corner; \
 			mkdir -p $$reports; \
 			start=$$SECONDS; \
+			view=$$(case $$corner in SS) echo $(FLAT_VIEW_SS);; TT) echo $(FLAT_VIEW_TT);; FF) echo $(FLAT_VIEW_FF);; esac); \
+			if ! $(FLAT_REFERENCE_STEP); then \
+				status=1; tail -n 5 $$reports/reference.log; echo "FLAT TIMING FAIL"; continue; \
+			fi; \
+			grep -h "^top_reference" $$reports/reference.log 2>/dev/null || true; \
 			$(FLAT_SESSION) FLAT_REPORTS=$$reports FLAT_UNCONSTRAINED="$(FLAT_UNCONSTRAINED_$(FLAT_DESIGN))" \
+				FLAT_REFERENCES=$(FLAT_REFERENCE_FILE) \
 				$(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$reports/sta.log 2>&1 || status=1; \
 			grep -h -E "^(flat_timing|note|FLAT TIMING)" $$reports/sta.log || tail -n 20 $$reports/sta.log; \
 			grep -q -E "^FLAT TIMING (PASS|PARTIAL)" $$reports/sta.log || status=1; \

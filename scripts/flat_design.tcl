@@ -152,3 +152,57 @@ close $channel
 dict for {source_clock pins} $references {
   puts "note: input delays of $source_clock count from [join [dict keys $pins] {, }]"
 }
+
+# port budgets from the top's own registers
+# Given the registers that the top's own sign-off counts from, each port
+# delay is set again against that register, and the result is read back.
+if {[info exists ::env(FLAT_REFERENCES)] && $::env(FLAT_REFERENCES) ne ""} {
+  set wanted {}
+  set channel [open [need_file $::env(FLAT_REFERENCES)]]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[llength $line] != 2 || [llength [get_pins -quiet [lindex $line 1]]] != 1} {
+      error "unparsed line in $::env(FLAT_REFERENCES): $line"
+    }
+    dict set wanted {*}$line
+  }
+  close $channel
+  set channel [open $::env(FLAT_REPORTS)/constraints.sdc]
+  set lines {}
+  set targets {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$} \
+        $line -> kind source_clock reference ports] && [dict exists $wanted $source_clock]} {
+      set pin [dict get $wanted $source_clock]
+      lappend lines [string map [list "-reference_pin \[get_pins \{$reference\}\]" "-reference_pin \[get_pins \{$pin\}\]"] $line]
+      dict set targets [list $kind $source_clock $ports] 1
+    } elseif {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\]} $line -> source_clock] \
+        && [dict exists $wanted $source_clock]} {
+      error "unparsed port delay of $source_clock: $line"
+    }
+  }
+  close $channel
+  dict for {target unused} $targets {
+    lassign $target kind source_clock ports
+    unset_${kind}_delay -clock [get_clocks $source_clock] [eval list $ports]
+  }
+  foreach line $lines {
+    eval $line
+  }
+  set delays [llength $lines]
+  write_sdc $::env(FLAT_REPORTS)/constraints_top_reference.sdc
+  set found {}
+  set channel [open $::env(FLAT_REPORTS)/constraints_top_reference.sdc]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> source_clock reference]} {
+      dict set found $source_clock $reference 1
+    }
+  }
+  close $channel
+  dict for {source_clock pin} $wanted {
+    if {![dict exists $found $source_clock] || [dict keys [dict get $found $source_clock]] ne [list $pin]} {
+      error "port delays of $source_clock do not count from $pin alone after $delays were set again"
+    }
+    puts "note: input delays of $source_clock now count from $pin, as at the top's own sign-off"
+  }
+}
