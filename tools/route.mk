@@ -64,7 +64,7 @@ CLUSTER_ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_ROUTE_CONFIG) FLOORPLAN_OUT
 	-o $(abspath $(CLUSTER_RESULTS))/3_place.odb -o $(abspath $(CLUSTER_RESULTS))/3_place.sdc
 CLUSTER_ROUTE_FILES = flow/nfa_cluster/route.mk flow/nfa_cluster/pre_cts.tcl flow/nfa_cluster/clock_trunk.tcl \
 	flow/nfa_cluster/post_cts.tcl flow/nfa_cluster/pre_global_route.tcl \
-	flow/nfa_cluster/post_global_route.tcl
+	flow/nfa_cluster/post_global_route.tcl flow/nfa_cluster/clock_balance.tcl flow/nfa_cluster/post_detail_route.tcl
 
 $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.def $(CLUSTER_ROUTE_FILES) $(TILE_VIEW_FILES)
 	rm -f $(CLUSTER_RESULTS)/[4-6]_*
