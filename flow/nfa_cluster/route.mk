@@ -35,3 +35,11 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# clock entry of the tiles, on routed wires
+# A buffer at a tile's clock pin adds about 20 ps at SS, so only a tile more
+# than half of that ahead of the latest one gets one.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
+export CLOCK_BALANCE_MIN_PS = 10
+export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L

@@ -1,0 +1,1 @@
+source $::env(CLOCK_BALANCE_TCL)
