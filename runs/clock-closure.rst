@@ -159,6 +159,77 @@ tile's model: a copy of the views whose latest clock path was set to the
 mean of the earliest and latest made it delay the tile pins by 29 ps, and
 the insertion rose to 670.3 ps.
 
+Skew after the top's repeaters
+------------------------------
+
+With the layout tool's crosstalk buffering off at the top
+(``cluster-repeaters.rst``), the top kept 18,147 of its 41,872 repair
+buffers, and the tree builder grew a different tree on the new placement.
+Its H-tree for the top's 6,071 sinks took one more buffer level with a
+fanout of one below the root, the tile pins moved 35 to 55 ps later, and
+the four tiles nearest the root (``u_tile2``, ``u_tile3``, ``u_tile6``,
+``u_tile7``) took their clock 13 to 19 ps before the other four on routed
+wires. Their first flops then came 16 ps ahead of the top's earliest, and
+the credited skew rose over the limit again. Each build below is the top
+from its placement with the tile of commit 103d317, timed flat with the
+flow's own extraction (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Tile pins (nominal)
+     - Insertion
+     - Skew, credited
+     - Spread, nominal
+   * - crosstalk buffering on, as in the first pass
+     - 372.7 (mean)
+     - 634.8
+     - 92.3
+     - 40.9
+   * - crosstalk buffering off (103d317)
+     - 407.2 to 426.1
+     - 705.8
+     - 117.8
+     - 57.6
+   * - crosstalk buffering on for the tree step only
+     - 407.8 to 427.8
+     - 701.7
+     - 113.1
+     - 53.0
+   * - leaf buffers resized on extracted wires after routing, hold repaired
+     - 411.2 to 433.6
+     - 704.8
+     - 111.2
+     - 51.2
+   * - a buffer at the four early tiles' clock pins after routing (kept)
+     - 419.9 to 432.3
+     - 705.8
+     - 104.6
+     - 45.6
+
+The tree step's own log shows the same tree with and without the crosstalk
+buffering in that step (554 buffers, 17 levels, the same fanouts), so the
+setting changes the tree only through the placement. The tile pins'
+arrivals at the tree step, on placement estimates, spread over 9 ps, and
+the global route's estimates ranked the tiles in another order than the
+routed wires, so neither can place a correction. After detailed routing the
+flow now extracts the wires, and each tile more than 10 ps ahead of the
+latest one gets a buffer at its clock pin (``flow/nfa_cluster/clock_balance.tcl``).
+A buffer there adds about 20 ps at SS and leaves the leaf's route as it
+was, so the figure after the reroute matched the extracted one within 2 ps.
+Resizing the leaf buffers instead changed their routes, overshot one tile by
+14 ps, and needed 668 hold buffers on the extracted wires, so it was not
+kept. The flat setup and hold figures were the same before and after the
+pin buffers (func at SS +56.52 ps and +27.99 ps, at FF hold +7.62 ps).
+
+What remains is the top's own tree. Its registers spread from 630.4 to
+672.2 ps nominal, and their worst pair alone gives 99.3 ps of credited
+skew, because only the trunk (222.6 ps) is common to every pair. The pin
+buffers cannot lower that, and the four later tiles' first flops now set
+the earliest arrival. The skew therefore stays open in
+``signoff/pending`` with its figure from the last sign-off run.
+
 What was kept
 -------------
 

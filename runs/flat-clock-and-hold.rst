@@ -279,17 +279,39 @@ of hold slack in either view. The view is therefore not the cause of the
 gap, and its optimism of up to 7 ps on outputs and 18 ps on inputs is worth
 knowing only where a boundary path has little slack.
 
-Possible fix
-~~~~~~~~~~~~
+Fix
+~~~
 
 The flat and sign-off hold figures differ only because of the reference
-pin. Neither constraints nor layout need a change for hold, because the flat
-figure stays positive with either reference. If the flat run is to judge
-the port paths against the same budget as the top's own sign-off, it must
-count the input delays from the top's registers alone. This can be done by
-reading the constraints once on the top with the tile's views, where
-they resolve as at sign-off, and giving the flat session the reference pin
-found there. This was not done here.
+pin, so the flat run now counts the port budgets from the top's own
+registers. For each mode and corner, ``make flat-timing`` first reads the
+top alone with the tile's view of that corner, its parasitics and its SDC,
+as the top's sign-off does, and keeps the register that the port delays
+count from (``scripts/top_reference.tcl``). The flat session reads the SDC
+as before, then removes each port delay of that clock and sets it again
+against the top's register, writes the result beside its reports
+(``constraints_top_reference.sdc``), and fails unless every port delay of
+the clock then counts from that register alone. The budgets are the ones
+that integration receives, because the top's views and SDC are what the
+neighbouring clusters are timed against.
+
+On the layouts rebuilt at commit 103d317 (flow extraction), flat hold at
+FF in the functional mode moved from +4.82 ps with the flat reference to
++7.62 ps with the top's (``u_cfg_ctrl.g_class_word[7].word_value[18]``),
+and the worst hold paths are again the tiles' own (8.64 ps in every copy).
+At SS the reference changes too, and the worst paths lie inside the tiles.
+On the build with the tile pin buffers (``clock-closure.rst``) setup and
+hold at SS read +56.52 ps and +27.99 ps with the top's reference, as with
+the flat one (+56.5 ps and +28.0 ps). A references file that names a register missing from the
+design stopped the session::
+
+   flat_timing: nfa_cluster func FF error: unparsed line in .../badref.txt: core_clk u_no_such_register/CLK
+   FLAT TIMING FAIL
+
+The tile's views were left as they are. Their optimism at the boundary,
+up to 7 ps on outputs and 18 ps on inputs, lies on paths with 57 ps or more
+of hold slack at FF, and no flat path through a tile pin is among the
+worst hold paths.
 
 Not checked
 -----------
