@@ -699,6 +699,13 @@ balances each tile pin by the tile's own insertion delay, taken from the
 tile's timing view, so that the tile's flops and the top's flops see the edge
 together.
 
+The tree is built on placement estimates, and the routed wires reach the
+tile pins nearest the root earlier than the others. After detailed routing
+the flow extracts the wires, and every tile pin that the clock reaches more
+than 10 ps before the latest tile pin gets one buffer right at the pin,
+which adds about 20 ps at SS without moving the leaf's route (run record
+Clock insertion across the hierarchy).
+
 Branching only at the centre keeps most of the insertion common to every pair
 of sinks. The trunk carries about 140 ps of the insertion, so the part that
 differs between two sinks is about 400 ps, and a 5% derate on each side adds
