@@ -97,37 +97,115 @@ flow-cluster-routed-image: $(CLUSTER_RESULTS)/6_final.gds
 		RUN_LOG_NAME_STEM=6_image OPENROAD_EXE=$(shell command -v openroad)
 
 # hand-off views of both levels
-.PHONY: hand-off
+# The netlist and SPEF of each level are its sign-off run's own, so hand-off
+# follows sign-off at both levels and stops when that run is missing or read
+# another layout. The platform has one set of extraction rules, so the SPEF
+# of every corner holds the same parasitics.
+.PHONY: hand-off hand-off-readback
+
+TILE_SIGNOFF ?= $(BUILD)/signoff/nfa_tile
+CLUSTER_SIGNOFF ?= $(BUILD)/signoff/nfa_cluster
+HAND_OFF = $(BUILD)/hand-off
+signoff_layout = $(PYTHON) scripts/signoff_layout.py --out $(1) --def $(2)
 
 CLUSTER_VIEWS_DIR = $(CLUSTER_RESULTS)/views
 CLUSTER_VIEW_FILES = $(addprefix $(CLUSTER_VIEWS_DIR)/,nfa_cluster.lef nfa_cluster.lib nfa_cluster_typical.lib \
 	nfa_cluster_fast.lib)
 MEMORY_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-CLUSTER_VIEW_MACROS_slow = $(abspath $(TILE_VIEWS_DIR))/nfa_tile.lib $(MEMORY_LIBS)
-CLUSTER_VIEW_MACROS_typical = $(abspath $(TILE_VIEWS_DIR))/nfa_tile_typical.lib $(MEMORY_LIBS)
-CLUSTER_VIEW_MACROS_fast = $(abspath $(TILE_VIEWS_DIR))/nfa_tile_fast.lib $(MEMORY_LIBS)
 
-$(CLUSTER_VIEW_FILES) &: $(CLUSTER_RESULTS)/6_final.gds flow/hand_off/write_views.tcl
-	for corner in slow typical fast; do \
-		$(CLUSTER_ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/hand_off/write_views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
+# The cluster's timing views are written from its sign-off parasitics, so
+# that they agree with the SPEF handed off beside them, and keep the derates
+# of its SDC. Each corner reads the tile's view of that corner.
+$(CLUSTER_VIEW_FILES) &: $(CLUSTER_RESULTS)/6_final.gds flow/hand_off/write_cluster_views.tcl
+	$(call signoff_layout,$(CLUSTER_SIGNOFF),$(CLUSTER_RESULTS)/6_final.def)
+	for view in slow:SS:nfa_tile.lib typical:TT:nfa_tile_typical.lib fast:FF:nfa_tile_fast.lib; do \
+		IFS=: read corner spef tile <<< "$$view"; \
+		$(CLUSTER_ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/hand_off/write_cluster_views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
 			VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(CLUSTER_VIEWS_DIR)) VIEW_DB=$(abspath $(CLUSTER_RESULTS))/6_final.odb \
-			VIEW_SDC=$(abspath $(CLUSTER_RESULTS))/6_final.sdc VIEW_SPEF=$(abspath $(CLUSTER_RESULTS))/6_final.spef \
-			VIEW_MACRO_LIBS="$(CLUSTER_VIEW_MACROS_$$corner)" || exit 1; \
+			VIEW_SDC=$(abspath $(CLUSTER_RESULTS))/6_final.sdc VIEW_SPEF=$(abspath $(CLUSTER_SIGNOFF))/parasitics/$$spef.spef \
+			VIEW_MACRO_LIBS="$(abspath $(TILE_VIEWS_DIR))/$$tile $(MEMORY_LIBS)" || exit 1; \
 	done
 
-HAND_OFF = $(BUILD)/hand-off
+# one level's files: name, layout results, views, sign-off folder
+define hand_off_level
+	rm -rf $(HAND_OFF)/$(1)
+	mkdir -p $(HAND_OFF)/$(1)
+	cp $(2)/6_final.gds $(HAND_OFF)/$(1)/$(1).gds
+	cp $(4)/layout/final.v $(HAND_OFF)/$(1)/$(1).v
+	cp $(3)/$(1).lef $(HAND_OFF)/$(1)/$(1).lef
+	cp $(3)/$(1).lib $(HAND_OFF)/$(1)/$(1).SS.lib
+	cp $(3)/$(1)_typical.lib $(HAND_OFF)/$(1)/$(1).TT.lib
+	cp $(3)/$(1)_fast.lib $(HAND_OFF)/$(1)/$(1).FF.lib
+	for corner in SS TT FF; do cp $(4)/parasitics/$$corner.spef $(HAND_OFF)/$(1)/$(1).$$corner.spef || exit 1; done
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HAND_OFF)/$(1)/
+endef
 
 hand-off: $(TILE_VIEW_FILES) $(CLUSTER_VIEW_FILES)
-	for level in nfa_tile nfa_cluster; do mkdir -p $(HAND_OFF)/$$level; done
-	cp $(TILE_RESULTS)/6_final.gds $(HAND_OFF)/nfa_tile/nfa_tile.gds
-	cp $(TILE_RESULTS)/6_final.v $(HAND_OFF)/nfa_tile/nfa_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HAND_OFF)/nfa_tile/nfa_tile.spef
-	cp $(TILE_VIEW_FILES) $(HAND_OFF)/nfa_tile/
-	cp constraints/nfa_tile.func.sdc constraints/nfa_tile.shift.sdc $(HAND_OFF)/nfa_tile/
-	cp $(CLUSTER_RESULTS)/6_final.gds $(HAND_OFF)/nfa_cluster/nfa_cluster.gds
-	cp $(CLUSTER_RESULTS)/6_final.v $(HAND_OFF)/nfa_cluster/nfa_cluster.v
-	cp $(CLUSTER_RESULTS)/6_final.spef $(HAND_OFF)/nfa_cluster/nfa_cluster.spef
-	cp $(CLUSTER_VIEW_FILES) $(HAND_OFF)/nfa_cluster/
-	cp constraints/nfa_cluster.func.sdc constraints/nfa_cluster.shift.sdc $(HAND_OFF)/nfa_cluster/
-	ls -l $(HAND_OFF)/*
+	$(call signoff_layout,$(TILE_SIGNOFF),$(TILE_RESULTS)/6_final.def)
+	$(call signoff_layout,$(CLUSTER_SIGNOFF),$(CLUSTER_RESULTS)/6_final.def)
+	$(call hand_off_level,nfa_tile,$(TILE_RESULTS),$(TILE_VIEWS_DIR),$(TILE_SIGNOFF))
+	$(call hand_off_level,nfa_cluster,$(CLUSTER_RESULTS),$(CLUSTER_VIEWS_DIR),$(CLUSTER_SIGNOFF))
+	cd $(HAND_OFF) && sha256sum nfa_tile/* nfa_cluster/* > SHA256SUMS
+	ls -l $(HAND_OFF)/nfa_tile $(HAND_OFF)/nfa_cluster
+
+# Readback of the cluster's views, outside CI: the LEF and each corner's
+# Liberty on a wrapper that instantiates the cluster, against the sign-off
+# netlist and SPEF of the same corner, in one laypnr session each, with the
+# SDC of each mode. Here CORNER stands for SS, TT or FF. The clock gates'
+# enable condition is taken out of a run-time copy of the sequential cells,
+# as in the flat timing run, or the registers behind a gate held on would
+# go untimed in the routed design.
+READBACK_DIR = $(HAND_OFF)/readback
+READBACK_VIEWS ?= $(HAND_OFF)/nfa_cluster
+READBACK_ROUTED ?= $(HAND_OFF)/nfa_cluster
+READBACK_TILE ?= $(HAND_OFF)/nfa_tile
+READBACK_MODES = func shift
+READBACK_CORNERS = SS TT FF
+READBACK_COMPARE ?= $(foreach mode,$(READBACK_MODES),$(mode):SS:max $(mode):TT:max $(mode):TT:min $(mode):FF:min)
+READBACK_TOLERANCE_PS ?= 5
+# The resets are bounded to the synchronizers with set_max_delay
+# -ignore_clock_latency, which a model that folds the clock tree into its
+# checks can't reproduce, so the view reads them higher by that latency.
+READBACK_SKIP = core_rst_n ring_rst_n
+READBACK_THREADS ?= 2
+READBACK_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+READBACK_SEQ = $(foreach vt,R L SL,$(READBACK_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)VT_CORNER_nldm_220123.lib)
+READBACK_CELLS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_CORNER_nldm_211120 INVBUF_$(vt)VT_CORNER_nldm_220122 \
+	OA_$(vt)VT_CORNER_nldm_211120 SIMPLE_$(vt)VT_CORNER_nldm_211120,$(READBACK_NLDM)/asap7sc7p5t_$(group).lib.gz)) \
+	$(READBACK_SEQ) $(MEMORY_LIBS)
+
+$(READBACK_DIR)/liberty/%.lib: $(READBACK_NLDM)/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+READBACK_SESSION = READBACK_DESIGN=nfa_cluster READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+	READBACK_SDC=$(READBACK_ROUTED)/nfa_cluster.$$mode.sdc READBACK_OUT=$(READBACK_DIR)/$$source.$$mode.$$corner.txt
+READBACK_SESSION_view = READBACK_SOURCE=view READBACK_LIBERTY="$(READBACK_CELLS) $(READBACK_VIEWS)/nfa_cluster.CORNER.lib" \
+	READBACK_LEF="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(READBACK_VIEWS)/nfa_cluster.lef" \
+	READBACK_NETLIST=tests/cases/nfa_cluster_wrapper.v READBACK_TOP=nfa_cluster_wrapper
+READBACK_SESSION_routed = READBACK_SOURCE=routed READBACK_LIBERTY="$(READBACK_CELLS) $(READBACK_TILE)/nfa_tile.CORNER.lib" \
+	READBACK_NETLIST=$(READBACK_ROUTED)/nfa_cluster.v READBACK_SPEF=$(READBACK_ROUTED)/nfa_cluster.CORNER.spef
+
+hand-off-readback: $(foreach corner,$(READBACK_CORNERS),$(subst CORNER,$(corner),$(READBACK_SEQ)))
+	@mkdir -p $(READBACK_DIR); rm -f $(READBACK_DIR)/*.txt $(READBACK_DIR)/*.log $(READBACK_DIR)/compare.rpt; status=0; \
+	for mode in $(READBACK_MODES); do \
+		for corner in $(READBACK_CORNERS); do \
+			for source in view routed; do \
+				log=$(READBACK_DIR)/$$source.$$mode.$$corner.log; \
+				if [ $$source = view ]; then \
+					env $(READBACK_SESSION) $(READBACK_SESSION_view) \
+						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1; \
+				else \
+					env $(READBACK_SESSION) $(READBACK_SESSION_routed) \
+						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1; \
+				fi; \
+				grep -h "^view_readback" $$log || tail -n 5 $$log; \
+			done; \
+		done; \
+	done; \
+	set -o pipefail; $(PYTHON) scripts/view_compare.py --dir $(READBACK_DIR) --compare $(READBACK_COMPARE) \
+		--tolerance $(READBACK_TOLERANCE_PS) --skip $(READBACK_SKIP) | tee $(READBACK_DIR)/compare.rpt || status=1; \
+	exit $$status
