@@ -52,8 +52,9 @@ for target in flat-timing flat-clock layout-checks power-report ir-report sim-re
   step "$target" make "${make_args[@]}" "$target"
 done
 
-# views for integration
+# views for integration, and the cluster's views read back against its layout
 step hand-off make "${make_args[@]}" hand-off
+step hand-off-readback make "${make_args[@]}" hand-off-readback
 
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"
