@@ -181,3 +181,13 @@ paths, the causes and the fixes.
      - 
      - 
      - pass at both levels
+   * - ``hand-off-views.rst``
+     - both levels, fcd8a7f, intermediate build
+     - hand-off views and the cluster's view readback
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: every port within 3.97 ps of the routed design but the
+       resets; fails on a removed and a shifted arc
