@@ -9,6 +9,50 @@ format are given in the Lashings-NFA interface specification, and the
 behaviour in the Lashings-NFA specification. These notes give what the chip
 around the cluster must provide and how software uses it.
 
+The design is not signed off yet. Figures marked with a run come from the
+run record of that title, on the layouts named there. The final
+``make signoff`` run replaces them.
+
+Physical interface
+------------------
+
+The cluster is a hard macro with its supplies on M8 and M9. Its abstract
+(run record Hand-off views and their readback) gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 546.264 x 293.76 um, origin at the south-west corner
+   * - west edge pins
+     - 117 on M4, 0.48 x 0.024 um, between y = 67.212 and 226.524 um:
+       ``s_axis_*`` and ``m_res_*``
+   * - south edge pins
+     - 93 on M5, 0.024 x 0.48 um, between x = 1.980 and 31.260 um:
+       ``core_clk`` (at x = 1.980 um), ``ring_clk``, both resets, the ring
+       ports, ``scan_en``, ``scan_in`` and ``scan_out``
+   * - north and east edges
+     - no pins
+   * - signal routing inside
+     - M1 to M7, with M1 to M9 obstructed over the whole outline
+   * - M8 (horizontal) and M9 (vertical)
+     - supply straps only, 2 um wide at a 10 um pitch on each layer, VDD
+       centred at 3 + 10k um and VSS at 7 + 10k um from the die's
+       south-west corner, reaching every edge
+
+The abstract gives each supply only as the straps' ends at the die edge.
+The chip connects its bumps to the straps inside the outline, from the
+positions above or the GDS.
+
+The bumps form one array at a 50 um pitch over the whole cluster, centred at
+x = 25 + 50i um and y = 25 + 50j um, with VDD where i + j is even and VSS
+where it is odd (33 of each). Each bump lands on its own rail's M9 strap,
+which lies 2 um west of the bump's centre for VDD and 2 um east for VSS.
+The chip must keep its own M8 and M9 use over the cluster to this pattern,
+and route no signal there.
+
 Clocks
 ------
 
@@ -16,23 +60,147 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, functional
+     - Period, shift
      - Entry
-     - Notes
    * - ``core_clk``
      - 1176 ps (850 MHz)
-     - south-west corner
-     - delivered there by the chip's clock spine; insertion at most 600 ps
-       and skew at most 100 ps, to balance with the neighbouring clusters
+     - 10 ns
+     - south edge, x = 1.980 um, where the chip's spine delivers it
    * - ``ring_clk``
-     - 10 ns (100 MHz)
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - 10 ns
      - south edge
-     - asynchronous to ``core_clk``, any phase
 
-In the scan shift mode both clocks run at 10 ns and ``scan_en`` is 1, which
-forces every clock gate on. The cluster has ten scan chains on ``scan_in``
-and ``scan_out``. Every stage of a chain inverts, because the scan flops have
-only an inverted output.
+``core_clk`` runs as one trunk from the south-west corner to the centre of
+the spine and branches there to the tiles, the SRAMs and the top's own
+flops. The neighbouring clusters are balanced to its insertion. The figures
+below are at SS, from the ``core_clk`` port to every flop and SRAM clock
+pin, tile flops included, and the skew is that of the worst pair with the
+derate of their common path credited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass, sign-off extraction (run record Flat clock skew and the
+       flat hold gap)
+     - Tile pin buffers, flow extraction (run record Clock insertion across
+       the hierarchy)
+     - Limit
+   * - insertion, nominal
+     - 573.5 to 615.3 ps (mean 595.5)
+     - top flops 630.4 to 672.2 ps, tile pins 419.9 to 432.3 ps
+     -
+   * - insertion, with 5% derates
+     - early 522.3 ps, late 646.1 ps
+     - late 705.8 ps
+     - 600 ps
+   * - skew, nominal spread
+     - 41.8 ps
+     - 45.6 ps
+     -
+   * - skew, with 5% derates
+     - 93.3 ps (123.8 ps without the credit)
+     - 104.6 ps
+     - 100 ps
+
+The insertion misses the specification's limit, and the skew misses it in
+the newer build. Both stay open until the final run. The cluster's timing
+views fold this insertion into their arcs.
+
+Each tile's tree adds this much from its clock pin to its flops, timed on
+the tile alone with an ideal edge at the pin (run record Hand-off views and
+their readback). At the top the pin sees the slew of the top's last clock
+buffer, and the same flops read 205 to 233 ps nominal at SS (run record
+Clock insertion across the hierarchy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Nominal
+     - With 5% derates, early to late
+   * - SS
+     - 187.6 to 230.1 ps
+     - 178.2 to 241.6 ps
+   * - TT
+     - 135.0 to 166.4 ps
+     - 128.2 to 174.7 ps
+   * - FF
+     - 105.1 to 130.5 ps
+     - 99.9 to 137.0 ps
+
+Port budgets
+------------
+
+The budgets below are the chip's share of each port path, as the cluster's
+SDC sets them. Every minimum is 0. Each delay counts from the clock's mean
+arrival at the cluster's own registers, so the chip's registers on the far
+side must be clocked at that arrival: 602.3 ps nominal at SS and 382.8 ps
+at FF on the first-pass layouts (run record Flat clock skew and the flat
+hold gap). The setup uncertainty is 35 ps and the hold uncertainty 8 ps in
+both modes. Inputs are driven by ``BUFx4_ASAP7_75t_L``. Outputs carry
+4 fF, and ``m_res_*`` 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Interface
+     - Ports
+     - Clock
+     - Budget outside the cluster
+   * - func
+     - stream
+     - ``s_axis_tvalid``, ``tdata``, ``tkeep``, ``tlast``, ``tuser`` in,
+       ``s_axis_tready`` out
+     - ``core_clk``
+     - 440 ps each way
+   * - func
+     - results
+     - ``m_res_valid``, ``m_res_data`` out, ``m_res_ready`` in
+     - ``core_clk``
+     - 620 ps each way
+   * - func
+     - ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns each way
+   * - func
+     - scan, chains 0 to 8
+     - ``scan_in[8:0]`` in, ``scan_out[8:0]`` out
+     - ``core_clk``
+     - 588 ps in, 235 ps out
+   * - func
+     - scan, chain 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``ring_clk``
+     - 5 ns each way
+   * - func
+     - test mode
+     - ``scan_en``
+     - none
+     - held at 0
+   * - shift
+     - every port but the clocks, resets and ``scan_en``
+     - core-domain ports and chains 0 to 8, ring ports and chain 9
+     - ``core_clk``, ``ring_clk``
+     - 4 ns each way
+   * - shift
+     - test mode
+     - ``scan_en``
+     - none
+     - held at 1
+   * - both
+     - resets
+     - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous
+     - at most one clock period (1176 ps in func, 10 ns in shift) from the
+       port to the synchronizers inside, with no hold check
+
+The parser must therefore stand next to the west edge, and the result
+queue may stand across the die.
 
 Resets
 ------
@@ -62,7 +230,9 @@ least 40 ns. Release is synchronized inside the cluster.
 A ring request that a core reset cuts off is answered with status
 ``ABORTED`` and must be sent again. After a core reset the tiles must be
 enabled again by a write to ``CTRL``. Because the flow valid bits are
-cleared, every flow starts from the initial context.
+cleared, every flow starts from the initial context. A request that a ring
+reset cuts off gets no response, and a write that was already applied stays
+applied.
 
 Stream input
 ------------
@@ -78,15 +248,12 @@ The parser must keep this contract, which the testbench asserts:
 With more open packets than enabled tiles the port can block for good,
 because a first beat that no tile can take holds up the last beats of the
 open packets behind it. The rated rate of at least seven bytes per cycle
-holds for 256-byte packets from 64 flows with eight packets open. The port's
-input delay budget is 440 ps, so the parser must be adjacent to the west
-edge.
+holds for 256-byte packets from 64 flows with eight packets open.
 
 Results
 -------
 
-At most one result leaves per cycle on ``m_res_*``, with an output delay
-budget of 620 ps. Results of one packet leave in byte order, and results of
+At most one result leaves per cycle on ``m_res_*``. Results of one packet leave in byte order, and results of
 different tiles in a free order. When a flow's successive packets run in
 different tiles, the byte offset in the result gives their order. No result
 is dropped: when ``m_res_ready`` stays low the cluster stops taking beats.
@@ -105,8 +272,7 @@ cluster answers each request it takes with exactly one response, in the order
 of the requests. It holds at most four unanswered requests, and while it
 holds four its node takes no further frame, including frames for nodes
 further along. The ring master should therefore keep at most four requests
-outstanding for each cluster. The ring ports have 4 ns of
-the ring period on each side.
+outstanding for each cluster.
 
 Loading rules
 -------------
@@ -145,64 +311,211 @@ Memory BIST
 -----------
 
 BIST runs March C- on all twelve macros at once. It is started like a rule
-write, with every tile disabled and drained, by writing 1 to ``BIST``, and
-``BIST`` is read until bit 1 (done) is 1. Bit 2 is 1 when every macro passed,
-and bits 15:4 name the failing macros. ``CTRL`` must not be written while
-BIST runs, because the cluster does not refuse that write. BIST overwrites
-the class rows and every context, so the rules must be loaded again
-afterwards.
+write, with every tile disabled and drained, by writing 1 to ``BIST``
+(``0x0003``) over the ring. ``BIST`` is then read until bit 1 (done) is 1.
+Bit 2 is 1 when every macro passed, and bits 15:4 name the failing macros (4
+to 11 the class macros, 12 to 15 the context macros). In the testbench's run
+on the cluster's netlist with the tile's netlist in every tile, polled every
+50 ring cycles, the fifth read returned ``0x00000006`` (run record Own
+simulations). ``CTRL`` must not be written while BIST runs, because the
+cluster does not refuse that write. BIST overwrites the class rows and every
+context, so the rules must be loaded again afterwards.
 
-Physical interface
-------------------
+Scan
+----
+
+To shift, hold ``scan_en`` at 1, which forces every clock gate on, keep both
+resets high, and run ``core_clk`` and ``ring_clk`` at 10 ns. Each chain
+shifts on its own clock, one bit per rising edge. Every scan flop has only
+an inverted output, so a chain's output is inverted when its length is odd,
+as all ten are. The lengths come from the stitch reports of the layouts in
+the run record Own simulations.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - outline
-     - about 520 x 215 um (plan)
-   * - stream and result pins
-     - west edge
-   * - ring, clocks, resets and scan pins
-     - south edge, ``core_clk`` at the south-west corner
-   * - signal routing
-     - M1 to M7, with M8 and M9 for power only
-   * - power
-     - M8 and M9 meshes, fed from VDD and VSS bumps alternating at a 50 um
-       pitch over the whole cluster
-   * - static drop
-     - at most 3% per rail at 1.25 times full-load power
+   * - Chain
+     - Clock
+     - Flops
+     - Content
+   * - 0 to 6
+     - ``core_clk``
+     - 7,385 each
+     - the top's flops near tile k, then both chains of ``u_tile<k>``
+   * - 7
+     - ``core_clk``
+     - 7,379
+     - the same for tile 7
+   * - 8
+     - ``core_clk``
+     - 673
+     - the rest of the top's core-domain flops
+   * - 9
+     - ``ring_clk``
+     - 501
+     - the ring-domain flops
+
+A load of the longest chain takes 73.9 us at 100 MHz.
+
+Power and IR drop
+-----------------
+
+The figures come from the testbench's idle, two-tile and full-load runs on
+the first-pass layouts of both levels, at commit 3fbfd7e (run record Power
+and static IR drop). Full load is 64-byte packets from 64 flows on all
+eight tiles, with every packet swapping its context. The SRAM models carry
+no power, so every figure that holds the SRAMs is an estimate, and the
+activity leaves out glitches.
+
+Standard-cell power in mW. A tile row is one copy (``u_tile0``, busy in the
+two-tile run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Level
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - idle
+     - SS
+     - top cells / each tile / whole
+     - 1.128 / 0.025 / 1.329
+     - 0.800 / 0.012 / 0.899
+     - 0.629 / 0.097 / 1.406
+     - 2.556 / 0.135 / 3.634
+   * - idle
+     - TT
+     - top cells / each tile / whole
+     - 1.392 / 0.031 / 1.640
+     - 1.009 / 0.016 / 1.135
+     - 0.055 / 0.008 / 0.119
+     - 2.456 / 0.055 / 2.894
+   * - two tiles
+     - SS
+     - top cells / busy tile / whole
+     - 1.834 / 1.403 / 4.797
+     - 1.473 / 1.154 / 3.863
+     - 0.612 / 0.092 / 1.379
+     - 3.919 / 2.649 / 10.039
+   * - two tiles
+     - TT
+     - top cells / busy tile / whole
+     - 2.274 / 1.755 / 5.977
+     - 1.856 / 1.461 / 4.884
+     - 0.054 / 0.007 / 0.117
+     - 4.184 / 3.224 / 10.977
+   * - full load
+     - SS
+     - top cells / each tile / whole
+     - 5.055 / 1.543 / 17.383
+     - 6.803 / 1.228 / 16.606
+     - 0.535 / 0.092 / 1.267
+     - 12.393 / 2.862 / 35.255
+   * - full load
+     - TT
+     - top cells / each tile / whole
+     - 6.305 / 1.931 / 21.733
+     - 8.505 / 1.557 / 20.927
+     - 0.049 / 0.007 / 0.108
+     - 14.858 / 3.495 / 42.769
+
+In the two-tile run the six idle tiles draw what a tile draws when idle.
+The SRAMs add, as estimates at every corner, nothing when idle, 8.000 mW
+with two tiles busy and 33.505 mW at full load (32 mW of class macros and
+1.505 mW of context macros). Full load with every SRAM at its full figure
+is 73.3 mW at SS, 80.8 mW at TT and 92.7 mW at FF (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power against full load
+     - Limit
+     - SS (judged)
+     - TT
+   * - idle
+     - 15%
+     - 10.3%
+     - 6.8%
+   * - two of eight tiles busy
+     - 40%
+     - 28.5%
+     - 25.7%
+
+The static drop is taken at FF, where full load is highest, at 1.25 times
+full load: 115.9 mW at the top (estimate, each SRAM at its full figure) and
+5.60 mW in the busiest tile. The top is fed at the bump points above, the
+tile over its M6 supply pins. The 3% limit is shared between the levels, as
+2.25% for the top and 0.75% for the tile at this load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top
+     - Tile
+     - Both
+     - Limit
+   * - VDD
+     - 13.10 mV, 1.70%
+     - 2.44 mV, 0.32%
+     - 15.54 mV, 2.02%
+     - 3%
+   * - VSS
+     - 12.70 mV, 1.65%
+     - 2.52 mV, 0.33%
+     - 15.22 mV, 1.98%
+     - 3%
 
 Hand-off views
 --------------
 
-The Makefile builds these views for ``nfa_tile`` and ``nfa_cluster`` from
-the routed databases.
+``make hand-off`` writes these files for ``nfa_tile`` and ``nfa_cluster``
+into ``build/hand-off/LEVEL/``, with their checksums in
+``build/hand-off/SHA256SUMS``. It runs after each level's sign-off and stops
+when that run is missing or was made on another layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``LEVEL.gds``
      - layout, with the tile and SRAM layouts merged into the cluster's
-   * - LEF
+   * - ``LEVEL.lef``
      - abstract with pins and obstructions
-   * - Liberty
-     - timing view at the SS, TT and FF corners
-   * - netlist
-     - Verilog netlist after scan insertion and routing
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+   * - ``LEVEL.SS.lib``, ``LEVEL.TT.lib``, ``LEVEL.FF.lib``
+     - timing model of each corner
+   * - ``LEVEL.v``
+     - netlist after scan stitching and routing, as sign-off wrote it
+   * - ``LEVEL.SS.spef``, ``LEVEL.TT.spef``, ``LEVEL.FF.spef``
+     - sign-off's parasitics of the netlist; the kit has one set of
+       extraction rules, so the three hold the same values
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, which source the sign-off command's
+       ``sdc.tcl`` for the mean clock arrival
 
-The SRAM views are typical only, so timing through the macros carries a 10%
-derate and is an estimate, and every power figure that includes the SRAMs is
-an estimate.
+The cluster's models are written with the 5% derates of its SDC and are
+timed at the chip with the chip's own derates, like any cell. The timer
+derates a model's delay arcs but not its setup and hold checks, so only
+this way do both agree with the routed design. ``make hand-off-readback``
+times the models against the sign-off netlist and SPEF in both modes. On
+an intermediate build every port agreed within 3.97 ps, except the two
+resets, whose bound to their synchronizers ignores the clock latency and
+which the model therefore reads 113 to 149 ps higher (run record Hand-off
+views and their readback). The reset paths are covered by the cluster's
+own sign-off.
+
+The SRAM models are typical only, so timing through the macros carries a
+10% derate and is an estimate. The tile's views are those that the
+cluster was laid out and signed off with. They are written without
+derates, and the chip needs only the cluster's.
 
 Status
 ------
 
-The design is not signed off yet.
+The design is not signed off. The clock insertion across the hierarchy
+misses its limit, as above, and stands in ``signoff/pending``.
