@@ -179,3 +179,88 @@ models are run by ``make model``.
      - A first beat binds to any tile that was enabled when it was accepted,
        and that tile is not drained while the beat waits.
      - cycle model; ``test=directed`` (case murphi_3)
+
+Clock balance at the tile pins
+------------------------------
+
+The buffers that the flow puts at the early tiles' clock pins after detailed
+routing changed the clock structure, so the specification's clocking section
+and the scripts that build the top's clock were read again by a reader who
+had no part in the change, with the requirements and those files only. The
+reader also ran the stage's commands on the flow's stock example design in
+OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clocking table adds 350 ps and 190 ps, but the tile's tree takes
+       up to 233 ps, so the plan's own figures give 612 ps of derated
+       insertion, over the 600 ps limit, and a pin buffer can end a tile
+       pin up to 10 ps after the latest one.
+     - serious
+     - The table now gives the measured figures beside the plan. The
+       insertion limit is missed and stays open in ``signoff/pending``.
+     - ``make flat-clock``
+   * - C2
+     - Extracting the wires and then routing again in the same session
+       crashed OpenROAD's detailed router on the stock example design.
+     - serious
+     - None in this release. With the team's layout tool the stage completed
+       on the full design, and the final layout passes sign-off's routing,
+       DRC and LVS checks. Splitting the stage into a session that decides
+       and one that edits and routes is listed as open.
+     - sign-off's ``routing``, ``drc`` and ``lvs`` checks of the top
+   * - C3
+     - The buffer is sized before its nets have wires, and nothing measures
+       the pins again after the reroute, so an overshoot would be seen only
+       at sign-off.
+     - moderate
+     - None in this release. On the full design the delay added after the
+       reroute matched the sized one within 2 ps. A measurement after the
+       reroute that fails the stage is listed as open.
+     - ``make flat-clock`` (tile pin arrivals)
+   * - C4
+     - The pins are balanced to the latest tile, not to the top's registers,
+       so eight equally early tiles get no buffer, and a late tile pulls
+       the others after it.
+     - moderate
+     - None in this release. In the final build the latest tile's flops lie
+       inside the span of the top's. Balancing to the top's registers less
+       the tile's view insertion is listed as open.
+     - ``make flat-clock`` (tile and top spans)
+   * - C5
+     - The section said that the leaf's route stays as it was, but the leaf
+       net is routed again, and a leaf that drove two tile pins would be
+       measured after the first edit.
+     - moderate
+     - Wording corrected. Each tile pin has a leaf of its own in the final
+       build.
+     - ``make flat-clock``
+   * - C6
+     - Hold is not repaired after the edit, and the buffered tiles take
+       their clock up to 10 ps later at FF.
+     - moderate
+     - No change. The boundary paths into the tiles keep 57 ps or more of
+       hold slack at FF.
+     - sign-off's ``slack`` check at FF; ``make flat-timing``
+   * - C7
+     - With no pin to buffer the stage still locks every cell and routes
+       again, and its second detailed route leaves out the flow's router
+       options.
+     - minor
+     - None in this release; listed as open.
+     -
+   * - C8
+     - The section says more than 10 ps while the script buffers at 10 ps
+       exactly, and the tool may add a number to the given cell names.
+     - minor
+     - Wording corrected to 10 ps or more.
+     -
+

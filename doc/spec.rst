@@ -701,10 +701,10 @@ together.
 
 The tree is built on placement estimates, and the routed wires reach the
 tile pins nearest the root earlier than the others. After detailed routing
-the flow extracts the wires, and every tile pin that the clock reaches more
-than 10 ps before the latest tile pin gets one buffer right at the pin,
-which adds about 20 ps at SS without moving the leaf's route (run record
-Clock insertion across the hierarchy).
+the flow extracts the wires, and every tile pin that the clock reaches
+10 ps or more before the latest tile pin gets one buffer right at the
+pin, which adds about 20 ps at SS. The leaf net and the new net are routed
+again (run record Clock insertion across the hierarchy).
 
 Branching only at the centre keeps most of the insertion common to every pair
 of sinks. The trunk carries about 140 ps of the insertion, so the part that

@@ -216,8 +216,9 @@ the global route's estimates ranked the tiles in another order than the
 routed wires, so neither can place a correction. After detailed routing the
 flow now extracts the wires, and each tile more than 10 ps ahead of the
 latest one gets a buffer at its clock pin (``flow/nfa_cluster/clock_balance.tcl``).
-A buffer there adds about 20 ps at SS and leaves the leaf's route as it
-was, so the figure after the reroute matched the extracted one within 2 ps.
+A buffer there adds about 20 ps at SS. The leaf net is routed again, but
+its end moves by only a micron or so, so the delay added after the reroute
+matched the one sized on the extracted wires within 2 ps.
 Resizing the leaf buffers instead changed their routes, overshot one tile by
 14 ps, and needed 668 hold buffers on the extracted wires, so it was not
 kept. The flat setup and hold figures were the same before and after the
