@@ -2,8 +2,10 @@ Function coverage and mutants
 =============================
 
 The function checks were run on the RTL at both levels, first at commit
-079559e and again at commit e2cd6cb, which adds the hops case and the word
-probes of the BIST test. Every run used four jobs:
+079559e, again at commit e2cd6cb, which adds the hops case and the word
+probes of the BIST test, and last at commit c179081, which adds the cases of
+the configuration controller. The last two runs used three jobs, the others
+four:
 
 .. code-block:: text
 
@@ -14,17 +16,23 @@ probes of the BIST test. Every run used four jobs:
    signoff run signoff/nfa_cluster.toml --only lock,design,bench --out build/signoff/cluster.hops
    signoff run signoff/nfa_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/tile.mutants2
    signoff run signoff/nfa_cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/cluster.mutants2
+   signoff run signoff/nfa_cluster.toml --only lock,design,bench,coverage,mutants -j 3 --out build/func/cluster
+   signoff run signoff/nfa_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/func/tile
 
 The first two ran before ad64dfa and 079559e committed the bench and the
 vectors that they judged, and the files differ from those commits in two
-comments only. ``cluster.hops`` ran on the files of e2cd6cb. Every bench run
-passed at both levels. The RTL was last changed at ed3974d.
+comments only. ``cluster.hops`` ran on the files of e2cd6cb. The last two ran
+on a bench that differs from c179081 in the wording of three comments. Every
+bench run passed at both levels. The RTL was last changed at ed3974d.
 
 Results
 -------
 
 The mutant figures before this work are those that the open items listed.
-The draw is the same in every run, since the RTL did not change.
+The draw is the same in every run, since the RTL did not change. The bench
+times of c179081 were taken while the machine carried other work (a load of
+about 15 on 15 cores), so they are slower than the earlier ones for the same
+runs. Its simulated time is 291 us against 275 us at e2cd6cb.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +42,11 @@ The draw is the same in every run, since the RTL did not change.
      - Before
      - 079559e
      - e2cd6cb
+     - c179081
    * - cluster
      - mutants, all (bar 85%)
      - 22 of 30 (73%)
+     - 30 of 30 (100%)
      - 30 of 30 (100%)
      - 30 of 30 (100%)
    * - cluster
@@ -44,29 +54,35 @@ The draw is the same in every run, since the RTL did not change.
      - not listed
      - 19 of 20 (95%)
      - 19 of 20 (95%)
+     - 19 of 20 (95%)
    * - cluster
      - lines (bar 90%)
      - not run
      - 99.19% (982 of 990)
      - 99.19% (982 of 990)
+     - 100% (990 of 990)
    * - cluster
      - branches (bar 90%)
      - not run
      - 97.98% (389 of 397)
      - 97.98% (389 of 397)
+     - 99.75% (396 of 397)
    * - tile
      - mutants, all
      - 86.7%
      - 27 of 30 (90%)
+     - 30 of 30 (100%)
      - 30 of 30 (100%)
    * - tile
      - mutants, control
      - 70%
      - 14 of 20 (70%)
      - 18 of 20 (90%)
+     - 18 of 20 (90%)
    * - tile
      - lines and branches
      - 100% and 100%
+     - 100% (170) and 100% (59)
      - 100% (170) and 100% (59)
      - 100% (170) and 100% (59)
    * - both
@@ -74,6 +90,7 @@ The draw is the same in every run, since the RTL did not change.
      - not recorded
      - 18.2 s to 24.7 s in three runs
      - 22.3 s to 23.8 s in three runs
+     - 26.5 s and 31.4 s in two runs
 
 The cluster's mutant check still ended FAIL at e2cd6cb, only because the
 open item of its score was still listed:
@@ -139,57 +156,269 @@ with these tests, and each failed:
      - ``state_space`` stuck at 1 in the word gates of states 135 and 172
      - ``bist``
 
-Survivors that remain
----------------------
+Configuration controller
+------------------------
+
+At e2cd6cb coverage missed eight branches of ``nfa_cfg_ctrl``. Commit
+c179081 adds four cases, written from the specification's sections on
+resets and from the interface specification's register table, and they
+reach seven of the eight. Each new check was seen to fail once on a copy
+of the RTL with a fault in the branch that it reaches (the copies stay in
+``build/func/dev``, and the RTL itself is unchanged).
 
 .. list-table::
    :header-rows: 1
 
-   * - Level, mutant
-     - Change
-     - Why no bench run reaches it
-   * - cluster, 96
-     - ``swap_rst_n`` stuck at 1
-     - A core reset at the specification's minimum length lasts longer than
-       any save or restore, and it clears every request that reaches the swap
-       controller, so the controller is idle when the reset ends. Only its
-       round-robin pointer keeps its value, and the first restore after the
-       reset, which always comes before any save, overwrites it.
-   * - tile, 93
-     - ``core_rst_n`` stuck at 1 in ``cls_valid & core_rst_n``
-     - The byte issue unit and the tile take their resets from registers
-       loaded in the same cycle, so ``cls_valid`` is never high in the first
-       cycle of a tile's reset. A byte taken then would meet a zero class row
-       and be cleared by the tile's own reset one cycle later.
-   * - tile, 100
-     - ``restore_valid`` stuck at 1 in ``restore_valid & ~restore_beat``
-     - The restore beat flag holds 1 after every restore, because both beats
-       are always sent. It holds 0 only from a start without reset or after a
-       core reset between the two beats, and in both cases the next restore
-       comes before the next packet's first byte.
+   * - Line, branch
+     - Condition
+     - Case, run
+     - Fault, first error
+   * - 115, else
+     - ``CLASS_ROW`` selects tile 9 to 15
+     - a row of all ones for byte 0x11 committed to each select, before
+       the held flow resets send that byte, ``bist``
+     - every select writes all tiles: ``unexpected result 20008000 (flow
+       32, match 0, offset 0)``
+   * - 165, elsif
+     - ring reset in ``EXECUTE``
+     - a ring reset in each core cycle from 4 to 20 after the frame of a CTRL
+       write that invalidates (hit at 9) and of a tile read (hit at 9),
+       ``resets_ring``
+     - ``EXECUTE`` waits out the reset: ``tile 1 word 5 read 00000000
+       after a ring reset at core cycle 9 of kind 0``
+   * - 178, cond_else
+     - ring reset in ``ENABLE``
+     - the same sweep, CTRL write, hit at cycle 10
+     - ``ENABLE`` waits out the reset: ``tile 1 word 5 read 00000000 after
+       a ring reset at core cycle 10 of kind 0``
+   * - 186, elsif
+     - ring reset in ``TILE_READ``
+     - the same sweep, tile read, hit at cycles 10 to 14
+     - ``TILE_READ`` waits out the reset: ``CTRL read 0000a000 after a ring
+       reset at core cycle 10 of kind 1``
+   * - 193, else
+     - ``RESPOND`` while the response FIFO is not ready
+     - a core reset in each core cycle from 6 to 16 after the frame of a
+       ``STATUS`` read, hit at 11, ``resets_core``
+     - no fault tried
+   * - 182, cond_then, and 254, if
+     - a flow reset abandoned by a ring reset
+     - a flow reset held by an open packet on tile 7, a ring reset, a CTRL
+       read queued, then the packet closes, ``bist``
+     - the abandoned flow reset is answered: ``CTRL read after the abandoned
+       flow reset gave status 0, data 00000000``
 
-The tile's two survivors can only be reached at the tile's own ports, which
-the bench drives only through the cluster.
+In the ring sweep each trial is checked by a read of a tile word written
+beforehand and by a read of ``CTRL``, which must hold 0 or, for the CTRL
+write, 1. A response that outlived the reset would answer one of these
+reads in place of its own. The first sweep checked ``CTRL`` alone, and the
+three ring faults then passed, because a stale response of a write answers
+a read with 0; the read of the known word was added for that reason. The
+core sweep checks that the read is answered ``OK`` or ``ABORTED`` and never
+lost. The ``RESPOND`` branch is reached only in the first cycle of a core
+reset, when the FIFO's write side is already in reset and the request is
+lost to the reset anyway, so no fault there changes what the ports show.
+
+Which trial reaches which state was read once from a monitor bound into
+the controller for that purpose and not committed. The sweeps are wider
+than that by at least four core cycles on each side.
+
+Line 331 (the hold arm of a class row word) is left uncovered, because no
+input in functional mode reaches it. The word's clock gate is enabled by
+exactly the two other arms, a word load or a ring reset, so the register
+is clocked only when one of them applies. The hold arm runs only while
+``scan_en`` forces the gate on, and the interface specification gives
+``scan_en`` to scan shift, where the netlist's flops shift instead.
+
+Mutant survivors
+----------------
+
+The three survivors are unchanged: 96 at the cluster, and 93 and 100 at the
+tile. No bench test tells them from the design, so each was compared with
+the design by an equivalence proof of the unit that holds it, with the
+inputs limited to what the cluster gives that unit. The mutants are
+made from ``rtl/`` by ``tb/proofs/mutants.py``, and the proofs run with one
+command, which is not part of CI:
+
+.. code-block:: text
+
+   PROOF_JOBS=1 TMPDIR=/tmp tb/proofs/run.sh build/func/proofs
+
+It ran at one job because a second prover ran beside it (see 100 below).
+An earlier run of the same command at two jobs was stopped before the
+tile's proof of 100, because its test of the prover's verdict missed a
+message in lower case. Its results agree with those below, and its proof of
+96 took 1,298 s of the prover.
+
+Each miter holds the design and the mutant side by side on the same
+inputs, and asks for the output pins to match in every cycle from the end
+of the first reset on. Every reset lasts at least eight core cycles (the
+specification's minimum gives 34), and the inputs change only after a
+rising edge. Inputs are otherwise free, except for the limits in the table.
+A variant of each miter must fail, to show that the proof can fail. For 96
+each limit is dropped by one of two variants, for 100 all of its limits are
+dropped at once, and 93, which needs no limit, is compared with a tile that
+has a fault the bench catches.
+
+The swap controller's miter models the kit's clock gate as its latch and
+AND gate, with the clock toggling at every second step of the solver, and
+it is proved by property-directed reachability from any start state of
+both copies. For the tile, ``tb/proofs/ungate.py`` gives every gated
+register the plain clock and the enables of the gates above it, which is
+what the latch gates do when the enables settle between edges. The tile's
+miters then have one clock and start from zeros, and they are proved by
+signal correspondence, which pairs the two tiles' equal registers, followed
+by ABC's combined prover with a time-out of 3600 s (``run.sh`` gives the
+steps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit and limits
+     - Result
+     - Variants that must fail
+   * - 96, ``swap_rst_n`` stuck at 1
+     - ``nfa_swap_ctrl`` from any start. From the second cycle of a reset
+       the dispatcher sends no request or binding, and after a reset a tile
+       asks for a restore or a save only from the cycle of its first
+       binding on. Data pins are compared in the cycles that their readers
+       take them (restore pins with a restore valid, save pins with a grant,
+       SRAM addresses with their enables).
+     - proved (``m96``) in 1,547 s of the prover, 2,133 s for the whole
+       task
+     - resets of one cycle (``m96_short_reset``, refuted at solver step 9)
+       and saves before a binding (``m96_no_bind_first``, refuted at step
+       37)
+   * - 93, ``core_rst_n`` stuck at 1 in ``cls_valid & core_rst_n``
+     - ``nfa_tile`` from a start of zeros, with no other limit
+     - equivalent (``m93``) after 452 s
+     - ``cls_valid_q`` cleared on a packet's last byte (``m93_bad``): not
+       equivalent after 10 s, output asserted in frame 10
+   * - 100, ``restore_valid`` stuck at 1 in ``restore_valid & ~restore_beat``
+     - ``nfa_tile`` from a start of zeros. From the second cycle of a reset
+       no byte, restore beat or save grant arrives. Beat 1 comes exactly in
+       the cycle after beat 0, and a first byte or a save of the shadow
+       comes only after a pair of beats since the last reset.
+     - undecided (``m100``) after 3,141 s, within the time-out
+     - no limits (``m100_no_restore_first``): not equivalent after 8 s,
+       output asserted in frame 10
+
+The cover tasks (``m96_cover``, ``m93_cover``, ``m100_cover``) show that the
+limits leave the cases of interest open. For 96 they reach a save, a
+restore from the SRAMs, a restore picked by the round-robin pointer and a
+save picked from two that wait, each after a reset. For the tile they reach
+the mutant's own condition after the first reset, followed by a first byte
+and by a result.
+
+The limits come from the cluster and were read from its RTL, not proved.
+The dispatcher, the byte issue units, the swap controller and the tile
+columns take their resets from the registers ``dispatch_rst_n``,
+``issue_rst_n``, ``swap_rst_n`` and the column ``rst_n`` of ``nfa_cluster``,
+which are all loaded from ``core_rst_sync_n`` in the same cycle, and each
+unit clears the named outputs with its reset. The dispatcher sets a tile's
+restore request in the same cycle as its binding, and its save request only
+for a tile with a live flow, which a binding made. The swap controller sends
+the two restore beats in consecutive cycles and starts no save between
+them, and it holds a restore into a tile whose save still waits. The byte
+issue unit holds a packet's first byte until the restore is sent, and the
+dispatcher binds no new flow to a tile before that byte has been issued.
+
+The earlier argument for 93 was wrong. It held that ``cls_valid`` is never
+high in the first cycle of a tile's reset. ``cls_valid`` is a register of
+the byte issue unit, which its own reset clears only at the end of that
+cycle, so a byte in flight is at the tile's pins while the tile's pin reset
+is already low. The mutant then sets ``cls_valid_q`` while the tile's
+boundary reset is low, which clears every register that it feeds, except
+the offset and flow of the accept reducer's update stage, and those are
+loaded again with the next byte before they are read. The proof of 93 needs
+no limit on the inputs, so from a start of zeros the mutant cannot be told
+from the design at the tile's own pins.
+
+Mutant 100 loads the shadow state vector whenever the last restore beat
+that the tile registered was beat 0, valid or not. The limits are needed
+because of the reset. Restore beat 0 in the last cycle of a reset, beat 1
+alone in the first cycle after it and then a save of the shadow would tell
+the two apart: the mutant loads the shadow from beat 0 while the tile's
+boundary reset is still low, and the design does not. The cluster never
+sends this, because the swap controller is in reset from the second cycle
+of the tile's reset until the first cycle after it.
+
+The proof of 100 ended undecided, so the survivor stays open, and
+``run.sh`` fails on it. Signal correspondence pairs only registers that are
+equal in every reachable state, and the two tiles' shadow vectors are not.
+After a reset, and before the first pair of beats, the mutant can load its
+shadow from a stale beat, which no reader takes before the next pair
+overwrites it. Its proof needs an invariant that ties the shadow vectors to
+the pair flag of the miter. The run folds the limits into the property
+before signal correspondence, so that step cannot use them. Further
+attempts were made by hand on the same model, outside ``run.sh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Registers left of 13,991
+     - Outcome
+   * - ``run.sh`` (``m100``)
+     - 7,630 in the reduced miter that the prover wrote
+     - undecided after 3,141 s
+   * - the same steps beside the first run
+     - 7,630
+     - undecided after 2,237 s
+   * - property-directed reachability on that reduced miter
+     - 7,630
+     - stopped after about three minutes, to free its job for the next
+       attempt
+   * - limits used as constraints in signal correspondence (``scorr -c``),
+       then ``fold`` and the same prover
+     - 8,734
+     - no answer in its 3,000 s time-out
+
+The same variant without limits was also refuted beside the run, in 12 s.
+A proof of 100 would more likely close on ``nfa_tile_ctx`` alone, with the
+tile's input registers and the miter's pair flag, than on the whole tile.
 
 Time of the function steps
 --------------------------
 
-The CI steps run the same checks at ``-j $(nproc)``. At four jobs the tile
-took 6 min 7 s and the cluster 19 min 28 s at e2cd6cb (18 min 46 s at
-079559e), of which the mutants took 366 s and 1166 s. The two steps
-together take about 26 minutes at four jobs, over the 20 minutes that CI
-aims at in all. The hops case added about 2 s to the ``directed`` run
-(6.6 s in ``cluster.function``, 8.9 s in ``cluster.hops``), and the word
-probes about 0.5 s to the ``bist`` run. The twelve runs stay under the 40 s
-that ``design.json`` gives the bench.
+The CI steps run the same checks at ``-j $(nproc)``. At c179081 the checks
+were run at three jobs on a loaded machine:
+
+.. code-block:: text
+
+   nfa_cluster
+   PASS  bench        16 of 16 items passed, 166 s
+   PASS  coverage     3 of 3 items passed, 190 s
+   PASS  mutants      2 of 2 items passed, 1742 s
+   nfa_tile
+   PASS  bench        15 of 15 items passed, 128 s
+   PASS  coverage     3 of 3 items passed, 136 s
+   PASS  mutants      2 of 2 items passed, 538 s
+
+These times are not comparable with the 102 s and 1166 s of the cluster at
+e2cd6cb, which ran at four jobs on a quiet machine. The new cases add 16 us
+of simulated time to the 275 us of the twelve runs (13 us in
+``resets_ring``, 2 us in ``bist``, 1 us in ``resets_core``), about 6%. The
+mutant and coverage checks repeat the runs, so the function steps of the
+test command should grow by about as much, roughly 0.7 minutes on the 12
+minutes of the cluster's step. That is an estimate, since the test command was
+not timed again. The twelve runs took 31.4 s together in the cluster's run and
+26.5 s in the tile's, under the 40 s that ``design.json`` gives the bench.
 
 Not run
 -------
 
-The steps were not timed at 15 jobs, and ``scripts/ci_test.sh`` was not run
-as a whole. Gate-level simulation was not run. The cluster's check was not
-run again after its open item was closed. Coverage of the cluster misses
-eight branches of the configuration controller: a ring reset while a request
-is in each of its states past ``IDLE``, and a class row write to a tile
-select from 9 to 15. Mutants 13 and 18 of the cluster were set aside by the
-command's rule and replaced in the draw.
+``scripts/ci_test.sh`` was not run as a whole, and the steps were not timed
+at 15 jobs. Gate-level simulation was not run. Line 331 of the
+configuration controller stays uncovered, for the reason given above. No
+fault was tried for the ``RESPOND`` branch of line 193. Mutants 13 and 18 of
+the cluster were set aside by the command's rule and replaced in the draw.
+
+The limits of the proofs rest on the cluster's RTL as read, not on a proof
+of the cluster. The proofs use a reset of eight cycles rather than the
+specification's 34, which covers every longer reset, and the tile's proofs
+start from zeros, not from any state. No variant drops a single limit of
+100. The proofs ran on the RTL of ed3974d, which is the RTL of this commit
+as well. They read ``rtl/`` when they run, so a change of the tile or of
+the swap controller needs them run again. Mutant 100 stays open.
