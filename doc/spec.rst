@@ -723,25 +723,37 @@ insertion budget.
 
    * - Quantity
      - Plan
+     - Measured
      - Limit
    * - top tree to the tile pins, nominal at SS
      - 350 ps
+     - 423 to 435 ps
      -
    * - tile tree, nominal at SS
      - 190 ps
+     - 205 to 233 ps
      -
    * - insertion, nominal
      - 540 ps
+     - 675.2 ps
      -
    * - insertion with the 5% late derate
      - 567 ps
+     - 709.0 ps
      - 600 ps
    * - skew, nominal, over every flop and SRAM clock pin of the flat design
      - 60 ps
+     - 46.4 ps
      -
-   * - skew with OCV
+   * - skew with OCV, the common path credited
      - 100 ps
+     - 106.1 ps
      - 100 ps
+
+The measured figures come from the flat clock report of the release run
+(run record Release 1.0 sign-off run). With the tile's tree as measured, the
+plan's own sum is 583 ps nominal and 612 ps derated, so the top's tree would
+have to reach the tile pins in 338 ps to meet the limit.
 
 The skew budget has no margin left, so the 60 ps nominal figure is binding
 for the tree builder.

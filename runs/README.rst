@@ -191,3 +191,49 @@ paths, the causes and the fixes.
      - 
      - pass: every port within 3.97 ps of the routed design but the
        resets; fails on a removed and a shifted arc
+   * - ``flat-clock-and-hold.rst``
+     - both levels, first-pass layouts; 103d317 rebuilt
+     - flat clock with the common path credited; flat hold traced and fixed
+     - 
+     - 
+     - +1.07 (FF, flat reference); +7.62 (FF, the top's reference)
+     - 
+     - 
+     - skew 93.3 ps credited against 123.8 ps without
+   * - ``cluster-repeaters.rst``
+     - top, 0dd7a8a
+     - detailed route
+     - +67.0 (global route)
+     - 0
+     - +10.8 (global route)
+     - 
+     - 
+     - 41,872 repair buffers before, 18,147 after
+   * - ``clock-closure.rst``, attempts on insertion
+     - both levels, 5f8304d and trial builds
+     - tile tree step; top to GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - best 609.2 ps insertion at 103.5 ps skew; kept 634.8 ps, 92.3 ps
+   * - ``clock-closure.rst``, skew after the repeater change
+     - top, 103d317 to e07d065
+     - GDS
+     - +56.5 (flat)
+     - 0
+     - +7.62 (flat, FF)
+     - 
+     - 0 (router)
+     - skew 117.8 ps before, 104.6 ps with the tile clock pin buffers
+   * - ``release-1.0-signoff.rst``
+     - both levels, e07d065, clean checkout
+     - ``make signoff``: GDS, sign-off of both levels, own scripts, hand-off
+     - +70.5 (tile), +75.8 (top), +69.3 (flat)
+     - 0
+     - +7.9 (tile), +6.9 (top), +6.93 (flat)
+     - 
+     - 0
+     - tile 24,308 cells; top 42,895 cells, 5,913 um2, 58.1%; tile PASS,
+       top FAIL on clock slew, flat clock fails
