@@ -9,9 +9,9 @@ format are given in the Lashings-NFA interface specification, and the
 behaviour in the Lashings-NFA specification. These notes give what the chip
 around the cluster must provide and how software uses it.
 
-The design is not signed off yet. Figures marked with a run come from the
-run record of that title, on the layouts named there. The final
-``make signoff`` run replaces them.
+The design is not signed off. Figures marked with a run come from the run
+record of that title. The release run (run record Release 1.0 sign-off run)
+built the layouts that these notes describe, from commit e07d065.
 
 Physical interface
 ------------------
@@ -83,31 +83,27 @@ derate of their common path credited.
    :header-rows: 1
 
    * - Figure
-     - First pass, sign-off extraction (run record Flat clock skew and the
-       flat hold gap)
-     - Tile pin buffers, flow extraction (run record Clock insertion across
-       the hierarchy)
+     - Release run
      - Limit
    * - insertion, nominal
-     - 573.5 to 615.3 ps (mean 595.5)
-     - top flops 630.4 to 672.2 ps, tile pins 419.9 to 432.3 ps
+     - 628.8 to 675.2 ps (mean 649.3); top flops 635.2 to 675.2 ps, SRAMs
+       644.7 to 660.8 ps, tile pins 423.0 to 434.7 ps
      -
    * - insertion, with 5% derates
-     - early 522.3 ps, late 646.1 ps
-     - late 705.8 ps
+     - early 572.6 ps, late 709.0 ps
      - 600 ps
    * - skew, nominal spread
-     - 41.8 ps
-     - 45.6 ps
+     - 46.4 ps
      -
    * - skew, with 5% derates
-     - 93.3 ps (123.8 ps without the credit)
-     - 104.6 ps
+     - 106.1 ps with the common path credited (136.4 ps without)
      - 100 ps
 
-The insertion misses the specification's limit, and the skew misses it in
-the newer build. Both stay open until the final run. The cluster's timing
-views fold this insertion into their arcs.
+These come from the flat clock report of the release run on the sign-off
+parasitics of both levels (run record Release 1.0 sign-off run). The
+insertion and the skew miss the specification's limits, and both stand
+among the open items. The cluster's timing views fold this insertion into
+their arcs.
 
 Each tile's tree adds this much from its clock pin to its flops, timed on
 the tile alone with an ideal edge at the pin (run record Hand-off views and
@@ -361,11 +357,13 @@ Power and IR drop
 -----------------
 
 The figures come from the testbench's idle, two-tile and full-load runs on
-the first-pass layouts of both levels, at commit 3fbfd7e (run record Power
-and static IR drop). Full load is 64-byte packets from 64 flows on all
-eight tiles, with every packet swapping its context. The SRAM models carry
-no power, so every figure that holds the SRAMs is an estimate, and the
-activity leaves out glitches.
+the release run's layouts of both levels (run record Release 1.0 sign-off
+run, ``make power-report`` and ``make ir-report``), each taken over a
+steady window of 2,000 or 4,000 cycles that moves by under 0.1% when
+halved. Full load is 64-byte packets from 64 flows on all eight tiles, with
+every packet swapping its context, and the class SRAMs read in every cycle
+of its window. The SRAM models carry no power, so every figure that holds
+the SRAMs is an estimate, and the activity leaves out glitches.
 
 Standard-cell power in mW. A tile row is one copy (``u_tile0``, busy in the
 two-tile run).
@@ -383,51 +381,51 @@ two-tile run).
    * - idle
      - SS
      - top cells / each tile / whole
-     - 1.128 / 0.025 / 1.329
-     - 0.800 / 0.012 / 0.899
-     - 0.629 / 0.097 / 1.406
-     - 2.556 / 0.135 / 3.634
+     - 1.063 / 0.025 / 1.264
+     - 0.777 / 0.012 / 0.876
+     - 0.246 / 0.097 / 1.024
+     - 2.086 / 0.135 / 3.164
    * - idle
      - TT
      - top cells / each tile / whole
-     - 1.392 / 0.031 / 1.640
-     - 1.009 / 0.016 / 1.135
-     - 0.055 / 0.008 / 0.119
-     - 2.456 / 0.055 / 2.894
+     - 1.311 / 0.031 / 1.560
+     - 0.980 / 0.016 / 1.105
+     - 0.022 / 0.008 / 0.085
+     - 2.312 / 0.055 / 2.750
    * - two tiles
      - SS
      - top cells / busy tile / whole
-     - 1.834 / 1.403 / 4.797
-     - 1.473 / 1.154 / 3.863
-     - 0.612 / 0.092 / 1.379
-     - 3.919 / 2.649 / 10.039
+     - 1.557 / 1.404 / 4.521
+     - 1.211 / 1.154 / 3.602
+     - 0.267 / 0.092 / 1.034
+     - 3.036 / 2.650 / 9.157
    * - two tiles
      - TT
      - top cells / busy tile / whole
-     - 2.274 / 1.755 / 5.977
-     - 1.856 / 1.461 / 4.884
-     - 0.054 / 0.007 / 0.117
-     - 4.184 / 3.224 / 10.977
+     - 1.926 / 1.755 / 5.629
+     - 1.529 / 1.461 / 4.557
+     - 0.024 / 0.007 / 0.086
+     - 3.478 / 3.224 / 10.272
    * - full load
      - SS
      - top cells / each tile / whole
-     - 5.055 / 1.543 / 17.383
-     - 6.803 / 1.228 / 16.606
-     - 0.535 / 0.092 / 1.267
-     - 12.393 / 2.862 / 35.255
+     - 3.236 / 1.544 / 15.570
+     - 5.378 / 1.233 / 15.212
+     - 0.240 / 0.092 / 0.972
+     - 8.854 / 2.868 / 31.753
    * - full load
      - TT
      - top cells / each tile / whole
-     - 6.305 / 1.931 / 21.733
-     - 8.505 / 1.557 / 20.927
-     - 0.049 / 0.007 / 0.108
-     - 14.858 / 3.495 / 42.769
+     - 3.996 / 1.931 / 19.429
+     - 6.724 / 1.563 / 19.186
+     - 0.022 / 0.007 / 0.081
+     - 10.742 / 3.501 / 38.696
 
 In the two-tile run the six idle tiles draw what a tile draws when idle.
 The SRAMs add, as estimates at every corner, nothing when idle, 8.000 mW
 with two tiles busy and 33.505 mW at full load (32 mW of class macros and
 1.505 mW of context macros). Full load with every SRAM at its full figure
-is 73.3 mW at SS, 80.8 mW at TT and 92.7 mW at FF (estimate).
+is 69.8 mW at SS, 76.7 mW at TT and 87.5 mW at FF (estimate).
 
 .. list-table::
    :header-rows: 1
@@ -438,16 +436,16 @@ is 73.3 mW at SS, 80.8 mW at TT and 92.7 mW at FF (estimate).
      - TT
    * - idle
      - 15%
-     - 10.3%
-     - 6.8%
+     - 10.0%
+     - 7.1%
    * - two of eight tiles busy
      - 40%
-     - 28.5%
-     - 25.7%
+     - 28.8%
+     - 26.5%
 
 The static drop is taken at FF, where full load is highest, at 1.25 times
-full load: 115.9 mW at the top (estimate, each SRAM at its full figure) and
-5.60 mW in the busiest tile. The top is fed at the bump points above, the
+full load: 109.4 mW at the top (estimate, each SRAM at its full figure) and
+5.61 mW in the busiest tile. The top is fed at the bump points above, the
 tile over its M6 supply pins. The 3% limit is shared between the levels, as
 2.25% for the top and 0.75% for the tile at this load.
 
@@ -460,14 +458,14 @@ tile over its M6 supply pins. The 3% limit is shared between the levels, as
      - Both
      - Limit
    * - VDD
-     - 13.10 mV, 1.70%
+     - 14.70 mV, 1.91%
      - 2.44 mV, 0.32%
-     - 15.54 mV, 2.02%
+     - 17.14 mV, 2.23%
      - 3%
    * - VSS
-     - 12.70 mV, 1.65%
+     - 11.60 mV, 1.51%
      - 2.52 mV, 0.33%
-     - 15.22 mV, 1.98%
+     - 14.12 mV, 1.83%
      - 3%
 
 Hand-off views
