@@ -2,8 +2,8 @@
 # nearest the root took their clock 13 to 19 ps before the others, which put
 # their first flops 16 ps ahead of the top's and added as much to the flat
 # skew, while global-route estimates ranked the tiles otherwise. Each early
-# tile gets a buffer at its clock pin, sized on the extracted wires, since a
-# buffer there leaves the leaf's route as it was.
+# tile gets a buffer at its clock pin, sized on the extracted wires. The
+# leaf net is routed again, but its end moves by a micron or so.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_middle [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
@@ -22,9 +22,49 @@ foreach inst [get_cells -filter "ref_name == $::env(FLOORPLAN_TILE)"] {
   set target [expr {max($target, [get_property $pin arrival_max_rise])}]
 }
 
+# registers far from their leaf buffer
+# Repair after the tree moved a few registers some 40 um from the rest of
+# their leaf, and the edge at the end of that wire broke the clock slew
+# limit. Those registers get a copy of the leaf buffer beside them, fed from
+# the leaf's input, so their clock arrives with the leaf's other registers.
+set far_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(CLOCK_LEAF_SLEW_PS)} {
+    dict lappend far_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+
 global_route -start_incremental
 set nets {}
 set added {}
+set copy 0
+dict for {leaf_net pins} $far_pins {
+  set driver [get_pins -of_objects [get_nets $leaf_net] -filter "direction == output"]
+  set leaf [get_cells -of_objects $driver]
+  set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+  if {[llength $leaf_input] != 1} {
+    utl::error FLW 974 "[get_full_name $leaf] drives far registers on $leaf_net but is no buffer"
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [lindex [split [get_full_name $pin] /] end]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+  }
+  set before [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  set name clock_far_[incr copy]
+  set buffer [insert_buffer -buffer_cell [get_property $leaf ref_name] -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  set input_net [$block findNet [get_full_name [get_nets -of_objects $leaf_input]]]
+  set buffer_input [[$block findInst [get_full_name $buffer]] findITerm [lindex [split [get_full_name $leaf_input] /] end]]
+  $buffer_input disconnect
+  $buffer_input connect $input_net
+  lappend added [$block findInst [get_full_name $buffer]]
+  lappend nets $leaf_net [$input_net getName] [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  utl::info FLW 975 [format "%d registers of %s with up to %.1f ps of clock slew moved to a copy of %s at (%.1f, %.1f)" \
+    [llength $pins] $leaf_net $before [get_full_name $leaf] $x $y]
+}
 foreach pin $tile_pins {
   set name [get_full_name $pin]
   set before [get_property $pin arrival_max_rise]
@@ -57,6 +97,11 @@ foreach pin $tile_pins {
 }
 
 # legalize the new buffers alone, then route their nets again
+if {[llength $added] == 0} {
+  global_route -end_incremental
+  utl::info FLW 973 "no far registers and no early tile, routing left as it was"
+  return
+}
 set locked {}
 foreach instance [$block getInsts] {
   if {[lsearch -exact $added $instance] < 0 && [$instance getPlacementStatus] eq "PLACED"} {
@@ -68,12 +113,28 @@ detailed_placement
 foreach instance $locked {
   $instance setPlacementStatus PLACED
 }
-foreach name $nets {
+foreach name [lsort -unique $nets] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental
-utl::info FLW 973 "[llength $added] tile clock pins buffered, [llength $nets] nets routed again"
+utl::info FLW 973 "[llength $added] clock buffers added, [llength [lsort -unique $nets]] nets routed again"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock_balance.rpt -verbose 0
+
+# the same measures on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_clock_balance_after.spef
+read_spef $::env(RESULTS_DIR)/5_2_clock_balance_after.spef
+set arrivals [lmap pin $tile_pins {get_property $pin arrival_max_rise}]
+set slowest [lindex [lsort -real -decreasing -index 1 [lmap pin [all_registers -clock_pins] \
+  {list [get_full_name $pin] [get_property $pin slew_max]}]] 0]
+utl::info FLW 976 [format "tile clock pins at %.1f to %.1f ps, largest register clock slew %.1f ps at %s" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [lindex $slowest 1] [lindex $slowest 0]]
+if {[lindex $slowest 1] > $::env(CLOCK_LEAF_SLEW_PS)} {
+  utl::error FLW 977 "clock slew still over $::env(CLOCK_LEAF_SLEW_PS) ps after the clock balance"
+}
+if {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] > 2 * $::env(CLOCK_BALANCE_MIN_PS)} {
+  utl::error FLW 978 "tile clock pins still spread over [expr {2 * $::env(CLOCK_BALANCE_MIN_PS)}] ps after the clock balance"
+}

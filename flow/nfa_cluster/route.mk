@@ -42,4 +42,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 export CLOCK_BALANCE_MIN_PS = 10
+# The router's session times the slow corner, where 60 ps of clock slew
+# came to about 52 ps at the typical corner that the limit of 60 ps names.
+export CLOCK_LEAF_SLEW_PS = 60
 export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
