@@ -222,9 +222,11 @@ OpenROAD.
        the pins again after the reroute, so an overshoot would be seen only
        at sign-off.
      - moderate
-     - None in this release. On the full design the delay added after the
-       reroute matched the sized one within 2 ps. A measurement after the
-       reroute that fails the stage is listed as open.
+     - The stage now extracts the wires again after the reroute, reports
+       the tile pins' arrivals and the largest register clock slew, and
+       fails when the pins spread over 20 ps or the slew exceeds its bound.
+       On the full design the delay added after the reroute had matched the
+       sized one within 2 ps.
      - ``make flat-clock`` (tile pin arrivals)
    * - C4
      - The pins are balanced to the latest tile, not to the top's registers,
@@ -255,8 +257,11 @@ OpenROAD.
        again, and its second detailed route leaves out the flow's router
        options.
      - minor
-     - None in this release; listed as open.
-     -
+     - With nothing to edit, the stage now leaves the routing as it was.
+       The flow's own detailed route passes no options beyond its reports
+       and verbosity in this configuration, so the second route differs
+       from it only there.
+     - not exercised, since every build so far had pins to buffer
    * - C8
      - The section says more than 10 ps while the script buffers at 10 ps
        exactly, and the tool may add a number to the given cell names.

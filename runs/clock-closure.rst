@@ -231,10 +231,87 @@ buffers cannot lower that, and the four later tiles' first flops now set
 the earliest arrival. The skew therefore stays open in
 ``signoff/pending`` with its figure from the last sign-off run.
 
+Clock slew at the far registers
+-------------------------------
+
+The release run's top failed its clock check at TT on two pins, with
+61.39 ps of slew against 60 ps at ``u_swap_ctrl.rest_waiting[1]`` and
+``u_swap_ctrl.save_start[2]``. Both hang on the gated leaf
+``clknet_leaf_2__11737_``, whose BUFx12 sits at (311, 148) among 21
+registers, while repair after the tree had left these two at (270, 150),
+41 um away. The edge at the end of that wire read 69.7 ps at SS on the
+flow's extracted wires (59.8 ps at TT), and the two registers were also the
+top's latest sinks.
+
+.. code-block:: text
+
+   NET clknet_leaf_2__11737_   Wire capacitance: 23.34   Number of loads: 23
+   clkbuf_leaf_2__11737_/Y output (BUFx12_ASAP7_75t_L) (311, 148)
+   u_swap_ctrl.rest_waiting[1]$_DFF_P_/CLK input (SDFHx4_ASAP7_75t_L) (270, 150)
+   u_swap_ctrl.save_start[2]$_DFF_P_/CLK input (SDFHx1_ASAP7_75t_R) (270, 149)
+
+The clock balance stage after detailed routing now looks at every register
+clock pin on the extracted wires. Where the slew at SS exceeds 60 ps, which
+came to about 52 ps at TT here, the far registers of that leaf get a copy of
+the leaf buffer placed at their centre and fed from the leaf's input, so that
+neither an extra stage nor the long wire stays in their clock path. The new
+buffer is legalized alone and its three nets are routed again with the tile
+pin buffers. The stage then extracts the wires once more, reports the tile
+pins and the largest register clock slew, and fails if the slew is still over
+60 ps at SS or the tile pins spread over 20 ps. This also answers cases C3 and
+C7 of the design review's section on the tile pin buffers.
+
+The paths through the two registers had room for the earlier clock: setup
+into them kept 297 ps at SS and hold out of them 58.8 ps at FF before the
+change. Taking the long wire off the leaf made its 21 other registers a few
+ps earlier, and the top's worst setup path, which now ends at one of them
+(``u_swap_ctrl.ctx_rest_flow[7]``), lost 11 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Clock slew at TT
+     - Flat insertion
+     - Flat skew, credited
+     - Top setup at SS
+     - Top hold at FF
+   * - release run (e07d065)
+     - 61.39 ps, 2 pins over
+     - 709.0 ps
+     - 106.1 ps
+     - +75.8 ps
+     - +6.94 ps
+   * - far registers on a copy of their leaf (c91406d)
+     - 41.99 ps
+     - 707.9 ps
+     - 99.3 ps
+     - +64.6 ps
+     - +6.94 ps
+
+The second row comes from a trial build of c91406d, timed by the sign-off
+command's ``slack`` and ``clocks`` checks alone at both levels and by
+``make flat-clock`` on their parasitics. The stage's own lines from that
+build:
+
+.. code-block:: text
+
+   [INFO FLW-0975] 2 registers of clknet_leaf_2__11737_ with up to 69.7 ps of clock slew moved to a copy of clkbuf_leaf_2__11737_ at (270.1, 149.6)
+   [INFO FLW-0973] 5 clock buffers added, 11 nets routed again
+   [INFO FLW-0976] tile clock pins at 438.4 to 452.0 ps, largest register clock slew 53.3 ps at u_ctx_store.save_beat[238]$_DFF_P_/CLK
+
+The flat skew's worst pair is now ``u_swap_ctrl.op_flow[2]`` late at
+702.2 ps against a flop of ``u_tile1`` early at 572.6 ps, with 30.3 ps of
+derate credited on the trunk, so the limit of 100 ps is met with 0.7 ps to
+spare. The insertion is set by the SRAM test register
+``u_ctx_store.u_ctx_mem1.test_addr[1]`` at 707.9 ps and stays open.
+
 What was kept
 -------------
 
-The tile's timing views are now written without the SDC's derates, which
+The copies of a leaf buffer beside its far registers are kept, with the
+measurement after the reroute. The tile's timing views are now written
+without the SDC's derates, which
 the top's SDC applies to the model's arcs once more. With the first-pass
 trunk, that build read 634.8 ps of insertion and 92.3 ps of credited skew
 (40.9 ps nominal spread). The trunk and the tree stay as built. The
