@@ -269,3 +269,113 @@ OpenROAD.
      - Wording corrected to 10 ps or more.
      -
 
+
+Leaf buffer copies at far registers
+-----------------------------------
+
+The copies of a leaf buffer that the clock balance stage places beside far
+registers were read in the same way, by a reader who had no part in them,
+with the requirements, the clocking section, the stage's script and settings,
+and the run record's section on the slew miss. The reader timed one small
+netlist in OpenROAD and checked the rest against the commands' sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The stage turns the timer's names into database objects by name.
+       OpenROAD stores an escaped name with brackets differently and finds
+       no instance or net, so the stage stops there after it has already
+       cut a pin from its net.
+     - serious
+     - None in this release. The team's layout tool stores the names as
+       the timer gives them, and the stage ran on the full design. Taking
+       the database objects from the timer's own handles is listed as open.
+     - the stage's log of the release run (FLW-0975)
+   * - F2
+     - The copy's input joins the leaf's input net, so a long wire could
+       move onto that branch, which the stage does not measure.
+     - moderate
+     - No change. On the full design the branch buffer stands 6 um from
+       the two registers, its five loads see at most 45.4 ps of slew at SS,
+       and the copy's input 29.7 ps.
+     - sign-off's ``electrical`` check; the run record
+   * - F3
+     - The moved registers take their clock earlier and the leaf's other
+       registers a few ps earlier too, and no hold repair follows.
+     - moderate
+     - No change. The moved registers' clock moved from the leaf's 678 ps to
+       657 ps at SS, hold out of them had 58.8 ps at FF, and the top's hold
+       stayed at +6.94 ps.
+     - sign-off's ``slack`` check at FF; ``make flat-timing``
+   * - F4
+     - Far registers on two sides of a leaf get one copy at their centre,
+       near the leaf, and nothing improves.
+     - moderate
+     - None. The stage fails after the reroute (FLW-0977).
+     - the stage's check
+   * - F5
+     - When every load of a leaf is far, the old leaf buffer is left with no
+       load.
+     - moderate
+     - None in this release; not seen on the full design.
+     - not covered
+   * - F6
+     - A leaf driven by a clock gate or an inverter, or a register fed from
+       a port, stops the stage with an error rather than a repair.
+     - moderate
+     - No change: the stage fails on such a leaf instead of leaving the
+       slew.
+     - the stage's error (FLW-0974 or the buffer command's)
+   * - F7
+     - The stage's own reroute writes a DRC report that nothing reads, and
+       no antenna repair follows it.
+     - moderate
+     - No change in the stage. Sign-off checks routing and DRC of the
+       final layout.
+     - sign-off's ``routing`` and ``drc`` checks
+   * - F8
+     - SRAM and tile clock pins count as register clock pins, while the
+       text speaks of registers only.
+     - minor
+     - Wording corrected in the clocking section.
+     -
+   * - F9
+     - The tiles' target is read before the copies are placed.
+     - minor
+     - No change. A copy sits on a leaf of the top's registers, not on a
+       tile pin's path.
+     - FLW-0976 after the reroute
+   * - F10
+     - The copy takes the leaf's own cell, a BUFx12 for two registers.
+     - minor
+     - No change in this release.
+     -
+   * - F11
+     - The buffer command appends an index to the given name
+       (``clock_far_130076``), and the log gives the requested location,
+       not the legal one.
+     - minor
+     - The record gives the name and the legal location.
+     -
+   * - F12
+     - The threshold of 60 ps at SS stands for the TT limit through one
+       pin's ratio, and the 20 ps spread bound is twice the buffering
+       threshold.
+     - minor
+     - No change. The ratio of TT to SS slew on the five slowest pins was
+       0.79 to 0.86, so 60 ps at SS keeps 52 ps or less at TT.
+     - sign-off's ``clocks`` check at TT
+   * - F13
+     - The script's comment said that the far registers take their clock
+       with the leaf's other registers, and the record that no long wire
+       stays in their path in every case.
+     - minor
+     - Wording corrected.
+     -

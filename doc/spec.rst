@@ -707,10 +707,10 @@ pin, which adds about 20 ps at SS. The leaf net and the new net are routed
 again (run record Clock insertion across the hierarchy).
 
 Repair after the tree can leave a register far from its leaf buffer, where
-the edge at the end of the wire is slow. In the same stage, every register
-whose clock slew at SS exceeds 60 ps, about 52 ps at TT where the limit of
-60 ps applies, moves to a copy of its leaf buffer placed beside it and fed
-from the leaf's input. The stage then extracts the wires again and fails if
+the edge at the end of the wire is slow. In the same stage, every clock
+pin of a register, an SRAM or a tile whose slew at SS exceeds 60 ps, about
+52 ps at TT where the limit of 60 ps applies, moves to a copy of its leaf
+buffer placed at the centre of such pins and fed from the leaf's input. The stage then extracts the wires again and fails if
 a register's clock slew is still over 60 ps at SS or the tile pins spread
 over 20 ps.
 

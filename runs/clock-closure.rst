@@ -253,9 +253,13 @@ top's latest sinks.
 The clock balance stage after detailed routing now looks at every register
 clock pin on the extracted wires. Where the slew at SS exceeds 60 ps, which
 came to about 52 ps at TT here, the far registers of that leaf get a copy of
-the leaf buffer placed at their centre and fed from the leaf's input, so that
-neither an extra stage nor the long wire stays in their clock path. The new
-buffer is legalized alone and its three nets are routed again with the tile
+the leaf buffer placed at their centre and fed from the leaf's input. Here
+the leaf's input comes from the branch buffer ``clkbuf_0__11737_`` at
+(270, 144), 6 um from the two registers, so no long wire stays in their
+clock path. The copy (``clock_far_130076``, a BUFx12 legalized at (266.7,
+151.7)) sees 29.7 ps of slew at its input, and the two registers now take
+their clock at 657 ps at SS against 678 ps for the leaf's other registers
+(flow extraction, with derates). The new buffer is legalized alone and its three nets are routed again with the tile
 pin buffers. The stage then extracts the wires once more, reports the tile
 pins and the largest register clock slew, and fails if the slew is still over
 60 ps at SS or the tile pins spread over 20 ps. This also answers cases C3 and
