@@ -26,7 +26,7 @@ foreach inst [get_cells -filter "ref_name == $::env(FLOORPLAN_TILE)"] {
 # Repair after the tree moved a few registers some 40 um from the rest of
 # their leaf, and the edge at the end of that wire broke the clock slew
 # limit. Those registers get a copy of the leaf buffer beside them, fed from
-# the leaf's input, so their clock arrives with the leaf's other registers.
+# the leaf's input, which takes the long wire out of their clock path.
 set far_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $::env(CLOCK_LEAF_SLEW_PS)} {
