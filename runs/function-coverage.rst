@@ -379,6 +379,120 @@ The same variant without limits was also refuted beside the run, in 12 s.
 A proof of 100 would more likely close on ``nfa_tile_ctx`` alone, with the
 tile's input registers and the miter's pair flag, than on the whole tile.
 
+Cluster survivor 13
+-------------------
+
+The cluster's mutant check in the Release 1.0 sign-off run listed mutant 13
+as a survivor, where every earlier draw had set it aside. The draw, the RTL
+and the bench were the same in all of these runs. The check was run again
+alone, at two jobs and with its own output folder outside ``build/``, on the
+RTL and bench of commit 79042a7:
+
+.. code-block:: text
+
+   signoff run signoff/nfa_cluster.toml --only mutants -j 2 --out <folder>
+
+   PASS  mutants      2 of 2 items passed, 2370 s
+           note: all: set aside by rule, without proof, and redrawn: 13, 18. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 96 (control): rtl/nfa_cluster.sv:52: swap_rst_n stuck at 1
+
+   13,all,set aside,,"rtl/nfa_tile.sv:76: u_tile3.core_rst_n stuck at 1 in 'if (!core_rst_n) begin', in the logic of u_tile3.cls_first_q"
+
+Mutant 13 passed all twelve bench runs, the last of them ``directed``. For a
+survivor of the bench, the check builds a model that follows the mutant's
+difference through the design and asks a model checker whether it can reach
+an output. It asks twice, first with scan held off and the SRAM macros taken
+as kit RAMs, then without these assumptions. Each attempt is limited to 66 s
+of CPU time on this design, and two attempts without an answer leave the
+mutant a survivor. A second run of the same command was stopped after
+mutant 20, once the proofs of 13 had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, machine load
+     - Scan held off
+     - Without assumptions
+     - Verdict
+   * - first run, 3 to 5 on 15 cores
+     - dies, 17.1 s in the prover
+     - no answer in either attempt
+     - set aside
+   * - second run, about 9
+     - dies, 23.2 s in the prover
+     - no answer in either attempt
+     - set aside
+   * - the first question's model alone, about 9
+     - dies, 26.4 s in the prover, 50.4 s of CPU time for the whole command
+     -
+     -
+   * - two copies of it side by side, about 9
+     - dies, 48.1 s and 49.7 s of CPU time
+     -
+     -
+
+The limit counts CPU time, so the number of jobs does not decide the verdict
+by itself. It acts through the load, which stretches the CPU time of each
+proof, and at a load of about 9 the proof already used three quarters of its
+limit. The release run's sign-off of the cluster ran all of its checks at
+six jobs, and its proof logs were overwritten by a later build, so its time
+is not known. A proof that took about 30% more CPU time than
+here would have left 13 a survivor, which is the likely cause.
+
+The mutant changes no output while ``scan_en`` is 0. It removes the reset
+arm of ``cls_first_q`` in ``nfa_tile``. The class bundle's gate is enabled by
+``cls_valid | ~core_rst_n``, so in every cycle of a reset at the tile's pins
+the register takes the ``cls_first`` pin in place of 0. The byte issue unit
+is reset in the same cycle as the tile, so a first byte in flight can hold
+``cls_first`` high at the first edge of the reset, and the mutant's
+``cls_first_q`` is then 1 for one cycle. The same edge clears
+``cls_valid_q``, and the edge that next takes a byte loads ``cls_first_q`` in
+both designs alike. The two designs can differ only while ``cls_valid_q`` is
+0, and only the context unit reads the flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader of the first flag
+     - Why it takes nothing from the mutant
+   * - the exchange of live and shadow context
+     - ANDed with ``cls_valid_q``
+   * - live offset and flow tag
+     - gate opens on a byte or the tile's reset, which takes the reset arm
+   * - accept reducer's update stage
+     - gate opens on a byte only
+   * - anchor term of the state update
+     - the state gate opens on a byte or the reset, when the class row is 0
+   * - counters, through the next state
+     - gate opens on a byte or the reset, which takes the reset arm
+   * - save beats
+     - made from the live and shadow words, not from the flag
+
+With ``scan_en`` at 1 every gate is open, and a stale first flag after a
+reset would select the shadow offset, flow and anchor term in cycles without
+a byte. That is the only way for the difference to reach a port. The
+specification gives ``scan_en`` to scan shift, where the netlist's flops
+shift instead, and the sign-off configuration holds it at 0 outside scan. No
+bench run can test this case, because ``scan_en`` at 1 in gate-level
+simulation shifts the chains. No test was added, and the survivor comes from
+the proof's time limit on a loaded machine, not from a gap in the bench.
+
+The twelve bench runs took 39.7 s together in a bench check at one job at
+commit 9e4424f, whose RTL and bench are those of 79042a7, at a load of about
+9, against 31.4 s at c179081. That is just under the 40 s that
+``design.json`` gives the bench.
+
+.. code-block:: text
+
+   signoff run signoff/nfa_cluster.toml --only design,bench -j 1 --out <folder>
+
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  bench        16 of 16 items passed, 162 s
+
+The question without assumptions was never answered, so 13 stays set aside
+and is not proved equal. The release run's proof times are inferred, not
+read. Gate-level simulation was not run.
+
 Time of the function steps
 --------------------------
 
