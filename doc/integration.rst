@@ -9,9 +9,11 @@ format are given in the Lashings-NFA interface specification, and the
 behaviour in the Lashings-NFA specification. These notes give what the chip
 around the cluster must provide and how software uses it.
 
-The design is not signed off. Figures marked with a run come from the run
-record of that title. The release run (run record Release 1.0 sign-off run)
-built the layouts that these notes describe, from commit e07d065.
+Both levels pass the sign-off command, and the design misses one target of
+the specification, the clock insertion across the hierarchy. Figures marked
+with a run come from the run record of that title. The release run (run
+record Release 1.1 sign-off run) built the layouts that these notes
+describe, from commit 63fb9ef.
 
 Physical interface
 ------------------
@@ -86,24 +88,24 @@ derate of their common path credited.
      - Release run
      - Limit
    * - insertion, nominal
-     - 628.8 to 675.2 ps (mean 649.3); top flops 635.2 to 675.2 ps, SRAMs
+     - 628.8 to 674.2 ps (mean 649.3); top flops 635.2 to 674.2 ps, SRAMs
        644.7 to 660.8 ps, tile pins 423.0 to 434.7 ps
      -
    * - insertion, with 5% derates
-     - early 572.6 ps, late 709.0 ps
+     - early 572.6 ps, late 707.9 ps
      - 600 ps
    * - skew, nominal spread
-     - 46.4 ps
+     - 45.4 ps
      -
    * - skew, with 5% derates
-     - 106.1 ps with the common path credited (136.4 ps without)
+     - 99.3 ps with the common path credited (135.3 ps without)
      - 100 ps
 
 These come from the flat clock report of the release run on the sign-off
-parasitics of both levels (run record Release 1.0 sign-off run). The
-insertion and the skew miss the specification's limits, and both stand
-among the open items. The cluster's timing views fold this insertion into
-their arcs.
+parasitics of both levels (run record Release 1.1 sign-off run). The
+insertion misses the specification's limit and stands among the open
+items. The skew meets its limit with 0.7 ps to spare. The cluster's timing
+views fold this insertion into their arcs.
 
 Each tile's tree adds this much from its clock pin to its flops, timed on
 the tile alone with an ideal edge at the pin (run record Hand-off views and
@@ -357,7 +359,7 @@ Power and IR drop
 -----------------
 
 The figures come from the testbench's idle, two-tile and full-load runs on
-the release run's layouts of both levels (run record Release 1.0 sign-off
+the release run's layouts of both levels (run record Release 1.1 sign-off
 run, ``make power-report`` and ``make ir-report``), each taken over a
 steady window of 2,000 or 4,000 cycles that moves by under 0.1% when
 halved. Full load is 64-byte packets from 64 flows on all eight tiles, with
@@ -458,14 +460,14 @@ tile over its M6 supply pins. The 3% limit is shared between the levels, as
      - Both
      - Limit
    * - VDD
-     - 14.70 mV, 1.91%
+     - 15.30 mV, 1.99%
      - 2.44 mV, 0.32%
-     - 17.14 mV, 2.23%
+     - 17.74 mV, 2.30%
      - 3%
    * - VSS
-     - 11.60 mV, 1.51%
+     - 11.70 mV, 1.52%
      - 2.52 mV, 0.33%
-     - 14.12 mV, 1.83%
+     - 14.22 mV, 1.85%
      - 3%
 
 Hand-off views
@@ -500,8 +502,8 @@ The cluster's models are written with the 5% derates of its SDC and are
 timed at the chip with the chip's own derates, like any cell. The timer
 derates a model's delay arcs but not its setup and hold checks, so only
 this way do both agree with the routed design. ``make hand-off-readback``
-times the models against the sign-off netlist and SPEF in both modes. On
-an intermediate build every port agreed within 3.97 ps, except the two
+times the models against the sign-off netlist and SPEF in both modes. In
+the release run every port agreed within 3.98 ps, except the two
 resets, whose bound to their synchronizers ignores the clock latency and
 which the model therefore reads 113 to 149 ps higher (run record Hand-off
 views and their readback). The reset paths are covered by the cluster's

@@ -743,23 +743,23 @@ insertion budget.
      -
    * - insertion, nominal
      - 540 ps
-     - 675.2 ps
+     - 674.2 ps
      -
    * - insertion with the 5% late derate
      - 567 ps
-     - 709.0 ps
+     - 707.9 ps
      - 600 ps
    * - skew, nominal, over every flop and SRAM clock pin of the flat design
      - 60 ps
-     - 46.4 ps
+     - 45.4 ps
      -
    * - skew with OCV, the common path credited
      - 100 ps
-     - 106.1 ps
+     - 99.3 ps
      - 100 ps
 
 The measured figures come from the flat clock report of the release run
-(run record Release 1.0 sign-off run). With the tile's tree as measured, the
+(run record Release 1.1 sign-off run). With the tile's tree as measured, the
 plan's own sum is 583 ps nominal and 612 ps derated, so the top's tree would
 have to reach the tile pins in 338 ps to meet the limit.
 

@@ -237,3 +237,13 @@ paths, the causes and the fixes.
      - 0
      - tile 24,308 cells; top 42,895 cells, 5,913 um2, 58.1%; tile PASS,
        top FAIL on clock slew, flat clock fails
+   * - ``release-1.1-signoff.rst``
+     - both levels, 63fb9ef, clean checkout
+     - ``make signoff``: GDS, sign-off of both levels, own scripts, hand-off
+     - +70.5 (tile), +64.6 (top), +64.4 (flat)
+     - 0
+     - +7.9 (tile), +6.9 (top), +6.93 (flat)
+     - 
+     - 0
+     - tile 24,308 cells; top 42,896 cells, 5,913 um2, 58.1%; both levels
+       PASS, flat clock fails on insertion (707.9 ps), skew 99.3 ps
