@@ -34,21 +34,27 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# objects pass from the timer to the database by handle, because the two
+# spell escaped names differently
 global_route -start_incremental
 set nets {}
 set added {}
 set copy 0
 dict for {leaf_net pins} $far_pins {
-  set driver [get_pins -of_objects [get_nets $leaf_net] -filter "direction == output"]
+  set leaf_net_object [get_nets -of_objects [lindex $pins 0]]
+  set driver [get_pins -of_objects $leaf_net_object -filter "direction == output"]
   set leaf [get_cells -of_objects $driver]
   set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
   if {[llength $leaf_input] != 1} {
     utl::error FLW 974 "[get_full_name $leaf] drives far registers on $leaf_net but is no buffer"
   }
+  if {[llength [get_pins -of_objects $leaf_net_object -filter "direction == input"]] == [llength $pins]} {
+    utl::error FLW 979 "every load of $leaf_net is far from its leaf buffer"
+  }
   set x 0.0
   set y 0.0
   foreach pin $pins {
-    set box [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [lindex [split [get_full_name $pin] /] end]] getBBox]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
   }
@@ -56,12 +62,13 @@ dict for {leaf_net pins} $far_pins {
   set name clock_far_[incr copy]
   set buffer [insert_buffer -buffer_cell [get_property $leaf ref_name] -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name $name]
-  set input_net [$block findNet [get_full_name [get_nets -of_objects $leaf_input]]]
-  set buffer_input [[$block findInst [get_full_name $buffer]] findITerm [lindex [split [get_full_name $leaf_input] /] end]]
+  set input_net [sta::sta_to_db_net [get_nets -of_objects $leaf_input]]
+  set buffer_input [[sta::sta_to_db_inst $buffer] findITerm [[[sta::sta_to_db_pin $leaf_input] getMTerm] getName]]
   $buffer_input disconnect
   $buffer_input connect $input_net
-  lappend added [$block findInst [get_full_name $buffer]]
-  lappend nets $leaf_net [$input_net getName] [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  lappend added [sta::sta_to_db_inst $buffer]
+  lappend nets [[sta::sta_to_db_net $leaf_net_object] getName] [$input_net getName] \
+    [[sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] getName]
   utl::info FLW 975 [format "%d registers of %s with up to %.1f ps of clock slew moved to a copy of %s at (%.1f, %.1f)" \
     [llength $pins] $leaf_net $before [get_full_name $leaf] $x $y]
 }
@@ -72,12 +79,12 @@ foreach pin $tile_pins {
     utl::info FLW 971 [format "%s at %.1f ps, %.1f ps before the latest tile" $name $before [expr {$target - $before}]]
     continue
   }
-  set instance [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set instance [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set box [[$instance findITerm core_clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set y [expr {$y < $die_middle ? $y + 1.0 : $y - 1.0}]
-  lappend nets [get_full_name [get_nets -of_objects $pin]]
+  lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
   set tile [get_name [get_cells -of_objects $pin]]
   set buffer [insert_buffer -buffer_cell [lindex $::env(CLOCK_BALANCE_CELLS) 0] -load_pins $pin \
     -location [list $x $y] -buffer_name clock_entry_$tile -net_name clock_entry_$tile]
@@ -90,8 +97,8 @@ foreach pin $tile_pins {
     }
   }
   replace_cell $buffer [lindex $best 0]
-  lappend added [$block findInst [get_full_name $buffer]]
-  lappend nets [get_full_name [get_nets -of_objects $pin]]
+  lappend added [sta::sta_to_db_inst $buffer]
+  lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
   utl::info FLW 972 [format "%s at %.1f ps, now %.1f ps behind a %s, against %.1f ps at the latest tile" $name $before \
     [get_property $pin arrival_max_rise] [lindex $best 0] $target]
 }
@@ -112,6 +119,11 @@ foreach instance [$block getInsts] {
 detailed_placement
 foreach instance $locked {
   $instance setPlacementStatus PLACED
+}
+foreach instance $added {
+  lassign [$instance getLocation] x y
+  utl::info FLW 980 [format "%s, a %s, legalized at (%.3f, %.3f)" [$instance getName] [[$instance getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 foreach name [lsort -unique $nets] {
   set wire [[$block findNet $name] getWire]
