@@ -294,10 +294,10 @@ netlist in OpenROAD and checked the rest against the commands' sources.
        no instance or net, so the stage stops there after it has already
        cut a pin from its net.
      - serious
-     - None in this release. The team's layout tool stores the names as
-       the timer gives them, and the stage ran on the full design. Taking
-       the database objects from the timer's own handles is listed as open.
-     - the stage's log of the release run (FLW-0975)
+     - The stage now takes every database object from the timer's handle.
+       The rebuilt layout's DEF and netlist equal those built before the
+       change.
+     - the stage's log (FLW-0980 names each added buffer)
    * - F2
      - The copy's input joins the leaf's input net, so a long wire could
        move onto that branch, which the stage does not measure.
@@ -324,8 +324,9 @@ netlist in OpenROAD and checked the rest against the commands' sources.
      - When every load of a leaf is far, the old leaf buffer is left with no
        load.
      - moderate
-     - None in this release; not seen on the full design.
-     - not covered
+     - The stage now stops with an error on such a leaf (FLW-0979). Not
+       seen on the full design.
+     - the stage's check
    * - F6
      - A leaf driven by a clock gate or an inverter, or a register fed from
        a port, stops the stage with an error rather than a repair.
@@ -362,8 +363,9 @@ netlist in OpenROAD and checked the rest against the commands' sources.
        (``clock_far_130076``), and the log gives the requested location,
        not the legal one.
      - minor
-     - The record gives the name and the legal location.
-     -
+     - The stage now logs each added buffer's name, cell and legal
+       location (FLW-0980).
+     - the stage's log
    * - F12
      - The threshold of 60 ps at SS stands for the TT limit through one
        pin's ratio, and the 20 ps spread bound is twice the buffering
