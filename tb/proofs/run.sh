@@ -7,7 +7,7 @@ out=${1:-build/func/proofs}
 shift || true
 rm -rf "$out"
 mkdir -p "$out/src"
-cp tb/proofs/icg_model.sv tb/proofs/gate_stub.sv tb/proofs/swap_miter.sv tb/proofs/tile_miter.sv "$out/src/"
+cp tb/proofs/icg_model.sv tb/proofs/gate_stub.sv tb/proofs/swap_miter.sv tb/proofs/tile_miter.sv tb/proofs/shadow_miter.sv "$out/src/"
 for unit in pkg clock_gate swap_ctrl state_array counter_bank accept_reduce tile_ctx tile_cfg tile; do
   cp "rtl/nfa_$unit.sv" "$out/src/"
 done
@@ -18,8 +18,8 @@ cd "$out"
 failed=0
 sby -j "${PROOF_JOBS:-2}" -f mutants.sby "$@" || failed=1
 
-# the tile's miters are proved by signal correspondence, which finds the two tiles' equal registers
-for task in m93:equivalent m93_bad:not m100:equivalent m100_no_restore_first:not; do
+# the whole-tile miters are proved by signal correspondence, which finds the two tiles' equal registers
+for task in m93:equivalent m93_bad:not m100_no_restore_first:not; do
   name=${task%%:*}
   want=${task##*:}
   [ -f "mutants_$name/model/design_aiger.aig" ] || { [ $# -eq 0 ] && { echo "$name: no model"; failed=1; }; continue; }
