@@ -248,7 +248,14 @@ It ran at one job because a second prover ran beside it (see 100 below).
 An earlier run of the same command at two jobs was stopped before the
 tile's proof of 100, because its test of the prover's verdict missed a
 message in lower case. Its results agree with those below, and its proof of
-96 took 1,298 s of the prover.
+96 took 1,298 s of the prover. The proof of 100 on a cut of the tile,
+described below, was run later at f9d0159, at two jobs and with its four
+tasks named:
+
+.. code-block:: text
+
+   PROOF_JOBS=2 TMPDIR=/tmp tb/proofs/run.sh <folder> m100_shadow \
+     m100_shadow_cover m100_shadow_no_limits m100_shadow_always_equal
 
 Each miter holds the design and the mutant side by side on the same
 inputs, and asks for the output pins to match in every cycle from the end
@@ -266,10 +273,11 @@ it is proved by property-directed reachability from any start state of
 both copies. For the tile, ``tb/proofs/ungate.py`` gives every gated
 register the plain clock and the enables of the gates above it, which is
 what the latch gates do when the enables settle between edges. The tile's
-miters then have one clock and start from zeros, and they are proved by
-signal correspondence, which pairs the two tiles' equal registers, followed
-by ABC's combined prover with a time-out of 3600 s (``run.sh`` gives the
-steps).
+miters then have one clock and start from zeros. The whole-tile miters are
+proved by signal correspondence, which pairs the two tiles' equal registers,
+followed by ABC's combined prover with a time-out of 3600 s (``run.sh`` gives
+the steps). The cut for 100 is proved by property-directed reachability with
+the same time-out.
 
 .. list-table::
    :header-rows: 1
@@ -300,16 +308,22 @@ steps).
        no byte, restore beat or save grant arrives. Beat 1 comes exactly in
        the cycle after beat 0, and a first byte or a save of the shadow
        comes only after a pair of beats since the last reset.
-     - undecided (``m100``) after 3,141 s, within the time-out
-     - no limits (``m100_no_restore_first``): not equivalent after 8 s,
-       output asserted in frame 10
+     - proved (``m100_shadow``) on a cut of the tile in 461 s of the
+       prover, 506 s for the whole task. The whole tile had ended undecided
+       after 3,141 s.
+     - no limits, on the whole tile (``m100_no_restore_first``): not
+       equivalent after 8 s, output asserted in frame 10. No limits, on the
+       cut (``m100_shadow_no_limits``): save data differ at solver step 20.
+       Shadow vectors equal in every cycle (``m100_shadow_always_equal``):
+       refuted at step 23.
 
 The cover tasks (``m96_cover``, ``m93_cover``, ``m100_cover``) show that the
 limits leave the cases of interest open. For 96 they reach a save, a
 restore from the SRAMs, a restore picked by the round-robin pointer and a
 save picked from two that wait, each after a reset. For the tile they reach
 the mutant's own condition after the first reset, followed by a first byte
-and by a result.
+and by a result. On the cut of 100 (``m100_shadow_cover``) the mutant's
+shadow vector differs from the design's at step 11.
 
 The limits come from the cluster and were read from its RTL, not proved.
 The dispatcher, the byte issue units, the swap controller and the tile
@@ -344,15 +358,14 @@ boundary reset is still low, and the design does not. The cluster never
 sends this, because the swap controller is in reset from the second cycle
 of the tile's reset until the first cycle after it.
 
-The proof of 100 ended undecided, so the survivor stays open, and
-``run.sh`` fails on it. Signal correspondence pairs only registers that are
-equal in every reachable state, and the two tiles' shadow vectors are not.
-After a reset, and before the first pair of beats, the mutant can load its
-shadow from a stale beat, which no reader takes before the next pair
-overwrites it. Its proof needs an invariant that ties the shadow vectors to
-the pair flag of the miter. The run folds the limits into the property
-before signal correspondence, so that step cannot use them. Further
-attempts were made by hand on the same model, outside ``run.sh``:
+On the whole tile the proof of 100 ended undecided. Signal correspondence
+pairs only registers that are equal in every reachable state, and the two
+tiles' shadow vectors are not. After a reset, and before the first pair of
+beats, the mutant can load its shadow from a stale beat, which no reader
+takes before the next pair overwrites it. Every register downstream of the
+shadow vector is then left unpaired as well. The run folds the limits into
+the property before signal correspondence, so that step cannot use them.
+Further attempts were made by hand on the same model, outside ``run.sh``:
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +389,77 @@ attempts were made by hand on the same model, outside ``run.sh``:
      - no answer in its 3,000 s time-out
 
 The same variant without limits was also refuted beside the run, in 12 s.
-A proof of 100 would more likely close on ``nfa_tile_ctx`` alone, with the
-tile's input registers and the miter's pair flag, than on the whole tile.
+The whole-tile proof of 100 has since been taken out of ``run.sh``, and the
+cut below stands in its place.
+
+The cut (``tb/proofs/shadow_miter.sv``) holds one design tile, with the
+inputs, resets and limits of the tile's miter copied unchanged, and beside
+it the three units that the mutant's difference can reach: the mutant's
+context unit and a copy of the state array and of the counter bank. The copies are wired to
+each other as in the tile, and every other input of theirs is taken from the
+design tile's own signal at the same unit pin. The shadow vector and the
+shadow running bits reach only the state array and the counter bank. The
+rest of the tile reads the three units only through the state vector, the
+byte offset and flow tag, the save data and the save pending flag, and the
+miter asks for each of these to equal the design's in every cycle from the
+start. When they do, a mutant tile's logic outside the three units sees in
+every cycle the same values as the design's, and its three units see the
+same inputs as the copies. The root gate's enable is the one input that
+depends on these units, through the save pending flag, which is compared.
+By induction over the cycles from the common start, the mutant tile's
+registers then equal the design's outside the three units and the copies'
+within them, so its pins equal the design's. The cut adds no limit.
+
+The prover was given a strengthening, written as further assertions of the
+miter, so that it proves them with the rest. The pair flag is the miter's
+own, the one that its limits use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Invariant
+     - Reason
+   * - The copied context unit's offsets, flow tags, shadow counters and
+       limit bits, and the copied counter bank's live registers, equal the
+       design's.
+     - Both take the same values under the same enables.
+   * - When the shadow vectors or running bits differ, the pair flag is
+       clear.
+     - Only the stale load makes them differ, and beat 0 of a pair loads
+       both copies from the same beat.
+   * - On an exchange, and with a save grant that is not for the live
+       context, the shadow vectors and running bits match.
+     - The first byte and the save of the shadow come only after a pair.
+   * - While the pair flag is set, the last beat that the tile registered
+       was beat 1.
+     - Beat 1 sets the flag, and a reset or beat 0 clears it.
+   * - A valid beat 1 at the tile's pins, with no reset in the cycle before,
+       finds a valid beat 0 in the tile's restore registers.
+     - The limits send beat 1 only in the cycle after beat 0.
+
+With these the prover closed the proof at its eighth frame, on a model of
+8,043 registers and 83 assertions. Both variants that must fail were run
+with property-directed reachability too. The one without limits also drops
+the strengthening, so that it fails on an output of the cut, here the save
+data.
+
+.. code-block:: text
+
+   [mutants_m100_shadow] engine_0: Property proved.  Time =   460.65 sec
+   [mutants_m100_shadow] DONE (PASS, rc=0)
+   [mutants_m100_shadow_cover] engine_0: Reached cover statement in step 11
+   [mutants_m100_shadow_no_limits] failed assertion at shadow_miter.sv:217 step 20
+   [mutants_m100_shadow_always_equal] failed assertion at shadow_miter.sv:260 step 23
+
+The proof of 100 rests on the same limits and on the same model of the
+clock gates as the whole-tile miters. The step from the cut to the whole
+tile is the induction argument above, which no prover checked. The
+whole-tile tasks of 93 and 96 were not run again after the change to
+``run.sh``. Two attempts to reach, on the cut, a first byte and a save of
+the shadow after the stale load (a cover search and a bounded check) were
+stopped after 36 and 48 minutes without an answer, at steps 15 and 13, so
+those cases are covered only by the whole-tile cover task. Survivor
+100 is now proved equal to the design at the tile's pins, within the limits.
 
 Cluster survivor 13
 -------------------
