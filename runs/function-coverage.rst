@@ -389,8 +389,9 @@ Further attempts were made by hand on the same model, outside ``run.sh``:
      - no answer in its 3,000 s time-out
 
 The same variant without limits was also refuted beside the run, in 12 s.
-The whole-tile proof of 100 has since been taken out of ``run.sh``, and the
-cut below stands in its place.
+The whole-tile proof of 100 stays in ``run.sh`` as a listed miss, so the
+run still ends in failure on it. The cut below decides the mutant on the
+units that its change can reach.
 
 The cut (``tb/proofs/shadow_miter.sv``) holds one design tile, with the
 inputs, resets and limits of the tile's miter copied unchanged, and beside

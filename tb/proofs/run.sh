@@ -19,7 +19,7 @@ failed=0
 sby -j "${PROOF_JOBS:-2}" -f mutants.sby "$@" || failed=1
 
 # the whole-tile miters are proved by signal correspondence, which finds the two tiles' equal registers
-for task in m93:equivalent m93_bad:not m100_no_restore_first:not; do
+for task in m93:equivalent m93_bad:not m100:equivalent m100_no_restore_first:not; do
   name=${task%%:*}
   want=${task##*:}
   [ -f "mutants_$name/model/design_aiger.aig" ] || { [ $# -eq 0 ] && { echo "$name: no model"; failed=1; }; continue; }
