@@ -13,7 +13,7 @@ Both levels pass the sign-off command, and the design misses one target of
 the specification, the clock insertion across the hierarchy. Figures marked
 with a run come from the run record of that title. The release run (run
 record Release 1.1 sign-off run) built the layouts that these notes
-describe, from commit 63fb9ef.
+describe, from commit a51c774.
 
 Physical interface
 ------------------

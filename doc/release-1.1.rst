@@ -4,10 +4,9 @@ Lashings-NFA release 1.1
 Release 1.1 hands the cluster to chip integration with both levels passing
 the sign-off command. It misses one target of the specification, the core
 clock's insertion across the hierarchy, so the design is not signed off at
-its targets. Its layout inputs are those of commit 63fb9ef, from which one
+its targets. Its layout inputs are those of commit a51c774, from which one
 ``make signoff`` run in a clean checkout built every result (run record
-Release 1.1 sign-off run). Later commits change documents, records and one
-comment of a layout script only.
+Release 1.1 sign-off run). Later commits change documents and records only.
 
 Changes from release 1.0
 ------------------------
@@ -54,7 +53,7 @@ Results of the release run
    * - Check
      - Result
    * - duration
-     - 1 h 32 min on 15 cores, from 00:49:37 to 02:22:05
+     - 1 h 37 min on 15 cores, from 03:07:32 to 04:44:07
    * - tile sign-off
      - SIGNOFF PASS, 26 checks passed
    * - top sign-off
@@ -89,17 +88,18 @@ Open items
      - only the trunk is common to every pair; any change to the top's
        tree must be judged by the flat clock report again
    * - tile mutant 100
-     - proof undecided
+     - proved on a cut of the tile in 461 s; the whole-tile proof
+       undecided
      - the two tiles' shadow vectors differ after a reset until the first
-       pair of restore beats (run record Function coverage and mutants)
+       pair of restore beats, so only a cut with a strengthening closes;
+       the step from the cut to the whole tile is argued, not proved (run
+       record Function coverage and mutants)
    * - tile timing views without derates
      - input checks up to 18 ps optimistic at the top
      - the timer derates a model's delay arcs but not its checks; the
        affected paths have 57 ps or more of hold slack, and flat timing
        passes
    * - clock balance stage
-     - review cases C2, C4, F1, F5 and F10
+     - review cases C2, C4 and F10
      - the stage edits and routes in the session that extracts, balances
-       to the latest tile, looks objects up by name, leaves a leaf buffer
-       without load when all its registers are far, and copies the leaf's
-       own cell
+       to the latest tile, and copies the leaf's own cell

@@ -238,7 +238,7 @@ paths, the causes and the fixes.
      - tile 24,308 cells; top 42,895 cells, 5,913 um2, 58.1%; tile PASS,
        top FAIL on clock slew, flat clock fails
    * - ``release-1.1-signoff.rst``
-     - both levels, 63fb9ef, clean checkout
+     - both levels, a51c774 (and 63fb9ef, same layout), clean checkout
      - ``make signoff``: GDS, sign-off of both levels, own scripts, hand-off
      - +70.5 (tile), +64.6 (top), +64.4 (flat)
      - 0

@@ -2,11 +2,20 @@ Release 1.1 sign-off run
 ========================
 
 One ``make signoff`` run built both levels from a clean checkout of commit
-63fb9ef, with an empty build folder, and ran the sign-off command at each
+a51c774, with an empty build folder, and ran the sign-off command at each
 level with ``--record``, the project's own scripts, the hand-off and the
-readback of the cluster's views. It started at 00:49:37 and ended at
-02:22:05, 1 h 32 min in all, on 15 cores with eight layout threads and six
-sign-off jobs. Two proof runs of one or two threads ran beside it.
+readback of the cluster's views. It started at 03:07:32 and ended at
+04:44:07, 1 h 37 min in all, on 15 cores with eight layout threads and six
+sign-off jobs, with nothing else running.
+
+An earlier whole run of commit 63fb9ef (00:49:37 to 02:22:05, with two
+proof runs of one or two threads beside it) gave the same DEF at both levels
+(equal checksums), the same ``runs/signoff.csv``, the same layout picture and
+the same figures in every step. The two runs' sign-off reports differ only
+in the time that the RTL simulation took. Between the two commits the clock
+balance stage was changed to take its database objects by handle, to stop
+on a leaf whose loads are all far, and to log each added buffer, none of
+which changed the layout.
 
 .. code-block:: text
 
@@ -18,8 +27,7 @@ Against the release 1.0 run, the layout inputs changed in one place: the
 clock balance stage after detailed routing now gives registers far from
 their leaf buffer a copy of that buffer and measures the clock again after
 its reroute (commit c91406d, run record Clock insertion across the
-hierarchy, section Clock slew at the far registers). The later commit
-9e4424f changes only a comment in that stage's script.
+hierarchy, section Clock slew at the far registers).
 
 Summary
 -------
@@ -28,22 +36,22 @@ The run's own summary lines:
 
 .. code-block:: text
 
-   ok    tile-layout (115 s)
-   ok    tile-signoff (1200 s)
+   ok    tile-layout (87 s)
+   ok    tile-signoff (1131 s)
          SIGNOFF PASS nfa_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
-   ok    cluster-layout (269 s)
-   ok    cluster-signoff (3287 s)
+   ok    cluster-layout (297 s)
+   ok    cluster-signoff (3473 s)
          SIGNOFF PASS nfa_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-   ok    flat-timing (61 s)
-   FAIL  flat-clock (19 s), see build/signoff-all/flat-clock.log
-   ok    layout-checks (20 s)
-   ok    power-report (459 s)
-   ok    ir-report (7 s)
+   ok    flat-timing (70 s)
+   FAIL  flat-clock (25 s), see build/signoff-all/flat-clock.log
+   ok    layout-checks (25 s)
+   ok    power-report (573 s)
+   ok    ir-report (9 s)
    ok    sim-reset-x (1 s)
-   ok    sim-scan-tile (20 s)
-   ok    sim-scan-cluster (31 s)
-   ok    sim-bist-cluster (32 s)
-   ok    hand-off (14 s)
+   ok    sim-scan-tile (19 s)
+   ok    sim-scan-cluster (30 s)
+   ok    sim-bist-cluster (29 s)
+   ok    hand-off (13 s)
    ok    hand-off-readback (12 s)
    failed steps: flat-clock
    14 passed, 1 failed
@@ -113,7 +121,8 @@ Figures
      -
 
 The clock balance stage's lines equal those of the trial build in the run
-record (two registers moved to ``clock_far_130076``, the tile pins of
+record (two registers moved to ``clock_far_130076``, legalized at (266.706,
+151.740), the tile pins of
 ``u_tile2``, ``u_tile3``, ``u_tile6`` and ``u_tile7`` buffered, the tile pins
 at 438.4 to 452.0 ps and the largest register clock slew 53.3 ps at SS after
 the reroute, with derates). The top's worst setup path now ends at
@@ -146,4 +155,7 @@ with the copied leaf buffer only (setup 75.8 to 64.6 ps, cell area 5,913.15
 to 5,913.39 um2). The tile's rows and picture are unchanged.
 
 Not run in this checkout: the protocol models and the equivalence proofs of
-the mutant survivors, which no layout input changes.
+the mutant survivors, which no layout input changes. The top's sign-off
+report gives 31.6 s of RTL simulation in this run and 36.3 s in the run of
+63fb9ef, against the sign-off command's guidance of 40 s for all bench runs
+together.
