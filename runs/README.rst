@@ -237,6 +237,15 @@ paths, the causes and the fixes.
      - 0
      - tile 24,308 cells; top 42,895 cells, 5,913 um2, 58.1%; tile PASS,
        top FAIL on clock slew, flat clock fails
+   * - ``clock-closure.rst``, clock slew at the far registers
+     - top, c91406d, trial build
+     - GDS; sign-off's slack and clocks checks, flat clock
+     - +64.6 (top)
+     - 0
+     - +6.94 (top, FF)
+     - 
+     - not run
+     - clock slew 61.39 to 41.99 ps at TT; flat skew 106.1 to 99.3 ps
    * - ``release-1.1-signoff.rst``
      - both levels, a51c774 (and 63fb9ef, same layout), clean checkout
      - ``make signoff``: GDS, sign-off of both levels, own scripts, hand-off
