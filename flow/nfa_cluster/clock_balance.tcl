@@ -1,9 +1,7 @@
-# The tree is built on placement estimates. On routed wires the four tiles
-# nearest the root took their clock 13 to 19 ps before the others, which put
-# their first flops 16 ps ahead of the top's and added as much to the flat
-# skew, while global-route estimates ranked the tiles otherwise. Each early
-# tile gets a buffer at its clock pin, sized on the extracted wires. The
-# leaf net is routed again, but its end moves by a micron or so.
+# The H-tree reaches the tile pins over equal wire, but the extracted wires
+# can still differ between the bands. A tile more than the bound ahead of
+# the latest one gets a buffer at its clock pin, sized on the extracted
+# wires. The leaf net is routed again, but its end moves by a micron or so.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_middle [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
@@ -29,6 +27,9 @@ foreach inst [get_cells -filter "ref_name == $::env(FLOORPLAN_TILE)"] {
 # the leaf's input, which takes the long wire out of their clock path.
 set far_pins {}
 foreach pin [all_registers -clock_pins] {
+  if {[lsearch -exact $tile_pins $pin] >= 0} {
+    continue
+  }
   if {[get_property $pin slew_max] > $::env(CLOCK_LEAF_SLEW_PS)} {
     dict lappend far_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
@@ -86,6 +87,8 @@ foreach pin $tile_pins {
   set y [expr {$y < $die_middle ? $y + 1.0 : $y - 1.0}]
   lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
   set tile [get_name [get_cells -of_objects $pin]]
+  set pin_net [get_nets -of_objects $pin]
+  unset_dont_touch $pin_net
   set buffer [insert_buffer -buffer_cell [lindex $::env(CLOCK_BALANCE_CELLS) 0] -load_pins $pin \
     -location [list $x $y] -buffer_name clock_entry_$tile -net_name clock_entry_$tile]
   set best {}
@@ -97,6 +100,7 @@ foreach pin $tile_pins {
     }
   }
   replace_cell $buffer [lindex $best 0]
+  set_dont_touch [list $pin_net $buffer]
   lappend added [sta::sta_to_db_inst $buffer]
   lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
   utl::info FLW 972 [format "%s at %.1f ps, now %.1f ps behind a %s, against %.1f ps at the latest tile" $name $before \

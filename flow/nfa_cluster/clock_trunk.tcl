@@ -1,55 +1,83 @@
 # The core clock enters at the south-west corner and runs as one unbranched
-# trunk to the centre of the spine, so that most of the insertion is common
-# to every pair of sinks and OCV adds little skew. The trunk goes north
-# through the west strip to the spine's centre line and then east, with its
-# buffers only where that line is free of macros. The tree is built from the
-# trunk's last buffer.
+# trunk north through the west strip and east along the spine's centre line
+# to the root. From the root a placed H-tree reaches the eight tile clock
+# pins over equal wire: one buffer for each half of the spine (south and
+# north band), one for each pair of columns in a band, and each of those
+# drives its two tile pins. The tree builder grows the top's own tree from
+# the trunk's last buffer and balances it against the tile flops behind the
+# H-tree. Trunk and H-tree run on a wide rule and may not detour.
+# the flow sources this inside a procedure, and the procedures below share
+# these names
+global block dbu tile_cell tile_cells tile_nets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell $::env(CLOCK_TRUNK_CELL)
 set trunk_span $::env(CLOCK_TRUNK_SPAN)
+set tile_cell $::env(CLOCK_TILE_CELL)
 set halo 2.0
 
-# tile rows and clock pins
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+# tile pins, tile rows and the SRAM row
 set tile_pins {}
 set south_top 0.0
 set north_bottom 1e9
 set west_edge 1e9
+set die_middle [microns [expr {[[$block getDieArea] yMax] / 2}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(FLOORPLAN_TILE)} {
     continue
   }
   set box [$inst getBBox]
-  set west_edge [expr {min($west_edge, [$box xMin] / double($dbu))}]
+  set west_edge [expr {min($west_edge, [microns [$box xMin]])}]
   set pin_box [[$inst findITerm core_clk] getBBox]
-  lappend tile_pins [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set die_middle [expr {[[$block getDieArea] yMax] / 2.0}]
-  if {[$box yMin] < $die_middle} {
-    set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  if {[microns [$box yMin]] < $die_middle} {
+    set row south
+    set south_top [expr {max($south_top, [microns [$box yMax]])}]
   } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+    set row north
+    set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
   }
+  lappend tile_pins [list [$inst getName]/core_clk $pin_x $row]
 }
 set centre_y [expr {($south_top + $north_bottom) / 2.0}]
-set pin_sum 0.0
-foreach x $tile_pins {
-  set pin_sum [expr {$pin_sum + $x}]
-}
-set centre_x [expr {$pin_sum / [llength $tile_pins]}]
 
-# free spans of the spine's centre line
-set core [$block getCoreArea]
-set strip_x [expr {([$core xMin] / double($dbu) + $west_edge) / 2.0}]
+set sram_bottom 1e9
+set sram_top 0.0
 set blocked {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $::env(FLOORPLAN_TILE)} {
     continue
   }
   set box [$inst getBBox]
-  if {[$box yMin] / double($dbu) < $centre_y && [$box yMax] / double($dbu) > $centre_y} {
-    lappend blocked [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box xMax] / double($dbu) + $halo}]]
+  set sram_bottom [expr {min($sram_bottom, [microns [$box yMin]])}]
+  set sram_top [expr {max($sram_top, [microns [$box yMax]])}]
+  if {[microns [$box yMin]] < $centre_y && [microns [$box yMax]] > $centre_y} {
+    lappend blocked [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box xMax]] + $halo}]]
   }
 }
+
+# columns, taken in pairs from the west
+set columns [lsort -real -unique [lmap pin $tile_pins { lindex $pin 1 }]]
+if {[llength $columns] != 4} {
+  utl::error FLW 955 "expected four tile columns, found [llength $columns]"
+}
+set west_x [expr {([lindex $columns 0] + [lindex $columns 1]) / 2.0}]
+set east_x [expr {([lindex $columns 2] + [lindex $columns 3]) / 2.0}]
+set centre_x [expr {($west_x + $east_x) / 2.0}]
+
+# band buffers sit midway between the tile pins and the SRAM row, at the
+# same distance from the centre line in both bands
+set band_offset [expr {min($centre_y - ($south_top + $sram_bottom) / 2.0, ($north_bottom + $sram_top) / 2.0 - $centre_y)}]
+set band_y [dict create south [expr {$centre_y - $band_offset}] north [expr {$centre_y + $band_offset}]]
+
+# free spans of the spine's centre line
+set core [$block getCoreArea]
+set strip_x [expr {([microns [$core xMin]] + $west_edge) / 2.0}]
 set blocked [lsort -real -index 0 $blocked]
 set free {}
 set from $strip_x
@@ -60,9 +88,9 @@ foreach span $blocked {
   }
   set from [expr {max($from, $high)}]
 }
-lappend free [list $from [expr {[$core xMax] / double($dbu)}]]
+lappend free [list $from [microns [$core xMax]]]
 
-# root: the free span nearest the tile pins' mean
+# root: the free place on the centre line nearest the tree's centre
 set root_x {}
 foreach span $free {
   lassign $span low high
@@ -72,38 +100,105 @@ foreach span $free {
   }
 }
 
-# buffer points along the trunk, each as far as the span allows
+# H-tree, built from the tile pins up
+# insert_buffer takes the load pins off the root net, so each level is made
+# from the inputs of the level below.
+set tile_cells {}
+set tile_nets {}
+proc tile_buffer {name loads x y} {
+  set buffer [insert_buffer -buffer_cell $::tile_cell -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  set inst [$::block findInst [get_full_name $buffer]]
+  lappend ::tile_cells [$inst getName]
+  lappend ::tile_nets [[[$inst findITerm Y] getNet] getName]
+  utl::info FLW 956 [format "tile clock buffer %s at (%.1f, %.1f) um drives %s" [$inst getName] $x $y \
+    [join $loads " "]]
+  return [$inst getName]/A
+}
+
+set band_inputs {}
+foreach row {south north} {
+  set pair_inputs {}
+  foreach side {west east} low {0 2} {
+    set loads {}
+    foreach pin $tile_pins {
+      lassign $pin name x pin_row
+      if {$pin_row eq $row && ($x == [lindex $columns $low] || $x == [lindex $columns [expr {$low + 1}]])} {
+        lappend loads $name
+      }
+    }
+    lappend pair_inputs [tile_buffer clock_tile_${row}_$side $loads [set ${side}_x] [dict get $band_y $row]]
+  }
+  lappend band_inputs [tile_buffer clock_tile_$row $pair_inputs $centre_x [dict get $band_y $row]]
+}
+set tile_root [tile_buffer clock_tile_root $band_inputs $root_x $centre_y]
+
+# the top's registers and SRAMs hang on a buffer of their own at the root,
+# beside the H-tree's, so that both take the edge from the trunk's last
+# buffer and the tree builder grows nothing between the trunk and the H-tree
+set top_loads {}
+foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
+  if {[get_full_name $pin] ne $tile_root} {
+    lappend top_loads $pin
+  }
+}
+set top_root [insert_buffer -buffer_cell $tile_cell -load_pins $top_loads -location [list $root_x $centre_y] \
+  -buffer_name clock_top_root -net_name clock_top_root]
+set top_root [$block findInst [get_full_name $top_root]]
+
+# delay of the top's tree
+# The top's own tree comes out some 50 ps shorter than the H-tree and the
+# tiles' own trees, so a chain of buffers at its root delays every top
+# register and SRAM alike. Each buffer goes in right after the root buffer.
+set top_delay_cells {}
+set top_delay_nets {}
+set tree_root_net [[[$top_root findITerm Y] getNet] getName]
+foreach cell $::env(CLOCK_TOP_DELAY_CELLS) {
+  set root_net [[$top_root findITerm Y] getNet]
+  set buffer [insert_buffer -buffer_cell $cell -net [$root_net getName] -location [list $root_x $centre_y] \
+    -buffer_name clock_top_delay -net_name clock_top_delay]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend top_delay_cells [$buffer getName]
+  if {[llength $top_delay_cells] == 1} {
+    set tree_root_net [[[$buffer findITerm Y] getNet] getName]
+  } else {
+    lappend top_delay_nets [[[$buffer findITerm Y] getNet] getName]
+  }
+}
+utl::info FLW 958 "[llength $top_delay_cells] delay buffers at the top tree's root: $::env(CLOCK_TOP_DELAY_CELLS)"
+utl::info FLW 957 [format "top clock buffer %s at (%.1f, %.1f) um drives %d registers, SRAMs and gates" \
+  [$top_root getName] $root_x $centre_y [llength $top_loads]]
+
+# trunk points
+# The trunk starts beside the port and ends at the root. Its buffers stand
+# on the straight line between the two, so that each span of the trunk can
+# be routed over the shortest way along whichever rows and columns the
+# router finds free, and none must turn back.
 set clock_port [$block findBTerm core_clk]
 set port_box [$clock_port getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-set points [list [list $strip_x [expr {$port_y + 3.0}]]]
-set y [expr {$port_y + 3.0}]
-while {$centre_y - $y > $trunk_span} {
-  set y [expr {$y + $trunk_span}]
-  lappend points [list $strip_x $y]
-}
-set x $strip_x
-while {$root_x - $x > 0.01} {
-  set reach [expr {$x + $trunk_span - ($x == $strip_x ? $centre_y - $y : 0.0)}]
-  set next {}
-  foreach span $free {
-    lassign $span low high
-    if {$low <= $reach && $high >= $x + 0.01} {
-      set next [expr {min($high, $reach, $root_x)}]
+set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set start_y [expr {$port_y + 3.0}]
+set path [expr {abs($root_x - $strip_x) + abs($centre_y - $start_y)}]
+set spans [expr {int(ceil($path / $trunk_span))}]
+set points {}
+for {set point 0} {$point < $spans} {incr point} {
+  set x [expr {$strip_x + ($root_x - $strip_x) * $point / $spans}]
+  set y [expr {$start_y + ($centre_y - $start_y) * $point / $spans}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x > [microns [$box xMin]] - $halo && $x < [microns [$box xMax]] + $halo
+          && $y > [microns [$box yMin]] - $halo && $y < [microns [$box yMax]] + $halo} {
+        utl::error FLW 951 [format "trunk point (%.1f, %.1f) um lies on %s" $x $y [$inst getName]]
+      }
     }
   }
-  if {$next eq "" || $next <= $x + 0.01} {
-    utl::error FLW 951 "no free place for a trunk buffer within $trunk_span um east of $x um"
-  }
-  set x $next
-  set y $centre_y
   lappend points [list $x $y]
 }
 
 # insert the trunk
-# Each buffer goes in right after the port, so the root is inserted first
-# and the buffer beside the port last.
+# Each buffer goes in right after the port, so the last one is inserted
+# first and the buffer beside the port last.
 set trunk_cells {}
 set trunk_nets {}
 set index [llength $points]
@@ -113,16 +208,23 @@ foreach point [lreverse $points] {
   set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $trunk_cell -net core_clk \
     -location [list $x $y] -buffer_name clock_trunk_$index -net_name clock_trunk_$index]]]
   set net [[$buffer findITerm Y] getNet]
-  if {$trunk_nets eq ""} {
-    set ::clock_trunk_root [$net getName]
-  }
   lappend trunk_cells [$buffer getName]
   lappend trunk_nets [$net getName]
   utl::info FLW 952 [format "trunk buffer %s at (%.1f, %.1f) um drives %s" [$buffer getName] $x $y [$net getName]]
 }
-set_dont_touch [get_cells $trunk_cells]
-set trunk_nets [lrange $trunk_nets 1 end]
-set_dont_touch [get_nets [linsert $trunk_nets 0 core_clk]]
-set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets [linsert $trunk_nets 0 core_clk]]
-utl::info FLW 953 [format "clock tree root %s, %d trunk buffers, tile pins' mean at (%.1f, %.1f) um" \
-  $::clock_trunk_root [llength $trunk_cells] $centre_x $centre_y]
+set trunk_nets [linsert $trunk_nets 0 core_clk]
+lappend trunk_cells [$top_root getName]
+
+# wide rule
+# The global route hook gives these nets their layers and lengths.
+set_dont_touch [get_cells [concat $trunk_cells $tile_cells $top_delay_cells]]
+set_dont_touch [get_nets [concat $trunk_nets $tile_nets $top_delay_nets]]
+if {[llength $top_delay_cells]} {
+  set_dont_touch [get_nets [[[$top_root findITerm Y] getNet] getName]]
+}
+create_ndr -name clock_wide -width $::env(CLOCK_TRUNK_WIDTH) -spacing $::env(CLOCK_TRUNK_SPACING)
+foreach name [concat $trunk_nets $tile_nets] {
+  assign_ndr -ndr clock_wide -net $name
+}
+utl::info FLW 953 [format "top tree root %s, %d trunk buffers, %d tile clock buffers, tile pins' centre at (%.1f, %.1f) um" \
+  $tree_root_net [expr {[llength $trunk_cells] - 1}] [llength $tile_cells] $centre_x $centre_y]
