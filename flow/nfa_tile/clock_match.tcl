@@ -17,7 +17,7 @@ proc registers_below {net} {
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master]} {
       set found [concat $found [registers_below [[$inst findITerm Y] getNet]]]
-    } elseif {[string match {u_cfg.g_*.u_word_gate.u_icg*} [$inst getName]]} {
+    } elseif {([string match {u_cfg.g_*.u_word_gate.u_icg} [$inst getName]] || [string match config_word_gate_* [$inst getName]])} {
       set found [concat $found [registers_below [[$inst findITerm GCLK] getNet]]]
     } elseif {[regexp {^(DFF|SDF)} $master]} {
       lappend found $iterm
@@ -31,7 +31,7 @@ proc match_tops {kind} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set gate [string match ICG* [[$inst getMaster] getName]]
-    set word [string match {u_cfg.g_*.u_word_gate.u_icg*} $name]
+    set word [expr {[string match {u_cfg.g_*.u_word_gate.u_icg} $name] || [string match config_word_gate_* $name]}]
     if {$kind eq "trees"} {
       if {$gate && !$word && $name ni {u_cfg.u_config_gate.u_icg u_root_gate.u_icg}} {
         lappend tops [$inst findITerm GCLK]
@@ -100,7 +100,7 @@ proc match_trees {kind stage estimate before after} {
       set net [$top getNet]
       set name "clock_match_${stage}_${kind}_$added"
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block "${name}_output"]
       $output setSigType CLOCK
       if {[$top isOutputSignal]} {
         set moved [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]

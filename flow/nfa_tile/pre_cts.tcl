@@ -103,7 +103,7 @@ proc split_by_location {iterms limit} {
 proc buffer_loads {net iterms master name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_output"]
   $output setSigType CLOCK
   move_loads $iterms $output
   [$buffer findITerm A] connect $net
@@ -145,11 +145,11 @@ foreach gate [$block getInsts] {
   place_at $gate [center [lindex $groups 0]]
   foreach group [lrange $groups 1 end] {
     incr copies
-    set copy [odb::dbInst_create $block $word_master "${name}_copy$copies"]
+    set copy [odb::dbInst_create $block $word_master "config_word_gate_$copies"]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block "${name}_copy$copies"]
+    set net [odb::dbNet_create $block "config_word_gate_${copies}_output"]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     move_loads $group $net
@@ -254,9 +254,9 @@ detailed_placement
 # trees on the nets at registers only
 # The levels above them are placed here. Listed nets get trees of their own
 # and are matched after the tree.
-set tree_nets {work_flop_clock ungated_flop_clock}
+set tree_nets {work_flop_clock_output ungated_flop_clock_output}
 foreach inst [$block getInsts] {
-  if {[is_gate $inst] && $inst ne $config_gate && $inst ne $root_gate && ![string match {u_cfg.g_*.u_word_gate.u_icg*} [$inst getName]]} {
+  if {[is_gate $inst] && $inst ne $config_gate && $inst ne $root_gate && !([string match {u_cfg.g_*.u_word_gate.u_icg} [$inst getName]] || [string match config_word_gate_* [$inst getName]])} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
