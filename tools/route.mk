@@ -1,5 +1,6 @@
 # tile stages after placement, run on laypnr; the GDS merge runs in KLayout
-.PHONY: flow-tile-cts flow-tile-grt flow-tile-route flow-tile-final flow-tile-routed-image flow-tile-signoff flow-tile-views
+.PHONY: flow-tile-cts flow-tile-grt flow-tile-route flow-tile-final flow-tile-routed-image flow-tile-signoff flow-tile-views \
+	flow-tile-clock-paths
 
 # The flow is told (-o) that placement is made, so that flow.mk alone decides
 # when the tile is placed again.
@@ -53,6 +54,12 @@ $(TILE_VIEW_FILES) &: $(TILE_RESULTS)/6_final.gds flow/hand_off/write_views.tcl
 	done
 
 flow-tile-views: $(TILE_VIEW_FILES)
+
+# nominal clock arrivals at the routed tile's registers, from the pin as the views take it
+flow-tile-clock-paths: $(TILE_RESULTS)/6_final.gds scripts/tile_clock_paths.tcl
+	set -o pipefail; $(TILE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath scripts/tile_clock_paths.tcl) RUN_LOG_NAME_STEM=6_clock_paths \
+		CLOCK_PATHS_DB=$(abspath $(TILE_RESULTS))/6_final.odb CLOCK_PATHS_SDC=$(abspath $(TILE_RESULTS))/6_final.sdc \
+		CLOCK_PATHS_SPEF=$(abspath $(TILE_RESULTS))/6_final.spef | grep -E '^(tile_clock_paths| )'
 
 # cluster stages after placement, with the routed tile's views and GDS
 .PHONY: flow-cluster-cts flow-cluster-grt flow-cluster-route flow-cluster-final flow-cluster-routed-image
