@@ -1,3 +1,9 @@
+# register trees matched on placement estimates
+source [file join [file dirname [info script]] clock_match.tcl]
+foreach kind {trees words} {
+  match_trees $kind cts {estimate_parasitics -placement} {} {detailed_placement}
+}
+
 # port budgets from the built tree
 # The placed SDC holds scan_en at 0, which reading the SDC again with
 # SCAN_EN_FREE does not undo.
