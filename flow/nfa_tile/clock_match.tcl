@@ -45,9 +45,9 @@ proc match_tops {kind} {
   return $tops
 }
 
-# rounds of delay buffers, timed after estimate; before and after enclose
-# each round's insertions
-proc match_trees {kind stage estimate before after} {
+# rounds of delay buffers against the latest register that matches pattern,
+# timed after estimate; before and after enclose each round's insertions
+proc match_trees {kind stage pattern estimate before after} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TILE_DELAY_BUFFER)]
   set step $::env(TILE_MATCH_STEP)
@@ -57,14 +57,14 @@ proc match_trees {kind stage estimate before after} {
   for {set round 0} {$round < $::env(TILE_MATCH_ROUNDS)} {incr round} {
     eval $estimate
     array unset arrival
-    set words 0
+    set latest_register 0
     foreach pin [get_pins -hierarchical */CLK] {
       set inst [get_property $pin instance]
       if {[regexp {^(DFF|SDF)} [get_property [get_property $inst liberty_cell] name]]} {
         set name [get_full_name $inst]
         set arrival($name) [get_property $pin arrival_max_rise]
-        if {[string match {u_cfg.g_*} $name]} {
-          set words [expr {max($words, $arrival($name))}]
+        if {[string match $pattern $name]} {
+          set latest_register [expr {max($latest_register, $arrival($name))}]
         }
       }
     }
@@ -72,7 +72,7 @@ proc match_trees {kind stage estimate before after} {
     # the target stays that of the first round, so that it cannot creep up
     # where a delay buffer adds more than the step
     if {$target eq {}} {
-      set target $words
+      set target $latest_register
     }
     set late {}
     foreach top $tops {
@@ -96,6 +96,8 @@ proc match_trees {kind stage estimate before after} {
       break
     }
     eval $before
+    set ::match_cells {}
+    set ::match_nets {}
     foreach top $late {
       set net [$top getNet]
       set name "clock_match_${stage}_${kind}_$added"
@@ -115,10 +117,12 @@ proc match_trees {kind stage estimate before after} {
       [$buffer findITerm Y] connect $output
       $buffer setLocation {*}[[$top getInst] getLocation]
       $buffer setPlacementStatus PLACED
+      lappend ::match_cells $buffer
+      lappend ::match_nets $net $output
       incr added
     }
     global_connect
     eval $after
   }
-  puts "tile clock: $stage, $added delay buffers on $kind in $round rounds, latest word at [format %.1f $words] ps against [format %.1f $target] ps"
+  puts "tile clock: $stage, $added delay buffers on $kind in $round rounds, latest register at [format %.1f $latest_register] ps against [format %.1f $target] ps"
 }

@@ -1,7 +1,7 @@
 # register trees matched on placement estimates
 source [file join [file dirname [info script]] clock_match.tcl]
 foreach kind {trees words} {
-  match_trees $kind cts {estimate_parasitics -placement} {} {detailed_placement}
+  match_trees $kind cts {u_cfg.g_*} {estimate_parasitics -placement} {} {detailed_placement}
 }
 
 # port budgets from the built tree

@@ -261,4 +261,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "tile clock: trees on [llength $tree_nets] nets"
+
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]

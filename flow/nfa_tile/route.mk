@@ -14,6 +14,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
 # The hook places the gates and the configuration tree itself, and the tree
 # builder grows only the trees at the registers (doc/spec.rst, Clocking).
