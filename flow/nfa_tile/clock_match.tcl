@@ -3,7 +3,8 @@
 # and the two register buffers are grown apart from the configuration tree.
 # Each of them, then each leaf and each word gate of the configuration tree,
 # gets delay buffers at its top, one a round, while its latest register is a
-# buffer's delay or more ahead of the latest configuration word. Gates take
+# buffer's delay or more ahead of the latest configuration word, and on the
+# routed tile of the tile's latest register. Gates take
 # the delay at their output and buffers at their input, so that it never
 # comes ahead of a gate and always drives a light load.
 

@@ -1,3 +1,5 @@
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
 # register trees matched on placement estimates
 source [file join [file dirname [info script]] clock_match.tcl]
 foreach kind {trees words} {

@@ -35,5 +35,5 @@ proc route_matched {} {
 }
 
 foreach kind {trees words} {
-  match_trees $kind route {u_cfg.g_*} extract_wires {global_route -start_incremental} route_matched
+  match_trees $kind route * extract_wires {global_route -start_incremental} route_matched
 }

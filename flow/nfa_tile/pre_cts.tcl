@@ -262,4 +262,10 @@ foreach inst [$block getInsts] {
 }
 puts "tile clock: trees on [llength $tree_nets] nets"
 
+# The register trees are built of SLVT buffers as the placed levels are,
+# while every other step keeps SLVT out: the bar is lifted for the tree
+# builder's cells alone and set again after the tree.
+set clock_cells [get_lib_cells $::env(CTS_BUF_LIST)]
+unset_dont_use $clock_cells
+set ::env(DONT_USE_CELLS) [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
