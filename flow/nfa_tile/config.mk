@@ -11,10 +11,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/nfa_tile.func.sdc
 
 # libraries
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT RVT
 # The scan flops replace every flop, so repair must be free to size them;
 # the platform's list bars every SDF cell and is replaced by this one.
-export FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* *_ASAP7_75t_SL
+export FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*
 
 # floorplan
 # scripts/tile_floorplan.py derives DIE_AREA and CORE_AREA from the netlist and

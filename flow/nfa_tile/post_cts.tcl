@@ -1,11 +1,3 @@
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-
-# register trees matched on placement estimates
-source [file join [file dirname [info script]] clock_match.tcl]
-foreach kind {trees words} {
-  match_trees $kind cts {u_cfg.g_*} {estimate_parasitics -placement} {} {detailed_placement}
-}
-
 # port budgets from the built tree
 # The placed SDC holds scan_en at 0, which reading the SDC again with
 # SCAN_EN_FREE does not undo.
