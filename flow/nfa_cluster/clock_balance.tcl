@@ -73,6 +73,159 @@ dict for {leaf_net pins} $far_pins {
   utl::info FLW 975 [format "%d registers of %s with up to %.1f ps of clock slew moved to a copy of %s at (%.1f, %.1f)" \
     [llength $pins] $leaf_net $before [get_full_name $leaf] $x $y]
 }
+# top leaves against the tile flops
+# The top's tree is balanced on placement estimates, and on routed wires
+# its leaves spread over some 55 ps, the west strip early and the centre
+# among the SRAMs late. The target is the middle of the tile flops' band:
+# the tile pins' arrival plus the middle of the shortest and longest clock
+# path that the tile's view gives at the pins' slew, late-derated as the
+# SDC derates the view's arcs. Every leaf driver of the top's registers and
+# SRAMs whose sinks arrive more than the bound before it gets up to three
+# buffers ahead of its clock input, sized on the extracted wires.
+proc view_clock_path {library slew} {
+  set channel [open $library]
+  set text [read $channel]
+  close $channel
+  set brace [format %c 123]
+  set pin [string first {pin("core_clk")} $text]
+  set paths {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*\\$brace\\s*values\\(\"(\[^\"\]*)\"\\)"
+    if {![regexp -start $pin $pattern $text -> template values]} {
+      utl::error FLW 983 "no ${kind}_clock_tree_path at core_clk in $library"
+    }
+    set pattern "lu_table_template\\($template\\)\\s*\\$brace\[^;\]*;\\s*index_1\\(\"(\[^\"\]*)\"\\)"
+    if {![regexp $pattern $text -> index]} {
+      utl::error FLW 983 "no template $template in $library"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set low [lindex $index [expr {$i - 1}]]
+        set high [lindex $index $i]
+        set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    lappend paths $value
+  }
+  return $paths
+}
+set tile_library [lsearch -inline $::env(SLOW_LIB_FILES) */$::env(FLOORPLAN_TILE).lib]
+set pin_arrival 0.0
+set pin_slew 0.0
+foreach pin $tile_pins {
+  set pin_arrival [expr {$pin_arrival + [get_property $pin arrival_max_rise] / [llength $tile_pins]}]
+  set pin_slew [expr {max($pin_slew, [get_property $pin slew_max])}]
+}
+lassign [view_clock_path $tile_library $pin_slew] shortest longest
+set leaf_target [expr {$pin_arrival + $::env(CLOCK_TILE_DERATE) * ($shortest + $longest) / 2.0}]
+utl::info FLW 984 [format "tile pins at %.1f ps, view clock paths %.1f to %.1f ps at %.1f ps of slew, top leaves aim at %.1f ps" \
+  $pin_arrival $shortest $longest $pin_slew $leaf_target]
+
+set leaves [dict create]
+foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+  if {[lsearch -exact $tile_pins $pin] >= 0} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+}
+proc leaf_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+set bound $::env(CLOCK_LEAF_BALANCE_PS)
+set delayed 0
+dict for {leaf pins} $leaves {
+  set before [leaf_mean $pins]
+  if {$leaf_target - $before <= $bound} {
+    continue
+  }
+  set cell [get_cells $leaf]
+  set clock_input [get_pins -quiet [get_full_name $cell]/CLK]
+  if {![llength $clock_input]} {
+    set clock_input [get_pins [get_full_name $cell]/A]
+  }
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set mean $before
+  set chain {}
+  for {set stage 0} {$stage < 3 && $leaf_target - $mean > $bound / 2.0} {incr stage} {
+    lappend nets [[sta::sta_to_db_net [get_nets -of_objects $clock_input]] getName]
+    set buffer [insert_buffer -buffer_cell [lindex $::env(CLOCK_BALANCE_CELLS) 0] -load_pins $clock_input \
+      -location $location -buffer_name clock_leaf_delay -net_name clock_leaf_delay]
+    set best {}
+    foreach choice $::env(CLOCK_BALANCE_CELLS) {
+      replace_cell $buffer $choice
+      set miss [expr {abs($leaf_target - [leaf_mean $pins])}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $choice $miss]
+      }
+    }
+    replace_cell $buffer [lindex $best 0]
+    lappend chain $buffer
+    lappend added [sta::sta_to_db_inst $buffer]
+    lappend nets [[sta::sta_to_db_net [get_nets -of_objects $clock_input]] getName]
+    set clock_input [get_pins -of_objects $buffer -filter "direction == input"]
+    set mean [leaf_mean $pins]
+  }
+  set_dont_touch $chain
+  incr delayed
+}
+utl::info FLW 981 [format "%d of %d top leaves delayed toward %.1f ps" $delayed [dict size $leaves] $leaf_target]
+
+# band buffers of the H-tree against the latest band
+# A band buffer whose four tile pins take the edge more than the bound
+# before those of the other band is taken down in size. That delays its
+# pins by a few ps without another stage, and the pair buffers below it
+# keep the edge at the tile pins sharp.
+set bands [dict create]
+foreach pin $tile_pins {
+  set pair [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set band_net [get_nets -of_objects [get_pins [get_full_name $pair]/A]]
+  set band [get_cells -of_objects [get_pins -of_objects $band_net -filter "direction == output"]]
+  dict lappend bands [get_full_name $band] $pin
+}
+set band_target -1e9
+dict for {band pins} $bands {
+  set band_target [expr {max($band_target, [leaf_mean $pins])}]
+}
+dict for {band pins} $bands {
+  set before [leaf_mean $pins]
+  if {$band_target - $before <= $::env(CLOCK_BAND_MATCH_PS)} {
+    continue
+  }
+  set cell [get_cells $band]
+  set input_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+  set output_net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+  unset_dont_touch [list $cell $input_net $output_net]
+  set best {}
+  foreach choice [concat [get_property $cell ref_name] $::env(CLOCK_BAND_CELLS)] {
+    replace_cell $cell $choice
+    set miss [expr {abs($band_target - [leaf_mean $pins])}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $choice $miss]
+    }
+  }
+  replace_cell $cell [lindex $best 0]
+  set_dont_touch [list $cell $input_net $output_net]
+  lappend added [sta::sta_to_db_inst $cell]
+  lappend nets [[sta::sta_to_db_net $input_net] getName] [[sta::sta_to_db_net $output_net] getName]
+  utl::info FLW 982 [format "%s, now a %s, moves its tile pins from %.1f to %.1f ps against %.1f ps" $band \
+    [lindex $best 0] $before [leaf_mean $pins] $band_target]
+}
+set target -1e9
+foreach pin $tile_pins {
+  set target [expr {max($target, [get_property $pin arrival_max_rise])}]
+}
+
 foreach pin $tile_pins {
   set name [get_full_name $pin]
   set before [get_property $pin arrival_max_rise]
@@ -139,15 +292,22 @@ global_route -end_incremental
 utl::info FLW 973 "[llength $added] clock buffers added, [llength [lsort -unique $nets]] nets routed again"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock_balance.rpt -verbose 0
 
+# setup and hold on the new clock
+repair_routed_timing -hold_margin $::env(CLOCK_BALANCE_HOLD_PS) -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
 # the same measures on the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_clock_balance_after.spef
 read_spef $::env(RESULTS_DIR)/5_2_clock_balance_after.spef
 set arrivals [lmap pin $tile_pins {get_property $pin arrival_max_rise}]
-set slowest [lindex [lsort -real -decreasing -index 1 [lmap pin [all_registers -clock_pins] \
+set register_pins [lmap pin [all_registers -clock_pins] {
+  expr {[lsearch -exact $tile_pins $pin] < 0 ? $pin : [continue]}
+}]
+set slowest [lindex [lsort -real -decreasing -index 1 [lmap pin $register_pins \
   {list [get_full_name $pin] [get_property $pin slew_max]}]] 0]
-utl::info FLW 976 [format "tile clock pins at %.1f to %.1f ps, largest register clock slew %.1f ps at %s" \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [lindex $slowest 1] [lindex $slowest 0]]
+set tile_slew [tcl::mathfunc::max {*}[lmap pin $tile_pins {get_property $pin slew_max}]]
+utl::info FLW 976 [format "tile clock pins at %.1f to %.1f ps with up to %.1f ps of slew, largest register clock slew %.1f ps at %s" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tile_slew [lindex $slowest 1] [lindex $slowest 0]]
 if {[lindex $slowest 1] > $::env(CLOCK_LEAF_SLEW_PS)} {
   utl::error FLW 977 "clock slew still over $::env(CLOCK_LEAF_SLEW_PS) ps after the clock balance"
 }

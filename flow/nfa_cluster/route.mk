@@ -22,7 +22,7 @@ export CLOCK_TRUNK_WIDTH = M6:M7 0.16
 export CLOCK_TRUNK_SPACING = M6:M7 0.072
 export CLOCK_TOP_DELAY_CELLS =
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-	-root_buf BUFx16f_ASAP7_75t_L -max_skew 40
+	-root_buf BUFx16f_ASAP7_75t_L -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_trunk.tcl
@@ -50,4 +50,15 @@ export CLOCK_BALANCE_MIN_PS = 10
 # The router's session times the slow corner, where 60 ps of clock slew
 # came to about 52 ps at the typical corner that the limit of 60 ps names.
 export CLOCK_LEAF_SLEW_PS = 60
+# Leaves of the top's tree that come more than 7 ps before the middle of
+# the tile flops' band get delay buffers, and hold and setup are repaired on
+# the new wires. The view's clock paths are nominal and take the SDC's late
+# derate.
+export CLOCK_TILE_DERATE = 1.05
+export CLOCK_LEAF_BALANCE_PS = 7
+# A band buffer of the H-tree whose tile pins lead the other band by more
+# than 3 ps is taken down in size.
+export CLOCK_BAND_MATCH_PS = 3
+export CLOCK_BAND_CELLS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CLOCK_BALANCE_HOLD_PS = $(HOLD_SLACK_MARGIN)
 export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
