@@ -12,6 +12,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The tile's timing views hold its derates in their setup and hold checks and
+# none in their delay arcs, so these lines derate each tile once, whether it
+# is read as a view or as a netlist.
 
 # the SRAM models have only a typical view, so they carry twice the derate
 set macros [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]

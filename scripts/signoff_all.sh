@@ -37,9 +37,12 @@ step() {
 }
 
 # tile
-step tile-layout make "${make_args[@]}" synth-tile flow-tile-final flow-tile-views flow-tile-routed-image
+step tile-layout make "${make_args[@]}" synth-tile flow-tile-final flow-tile-routed-image
 step tile-signoff signoff run signoff/nfa_tile.toml --record -j "$jobs" -D tile_results="$tile_results" \
   --out build/signoff/nfa_tile
+
+# the tile's views come from its sign-off parasitics
+step tile-views make "${make_args[@]}" flow-tile-views
 
 # top level
 step cluster-layout make "${make_args[@]}" synth-cluster flow-cluster-final flow-cluster-routed-image

@@ -1,7 +1,8 @@
 set source $::env(READBACK_SOURCE)
 set design $::env(READBACK_DESIGN)
 set corner $::env(READBACK_CORNER)
-set label "view_readback: $design $source $::env(READBACK_MODE) $corner"
+set clocks $::env(READBACK_CLOCKS)
+set label "view_readback: $design $source $::env(READBACK_MODE) $corner $clocks"
 
 proc need_file {path} {
   if {![file isfile $path] || ![file size $path]} {
@@ -81,13 +82,7 @@ if {[catch {
     }
   }
 
-  # constraints
-  # The SDC is read with ideal clocks, so that every port delay counts from
-  # the clock edge at the port in both sessions. With a built tree it would
-  # count from a register, which the timing view does not have.
-  read_sdc [need_file $::env(READBACK_SDC)]
-  set_propagated_clock [all_clocks]
-
+  # parasitics ahead of the SDC, whose mean clock arrival needs them
   if {$source eq "routed"} {
     read_spef [need_file [corner_files READBACK_SPEF]]
     set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
@@ -109,10 +104,51 @@ if {[catch {
     }
   }
 
+  # constraints
+  # Against a view the SDC is read with ideal clocks, so that every port delay
+  # counts from the clock edge at the port, because the view has no register
+  # to count from. With the tree built it counts from the register that the
+  # SDC names or finds.
+  switch -- $clocks {
+    ideal {}
+    built {
+      if {$source ne "routed"} {
+        error "a built tree needs the routed design"
+      }
+      set ::clock_tree_built 1
+    }
+    default {
+      error "READBACK_CLOCKS is $clocks, not ideal or built"
+    }
+  }
+
+  # The views are written without the input drivers, so the drivers are left
+  # out where a view is compared. A driver sees a view's pin as one lumped
+  # load, which at the tile's inputs took up to 16 ps more than the same
+  # load with its wire resistance.
+  set sdc [need_file $::env(READBACK_SDC)]
+  switch -- $::env(READBACK_DRIVERS) {
+    keep {}
+    drop {
+      set channel [open $sdc]
+      set lines [lsearch -all -inline -not -glob [split [read $channel] \n] "set_driving_cell *"]
+      close $channel
+      set sdc [file rootname $::env(READBACK_OUT)].sdc
+      set channel [open $sdc w]
+      puts $channel [join $lines \n]
+      close $channel
+    }
+    default {
+      error "READBACK_DRIVERS is $::env(READBACK_DRIVERS), not keep or drop"
+    }
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+
   # port slack
-  set clocks {}
+  set clock_ports {}
   foreach clock [all_clocks] {
-    lappend clocks {*}[names [get_property $clock sources]]
+    lappend clock_ports {*}[names [get_property $clock sources]]
   }
   set ports [concat [all_inputs] [all_outputs]]
   set table [open $::env(READBACK_OUT) w]
@@ -120,7 +156,7 @@ if {[catch {
   set timed 0
   foreach port $ports {
     set name [get_full_name $port]
-    if {$name in $clocks} continue
+    if {$name in $clock_ports} continue
     set line [list $name [get_property $port direction]]
     foreach side {max min} {
       set slack [get_property $port slack_$side]

@@ -1,4 +1,4 @@
-# The cluster's views keep the SDC's derates, unlike the tile's. The timer
+# The cluster's views keep the SDC's derates, as the tile's do. The timer
 # derates no setup or hold check of a model, so views written without them
 # read the cluster's inputs up to 54 ps optimistic. The set_driving_cell
 # lines are left out, as for the tile, because the driver's delay would

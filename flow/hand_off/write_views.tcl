@@ -1,9 +1,10 @@
 # A level's abstract and its timing models, one a corner, each written in a
 # session of its own, because with several corners loaded every model takes
-# the slow corner's clock-to-output. The top places the tile from these. The SDC is read
-# without its set_driving_cell lines, which would add the driver's delay to
-# every arc of the model, and without its derates, which the top's SDC
-# applies to the model's arcs once more.
+# the slow corner's clock-to-output. The SDC is read without its
+# set_driving_cell lines, which would add the driver's delay to every arc of
+# the model. Its derates stay in. The model takes them into its setup and
+# hold checks, which the top's derates never reach, and keeps its delay arcs
+# nominal, which the top derates like any cell.
 set design $::env(DESIGN_NAME)
 set views $::env(VIEW_DIR)
 file mkdir $views
@@ -19,7 +20,7 @@ set source [open $::env(VIEW_SDC)]
 set sdc $views/${design}_views.sdc
 set target [open $sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell *" $line] && ![string match "set_timing_derate *" $line]} {
+  if {![string match "set_driving_cell *" $line]} {
     puts $target $line
   }
 }
