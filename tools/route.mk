@@ -42,14 +42,23 @@ flow-tile-routed-image: $(TILE_RESULTS)/6_final.gds
 flow-tile-signoff: $(TILE_RESULTS)/6_final.gds
 	signoff run signoff/nfa_tile.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/nfa_tile
 
-# views of the routed tile for the top, one session for each corner's model
+TILE_SIGNOFF ?= $(BUILD)/signoff/nfa_tile
+CLUSTER_SIGNOFF ?= $(BUILD)/signoff/nfa_cluster
+
+# Views of the routed tile for the top, one session for each corner's model,
+# from the tile's sign-off parasitics, so that the top is laid out and signed
+# off with what the tile's own sign-off timed. The flow's SPEF moved the
+# tile's port slack by up to 16 ps against them.
 TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS_DIR)/,nfa_tile.lef nfa_tile.lib nfa_tile_typical.lib nfa_tile_fast.lib)
 
-$(TILE_VIEW_FILES) &: $(TILE_RESULTS)/6_final.gds flow/hand_off/write_views.tcl
-	for corner in slow typical fast; do \
+$(TILE_VIEW_FILES) &: $(TILE_RESULTS)/6_final.gds flow/hand_off/write_views.tcl $(wildcard $(TILE_SIGNOFF)/report.json)
+	$(call signoff_layout,$(TILE_SIGNOFF),$(TILE_RESULTS)/6_final.def)
+	for view in slow:SS typical:TT fast:FF; do \
+		IFS=: read corner spef <<< "$$view"; \
 		$(TILE_ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/hand_off/write_views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
 			VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TILE_VIEWS_DIR)) VIEW_DB=$(abspath $(TILE_RESULTS))/6_final.odb \
-			VIEW_SDC=$(abspath $(TILE_RESULTS))/6_final.sdc VIEW_SPEF=$(abspath $(TILE_RESULTS))/6_final.spef || exit 1; \
+			VIEW_SDC=$(abspath $(TILE_RESULTS))/6_final.sdc VIEW_SPEF=$(abspath $(TILE_SIGNOFF))/parasitics/$$spef.spef \
+			|| exit 1; \
 	done
 
 flow-tile-views: $(TILE_VIEW_FILES)
@@ -103,8 +112,6 @@ flow-cluster-routed-image: $(CLUSTER_RESULTS)/6_final.gds
 # of every corner holds the same parasitics.
 .PHONY: hand-off hand-off-readback
 
-TILE_SIGNOFF ?= $(BUILD)/signoff/nfa_tile
-CLUSTER_SIGNOFF ?= $(BUILD)/signoff/nfa_cluster
 HAND_OFF = $(BUILD)/hand-off
 signoff_layout = $(PYTHON) scripts/signoff_layout.py --out $(1) --def $(2)
 
@@ -127,6 +134,18 @@ $(CLUSTER_VIEW_FILES) &: $(CLUSTER_RESULTS)/6_final.gds flow/hand_off/write_clus
 			VIEW_MACRO_LIBS="$(abspath $(TILE_VIEWS_DIR))/$$tile $(MEMORY_LIBS)" || exit 1; \
 	done
 
+# One SDC for each level, mode and corner, with the registers that the mean
+# clock arrival picks on the sign-off netlist and SPEF written in, so that
+# the handed-off files need nothing of the sign-off command's installation.
+# The cluster's sessions read the tile's view of each corner.
+HAND_OFF_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HAND_OFF_CELLS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_CORNER_nldm_211120 INVBUF_$(vt)VT_CORNER_nldm_220122 \
+	OA_$(vt)VT_CORNER_nldm_211120 SIMPLE_$(vt)VT_CORNER_nldm_211120,$(HAND_OFF_NLDM)/asap7sc7p5t_$(group).lib.gz) \
+	$(HAND_OFF_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_CORNER_nldm_220123.lib) $(MEMORY_LIBS)
+HAND_OFF_BLOCKS_nfa_tile =
+HAND_OFF_THREADS ?= 2
+HAND_OFF_BLOCKS_nfa_cluster = $(HAND_OFF)/nfa_tile/nfa_tile.CORNER.lib
+
 # one level's files: name, layout results, views, sign-off folder
 define hand_off_level
 	rm -rf $(HAND_OFF)/$(1)
@@ -138,7 +157,15 @@ define hand_off_level
 	cp $(3)/$(1)_typical.lib $(HAND_OFF)/$(1)/$(1).TT.lib
 	cp $(3)/$(1)_fast.lib $(HAND_OFF)/$(1)/$(1).FF.lib
 	for corner in SS TT FF; do cp $(4)/parasitics/$$corner.spef $(HAND_OFF)/$(1)/$(1).$$corner.spef || exit 1; done
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HAND_OFF)/$(1)/
+	for mode in func shift; do for corner in SS TT FF; do \
+		log=$(HAND_OFF)/$(1).$$mode.$$corner.sdc.log; \
+		HAND_OFF_DESIGN=$(1) HAND_OFF_MODE=$$mode HAND_OFF_CORNER=$$corner HAND_OFF_SDC=constraints/$(1).$$mode.sdc \
+			HAND_OFF_OUT=$(HAND_OFF)/$(1)/$(1).$$mode.$$corner.sdc HAND_OFF_NETLIST=$(HAND_OFF)/$(1)/$(1).v \
+			HAND_OFF_SPEF=$(HAND_OFF)/$(1)/$(1).CORNER.spef HAND_OFF_LIBERTY="$(HAND_OFF_CELLS) $(HAND_OFF_BLOCKS_$(1))" \
+			$(LAYPNR) -threads $(HAND_OFF_THREADS) -exit -no_init scripts/hand_off_sdc.tcl > $$log 2>&1 \
+			|| { tail -n 5 $$log; exit 1; }; \
+		grep -h "^hand_off_sdc" $$log; \
+	done; done
 endef
 
 hand-off: $(TILE_VIEW_FILES) $(CLUSTER_VIEW_FILES)
@@ -149,25 +176,45 @@ hand-off: $(TILE_VIEW_FILES) $(CLUSTER_VIEW_FILES)
 	cd $(HAND_OFF) && sha256sum nfa_tile/* nfa_cluster/* > SHA256SUMS
 	ls -l $(HAND_OFF)/nfa_tile $(HAND_OFF)/nfa_cluster
 
-# Readback of the cluster's views, outside CI: the LEF and each corner's
-# Liberty on a wrapper that instantiates the cluster, against the sign-off
-# netlist and SPEF of the same corner, in one laypnr session each, with the
-# SDC of each mode. Here CORNER stands for SS, TT or FF. The clock gates'
+# Readback of both levels' hand-off, outside CI, in one laypnr session for
+# each level, mode, corner and source, where CORNER stands for SS, TT or FF:
+#   view     the LEF and Liberty on a wrapper that instantiates the level,
+#            with the handed-off SDC less its input drivers, and ideal clocks
+#   routed   the sign-off netlist and SPEF, with the same SDC and clocks
+#   project  the sign-off netlist and SPEF, with the project's SDC on the
+#            built tree
+#   handed   the same with the handed-off SDC
+# The view is judged against the routed design with the level's own
+# tolerance, and the handed-off SDC against the project's. The clock gates'
 # enable condition is taken out of a run-time copy of the sequential cells,
 # as in the flat timing run, or the registers behind a gate held on would
 # go untimed in the routed design.
 READBACK_DIR = $(HAND_OFF)/readback
-READBACK_VIEWS ?= $(HAND_OFF)/nfa_cluster
-READBACK_ROUTED ?= $(HAND_OFF)/nfa_cluster
+READBACK_LEVELS ?= nfa_tile nfa_cluster
+READBACK_VIEWS_nfa_tile ?= $(HAND_OFF)/nfa_tile
+READBACK_VIEWS_nfa_cluster ?= $(HAND_OFF)/nfa_cluster
+READBACK_ROUTED_nfa_tile ?= $(HAND_OFF)/nfa_tile
+READBACK_ROUTED_nfa_cluster ?= $(HAND_OFF)/nfa_cluster
 READBACK_TILE ?= $(HAND_OFF)/nfa_tile
+READBACK_BLOCKS_nfa_tile =
+READBACK_BLOCKS_nfa_cluster = $(READBACK_TILE)/nfa_tile.CORNER.lib
 READBACK_MODES = func shift
 READBACK_CORNERS = SS TT FF
 READBACK_COMPARE ?= $(foreach mode,$(READBACK_MODES),$(mode):SS:max $(mode):TT:max $(mode):TT:min $(mode):FF:min)
-READBACK_TOLERANCE_PS ?= 5
-# The resets are bounded to the synchronizers with set_max_delay
+READBACK_SDC_COMPARE ?= $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(mode):$(corner):max \
+	$(mode):$(corner):min))
+# The tile's views agree with its routed design within 1 ps, and the views
+# written without derates read every input 4 to 19 ps optimistic, so the
+# tile is held to 2 ps. The handed-off SDC must give the project's slack to
+# the last digit.
+READBACK_TOLERANCE_PS_nfa_tile ?= 2
+READBACK_TOLERANCE_PS_nfa_cluster ?= 5
+READBACK_SDC_TOLERANCE_PS ?= 0.01
+# The cluster's resets are bounded to the synchronizers with set_max_delay
 # -ignore_clock_latency, which a model that folds the clock tree into its
 # checks can't reproduce, so the view reads them higher by that latency.
-READBACK_SKIP = core_rst_n ring_rst_n
+READBACK_SKIP_nfa_tile =
+READBACK_SKIP_nfa_cluster = core_rst_n ring_rst_n
 READBACK_THREADS ?= 2
 READBACK_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 READBACK_SEQ = $(foreach vt,R L SL,$(READBACK_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)VT_CORNER_nldm_220123.lib)
@@ -181,31 +228,48 @@ $(READBACK_DIR)/liberty/%.lib: $(READBACK_NLDM)/%.lib
 	! cmp -s $< $@.new
 	mv $@.new $@
 
-READBACK_SESSION = READBACK_DESIGN=nfa_cluster READBACK_MODE=$$mode READBACK_CORNER=$$corner \
-	READBACK_SDC=$(READBACK_ROUTED)/nfa_cluster.$$mode.sdc READBACK_OUT=$(READBACK_DIR)/$$source.$$mode.$$corner.txt
-READBACK_SESSION_view = READBACK_SOURCE=view READBACK_LIBERTY="$(READBACK_CELLS) $(READBACK_VIEWS)/nfa_cluster.CORNER.lib" \
-	READBACK_LEF="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(READBACK_VIEWS)/nfa_cluster.lef" \
-	READBACK_NETLIST=tests/cases/nfa_cluster_wrapper.v READBACK_TOP=nfa_cluster_wrapper
-READBACK_SESSION_routed = READBACK_SOURCE=routed READBACK_LIBERTY="$(READBACK_CELLS) $(READBACK_TILE)/nfa_tile.CORNER.lib" \
-	READBACK_NETLIST=$(READBACK_ROUTED)/nfa_cluster.v READBACK_SPEF=$(READBACK_ROUTED)/nfa_cluster.CORNER.spef
+READBACK_SESSION = READBACK_DESIGN=$* READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+	READBACK_OUT=$$dir/$$source.$$mode.$$corner.txt
+READBACK_SESSION_view = READBACK_SOURCE=view READBACK_CLOCKS=ideal READBACK_DRIVERS=drop READBACK_SDC=$(READBACK_ROUTED_$*)/$*.$$mode.$$corner.sdc \
+	READBACK_LIBERTY="$(READBACK_CELLS) $(READBACK_VIEWS_$*)/$*.CORNER.lib" \
+	READBACK_LEF="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(READBACK_VIEWS_$*)/$*.lef" \
+	READBACK_NETLIST=tests/cases/$*_wrapper.v READBACK_TOP=$*_wrapper
+READBACK_SESSION_routed = READBACK_SOURCE=routed READBACK_LIBERTY="$(READBACK_CELLS) $(READBACK_BLOCKS_$*)" \
+	READBACK_NETLIST=$(READBACK_ROUTED_$*)/$*.v READBACK_SPEF=$(READBACK_ROUTED_$*)/$*.CORNER.spef
+READBACK_SDC_routed = READBACK_CLOCKS=ideal READBACK_DRIVERS=drop READBACK_SDC=$(READBACK_ROUTED_$*)/$*.$$mode.$$corner.sdc
+READBACK_SDC_project = READBACK_CLOCKS=built READBACK_DRIVERS=keep READBACK_SDC=constraints/$*.$$mode.sdc
+READBACK_SDC_handed = READBACK_CLOCKS=built READBACK_DRIVERS=keep READBACK_SDC=$(READBACK_ROUTED_$*)/$*.$$mode.$$corner.sdc
 
-hand-off-readback: $(foreach corner,$(READBACK_CORNERS),$(subst CORNER,$(corner),$(READBACK_SEQ)))
-	@mkdir -p $(READBACK_DIR); rm -f $(READBACK_DIR)/*.txt $(READBACK_DIR)/*.log $(READBACK_DIR)/compare.rpt; status=0; \
+READBACK_TARGETS = $(addprefix hand-off-readback-,$(READBACK_LEVELS))
+.PHONY: $(READBACK_TARGETS)
+
+hand-off-readback:
+	@status=0; for level in $(READBACK_LEVELS); do $(MAKE) --no-print-directory hand-off-readback-$$level || status=1; done; \
+	exit $$status
+
+$(READBACK_TARGETS): hand-off-readback-%: $(foreach corner,$(READBACK_CORNERS),$(subst CORNER,$(corner),$(READBACK_SEQ)))
+	@dir=$(READBACK_DIR)/$*; mkdir -p $$dir; rm -f $$dir/*.txt $$dir/*.log $$dir/*.rpt $$dir/*.sdc; status=0; \
 	for mode in $(READBACK_MODES); do \
 		for corner in $(READBACK_CORNERS); do \
-			for source in view routed; do \
-				log=$(READBACK_DIR)/$$source.$$mode.$$corner.log; \
-				if [ $$source = view ]; then \
-					env $(READBACK_SESSION) $(READBACK_SESSION_view) \
-						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1; \
-				else \
-					env $(READBACK_SESSION) $(READBACK_SESSION_routed) \
-						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1; \
-				fi; \
+			for source in view routed project handed; do \
+				log=$$dir/$$source.$$mode.$$corner.log; \
+				case $$source in \
+					view) env $(READBACK_SESSION) $(READBACK_SESSION_view) \
+						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1;; \
+					routed) env $(READBACK_SESSION) $(READBACK_SESSION_routed) $(READBACK_SDC_routed) \
+						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1;; \
+					project) env $(READBACK_SESSION) $(READBACK_SESSION_routed) $(READBACK_SDC_project) \
+						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1;; \
+					handed) env $(READBACK_SESSION) $(READBACK_SESSION_routed) $(READBACK_SDC_handed) \
+						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1;; \
+				esac; \
 				grep -h "^view_readback" $$log || tail -n 5 $$log; \
 			done; \
 		done; \
 	done; \
-	set -o pipefail; $(PYTHON) scripts/view_compare.py --dir $(READBACK_DIR) --compare $(READBACK_COMPARE) \
-		--tolerance $(READBACK_TOLERANCE_PS) --skip $(READBACK_SKIP) | tee $(READBACK_DIR)/compare.rpt || status=1; \
+	set -o pipefail; \
+	$(PYTHON) scripts/view_compare.py --dir $$dir --compare $(READBACK_COMPARE) \
+		--tolerance $(READBACK_TOLERANCE_PS_$*) --skip $(READBACK_SKIP_$*) | tee $$dir/compare.rpt || status=1; \
+	$(PYTHON) scripts/view_compare.py --dir $$dir --pair handed project --compare $(READBACK_SDC_COMPARE) \
+		--tolerance $(READBACK_SDC_TOLERANCE_PS) | tee $$dir/sdc.rpt || status=1; \
 	exit $$status
