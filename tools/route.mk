@@ -48,7 +48,7 @@ CLUSTER_SIGNOFF ?= $(BUILD)/signoff/nfa_cluster
 # Views of the routed tile for the top, one session for each corner's model,
 # from the tile's sign-off parasitics, so that the top is laid out and signed
 # off with what the tile's own sign-off timed. The flow's SPEF moved the
-# tile's port slack by up to 16 ps against them.
+# tile's output slack by up to 9.6 ps against them.
 TILE_VIEW_FILES = $(addprefix $(TILE_VIEWS_DIR)/,nfa_tile.lef nfa_tile.lib nfa_tile_typical.lib nfa_tile_fast.lib)
 
 $(TILE_VIEW_FILES) &: $(TILE_RESULTS)/6_final.gds flow/hand_off/write_views.tcl $(wildcard $(TILE_SIGNOFF)/report.json)
