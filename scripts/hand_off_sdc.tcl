@@ -95,6 +95,7 @@ if {[catch {
   file delete $target.resolved
   puts "$label: written to $target"
 } error]} {
+  file delete $target.resolved
   puts "$label error: $error"
   exit 1
 }
