@@ -494,25 +494,40 @@ when that run is missing or was made on another layout.
    * - ``LEVEL.SS.spef``, ``LEVEL.TT.spef``, ``LEVEL.FF.spef``
      - sign-off's parasitics of the netlist; the kit has one set of
        extraction rules, so the three hold the same values
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of each mode, which source the sign-off command's
-       ``sdc.tcl`` for the mean clock arrival
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - the constraints of each mode (``func``, ``shift``) at each corner
+       (``SS``, ``TT``, ``FF``), complete in themselves
 
-The cluster's models are written with the 5% derates of its SDC and are
-timed at the chip with the chip's own derates, like any cell. The timer
-derates a model's delay arcs but not its setup and hold checks, so only
-this way do both agree with the routed design. ``make hand-off-readback``
-times the models against the sign-off netlist and SPEF in both modes. In
-the release run every port agreed within 3.98 ps, except the two
-resets, whose bound to their synchronizers ignores the clock latency and
-which the model therefore reads 113 to 149 ps higher (run record Hand-off
-views and their readback). The reset paths are covered by the cluster's
-own sign-off.
+Each SDC is the level's constraint file for its mode, with the register
+that the port delays count from written in. The project's own files find
+that register, the one nearest the mean clock arrival, when they are read.
+It differs between corners, so each corner has a file of its own. The
+register counts once ``clock_tree_built`` is set to 1 before the file is
+read, as at the level's sign-off. Otherwise the port delays count from the
+clock port, which is how a timing model is timed.
+
+Both levels' models are written from their sign-off parasitics with the 5%
+derates of their SDC. A model takes the derates into its setup and hold
+checks and keeps its delay arcs nominal. The chip therefore times the
+cluster with its own derates, like any cell, and the cluster's SDC derates
+each tile once in the same way.
+
+``make hand-off-readback`` reads both levels back in both modes. It times
+each level's LEF and Liberty against its sign-off netlist and SPEF, with the
+handed-off SDC less its input drivers and ideal clocks, because a driver
+sees a model's pin as one lumped load. It then times the sign-off netlist
+with the handed-off SDC and with the project's on the built tree. In the run
+of commit f96cd1c on the tile of the release run and a top rebuilt from its
+clock tree with the tile's new views (run record Hand-off views and their
+readback, section Derates in the tile's views), the tile's ports agreed with
+its routed design within 0.70 ps and the cluster's within 1.08 ps. The
+handed-off SDC gave the project's slack at every port, mode and corner. The
+cluster's resets are not judged, because their bound to the synchronizers
+ignores the clock latency, and the model reads them 113 to 147 ps higher.
+The reset paths are covered by the cluster's own sign-off.
 
 The SRAM models are typical only, so timing through the macros carries a
-10% derate and is an estimate. The tile's views are those that the
-cluster was laid out and signed off with. They are written without
-derates, and the chip needs only the cluster's.
+10% derate and is an estimate.
 
 Status
 ------

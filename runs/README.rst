@@ -256,3 +256,13 @@ paths, the causes and the fixes.
      - 0
      - tile 24,308 cells; top 42,896 cells, 5,913 um2, 58.1%; both levels
        PASS, flat clock fails on insertion (707.9 ps), skew 99.3 ps
+   * - ``hand-off-views.rst``, derates in the tile's views
+     - both levels, f96cd1c; release tile, top rebuilt from its clock tree
+     - GDS; sign-off's timing and macro checks, flat timing, hand-off
+     - +79.8 (top), +69.25 (flat)
+     - 0
+     - +9.06 (top), +7.90 (flat)
+     - 
+     - 0 (router)
+     - tile views within 0.70 ps, cluster views within 1.08 ps of the
+       routed designs; handed-off SDC equal to the project's

@@ -282,6 +282,216 @@ Not checked
 * The readback compares pin names and directions of LEF and Liberty, and
   port timing. Pin shapes against the GDS, the Liberty's capacitances,
   limits and power, and the tile's views were not compared.
-* The tile's views keep their optimism at the tile's inputs. The run record
+* The tile's views kept their optimism at the tile's inputs. The run record
   Flat clock skew and the flat hold gap measured it at up to 18 ps, on
-  paths with 57 ps or more of hold slack.
+  paths with 57 ps or more of hold slack. The section below removes it.
+
+Derates in the tile's views
+---------------------------
+
+The tile's views were written from an SDC without its
+``set_timing_derate`` lines, on the view that the top's SDC derates the
+model's arcs. The timer puts a session's derates into a model's setup and
+hold checks and leaves its delay arcs nominal, and it derates no check of a
+model at the top. The slow Liberty written with and without the derates
+differs only in the setup, hold, pulse-width and period tables (18,212
+lines), and not in one line of ``cell_rise``, ``cell_fall`` or transition.
+Without derates the tile's checks lacked its 5%, and the top read every
+tile input optimistic. The top's derates on the delay arcs are the only
+ones that these arcs get, so the top's SDC keeps them, and with the tiles
+read as netlists the same lines derate every leaf cell of the tiles once.
+
+``flow/hand_off/write_views.tcl`` now keeps the derates, as the cluster's
+writer does. The readback of the tile, new in this change, showed two more
+differences. The views were written from the flow's SPEF, which moved the
+tile's output slack by up to 9.6 ps against the sign-off SPEF, so they are
+now written from the tile's sign-off parasitics after its sign-off run. The
+SDC's input drivers see a view's pin as one lumped load, which cost up to
+16 ps at the tile's inputs (``ctx_save_live`` at SS: 33.32 ps through
+``BUFx4_ASAP7_75t_L`` into the view against 17.15 ps into the routed net),
+so the readback leaves the drivers out where a view is compared.
+
+The handed-off SDC sourced the sign-off command's helper for the mean clock
+arrival. ``scripts/hand_off_sdc.tcl`` now reads the project's SDC on the
+sign-off netlist and SPEF, takes the register that the helper picks, and
+writes the project's text with that register in place of the helper. The
+register differs between corners (the tile's are ``cls_row_q[172]`` at SS,
+``u_cfg.g_state[62]...eps_bit`` at TT and ``u_cfg.g_state[84]...pred_bit``
+at FF), and one register taken with all three corners loaded moved the
+tile's port slack by 12.45 ps at SS, so each mode and corner has a file of
+its own.
+
+Inputs and commands
+~~~~~~~~~~~~~~~~~~~
+
+All of this ran at commit f96cd1c in the build folder of the release build
+of commit ae16e44, with at most 6 threads. The tile is the release tile
+(``6_final.def`` 0f41ecc5e1bd) and its sign-off run. The top was laid out
+again from its clock tree on the release placement with the new views
+(``6_final.def`` 044a96204ff0, no router violations). The ``-o`` options
+keep synthesis and placement as built, because the comment added to the
+top's SDC would otherwise synthesize and place the top again.
+
+.. code-block:: text
+
+   make flow-tile-views FLOW_WORK=build/flow FLOW_THREADS=4 -o TILE/6_final.gds
+   make flow-cluster-final FLOW_WORK=build/flow FLOW_THREADS=4 -o TOP/3_place.def -o TOP/3_place.odb \
+       -o TILE/6_final.gds                                                   (4 min 57 s)
+   signoff run signoff/nfa_cluster.toml --only timing,macros -j 6 \
+       --out build/signoff/nfa_cluster.hand-off                              (7 min 26 s)
+   make hand-off FLOW_WORK=build/flow FLOW_THREADS=2 CLUSTER_SIGNOFF=build/signoff/nfa_cluster.hand-off \
+       -o TOP/3_place.def -o TOP/3_place.odb -o TOP/4_cts.odb -o TILE/6_final.gds
+   make hand-off-readback FLOW_WORK=build/flow (same -o)                     (1 min 12 s)
+   make flat-timing FLOW_WORK=build/flow FLAT_THREADS=2 CLUSTER_SIGNOFF=build/signoff/nfa_cluster.hand-off (same -o)
+
+Here TILE and TOP stand for ``build/flow/results/asap7/LEVEL/base``. The
+tile's views were written again after a comment in their script changed,
+and came out byte for byte the same, which is why ``4_cts.odb`` is held.
+The sign-off run gave ``SIGNOFF PARTIAL`` with all nine checks passing
+(parasitics, electrical, slack, corners, macros, clocks, constrained,
+exceptions, sdc). The new views are c04cba462a71 (SS), 5c49abb0ec24 (TT)
+and e8f68eb5881c (FF), against 8bc0c2e6b2e8, 33349d9d2958 and 38f4467ded1a
+before.
+
+Results
+~~~~~~~
+
+Worst slack in ps, functional mode (shift mode has the same hold and more
+setup slack). The top's figures are its sign-off's, the flat ones from
+``make flat-timing``. Before is the release build of commit ae16e44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - tile sign-off, setup SS / hold FF (layout unchanged)
+     - +70.5 / +7.90
+     - +70.5 / +7.90
+   * - top sign-off, setup SS / hold FF
+     - +64.6 / +6.94
+     - +79.8 / +9.06
+   * - top sign-off, setup TT / hold TT, setup FF / hold SS
+     - +214.6 / +16.5, +280.8 / +29.5
+     - +207.7 / +19.1, +276.4 / +28.4
+   * - flat, setup SS / hold FF
+     - +64.43 / +6.93
+     - +69.25 / +7.90
+   * - flat, setup FF / hold SS
+     - +280.25 / +29.56
+     - +274.93 / +28.40
+   * - worst tile input at the top, setup SS / hold FF
+     - +162.98 / +72.66
+     - +192.56 / +58.25
+
+The flat setup figure after is a tile's own path
+(``u_tile6/u_counter_bank.g_counter[4].live_below_hi``), the top's worst
+is its own. The last row counts every input pin of every tile copy but the
+clock, 4,544 in all. On the release layout alone, with only the views
+changed, the top's slack at the tile inputs moved by -25.91 to +1.07 ps at
+SS (setup) and -16.34 to -0.54 ps at FF (hold), and its worst tile input
+went to +149.60 ps (SS setup) and +64.66 ps (FF hold).
+
+Each input pin's slack at the top against the worst path through the same
+pin in the flat run, top minus flat, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, views
+     - Setup SS
+     - Hold FF
+   * - release, old views
+     - -30.09 to +26.08
+     - -0.75 to +30.28
+   * - release, new views
+     - -23.92 to +1.91
+     - -12.25 to +14.24
+   * - top rebuilt, new views
+     - -34.12 to +1.69
+     - -12.31 to +19.52
+
+The views no longer read the tile's checks optimistic. What is left at FF
+lies on 30 of the 4,544 pins (the ``ctx_rest_*`` and ``ctx_save_*``
+controls), each with 90.9 ps or more of hold slack at the top, and was not
+traced. Setup at the top is pessimistic by up to 34 ps, as the lumped pin
+load above predicts.
+
+Lines of the readback's reports (``build/hand-off/readback/LEVEL/``):
+
+.. code-block:: text
+
+   func   SS     setup  ctx_save_data            256       0     49.16     49.84   -0.70  ctx_save_data[245]
+   view_compare: view against routed, 208 port groups compared, tolerance 2 ps, 0 faults
+   view_compare: handed against project, 312 port groups compared, tolerance 0.01 ps, 0 faults
+   func   TT     setup  m_res_data                32       0   -181.68   -180.60   -1.08  m_res_data[30]
+   func   SS     setup  core_rst_n                 1       0   1229.26   1082.10 +147.16  core_rst_n, not judged
+   view_compare: view against routed, 160 port groups compared, tolerance 5 ps, 0 faults
+   view_compare: handed against project, 240 port groups compared, tolerance 0.01 ps, 0 faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Readback
+     - Largest difference
+     - Result
+   * - tile views against the routed tile
+     - 0.70 ps (``ctx_save_data[245]``, setup, SS)
+     - pass at 2 ps
+   * - cluster views against the routed cluster
+     - 1.08 ps (``m_res_data[30]``, setup, TT), resets aside
+     - pass at 5 ps
+   * - handed-off SDC against the project's, both levels
+     - 0.00 ps at every port, mode and corner
+     - pass at 0.01 ps
+
+With the drivers left out, the cluster's largest difference fell from
+3.97 ps to 1.08 ps. The resets still read 112.8 to 147.2 ps higher in the
+view, for the reason given above.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each of these failed ``make hand-off-readback-nfa_tile`` (exit 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - the release views, without derates and from the flow's SPEF
+     - 5,976 faults; every input 4.02 to 19.12 ps optimistic, as
+       ``func SS setup: cls_first`` at +19.12 ps; outputs -9.59 to
+       +5.44 ps
+   * - views with derates from the flow's SPEF
+     - 1,812 faults; inputs within 5 ps, outputs up to -9.59 ps
+   * - the SS file given as ``nfa_tile.func.FF.sdc``
+     - 1,772 faults in the SDC comparison, as ``func FF setup:
+       cfg_addr[0] has 460.80 ps in handed and 455.17 ps in project``
+   * - the hand-off folder without ``nfa_tile.shift.TT.sdc``
+     - ``error: missing file .../nfa_tile.shift.TT.sdc`` in three
+       sessions, then ``view_compare: missing file
+       .../view.shift.TT.txt``, ``VIEW READBACK FAIL``
+
+``scripts/hand_off_sdc.tcl`` given a handed-off SDC in place of the
+project's stopped with ``sources the helper 0 times, not once`` (exit 1).
+The bad inputs were copies under ``build/before/``, given as
+``READBACK_VIEWS_nfa_tile`` or ``READBACK_ROUTED_nfa_tile``.
+
+Not checked
+~~~~~~~~~~~
+
+* The top was laid out again from its clock tree on the release placement,
+  which the earlier views had timed, and only its timing checks, the macro
+  check and flat timing were run. Flat clock insertion and skew, power,
+  IR, DRC, LVS and the simulations of the new top were not run, and the
+  figures elsewhere in the documents remain those of the release run.
+* The flow ran at 4 threads, not 8, and the sign-off at 6 jobs.
+* The hand-off SDC's registers are picked by the layout tool's timer, which
+  chose other registers near the mean than the sign-off command's timer
+  (``u_cfg.g_counter[5]`` against ``cls_row_q[172]`` at SS for the tile).
+  Their effect on the port budgets was not measured.
+* The view-writing session reads the flow's SDC, in which ``scan_en`` is
+  free. The readback covers the result in both modes, and the effect was
+  not looked at further.
