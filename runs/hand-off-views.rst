@@ -414,9 +414,13 @@ pin in the flat run, top minus flat, in ps:
 
 The views no longer read the tile's checks optimistic. What is left at FF
 lies on 30 of the 4,544 pins (the ``ctx_rest_*`` and ``ctx_save_*``
-controls), each with 90.9 ps or more of hold slack at the top, and was not
-traced. Setup at the top is pessimistic by up to 34 ps, as the lumped pin
-load above predicts.
+controls), each with 90.9 ps or more of hold slack at the top. It was traced
+on ``u_tile0/ctx_save_live`` (+16.23 ps). The top's last buffer on that net
+(``rebuffer21269``, ``BUFx3_ASAP7_75t_L``) takes 45.32 ps and the wire
+7.97 ps into the view's lumped pin load, against 37.45 ps into the routed
+net of the flat run, so the data reaches the tile 15.84 ps later at the
+top. This is the lumped pin load above, which no Liberty model avoids, and
+it makes setup at the top pessimistic by up to 34 ps in the same way.
 
 Lines of the readback's reports (``build/hand-off/readback/LEVEL/``):
 
