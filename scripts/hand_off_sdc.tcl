@@ -17,15 +17,18 @@ proc corner_files {name} {
 }
 
 if {[catch {
-  # one corner, as at sign-off
+  # sign-off database, one corner
   # The register nearest the mean arrival differs between corners, and one
   # register taken for all three moved the tile's port slack by 12 ps at SS,
-  # so each corner gets a file of its own.
+  # so each corner gets a file of its own. The database carries the macros,
+  # which the mean leaves out, as at sign-off.
   foreach library [corner_files HAND_OFF_LIBERTY] {
     read_liberty [need_file $library]
   }
-  read_verilog [need_file $::env(HAND_OFF_NETLIST)]
-  link_design $design
+  read_db [need_file $::env(HAND_OFF_DB)]
+  if {[[ord::get_db_block] getName] ne $design} {
+    error "$::env(HAND_OFF_DB) holds [[ord::get_db_block] getName], not $design"
+  }
   read_spef [need_file [corner_files HAND_OFF_SPEF]]
 
   # project constraints on the routed tree

@@ -64,8 +64,14 @@ if {[catch {
       link_design $::env(READBACK_TOP)
     }
     routed {
-      read_verilog [need_file $::env(READBACK_NETLIST)]
-      link_design $design
+      # The sign-off database, where given, carries the macros, which the
+      # mean clock arrival leaves out as at sign-off.
+      if {[info exists ::env(READBACK_DB)] && $::env(READBACK_DB) ne ""} {
+        read_db [need_file $::env(READBACK_DB)]
+      } else {
+        read_verilog [need_file $::env(READBACK_NETLIST)]
+        link_design $design
+      }
       set boxes {}
       foreach cell [get_cells -hierarchical *] {
         if {[get_property $cell liberty_cell] eq "NULL" && ![get_property $cell is_hierarchical]
