@@ -135,16 +135,34 @@ $(CLUSTER_VIEW_FILES) &: $(CLUSTER_RESULTS)/6_final.gds flow/hand_off/write_clus
 	done
 
 # One SDC for each level, mode and corner, with the registers that the mean
-# clock arrival picks on the sign-off netlist and SPEF written in, so that
+# clock arrival picks on the sign-off database and SPEF written in, so that
 # the handed-off files need nothing of the sign-off command's installation.
-# The cluster's sessions read the tile's view of each corner.
-HAND_OFF_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-HAND_OFF_CELLS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_CORNER_nldm_211120 INVBUF_$(vt)VT_CORNER_nldm_220122 \
-	OA_$(vt)VT_CORNER_nldm_211120 SIMPLE_$(vt)VT_CORNER_nldm_211120,$(HAND_OFF_NLDM)/asap7sc7p5t_$(group).lib.gz) \
-	$(HAND_OFF_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_CORNER_nldm_220123.lib) $(MEMORY_LIBS)
-HAND_OFF_BLOCKS_nfa_tile =
+# The sign-off command times in OpenROAD, and laypnr's timer picked other
+# registers near the mean (3.5 ps apart in early and late arrival in the
+# tile at SS), so these sessions run in OpenROAD, with the sign-off's copy
+# of the sequential cells. The cluster's sessions read the tile's view of
+# each corner.
+OPENROAD ?= openroad
 HAND_OFF_THREADS ?= 2
+HAND_OFF_BLOCKS_nfa_tile =
 HAND_OFF_BLOCKS_nfa_cluster = $(HAND_OFF)/nfa_tile/nfa_tile.CORNER.lib
+
+# Run-time copies of the sequential cells without the clock gates' enable
+# condition, as sign-off and the flat timing run take them, or the
+# registers behind a gate held on would go untimed.
+READBACK_DIR = $(HAND_OFF)/readback
+READBACK_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+READBACK_SEQ = $(foreach vt,R L SL,$(READBACK_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)VT_CORNER_nldm_220123.lib)
+READBACK_SEQ_FILES = $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(READBACK_SEQ)))
+READBACK_CELLS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_CORNER_nldm_211120 INVBUF_$(vt)VT_CORNER_nldm_220122 \
+	OA_$(vt)VT_CORNER_nldm_211120 SIMPLE_$(vt)VT_CORNER_nldm_211120,$(READBACK_NLDM)/asap7sc7p5t_$(group).lib.gz)) \
+	$(READBACK_SEQ) $(MEMORY_LIBS)
+
+$(READBACK_DIR)/liberty/%.lib: $(READBACK_NLDM)/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
 
 # one level's files: name, layout results, views, sign-off folder
 define hand_off_level
@@ -160,15 +178,15 @@ define hand_off_level
 	for mode in func shift; do for corner in SS TT FF; do \
 		log=$(HAND_OFF)/$(1).$$mode.$$corner.sdc.log; \
 		HAND_OFF_DESIGN=$(1) HAND_OFF_MODE=$$mode HAND_OFF_CORNER=$$corner HAND_OFF_SDC=constraints/$(1).$$mode.sdc \
-			HAND_OFF_OUT=$(HAND_OFF)/$(1)/$(1).$$mode.$$corner.sdc HAND_OFF_NETLIST=$(HAND_OFF)/$(1)/$(1).v \
-			HAND_OFF_SPEF=$(HAND_OFF)/$(1)/$(1).CORNER.spef HAND_OFF_LIBERTY="$(HAND_OFF_CELLS) $(HAND_OFF_BLOCKS_$(1))" \
-			$(LAYPNR) -threads $(HAND_OFF_THREADS) -exit -no_init scripts/hand_off_sdc.tcl > $$log 2>&1 \
+			HAND_OFF_OUT=$(HAND_OFF)/$(1)/$(1).$$mode.$$corner.sdc HAND_OFF_DB=$(4)/layout/final.odb \
+			HAND_OFF_SPEF=$(HAND_OFF)/$(1)/$(1).CORNER.spef HAND_OFF_LIBERTY="$(READBACK_CELLS) $(HAND_OFF_BLOCKS_$(1))" \
+			$(OPENROAD) -threads $(HAND_OFF_THREADS) -exit -no_init scripts/hand_off_sdc.tcl > $$log 2>&1 \
 			|| { tail -n 5 $$log; exit 1; }; \
 		grep -h "^hand_off_sdc" $$log; \
 	done; done
 endef
 
-hand-off: $(TILE_VIEW_FILES) $(CLUSTER_VIEW_FILES)
+hand-off: $(TILE_VIEW_FILES) $(CLUSTER_VIEW_FILES) $(READBACK_SEQ_FILES)
 	$(call signoff_layout,$(TILE_SIGNOFF),$(TILE_RESULTS)/6_final.def)
 	$(call signoff_layout,$(CLUSTER_SIGNOFF),$(CLUSTER_RESULTS)/6_final.def)
 	$(call hand_off_level,nfa_tile,$(TILE_RESULTS),$(TILE_VIEWS_DIR),$(TILE_SIGNOFF))
@@ -176,26 +194,24 @@ hand-off: $(TILE_VIEW_FILES) $(CLUSTER_VIEW_FILES)
 	cd $(HAND_OFF) && sha256sum nfa_tile/* nfa_cluster/* > SHA256SUMS
 	ls -l $(HAND_OFF)/nfa_tile $(HAND_OFF)/nfa_cluster
 
-# Readback of both levels' hand-off, outside CI, in one laypnr session for
-# each level, mode, corner and source, where CORNER stands for SS, TT or FF:
+# Readback of both levels' hand-off, outside CI, in one session for each
+# level, mode, corner and source, where CORNER stands for SS, TT or FF:
 #   view     the LEF and Liberty on a wrapper that instantiates the level,
 #            with the handed-off SDC less its input drivers, and ideal clocks
 #   routed   the sign-off netlist and SPEF, with the same SDC and clocks
-#   project  the sign-off netlist and SPEF, with the project's SDC on the
-#            built tree
+#   project  the sign-off database and SPEF, with the project's SDC on the
+#            built tree, in OpenROAD as at sign-off
 #   handed   the same with the handed-off SDC
 # The view is judged against the routed design with the level's own
-# tolerance, and the handed-off SDC against the project's. The clock gates'
-# enable condition is taken out of a run-time copy of the sequential cells,
-# as in the flat timing run, or the registers behind a gate held on would
-# go untimed in the routed design.
-READBACK_DIR = $(HAND_OFF)/readback
+# tolerance, and the handed-off SDC against the project's.
 READBACK_LEVELS ?= nfa_tile nfa_cluster
 READBACK_VIEWS_nfa_tile ?= $(HAND_OFF)/nfa_tile
 READBACK_VIEWS_nfa_cluster ?= $(HAND_OFF)/nfa_cluster
 READBACK_ROUTED_nfa_tile ?= $(HAND_OFF)/nfa_tile
 READBACK_ROUTED_nfa_cluster ?= $(HAND_OFF)/nfa_cluster
 READBACK_TILE ?= $(HAND_OFF)/nfa_tile
+READBACK_DB_nfa_tile ?= $(TILE_SIGNOFF)/layout/final.odb
+READBACK_DB_nfa_cluster ?= $(CLUSTER_SIGNOFF)/layout/final.odb
 READBACK_BLOCKS_nfa_tile =
 READBACK_BLOCKS_nfa_cluster = $(READBACK_TILE)/nfa_tile.CORNER.lib
 READBACK_MODES = func shift
@@ -216,17 +232,6 @@ READBACK_SDC_TOLERANCE_PS ?= 0.01
 READBACK_SKIP_nfa_tile =
 READBACK_SKIP_nfa_cluster = core_rst_n ring_rst_n
 READBACK_THREADS ?= 2
-READBACK_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-READBACK_SEQ = $(foreach vt,R L SL,$(READBACK_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)VT_CORNER_nldm_220123.lib)
-READBACK_CELLS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_CORNER_nldm_211120 INVBUF_$(vt)VT_CORNER_nldm_220122 \
-	OA_$(vt)VT_CORNER_nldm_211120 SIMPLE_$(vt)VT_CORNER_nldm_211120,$(READBACK_NLDM)/asap7sc7p5t_$(group).lib.gz)) \
-	$(READBACK_SEQ) $(MEMORY_LIBS)
-
-$(READBACK_DIR)/liberty/%.lib: $(READBACK_NLDM)/%.lib
-	mkdir -p $(@D)
-	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
-	! cmp -s $< $@.new
-	mv $@.new $@
 
 READBACK_SESSION = READBACK_DESIGN=$* READBACK_MODE=$$mode READBACK_CORNER=$$corner \
 	READBACK_OUT=$$dir/$$source.$$mode.$$corner.txt
@@ -237,8 +242,10 @@ READBACK_SESSION_view = READBACK_SOURCE=view READBACK_CLOCKS=ideal READBACK_DRIV
 READBACK_SESSION_routed = READBACK_SOURCE=routed READBACK_LIBERTY="$(READBACK_CELLS) $(READBACK_BLOCKS_$*)" \
 	READBACK_NETLIST=$(READBACK_ROUTED_$*)/$*.v READBACK_SPEF=$(READBACK_ROUTED_$*)/$*.CORNER.spef
 READBACK_SDC_routed = READBACK_CLOCKS=ideal READBACK_DRIVERS=drop READBACK_SDC=$(READBACK_ROUTED_$*)/$*.$$mode.$$corner.sdc
-READBACK_SDC_project = READBACK_CLOCKS=built READBACK_DRIVERS=keep READBACK_SDC=constraints/$*.$$mode.sdc
-READBACK_SDC_handed = READBACK_CLOCKS=built READBACK_DRIVERS=keep READBACK_SDC=$(READBACK_ROUTED_$*)/$*.$$mode.$$corner.sdc
+READBACK_SDC_project = READBACK_CLOCKS=built READBACK_DRIVERS=keep READBACK_SDC=constraints/$*.$$mode.sdc \
+	READBACK_DB=$(READBACK_DB_$*)
+READBACK_SDC_handed = READBACK_CLOCKS=built READBACK_DRIVERS=keep READBACK_SDC=$(READBACK_ROUTED_$*)/$*.$$mode.$$corner.sdc \
+	READBACK_DB=$(READBACK_DB_$*)
 
 READBACK_TARGETS = $(addprefix hand-off-readback-,$(READBACK_LEVELS))
 .PHONY: $(READBACK_TARGETS)
@@ -247,7 +254,7 @@ hand-off-readback:
 	@status=0; for level in $(READBACK_LEVELS); do $(MAKE) --no-print-directory hand-off-readback-$$level || status=1; done; \
 	exit $$status
 
-$(READBACK_TARGETS): hand-off-readback-%: $(foreach corner,$(READBACK_CORNERS),$(subst CORNER,$(corner),$(READBACK_SEQ)))
+$(READBACK_TARGETS): hand-off-readback-%: $(READBACK_SEQ_FILES)
 	@dir=$(READBACK_DIR)/$*; mkdir -p $$dir; rm -f $$dir/*.txt $$dir/*.log $$dir/*.rpt $$dir/*.sdc; status=0; \
 	for mode in $(READBACK_MODES); do \
 		for corner in $(READBACK_CORNERS); do \
@@ -259,9 +266,9 @@ $(READBACK_TARGETS): hand-off-readback-%: $(foreach corner,$(READBACK_CORNERS),$
 					routed) env $(READBACK_SESSION) $(READBACK_SESSION_routed) $(READBACK_SDC_routed) \
 						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1;; \
 					project) env $(READBACK_SESSION) $(READBACK_SESSION_routed) $(READBACK_SDC_project) \
-						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1;; \
+						$(OPENROAD) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1;; \
 					handed) env $(READBACK_SESSION) $(READBACK_SESSION_routed) $(READBACK_SDC_handed) \
-						$(LAYPNR) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1;; \
+						$(OPENROAD) -threads $(READBACK_THREADS) -exit -no_init scripts/view_readback.tcl > $$log 2>&1 || status=1;; \
 				esac; \
 				grep -h "^view_readback" $$log || tail -n 5 $$log; \
 			done; \
