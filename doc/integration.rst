@@ -500,7 +500,8 @@ when that run is missing or was made on another layout.
 
 Each SDC is the level's constraint file for its mode, with the register
 that the port delays count from written in. The project's own files find
-that register, the one nearest the mean clock arrival, when they are read.
+that register, the one nearest the mean clock arrival, when they are read,
+and the handed-off files name the one that the level's sign-off found.
 It differs between corners, so each corner has a file of its own. The
 register counts once ``clock_tree_built`` is set to 1 before the file is
 read, as at the level's sign-off. Otherwise the port delays count from the
@@ -517,7 +518,7 @@ each level's LEF and Liberty against its sign-off netlist and SPEF, with the
 handed-off SDC less its input drivers and ideal clocks, because a driver
 sees a model's pin as one lumped load. It then times the sign-off netlist
 with the handed-off SDC and with the project's on the built tree. In the run
-of commit f96cd1c on the tile of the release run and a top rebuilt from its
+of commit 22cbb87 on the tile of the release run and a top rebuilt from its
 clock tree with the tile's new views (run record Hand-off views and their
 readback, section Derates in the tile's views), the tile's ports agreed with
 its routed design within 0.70 ps and the cluster's within 1.08 ps. The

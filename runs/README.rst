@@ -257,7 +257,8 @@ paths, the causes and the fixes.
      - tile 24,308 cells; top 42,896 cells, 5,913 um2, 58.1%; both levels
        PASS, flat clock fails on insertion (707.9 ps), skew 99.3 ps
    * - ``hand-off-views.rst``, derates in the tile's views
-     - both levels, f96cd1c; release tile, top rebuilt from its clock tree
+     - both levels, f96cd1c and 22cbb87; release tile, top rebuilt from
+       its clock tree
      - GDS; sign-off's timing and macro checks, flat timing, hand-off
      - +79.8 (top), +69.25 (flat)
      - 0

@@ -313,18 +313,30 @@ so the readback leaves the drivers out where a view is compared.
 
 The handed-off SDC sourced the sign-off command's helper for the mean clock
 arrival. ``scripts/hand_off_sdc.tcl`` now reads the project's SDC on the
-sign-off netlist and SPEF, takes the register that the helper picks, and
+sign-off database and SPEF, takes the register that the helper picks, and
 writes the project's text with that register in place of the helper. The
-register differs between corners (the tile's are ``cls_row_q[172]`` at SS,
-``u_cfg.g_state[62]...eps_bit`` at TT and ``u_cfg.g_state[84]...pred_bit``
-at FF), and one register taken with all three corners loaded moved the
-tile's port slack by 12.45 ps at SS, so each mode and corner has a file of
-its own.
+register differs between corners (the tile's are
+``u_cfg.g_counter[5].word[6]`` at SS, ``u_cfg.g_state[110].start_bit`` at
+TT and ``u_cfg.g_state[95]...eps_bit`` at FF), and one register taken with
+all three corners loaded moved the tile's port slack by 12.45 ps at SS, so
+each mode and corner has a file of its own.
+
+The first version of the generator ran in the layout tool on the sign-off
+netlist, and the readback compared its files with the project's SDC in the
+same tool, where both agreed. That tool's timer picks other registers near
+the mean than the sign-off command's: in the tile at SS ``cls_row_q[172]``
+against ``u_cfg.g_counter[5].word[6]``, whose mean arrivals agree within
+0.01 ps but whose early and late arrivals lie 3.5 ps apart (211.35 and
+247.79 ps against 207.80 and 251.32 ps). The generator and the readback's SDC comparison now run in OpenROAD on the
+sign-off database, with sign-off's copy of the sequential cells, and every
+register that they pick, at both levels in both modes and at every corner,
+is the one in the sign-off run's own constraints.
 
 Inputs and commands
 ~~~~~~~~~~~~~~~~~~~
 
-All of this ran at commit f96cd1c in the build folder of the release build
+The layout, sign-off and flat runs used the scripts of commit f96cd1c, and
+the hand-off and readback those of commit 22cbb87, in the build folder of the release build
 of commit ae16e44, with at most 6 threads. The tile is the release tile
 (``6_final.def`` 0f41ecc5e1bd) and its sign-off run. The top was laid out
 again from its clock tree on the release placement with the new views
@@ -340,8 +352,10 @@ top's SDC would otherwise synthesize and place the top again.
    signoff run signoff/nfa_cluster.toml --only timing,macros -j 6 \
        --out build/signoff/nfa_cluster.hand-off                              (7 min 26 s)
    make hand-off FLOW_WORK=build/flow FLOW_THREADS=2 CLUSTER_SIGNOFF=build/signoff/nfa_cluster.hand-off \
-       -o TOP/3_place.def -o TOP/3_place.odb -o TOP/4_cts.odb -o TILE/6_final.gds
-   make hand-off-readback FLOW_WORK=build/flow (same -o)                     (1 min 12 s)
+       -o TOP/3_place.def -o TOP/3_place.odb -o TOP/4_cts.odb -o TILE/6_final.gds   (8 min 33 s)
+   make hand-off-readback-nfa_tile FLOW_WORK=build/flow (same -o)            (9 min 16 s)
+   make hand-off-readback-nfa_cluster FLOW_WORK=build/flow CLUSTER_SIGNOFF=build/signoff/nfa_cluster.hand-off \
+       (same -o)                                                             (10 min 46 s)
    make flat-timing FLOW_WORK=build/flow FLAT_THREADS=2 CLUSTER_SIGNOFF=build/signoff/nfa_cluster.hand-off (same -o)
 
 Here TILE and TOP stand for ``build/flow/results/asap7/LEVEL/base``. The
@@ -470,7 +484,12 @@ Each of these failed ``make hand-off-readback-nfa_tile`` (exit 2):
        +5.44 ps
    * - views with derates from the flow's SPEF
      - 1,812 faults; inputs within 5 ps, outputs up to -9.59 ps
-   * - the SS file given as ``nfa_tile.func.FF.sdc``
+   * - the layout tool's files of the first version, functional mode
+     - 5,364 faults in the SDC comparison, every port 3.48 to 3.61 ps off,
+       as ``func SS setup: cfg_addr[0] has 365.32 ps in handed and
+       361.84 ps in project``
+   * - the SS file given as ``nfa_tile.func.FF.sdc`` (first version,
+       comparison in the layout tool)
      - 1,772 faults in the SDC comparison, as ``func FF setup:
        cfg_addr[0] has 460.80 ps in handed and 455.17 ps in project``
    * - the hand-off folder without ``nfa_tile.shift.TT.sdc``
@@ -492,10 +511,9 @@ Not checked
   IR, DRC, LVS and the simulations of the new top were not run, and the
   figures elsewhere in the documents remain those of the release run.
 * The flow ran at 4 threads, not 8, and the sign-off at 6 jobs.
-* The hand-off SDC's registers are picked by the layout tool's timer, which
-  chose other registers near the mean than the sign-off command's timer
-  (``u_cfg.g_counter[5]`` against ``cls_row_q[172]`` at SS for the tile).
-  Their effect on the port budgets was not measured.
+* The missing-file and views cases ran with the first version of the
+  SDC comparison, in the layout tool. Only the case of the layout tool's
+  files was run against the OpenROAD comparison.
 * The view-writing session reads the flow's SDC, in which ``scan_en`` is
   free. The readback covers the result in both modes, and the effect was
   not looked at further.
