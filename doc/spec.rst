@@ -690,81 +690,133 @@ Signals of the top route on M1 to M7. M8 and M9 carry power only.
 Clocking
 --------
 
-``core_clk`` enters at the south-west corner and runs as one unbranched trunk
-of about 380 um to the centre of the spine. There it branches as an H-tree to
-every tile clock pin, to the SRAMs and to the top's own flops, the registers
-at the west end included. The tile clock pins lie at the middle of each tile's
-spine edge, so the H-tree reaches all eight over equal wire. The tree builder
-balances each tile pin by the tile's own insertion delay, taken from the
-tile's timing view, so that the tile's flops and the top's flops see the edge
-together.
+``core_clk`` enters at the south-west corner. A placed trunk carries it to
+the root at the centre of the spine, and from the root two designed branches
+leave side by side: an H-tree to the eight tile clock pins and the top's own
+tree to its registers and SRAMs. The trunk and the H-tree are placed by
+script, sized from the wire's RC at SS and routed on M6 and M7 at 0.16 um
+with 0.072 um spacing (the layers' width table), each net held to the
+length of its pins' box plus a tenth so that the router does not detour it.
 
-The tree is built on placement estimates, and the routed wires reach the
-tile pins nearest the root earlier than the others. After detailed routing
-the flow extracts the wires, and every tile pin that the clock reaches
-10 ps or more before the latest tile pin gets one buffer right at the
-pin, which adds about 20 ps at SS. The leaf net and the new net are routed
-again (run record Clock insertion across the hierarchy).
+.. list-table::
+   :header-rows: 1
 
-Repair after the tree can leave a register far from its leaf buffer, where
-the edge at the end of the wire is slow. In the same stage, every clock
-pin of a register, an SRAM or a tile whose slew at SS exceeds 60 ps, about
-52 ps at TT where the limit of 60 ps applies, moves to a copy of its leaf
-buffer placed at the centre of such pins and fed from the leaf's input. The stage then extracts the wires again and fails if
-a register's clock slew is still over 60 ps at SS or the tile pins spread
-over 20 ps.
+   * - Part
+     - Cells (BUFx24)
+     - Route
+   * - trunk
+     - one beside the port, one midway on the line from the port to the root
+     - 197 um a span
+   * - H-tree root
+     - one at the root
+     - 63 um north and south to the band buffers
+   * - band buffers
+     - one in each band, midway between the tile pins and the SRAM row
+     - 131 um east and west to the pair buffers
+   * - pair buffers
+     - one for each pair of columns in each band
+     - 65 um east and west and 22 um to the two tile pins
+   * - top root
+     - one at the root
+     - the tree builder grows the top's tree from it, held to 25 ps of skew
 
-Branching only at the centre keeps most of the insertion common to every pair
-of sinks. The trunk carries about 140 ps of the insertion, so the part that
-differs between two sinks is about 400 ps, and a 5% derate on each side adds
-about 40 ps of skew. A tree that branched at the corner would differ over
-about 550 ps and add about 55 ps.
+Every tile pin is 301 um of wire from the root, so the H-tree reaches all
+eight over equal wire by construction. The trunk's buffers stand on the
+straight line from the port to the root, so each span can take any
+monotone route through the west strip and the south band.
+
+The wide rule is what makes this fast. On the extracted wires a 197 um span
+carries about 680 ohm and 43 fF (about 3.4 ohm and 0.22 fF a micron with
+its vias), against 11.9 ohm a micron at the default width, and its wire adds
+about 15 ps, so each stage is mostly the BUFx24 itself (36 to 50 ps at SS,
+by its input slew and load). The port is 393 um from the root and the root
+301 um from each tile pin, so the path needs at least five stages: the
+port's buffer, one more trunk buffer, the root, the band and the pair.
+With 15 ps of wire a stage, that comes to about 260 ps to the tile pins,
+and 300 to 310 ps were measured.
+
+After detailed routing the flow extracts the wires and balances both
+branches against the tile flops (``flow/nfa_cluster/clock_balance.tcl``):
+
+* The target is the middle of the tile flops' band: the tile pins' mean
+  arrival plus the middle of the shortest and longest clock path that the
+  tile's timing view gives at the pins' slew, with the SDC's late derate.
+* Every leaf driver of the top's registers and SRAMs whose sinks arrive
+  more than 7 ps before the target gets up to three sized delay buffers
+  ahead of its clock input. On the placement estimates the top's tree is
+  balanced within 25 ps, but on routed wires the west strip comes some
+  40 ps before the registers among the SRAMs at the centre.
+* A band buffer whose tile pins lead the other band's by more than 3 ps is
+  taken down in size. The pair buffers below it keep the edge at the tile
+  pins sharp.
+* A tile pin still more than 10 ps ahead of the latest gets a buffer at the
+  pin, and a register whose clock slew exceeds 60 ps at SS moves to a copy
+  of its leaf buffer placed beside it.
+* The new cells are legalized alone, their nets routed again, and setup and
+  hold repaired on the extracted wires. The stage extracts once more and
+  fails if a register's clock slew is over 60 ps at SS or the tile pins
+  spread over 20 ps.
+
+The budget below is nominal at SS, from the port with its driving cell.
+Only the trunk up to its midway buffer is common to the tile flops and the
+top's registers, so the credited skew of a pair is their nominal difference
+plus about 5% of the later arrival and 9% of the earlier one (the early
+derate and the faster early edge together), less about 12 ps of credit.
+With both bands near 540 ps that is about 60 ps on top of the nominal
+spread, so the spread must stay under about 35 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Budget
+     - Measured
+     - Limit
+   * - trunk, port to the root buffers, nominal
+     - 125 ps
+     - 120 ps
+     -
+   * - H-tree, root to the tile pins, nominal
+     - 190 ps
+     - 185 to 195 ps
+     -
+   * - tile pins, nominal
+     - 315 ps
+     - 308 to 313 ps
+     -
+   * - tile tree, nominal (the view's shortest and longest path)
+     - 190 to 245 ps
+     - 201 to 243 ps
+     -
+   * - top's registers and SRAMs, nominal
+     - within the tile flops' band
+     - 518 to 545 ps
+     -
+   * - insertion with the 5% late derate
+     - 580 ps
+     - 579.5 ps
+     - 600 ps
+   * - skew, nominal, over every flop and SRAM clock pin of the flat design
+     - 35 ps
+     - 34.0 ps
+     -
+   * - skew with OCV, the common path credited
+     - 95 ps
+     - 95.3 ps
+     - 100 ps
+
+The measured figures come from the flat clock report on the flow's own
+extraction of the trial build of the clock balance stage (run record Clock
+insertion across the hierarchy, section Designed distribution). The tile's
+tree stays as it was: a placed tree of word-gate copies reached 204 ps at
+its latest register but widened the tile's own spread, which the skew
+cannot take (run record Clock tree inside the tile).
 
 Each tile has one clock gate at the root of its working logic. It is off while
 the tile is idle and forced on during reset. The boundary registers, the
 configuration words and the shadow registers have gates of their own, and
 ``scan_en`` forces every gate on. The root gate's delay is part of the tile's
 insertion budget.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Plan
-     - Measured
-     - Limit
-   * - top tree to the tile pins, nominal at SS
-     - 350 ps
-     - 423 to 435 ps
-     -
-   * - tile tree, nominal at SS
-     - 190 ps
-     - 205 to 233 ps
-     -
-   * - insertion, nominal
-     - 540 ps
-     - 674.2 ps
-     -
-   * - insertion with the 5% late derate
-     - 567 ps
-     - 707.9 ps
-     - 600 ps
-   * - skew, nominal, over every flop and SRAM clock pin of the flat design
-     - 60 ps
-     - 45.4 ps
-     -
-   * - skew with OCV, the common path credited
-     - 100 ps
-     - 99.3 ps
-     - 100 ps
-
-The measured figures come from the flat clock report of the release run
-(run record Release 1.1 sign-off run). With the tile's tree as measured, the
-plan's own sum is 583 ps nominal and 612 ps derated, so the top's tree would
-have to reach the tile pins in 338 ps to meet the limit.
-
-The skew budget has no margin left, so the 60 ps nominal figure is binding
-for the tree builder.
 
 The skew of a pair of sinks is the late arrival at one less the early
 arrival at the other, with the derate of their common clock path removed, as
@@ -773,8 +825,8 @@ over every flop and SRAM clock pin, tile flops included. The insertion is the
 latest late-derated arrival at any of those pins, from the ``core_clk`` port.
 
 The tile's configuration words sit behind two gates, the configuration gate
-and the word's own gate, and their tree sets the tile's insertion at 205 to
-233 ps, over the 190 ps of the plan. One gate level for those words would
+and the word's own gate, and their tree sets the tile's latest register at
+about 243 ps from its pin. One gate level for those words would
 clock all 2,176 word gates of the cluster in every cycle, at about 4 mW of
 idle power, which the idle limit does not allow (run record Clock insertion
 across the hierarchy). ``ring_clk`` has a small tree of its own for the ring

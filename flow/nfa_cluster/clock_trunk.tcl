@@ -1,11 +1,10 @@
-# The core clock enters at the south-west corner and runs as one unbranched
-# trunk north through the west strip and east along the spine's centre line
-# to the root. From the root a placed H-tree reaches the eight tile clock
-# pins over equal wire: one buffer for each half of the spine (south and
-# north band), one for each pair of columns in a band, and each of those
-# drives its two tile pins. The tree builder grows the top's own tree from
-# the trunk's last buffer and balances it against the tile flops behind the
-# H-tree. Trunk and H-tree run on a wide rule and may not detour.
+# The core clock enters at the south-west corner and runs as a trunk of two
+# buffers to the root at the centre of the spine. From the root a placed
+# H-tree reaches the eight tile clock pins over equal wire: one buffer for
+# each band of the spine, one for each pair of columns in a band, and each
+# of those drives its two tile pins. Beside the H-tree's root a buffer of
+# its own feeds the top's registers and SRAMs, from which the tree builder
+# grows the top's tree. Trunk and H-tree run on a wide rule.
 # the flow sources this inside a procedure, and the procedures below share
 # these names
 global block dbu tile_cell tile_cells tile_nets
@@ -146,26 +145,6 @@ set top_root [insert_buffer -buffer_cell $tile_cell -load_pins $top_loads -locat
   -buffer_name clock_top_root -net_name clock_top_root]
 set top_root [$block findInst [get_full_name $top_root]]
 
-# delay of the top's tree
-# The top's own tree comes out some 50 ps shorter than the H-tree and the
-# tiles' own trees, so a chain of buffers at its root delays every top
-# register and SRAM alike. Each buffer goes in right after the root buffer.
-set top_delay_cells {}
-set top_delay_nets {}
-set tree_root_net [[[$top_root findITerm Y] getNet] getName]
-foreach cell $::env(CLOCK_TOP_DELAY_CELLS) {
-  set root_net [[$top_root findITerm Y] getNet]
-  set buffer [insert_buffer -buffer_cell $cell -net [$root_net getName] -location [list $root_x $centre_y] \
-    -buffer_name clock_top_delay -net_name clock_top_delay]
-  set buffer [$block findInst [get_full_name $buffer]]
-  lappend top_delay_cells [$buffer getName]
-  if {[llength $top_delay_cells] == 1} {
-    set tree_root_net [[[$buffer findITerm Y] getNet] getName]
-  } else {
-    lappend top_delay_nets [[[$buffer findITerm Y] getNet] getName]
-  }
-}
-utl::info FLW 958 "[llength $top_delay_cells] delay buffers at the top tree's root: $::env(CLOCK_TOP_DELAY_CELLS)"
 utl::info FLW 957 [format "top clock buffer %s at (%.1f, %.1f) um drives %d registers, SRAMs and gates" \
   [$top_root getName] $root_x $centre_y [llength $top_loads]]
 
@@ -217,14 +196,11 @@ lappend trunk_cells [$top_root getName]
 
 # wide rule
 # The global route hook gives these nets their layers and lengths.
-set_dont_touch [get_cells [concat $trunk_cells $tile_cells $top_delay_cells]]
-set_dont_touch [get_nets [concat $trunk_nets $tile_nets $top_delay_nets]]
-if {[llength $top_delay_cells]} {
-  set_dont_touch [get_nets [[[$top_root findITerm Y] getNet] getName]]
-}
+set_dont_touch [get_cells [concat $trunk_cells $tile_cells]]
+set_dont_touch [get_nets [concat $trunk_nets $tile_nets]]
 create_ndr -name clock_wide -width $::env(CLOCK_TRUNK_WIDTH) -spacing $::env(CLOCK_TRUNK_SPACING)
 foreach name [concat $trunk_nets $tile_nets] {
   assign_ndr -ndr clock_wide -net $name
 }
 utl::info FLW 953 [format "top tree root %s, %d trunk buffers, %d tile clock buffers, tile pins' centre at (%.1f, %.1f) um" \
-  $tree_root_net [expr {[llength $trunk_cells] - 1}] [llength $tile_cells] $centre_x $centre_y]
+  [[[$top_root findITerm Y] getNet] getName] [expr {[llength $trunk_cells] - 1}] [llength $tile_cells] $centre_x $centre_y]

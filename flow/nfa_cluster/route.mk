@@ -12,15 +12,13 @@ export HOLD_SLACK_MARGIN = 10
 # The trunk and the H-tree to the tile pins run on M6 and M7 at the 0.16 um
 # width of the layers' width table, where a BUFx24 stage is best at about
 # 250 um. The tree builder grows only the top's own tree, from its buffer at
-# the root, held to 40 ps of skew. Buffers named in CLOCK_TOP_DELAY_CELLS
-# delay that tree as a whole against the tiles.
+# the root, held to 25 ps of skew.
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TILE_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_SPAN = 250
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_TRUNK_WIDTH = M6:M7 0.16
 export CLOCK_TRUNK_SPACING = M6:M7 0.072
-export CLOCK_TOP_DELAY_CELLS =
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
 	-root_buf BUFx16f_ASAP7_75t_L -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
