@@ -55,6 +55,7 @@ FLAT_SDC_DIR ?= constraints
 # A trial before the top is routed may set FLAT_TOP_PARASITICS=none and
 # FLAT_TOP_CLOCKS=ideal; its verdict is then PARTIAL at best.
 FLAT_TOP_PARASITICS ?= read
+FLAT_TOP_SPEF ?= $(FLAT_TOP_SIGNOFF)/parasitics/$$corner.spef
 FLAT_TOP_CLOCKS ?= propagated
 
 # the specification's limits across the hierarchy, section Clocking
@@ -95,7 +96,7 @@ $(FLAT_DIR)/liberty/%.lib: $(ASAP7_NLDM)/%.lib
 
 # the session's inputs; the shell sets corner and mode
 FLAT_SESSION = FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBERTY="$(subst %,$${corner},$(FLAT_LIBERTY))" \
-	FLAT_TOP_PARASITICS=$(if $(filter none,$(FLAT_TOP_PARASITICS)),none,$(FLAT_TOP_SIGNOFF)/parasitics/$$corner.spef) \
+	FLAT_TOP_PARASITICS=$(if $(filter none,$(FLAT_TOP_PARASITICS)),none,$(FLAT_TOP_SPEF)) \
 	FLAT_BLOCK="$(FLAT_BLOCK)" FLAT_BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" \
 	FLAT_BLOCK_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef FLAT_TOP_CLOCKS=$(FLAT_TOP_CLOCKS) \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_DESIGN).$$mode.sdc
@@ -149,3 +150,14 @@ flat-clock: $(subst %,SS,$(FLAT_SEQ_LIBERTY))
 	grep -q -E "^FLAT CLOCK (PASS|PARTIAL)" $$reports/sta.log || status=1; \
 	echo "flat_clock: took $$((SECONDS - start)) s, reports in $$reports"; \
 	exit $$status
+
+# The sign-off extraction rules hold one width per layer, so they give the
+# 0.16 um wires of the clock trunk and H-tree the resistance of the default
+# width, about five times too much. This run reads the top's parasitics from
+# the layout flow's own extraction of the same layout, which scales with the
+# width, and the tiles' from their sign-off run.
+.PHONY: flat-clock-flow-extraction
+
+flat-clock-flow-extraction:
+	$(MAKE) --no-print-directory flat-clock FLAT_NAME=$(FLAT_DESIGN)_flow_extraction \
+		FLAT_TOP_SPEF=$(abspath $(CLUSTER_RESULTS))/6_final.spef

@@ -326,3 +326,123 @@ that reaches 4,454 scattered flops in under 190 ps through two gates.
 
 Not done: the wide trunk was not taken through sign-off's DRC, and the
 column branches were judged on one build only.
+
+Designed distribution
+---------------------
+
+Release 1.1 missed only the insertion limit: 707.9 ps against 600 ps, with
+the tile pins at 438 to 452 ps (late-derated, flow extraction) behind five
+trunk buffers of BUFx24 at 120 um spans and a grown tree. The trials below
+replaced the top's tree to the tile pins by a placed structure
+(``flow/nfa_cluster/clock_trunk.tcl``) and then balanced the top's own tree
+against the tile flops on routed wires (``flow/nfa_cluster/clock_balance.tcl``).
+Each was built from the release placement through detailed routing and
+judged by ``make flat-clock`` on the flow's extraction, with the release
+tile. Insertion and skew are late-derated at SS. The tile pins are the flat
+report's nominal entries, except in the first two rows, which give the
+flow's own derated figures.
+
+The first H-tree kept four trunk buffers on the centre line and let the
+tree builder put its root buffer between the trunk and the H-tree. Its tile
+pins came at 419 to 431 ps, no better than before. The extracted wires show
+why:
+
+.. code-block:: text
+
+   clock_trunk_120951   in  55.8  out  98.0   wire 207.0 um  (122 um apart)
+   clock_trunk_220950   in 116.5  out 165.5   wire 211.5 um  (129 um apart)
+   clock_tile_root      in 247.0  out 280.3   (after the tree builder's root buffer)
+   u_tile0/core_clk     430.5 ps, 62.9 ps of slew
+
+The wide wire itself was fast (9 ps for a 145 um span, about 3.4 ohm a
+micron against 11.9 at the default width), but each BUFx24 cost 40 to 55 ps
+and there were eight in series. The router also took the centre-line spans
+down under the SRAM row and back up, 85 um longer than their pins' box,
+because both ends lay on the same line. The kept trunk has two buffers, one
+beside the port and one midway on the straight line to the root, so each
+span can be routed monotone through the west strip and the south band, and
+the H-tree's root and the top tree's own root buffer both hang on the
+second trunk net. The spans then came out at 196 to 197 um for 196 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Tile pins
+     - Top's registers, nominal
+     - Insertion
+     - Skew, credited
+   * - release 1.1 (a51c774)
+     - 438 to 452
+     - 630 to 672
+     - 707.9
+     - 99.3
+   * - H-tree behind four trunk buffers
+     - 419 to 431
+     - 657 to 673
+     - 716.4 (tree step)
+     - 90.7 (tree step)
+   * - two trunk buffers, own top root (1335ea4)
+     - 298 to 307
+     - 464 to 517
+     - 572.6
+     - 136.9
+   * - the same, top's tree held to 25 ps
+     - 300 to 312
+     - 487 to 541
+     - 577.7
+     - 118.2
+   * - top leaves delayed on global routes
+     - 305 to 314
+     - 525 to 571
+     - 599.0
+     - 119.6
+   * - top leaves delayed on extracted wires, repair after (5206cfd)
+     - 308 to 313
+     - 518 to 545
+     - 579.5
+     - 95.3
+
+With its own root the top's tree no longer waits for the tiles, and its
+registers came 50 ps before the tile flops, so the insertion met the limit
+and the skew broke it. A buffer chain at the top root to make up the
+difference moved the tree builder's tree by 96 ps instead of the 30 ps that
+the chain takes, because the tree it grew from a weak driver was another
+tree. Holding the tree builder to 25 ps of skew moved the top 20 ps later,
+but its registers still spread over 54 ps after routing: on placement
+estimates they lay within 23 ps, and on routed wires the west strip came
+some 40 ps before the registers among the SRAMs at the centre. Building the
+tree without timing spread them over 97 ps, and copies of the clock gates
+and zero useful skew changed nothing.
+
+Delaying the early leaves on global-route estimates overshot: those
+estimates put the centre 70 ps after the west strip, twice what the routed
+wires showed, and the west strip ended 20 ps late. The kept stage waits for
+detailed routing. On the extracted wires every leaf driver of the top whose
+sinks lead the middle of the tile flops' band by over 7 ps gets up to three
+sized delay buffers, the north band buffer of the H-tree is taken down to a
+BUFx12f (the north pins led by 6 to 11 ps on every build), and setup and
+hold are repaired on the new wires. Taking a pair buffer down instead left
+94 ps of slew at the north tile pins, and aiming the leaves at the 99th
+percentile of the top's own arrivals overshot to 101.8 ps of skew.
+
+.. code-block:: text
+
+   [INFO FLW-0984] tile pins at 317.8 ps, view clock paths 200.8 to 243.4 ps at 65.2 ps of slew, top leaves aim at 551.0 ps
+   [INFO FLW-0981] 489 of 535 top leaves delayed toward 551.0 ps
+   [INFO FLW-0982] clock_tile_north20947, now a BUFx12f_ASAP7_75t_L, moves its tile pins from 312.1 to 318.1 ps against 323.4 ps
+   [INFO FLW-0973] 604 clock buffers added, 781 nets routed again
+   [INFO RCX-0911] Round 1 kept: setup slack 52.394, total 0.000, hold slack 13.333, pins at or over limits 0.
+
+The repair after the balance added about 1,000 hold buffers, which took the
+top from 42,896 to 45,505 placed cells. The sign-off command's timing,
+clock, electrical, equivalence and placement checks of that build passed
+(setup +68.8 ps at SS, hold +13.3 ps at FF, clock slew 43.9 ps at TT). The
+worst credited pair is still a tile's latest configuration bit against the
+top's earliest register, so the skew keeps under 5 ps of margin.
+
+The tile's own tree was tried in the same round (run record Clock tree
+inside the tile): copies of the word gates at their registers brought the
+latest register from 231.8 ps to 204.1 ps but widened the tile's spread, and
+the tile keeps its tree. The figures of the release run are in run record
+Release 1.2 sign-off run.

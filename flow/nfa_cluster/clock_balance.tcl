@@ -73,6 +73,62 @@ dict for {leaf_net pins} $far_pins {
   utl::info FLW 975 [format "%d registers of %s with up to %.1f ps of clock slew moved to a copy of %s at (%.1f, %.1f)" \
     [llength $pins] $leaf_net $before [get_full_name $leaf] $x $y]
 }
+proc leaf_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# band buffers of the H-tree against the latest band
+# A band buffer whose four tile pins take the edge more than the bound
+# before those of the other band is taken down in size. That delays its
+# pins by a few ps without another stage, and the pair buffers below it
+# keep the edge at the tile pins sharp.
+set bands [dict create]
+foreach pin $tile_pins {
+  set pair [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set band_net [get_nets -of_objects [get_pins [get_full_name $pair]/A]]
+  set band [get_cells -of_objects [get_pins -of_objects $band_net -filter "direction == output"]]
+  dict lappend bands [get_full_name $band] $pin
+}
+set band_target -1e9
+dict for {band pins} $bands {
+  set band_target [expr {max($band_target, [leaf_mean $pins])}]
+}
+dict for {band pins} $bands {
+  set before [leaf_mean $pins]
+  if {$band_target - $before <= $::env(CLOCK_BAND_MATCH_PS)} {
+    continue
+  }
+  set cell [get_cells $band]
+  set input_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+  set output_net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+  unset_dont_touch [list $cell $input_net $output_net]
+  set original [get_property $cell ref_name]
+  set best {}
+  foreach choice [concat $original $::env(CLOCK_BAND_CELLS)] {
+    replace_cell $cell $choice
+    set miss [expr {abs($band_target - [leaf_mean $pins])}]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$slew > $::env(CLOCK_TILE_SLEW_PS)} {
+      continue
+    }
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $choice $miss]
+    }
+  }
+  if {$best eq ""} {
+    set best [list $original 0.0]
+  }
+  replace_cell $cell [lindex $best 0]
+  set_dont_touch [list $cell $input_net $output_net]
+  lappend added [sta::sta_to_db_inst $cell]
+  lappend nets [[sta::sta_to_db_net $input_net] getName] [[sta::sta_to_db_net $output_net] getName]
+  utl::info FLW 982 [format "%s, now a %s, moves its tile pins from %.1f to %.1f ps against %.1f ps" $band \
+    [lindex $best 0] $before [leaf_mean $pins] $band_target]
+}
 # top leaves against the tile flops
 # The top's tree is balanced on placement estimates, and on routed wires
 # its leaves spread over some 55 ps, the west strip early and the centre
@@ -134,13 +190,6 @@ foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
 }
-proc leaf_mean {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  expr {$sum / [llength $pins]}
-}
 set bound $::env(CLOCK_LEAF_BALANCE_PS)
 set delayed 0
 dict for {leaf pins} $leaves {
@@ -181,46 +230,6 @@ dict for {leaf pins} $leaves {
 }
 utl::info FLW 981 [format "%d of %d top leaves delayed toward %.1f ps" $delayed [dict size $leaves] $leaf_target]
 
-# band buffers of the H-tree against the latest band
-# A band buffer whose four tile pins take the edge more than the bound
-# before those of the other band is taken down in size. That delays its
-# pins by a few ps without another stage, and the pair buffers below it
-# keep the edge at the tile pins sharp.
-set bands [dict create]
-foreach pin $tile_pins {
-  set pair [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  set band_net [get_nets -of_objects [get_pins [get_full_name $pair]/A]]
-  set band [get_cells -of_objects [get_pins -of_objects $band_net -filter "direction == output"]]
-  dict lappend bands [get_full_name $band] $pin
-}
-set band_target -1e9
-dict for {band pins} $bands {
-  set band_target [expr {max($band_target, [leaf_mean $pins])}]
-}
-dict for {band pins} $bands {
-  set before [leaf_mean $pins]
-  if {$band_target - $before <= $::env(CLOCK_BAND_MATCH_PS)} {
-    continue
-  }
-  set cell [get_cells $band]
-  set input_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
-  set output_net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
-  unset_dont_touch [list $cell $input_net $output_net]
-  set best {}
-  foreach choice [concat [get_property $cell ref_name] $::env(CLOCK_BAND_CELLS)] {
-    replace_cell $cell $choice
-    set miss [expr {abs($band_target - [leaf_mean $pins])}]
-    if {$best eq "" || $miss < [lindex $best 1]} {
-      set best [list $choice $miss]
-    }
-  }
-  replace_cell $cell [lindex $best 0]
-  set_dont_touch [list $cell $input_net $output_net]
-  lappend added [sta::sta_to_db_inst $cell]
-  lappend nets [[sta::sta_to_db_net $input_net] getName] [[sta::sta_to_db_net $output_net] getName]
-  utl::info FLW 982 [format "%s, now a %s, moves its tile pins from %.1f to %.1f ps against %.1f ps" $band \
-    [lindex $best 0] $before [leaf_mean $pins] $band_target]
-}
 set target -1e9
 foreach pin $tile_pins {
   set target [expr {max($target, [get_property $pin arrival_max_rise])}]
@@ -308,8 +317,16 @@ set slowest [lindex [lsort -real -decreasing -index 1 [lmap pin $register_pins \
 set tile_slew [tcl::mathfunc::max {*}[lmap pin $tile_pins {get_property $pin slew_max}]]
 utl::info FLW 976 [format "tile clock pins at %.1f to %.1f ps with up to %.1f ps of slew, largest register clock slew %.1f ps at %s" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tile_slew [lindex $slowest 1] [lindex $slowest 0]]
+set top_arrivals [lsort -real [lmap pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+  expr {[lsearch -exact $tile_pins $pin] < 0 ? [get_property $pin arrival_max_rise] : [continue]}
+}]]
+utl::info FLW 986 [format "top registers and SRAMs at %.1f to %.1f ps against a target of %.1f ps" \
+  [lindex $top_arrivals 0] [lindex $top_arrivals end] $leaf_target]
 if {[lindex $slowest 1] > $::env(CLOCK_LEAF_SLEW_PS)} {
   utl::error FLW 977 "clock slew still over $::env(CLOCK_LEAF_SLEW_PS) ps after the clock balance"
+}
+if {$tile_slew > $::env(CLOCK_TILE_SLEW_PS)} {
+  utl::error FLW 985 "clock slew at the tile pins over $::env(CLOCK_TILE_SLEW_PS) ps after the clock balance"
 }
 if {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] > 2 * $::env(CLOCK_BALANCE_MIN_PS)} {
   utl::error FLW 978 "tile clock pins still spread over [expr {2 * $::env(CLOCK_BALANCE_MIN_PS)}] ps after the clock balance"

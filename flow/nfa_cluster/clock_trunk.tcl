@@ -149,20 +149,37 @@ utl::info FLW 957 [format "top clock buffer %s at (%.1f, %.1f) um drives %d regi
   [$top_root getName] $root_x $centre_y [llength $top_loads]]
 
 # trunk points
-# The trunk starts beside the port and ends at the root. Its buffers stand
-# on the straight line between the two, so that each span of the trunk can
-# be routed over the shortest way along whichever rows and columns the
-# router finds free, and none must turn back.
+# The trunk runs north through the west strip to the south band's line,
+# east along it and north to the root, and its buffers stand at equal
+# spans along that way. The south band holds rows at every point of it, and
+# each span can take any monotone route.
 set clock_port [$block findBTerm core_clk]
 set port_box [$clock_port getBBox]
 set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set start_y [expr {$port_y + 3.0}]
-set path [expr {abs($root_x - $strip_x) + abs($centre_y - $start_y)}]
+set south_y [dict get $band_y south]
+set corners [list [list $strip_x $start_y] [list $strip_x $south_y] [list $root_x $south_y] [list $root_x $centre_y]]
+set path 0.0
+for {set corner 1} {$corner < [llength $corners]} {incr corner} {
+  lassign [lindex $corners [expr {$corner - 1}]] x0 y0
+  lassign [lindex $corners $corner] x1 y1
+  set path [expr {$path + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
 set spans [expr {int(ceil($path / $trunk_span))}]
 set points {}
 for {set point 0} {$point < $spans} {incr point} {
-  set x [expr {$strip_x + ($root_x - $strip_x) * $point / $spans}]
-  set y [expr {$start_y + ($centre_y - $start_y) * $point / $spans}]
+  set left [expr {$path * $point / $spans}]
+  for {set corner 1} {$corner < [llength $corners]} {incr corner} {
+    lassign [lindex $corners [expr {$corner - 1}]] x0 y0
+    lassign [lindex $corners $corner] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$left <= $length} {
+      set x [expr {$x0 + ($x1 - $x0) * $left / max($length, 1e-9)}]
+      set y [expr {$y0 + ($y1 - $y0) * $left / max($length, 1e-9)}]
+      break
+    }
+    set left [expr {$left - $length}]
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]

@@ -57,6 +57,8 @@ export CLOCK_LEAF_BALANCE_PS = 7
 # A band buffer of the H-tree whose tile pins lead the other band by more
 # than 3 ps is taken down in size.
 export CLOCK_BAND_MATCH_PS = 3
+# The tile pins' clock slew is held to 75 ps at SS, about 60 ps at TT.
+export CLOCK_TILE_SLEW_PS = 75
 export CLOCK_BAND_CELLS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CLOCK_BALANCE_HOLD_PS = $(HOLD_SLACK_MARGIN)
 export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
