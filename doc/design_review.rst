@@ -381,3 +381,113 @@ netlist in OpenROAD and checked the rest against the commands' sources.
      - minor
      - Wording corrected.
      -
+
+Designed clock distribution and leaf balance
+--------------------------------------------
+
+The placed trunk and H-tree, and the clock balance stage that delays the
+top's leaves and resizes the band buffers, were read by a reader who had no
+part in them, with the requirements, the specification's clocking section,
+the layout scripts and settings of the top, both SDC files, the earlier
+sections of this review and the run records on the clock. The reader timed
+the trial build's routed top at SS, TT and FF on the flow's extraction and
+on the sign-off command's extraction, ran the flat clock report on the
+sign-off parasitics, and read the stage's log and the partial sign-off
+report of the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The stage and the clocking section's figures rest on the flow's
+       extraction, which gives a 197 um span of the 0.16 um trunk 714 ohm
+       and 47.6 fF. The sign-off command's extraction of the same net
+       gives 2,637 ohm and 25.7 fF, 13.4 ohm a micron, the default width's.
+       On the sign-off parasitics the flat clock report fails both limits
+       (645.5 ps and 130.9 ps on the trial build).
+     - serious
+     - The kit's extraction rules hold one width per layer, so the sign-off
+       extraction cannot serve the wide rule, and the default width gave
+       tile pins 50 ps later on a trial (run record Clock insertion across
+       the hierarchy). Both limits stay in ``signoff/pending`` with a
+       ``tool:`` reason, the flat clock report runs on both extractions,
+       and the clocking section says which figure comes from which.
+     - ``make flat-clock`` and ``make flat-clock-flow-extraction``
+   * - D2
+     - Nothing checked the clock slew at the tile pins: the stage's final
+       check skipped them and the sign-off command checks register pins
+       only. The trial had 65.2 ps at SS at the tile pins, and the band
+       resize chose by arrival alone, down to BUFx8.
+     - moderate
+     - The stage fails above 75 ps at SS at a tile pin (about 60 ps at TT,
+       FLW-0985), and the band resize takes no cell that leaves more.
+     - FLW-0976 and FLW-0985 in the route log
+   * - D3
+     - The leaf target was taken before the band buffer was resized, which
+       set it some 9 ps early, and the worst pair is a tile's latest flop
+       against the top's earliest register.
+     - moderate
+     - The band buffers are resized first and the target taken after.
+     - FLW-0984, FLW-0982 in the route log; ``make flat-clock-flow-extraction``
+   * - D4
+     - The leaves are not measured again after the reroute and the hold
+       repair. On the trial 118 of 535 leaves ended more than 7 ps after
+       the target, up to 20.9 ps, and a leaf's mean leaves the early sinks
+       of a wide leaf early.
+     - moderate
+     - The stage now reports the top's arrivals against the target after
+       the reroute (FLW-0986). It does not fail on them, because the flat
+       clock report judges the result, and leaves are still aimed by
+       their mean.
+     - FLW-0986; ``make flat-clock-flow-extraction``
+   * - D5
+     - The budget table did not add up (315 ps plus 245 ps is 588 ps
+       derated, not 580 ps), and its 55 ps range for the tile tree exceeds
+       the 35 ps spread that the section derives.
+     - moderate
+     - The table now sums its rows, and the tile's own spread is taken
+       from the flat report.
+     - the clocking section
+   * - D6
+     - The stage reads the view's clock paths without the library's time
+       unit, and the 1.05 late derate is a setting that repeats the SDC.
+     - minor
+     - No change in this release. Both levels' views are written in ps by
+       the flow, and the setting names the SDC's figure.
+     -
+   * - D7
+     - The clocking table gave 63 um from the root to the band buffers
+       (about 83 um), the route settings still said 40 ps for the top's
+       tree, and a comment named the wrong buffer as its root.
+     - minor
+     - Corrected.
+     -
+
+The open cases C2, C4 and F10 are not closed. The stage now extracts, adds
+some 600 delay buffers, routes, repairs and extracts again in one session,
+so C2 covers more than it did. The leaf delays answer the part of C4 that
+concerns the top's registers, and the band resize the part that concerns
+the tile pins. The far register copy still takes its leaf's cell (F10),
+though no far register was found in the trial build.
+
+Several cases were worked through without a fault. The scan shift SDC
+forces every gate on, which leaves every clock arrival as in the functional
+mode, and shift hold at FF passes with 13.3 ps. Tile configuration words
+are written only when every tile is drained, so a ring write never meets a
+running tile. At FF on the flow's extraction the top's registers span
+307.0 to 339.1 ps against 299.9 to 336.0 ps for the tile flops, and the
+top's hold at FF passes with 13.3 ps after the stage's hold buffers. Of the
+603 delay buffers of the trial, 72 sit on ungated leaves and toggle while
+the tiles are idle (0.16 mW at TT), and the trunk and H-tree cells take
+0.33 mW.
+
+Not checked by the reader: flat setup and hold at FF and in shift mode, a
+second run of the stage, a build with no leaf to delay, and DRC, LVS and
+antennas after the stage's reroute. The release run covers the flat timing
+and the sign-off checks.

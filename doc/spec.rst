@@ -705,11 +705,12 @@ length of its pins' box plus a tenth so that the router does not detour it.
      - Cells (BUFx24)
      - Route
    * - trunk
-     - one beside the port, one midway on the line from the port to the root
-     - 197 um a span
+     - one beside the port, one midway along the trunk's way
+     - two spans of 198 um: north through the west strip to the south
+       band's line, east along it and north to the root
    * - H-tree root
      - one at the root
-     - 63 um north and south to the band buffers
+     - 20 um east and 63 um north and south to the band buffers
    * - band buffers
      - one in each band, midway between the tile pins and the SRAM row
      - 131 um east and west to the pair buffers
@@ -721,15 +722,14 @@ length of its pins' box plus a tenth so that the router does not detour it.
      - the tree builder grows the top's tree from it, held to 25 ps of skew
 
 Every tile pin is 301 um of wire from the root, so the H-tree reaches all
-eight over equal wire by construction. The trunk's buffers stand on the
-straight line from the port to the root, so each span can take any
-monotone route through the west strip and the south band.
+eight over equal wire by construction. The south band holds rows at every
+point of the trunk's way, and each span can take any monotone route.
 
 The wide rule is what makes this fast. On the extracted wires a 197 um span
 carries about 680 ohm and 43 fF (about 3.4 ohm and 0.22 fF a micron with
 its vias), against 11.9 ohm a micron at the default width, and its wire adds
 about 15 ps, so each stage is mostly the BUFx24 itself (36 to 50 ps at SS,
-by its input slew and load). The port is 393 um from the root and the root
+by its input slew and load). The trunk's way is 396 um and the root is
 301 um from each tile pin, so the path needs at least five stages: the
 port's buffer, one more trunk buffer, the root, the band and the pair.
 With 15 ps of wire a stage, that comes to about 260 ps to the tile pins,
@@ -746,16 +746,29 @@ branches against the tile flops (``flow/nfa_cluster/clock_balance.tcl``):
   ahead of its clock input. On the placement estimates the top's tree is
   balanced within 25 ps, but on routed wires the west strip comes some
   40 ps before the registers among the SRAMs at the centre.
-* A band buffer whose tile pins lead the other band's by more than 3 ps is
-  taken down in size. The pair buffers below it keep the edge at the tile
-  pins sharp.
+* First, a band buffer whose tile pins lead the other band's by more than
+  3 ps is taken down in size, to no cell that leaves more than 75 ps of
+  slew at SS (about 60 ps at TT) at its tile pins. The pair buffers below
+  it keep the edge at the tile pins sharp. The leaf target is taken after.
 * A tile pin still more than 10 ps ahead of the latest gets a buffer at the
   pin, and a register whose clock slew exceeds 60 ps at SS moves to a copy
   of its leaf buffer placed beside it.
 * The new cells are legalized alone, their nets routed again, and setup and
-  hold repaired on the extracted wires. The stage extracts once more and
-  fails if a register's clock slew is over 60 ps at SS or the tile pins
+  hold repaired on the extracted wires. The stage extracts once more,
+  reports the top's arrivals against the target, and fails if a register's
+  clock slew is over 60 ps at SS, a tile pin's over 75 ps, or the tile pins
   spread over 20 ps.
+
+The sign-off command extracts the layout with the kit's rules, which hold
+one width per layer. They give the 0.16 um wires the resistance of the
+default width: 2,637 ohm for a 197 um span, 13.4 ohm a micron, where the
+layout flow's extraction gives 714 ohm and the sheet resistance of the
+default width gives about 2.4 ohm a micron at 0.16 um before vias. On the
+sign-off parasitics the tile pins therefore arrive some 30 ps later than on
+the flow's and the flat clock report fails both limits. The flat clock
+report is run on both extractions, the flow's standing in for the
+sign-off's (``make flat-clock-flow-extraction``), and both limits stay in
+``signoff/pending`` with a reason that starts with ``tool:``.
 
 The budget below is nominal at SS, from the port with its driving cell.
 Only the trunk up to its midway buffer is common to the tile flops and the
@@ -763,7 +776,10 @@ top's registers, so the credited skew of a pair is their nominal difference
 plus about 5% of the later arrival and 9% of the earlier one (the early
 derate and the faster early edge together), less about 12 ps of credit.
 With both bands near 540 ps that is about 60 ps on top of the nominal
-spread, so the spread must stay under about 35 ps.
+spread, so the spread must stay under about 35 ps. A tile's own flops
+spread over 26 ps (212.6 to 238.7 ps from the pin in the flat report, the
+view's 201 to 243 ps being its bounds), which leaves about 9 ps for the
+tile pins and the top's registers.
 
 .. list-table::
    :header-rows: 1
