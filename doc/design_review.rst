@@ -415,9 +415,10 @@ report of the same build.
      - The kit's extraction rules hold one width per layer, so the sign-off
        extraction cannot serve the wide rule, and the default width gave
        tile pins 50 ps later on a trial (run record Clock insertion across
-       the hierarchy). Both limits stay in ``signoff/pending`` with a
-       ``tool:`` reason, the flat clock report runs on both extractions,
-       and the clocking section says which figure comes from which.
+       the hierarchy). The flat clock report runs on both extractions, and
+       the clocking section says which figure comes from which. Both
+       limits stay in ``signoff/pending``, where the release run missed
+       them on both extractions.
      - ``make flat-clock`` and ``make flat-clock-flow-extraction``
    * - D2
      - Nothing checked the clock slew at the tile pins: the stage's final

@@ -766,9 +766,11 @@ layout flow's extraction gives 714 ohm and the sheet resistance of the
 default width gives about 2.4 ohm a micron at 0.16 um before vias. On the
 sign-off parasitics the tile pins therefore arrive some 30 ps later than on
 the flow's and the flat clock report fails both limits. The flat clock
-report is run on both extractions, the flow's standing in for the
-sign-off's (``make flat-clock-flow-extraction``), and both limits stay in
-``signoff/pending`` with a reason that starts with ``tool:``.
+report is run on both extractions (``make flat-clock`` and ``make
+flat-clock-flow-extraction``). In the release run both missed both limits,
+because the top's grown tree came out later than the tile flops on that
+placement (run record Release 1.2 sign-off run), and both limits stay in
+``signoff/pending``.
 
 The budget below is nominal at SS, from the port with its driving cell.
 Only the trunk up to its midway buffer is common to the tile flops and the
