@@ -35,6 +35,22 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# wire of the trunk and H-tree before the stage
+# The detailed router takes up neighbouring wires when it routes changed nets
+# again, the trunk and H-tree too, and one such pass put 23 um more on the
+# root's net. The stage routes any of them that came out longer once more.
+proc tree_wires {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match clock_trunk_* [$net getName]] || [string match clock_tile_* [$net getName]]} {
+      set wire [$net getWire]
+      dict set lengths [$net getName] [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    }
+  }
+  return $lengths
+}
+set tree_before [tree_wires]
+
 # objects pass from the timer to the database by handle, because the two
 # spell escaped names differently
 global_route -start_incremental
@@ -230,6 +246,47 @@ dict for {leaf pins} $leaves {
 }
 utl::info FLW 981 [format "%d of %d top leaves delayed toward %.1f ps" $delayed [dict size $leaves] $leaf_target]
 
+# Leaves more than the bound after the target take a stronger buffer of the
+# same kind, the size that brings their mean nearest the target with their
+# registers' clock slew within its limit. The tree builder's own spread on
+# routed wires leaves some of its leaves up to 30 ps after the rest, most of
+# them heavily loaded buffers below a clock gate, and these set the latest
+# arrival of the whole clock once the tile flops are matched.
+set quickened 0
+dict for {leaf pins} $leaves {
+  set before [leaf_mean $pins]
+  if {$before - $leaf_target <= $bound} {
+    continue
+  }
+  set cell [get_cells $leaf]
+  set original [get_property $cell ref_name]
+  set position [lsearch -exact $::env(CLOCK_LEAF_FAST_CELLS) $original]
+  if {$position < 0} {
+    continue
+  }
+  set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  set output_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set best [list $original [expr {$before - $leaf_target}]]
+  foreach choice [lrange $::env(CLOCK_LEAF_FAST_CELLS) [expr {$position + 1}] end] {
+    replace_cell $cell $choice
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set miss [expr {abs([leaf_mean $pins] - $leaf_target)}]
+    if {$slew <= $::env(CLOCK_LEAF_SLEW_PS) && $miss < [lindex $best 1]} {
+      set best [list $choice $miss]
+    }
+  }
+  replace_cell $cell [lindex $best 0]
+  if {[lindex $best 0] eq $original} {
+    continue
+  }
+  lappend added [sta::sta_to_db_inst $cell]
+  lappend nets [[sta::sta_to_db_net $input_net] getName] [[sta::sta_to_db_net $output_net] getName]
+  incr quickened
+  utl::info FLW 987 [format "%s, now a %s, brings its %d registers from %.1f to %.1f ps against %.1f ps" $leaf \
+    [lindex $best 0] [llength $pins] $before [leaf_mean $pins] $leaf_target]
+}
+utl::info FLW 988 [format "%d of %d top leaves taken up in size toward %.1f ps" $quickened [dict size $leaves] $leaf_target]
+
 set target -1e9
 foreach pin $tile_pins {
   set target [expr {max($target, [get_property $pin arrival_max_rise])}]
@@ -291,18 +348,69 @@ foreach instance $added {
   utl::info FLW 980 [format "%s, a %s, legalized at (%.3f, %.3f)" [$instance getName] [[$instance getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+# The short nets routed again stay below the trunk's layers, whose tracks
+# the trunk and H-tree keep for their wide rule. Longer ones keep the upper
+# layers, which a register's clock slew needed on a trial.
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    return 0.0
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+set kept_low 0
 foreach name [lsort -unique $nets] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {![string match clock_trunk_* $name] && ![string match clock_tile_* $name] \
+    && [pin_span [$block findNet $name]] <= $::env(CLOCK_BALANCE_LOW_SPAN)} {
+    incr kept_low
+    set net [get_nets -quiet $name]
+    if {![llength $net]} {
+      utl::error FLW 990 "no timing net named $name for its routing layers"
+    }
+    set_net_routing -layers $::env(CLOCK_BALANCE_LAYERS) $net
+  }
 }
 global_route -end_incremental
-utl::info FLW 973 "[llength $added] clock buffers added, [llength [lsort -unique $nets]] nets routed again"
+utl::info FLW 973 "[llength $added] clock buffers added, [llength [lsort -unique $nets]] nets routed again, $kept_low of them on $::env(CLOCK_BALANCE_LAYERS)"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock_balance.rpt -verbose 0
 
 # setup and hold on the new clock
 repair_routed_timing -hold_margin $::env(CLOCK_BALANCE_HOLD_PS) -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# trunk and H-tree nets that the router lengthened, routed once more alone
+set longer {}
+dict for {name length} [tree_wires] {
+  set before [dict get $tree_before $name]
+  if {$length > $before + max(2.0, 0.02 * $before)} {
+    lappend longer $name
+    utl::info FLW 989 [format "%s came out at %.1f um against %.1f um before the stage, routed again" $name $length $before]
+  }
+}
+if {[llength $longer]} {
+  source [file join [file dirname $::env(CLOCK_BALANCE_TCL)] pre_global_route.tcl]
+  global_route -start_incremental
+  foreach name $longer {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock_tree.rpt -verbose 0
+  dict for {name length} [tree_wires] {
+    if {[lsearch -exact $longer $name] >= 0} {
+      utl::info FLW 989 [format "%s now %.1f um against %.1f um before the stage" $name $length [dict get $tree_before $name]]
+    }
+  }
+}
 
 # the same measures on the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -12,7 +12,10 @@ export HOLD_SLACK_MARGIN = 10
 # The trunk and the H-tree to the tile pins run on M6 and M7 at the 0.16 um
 # width of the layers' width table, where a BUFx24 stage is best at about
 # 250 um. The tree builder grows only the top's own tree, from its buffer at
-# the root, held to 25 ps of skew.
+# the root, held to 40 ps of skew. The balance after routing matches its
+# leaves to the tile flops both ways, and a tighter bound only pads the whole
+# tree later: at 25 ps the release placement's top registers came some 40 ps
+# after the tile flops, where the balance could not bring them back.
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TILE_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_SPAN = 250
@@ -20,7 +23,7 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_TRUNK_WIDTH = M6:M7 0.16
 export CLOCK_TRUNK_SPACING = M6:M7 0.072
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-	-root_buf BUFx16f_ASAP7_75t_L -max_skew 25
+	-root_buf BUFx16f_ASAP7_75t_L -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_trunk.tcl
@@ -54,6 +57,16 @@ export CLOCK_LEAF_SLEW_PS = 60
 # derate.
 export CLOCK_TILE_DERATE = 1.05
 export CLOCK_LEAF_BALANCE_PS = 7
+# Nets that the balance routes again and whose pins span at most 60 um stay
+# on M2 to M6, off the M7 tracks that the trunk and H-tree climb on. Left
+# free, they took the root net's way and put 23 um on it; held to M5, one of
+# them near the SRAMs gave its registers 152 ps of clock slew.
+export CLOCK_BALANCE_LAYERS = M2-M6
+export CLOCK_BALANCE_LOW_SPAN = 60
+# Leaves more than the same bound after it are taken up in size within
+# these buffers, weakest first, as far as the registers' clock slew allows.
+export CLOCK_LEAF_FAST_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+	BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # A band buffer of the H-tree whose tile pins lead the other band by more
 # than 3 ps is taken down in size.
 export CLOCK_BAND_MATCH_PS = 3
