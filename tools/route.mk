@@ -287,3 +287,25 @@ $(READBACK_TARGETS): hand-off-readback-%: $(READBACK_SEQ_FILES)
 	$(PYTHON) scripts/view_compare.py --dir $$dir --pair handed project --compare $(READBACK_SDC_COMPARE) \
 		--tolerance $(READBACK_SDC_TOLERANCE_PS) | tee $$dir/sdc.rpt || status=1; \
 	exit $$status
+
+# The top's extraction in the sign-off command's OpenROAD and in laypnr, on
+# the same DEF, LEFs and rules, compared net by net for the trunk and
+# H-tree nets with their wide rule; the flat clock report runs on both
+# extractions (make flat-clock and make flat-clock-flow-extraction).
+.PHONY: extraction-compare
+EXTRACTION_COMPARE = $(BUILD)/extraction-compare
+EXTRACTION_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MEMORY_LEFS) $(TILE_VIEWS_DIR)/nfa_tile.lef
+extraction-compare: $(CLUSTER_RESULTS)/6_final.def scripts/extract_def.tcl scripts/spef_compare.py
+	mkdir -p $(EXTRACTION_COMPARE)
+	for tool in openroad laypnr; do \
+		command=$$( [ $$tool = openroad ] && echo $(OPENROAD) || echo $(LAYPNR) ); \
+		EXTRACT_LEFS="$(abspath $(EXTRACTION_LEFS))" EXTRACT_DEF=$(abspath $<) \
+		EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules EXTRACT_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		EXTRACT_LIBERTY=$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+		EXTRACT_SPEF=$(abspath $(EXTRACTION_COMPARE))/$$tool.spef \
+			$$command -threads 1 -exit -no_init scripts/extract_def.tcl > $(EXTRACTION_COMPARE)/$$tool.log 2>&1 || exit 1; \
+	done
+	python3 scripts/spef_compare.py $(EXTRACTION_COMPARE)/laypnr.spef $(EXTRACTION_COMPARE)/openroad.spef \
+		--pattern '^(clock_trunk_|clock_tile_|clock_top_root|core_clk$$)' --labels laypnr,openroad \
+		> $(EXTRACTION_COMPARE)/compare.rpt
+	cat $(EXTRACTION_COMPARE)/compare.rpt
