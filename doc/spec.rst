@@ -719,7 +719,8 @@ length of its pins' box plus a tenth so that the router does not detour it.
      - 65 um east and west and 22 um to the two tile pins
    * - top root
      - one at the root
-     - the tree builder grows the top's tree from it, held to 25 ps of skew
+     - the tree builder grows the top's tree from it, held to 40 ps of skew;
+       the balance after routing matches its leaves to the tile flops
 
 Every tile pin is 301 um of wire from the root, so the H-tree reaches all
 eight over equal wire by construction. The south band holds rows at every
@@ -744,8 +745,14 @@ branches against the tile flops (``flow/nfa_cluster/clock_balance.tcl``):
 * Every leaf driver of the top's registers and SRAMs whose sinks arrive
   more than 7 ps before the target gets up to three sized delay buffers
   ahead of its clock input. On the placement estimates the top's tree is
-  balanced within 25 ps, but on routed wires the west strip comes some
-  40 ps before the registers among the SRAMs at the centre.
+  balanced within the tree builder's bound, but on routed wires the west
+  strip comes some 40 ps before the registers among the SRAMs at the
+  centre.
+* Every leaf buffer whose sinks arrive more than 7 ps after the target
+  takes the stronger buffer that brings them nearest the target with their
+  clock slew within 60 ps at SS. The tree builder pads every branch toward
+  its slowest, so it is held only to 40 ps of skew and its late leaves are
+  brought in here.
 * First, a band buffer whose tile pins lead the other band's by more than
   3 ps is taken down in size, to no cell that leaves more than 75 ps of
   slew at SS (about 60 ps at TT) at its tile pins. The pair buffers below
@@ -753,24 +760,28 @@ branches against the tile flops (``flow/nfa_cluster/clock_balance.tcl``):
 * A tile pin still more than 10 ps ahead of the latest gets a buffer at the
   pin, and a register whose clock slew exceeds 60 ps at SS moves to a copy
   of its leaf buffer placed beside it.
-* The new cells are legalized alone, their nets routed again, and setup and
-  hold repaired on the extracted wires. The stage extracts once more,
+* The new cells are legalized alone and their nets routed again, those
+  whose pins lie within 60 um on M2 to M6, so that they leave the M7 tracks
+  on which the trunk and the H-tree climb. Setup and hold are repaired on
+  the extracted wires, and a trunk or H-tree net that the router took up
+  and gave back longer is routed once more. The stage extracts once more,
   reports the top's arrivals against the target, and fails if a register's
   clock slew is over 60 ps at SS, a tile pin's over 75 ps, or the tile pins
   spread over 20 ps.
 
-The sign-off command extracts the layout with the kit's rules, which hold
-one width per layer. They give the 0.16 um wires the resistance of the
-default width: 2,637 ohm for a 197 um span, 13.4 ohm a micron, where the
-layout flow's extraction gives 714 ohm and the sheet resistance of the
-default width gives about 2.4 ohm a micron at 0.16 um before vias. On the
-sign-off parasitics the tile pins therefore arrive some 30 ps later than on
-the flow's and the flat clock report fails both limits. The flat clock
-report is run on both extractions (``make flat-clock`` and ``make
-flat-clock-flow-extraction``). In the release run both missed both limits,
-because the top's grown tree came out later than the tile flops on that
-placement (run record Release 1.2 sign-off run), and both limits stay in
-``signoff/pending``.
+The sign-off command's extraction takes the wide rule's wires at the
+default width. On the same DEF, rules and via resistances, its build of the
+extractor gives each trunk and H-tree net 3.2 to 3.9 times the resistance
+and 0.55 to 0.62 times the capacitance of the layout flow's build, while
+all other nets agree within 1% (``make extraction-compare``, run record
+Sign-off extraction of the wide clock rule): 2,579 ohm for a 196 um span,
+13.2 ohm a micron, where the sheet resistance at 0.16 um gives about
+2.4 ohm a micron before vias. On its parasitics the tile pins arrive 28 to
+45 ps later than on the flow's, and the flat clock report misses both
+limits. The flat clock report runs on both extractions (``make flat-clock``
+and ``make flat-clock-flow-extraction``); the one on the flow's extraction
+stands in for the limits, which stay in ``signoff/pending`` with a reason
+that names the sign-off command's extraction.
 
 The budget below is nominal at SS, from the port with its driving cell.
 Only the trunk up to its midway buffer is common to the tile flops and the

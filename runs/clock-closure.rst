@@ -446,3 +446,98 @@ inside the tile): copies of the word gates at their registers brought the
 latest register from 231.8 ps to 204.1 ps but widened the tile's spread, and
 the tile keeps its tree. The figures of the release run are in run record
 Release 1.2 sign-off run.
+
+Balance both ways
+-----------------
+
+The release 1.2 run of c2e53ee missed both limits on both extractions
+(run record Release 1.2 sign-off run): on its placement the tree builder,
+held to 25 ps of skew, padded the top's tree so that its registers came at
+570.5 to 613.7 ps against a target of 550.7 ps (late-derated, the stage's
+own figures), and the balance, which could only delay, delayed no leaf. The
+trials below start from that run's placement (``build/flow`` with the
+release's ``3_place.odb``, equal by checksum) and rebuild the clock tree,
+global and detailed route. They were judged by ``make flat-clock`` on the
+stage's final extraction with the release tile; insertion and skew are
+late-derated at SS, the tile pins the flat report's nominal entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Tile pins
+     - Top's registers, nominal
+     - Insertion
+     - Skew, credited
+   * - release run of c2e53ee (tree held to 25 ps)
+     - 303.9 to 313.6
+     - 543.5 to 584.6
+     - 613.8
+     - 131.9
+   * - tree held to 40 ps, leaves only delayed
+     - 299.2 to 301.7
+     - 511.4 to 545.4
+     - 572.7
+     - 95.4
+   * - late leaves also taken up in size
+     - 302.8 to 308.7
+     - 511.2 to 540.4
+     - 575.3
+     - 94.1
+   * - the same, short nets routed again held to M2 to M5
+     - stage stopped: 152.7 ps of clock slew at a register near an SRAM
+     -
+     -
+     -
+   * - the same, held to M2 to M6 (5887fcc)
+     - 299.3 to 301.7
+     - 511.3 to 540.4
+     - 568.0
+     - 90.0
+
+A looser bound for the tree builder brought its latest register 40 ps
+earlier, since the builder pads every branch toward its slowest one; the
+balance then delayed 63 of 385 leaves toward the target. The latest
+register was then the top's own, 4 ps after the latest tile flop, behind
+leaves that the builder had left 10 to 30 ps after the rest, most of them
+BUFx8 and BUFx12 with 15 to 37 registers each below a clock gate:
+
+.. code-block:: text
+
+   mean  572.7 max  572.7 clkbuf_leaf_139_clock_top_root19136  BUFx4_ASAP7_75t_L   n=  2 in 545.6
+   mean  570.0 max  570.7 clkbuf_leaf_1__11746_                BUFx12_ASAP7_75t_L  n= 34 in 518.1
+   mean  569.7 max  570.2 clkbuf_leaf_0__11746_                BUFx12_ASAP7_75t_L  n= 37 in 518.3
+   mean  562.7 max  563.6 clkbuf_leaf_0__11787_                BUFx8_ASAP7_75t_L   n= 23 in 522.1
+
+So the stage now also takes every leaf more than 7 ps after the target up
+in size, to the buffer that brings its registers nearest the target with
+their clock slew within 60 ps (FLW-0987, 97 leaves on this placement). The
+first build of it moved the tile pins 3 to 7 ps later: the detailed router,
+routing the 209 changed nets again, took up the H-tree's root net and gave
+it back 23 um longer (163.4 to 186.3 um), north around the M6 and M7 tracks
+that the changed nets now held. Routing that net once more alone found the
+same way, because the global router saw those tracks taken. Holding the
+short nets that the stage routes again (pins within 60 um) below M6 cured
+the root's net but left one leaf near an SRAM with 152.7 ps of clock slew;
+below M7 kept both, and the stage still routes any trunk or H-tree net that
+comes out longer once more (FLW-0989; none did on this build).
+
+The stage's log of the kept build:
+
+.. code-block:: text
+
+   [INFO FLW-0984] tile pins at 312.5 ps, view clock paths 200.8 to 242.2 ps at 69.6 ps of slew, top leaves aim at 545.1 ps
+   [INFO FLW-0981] 63 of 385 top leaves delayed toward 545.1 ps
+   [INFO FLW-0988] 97 of 385 top leaves taken up in size toward 545.1 ps
+   [INFO FLW-0973] 161 clock buffers added, 209 nets routed again, 182 of them on M2-M6
+   [INFO FLW-0976] tile clock pins at 311.5 to 314.0 ps with up to 69.6 ps of slew, largest register clock slew 39.5 ps at u_cfg_ctrl.tile_cfg_wdata[6]$_DFF_P_/CLK
+   [INFO FLW-0986] top registers and SRAMs at 536.8 to 567.4 ps against a target of 545.1 ps
+
+The latest register is now a tile's configuration bit (568.0 ps), and the
+worst credited pair is the top's latest register against a tile's earliest
+flop. On the flow's extraction both limits hold, with 32 ps and 10 ps of
+margin. The sign-off command's parasitics of the same build (``signoff run
+--only parasitics,slack,clocks``, which passed) read 618.6 ps and 105.5 ps,
+with the tile pins at 327.5 to 346.4 ps: its extractor gives the wide rule's
+nets the default width's resistance (run record Sign-off extraction of the
+wide clock rule).
