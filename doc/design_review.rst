@@ -492,3 +492,84 @@ Not checked by the reader: flat setup and hold at FF and in shift mode, a
 second run of the stage, a build with no leaf to delay, and DRC, LVS and
 antennas after the stage's reroute. The release run covers the flat timing
 and the sign-off checks.
+
+Balance both ways
+-----------------
+
+The second reading covers the stage's change after release 1.2: the tree
+builder held to 40 ps, late leaves taken up in size, the short nets that
+the stage routes again held to M2 to M6, and the flat clock report on the
+flow's extraction standing in for the limits (run records Clock insertion
+across the hierarchy, section Balance both ways, and Sign-off extraction
+of the wide clock rule). The reader worked the cases on the trial build of
+5887fcc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D8
+     - The clocking section and the extraction record said the two limits
+       stay pending with a reason that names the sign-off command's
+       extraction, but the pending rows still gave the release 1.2 figures
+       and no such reason.
+     - serious
+     - The rows now give the release run's figures on both extractions
+       and the reason.
+     - ``signoff/pending``
+   * - D9
+     - The credited skew of the trial is 90.0 ps, 10 ps under the limit. A
+       top leaf may end 7 ps either side of the target, upsized leaves end
+       up to 8.7 ps later than the stage logs (D10), and the target sits
+       about 5 ps early because the view's shortest path starts 12 ps
+       before the flat report's. A top 10 ps later than on the trial gives
+       about 100.5 ps.
+     - serious
+     - Open. The stage reports the top's range against the target
+       (FLW-0986) but fails on nothing there.
+     - ``make flat-clock-flow-extraction`` in ``make signoff``
+   * - D10
+     - The stage reads each upsized leaf once, right after its own swap.
+       Siblings upsized later load the same parent: under ``_11763_`` four
+       of six leaves were upsized and the leaves end 6.8 to 8.7 ps later
+       than logged, one of them later than before its swap (554.5 ps
+       against 552.1 ps). Over the 97 upsized leaves the median drift is
+       +2.3 ps.
+     - minor
+     - Open. Measuring every swapped leaf again after all swaps, and
+       undoing a swap that leaves it later, would remove it.
+     - ``make flat-clock-flow-extraction``
+   * - D11
+     - A trunk or H-tree net that comes out longer is routed once more,
+       but a second failure is only logged (FLW-0989), and a net already
+       long before the stage is not seen: one pair net is 175.1 um against
+       170.1 to 170.2 um for the others (5 um match asked), with the
+       router's warning on it at both detailed routes.
+     - minor
+     - Open. The tile pins' spread check (20 ps) and the flat clock report
+       bound the effect.
+     - FLW-0978, ``make flat-clock-flow-extraction``
+   * - D12
+     - The extraction comparison says all other nets agree within 1%; that
+       holds for resistance. Their capacitance is 7.6% higher in the flow's
+       extractor (356.4 pF against 329.2 pF), so the stand-in gives the
+       top's default-width tree 5 to 8% more load than the sign-off
+       parasitics.
+     - minor
+     - The clocking section and the record now say so. The difference
+       makes the stand-in's figures later, not earlier.
+     - ``make extraction-compare``
+
+Cases worked without a fault: flat hold at FF on both extractions in both
+modes is 7.8 to 7.9 ps at its worst, inside a tile on scan inputs, and
+paths from or to the registers of upsized leaves have at least 17.0 ps;
+upsizing a leaf below a clock gate changes nothing that the shift mode
+sees; the DEF carries the 0.16 um rule and the GDS draws the trunk at
+0.160 um, so the two extractions read the same wires. Not checked by the
+reader: setup at SS on the flow's extraction, and the count of the
+stage's hold buffers against the top's cell limit.

@@ -773,7 +773,8 @@ The sign-off command's extraction takes the wide rule's wires at the
 default width. On the same DEF, rules and via resistances, its build of the
 extractor gives each trunk and H-tree net 3.2 to 3.9 times the resistance
 and 0.55 to 0.62 times the capacitance of the layout flow's build, while
-all other nets agree within 1% (``make extraction-compare``, run record
+all other nets agree within 1% in resistance and the flow's build gives
+them 7.6% more capacitance (``make extraction-compare``, run record
 Sign-off extraction of the wide clock rule): 2,579 ohm for a 196 um span,
 13.2 ohm a micron, where the sheet resistance at 0.16 um gives about
 2.4 ohm a micron before vias. On its parasitics the tile pins arrive 28 to

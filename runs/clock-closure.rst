@@ -457,8 +457,11 @@ held to 25 ps of skew, padded the top's tree so that its registers came at
 own figures), and the balance, which could only delay, delayed no leaf. The
 trials below start from that run's placement (``build/flow`` with the
 release's ``3_place.odb``, equal by checksum) and rebuild the clock tree,
-global and detailed route. They were judged by ``make flat-clock`` on the
-stage's final extraction with the release tile; insertion and skew are
+global and detailed route. They were judged by ``make flat-clock`` with the
+release tile on the stage's own final extraction
+(``5_2_clock_balance_after.spef`` with a netlist written from
+``5_route.odb``), which agrees within 1% on every clock net with the
+flow's extraction of the final DEF; insertion and skew are
 late-derated at SS, the tile pins the flat report's nominal entries.
 
 .. list-table::

@@ -96,7 +96,9 @@ of the default width agree within 1% in resistance. Its 2,579 ohm over the
 figure with vias (about 11.9 ohm a micron, specification, Clocking), where
 the sheet resistance at 0.16 um gives about 2.4 before vias. The sign-off
 command's extraction therefore takes the wide rule's wires at the default
-width, in resistance and in capacitance.
+width, in resistance and in capacitance. The two builds also differ in the
+capacitance of ordinary nets, 7.6% more in the layout flow's, which makes
+the stand-in's arrivals later, not earlier.
 
 Effect on the flat clock report
 -------------------------------
