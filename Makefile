@@ -151,11 +151,11 @@ flat-clock: $(subst %,SS,$(FLAT_SEQ_LIBERTY))
 	echo "flat_clock: took $$((SECONDS - start)) s, reports in $$reports"; \
 	exit $$status
 
-# The sign-off extraction rules hold one width per layer, so they give the
-# 0.16 um wires of the clock trunk and H-tree the resistance of the default
-# width, about five times too much. This run reads the top's parasitics from
-# the layout flow's own extraction of the same layout, which scales with the
-# width, and the tiles' from their sign-off run.
+# The sign-off command's extraction takes the 0.16 um wires of the clock
+# trunk and H-tree at the default width, with 3.2 to 3.9 times their
+# resistance (make extraction-compare). This run reads the top's parasitics
+# from the layout flow's own extraction of the same layout, which follows
+# the width, and the tiles' from their sign-off run.
 .PHONY: flat-clock-flow-extraction
 
 flat-clock-flow-extraction:

@@ -412,14 +412,18 @@ report of the same build.
        On the sign-off parasitics the flat clock report fails both limits
        (645.5 ps and 130.9 ps on the trial build).
      - serious
-     - The kit's extraction rules hold one width per layer, so the sign-off
-       extraction cannot serve the wide rule, and the default width gave
-       tile pins 50 ps later on a trial (run record Clock insertion across
-       the hierarchy). The flat clock report runs on both extractions, and
-       the clocking section says which figure comes from which. Both
-       limits stay in ``signoff/pending``, where the release run missed
-       them on both extractions.
-     - ``make flat-clock`` and ``make flat-clock-flow-extraction``
+     - The sign-off command's build of the extractor takes the wide rule's
+       wires at the default width: on the same DEF, rules and via
+       resistances it gives them 3.2 to 3.9 times the layout flow's
+       resistance, and other nets agree within 1% (run record Sign-off
+       extraction of the wide clock rule). The default width gave tile pins
+       50 ps later on a trial, so the rule stays. The flat clock report
+       runs on both extractions, both limits stay in ``signoff/pending``
+       with the sign-off extraction as their reason, and the report on the
+       flow's extraction stands in (568.1 ps and 89.9 ps in the release run
+       of f53da28).
+     - ``make flat-clock``, ``make flat-clock-flow-extraction`` and ``make
+       extraction-compare``
    * - D2
      - Nothing checked the clock slew at the tile pins: the stage's final
        check skipped them and the sign-off command checks register pins

@@ -9,11 +9,13 @@ format are given in the Lashings-NFA interface specification, and the
 behaviour in the Lashings-NFA specification. These notes give what the chip
 around the cluster must provide and how software uses it.
 
-Both levels pass the sign-off command, and the design misses one target of
-the specification, the clock insertion across the hierarchy. Figures marked
-with a run come from the run record of that title. The release run (run
-record Release 1.1 sign-off run) built the layouts that these notes
-describe, from commit a51c774.
+Both levels pass the sign-off command. The clock insertion and skew across
+the hierarchy meet the specification's limits on the layout flow's
+extraction and miss them on the sign-off command's, whose extraction takes
+the wide clock wires at the default width, so the design is not signed off.
+Figures marked with a run come from the run record of that title. The
+release run (run record Release 1.2 sign-off run) built the layouts that
+these notes describe, from commit f53da28.
 
 Physical interface
 ------------------
@@ -74,44 +76,56 @@ Clocks
      - 10 ns
      - south edge
 
-``core_clk`` runs as one trunk from the south-west corner to the centre of
-the spine and branches there to the tiles, the SRAMs and the top's own
-flops. The neighbouring clusters are balanced to its insertion. The figures
-below are at SS, from the ``core_clk`` port to every flop and SRAM clock
-pin, tile flops included, and the skew is that of the worst pair with the
-derate of their common path credited.
+``core_clk`` runs from the south-west corner along a placed trunk of two
+buffers to the root at the centre of the spine. From there a placed H-tree
+on a wide rule reaches the eight tile clock pins over equal wire, and the
+top's own tree reaches its registers and SRAMs, balanced after routing to
+the middle of the tile flops' band. The neighbouring clusters are balanced
+to its insertion. The figures below are at SS, from the ``core_clk`` port
+to every flop and SRAM clock pin, tile flops included, and the skew is that
+of the worst pair with the derate of their common path credited.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release run
+     - Flow's extraction
+     - Sign-off parasitics
      - Limit
    * - insertion, nominal
-     - 628.8 to 674.2 ps (mean 649.3); top flops 635.2 to 674.2 ps, SRAMs
-       644.7 to 660.8 ps, tile pins 423.0 to 434.7 ps
+     - 511.1 to 541.0 ps (mean 524.8); top flops 511.4 to 540.5 ps, SRAMs
+       513.3 to 531.6 ps, tile pins 299.5 to 301.8 ps
+     - 541.5 to 589.2 ps (mean 563.1); tile pins 327.5 to 346.4 ps
      -
    * - insertion, with 5% derates
-     - early 572.6 ps, late 707.9 ps
+     - early 465.4 ps, late 568.1 ps
+     - early 488.9 ps, late 618.6 ps
      - 600 ps
    * - skew, nominal spread
-     - 45.4 ps
+     - 29.9 ps
+     - 47.7 ps
      -
    * - skew, with 5% derates
-     - 99.3 ps with the common path credited (135.3 ps without)
+     - 89.9 ps with the common path credited (102.7 ps without)
+     - 105.5 ps (129.7 ps without)
      - 100 ps
 
-These come from the flat clock report of the release run on the sign-off
-parasitics of both levels (run record Release 1.1 sign-off run). The
-insertion misses the specification's limit and stands among the open
-items. The skew meets its limit with 0.7 ps to spare. The cluster's timing
-views fold this insertion into their arcs.
+These come from the flat clock report of the release run (run record
+Release 1.2 sign-off run), with the tiles on their sign-off parasitics and
+the top on two extractions of the same layout. The sign-off command's
+extraction takes the trunk's and H-tree's 0.16 um wires at the default
+width, with 3.2 to 3.9 times their resistance (run record Sign-off
+extraction of the wide clock rule), so its figures miss both limits. The
+layout flow's extraction, which follows the width, meets both, and stands
+in for the limits. The hand-off SPEF is the sign-off command's, so a chip
+that times the cluster flat with it sees the later figures. The cluster's
+timing views fold the sign-off insertion into their arcs.
 
 Each tile's tree adds this much from its clock pin to its flops, timed on
-the tile alone with an ideal edge at the pin (run record Hand-off views and
-their readback). At the top the pin sees the slew of the top's last clock
-buffer, and the same flops read 205 to 233 ps nominal at SS (run record
-Clock insertion across the hierarchy).
+the tile alone with an ideal edge at the pin, as its timing views of the
+release run give it. At the top the pin sees the slew of the H-tree's pair
+buffer, and the same flops read 211.5 to 239.5 ps nominal at SS on the
+flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +149,12 @@ Port budgets
 The budgets below are the chip's share of each port path, as the cluster's
 SDC sets them. Every minimum is 0. Each delay counts from the clock's mean
 arrival at the cluster's own registers, so the chip's registers on the far
-side must be clocked at that arrival: 602.3 ps nominal at SS and 382.8 ps
-at FF on the first-pass layouts (run record Flat clock skew and the flat
-hold gap). The setup uncertainty is 35 ps and the hold uncertainty 8 ps in
+side must be clocked at that arrival. Each handed-off SDC names the
+register that stands for it at its corner. In the release run the top's
+registers arrive at 557.7 ps mean, nominal at SS on the sign-off
+parasitics (522.3 ps on the flow's extraction); the FF figure was not
+measured for this release, and was 382.8 ps on the first-pass layouts (run
+record Flat clock skew and the flat hold gap). The setup uncertainty is 35 ps and the hold uncertainty 8 ps in
 both modes. Inputs are driven by ``BUFx4_ASAP7_75t_L``. Outputs carry
 4 fF, and ``m_res_*`` 10 fF.
 
@@ -359,7 +376,7 @@ Power and IR drop
 -----------------
 
 The figures come from the testbench's idle, two-tile and full-load runs on
-the release run's layouts of both levels (run record Release 1.1 sign-off
+the release run's layouts of both levels (run record Release 1.2 sign-off
 run, ``make power-report`` and ``make ir-report``), each taken over a
 steady window of 2,000 or 4,000 cycles that moves by under 0.1% when
 halved. Full load is 64-byte packets from 64 flows on all eight tiles, with
@@ -383,51 +400,51 @@ two-tile run).
    * - idle
      - SS
      - top cells / each tile / whole
-     - 1.063 / 0.025 / 1.264
-     - 0.777 / 0.012 / 0.876
-     - 0.246 / 0.097 / 1.024
-     - 2.086 / 0.135 / 3.164
+     - 1.154 / 0.026 / 1.358
+     - 0.818 / 0.012 / 0.917
+     - 0.236 / 0.097 / 1.013
+     - 2.208 / 0.135 / 3.288
    * - idle
      - TT
      - top cells / each tile / whole
-     - 1.311 / 0.031 / 1.560
-     - 0.980 / 0.016 / 1.105
-     - 0.022 / 0.008 / 0.085
-     - 2.312 / 0.055 / 2.750
+     - 1.425 / 0.032 / 1.677
+     - 1.032 / 0.016 / 1.157
+     - 0.021 / 0.008 / 0.084
+     - 2.478 / 0.055 / 2.919
    * - two tiles
      - SS
      - top cells / busy tile / whole
-     - 1.557 / 1.404 / 4.521
-     - 1.211 / 1.154 / 3.602
-     - 0.267 / 0.092 / 1.034
-     - 3.036 / 2.650 / 9.157
+     - 1.671 / 1.404 / 4.637
+     - 1.258 / 1.154 / 3.649
+     - 0.259 / 0.092 / 1.026
+     - 3.189 / 2.650 / 9.313
    * - two tiles
      - TT
      - top cells / busy tile / whole
-     - 1.926 / 1.755 / 5.629
-     - 1.529 / 1.461 / 4.557
-     - 0.024 / 0.007 / 0.086
-     - 3.478 / 3.224 / 10.272
+     - 2.066 / 1.756 / 5.772
+     - 1.589 / 1.462 / 4.617
+     - 0.023 / 0.007 / 0.086
+     - 3.678 / 3.225 / 10.475
    * - full load
      - SS
      - top cells / each tile / whole
-     - 3.236 / 1.544 / 15.570
-     - 5.378 / 1.233 / 15.212
-     - 0.240 / 0.092 / 0.972
-     - 8.854 / 2.868 / 31.753
+     - 3.224 / 1.544 / 15.561
+     - 5.106 / 1.234 / 14.941
+     - 0.236 / 0.092 / 0.968
+     - 8.566 / 2.869 / 31.470
    * - full load
      - TT
      - top cells / each tile / whole
-     - 3.996 / 1.931 / 19.429
-     - 6.724 / 1.563 / 19.186
-     - 0.022 / 0.007 / 0.081
-     - 10.742 / 3.501 / 38.696
+     - 3.980 / 1.932 / 19.416
+     - 6.390 / 1.564 / 18.854
+     - 0.021 / 0.007 / 0.081
+     - 10.392 / 3.503 / 38.351
 
 In the two-tile run the six idle tiles draw what a tile draws when idle.
 The SRAMs add, as estimates at every corner, nothing when idle, 8.000 mW
 with two tiles busy and 33.505 mW at full load (32 mW of class macros and
 1.505 mW of context macros). Full load with every SRAM at its full figure
-is 69.8 mW at SS, 76.7 mW at TT and 87.5 mW at FF (estimate).
+is 69.5 mW at SS, 76.4 mW at TT and 87.1 mW at FF (estimate).
 
 .. list-table::
    :header-rows: 1
@@ -438,15 +455,15 @@ is 69.8 mW at SS, 76.7 mW at TT and 87.5 mW at FF (estimate).
      - TT
    * - idle
      - 15%
-     - 10.0%
-     - 7.1%
+     - 10.4%
+     - 7.6%
    * - two of eight tiles busy
      - 40%
-     - 28.8%
-     - 26.5%
+     - 29.6%
+     - 27.3%
 
 The static drop is taken at FF, where full load is highest, at 1.25 times
-full load: 109.4 mW at the top (estimate, each SRAM at its full figure) and
+full load: 108.9 mW at the top (estimate, each SRAM at its full figure) and
 5.61 mW in the busiest tile. The top is fed at the bump points above, the
 tile over its M6 supply pins. The 3% limit is shared between the levels, as
 2.25% for the top and 0.75% for the tile at this load.
@@ -460,14 +477,14 @@ tile over its M6 supply pins. The 3% limit is shared between the levels, as
      - Both
      - Limit
    * - VDD
-     - 15.30 mV, 1.99%
+     - 13.30 mV, 1.73%
      - 2.44 mV, 0.32%
-     - 17.74 mV, 2.30%
+     - 15.74 mV, 2.04%
      - 3%
    * - VSS
-     - 11.70 mV, 1.52%
+     - 13.00 mV, 1.69%
      - 2.52 mV, 0.33%
-     - 14.22 mV, 1.85%
+     - 15.52 mV, 2.02%
      - 3%
 
 Hand-off views
@@ -533,5 +550,8 @@ The SRAM models are typical only, so timing through the macros carries a
 Status
 ------
 
-The design is not signed off. The clock insertion across the hierarchy
-misses its limit, as above, and stands in ``signoff/pending``.
+The design is not signed off. The flat clock report on the sign-off
+parasitics misses the clock insertion and skew limits across the hierarchy,
+as above, and both stand in ``signoff/pending`` with the sign-off command's
+extraction as their reason. The same report on the layout flow's
+extraction meets both.

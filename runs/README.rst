@@ -267,3 +267,47 @@ paths, the causes and the fixes.
      - 0 (router)
      - tile views within 0.70 ps, cluster views within 1.08 ps of the
        routed designs; handed-off SDC equal to the project's
+   * - ``release-1.2-signoff.rst``
+     - both levels, c2e53ee, clean checkout
+     - ``make signoff``: GDS, sign-off of both levels, own scripts, hand-off
+     - +70.5 (tile), +88.2 (top), +59.87 (flat)
+     - 0
+     - +7.9 (tile), +11.1 (top), +25.74 (flat)
+     - 
+     - 0
+     - tile 24,308 cells; top 42,990 cells, 58.2%; both levels PASS; flat
+       clock fails on both extractions (648.6 ps and 132.4 ps on the
+       sign-off parasitics, 613.8 ps and 131.9 ps on the flow's)
+   * - ``clock-closure.rst``, balance both ways
+     - top, 5887fcc and trial builds on the placement of c2e53ee
+     - detailed route and the stage after it; sign-off's parasitics, slack
+       and clocks checks on the kept build
+     - 
+     - 0
+     - +15.9 (stage, after its repair)
+     - 
+     - 
+     - flat clock on the flow's extraction 613.8 to 568.0 ps, skew 131.9
+       to 90.0 ps; 618.6 ps and 105.5 ps on the sign-off parasitics
+   * - ``signoff-extraction.rst``
+     - top, DEF of c2e53ee and of the trial of 5887fcc
+     - extraction in both builds of the extractor
+     - 
+     - 
+     - 
+     - 
+     - 
+     - wide-rule clock nets 3.2 to 3.9 times the resistance in the sign-off
+       command's build; other nets within 1%
+   * - ``release-1.2-signoff.rst``, run of f53da28
+     - both levels, f53da28, clean checkout
+     - ``make signoff``: GDS, sign-off of both levels, own scripts, hand-off
+     - +70.5 (tile), +91.3 (top), +59.31 (flat)
+     - 0
+     - +7.9 (tile), +15.5 (top), +7.84 (flat, FF)
+     - 
+     - 0
+     - tile 24,308 cells; top 42,006 cells, 58.1%; both levels PASS; flat
+       clock 568.1 ps and 89.9 ps on the flow's extraction (pass), 618.6 ps
+       and 105.5 ps on the sign-off parasitics (fail, pending with a tool
+       reason)

@@ -25,6 +25,9 @@ the same LEFs, rules and via resistances:
    (run record Clock insertion across the hierarchy, section Balance both
    ways). The script exits 1 on a missing or cut-short SPEF: given the
    flow's SPEF cut at 3 MB, it stopped with "listed nets in one file only".
+   The release run of f53da28 ran the same target on its own layout, equal
+   to the trial's, and gave the same figures (excerpt in
+   ``tools/logs/extraction-compare.txt``).
 
 Results
 -------

@@ -7,19 +7,19 @@ nfa_cluster,bench_result_port_held_run_max,200
 nfa_cluster,bench_stream_bytes_per_cycle,8
 nfa_cluster,bench_window_end_ns,9115
 nfa_cluster,bench_window_start_ns,123
-nfa_cluster,cell_area_um2,6006.38
+nfa_cluster,cell_area_um2,5853.27
 nfa_cluster,core_area_um2,158661
 nfa_cluster,die_area_um2,160471
 nfa_cluster,excepted_endpoints,404
 nfa_cluster,exceptions,14
-nfa_cluster,hold_slack_ns,0.011103
+nfa_cluster,hold_slack_ns,0.015524
 nfa_cluster,max_delays_ns,11.176
 nfa_cluster,period_ns,1.176
-nfa_cluster,power_mw,72.7266
-nfa_cluster,setup_slack_ns,0.088239
+nfa_cluster,power_mw,72.4369
+nfa_cluster,setup_slack_ns,0.091342
 nfa_cluster,synth_cells,22375
 nfa_cluster,timed_endpoints,41092
-nfa_cluster,wire_length_um,1.91271e+06
+nfa_cluster,wire_length_um,1.90465e+06
 nfa_tile,bench_cycles,7750
 nfa_tile,bench_match_latency_cycles,11
 nfa_tile,bench_match_latency_last_byte_cycles,18
