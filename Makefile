@@ -37,7 +37,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # flat timing and clock insertion across the hierarchy, in OpenSTA, outside CI
-.PHONY: flat-timing flat-clock
+.PHONY: flat-timing flat-clock flat-clock-fast
 
 FLOW_HOME ?= /opt/orfs/flow
 STA ?= sta
@@ -102,7 +102,8 @@ FLAT_SESSION = FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_DESIGN).$$mode.sdc
 
 # The top's port delays count from the register that the top's own sign-off
-# takes, found in a session of the top with the tile's view of the corner.
+# takes, found in a session of the top with the tile's view of the corner and
+# the top's parasitics of the flat session.
 FLAT_VIEW_SS = nfa_tile.lib
 FLAT_VIEW_TT = nfa_tile_typical.lib
 FLAT_VIEW_FF = nfa_tile_fast.lib
@@ -112,7 +113,7 @@ FLAT_REFERENCE_FILE =
 else
 FLAT_REFERENCE_STEP = REFERENCE_DESIGN=$(FLAT_DESIGN) REFERENCE_NETLIST=$(CLUSTER_SIGNOFF)/layout/final.v \
 	REFERENCE_LIBERTY="$(subst %,$${corner},$(FLAT_LIBERTY)) $(abspath $(TILE_VIEWS_DIR))/$$view" \
-	REFERENCE_SPEF=$(CLUSTER_SIGNOFF)/parasitics/$$corner.spef REFERENCE_SDC=$(FLAT_SDC_DIR)/$(FLAT_DESIGN).$$mode.sdc \
+	REFERENCE_SPEF=$(FLAT_TOP_SPEF) REFERENCE_SDC=$(FLAT_SDC_DIR)/$(FLAT_DESIGN).$$mode.sdc \
 	REFERENCE_REPORTS=$$reports/reference $(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/top_reference.tcl \
 	> $$reports/reference.log 2>&1
 FLAT_REFERENCE_FILE = $$reports/reference/references.txt
@@ -140,8 +141,13 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(subst %,$(corner),$(FLAT_SEQ_LIB
 	done; \
 	exit $$status
 
-flat-clock: $(subst %,SS,$(FLAT_SEQ_LIBERTY))
-	@corner=SS; mode=func; reports=$(FLAT_OUT)/clock; mkdir -p $$reports; start=$$SECONDS; \
+# The limits are the specification's at SS. The report at FF shows how far
+# the same tree moves at the fast corner, judged against the same limits.
+FLAT_CLOCK_CORNER ?= SS
+FLAT_CLOCK_REPORTS = $(FLAT_OUT)/clock$(if $(filter-out SS,$(FLAT_CLOCK_CORNER)),_$(FLAT_CLOCK_CORNER))
+
+flat-clock: $(subst %,$(FLAT_CLOCK_CORNER),$(FLAT_SEQ_LIBERTY))
+	@corner=$(FLAT_CLOCK_CORNER); mode=func; reports=$(FLAT_CLOCK_REPORTS); mkdir -p $$reports; start=$$SECONDS; \
 	$(FLAT_SESSION) FLAT_TOP_CLOCKS=propagated FLAT_REPORTS=$$reports FLAT_CLOCK=core_clk FLAT_BLOCK_CLOCK_PIN=core_clk \
 		FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT_PS) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT_PS) \
 		$(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_clock.tcl > $$reports/sta.log 2>&1; \
@@ -151,13 +157,25 @@ flat-clock: $(subst %,SS,$(FLAT_SEQ_LIBERTY))
 	echo "flat_clock: took $$((SECONDS - start)) s, reports in $$reports"; \
 	exit $$status
 
+flat-clock-fast:
+	$(MAKE) --no-print-directory flat-clock FLAT_CLOCK_CORNER=FF
+
 # The sign-off command's extraction takes the 0.16 um wires of the clock
 # trunk and H-tree at the default width, with 3.2 to 3.9 times their
-# resistance (make extraction-compare). This run reads the top's parasitics
+# resistance (make extraction-compare). These runs read the top's parasitics
 # from the layout flow's own extraction of the same layout, which follows
-# the width, and the tiles' from their sign-off run.
-.PHONY: flat-clock-flow-extraction
+# the width, and the tiles' from their sign-off run. The flow writes one
+# extraction, read at both corners as the sign-off's is. The top's reference
+# register for the port budgets is found on the same file.
+.PHONY: flat-timing-flow-extraction flat-clock-flow-extraction flat-clock-flow-extraction-fast
+
+FLAT_FLOW_SPEF = $(abspath $(CLUSTER_RESULTS))/6_final.spef
+
+flat-timing-flow-extraction:
+	$(MAKE) --no-print-directory flat-timing FLAT_NAME=$(FLAT_DESIGN)_flow_extraction FLAT_TOP_SPEF=$(FLAT_FLOW_SPEF)
 
 flat-clock-flow-extraction:
-	$(MAKE) --no-print-directory flat-clock FLAT_NAME=$(FLAT_DESIGN)_flow_extraction \
-		FLAT_TOP_SPEF=$(abspath $(CLUSTER_RESULTS))/6_final.spef
+	$(MAKE) --no-print-directory flat-clock FLAT_NAME=$(FLAT_DESIGN)_flow_extraction FLAT_TOP_SPEF=$(FLAT_FLOW_SPEF)
+
+flat-clock-flow-extraction-fast:
+	$(MAKE) --no-print-directory flat-clock-flow-extraction FLAT_CLOCK_CORNER=FF

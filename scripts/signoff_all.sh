@@ -50,7 +50,8 @@ step cluster-signoff signoff run signoff/nfa_cluster.toml --record -j "$jobs" -D
   -D tile_views="$tile_results/views" -D cluster_results="$cluster_results" --out build/signoff/nfa_cluster
 
 # the project's own scripts
-for target in flat-timing flat-clock flat-clock-flow-extraction extraction-compare layout-checks power-report ir-report sim-reset-x sim-scan-tile \
+for target in flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
+    flat-clock-flow-extraction-fast extraction-compare layout-checks power-report ir-report sim-reset-x sim-scan-tile \
     sim-scan-cluster sim-bist-cluster; do
   step "$target" make "${make_args[@]}" "$target"
 done
