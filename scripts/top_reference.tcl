@@ -47,6 +47,17 @@ if {[catch {
     puts "top_reference: $clock [dict keys $pins]"
   }
   close $channel
+
+  # mean arrival and the reference's own
+  dict for {clock pins} $references {
+    set pin [dict keys $pins]
+    with_output_to_variable text {report_arrival -digits 3 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      error "no rising arrival of $clock at $pin"
+    }
+    puts [format "top_reference: %s mean arrival %.3f ps, reference %.3f ps (early %.3f, late %.3f)" $clock \
+      [mean_clock_arrival $clock] [expr {($early + $late) / 2}] $early $late]
+  }
 } error]} {
   puts "top_reference error: $error"
   exit 1
