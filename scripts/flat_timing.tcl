@@ -25,6 +25,16 @@ if {[catch {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields $fields -digits 2 > $reports/setup.rpt
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields $fields -digits 2 > $reports/hold.rpt
 
+  # port paths and paths across the copies' pins
+  set crossings [dict create inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]]
+  if {[llength $instances]} {
+    dict set crossings block_pins [list -through [get_pins -of_objects [get_cells $instances]]]
+  }
+  dict for {name points} $crossings {
+    report_checks -path_delay max {*}$points -group_path_count 5 -format full -digits 2 > $reports/${name}_setup.rpt
+    report_checks -path_delay min {*}$points -group_path_count 5 -format full -digits 2 > $reports/${name}_hold.rpt
+  }
+
   # slack and endpoints
   set setup_wns [slack worst_slack max]
   set setup_tns [slack tns max]
