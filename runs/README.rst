@@ -311,3 +311,17 @@ paths, the causes and the fixes.
        clock 568.1 ps and 89.9 ps on the flow's extraction (pass), 618.6 ps
        and 105.5 ps on the sign-off parasitics (fail, pending with a tool
        reason)
+   * - ``flat-flow-extraction.rst``
+     - both levels, release 1.2 build of f53da28; scripts of da2bb6a
+     - flat timing in both modes at SS and FF, flat clock at SS and FF,
+       each on the sign-off parasitics and on the flow's extraction
+     - +64.69 (flat, flow's extraction), +59.31 (flat, sign-off
+       parasitics)
+     - 0
+     - +7.90 (flat, FF, flow's extraction), +7.84 (flat, FF, sign-off
+       parasitics)
+     - 
+     - 
+     - flat clock on the flow's extraction passes at SS (568.1 ps,
+       89.9 ps) and FF (353.2 ps, 71.1 ps); mean clock arrival 512.8 ps
+       and 319.1 ps against 546.6 ps and 359.6 ps
