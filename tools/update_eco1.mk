@@ -1,0 +1,101 @@
+# ECO 1 on release 1.2's layouts: the patched RTL is synthesized by the
+# release's script, the routed tile takes on that netlist in laypnr, and the
+# top, whose database stays as released, takes the tile's new GDS and views.
+.PHONY: synth-tile-eco1 flow-tile-eco1 flow-tile-eco1-final flow-tile-eco1-views flow-tile-eco1-signoff \
+	flow-cluster-eco1-final flow-cluster-eco1-signoff
+
+ECO1_TILE_RTL = $(call design_files,designs/nfa_tile_eco1.json)
+ECO1_SYNTH = $(SYNTH_DIR)/nfa_tile_eco1
+ECO1_SYNTH_INPUTS = tools/synth.tcl constraints/nfa_tile.func.sdc /opt/signoff/sdc.tcl designs/nfa_tile_eco1.json
+
+# the patched sources are made by the ECO's own rules before their hash is taken
+$(ECO1_TILE_RTL): $(BUILD)/eco1/src/.applied ;
+
+$(ECO1_SYNTH)/inputs.sha: FORCE $(ECO1_TILE_RTL)
+	$(call content_stamp,$(ECO1_SYNTH_INPUTS) $(ECO1_TILE_RTL),gatesyn --version)
+
+$(ECO1_SYNTH)/nfa_tile.v: $(ECO1_SYNTH)/inputs.sha
+	printf '%s\n' $(ECO1_TILE_RTL) > $(ECO1_SYNTH)/files.txt
+	rm -rf $(ECO1_SYNTH)/stages
+	gatesyn tools/synth.tcl nfa_tile $(ECO1_SYNTH) constraints/nfa_tile.func.sdc $(SYNTH_THREADS) \
+		$(ECO1_SYNTH)/files.txt > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -n 20 $(ECO1_SYNTH)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(ECO1_SYNTH)/synth.log
+
+synth-tile-eco1: $(ECO1_SYNTH)/nfa_tile.v
+
+# tile
+ECO1_TILE_RESULTS = $(FLOW_WORK)/results/asap7/nfa_tile/eco1
+ECO1_TILE_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_tile/eco1
+ECO1_TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_ROUTE_CONFIG) FLOORPLAN_OUT=$(abspath $(TILE_FLOORPLAN)) FLOW_VARIANT=eco1 \
+	TILE_SDC_PATH=$(abspath $(TILE_SDC))
+ECO1_TILE_SIGNOFF = $(BUILD)/signoff/nfa_tile_eco1
+
+# The release's netlist lends the new one its scan chains, so that the
+# registers keep their scan cells and the chains their order.
+$(ECO1_TILE_RESULTS)/eco_netlist.v: $(ECO1_SYNTH)/nfa_tile.v $(TILE_RESULTS)/6_final.gds scripts/eco_netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_netlist.py --layout $(TILE_RESULTS)/6_final.v --netlist $< --prefix eco1_ --out $@
+
+# The registers whose next state the change alters: the match ID's group
+# member in each group, and bits 23:16 of the FIFO entries and the output.
+ECO1_REGISTERS = u_accept_reduce.reduce_lowest[* $(foreach bit,16 17 18 19 20 21 22 23, \
+	u_accept_reduce.g_entry[*].stored[$(bit)]* u_accept_reduce.res_data[$(bit)]*)
+
+# Every removed cell must lie in the release's fan-in of those registers.
+$(ECO1_TILE_RESULTS)/5_route.odb: $(ECO1_TILE_RESULTS)/eco_netlist.v tools/eco_layout.tcl scripts/eco_cones.py
+	rm -f $(ECO1_TILE_RESULTS)/5_route.* $(ECO1_TILE_RESULTS)/6_*
+	set -o pipefail; $(ECO1_TILE_ORFS) run RUN_SCRIPT=$(abspath tools/eco_layout.tcl) RUN_LOG_NAME_STEM=5_eco \
+		ECO_BASE_DB=$(abspath $(TILE_RESULTS))/6_final.odb ECO_SDC=$(abspath $(TILE_RESULTS))/6_final.sdc \
+		ECO_NETLIST=$(abspath $<) ECO_OUT=$(abspath $(ECO1_TILE_RESULTS)) ECO_REPORTS=$(abspath $(ECO1_TILE_REPORTS)) \
+		| grep -E "^eco_layout|ECO-00|RSZ-00(34|38)"
+	$(PYTHON) scripts/eco_cones.py --release $(TILE_RESULTS)/6_final.v --patched $(ECO1_SYNTH)/nfa_tile.v \
+		--registers $(foreach register,$(ECO1_REGISTERS),'$(register)') --removed $(ECO1_TILE_REPORTS)/cells_removed.txt \
+		--out $(ECO1_TILE_REPORTS)/cones.txt || { rm -f $@; exit 1; }
+
+$(ECO1_TILE_RESULTS)/6_final.gds: $(ECO1_TILE_RESULTS)/5_route.odb
+	rm -f $(ECO1_TILE_RESULTS)/6_*
+	$(ECO1_TILE_ORFS) -o $(abspath $<) -o $(abspath $(ECO1_TILE_RESULTS))/5_route.sdc finish
+
+flow-tile-eco1: $(ECO1_TILE_RESULTS)/5_route.odb
+
+flow-tile-eco1-final: $(ECO1_TILE_RESULTS)/6_final.gds
+
+flow-tile-eco1-signoff: $(ECO1_TILE_RESULTS)/6_final.gds
+	signoff run signoff/nfa_tile_eco1.toml -j $(FLOW_THREADS) --out $(ECO1_TILE_SIGNOFF)
+
+# the tile's views from the ECO'd layout and its sign-off parasitics, as the
+# release's were written
+ECO1_TILE_VIEWS_DIR = $(ECO1_TILE_RESULTS)/views
+ECO1_TILE_VIEW_FILES = $(addprefix $(ECO1_TILE_VIEWS_DIR)/,nfa_tile.lef nfa_tile.lib nfa_tile_typical.lib nfa_tile_fast.lib)
+
+$(ECO1_TILE_VIEW_FILES) &: $(ECO1_TILE_RESULTS)/6_final.gds flow/hand_off/write_views.tcl $(wildcard $(ECO1_TILE_SIGNOFF)/report.json)
+	$(call signoff_layout,$(ECO1_TILE_SIGNOFF),$(ECO1_TILE_RESULTS)/6_final.def)
+	for view in slow:SS typical:TT fast:FF; do \
+		IFS=: read corner spef <<< "$$view"; \
+		$(ECO1_TILE_ORFS) run RUN_SCRIPT=$(abspath flow/hand_off/write_views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(ECO1_TILE_VIEWS_DIR)) VIEW_DB=$(abspath $(ECO1_TILE_RESULTS))/6_final.odb \
+			VIEW_SDC=$(abspath $(ECO1_TILE_RESULTS))/6_final.sdc VIEW_SPEF=$(abspath $(ECO1_TILE_SIGNOFF))/parasitics/$$spef.spef \
+			|| exit 1; \
+	done
+	cmp $(TILE_VIEWS_DIR)/nfa_tile.lef $(ECO1_TILE_VIEWS_DIR)/nfa_tile.lef
+
+flow-tile-eco1-views: $(ECO1_TILE_VIEW_FILES)
+
+# The top's routed database is the release's own. Its final stage runs again
+# only to merge the tile's new GDS.
+ECO1_CLUSTER_RESULTS = $(FLOW_WORK)/results/asap7/nfa_cluster/eco1
+ECO1_CLUSTER_SIGNOFF = $(BUILD)/signoff/nfa_cluster_eco1
+ECO1_CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_ROUTE_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) FLOW_VARIANT=eco1 \
+	TILE_VIEWS=$(abspath $(ECO1_TILE_VIEWS_DIR)) TILE_GDS=$(abspath $(ECO1_TILE_RESULTS))/6_final.gds \
+	CLUSTER_SDC_PATH=$(abspath $(CLUSTER_SDC))
+
+$(ECO1_CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.gds $(ECO1_TILE_RESULTS)/6_final.gds $(ECO1_TILE_VIEW_FILES)
+	mkdir -p $(@D)
+	rm -f $(ECO1_CLUSTER_RESULTS)/*
+	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.sdc $(ECO1_CLUSTER_RESULTS)/
+	$(ECO1_CLUSTER_ORFS) -o $(abspath $(ECO1_CLUSTER_RESULTS))/5_route.odb -o $(abspath $(ECO1_CLUSTER_RESULTS))/5_route.sdc finish
+
+flow-cluster-eco1-final: $(ECO1_CLUSTER_RESULTS)/6_final.gds
+
+flow-cluster-eco1-signoff: $(ECO1_CLUSTER_RESULTS)/6_final.gds
+	signoff run signoff/nfa_cluster_eco1.toml -j $(FLOW_THREADS) --out $(ECO1_CLUSTER_SIGNOFF)
