@@ -447,6 +447,9 @@ Where requests meet
        binds no flow that is being saved
    * - results of several tiles in one cycle
      - one leaves per cycle, round robin; order between tiles is free
+   * - several accepting states active after one byte
+     - one result, with bit 15 set; the match ID is the highest of the
+       states from release 1.3 (ECO 1), the lowest in release 1.2
    * - configuration or BIST against traffic
      - rejected unless every tile is drained
    * - flow reset against traffic of that flow
@@ -455,3 +458,12 @@ Where requests meet
      - answered ``ABORTED``
    * - configuration request against a ring reset
      - abandoned, no response; a write already applied stays applied
+
+Changes by release
+------------------
+
+Release 1.3 (ECO 1) changes one field at the ports. Bits 23:16 of
+``m_res_data`` and of the tile's ``res_data`` carry the highest active
+accepting state, where release 1.2 gives the lowest. Every port, the
+register map, the ring frames, the flag in bit 15, the flow ID and offset
+fields, result order and latency are the same in both releases.

@@ -150,9 +150,12 @@ break, and it saturates at ``hi``. The pattern ``a{3}b`` uses state 0 for
 ``b`` as the exit state, with no predecessor bit from state 0 to state 1.
 
 After each byte the tile reports a match when any accepting state is active
-in ``a'``. The match ID is the lowest active accepting state, and the flag is
-set when more than one accepting state is active. The byte offset of the flow
-then advances by one.
+in ``a'``. From release 1.3 (ECO 1) the match ID is the highest active
+accepting state, because the rule compiler numbers the accepting states of a
+rule set in rising priority and software takes the rule of highest priority.
+Release 1.2 gives the lowest active accepting state. In both releases the
+flag is set when more than one accepting state is active. The byte offset of
+the flow then advances by one.
 
 Configuration per state is ``pred[W]``, ``eps[W]``, ``self``, ``start``,
 ``anchor`` and ``accept``, 2W+4 bits, 16 at W = 6. A predecessor or epsilon
@@ -172,7 +175,7 @@ A result is 32 bits:
    * - 31:24
      - flow ID
    * - 23:16
-     - match ID (lowest active accepting state)
+     - match ID (highest active accepting state, lowest in release 1.2)
    * - 15
      - more than one accepting state active
    * - 14:0
@@ -182,6 +185,41 @@ Results of one packet leave in byte order. Results of different tiles
 interleave in a free order. When a flow's successive packets run in different
 tiles, the results of the later packet can leave before the last results of
 the earlier one, and the offsets give their order. No result is ever dropped.
+
+Accept reduction
+~~~~~~~~~~~~~~~~
+
+``nfa_accept_reduce`` takes the hits ``a' & accept`` in 16 groups of 16
+states and reduces them in two registered stages. The first stage registers,
+for every group, whether it has a hit, whether it has more than one, and the
+index of one hit member. The second stage selects one group with a hit and
+forms the result word from the group number and that group's member index.
+The flag is set when the selected group has several hits or more than one
+group has a hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - Release 1.3 (ECO 1)
+   * - ``reduce_any[g]``
+     - group g has a hit
+     - unchanged
+   * - ``reduce_several[g]``
+     - group g has more than one hit
+     - unchanged
+   * - ``reduce_lowest[g]``
+     - lowest hit member of group g
+     - highest hit member of group g
+   * - second stage selection
+     - lowest group with a hit
+     - highest group with a hit
+
+ECO 1 keeps every register name, so ``reduce_lowest`` holds the highest
+member from release 1.3 on. Register names map one to one between the two
+releases for equivalence checking and scan chain order. Latency, the result
+FIFO and its credits are the same in both releases.
 
 Data flow
 ---------
@@ -1046,3 +1084,11 @@ once both levels were routed and signed off with it and the testbenches
 reached 99.2% of the cluster's lines and 98.0% of its branches (100% and
 100% in the tile). A later RTL change needs a reason from a report, a
 review or a failing test, and that reason goes in its commit message.
+
+Release 1.2 is frozen, and ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/``
+keep its files, so that make still rebuilds its results. Later changes are
+ECOs. Each is applied by make as patches from ``eco/`` to a copy of the
+frozen files in the build folder, and has sign-off configurations of its
+own. ECO 1, the change of release 1.3, takes the highest active accepting
+state as the match ID (section Accept reduction). Its vectors are in
+``tests/cases/eco1/``.
