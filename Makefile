@@ -9,6 +9,7 @@ all: test
 
 # tool-specific steps (synthesis, layout, equivalence)
 -include tools/*.mk
+include eco/eco1.mk
 
 lock:
 	signoff lock
