@@ -23,7 +23,9 @@ proc cell_names {block} {
 }
 
 proc report_timing_state {label} {
-  puts "eco_layout: $label setup [format %.1f [sta::worst_slack_cmd max]] hold [format %.1f [sta::worst_slack_cmd min]]"
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "eco_layout: %s setup %.1f ps hold %.1f ps, both corners" $label $setup $hold]
 }
 
 # start
