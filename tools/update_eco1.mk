@@ -41,8 +41,10 @@ $(ECO1_TILE_RESULTS)/eco_netlist.v: $(ECO1_SYNTH)/nfa_tile.v $(TILE_RESULTS)/6_f
 ECO1_REGISTERS = u_accept_reduce.reduce_lowest[* $(foreach bit,16 17 18 19 20 21 22 23, \
 	u_accept_reduce.g_entry[*].stored[$(bit)]* u_accept_reduce.res_data[$(bit)]*)
 
-# Every removed cell must lie in the release's fan-in of those registers.
-$(ECO1_TILE_RESULTS)/5_route.odb: $(ECO1_TILE_RESULTS)/eco_netlist.v tools/eco_layout.tcl scripts/eco_cones.py
+# Every removed cell must lie in the release's fan-in of those registers, and
+# the tile's ECO configuration must list exactly those cells.
+$(ECO1_TILE_RESULTS)/5_route.odb: $(ECO1_TILE_RESULTS)/eco_netlist.v tools/eco_layout.tcl scripts/eco_cones.py \
+		scripts/eco_except.py signoff/nfa_tile_eco1.toml
 	rm -f $(ECO1_TILE_RESULTS)/5_route.* $(ECO1_TILE_RESULTS)/6_*
 	set -o pipefail; $(ECO1_TILE_ORFS) run RUN_SCRIPT=$(abspath tools/eco_layout.tcl) RUN_LOG_NAME_STEM=5_eco \
 		ECO_BASE_DB=$(abspath $(TILE_RESULTS))/6_final.odb ECO_SDC=$(abspath $(TILE_RESULTS))/6_final.sdc \
@@ -51,6 +53,8 @@ $(ECO1_TILE_RESULTS)/5_route.odb: $(ECO1_TILE_RESULTS)/eco_netlist.v tools/eco_l
 	$(PYTHON) scripts/eco_cones.py --release $(TILE_RESULTS)/6_final.v --patched $(ECO1_SYNTH)/nfa_tile.v \
 		--registers $(foreach register,$(ECO1_REGISTERS),'$(register)') --removed $(ECO1_TILE_REPORTS)/cells_removed.txt \
 		--out $(ECO1_TILE_REPORTS)/cones.txt || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/eco_except.py --removed $(ECO1_TILE_REPORTS)/cells_removed.txt --config signoff/nfa_tile_eco1.toml \
+		|| { rm -f $@; exit 1; }
 
 $(ECO1_TILE_RESULTS)/6_final.gds: $(ECO1_TILE_RESULTS)/5_route.odb
 	rm -f $(ECO1_TILE_RESULTS)/6_*
