@@ -105,6 +105,7 @@ FLAT_SESSION = FLAT_DESIGN=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_
 # The top's port delays count from the register that the top's own sign-off
 # takes, found in a session of the top with the tile's view of the corner and
 # the top's parasitics of the flat session.
+FLAT_VIEWS_DIR ?= $(TILE_VIEWS_DIR)
 FLAT_VIEW_SS = nfa_tile.lib
 FLAT_VIEW_TT = nfa_tile_typical.lib
 FLAT_VIEW_FF = nfa_tile_fast.lib
@@ -113,7 +114,7 @@ FLAT_REFERENCE_STEP = true
 FLAT_REFERENCE_FILE =
 else
 FLAT_REFERENCE_STEP = REFERENCE_DESIGN=$(FLAT_DESIGN) REFERENCE_NETLIST=$(CLUSTER_SIGNOFF)/layout/final.v \
-	REFERENCE_LIBERTY="$(subst %,$${corner},$(FLAT_LIBERTY)) $(abspath $(TILE_VIEWS_DIR))/$$view" \
+	REFERENCE_LIBERTY="$(subst %,$${corner},$(FLAT_LIBERTY)) $(abspath $(FLAT_VIEWS_DIR))/$$view" \
 	REFERENCE_SPEF=$(FLAT_TOP_SPEF) REFERENCE_SDC=$(FLAT_SDC_DIR)/$(FLAT_DESIGN).$$mode.sdc \
 	REFERENCE_REPORTS=$$reports/reference $(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/top_reference.tcl \
 	> $$reports/reference.log 2>&1

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# make signoff: both levels from the checkout to GDS, the sign-off command at
-# each level, the project's own scripts and the hand-off views. Every step
-# runs even when an earlier one fails, so that one run lists all that fails.
+# make signoff: both levels of release 1.2 from the checkout to GDS, ECO 1 on
+# their layouts, the sign-off command at each level of both, the project's
+# own scripts and the hand-off views of both. Every step runs even when an
+# earlier one fails, so that one run lists all that fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,29 +16,54 @@ tile_results="$flow_work/results/asap7/nfa_tile/base"
 cluster_results="$flow_work/results/asap7/nfa_cluster/base"
 make_args=(FLOW_WORK="$flow_work" FLOW_THREADS="$threads")
 
-passed=0
-failed=0
-failures=()
+steps="$log_dir/steps.txt"
+: > "$steps"
 
+# Steps of the release and of the ECO run side by side, so each notes its
+# verdict in the steps file, and the counts are taken from it at the end.
 step() {
   local name="$1"
   shift
   local log="$log_dir/$name.log"
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "ok $name" >> "$steps"
     echo "ok    $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >> "$steps"
     echo "FAIL  $name ($((SECONDS - start)) s), see $log"
     tail -n 15 "$log" | sed 's/^/      /'
   fi
   grep -E '^SIGNOFF ' "$log" | sed 's/^/      /'
 }
 
+# ECO 1 on release 1.2's layouts, once the release's tile and top are laid
+# out. Its make calls take the release's GDS as made, so that they never
+# look into the release's own stages while those run.
+eco_make=(make "${make_args[@]}" -o "$tile_results/6_final.gds" -o "$cluster_results/6_final.gds")
+
+eco_tile() {
+  step tile-eco1-layout "${eco_make[@]}" synth-tile-eco1 flow-tile-eco1-final
+  step tile-eco1-signoff signoff run signoff/nfa_tile_eco1.toml --record -j "$jobs" --out build/signoff/nfa_tile_eco1
+  step tile-eco1-views "${eco_make[@]}" flow-tile-eco1-views
+}
+
+eco_cluster() {
+  step cluster-eco1-layout "${eco_make[@]}" flow-cluster-eco1-final
+  step cluster-eco1-signoff signoff run signoff/nfa_cluster_eco1.toml --record -j "$jobs" --out build/signoff/nfa_cluster_eco1
+  for target in flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
+      flat-clock-flow-extraction-fast layout-checks power-report ir-report sim-reset-x sim-scan-tile sim-scan-cluster \
+      sim-bist-cluster; do
+    step "eco1-$target" "${eco_make[@]}" "eco1-$target"
+  done
+  step hand-off-eco1 "${eco_make[@]}" hand-off-eco1
+  step eco1-hand-off-readback "${eco_make[@]}" eco1-hand-off-readback
+}
+
 # tile
 step tile-layout make "${make_args[@]}" synth-tile flow-tile-final flow-tile-routed-image
+eco_tile &
+eco_tile_job=$!
 step tile-signoff signoff run signoff/nfa_tile.toml --record -j "$jobs" -D tile_results="$tile_results" \
   --out build/signoff/nfa_tile
 
@@ -46,6 +72,9 @@ step tile-views make "${make_args[@]}" flow-tile-views
 
 # top level
 step cluster-layout make "${make_args[@]}" synth-cluster flow-cluster-final flow-cluster-routed-image
+wait "$eco_tile_job"
+eco_cluster &
+eco_cluster_job=$!
 step cluster-signoff signoff run signoff/nfa_cluster.toml --record -j "$jobs" -D tile_results="$tile_results" \
   -D tile_views="$tile_results/views" -D cluster_results="$cluster_results" --out build/signoff/nfa_cluster
 
@@ -59,7 +88,10 @@ done
 # views for integration, and the cluster's views read back against its layout
 step hand-off make "${make_args[@]}" hand-off
 step hand-off-readback make "${make_args[@]}" hand-off-readback
+wait "$eco_cluster_job"
 
-[ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
+passed=$(grep -c '^ok ' "$steps")
+failed=$(grep -c '^FAIL ' "$steps")
+[ "$failed" -eq 0 ] || echo "failed steps: $(grep '^FAIL ' "$steps" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
