@@ -38,6 +38,7 @@ power_libs = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120 INV
 # flows, so that every packet swaps, and two resident flows for two tiles
 POWER_SIM = $(POWER_DIR)/sim
 POWER_CASES_DIR = $(POWER_SIM)/cases
+POWER_CASES_SCRIPT ?= scripts/power_cases.py
 POWER_PACKET_BYTES ?= 64
 POWER_FULL_LOAD_PACKETS ?= 12
 POWER_TWO_TILE_PACKETS ?= 80
@@ -84,7 +85,7 @@ power-sim:
 	rm -rf $(POWER_SIM)
 	mkdir -p $(POWER_SIM)
 	sha256sum $(POWER_INPUTS) > $(POWER_SIM)/inputs.sha256
-	$(PYTHON) scripts/power_cases.py --out $(POWER_CASES_DIR) --packet-bytes $(POWER_PACKET_BYTES) \
+	$(PYTHON) $(POWER_CASES_SCRIPT) --out $(POWER_CASES_DIR) --packet-bytes $(POWER_PACKET_BYTES) \
 		--packets $(POWER_FULL_LOAD_PACKETS) --two-tile-packets $(POWER_TWO_TILE_PACKETS)
 	$(PYTHON) tests/sim/liberty_models.py $(addprefix --netlist ,$(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST)) \
 		--out $(POWER_SIM)/cells.v $(POWER_MODEL_LIBS)

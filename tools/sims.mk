@@ -7,6 +7,7 @@ SIM_SEED ?= 1
 SIM_THREADS ?= 4
 SIM_RTL_DIR ?= rtl
 SIM_MODEL_DIR ?= tb/models
+SIM_BENCH ?= tb/nfa_cluster_tb.sv
 SIM_STDCELL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POPPY_SIM = poppy sim --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
@@ -98,7 +99,7 @@ BIST_CLUSTER_DIR = $(SIM_DIR)/bist_cluster
 
 sim-bist-cluster: sim-cluster-cells
 	mkdir -p $(BIST_CLUSTER_DIR)
-	$(POPPY_SIM) $(SIM_CLUSTER_FILES) $(SIM_RTL_DIR)/nfa_pkg.sv tb/nfa_cluster_tb.sv --top nfa_cluster_tb +test=bist \
+	$(POPPY_SIM) $(SIM_CLUSTER_FILES) $(SIM_RTL_DIR)/nfa_pkg.sv $(SIM_BENCH) --top nfa_cluster_tb +test=bist \
 		> $(BIST_CLUSTER_DIR)/sim.log 2>&1 || { tail -n 30 $(BIST_CLUSTER_DIR)/sim.log; exit 1; }
 	grep -h "^BIST read\|^sweep pass\|^ERROR\|^BENCH" $(BIST_CLUSTER_DIR)/sim.log
 	! grep -q "^ERROR\|^BENCH FAIL" $(BIST_CLUSTER_DIR)/sim.log

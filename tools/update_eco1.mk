@@ -103,3 +103,63 @@ flow-cluster-eco1-final: $(ECO1_CLUSTER_RESULTS)/6_final.gds
 
 flow-cluster-eco1-signoff: $(ECO1_CLUSTER_RESULTS)/6_final.gds
 	signoff run signoff/nfa_cluster_eco1.toml -j $(FLOW_THREADS) --out $(ECO1_CLUSTER_SIGNOFF)
+
+# the top's views with the ECO'd tile's, from the top's ECO sign-off parasitics
+ECO1_CLUSTER_VIEWS_DIR = $(ECO1_CLUSTER_RESULTS)/views
+ECO1_CLUSTER_VIEW_FILES = $(addprefix $(ECO1_CLUSTER_VIEWS_DIR)/,nfa_cluster.lef nfa_cluster.lib nfa_cluster_typical.lib \
+	nfa_cluster_fast.lib)
+
+$(ECO1_CLUSTER_VIEW_FILES) &: $(ECO1_CLUSTER_RESULTS)/6_final.gds flow/hand_off/write_cluster_views.tcl \
+		$(wildcard $(ECO1_CLUSTER_SIGNOFF)/report.json)
+	$(call signoff_layout,$(ECO1_CLUSTER_SIGNOFF),$(ECO1_CLUSTER_RESULTS)/6_final.def)
+	for view in slow:SS:nfa_tile.lib typical:TT:nfa_tile_typical.lib fast:FF:nfa_tile_fast.lib; do \
+		IFS=: read corner spef tile <<< "$$view"; \
+		$(ECO1_CLUSTER_ORFS) run RUN_SCRIPT=$(abspath flow/hand_off/write_cluster_views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(ECO1_CLUSTER_VIEWS_DIR)) VIEW_DB=$(abspath $(ECO1_CLUSTER_RESULTS))/6_final.odb \
+			VIEW_SDC=$(abspath $(ECO1_CLUSTER_RESULTS))/6_final.sdc VIEW_SPEF=$(abspath $(ECO1_CLUSTER_SIGNOFF))/parasitics/$$spef.spef \
+			VIEW_MACRO_LIBS="$(abspath $(ECO1_TILE_VIEWS_DIR))/$$tile $(MEMORY_LIBS)" || exit 1; \
+	done
+	cmp $(CLUSTER_VIEWS_DIR)/nfa_cluster.lef $(ECO1_CLUSTER_VIEWS_DIR)/nfa_cluster.lef
+
+# hand-off of both levels from the ECO'd layouts, beside the release's
+.PHONY: hand-off-eco1
+ECO1_HAND_OFF = $(BUILD)/hand-off-eco1
+
+hand-off-eco1: HAND_OFF = $(ECO1_HAND_OFF)
+hand-off-eco1: $(ECO1_TILE_VIEW_FILES) $(ECO1_CLUSTER_VIEW_FILES) $(READBACK_SEQ_FILES)
+	$(call signoff_layout,$(ECO1_TILE_SIGNOFF),$(ECO1_TILE_RESULTS)/6_final.def)
+	$(call signoff_layout,$(ECO1_CLUSTER_SIGNOFF),$(ECO1_CLUSTER_RESULTS)/6_final.def)
+	$(call hand_off_level,nfa_tile,$(ECO1_TILE_RESULTS),$(ECO1_TILE_VIEWS_DIR),$(ECO1_TILE_SIGNOFF))
+	$(call hand_off_level,nfa_cluster,$(ECO1_CLUSTER_RESULTS),$(ECO1_CLUSTER_VIEWS_DIR),$(ECO1_CLUSTER_SIGNOFF))
+	cd $(ECO1_HAND_OFF) && sha256sum nfa_tile/* nfa_cluster/* > SHA256SUMS
+	ls -l $(ECO1_HAND_OFF)/nfa_tile $(ECO1_HAND_OFF)/nfa_cluster
+
+# The power cases come from the reference model beside the script, so the
+# ECO's copy of the script reads the patched model.
+ECO1_POWER_CASES_SCRIPT = $(BUILD)/eco1/src/scripts/power_cases.py
+
+$(ECO1_POWER_CASES_SCRIPT): scripts/power_cases.py $(BUILD)/eco1/src/.applied
+	mkdir -p $(@D)
+	cp $< $@
+
+# The project's own scripts on the ECO'd design: the same targets, pointed at
+# the ECO's layouts, sign-off runs, views, patched sources and folders of
+# their own. The chains and the top's layout are the release's.
+ECO1_OWN_ARGS = TILE_SIGNOFF=$(ECO1_TILE_SIGNOFF) CLUSTER_SIGNOFF=$(ECO1_CLUSTER_SIGNOFF) \
+	FLAT_VIEWS_DIR=$(ECO1_TILE_VIEWS_DIR) FLAT_DIR=$(BUILD)/flat-eco1 FLAT_FLOW_SPEF=$(abspath $(ECO1_CLUSTER_RESULTS))/6_final.spef \
+	CHECKS_DIR=$(BUILD)/checks-eco1 CHECK_TILE_LEF=$(ECO1_TILE_VIEWS_DIR)/nfa_tile.lef CHECK_TILE_DEF=$(ECO1_TILE_RESULTS)/6_final.def CHECK_TILE_NETLIST=$(ECO1_TILE_RESULTS)/6_final.v \
+	CHECK_CLUSTER_DEF=$(ECO1_CLUSTER_RESULTS)/6_final.def CHECK_CLUSTER_NETLIST=$(ECO1_CLUSTER_RESULTS)/6_final.v \
+	POWER_DIR=$(BUILD)/power-eco1 IR_TILE_LEF=$(ECO1_TILE_VIEWS_DIR)/nfa_tile.lef POWER_CASES_SCRIPT=$(ECO1_POWER_CASES_SCRIPT) \
+	POWER_BENCH="$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_eco1.json"))["bench"]["files"]))')" \
+	SIM_DIR=$(BUILD)/ownsims-eco1 SIM_RTL_DIR=$(BUILD)/eco1/src/rtl SIM_BENCH=$(BUILD)/eco1/src/tb/nfa_cluster_tb.sv \
+	SCAN_TILE_NETLIST=$(ECO1_TILE_RESULTS)/6_final.v SCAN_TILE_CHAINS=$(TILE_REPORTS)/scan_chains.rpt \
+	SIM_CLUSTER_NETLIST=$(ECO1_CLUSTER_RESULTS)/6_final.v SIM_CLUSTER_CHAINS=$(CLUSTER_REPORTS)/scan_chains.rpt \
+	HAND_OFF=$(ECO1_HAND_OFF)
+
+ECO1_OWN_TARGETS = flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
+	flat-clock-flow-extraction-fast layout-checks power-report ir-report sim-reset-x sim-scan-tile sim-scan-cluster \
+	sim-bist-cluster hand-off-readback
+
+.PHONY: $(addprefix eco1-,$(ECO1_OWN_TARGETS))
+$(addprefix eco1-,$(ECO1_OWN_TARGETS)): eco1-%: $(BUILD)/eco1/src/.applied $(ECO1_POWER_CASES_SCRIPT)
+	$(MAKE) --no-print-directory $(ECO1_OWN_ARGS) $*
