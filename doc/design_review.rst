@@ -577,3 +577,221 @@ sees; the DEF carries the 0.16 um rule and the GDS draws the trunk at
 0.160 um, so the two extractions read the same wires. Not checked by the
 reader: setup at SS on the flow's extraction, and the count of the
 stage's hold buffers against the top's cell limit.
+
+Highest accepting state (ECO 1)
+-------------------------------
+
+ECO 1 makes the match ID the highest active accepting state instead of the
+lowest (Lashings-NFA specification, section Accept reduction). The change was
+read by a reader who had no part in it, given the specification and the
+change. The reader worked each case through the accept reducer of release
+1.2 (16 groups of 16 states, the stage registers ``reduce_*`` and the
+eight-entry result FIFO) and the reference model of commit 32ba493, and took
+the results after ECO 1 from a copy of that model, outside the repository,
+whose match ID is the highest state. On that copy the vector check finds 117
+results changed in 12 vector files, which are all the results with two
+accepting states (no result has three), and the vector figures unchanged.
+Three of the model's 43 unit tests then fail because they expect the lowest
+state, and the fault tests still pass on the regenerated vectors. The reader
+ran no RTL, bench, netlist or scan simulation.
+
+Cases E1, E2, E4, E7 and E8 hold no fault and are kept in the table for
+their coverage. Results are given as ``m_res_data`` words, before and after
+ECO 1. The ECO vectors are those in ``tests/cases/eco1``, read by the patched
+testbench with ``+cases=tests/cases/eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - No accepting state is active after a byte. Neither release gives a
+       result. ``reduce_valid`` is 1 with ``reduce_any`` at 0, so nothing is
+       pushed, ``res_valid`` stays 0 and ``res_data`` keeps its last word.
+       ``reduce_several`` and every ``reduce_lowest`` hold 0, which the new
+       member encoder must keep for an empty group so that the register
+       holds what it held in release 1.2.
+     - none
+     - None needed. The patched encoder starts each group at 0 and only a
+       hit member overwrites it.
+     - ECO vectors ``match_none``, ``idle`` and the bytes without a match in
+       every case; sign-off's ``equiv`` check of the final netlist against
+       the patched synthesis (to be run in the release 1.3 run)
+   * - E2
+     - One accepting state. State 255 of flow 0 at offset 0xCF
+       (``throughput``) gives ``0x00FF00CF`` in both releases, with
+       ``reduce_any`` = 0x8000, ``reduce_several`` = 0 and
+       ``reduce_lowest[15]`` = 15.
+     - none
+     - None needed. Not one of the 9,422 single-state results of
+       ``throughput``, ``counters``, ``window`` and ``hops`` changes.
+     - ECO vectors ``throughput``, ``counters``, ``window``, ``hops`` and
+       ``match_one`` (to be run in the release 1.3 run)
+   * - E3
+     - Two states in one group, 50 and 54 (group 3, members 2 and 6), flow 1
+       at offset 1 (``murphi_0``), give ``0x01328001`` before and
+       ``0x01368001`` after. ``reduce_lowest[3]`` moves from 2 to 6 and is
+       the one register whose content changes. The bench's BIST sweep
+       expects the dwell state as the match ID where the dwell's epsilon
+       side path also accepts, so 134 of the 379 results of its pass 0
+       (pairs such as 35 and 37, in groups 1 to 4 and 6 to 13) fail against
+       correct ECO 1 RTL.
+     - serious
+     - The patched testbench expects the dwell state plus the hop, with bit
+       15 set, at a dwell state that has a hop.
+     - ECO vectors ``latency``, ``murphi_0``, ``murphi_1``, ``config``,
+       ``directed_r2``, ``directed_r3`` and ``match_group``; the BIST sweep
+       (``test=bist``) after its fix in the patched testbench (both to be
+       run in the release 1.3 run)
+   * - E4
+     - Two states in different groups. States 95 and 255 of flow 1 at offset
+       24 (``backpressure``) give ``0x015F8018`` before and ``0x01FF8018``
+       after. ``reduce_any`` = 0x8020 and ``reduce_lowest[5]`` =
+       ``reduce_lowest[15]`` = 15 in both, and only the selected group
+       moves from 5 to 15.
+     - none
+     - None needed. Bit 15 is the selected group's ``reduce_several`` ORed
+       with more than one group having a hit, which is the same whichever
+       group is selected.
+     - ECO vectors ``backpressure`` (12 results change), ``config``,
+       ``directed_r2`` and ``directed_r3`` (group pairs 3 and 5, 3 and 15, 4
+       and 15, 5 and 15), and ``match_groups`` (to be run in the release 1.3
+       run)
+   * - E5
+     - States 0 and 255 together. Flow 0x2A at offset 2 gives
+       ``0x2A008002`` before and ``0x2AFF8002`` after. The field holds a
+       4-bit group and a 4-bit member, so 255 fits, but no vector of release
+       1.2 has both ends active at once, and neither encoder is tested at
+       both ends together.
+     - minor
+     - ``match_ends`` added. Its bytes ``c`` and ``d`` set states 0 and 255
+       and expect 255, and ``a`` and ``e`` set each end alone. The patched
+       testbench runs the match cases in ``test=directed`` from its own
+       list.
+     - ECO vectors ``match_ends`` (to be run in the release 1.3 run)
+   * - E6
+     - A counter's exit state accepts. ``aaab`` on ``a{3}b`` (exit state 1)
+       gives ``0x00010003`` in both. The exit enters ``h0`` of the exit
+       state ahead of both epsilon hops and the class AND, so it reaches
+       ``a'`` like any other state, but none of the 4,627 exit matches of
+       the vectors has another accepting state beside it, and the order is
+       untested for exits.
+     - minor
+     - ``match_counter`` added. ``v`` sets state 130 and, after ``uu``,
+       counter 8's exit state 143 above it. ``x`` sets state 150 and, after
+       ``ww``, counter 9's exit state 145 below it.
+     - ECO vectors ``match_counter`` (to be run in the release 1.3 run)
+   * - E7
+     - A match in the first byte after a restore. Flow 0's warm-up packet
+       ends in ``k`` (state 8 saved), and its measured beat starts with
+       ``n`` (``latency`` phase 1). States 0 and 9 are active at offset 8,
+       ``0x00008008`` before and ``0x00098008`` after, and the flag is set
+       only because state 8 was restored. The ``cls_first`` byte is computed
+       from the shadow context, and ``update_offset`` and ``update_flow``
+       take the shadow's offset and flow at the same edge, so the reducer
+       does not see the swap.
+     - none
+     - None needed. Eight of the 16 results of ``latency`` phase 1 change.
+       The bench matches latency by flow and offset, so the figure stays at
+       11 cycles. ``match_restore`` added, in which the restored state lies
+       above the new one for some flows and below it for others.
+     - ECO vectors ``latency`` and ``match_restore`` (to be run in the
+       release 1.3 run)
+   * - E8
+     - The result FIFO holds results (``res_full`` is 1 whenever it holds
+       one) and the tile has used its four credits. A result made with no
+       credit is written whole into ``g_entry[write_pointer].stored`` and
+       leaves unchanged when a credit returns (``0x01FF8018`` after ECO 1).
+       Push, send, fill, credits and ``res_full`` read none of bits 23:15.
+     - none
+     - None needed while the reduction keeps two stages. The eight entries
+       and the threshold of one (Lashings-NFA specification, section Result
+       FIFO depth) count the reduction in cycles k+2 and k+3, and a
+       highest-first encoder is as deep as a lowest-first one.
+       ``match_fifo_full`` added, in which every byte of every tile gives a
+       result with bit 15 set.
+     - ECO vectors ``backpressure`` (``m_res_ready`` low for 100 to 200
+       cycles at a time, 1,694 results) and ``match_fifo_full``, both in
+       ``test=backpressure``; sign-off's ``equiv`` check (to be run in the
+       release 1.3 run)
+   * - E9
+     - Scan shift through the changed registers. Of the reducer's 447 flops,
+       ``reduce_lowest`` (64) changes function, and bits 23:16 of the eight
+       FIFO entries and of ``res_data`` (72) carry the new ID. Names, count
+       and chain order stay only if the change reverses the two encoders and
+       nothing else, and the routed chains are not stitched again. Reversing
+       the hit vector instead would also change ``reduce_any`` and
+       ``reduce_several``. The shift simulations prove the chains, not the
+       function, and read the release's netlists unless they are given the
+       ECO's.
+     - moderate
+     - The RTL patch reverses the two loops only, and a comment at
+       ``reduce_lowest`` says that it holds the highest member and keeps its
+       name. The netlist step gives every register of the new netlist its
+       scan cell and scan input from the layout, and the scan outputs, so
+       the chains keep their order without a new stitch. No proof against
+       release 1.2 that only the 136 registers differ is made. The
+       ``frozen`` check holds every cell outside the release's fan-in of
+       those registers, and equivalence holds the function.
+     - the scan shift simulations (``make sim-scan-tile`` and ``make
+       sim-scan-cluster``) on the ECO's netlists with the release's chain
+       reports; sign-off's ``frozen`` check of the tile's ECO configuration
+       and its ``equiv`` check (all to be run in the release 1.3 run); the
+       ECO stage's cone check, passed (ECO development run)
+   * - E10
+     - Text and checks that assume the lowest state. The specification
+       named it in sections Automaton and Results, and the interface
+       specification referred to it. The reducer's comment read "lowest
+       group and result word". The model's match ID and three of its unit
+       tests expect the lowest state. Twelve result files change
+       (``latency.1``, ``backpressure.0``, ``config.0`` to ``config.3``,
+       ``directed_r2.0`` and ``.1``, ``directed_r3.0`` and ``.1``,
+       ``murphi_0.0`` and ``murphi_1.1``), and the bench's sweep (E3) and
+       its comment assume the lowest state too.
+     - moderate
+     - The specification's sections Automaton, Results and Accept
+       reduction, and the interface specification's sections Where
+       requests meet and Changes by release, give both releases. The
+       patches change the reducer's comment, the model, its tests, the
+       bench's sweep and its comment. ``group_lowest`` and ``first_group``
+       name no register and keep their names. The ECO 1 vectors are
+       generated into ``tests/cases/eco1``.
+     - ``make eco1-model-test`` and ``make eco1-vectors-check``, which pass
+       at commit 0c4ded3 (44 unit tests, all 198 vector files match); the
+       BIST sweep and ``test=directed`` on the ECO vectors (to be run in the
+       release 1.3 run)
+   * - E11
+     - Checks that read the checkout's release files. The CI steps
+       ``model-unit``, ``vectors`` and ``eq-tile`` read ``model/``,
+       ``tests/cases`` and ``rtl/`` of the checkout, and ``make
+       sim-bist-cluster`` compiles the bench by a fixed path. A stale vector
+       or bench fails on ECO 1 RTL with an unexpected and a missing result,
+       so nothing passes silently, but none of these steps judges the ECO.
+     - moderate
+     - The ECO's design descriptions name the patched RTL, bench and model
+       in ``build/eco1/src`` and the vectors in ``tests/cases/eco1``, so the
+       sign-off command's function, netlist simulation and equivalence
+       checks of both ECO configurations read the copy. The CI steps keep
+       reading the frozen release, which must still rebuild. ``make
+       sim-bist-cluster`` still compiles the release's bench, so the BIST
+       sweep of ECO 1 on netlists rests on sign-off's ``gatesim`` check.
+     - the sign-off runs of ``signoff/nfa_tile_eco1.toml`` and
+       ``signoff/nfa_cluster_eco1.toml`` (to be run in the release 1.3 run);
+       ``make eco1-model-test`` and ``make eco1-vectors-check``
+
+At commit 0c4ded3 the patched model passes its 44 unit tests, and a fresh
+run of its generator matches every file in ``tests/cases/eco1`` and its
+figures (``make eco1-model-test`` and ``make eco1-vectors-check`` in a build
+of that commit). Every one of the 305 cells that left the tile lies in the
+release's fan-in of the 136 changed registers (ECO development run), which
+is a development build of the ECO's stages on the databases of the release
+1.2 run. Its figures are provisional until the release 1.3 run replaces
+them.
+The bench on the ECO vectors, the netlist simulations, equivalence, the
+scan shift simulations and the ``frozen`` check are to be run in the
+release 1.3 run.
