@@ -555,3 +555,267 @@ parasitics misses the clock insertion and skew limits across the hierarchy,
 as above, and both stand in ``signoff/pending`` with the sign-off command's
 extraction as their reason. The same report on the layout flow's
 extraction meets both.
+
+ECO 1 (release 1.3)
+-------------------
+
+Release 1.3 changes one field at the ports. Bits 23:16 of ``m_res_data``
+carry the highest active accepting state, where release 1.2 gives the
+lowest, because the rule compiler numbers the accepting states of a rule set
+in rising priority (Lashings-NFA interface specification, section Changes by
+release). Every port, the register map, the ring frames, the flag in bit 15,
+result order, latency and throughput are the same in both releases.
+
+The change lies in each tile's accept reducer (``nfa_accept_reduce``), whose
+registers keep their names. These 136 registers of every tile hold something
+else from release 1.3 on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers in ``u_accept_reduce``
+     - Flops
+     - Content from release 1.3
+   * - ``reduce_lowest[g]``, g = 0 to 15
+     - 64
+     - highest hit member of group g
+   * - ``g_entry[e].stored[23:16]``, e = 0 to 7
+     - 64
+     - match ID of a queued result
+   * - ``res_data[23:16]``
+     - 8
+     - match ID at the tile's result port
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 is made on the routed databases of the release 1.2 run (run record
+Release 1.2 sign-off run), whose RTL and scripts stay as they are. The
+patched RTL is synthesized by the release's synthesis script, and the
+netlist step gives that netlist the layout's scan cells and chains, so the
+chains keep their order without a new stitch. The layout tool's netlist
+update then takes the routed tile onto the new netlist with every cell of
+the start held in place, the router wires the changed nets, the fillers are
+placed again, and the flow's final stage writes the tile's GDS, DEF, netlist
+and SPEF. The stage fails when a removed cell lies outside the release's
+fan-in of the 136 registers, or when the removed cells differ from the list
+that the tile's ECO configuration excepts from its frozen layout. The top's
+routed database is release 1.2's own, and its final stage runs again only to
+merge the new tile GDS. All eight tile instances take the same new views.
+
+Figures marked (ECO development run) come from a development build of these
+stages on the databases of the release 1.2 run. They are provisional, and
+the release 1.3 run replaces them.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``nfa_tile``
+     - ``nfa_cluster``
+   * - GDS
+     - changed
+     - changed, with the new tile GDS merged
+   * - LEF
+     - unchanged, byte-identical to release 1.2's (ECO development run)
+     - unchanged
+   * - Liberty at SS, TT and FF
+     - changed, written from the ECO's sign-off parasitics
+     - changed only where the tile's new views move the cluster's arcs,
+       pending the release 1.3 run
+   * - netlist
+     - changed
+     - unchanged, since the top's DEF is byte-identical to release 1.2's
+       (ECO development run)
+   * - SPEF at SS, TT and FF
+     - changed
+     - unchanged, for the same reason
+   * - SDC for each mode and corner
+     - compared with release 1.2's, pending the release 1.3 run
+     - compared with release 1.2's, pending the release 1.3 run
+
+Size and run time
+~~~~~~~~~~~~~~~~~
+
+The top's own layout does not change. Its ECO configuration allows no cell
+to be added, removed, resized or moved and no net to be routed again, and
+its DEF is byte-identical to release 1.2's (ECO development run). The tile
+changes as below, against the bounds that its ECO configuration sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile figure
+     - ECO 1
+     - Bound
+   * - registers that change function
+     - 136 (ECO development run)
+     -
+   * - register and port inputs that the netlist update gives another
+       signal
+     - 96 (ECO development run)
+     -
+   * - gates that the netlist update brings from the new netlist
+     - 204 (ECO development run)
+     -
+   * - cells removed
+     - 305 (ECO development run)
+     - at most 1,039, the release layout's fan-in of the 136 registers
+   * - cells added
+     - 385, of which 4 are buffers for slew (ECO development run)
+     - at most 819, the patched synthesis' fan-in of the 136 registers
+   * - cells resized, cells moved
+     - 0 and 0 (ECO development run)
+     - 0 and 0
+   * - nets routed again
+     - 1,557 (ECO development run)
+     - at most 2,906
+   * - placed cells, utilization
+     - 24,388 and 64.5% (ECO development run), against 24,308 in release
+       1.2
+     -
+   * - setup at SS
+     - +69.3 ps (ECO development run), against +70.5 ps in release 1.2
+     - at least +64.5 ps
+   * - hold at FF
+     - +7.5 ps (ECO development run), against +7.9 ps in release 1.2
+     - at least +5.0 ps
+
+Every cell that left the tile lies in the release layout's fan-in of the
+changed registers (ECO development run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Step
+     - ECO 1
+     - Full rebuild
+   * - tile
+     - synthesis
+     - 12 s (ECO development run)
+     - 10.0 s
+   * - tile
+     - netlist step
+     - 1 s (ECO development run)
+     - none
+   * - tile
+     - layout up to the routed database
+     - about 15 s for the ECO layout stage (ECO development run)
+     - 49.1 s: floorplan 2.6 s, placement 12.8 s, clock tree 15.5 s,
+       global and detailed route and fill 17.9 s, netlist read 0.3 s
+   * - tile
+     - final stage
+     - about 10 s (ECO development run)
+     - 9.0 s
+   * - tile
+     - in all
+     - about 38 s (ECO development run)
+     - 68.1 s
+   * - top
+     - synthesis
+     - none
+     - 16.2 s
+   * - top
+     - layout up to the routed database
+     - none
+     - 113.7 s: floorplan 3.4 s, placement 38.6 s, clock tree 10.8 s,
+       global and detailed route and fill 60.5 s, netlist read 0.3 s
+   * - top
+     - final stage
+     - about 30 s (ECO development run)
+     - 23.7 s
+   * - top
+     - in all
+     - about 30 s (ECO development run)
+     - 153.6 s
+
+The full rebuild figures are those of the release 1.2 run of f53da28. Each
+layout figure is the sum of the elapsed times that the flow prints at the
+end of the level's stage logs. The synthesis log prints no time, so the
+synthesis figure runs from the file list that is written just before
+synthesis starts to the last write of its log, by the files' times. The
+release run's own make steps, which add file handling and the layout
+pictures, took 99 s for the tile and 195 s for the top. Views, sign-off and
+the project's scripts run in both and are left out. The ECO
+takes about half the time of a full rebuild of the tile and a fifth of the
+top's. Its main gain is that every cell outside the changed fan-in keeps its
+place and wires, which sign-off's ``frozen`` check proves against release
+1.2.
+
+Limits of this release
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts hold no spare cells, so no later change can be made in metal
+alone, and a further ECO must place new cells as ECO 1 does. Adding spare
+cells is a separate, later change.
+
+The sign-off command judges no antennas at either level, and the wires that
+the ECO adds are not checked for them either. In the release 1.2 run its
+report reads, at the tile and at the top:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+
+Flat checks on both extractions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing and flat clock checks across the hierarchy are given on the
+sign-off command's parasitics and on the layout flow's extraction of the
+top, because the sign-off extraction takes the clock's wide wires at the
+default width (section Clocks above). The release 1.2 figures come from the
+release 1.2 build of f53da28, read with the scripts of commit da2bb6a (run
+record Flat timing and clock on the layout flow's extraction). The tiles
+read their own sign-off parasitics in every column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2, sign-off parasitics
+     - Release 1.2, flow's extraction
+     - Release 1.3, sign-off parasitics
+     - Release 1.3, flow's extraction
+   * - setup WNS, func, SS
+     - +59.31 ps
+     - +64.69 ps
+     - pending the release 1.3 run
+     - pending the release 1.3 run
+   * - hold WNS, func, FF
+     - +7.84 ps
+     - +7.90 ps
+     - pending the release 1.3 run
+     - pending the release 1.3 run
+   * - setup WNS, shift, SS
+     - +4,867.97 ps
+     - +4,831.53 ps
+     - pending the release 1.3 run
+     - pending the release 1.3 run
+   * - hold WNS, shift, FF
+     - +7.84 ps
+     - +7.90 ps
+     - pending the release 1.3 run
+     - pending the release 1.3 run
+   * - flat clock at SS, insertion and credited skew
+     - 618.6 ps and 105.5 ps, fail
+     - 568.1 ps and 89.9 ps, pass
+     - pending the release 1.3 run
+     - pending the release 1.3 run
+   * - flat clock at FF, insertion and credited skew
+     - 411.7 ps and 80.6 ps, pass
+     - 353.2 ps and 71.1 ps, pass
+     - pending the release 1.3 run
+     - pending the release 1.3 run
+   * - mean clock arrival of ``core_clk`` (port reference), SS and FF
+     - 546.6 ps and 359.6 ps
+     - 512.8 ps and 319.1 ps
+     - pending the release 1.3 run
+     - pending the release 1.3 run
+
+The two flat clock limits on the sign-off parasitics stay in
+``signoff/pending`` with the sign-off extraction as their reason, as in
+release 1.2.
