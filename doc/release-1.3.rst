@@ -1,0 +1,270 @@
+Lashings-NFA release 1.3
+========================
+
+Release 1.3 makes the match ID of every result the highest active accepting
+state, where release 1.2 gives the lowest. The change is made as ECO 1 on
+the routed databases of release 1.2, which stays frozen. The tile is changed
+once in its accept reducer and its eight copies take the new views, while
+the top's own layout is release 1.2's. The release run has not been made
+yet, and the table under Results of the release run holds the places of its
+figures. Figures marked (ECO development run) come from a development build
+of the ECO's stages on the databases of the release 1.2 run, and that run
+replaces them.
+
+Changes from release 1.2
+------------------------
+
+Bits 23:16 of ``m_res_data`` and of the tile's ``res_data`` carry the
+highest active accepting state, because the rule compiler numbers the
+accepting states of a rule set in rising priority (Lashings-NFA
+specification, sections Automaton and Accept reduction). The flag in bit 15,
+the other result fields, the ports, the register map, latency and
+throughput are unchanged (Lashings-NFA interface specification, section
+Changes by release).
+
+In ``nfa_accept_reduce`` the first stage takes the highest hit member of
+each group and the second stage the highest group with a hit. Every
+register keeps its name. In each tile 136 registers hold something else:
+``reduce_lowest`` (64 flops), bits 23:16 of the eight result FIFO entries
+(64) and bits 23:16 of ``res_data`` (8). The reference model takes the
+highest accepting state, and its vectors for this release are in
+``tests/cases/eco1`` (ECO 1 testbench vectors). Twelve result files of the
+release cases change, and eight match cases are added for no, one and
+several accepting states, both ends of the state range, a counter's
+accepting exit, the first byte after a restore and a full result FIFO. The
+testbench's BIST sweep now expects the side path's accepting end at a dwell
+state.
+
+The change was read by a reader who had no part in it (Lashings-NFA design
+review, section Highest accepting state (ECO 1)).
+
+The ECO
+-------
+
+The RTL, model and testbench changes are patches against the frozen files,
+applied by ``make eco1`` to a copy in the build folder (Engineering changes,
+section ECO 1). The patched RTL is synthesized by the release's synthesis
+script, and the netlist step gives that netlist the layout's scan cells and
+chains. The layout tool's netlist update takes the routed tile onto the new
+netlist with every cell of the start held in place, the router wires the
+changed nets, the fillers are placed again, and the flow's final stage
+writes the tile's GDS, DEF, netlist and SPEF. The stage fails when a removed
+cell lies outside the release's fan-in of the 136 registers, or when the
+removed cells differ from those that the tile's ECO configuration excepts.
+The top's final stage runs again on release 1.2's routed database only to
+merge the new tile GDS.
+
+Each level has its own sign-off configuration, ``nfa_tile_eco1`` and
+``nfa_cluster_eco1``. Both include the level's locked limits, freeze the
+release 1.2 layout in a ``[frozen]`` table and add the ECO's own goals. The
+tile may remove at most the 1,039 cells of the release layout's fan-in of
+the changed registers and add at most the 819 gates of the patched
+synthesis' fan-in, and may resize or move none. The top may change nothing.
+
+The tile lost 305 cells and gained 385 (381 and 4 buffers for slew),
+resized and moved none and routed 1,557 nets again (ECO development run). Its setup at SS fell from +70.5 ps to +69.3 ps and
+its hold at FF from +7.9 ps to +7.5 ps (ECO development run). The tile's
+LEF and the top's DEF were byte-identical to release 1.2's (ECO development
+run). The Lashings-NFA integration notes, section ECO 1 (release 1.3), give
+the ECO's size and its run time against a full rebuild of each level.
+
+The layouts hold no spare cells, so no later change can be made in metal
+alone. Adding spare cells is a separate, later change.
+
+Delivered
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - the frozen release 1.2 sources, scripts and vectors
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, ``flow/``,
+       ``scripts/``, ``tools/``
+   * - the ECO's patches to RTL, model and testbench
+     - ``eco/``
+   * - the ECO 1 vectors
+     - ``tests/cases/eco1/``
+   * - the ECO's netlist step, cone check and stages
+     - ``scripts/``, ``tools/``
+   * - sign-off configurations of the ECO and the open items
+     - ``signoff/``
+   * - GDS, netlist, Liberty at SS, TT and FF, and SPEF of the tile, and
+       GDS of the cluster, all new, with the unchanged views of release
+       1.2
+     - ``make hand-off``, built into ``build/hand-off/`` and not committed
+
+Verification
+------------
+
+Done so far:
+
+* The review of ECO 1 (cases E1 to E11) and the fixes that it asked for.
+* At commit 0c4ded3 the patched model passes its 44 unit tests, and a fresh
+  run of its generator matches all 198 files of ``tests/cases/eco1``
+  (``make eco1-model-test`` and ``make eco1-vectors-check``).
+* The ECO's stages on release 1.2's databases, in which every removed cell
+  lies in the release's fan-in of the changed registers and the removed
+  cells equal the configuration's except list (ECO development run).
+* Flat timing and the flat clock report at SS and FF on both extractions of
+  release 1.2 (run record Flat timing and clock on the layout flow's
+  extraction). Nothing misses on the flow's extraction.
+
+To be run in the release 1.3 run:
+
+* The sign-off command on both ECO configurations, with the bench on the
+  ECO vectors (the BIST sweep after its fix included), the netlist
+  simulations, equivalence of the final netlist with the patched synthesis,
+  the ``frozen`` check and the goals.
+* The scan shift simulations through every chain of the ECO's netlists with
+  the release's chain reports, the four-state reset simulation and BIST on
+  the final netlists.
+* Flat timing and the flat clock report at SS and FF on both extractions,
+  the power ratios and IR, the hand-off views and their readback.
+
+Results of the release run
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Release 1.2 (run of f53da28)
+     - Release 1.3
+   * - commit and duration
+     - f53da28, 2 h 3 min
+     - pending the release 1.3 run
+   * - tile sign-off
+     - SIGNOFF PASS, setup +70.5 ps at SS, hold +7.9 ps at FF, 24,308
+       cells, 64.5%
+     - pending the release 1.3 run (ECO development run: setup +69.3 ps,
+       hold +7.5 ps, 24,388 cells, 64.5%)
+   * - top sign-off
+     - SIGNOFF PASS, setup +91.3 ps at SS, hold +15.5 ps at FF, 42,006
+       cells
+     - pending the release 1.3 run
+   * - tile ECO size: cells removed, added, resized, moved, nets routed
+       again
+     - none
+     - pending the release 1.3 run (ECO development run: 305, 385, 0, 0,
+       1,557)
+   * - tile LEF and top DEF against release 1.2
+     - none
+     - pending the release 1.3 run (ECO development run: both
+       byte-identical)
+   * - cluster Liberty against release 1.2
+     - none
+     - pending the release 1.3 run
+   * - ECO stage times: synthesis, netlist step, ECO layout stage, tile
+       final stage, top final stage
+     - none
+     - pending the release 1.3 run (ECO development run: 12 s, 1 s, about
+       15 s, about 10 s, about 30 s)
+   * - bench on the ECO vectors, netlist simulations, coverage, mutants,
+       equivalence, ``frozen`` check
+     - none
+     - pending the release 1.3 run
+   * - flat timing, sign-off parasitics: setup at SS, hold at FF
+     - +59.31 ps, +7.84 ps
+     - pending the release 1.3 run
+   * - flat timing, flow's extraction: setup at SS, hold at FF
+     - +64.69 ps, +7.90 ps
+     - pending the release 1.3 run
+   * - flat clock at SS, sign-off parasitics
+     - fail: 618.6 ps, 105.5 ps
+     - pending the release 1.3 run
+   * - flat clock at SS, flow's extraction
+     - pass: 568.1 ps, 89.9 ps
+     - pending the release 1.3 run
+   * - flat clock at FF, sign-off parasitics and flow's extraction
+     - pass: 411.7 ps, 80.6 ps and 353.2 ps, 71.1 ps
+     - pending the release 1.3 run
+   * - idle and two-tile power at SS
+     - 10.4% and 29.6% of full load
+     - pending the release 1.3 run
+   * - IR at 1.25 times full load
+     - VDD 2.04%, VSS 2.02%
+     - pending the release 1.3 run
+   * - scan shift, four-state reset, BIST on the final netlists
+     - pass
+     - pending the release 1.3 run
+   * - hand-off readback
+     - tile within 0.70 ps, cluster within 1.08 ps
+     - pending the release 1.3 run
+
+The release 1.2 figures of flat timing and the flat clock at FF come from
+the scripts of commit da2bb6a on that run's build (run record Flat timing
+and clock on the layout flow's extraction). The rest come from the run
+record Release 1.2 sign-off run.
+
+Open items
+----------
+
+The flat clock limits on the sign-off parasitics stay in ``signoff/pending``
+with a tool reason, with the figures of release 1.2 until the release 1.3
+run gives its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Figure in release 1.2
+     - Cause
+   * - ``flat_clock_insertion``
+     - 618.6 ps late-derated at SS against 600 ps, and 568.1 ps on the
+       flow's extraction, which stands in
+     - the sign-off command's extraction takes the 0.16 um wires of the
+       clock trunk and H-tree at the default width, with 3.2 to 3.9 times
+       the resistance that the layout flow's extraction gives them (run
+       record Sign-off extraction of the wide clock rule)
+   * - ``flat_clock_skew``
+     - 105.5 ps with the common path credited against 100 ps, and 89.9 ps
+       on the flow's extraction
+     - the same extraction of the wide clock wires
+
+The review cases below stay open (Lashings-NFA design review, sections
+Clock balance at the tile pins, Leaf buffer copies at far registers,
+Designed clock distribution and leaf balance, and Balance both ways). They
+concern the clock balance stage and the top's clock, whose scripts are
+frozen with release 1.2, and ECO 1 keeps the top's layout as that stage left
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - State
+   * - C2
+     - The stage extracts, adds some 600 delay buffers, routes, repairs and
+       extracts again in one session. Splitting it into a session that
+       decides and one that edits and routes is open.
+   * - C4
+     - The leaf delays balance the top's registers and the band resize the
+       tile pins. Balancing the pins to the top's registers less the tile's
+       view insertion is open.
+   * - F10
+     - A far register's copy still takes its leaf's own cell. No far
+       register was found in the trial build.
+   * - D4
+     - The stage reports the top's arrivals against its target after the
+       reroute (FLW-0986) but fails on none of them, and leaves are aimed
+       by their mean. The flat clock report judges the result.
+   * - D6
+     - The stage reads the view's clock paths without the library's time
+       unit, and its 1.05 late derate repeats the SDC. Both levels' views
+       are written in ps.
+   * - D9
+     - The credited skew is 89.9 ps on the flow's extraction in release
+       1.2, 10 ps under the limit. The stage fails on nothing in the top's
+       range against its target.
+   * - D10
+     - Upsized leaves are read once, right after their own swap, and drift
+       later when siblings are upsized (median +2.3 ps over 97 leaves on
+       the trial build of 5887fcc).
+   * - D11
+     - A trunk or H-tree net that fails its length match twice is only
+       logged (FLW-0989), and a net already long before the stage is not
+       seen. The tile pins' spread check and the flat clock report bound
+       the effect.
