@@ -43,6 +43,15 @@ step function-tile signoff run signoff/nfa_tile.toml --only lock,design,bench,mu
 step function-cluster signoff run signoff/nfa_cluster.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
   --out build/ci/signoff-cluster
 
+# ECO 1 on a patched copy, beside the release
+step eco1-sources make eco1
+step eco1-model-unit make eco1-model-test
+step eco1-vectors make eco1-vectors-check
+step function-tile-eco1 signoff run signoff/nfa_tile_eco1.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
+  --out build/ci/signoff-tile-eco1
+step function-cluster-eco1 signoff run signoff/nfa_cluster_eco1.toml --only lock,design,bench,mutants,coverage \
+  -j "$jobs" --out build/ci/signoff-cluster-eco1
+
 # tile through placement, its checks and its equivalence
 step synth-tile make synth-tile
 step flow-check-test make flow-check-test
