@@ -311,3 +311,13 @@ paths, the causes and the fixes.
        clock 568.1 ps and 89.9 ps on the flow's extraction (pass), 618.6 ps
        and 105.5 ps on the sign-off parasitics (fail, pending with a tool
        reason)
+   * - ``eco1-function.rst``
+     - both levels, ECO 1 on 966d8f1, RTL
+     - bench, coverage, mutants of ECO 1 and of the release
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass at both levels; coverage, mutants, latency (11 cycles) and
+       stream rate (8.000 bytes per cycle) as in the release
