@@ -14,10 +14,12 @@ comparison, each at four jobs:
    signoff run signoff/nfa_tile.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/tile_base_function
    signoff run signoff/nfa_cluster.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/cluster_base_function
 
-Every check that ran passed at both levels. The lock check gave N/A,
-because the working tree that ran it has no locked copy beside it, so it
-compared nothing. ``rtl/`` is unchanged from the release (``git diff`` of
-``rtl/`` against 32ba493 is empty).
+Every check that ran passed at both levels. The lock check gave N/A in
+these runs, because the working tree that ran them has no locked copy beside
+it. It was run once more, alone, for both ECO configurations in a clone of
+966d8f1 with a copy of the locked files beside it, and passed there.
+``rtl/`` is unchanged from the release (``git diff`` of ``rtl/`` against
+32ba493 is empty).
 
 .. code-block:: text
 
@@ -133,5 +135,4 @@ Not run
 Gate-level simulation, and every check after synthesis, were not run for
 ECO 1. Scan shift through the changed registers is left to the scan shift
 simulation of the ECO's netlists. ``scripts/ci_test.sh`` was not run as a
-whole, and the steps were not timed at 15 jobs. The lock check compared
-nothing in this working tree.
+whole, and the steps were not timed at 15 jobs.
