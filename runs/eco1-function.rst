@@ -14,12 +14,12 @@ comparison, each at four jobs:
    signoff run signoff/nfa_tile.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/tile_base_function
    signoff run signoff/nfa_cluster.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/cluster_base_function
 
-Every check that ran passed at both levels. The lock check gave N/A in
-these runs, because the working tree that ran them has no locked copy beside
-it. It was run once more, alone, for both ECO configurations in a clone of
-966d8f1 with a copy of the locked files beside it, and passed there.
-``rtl/`` is unchanged from the release (``git diff`` of ``rtl/`` against
-32ba493 is empty).
+Every check that ran passed at both levels. The lock check gave N/A in these
+runs, because the working tree that ran them has no locked copy beside it.
+It was run once more, alone, for both ECO configurations in a clone of
+2ddaf16 (the configurations and sources of 966d8f1) with a copy of the
+locked files beside it, and passed there. ``rtl/`` is unchanged from the
+release (``git diff`` of ``rtl/`` against 32ba493 is empty).
 
 .. code-block:: text
 
