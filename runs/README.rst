@@ -325,3 +325,13 @@ paths, the causes and the fixes.
      - flat clock on the flow's extraction passes at SS (568.1 ps,
        89.9 ps) and FF (353.2 ps, 71.1 ps); mean clock arrival 512.8 ps
        and 319.1 ps against 546.6 ps and 359.6 ps
+   * - ``eco1-function.rst``
+     - both levels, ECO 1 on 966d8f1, RTL
+     - bench, coverage, mutants of ECO 1 and of the release
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass at both levels; coverage, mutants, latency (11 cycles) and
+       stream rate (8.000 bytes per cycle) as in the release
