@@ -43,14 +43,14 @@ step function-tile signoff run signoff/nfa_tile.toml --only lock,design,bench,mu
 step function-cluster signoff run signoff/nfa_cluster.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
   --out build/ci/signoff-cluster
 
-# ECO 1 on a patched copy, beside the release
+# ECO 1 on a patched copy, beside the release. The tile's bench is the whole
+# cluster testbench with the patched tile, so the cluster's own ECO bench,
+# and the coverage and mutants of both, run in make signoff only.
 step eco1-sources make eco1
 step eco1-model-unit make eco1-model-test
 step eco1-vectors make eco1-vectors-check
-step function-tile-eco1 signoff run signoff/nfa_tile_eco1.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
+step function-tile-eco1 signoff run signoff/nfa_tile_eco1.toml --only lock,design,bench -j "$jobs" \
   --out build/ci/signoff-tile-eco1
-step function-cluster-eco1 signoff run signoff/nfa_cluster_eco1.toml --only lock,design,bench,mutants,coverage \
-  -j "$jobs" --out build/ci/signoff-cluster-eco1
 
 # tile through placement, its checks and its equivalence
 step synth-tile make synth-tile
