@@ -86,7 +86,8 @@ $(ECO1_TILE_VIEW_FILES) &: $(ECO1_TILE_RESULTS)/6_final.gds flow/hand_off/write_
 flow-tile-eco1-views: $(ECO1_TILE_VIEW_FILES)
 
 # The top's routed database is the release's own. Its final stage runs again
-# only to merge the tile's new GDS.
+# only to merge the tile's new GDS, and its DEF must come out byte for byte
+# as released.
 ECO1_CLUSTER_RESULTS = $(FLOW_WORK)/results/asap7/nfa_cluster/eco1
 ECO1_CLUSTER_SIGNOFF = $(BUILD)/signoff/nfa_cluster_eco1
 ECO1_CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_ROUTE_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) FLOW_VARIANT=eco1 \
@@ -98,6 +99,7 @@ $(ECO1_CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.gds $(ECO1_TILE_
 	rm -f $(ECO1_CLUSTER_RESULTS)/*
 	cp $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_RESULTS)/5_route.sdc $(ECO1_CLUSTER_RESULTS)/
 	$(ECO1_CLUSTER_ORFS) -o $(abspath $(ECO1_CLUSTER_RESULTS))/5_route.odb -o $(abspath $(ECO1_CLUSTER_RESULTS))/5_route.sdc finish
+	cmp $(CLUSTER_RESULTS)/6_final.def $(ECO1_CLUSTER_RESULTS)/6_final.def
 
 flow-cluster-eco1-final: $(ECO1_CLUSTER_RESULTS)/6_final.gds
 
