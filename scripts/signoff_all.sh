@@ -56,6 +56,11 @@ eco_cluster() {
       sim-bist-cluster; do
     step "eco1-$target" "${eco_make[@]}" "eco1-$target"
   done
+}
+
+# The ECO's views are compared with the release's, so its hand-off follows
+# the release's.
+eco_hand_off() {
   step hand-off-eco1 "${eco_make[@]}" hand-off-eco1
   step eco1-hand-off-readback "${eco_make[@]}" eco1-hand-off-readback
 }
@@ -87,8 +92,11 @@ done
 
 # views for integration, and the cluster's views read back against its layout
 step hand-off make "${make_args[@]}" hand-off
-step hand-off-readback make "${make_args[@]}" hand-off-readback
 wait "$eco_cluster_job"
+eco_hand_off &
+eco_hand_off_job=$!
+step hand-off-readback make "${make_args[@]}" hand-off-readback
+wait "$eco_hand_off_job"
 
 passed=$(grep -c '^ok ' "$steps")
 failed=$(grep -c '^FAIL ' "$steps")
