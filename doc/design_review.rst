@@ -621,7 +621,7 @@ testbench with ``+cases=tests/cases/eco1``.
        hit member overwrites it.
      - ECO vectors ``match_none``, ``idle`` and the bytes without a match in
        every case; sign-off's ``equiv`` check of the final netlist against
-       the patched synthesis (to be run in the release 1.3 run)
+       the patched synthesis (passed in the release 1.3 run)
    * - E2
      - One accepting state. State 255 of flow 0 at offset 0xCF
        (``throughput``) gives ``0x00FF00CF`` in both releases, with
@@ -631,7 +631,7 @@ testbench with ``+cases=tests/cases/eco1``.
      - None needed. Not one of the 9,422 single-state results of
        ``throughput``, ``counters``, ``window`` and ``hops`` changes.
      - ECO vectors ``throughput``, ``counters``, ``window``, ``hops`` and
-       ``match_one`` (to be run in the release 1.3 run)
+       ``match_one`` (passed in the release 1.3 run)
    * - E3
      - Two states in one group, 50 and 54 (group 3, members 2 and 6), flow 1
        at offset 1 (``murphi_0``), give ``0x01328001`` before and
@@ -646,8 +646,9 @@ testbench with ``+cases=tests/cases/eco1``.
        15 set, at a dwell state that has a hop.
      - ECO vectors ``latency``, ``murphi_0``, ``murphi_1``, ``config``,
        ``directed_r2``, ``directed_r3`` and ``match_group``; the BIST sweep
-       (``test=bist``) after its fix in the patched testbench (both to be
-       run in the release 1.3 run)
+       (``test=bist``) after its fix in the patched testbench (both passed
+       in the release 1.3 run, the sweep also on the final netlists, ``make
+       eco1-sim-bist-cluster``)
    * - E4
      - Two states in different groups. States 95 and 255 of flow 1 at offset
        24 (``backpressure``) give ``0x015F8018`` before and ``0x01FF8018``
@@ -660,7 +661,7 @@ testbench with ``+cases=tests/cases/eco1``.
        group is selected.
      - ECO vectors ``backpressure`` (12 results change), ``config``,
        ``directed_r2`` and ``directed_r3`` (group pairs 3 and 5, 3 and 15, 4
-       and 15, 5 and 15), and ``match_groups`` (to be run in the release 1.3
+       and 15, 5 and 15), and ``match_groups`` (passed in the release 1.3
        run)
    * - E5
      - States 0 and 255 together. Flow 0x2A at offset 2 gives
@@ -673,7 +674,7 @@ testbench with ``+cases=tests/cases/eco1``.
        and expect 255, and ``a`` and ``e`` set each end alone. The patched
        testbench runs the match cases in ``test=directed`` from its own
        list.
-     - ECO vectors ``match_ends`` (to be run in the release 1.3 run)
+     - ECO vectors ``match_ends`` (passed in the release 1.3 run)
    * - E6
      - A counter's exit state accepts. ``aaab`` on ``a{3}b`` (exit state 1)
        gives ``0x00010003`` in both. The exit enters ``h0`` of the exit
@@ -685,7 +686,7 @@ testbench with ``+cases=tests/cases/eco1``.
      - ``match_counter`` added. ``v`` sets state 130 and, after ``uu``,
        counter 8's exit state 143 above it. ``x`` sets state 150 and, after
        ``ww``, counter 9's exit state 145 below it.
-     - ECO vectors ``match_counter`` (to be run in the release 1.3 run)
+     - ECO vectors ``match_counter`` (passed in the release 1.3 run)
    * - E7
      - A match in the first byte after a restore. Flow 0's warm-up packet
        ends in ``k`` (state 8 saved), and its measured beat starts with
@@ -700,7 +701,7 @@ testbench with ``+cases=tests/cases/eco1``.
        The bench matches latency by flow and offset, so the figure stays at
        11 cycles. ``match_restore`` added, in which the restored state lies
        above the new one for some flows and below it for others.
-     - ECO vectors ``latency`` and ``match_restore`` (to be run in the
+     - ECO vectors ``latency`` and ``match_restore`` (passed in the
        release 1.3 run)
    * - E8
      - The result FIFO holds results (``res_full`` is 1 whenever it holds
@@ -717,7 +718,7 @@ testbench with ``+cases=tests/cases/eco1``.
        result with bit 15 set.
      - ECO vectors ``backpressure`` (``m_res_ready`` low for 100 to 200
        cycles at a time, 1,694 results) and ``match_fifo_full``, both in
-       ``test=backpressure``; sign-off's ``equiv`` check (to be run in the
+       ``test=backpressure``; sign-off's ``equiv`` check (passed in the
        release 1.3 run)
    * - E9
      - Scan shift through the changed registers. Of the reducer's 447 flops,
@@ -738,11 +739,11 @@ testbench with ``+cases=tests/cases/eco1``.
        release 1.2 that only the 136 registers differ is made. The
        ``frozen`` check holds every cell outside the release's fan-in of
        those registers, and equivalence holds the function.
-     - the scan shift simulations (``make sim-scan-tile`` and ``make
-       sim-scan-cluster``) on the ECO's netlists with the release's chain
-       reports; sign-off's ``frozen`` check of the tile's ECO configuration
-       and its ``equiv`` check (all to be run in the release 1.3 run); the
-       ECO stage's cone check, passed (ECO development run)
+     - the scan shift simulations on the ECO's netlists with the release's
+       chain reports (``make eco1-sim-scan-tile`` and ``make
+       eco1-sim-scan-cluster``); sign-off's ``frozen`` check of the tile's
+       ECO configuration and its ``equiv`` check; the ECO stage's cone
+       check (all passed in the release 1.3 run)
    * - E10
      - Text and checks that assume the lowest state. The specification
        named it in sections Automaton and Results, and the interface
@@ -763,7 +764,7 @@ testbench with ``+cases=tests/cases/eco1``.
        generated into ``tests/cases/eco1``.
      - ``make eco1-model-test`` and ``make eco1-vectors-check``, which pass
        at commit 0c4ded3 (44 unit tests, all 198 vector files match); the
-       BIST sweep and ``test=directed`` on the ECO vectors (to be run in the
+       BIST sweep and ``test=directed`` on the ECO vectors (passed in the
        release 1.3 run)
    * - E11
      - Checks that read the checkout's release files. The CI steps
@@ -778,20 +779,23 @@ testbench with ``+cases=tests/cases/eco1``.
        sign-off command's function, netlist simulation and equivalence
        checks of both ECO configurations read the copy. The CI steps keep
        reading the frozen release, which must still rebuild. ``make
-       sim-bist-cluster`` still compiles the release's bench, so the BIST
-       sweep of ECO 1 on netlists rests on sign-off's ``gatesim`` check.
-     - the sign-off runs of ``signoff/nfa_tile_eco1.toml`` and
-       ``signoff/nfa_cluster_eco1.toml`` (to be run in the release 1.3 run);
+       sim-bist-cluster`` takes the bench as ``SIM_BENCH``, and ``make
+       eco1-sim-bist-cluster`` runs the patched one on the ECO's netlists.
+     - the sign-off runs of ``signoff/nfa_tile_eco1.toml`` (SIGNOFF PASS)
+       and ``signoff/nfa_cluster_eco1.toml`` (every function, netlist and
+       equivalence check passed; its frozen check is pending) in the
+       release 1.3 run; ``make eco1-sim-bist-cluster``;
        ``make eco1-model-test`` and ``make eco1-vectors-check``
 
 At commit 0c4ded3 the patched model passes its 44 unit tests, and a fresh
 run of its generator matches every file in ``tests/cases/eco1`` and its
 figures (``make eco1-model-test`` and ``make eco1-vectors-check`` in a build
-of that commit). Every one of the 305 cells that left the tile lies in the
-release's fan-in of the 136 changed registers (ECO development run), which
-is a development build of the ECO's stages on the databases of the release
-1.2 run. Its figures are provisional until the release 1.3 run replaces
-them.
-The bench on the ECO vectors, the netlist simulations, equivalence, the
-scan shift simulations and the ``frozen`` check are to be run in the
-release 1.3 run.
+of that commit). In the release 1.3 run (``make signoff`` of af6ffce, run
+record Release 1.3 sign-off run) every one of the 305 cells that left the
+tile lies in the release's fan-in of the 136 changed registers, the bench
+on the ECO vectors, coverage, mutants, the netlist simulations and
+equivalence pass at both levels, the tile's ``frozen`` check passes, and
+the scan shift, four-state reset and BIST simulations pass on the ECO's
+netlists. The top's ``frozen`` check is refused by the sign-off command
+because ECO 1 leaves the top's DEF byte for byte as released, and stays
+pending with a byte comparison standing in.

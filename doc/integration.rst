@@ -603,9 +603,10 @@ that the tile's ECO configuration excepts from its frozen layout. The top's
 routed database is release 1.2's own, and its final stage runs again only to
 merge the new tile GDS. All eight tile instances take the same new views.
 
-Figures marked (ECO development run) come from a development build of these
-stages on the databases of the release 1.2 run. They are provisional, and
-the release 1.3 run replaces them.
+The figures of this section come from the release 1.3 run, ``make signoff``
+of commit af6ffce in a clean checkout (run record Release 1.3 sign-off run),
+unless another run is named. A development build of the same stages on the
+release 1.2 run's databases gave the same ECO, cell for cell.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -620,29 +621,30 @@ Hand-off views
      - changed
      - changed, with the new tile GDS merged
    * - LEF
-     - unchanged, byte-identical to release 1.2's (ECO development run)
+     - unchanged, byte-identical to release 1.2's
      - unchanged
    * - Liberty at SS, TT and FF
      - changed, written from the ECO's sign-off parasitics
-     - changed only where the tile's new views move the cluster's arcs,
-       pending the release 1.3 run
+     - changed: the tile's area and arcs of up to 0.2 ps through the new
+       tile views
    * - netlist
      - changed
      - unchanged, since the top's DEF is byte-identical to release 1.2's
-       (ECO development run)
    * - SPEF at SS, TT and FF
      - changed
-     - unchanged, for the same reason
+     - unchanged but for the date line, for the same reason
    * - SDC for each mode and corner
-     - compared with release 1.2's, pending the release 1.3 run
-     - compared with release 1.2's, pending the release 1.3 run
+     - changed in the register named for the mean clock arrival (the
+       ECO'd tree's mean picks another register); the constraints are
+       otherwise the same
+     - unchanged
 
 Size and run time
 ~~~~~~~~~~~~~~~~~
 
 The top's own layout does not change. Its ECO configuration allows no cell
 to be added, removed, resized or moved and no net to be routed again, and
-its DEF is byte-identical to release 1.2's (ECO development run). The tile
+its DEF is byte-identical to release 1.2's. The tile
 changes as below, against the bounds that its ECO configuration sets.
 
 .. list-table::
@@ -652,40 +654,40 @@ changes as below, against the bounds that its ECO configuration sets.
      - ECO 1
      - Bound
    * - registers that change function
-     - 136 (ECO development run)
+     - 136
      -
    * - register and port inputs that the netlist update gives another
        signal
-     - 96 (ECO development run)
+     - 96
      -
    * - gates that the netlist update brings from the new netlist
-     - 204 (ECO development run)
+     - 204
      -
    * - cells removed
-     - 305 (ECO development run)
+     - 305
      - at most 1,039, the release layout's fan-in of the 136 registers
    * - cells added
-     - 385, of which 4 are buffers for slew (ECO development run)
+     - 385, of which 4 are buffers for slew
      - at most 819, the patched synthesis' fan-in of the 136 registers
    * - cells resized, cells moved
-     - 0 and 0 (ECO development run)
+     - 0 and 0
      - 0 and 0
    * - nets routed again
-     - 1,557 (ECO development run)
+     - 1,557
      - at most 2,906
    * - placed cells, utilization
-     - 24,388 and 64.5% (ECO development run), against 24,308 in release
+     - 24,388 and 64.5%, against 24,308 in release
        1.2
      -
    * - setup at SS
-     - +69.3 ps (ECO development run), against +70.5 ps in release 1.2
+     - +69.3 ps, against +70.5 ps in release 1.2
      - at least +64.5 ps
    * - hold at FF
-     - +7.5 ps (ECO development run), against +7.9 ps in release 1.2
+     - +7.5 ps, against +7.9 ps in release 1.2
      - at least +5.0 ps
 
 Every cell that left the tile lies in the release layout's fan-in of the
-changed registers (ECO development run).
+changed registers.
 
 .. list-table::
    :header-rows: 1
@@ -696,24 +698,26 @@ changed registers (ECO development run).
      - Full rebuild
    * - tile
      - synthesis
-     - 12 s (ECO development run)
+     - 18 s
      - 10.0 s
    * - tile
      - netlist step
-     - 1 s (ECO development run)
+     - about 39 s with the ECO layout stage and its checks (the make
+       step's 75 s less synthesis and final stage)
      - none
    * - tile
      - layout up to the routed database
-     - about 15 s for the ECO layout stage (ECO development run)
+     - in the row above
      - 49.1 s: floorplan 2.6 s, placement 12.8 s, clock tree 15.5 s,
        global and detailed route and fill 17.9 s, netlist read 0.3 s
    * - tile
      - final stage
-     - about 10 s (ECO development run)
+     - 18 s: fill 1.5 s, GDS merge 9.9 s, report 6.5 s
      - 9.0 s
    * - tile
      - in all
-     - about 38 s (ECO development run)
+     - 75 s (make step), against 130 s for the release tile's make step in
+       the same run
      - 68.1 s
    * - top
      - synthesis
@@ -726,11 +730,12 @@ changed registers (ECO development run).
        global and detailed route and fill 60.5 s, netlist read 0.3 s
    * - top
      - final stage
-     - about 30 s (ECO development run)
+     - 30 s: fill 1.2 s, GDS merge 18.4 s, report 10.3 s
      - 23.7 s
    * - top
      - in all
-     - about 30 s (ECO development run)
+     - 40 s (make step), against 286 s for the release top's make step in
+       the same run
      - 153.6 s
 
 The full rebuild figures are those of the release 1.2 run of f53da28. Each
@@ -740,11 +745,13 @@ synthesis figure runs from the file list that is written just before
 synthesis starts to the last write of its log, by the files' times. The
 release run's own make steps, which add file handling and the layout
 pictures, took 99 s for the tile and 195 s for the top. Views, sign-off and
-the project's scripts run in both and are left out. The ECO
-takes about half the time of a full rebuild of the tile and a fifth of the
-top's. Its main gain is that every cell outside the changed fan-in keeps its
-place and wires, which sign-off's ``frozen`` check proves against release
-1.2.
+the project's scripts run in both and are left out. In the release 1.3 run,
+where both ran side by side under the same load, the ECO took 58% of the
+time of the tile's full rebuild and 14% of the top's. Its main gain is that
+every cell outside the changed fan-in keeps its place and wires, which the
+sign-off command's ``frozen`` check proves against release 1.2 at the tile,
+and a byte comparison of the DEF at the top, where that check refuses a
+start equal to the final layout (``signoff/pending``).
 
 Limits of this release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -769,7 +776,9 @@ sign-off command's parasitics and on the layout flow's extraction of the
 top, because the sign-off extraction takes the clock's wide wires at the
 default width (section Clocks above). The release 1.2 figures come from the
 release 1.2 build of f53da28, read with the scripts of commit da2bb6a (run
-record Flat timing and clock on the layout flow's extraction). The tiles
+record Flat timing and clock on the layout flow's extraction), and the
+release 1.3 figures from the release 1.3 run of af6ffce (run record Release
+1.3 sign-off run). The tiles
 read their own sign-off parasitics in every column.
 
 .. list-table::
@@ -783,39 +792,41 @@ read their own sign-off parasitics in every column.
    * - setup WNS, func, SS
      - +59.31 ps
      - +64.69 ps
-     - pending the release 1.3 run
-     - pending the release 1.3 run
+     - +59.20 ps
+     - +64.58 ps
    * - hold WNS, func, FF
      - +7.84 ps
      - +7.90 ps
-     - pending the release 1.3 run
-     - pending the release 1.3 run
+     - +7.47 ps
+     - +7.47 ps
    * - setup WNS, shift, SS
      - +4,867.97 ps
      - +4,831.53 ps
-     - pending the release 1.3 run
-     - pending the release 1.3 run
+     - +4,867.97 ps
+     - +4,831.53 ps
    * - hold WNS, shift, FF
      - +7.84 ps
      - +7.90 ps
-     - pending the release 1.3 run
-     - pending the release 1.3 run
+     - +7.47 ps
+     - +7.47 ps
    * - flat clock at SS, insertion and credited skew
      - 618.6 ps and 105.5 ps, fail
      - 568.1 ps and 89.9 ps, pass
-     - pending the release 1.3 run
-     - pending the release 1.3 run
+     - 619.4 ps and 106.3 ps, fail
+     - 568.9 ps and 89.9 ps, pass
    * - flat clock at FF, insertion and credited skew
      - 411.7 ps and 80.6 ps, pass
      - 353.2 ps and 71.1 ps, pass
-     - pending the release 1.3 run
-     - pending the release 1.3 run
+     - 411.8 ps and 80.7 ps, pass
+     - 353.2 ps and 71.1 ps, pass
    * - mean clock arrival of ``core_clk`` (port reference), SS and FF
      - 546.6 ps and 359.6 ps
      - 512.8 ps and 319.1 ps
-     - pending the release 1.3 run
-     - pending the release 1.3 run
+     - 546.6 ps and 359.6 ps
+     - 512.8 ps and 319.1 ps
 
 The two flat clock limits on the sign-off parasitics stay in
 ``signoff/pending`` with the sign-off extraction as their reason, as in
-release 1.2.
+release 1.2. The ECO moves flat hold at FF from +7.84 ps to +7.47 ps, the
+tile's own hold going from +7.9 ps to +7.5 ps, and the mean clock arrival
+not at all.

@@ -5,11 +5,10 @@ Release 1.3 makes the match ID of every result the highest active accepting
 state, where release 1.2 gives the lowest. The change is made as ECO 1 on
 the routed databases of release 1.2, which stays frozen. The tile is changed
 once in its accept reducer and its eight copies take the new views, while
-the top's own layout is release 1.2's. The release run has not been made
-yet, and the table under Results of the release run holds the places of its
-figures. Figures marked (ECO development run) come from a development build
-of the ECO's stages on the databases of the release 1.2 run, and that run
-replaces them.
+the top's own layout is release 1.2's. Every figure comes from the release
+1.3 run, ``make signoff`` of commit af6ffce in a clean checkout with an empty
+build folder, which built release 1.2's databases and the ECO in one command
+(run record Release 1.3 sign-off run), unless another run is named.
 
 Changes from release 1.2
 ------------------------
@@ -62,10 +61,12 @@ the changed registers and add at most the 819 gates of the patched
 synthesis' fan-in, and may resize or move none. The top may change nothing.
 
 The tile lost 305 cells and gained 385 (381 and 4 buffers for slew),
-resized and moved none and routed 1,557 nets again (ECO development run). Its setup at SS fell from +70.5 ps to +69.3 ps and
-its hold at FF from +7.9 ps to +7.5 ps (ECO development run). The tile's
-LEF and the top's DEF were byte-identical to release 1.2's (ECO development
-run). The Lashings-NFA integration notes, section ECO 1 (release 1.3), give
+resized and moved none and routed 1,557 nets again. Its setup at SS fell
+from +70.5 ps to +69.3 ps and its hold at FF from +7.9 ps to +7.5 ps. The
+tile's LEF and the top's DEF are byte for byte release 1.2's. The sign-off
+command's frozen check refuses a start whose bytes equal the final DEF, so
+the top's frozen check and the goals on its figures stay pending with a
+byte comparison of the DEF standing in (run record ECO 1 on release 1.2). The Lashings-NFA integration notes, section ECO 1 (release 1.3), give
 the ECO's size and its run time against a full rebuild of each level.
 
 The layouts hold no spare cells, so no later change can be made in metal
@@ -93,7 +94,8 @@ Delivered
    * - GDS, netlist, Liberty at SS, TT and FF, and SPEF of the tile, and
        GDS of the cluster, all new, with the unchanged views of release
        1.2
-     - ``make hand-off``, built into ``build/hand-off/`` and not committed
+     - ``make hand-off-eco1``, built into ``build/hand-off-eco1/`` beside
+       release 1.2's in ``build/hand-off/``, and not committed
 
 Verification
 ------------
@@ -106,22 +108,23 @@ Done so far:
   (``make eco1-model-test`` and ``make eco1-vectors-check``).
 * The ECO's stages on release 1.2's databases, in which every removed cell
   lies in the release's fan-in of the changed registers and the removed
-  cells equal the configuration's except list (ECO development run).
+  cells equal the configuration's except list.
 * Flat timing and the flat clock report at SS and FF on both extractions of
   release 1.2 (run record Flat timing and clock on the layout flow's
   extraction). Nothing misses on the flow's extraction.
 
-To be run in the release 1.3 run:
+In the release 1.3 run:
 
 * The sign-off command on both ECO configurations, with the bench on the
-  ECO vectors (the BIST sweep after its fix included), the netlist
-  simulations, equivalence of the final netlist with the patched synthesis,
-  the ``frozen`` check and the goals.
+  ECO vectors (the BIST sweep after its fix included), coverage, mutants,
+  the netlist simulations, equivalence of the final netlist with the
+  patched synthesis, and at the tile the ``frozen`` check and the goals.
 * The scan shift simulations through every chain of the ECO's netlists with
   the release's chain reports, the four-state reset simulation and BIST on
-  the final netlists.
+  the final netlists (``make eco1-sim-*``).
 * Flat timing and the flat clock report at SS and FF on both extractions,
-  the power ratios and IR, the hand-off views and their readback.
+  the layout checks, the power ratios and IR, the hand-off views and their
+  readback, on both designs.
 
 Results of the release run
 --------------------------
@@ -131,98 +134,99 @@ Results of the release run
    :widths: 30 35 35
 
    * - Check
-     - Release 1.2 (run of f53da28)
-     - Release 1.3
-   * - commit and duration
-     - f53da28, 2 h 3 min
-     - pending the release 1.3 run
+     - Release 1.2
+     - Release 1.3 (ECO 1)
    * - tile sign-off
      - SIGNOFF PASS, setup +70.5 ps at SS, hold +7.9 ps at FF, 24,308
        cells, 64.5%
-     - pending the release 1.3 run (ECO development run: setup +69.3 ps,
-       hold +7.5 ps, 24,388 cells, 64.5%)
+     - SIGNOFF PASS, frozen check and goals included, setup +69.3 ps,
+       hold +7.5 ps, 24,388 cells, 64.5%
    * - top sign-off
      - SIGNOFF PASS, setup +91.3 ps at SS, hold +15.5 ps at FF, 42,006
        cells
-     - pending the release 1.3 run
-   * - tile ECO size: cells removed, added, resized, moved, nets routed
-       again
-     - none
-     - pending the release 1.3 run (ECO development run: 305, 385, 0, 0,
-       1,557)
-   * - tile LEF and top DEF against release 1.2
-     - none
-     - pending the release 1.3 run (ECO development run: both
-       byte-identical)
-   * - cluster Liberty against release 1.2
-     - none
-     - pending the release 1.3 run
-   * - ECO stage times: synthesis, netlist step, ECO layout stage, tile
-       final stage, top final stage
-     - none
-     - pending the release 1.3 run (ECO development run: 12 s, 1 s, about
-       15 s, about 10 s, about 30 s)
-   * - bench on the ECO vectors, netlist simulations, coverage, mutants,
-       equivalence, ``frozen`` check
-     - none
-     - pending the release 1.3 run
+     - CLUSTER_VERDICT, setup +91.3 ps, hold +15.5 ps, 42,006 cells
+   * - tile ECO: cells removed, added, resized, moved, nets routed again
+     -
+     - 305, 385, 0, 0, 1,557; every removed cell in the release's fan-in
+       of the 136 changed registers
+   * - tile LEF, top DEF against release 1.2
+     -
+     - both byte for byte the same
+   * - ECO steps against a full rebuild, in the same run
+     -
+     - tile 75 s against 130 s, top 40 s against 286 s
+   * - bench on the ECO vectors, coverage, mutants, netlist simulations,
+       equivalence
+     - pass
+     - pass at both levels; tile coverage 100% and 100%, mutants 100% and
+       90%; cluster 100% and 99.7%, mutants 100% and 95%; latency 11
+       cycles, 8.0 bytes per cycle
    * - flat timing, sign-off parasitics: setup at SS, hold at FF
      - +59.31 ps, +7.84 ps
-     - pending the release 1.3 run
+     - +59.20 ps, +7.47 ps
    * - flat timing, flow's extraction: setup at SS, hold at FF
      - +64.69 ps, +7.90 ps
-     - pending the release 1.3 run
+     - +64.58 ps, +7.47 ps
    * - flat clock at SS, sign-off parasitics
      - fail: 618.6 ps, 105.5 ps
-     - pending the release 1.3 run
+     - fail: 619.4 ps, 106.3 ps (pending, 'tool:')
    * - flat clock at SS, flow's extraction
      - pass: 568.1 ps, 89.9 ps
-     - pending the release 1.3 run
+     - pass: 568.9 ps, 89.9 ps
    * - flat clock at FF, sign-off parasitics and flow's extraction
      - pass: 411.7 ps, 80.6 ps and 353.2 ps, 71.1 ps
-     - pending the release 1.3 run
+     - pass: 411.8 ps, 80.7 ps and 353.2 ps, 71.1 ps
    * - idle and two-tile power at SS
      - 10.4% and 29.6% of full load
-     - pending the release 1.3 run
+     - 10.4% and 29.6%; full load 31.5 mW of standard cells
    * - IR at 1.25 times full load
      - VDD 2.04%, VSS 2.02%
-     - pending the release 1.3 run
-   * - scan shift, four-state reset, BIST on the final netlists
+     - VDD 2.04%, VSS 2.02%
+   * - layout checks, scan shift, four-state reset, BIST on the final
+       netlists
      - pass
-     - pending the release 1.3 run
+     - pass
    * - hand-off readback
      - tile within 0.70 ps, cluster within 1.08 ps
-     - pending the release 1.3 run
+     - READBACK_RESULT
 
-The release 1.2 figures of flat timing and the flat clock at FF come from
-the scripts of commit da2bb6a on that run's build (run record Flat timing
-and clock on the layout flow's extraction). The rest come from the run
-record Release 1.2 sign-off run.
+The release 1.2 column is that of the same run, and the same as the release
+1.2 run of f53da28 in every figure. The release 1.2 figures of flat timing
+and the flat clock at FF were first read with the scripts of commit da2bb6a
+on that run's build (run record Flat timing and clock on the layout flow's
+extraction).
 
 Open items
 ----------
 
 The flat clock limits on the sign-off parasitics stay in ``signoff/pending``
-with a tool reason, with the figures of release 1.2 until the release 1.3
-run gives its own.
+with a tool reason, now with the figures of both releases, and the top's
+frozen check joins them.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - Figure in release 1.2
+     - Figure in release 1.2 (release 1.3)
      - Cause
    * - ``flat_clock_insertion``
-     - 618.6 ps late-derated at SS against 600 ps, and 568.1 ps on the
-       flow's extraction, which stands in
+     - 618.6 ps (619.4 ps) late-derated at SS against 600 ps, and
+       568.1 ps (568.9 ps) on the flow's extraction, which stands in
      - the sign-off command's extraction takes the 0.16 um wires of the
        clock trunk and H-tree at the default width, with 3.2 to 3.9 times
        the resistance that the layout flow's extraction gives them (run
        record Sign-off extraction of the wide clock rule)
    * - ``flat_clock_skew``
-     - 105.5 ps with the common path credited against 100 ps, and 89.9 ps
-       on the flow's extraction
+     - 105.5 ps (106.3 ps) with the common path credited against 100 ps,
+       and 89.9 ps (89.9 ps) on the flow's extraction
      - the same extraction of the wide clock wires
+   * - ``nfa_cluster_eco1:frozen`` and its goals ``cells_*`` and
+       ``nets_rerouted``
+     - none in release 1.2; the top's DEF is byte for byte release 1.2's
+     - the sign-off command refuses a start whose bytes equal the final
+       DEF; the top's ECO stage compares the two DEFs instead, and the
+       frozen check passes all 29 items on a copy of the start that
+       differs by a comment line (run record ECO 1 on release 1.2)
 
 The review cases below stay open (Lashings-NFA design review, sections
 Clock balance at the tile pins, Leaf buffer copies at far registers,

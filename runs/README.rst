@@ -335,3 +335,29 @@ paths, the causes and the fixes.
      - 
      - pass at both levels; coverage, mutants, latency (11 cycles) and
        stream rate (8.000 bytes per cycle) as in the release
+   * - ``eco1-layout.rst``
+     - tile and top, ECO 1 on release 1.2, af6ffce
+     - the tile's ECO stage, its final stage and views; the top's final
+       stage with the new tile GDS
+     - +69.3 (tile), +91.3 (top)
+     - 0
+     - +7.5 (tile, FF), +15.5 (top, FF)
+     -
+     - 0
+     - tile: 305 cells removed, 385 added, 0 resized or moved, 1,557 nets
+       routed again, 24,388 cells; top DEF byte for byte release 1.2's;
+       tile SIGNOFF PASS with its frozen check and goals
+   * - ``release-1.3-signoff.rst``, run of af6ffce
+     - both levels of release 1.2 and of ECO 1, af6ffce, clean checkout
+     - ``make signoff``: release 1.2's GDS, ECO 1, sign-off of all four
+       configurations, own scripts and hand-off of both designs
+     - +69.3 (tile), +91.3 (top), +59.20 and +64.58 (flat, sign-off
+       parasitics and flow's extraction)
+     - 0
+     - +7.5 (tile), +15.5 (top), +7.47 (flat, FF, both extractions)
+     -
+     - 0
+     - 36 passed, 5 failed: the flat clock on the sign-off parasitics
+       (619.4 ps, 106.3 ps, pending), the ECO'd top's frozen check
+       (refused, pending) and the ECO's hand-off (ordering fault, run again
+       after the run)
