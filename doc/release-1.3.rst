@@ -144,7 +144,9 @@ Results of the release run
    * - top sign-off
      - SIGNOFF PASS, setup +91.3 ps at SS, hold +15.5 ps at FF, 42,006
        cells
-     - CLUSTER_VERDICT, setup +91.3 ps, hold +15.5 ps, 42,006 cells
+     - SIGNOFF OPEN with the frozen check and the goals on its figures
+       pending ('tool:'), every other check passed; setup +91.3 ps, hold
+       +15.5 ps, 42,006 cells
    * - tile ECO: cells removed, added, resized, moved, nets routed again
      -
      - 305, 385, 0, 0, 1,557; every removed cell in the release's fan-in
@@ -188,7 +190,8 @@ Results of the release run
      - pass
    * - hand-off readback
      - tile within 0.70 ps, cluster within 1.08 ps
-     - READBACK_RESULT
+     - tile within 0.69 ps, cluster within 1.08 ps (run after the run, see
+       the run record)
 
 The release 1.2 column is that of the same run, and the same as the release
 1.2 run of f53da28 in every figure. The release 1.2 figures of flat timing

@@ -102,7 +102,12 @@ ran the ECO'd top's sign-off again with the pending rows, into
 
 .. code-block:: text
 
-   CLUSTER_RERUN
+   OPEN  frozen       0 of 1 items passed, 11 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  goals        4 of 9 items passed, 0 s
+   SIGNOFF OPEN nfa_cluster_eco1 (not signed off): 27 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, faults, record
+
+It took 3,609 s, ended at 23:59, and wrote its row to ``runs/signoff.csv``.
 
 A make call in that second checkout, whose files were newer than the run's
 results, also built the ECO'd tile's stages and views again at 23:14 and
@@ -115,7 +120,9 @@ The ECO's hand-off and its readback then ran in the run's own checkout:
 
 .. code-block:: text
 
-   HANDOFF_RERUN
+   hand-off-eco1 rc=0 572 s
+   eco1-hand-off-readback rc=0 1487 s
+   VIEW READBACK PASS
 
 Hand-off views
 --------------
@@ -130,7 +137,7 @@ Readback
 --------
 
 The release's views agree with its routed design within 0.70 ps at the tile
-and 1.08 ps at the cluster, and the ECO's within READBACK_ECO. The handed-off
+and 1.08 ps at the cluster, and the ECO's within 0.69 ps and 1.08 ps. The handed-off
 SDC gives the project's slack in every session.
 
 Not run

@@ -20,6 +20,27 @@ nfa_cluster,setup_slack_ns,0.091342
 nfa_cluster,synth_cells,22375
 nfa_cluster,timed_endpoints,41092
 nfa_cluster,wire_length_um,1.90465e+06
+nfa_cluster_eco1,bench_cycles,7750
+nfa_cluster_eco1,bench_match_latency_cycles,11
+nfa_cluster_eco1,bench_match_latency_last_byte_cycles,18
+nfa_cluster_eco1,bench_result_port_busy_run_max,2
+nfa_cluster_eco1,bench_result_port_held_run_max,200
+nfa_cluster_eco1,bench_stream_bytes_per_cycle,8
+nfa_cluster_eco1,bench_window_end_ns,9115
+nfa_cluster_eco1,bench_window_start_ns,123
+nfa_cluster_eco1,cell_area_um2,5853.27
+nfa_cluster_eco1,core_area_um2,158661
+nfa_cluster_eco1,die_area_um2,160471
+nfa_cluster_eco1,excepted_endpoints,404
+nfa_cluster_eco1,exceptions,14
+nfa_cluster_eco1,hold_slack_ns,0.015524
+nfa_cluster_eco1,max_delays_ns,11.176
+nfa_cluster_eco1,period_ns,1.176
+nfa_cluster_eco1,power_mw,72.4389
+nfa_cluster_eco1,setup_slack_ns,0.091342
+nfa_cluster_eco1,synth_cells,22375
+nfa_cluster_eco1,timed_endpoints,41092
+nfa_cluster_eco1,wire_length_um,1.90465e+06
 nfa_tile,bench_cycles,7750
 nfa_tile,bench_match_latency_cycles,11
 nfa_tile,bench_match_latency_last_byte_cycles,18
@@ -40,3 +61,23 @@ nfa_tile,setup_slack_ns,0.070502
 nfa_tile,synth_cells,19687
 nfa_tile,timed_endpoints,28078
 nfa_tile,wire_length_um,282776
+nfa_tile_eco1,bench_cycles,7750
+nfa_tile_eco1,bench_match_latency_cycles,11
+nfa_tile_eco1,bench_match_latency_last_byte_cycles,18
+nfa_tile_eco1,bench_result_port_busy_run_max,2
+nfa_tile_eco1,bench_result_port_held_run_max,200
+nfa_tile_eco1,bench_stream_bytes_per_cycle,8
+nfa_tile_eco1,bench_window_end_ns,9115
+nfa_tile_eco1,bench_window_start_ns,123
+nfa_tile_eco1,cell_area_um2,4400.23
+nfa_tile_eco1,core_area_um2,6859.25
+nfa_tile_eco1,die_area_um2,7243.34
+nfa_tile_eco1,excepted_endpoints,0
+nfa_tile_eco1,exceptions,2
+nfa_tile_eco1,hold_slack_ns,0.007522
+nfa_tile_eco1,period_ns,1.176
+nfa_tile_eco1,power_mw,0.285017
+nfa_tile_eco1,setup_slack_ns,0.069299
+nfa_tile_eco1,synth_cells,19619
+nfa_tile_eco1,timed_endpoints,28078
+nfa_tile_eco1,wire_length_um,284709
