@@ -6,7 +6,6 @@ design = "design_eco1.json"
 tile_results = "build/flow/results/asap7/nfa_tile/eco1"
 tile_views = "build/flow/results/asap7/nfa_tile/eco1/views"
 cluster_results = "build/flow/results/asap7/nfa_cluster/eco1"
-release_results = "build/flow/results/asap7/nfa_cluster/base"
 
 [files]
 synth = "build/synth/nfa_cluster/nfa_cluster.v"
@@ -96,33 +95,13 @@ what = "unread_input"
 names = ["s_axis_tkeep[0]"]
 reason = "a beat carries at least one byte and its keep mask is contiguous from lane 0, so lane 0 is always kept"
 
-# The top's database is release 1.2's own, with the ECO'd tile's GDS and
-# views, so its netlist, logic, places and every layer stay.
-[frozen]
-start = "$release_results/6_final.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-
-# the ECO's own targets: no change in the top's own layout
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# No [frozen] table and no goals on its figures. A frozen check judges a
+# change against the layout it started from, and ECO 1 makes no change in
+# the top's own layout: the top takes only the tile's new GDS and views, and
+# its DEF is release 1.2's byte for byte. The top's ECO final stage (make
+# flow-cluster-eco1-final) compares the two DEFs byte for byte and fails on
+# any difference; that comparison is the project's check that the top's own
+# cells, places and wires are the release's.
 
 # Release 1.2 meets setup with 91.3 ps at SS and hold with 15.5 ps at FF. The
 # change reaches the top only through the tile's views, whose registered
