@@ -67,6 +67,28 @@ flow-tile-eco1-final: $(ECO1_TILE_RESULTS)/6_final.gds
 flow-tile-eco1-signoff: $(ECO1_TILE_RESULTS)/6_final.gds
 	signoff run signoff/nfa_tile_eco1.toml -j $(FLOW_THREADS) --out $(ECO1_TILE_SIGNOFF)
 
+# The ECO'd tile against release 1.2's, register by register: only the data
+# pins of the listed registers may differ, and each of them must. The final
+# stage writes each netlist with its GDS.
+.PHONY: eco1-scope
+ECO1_SCOPE_LIST ?= eco/eco1_scope.txt
+ECO1_SCOPE_RELEASE ?= $(TILE_RESULTS)/6_final.v
+ECO1_SCOPE_ECO ?= $(ECO1_TILE_RESULTS)/6_final.v
+ECO1_SCOPE_DIR ?= $(BUILD)/eco1-scope
+ECO1_SCOPE_WALL ?= 600
+
+eco1-scope: $(ECO1_SCOPE_RELEASE:.v=.gds) $(ECO1_SCOPE_ECO:.v=.gds) tools/eco_scope.sh scripts/eco_scope_list.py $(ECO1_SCOPE_LIST)
+	EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(ECO1_SCOPE_WALL) tools/eco_scope.sh $(ECO1_SCOPE_RELEASE) $(ECO1_SCOPE_ECO) \
+		$(ECO1_SCOPE_LIST) $(ECO1_SCOPE_DIR)
+	$(PYTHON) scripts/eco_scope_list.py --release $(ECO1_SCOPE_RELEASE) --eco $(ECO1_SCOPE_ECO) \
+		--registers $(foreach register,$(ECO1_REGISTERS),'$(register)') --check $(ECO1_SCOPE_LIST)
+
+# writes the list from the register names above; eco1-scope checks it
+.PHONY: eco1-scope-list
+eco1-scope-list: $(ECO1_SCOPE_RELEASE:.v=.gds) $(ECO1_SCOPE_ECO:.v=.gds)
+	$(PYTHON) scripts/eco_scope_list.py --release $(ECO1_SCOPE_RELEASE) --eco $(ECO1_SCOPE_ECO) \
+		--registers $(foreach register,$(ECO1_REGISTERS),'$(register)') --write $(ECO1_SCOPE_LIST)
+
 # the tile's views from the ECO'd layout and its sign-off parasitics, as the
 # release's were written
 ECO1_TILE_VIEWS_DIR = $(ECO1_TILE_RESULTS)/views
