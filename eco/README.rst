@@ -58,5 +58,12 @@ and name the design descriptions ``designs/nfa_tile_eco1.json`` and
 and run the bench on ``tests/cases/eco1``. Every sign-off run of ECO 1
 therefore needs ``make eco1`` first.
 
+``eco1_scope.txt`` names the scope of ECO 1 in the routed tile: the 136
+registers whose next state it alters, and the result bits 23:16 that they
+drive. ``make eco1-scope`` compares release 1.2's routed tile netlist with
+the ECO'd one register by register, and fails unless they differ at exactly
+the data pins of those registers. ``make eco1-scope-list`` writes the list
+from the register names that the ECO stage takes.
+
 Scan shift through the changed registers is not simulated on the RTL. It is
 covered by the scan shift simulation of the ECO's netlists.

@@ -361,3 +361,16 @@ paths, the causes and the fixes.
        (619.4 ps, 106.3 ps, pending), the ECO'd top's frozen check
        (refused, pending) and the ECO's hand-off (ordering fault, run again
        after the run)
+   * - ``eco1-scope.rst``
+     - tile, release 1.2 against ECO 1, f12fef0 on the netlists of the
+       run of af6ffce
+     - ``make eco1-scope``: both routed tile netlists compared register by
+       register
+     -
+     -
+     -
+     -
+     -
+     - 28,062 compare points: 27,926 proved equal, 136 differ, exactly the
+       listed registers' data pins, 0 undecided; fails with a register
+       left off the list

@@ -27,6 +27,8 @@ follow the stage. ``scripts/eco_cones.py`` fails when a removed cell lies
 outside the release's fan-in of the 136 registers, and
 ``scripts/eco_except.py`` fails when the removed cells differ from the
 configuration's ``[frozen]`` except list.
+The routed tile netlist is then compared with the release's point by point
+(run record Scope of ECO 1).
 
 Two trials on a copy of the release build set the stage's form. Without the
 hold, the legalizer shifted 49 start cells by one or two sites (0.054 um

@@ -44,6 +44,7 @@ eco_make=(make "${make_args[@]}" -o "$tile_results/6_final.gds" -o "$cluster_res
 
 eco_tile() {
   step tile-eco1-layout "${eco_make[@]}" synth-tile-eco1 flow-tile-eco1-final
+  step tile-eco1-scope "${eco_make[@]}" eco1-scope
   step tile-eco1-signoff signoff run signoff/nfa_tile_eco1.toml --record -j "$jobs" --out build/signoff/nfa_tile_eco1
   step tile-eco1-views "${eco_make[@]}" flow-tile-eco1-views
 }
