@@ -983,6 +983,14 @@ can go metastable. At W = 6 the tile's two chains hold about 3,350 flops
 each, and the longest cluster chain about 7,300, which is 73 us per load at
 the 100 MHz shift clock (plan).
 
+From release 1.4 each group of spare cells holds a spare flop (section Spare
+cells), 32 in the tile and 79 at the top, none of them in a chain. Their
+inputs are tied low and their outputs are open, so no test pattern loads or
+observes them and their faults are untestable by construction. The chains,
+their lengths and the coverage of the functional logic are those of release
+1.3. A change that puts a spare flop into service must also stitch it into a
+chain, or its register and the logic behind it stay untested.
+
 Timing budgets
 --------------
 
@@ -1092,3 +1100,121 @@ frozen files in the build folder, and has sign-off configurations of its
 own. ECO 1, the change of release 1.3, takes the highest active accepting
 state as the match ID (section Accept reduction). Its vectors are in
 ``tests/cases/eco1/``.
+
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a late change can be
+made in metal alone, with the base layers of release 1.4 kept. The spares are
+placed in groups in the fill space of release 1.3's routed layouts. Every
+functional cell and the clock tree stay where they are.
+
+Group
+~~~~~
+
+Every group holds the same cells, all in the RVT flavour of the rest of the
+logic. The mix follows the 385 cells that ECO 1 added to the tile: 158
+inverters, 165 AND-OR and OR-AND cells of one or two levels (``AO331``,
+``OA331``, ``AO32``, ``OA332``, ``AO21``, ``OA211``, ``OAI21``), 33 simple
+gates (``OR3``, ``AND2``, ``NAND2``, ``NOR2``, ``AND4``), 25 tie cells and 4
+hold buffers. A change that needs state takes a flop of the kind that every
+register of the design uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Reason
+   * - ``inv``
+     - ``INVx1``
+     - 3
+     - Inverters were two fifths of ECO 1's cells, mostly for polarity
+   * - ``nand2``
+     - ``NAND2xp5``
+     - 2
+     - Two-input AND and OR functions, with the inverters
+   * - ``nor2``
+     - ``NOR2xp33``
+     - 2
+     - As ``nand2``
+   * - ``aoi22``
+     - ``AOI22xp5``
+     - 1
+     - One AND-OR level with inversion, in place of ECO 1's AO and OA cells
+   * - ``oai22``
+     - ``OAI22xp5``
+     - 1
+     - One OR-AND level with inversion
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - A 2:1 multiplexer with an inverter on the select, since ASAP7 has no
+       multiplexer cell
+   * - ``xor2``
+     - ``XOR2xp5``
+     - 1
+     - Compare and parity bits
+   * - ``buf``
+     - ``BUFx4f``
+     - 1
+     - Drives an ECO wire across the group's reach (0.9 ps/fF at SS, against
+       6.4 ps/fF for ``INVx1``), or serves as a hold delay
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - The scan flop that holds 6,402 of the tile's 6,712 registers
+   * - ``tielo_logic``
+     - ``TIELOx1``
+     - 1
+     - Ties every input of the group's logic spares (24 pins)
+   * - ``tielo_flop``
+     - ``TIELOx1``
+     - 1
+     - Ties the spare flop's ``CLK``, ``D``, ``SE`` and ``SI``
+
+A group is 15 cells and 1.37 um2. Every spare input is tied low through a tie
+cell of its own group, never straight to a rail. The spare flop's clock pin is
+tied low, so it takes no clock power, and ``SDFHx1`` has no reset pin, so it
+is never reset. Spare outputs are left open. A spare flop is in no scan chain
+(section Scan). Spare cells are named ``spare_gNNN_KIND_I`` and the tie cells
+``spare_gNNN_tielo_logic`` and ``spare_gNNN_tielo_flop``, where NNN numbers
+the group, and the tie nets are ``spare_gNNN_logic_tie`` and
+``spare_gNNN_flop_tie``. An ECO script finds a level's spares of one kind by
+the pattern ``spare_g*_KIND_*``.
+
+Reach
+~~~~~
+
+A spare serves a change only if the wire to it and back fits the path's
+slack. A spare within 20 um of a cell adds at most 40 um of wire to a path.
+At SS an ``INVx1`` spare drives 20 um of wire (0.17 fF/um) and one pin in
+about 36 ps, and the path's own driver takes about 11 ps more for the wire
+into the spare, so such a change fits a path with 50 ps of slack, which is
+most of the tile's paths (worst setup slack 69.3 ps at SS in release 1.3).
+A longer wire takes the group's ``BUFx4f``. The reach is therefore 20 um,
+taken as the Manhattan distance between cell centres, from every covered
+cell to the nearest spare of each kind.
+
+In the tile every cell is covered. At the top the logic regions are
+covered: the dispatcher (``u_dispatch``, its beat FIFOs in the spine
+included), the swap controller, the context store's control, the result
+arbiter, the ring node and the configuration controller. The top's
+repeaters, clock buffers, byte issue units and class memory wrappers are
+not covered, since a change of function does not reach them.
+
+Placement
+~~~~~~~~~
+
+Groups are aimed at the points of a grid of about 16 um over the die, one
+for each point that is the nearest to some covered cell. Each member is
+placed on the free sites nearest to its group's point, within 6 um, and a
+covered cell that is still farther than the reach from some kind gets a
+group of its own within 10 um of it. Sites count as free where the start
+layout has fill (``FILLER``, ``DECAP``). Sites are never used under the
+M5 straps' via stacks (the strap and 0.15 um on each side), within 1 um of a
+macro, within 5 um of a memory's pin edge, where the memories' input hold
+buffers go, or under the channels' placement blockages, which keep the
+channels' routing reserve. The tie nets are the only new nets, and the fill
+is placed again in the sites that the groups leave.
