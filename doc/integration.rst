@@ -750,15 +750,17 @@ where both ran side by side under the same load, the ECO took 58% of the
 time of the tile's full rebuild and 14% of the top's. Its main gain is that
 every cell outside the changed fan-in keeps its place and wires, which the
 sign-off command's ``frozen`` check proves against release 1.2 at the tile,
-and a byte comparison of the DEF at the top, where that check refuses a
-start equal to the final layout (``signoff/pending``).
+and a byte comparison of the DEF at the top. The top's ECO configuration has
+no ``frozen`` table, because ECO 1 makes no change in the top's own layout.
+A comparison of the two routed tile netlists proves that only the 136
+registers above differ from release 1.2 (run record Scope of ECO 1).
 
 Limits of this release
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The layouts hold no spare cells, so no later change can be made in metal
-alone, and a further ECO must place new cells as ECO 1 does. Adding spare
-cells is a separate, later change.
+The layouts of release 1.3 hold no spare cells, so no later change can be
+made on them in metal alone. Release 1.4 adds them (section Spare cells
+(release 1.4)).
 
 The sign-off command judges no antennas at either level, and the wires that
 the ECO adds are not checked for them either. In the release 1.2 run its
@@ -830,3 +832,49 @@ The two flat clock limits on the sign-off parasitics stay in
 release 1.2. The ECO moves flat hold at FF from +7.84 ps to +7.47 ps, the
 tile's own hold going from +7.9 ps to +7.5 ps, and the mean clock arrival
 not at all.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 is release 1.3 with groups of spare cells in both levels, placed
+in the fill space of release 1.3's routed layouts. Function, ports, timing
+views' pins, outlines, the tile's LEF, the scan chains and the clock tree are
+those of release 1.3. The group, its reach and the rules of placement are
+given in the Lashings-NFA specification, section Spare cells.
+
+Where the groups lie
+~~~~~~~~~~~~~~~~~~~~
+
+In the tile the groups stand on a grid of about 15 um by 15 um, eight across
+and four up, each in the fill nearest its grid point. At the top they cover
+the logic regions: the west strip (result arbiter, configuration
+controller, the dispatcher's ingress and the ring node at the south-west),
+the spine bands that hold the dispatcher's beat FIFOs, and the centre
+columns with the swap controller and the context store's control. No group
+stands within 1 um of a macro, within 5 um of a memory's pin edge, under the
+channels' placement blockages or under an M5 strap's via stack.
+
+Using a spare in a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change finds the spares of one kind by name (``spare_g*_nand2_*``, for
+example) and takes the one nearest to the logic that it changes. It
+disconnects the inputs it needs from the group's tie net, connects them and
+the output to the functional nets, and leaves the other inputs on the tie
+net. Only wires and vias change, so the change's configuration can keep
+``base_layers`` in its ``frozen`` table, with release 1.4's DEF as the start.
+A spare that is used keeps its name, which the change's records must map to
+its new function. A wire of more than the reach should go through the
+group's ``BUFx4f``.
+
+A spare flop is harder. Its ``CLK`` must leave the tie net and join a leaf
+net of the register tree in its clock domain, normally the output of the
+clock gate whose registers it joins, so the change is a change of the clock
+tree: that leaf gains a sink and wire, the tree's skew and insertion must be
+checked again at the level and flat, and the sign-off configuration must
+list the flop under ``frozen.except`` for its clock tree. ``D`` and ``QN``
+go to the logic. ``SE`` and ``SI`` stay tied unless the change also
+stitches the flop into a scan chain, and an unstitched flop and the logic
+that only it observes are untested (Lashings-NFA specification, section
+Scan). The flop has no reset, so a change that needs one must build it into
+``D``.
