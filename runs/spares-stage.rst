@@ -1,0 +1,97 @@
+Spare stage trials
+==================
+
+The spare stage (``flow/spares/spare_layout.tcl``, planned by
+``scripts/spare_plan.py``) was brought up on a copy of the release 1.3
+build of af6ffce (run record Release 1.3 sign-off run), first by hand with
+the stage's scripts and then through ``make flow-tile-spares-final`` at the
+scripts of commit 38994eb. The release 1.4 figures are those of the
+one-command run (run record Release 1.4 sign-off run); this record keeps
+what the trials decided.
+
+Plan
+----
+
+The first plan of the top stopped with no room for a group near
+(139.5, 148.6) um. The planner keyed rows by height, so the twelve row
+segments that share a height between the macros were read as one. Keyed by
+height and start, it stopped at the same point for another reason: the
+narrow segments between two memories' back edges (2.9 um wide) are cut by
+M5 via-stack bands into pieces under 1.1 um, where no ``SDFHx1`` (1.35 um)
+fits. The cells there belong to the class memory wrappers and the column
+logic, which the top's cover does not include (Lashings-NFA specification,
+section Spare cells), so the cover was set to the logic regions named
+there, and a cell still out of reach now gets a group within half the reach
+of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare and tie cells
+     - Area
+     - Fill cells removed
+     - Farthest covered cell, worst kind
+   * - tile (all 24,388 cells covered)
+     - 32
+     - 480
+     - 43.9 um2
+     - 547
+     - 15.88 um (``flop``)
+   * - top (6,015 cells of the logic regions covered)
+     - 79
+     - 1,185
+     - 108.3 um2
+     - 1,092
+     - 15.82 um (``ao22``)
+
+The reach report fails on the tile's layout with group ``spare_g005_``
+taken out (``make spare-reach-probe``):
+
+.. code-block:: text
+
+   tielo_logic       31        20.84  output712
+   tielo_flop        31        19.76  input172
+   spare_reach: fail, farthest 22.33 um against 20.0 um
+
+Frozen check
+------------
+
+With every removed fill cell under ``frozen.except``, the sign-off command
+failed the list itself, because its placement check does not count fill:
+
+.. code-block:: text
+
+   fail listed: 547 frozen.except names that match no change: FILLER_127_656, FILLER_127_678, ...
+   fail clock_tree: 32 changes: spare_g000_flop_0 (added), spare_g001_flop_0 (added), ...
+
+The removed fill is therefore listed in the stage's ``fill_removed.txt``
+only, and ``except`` names the spare flops, which the clock tree item counts
+as added sinks although their clock pins are tied. A first tile run also
+stopped on a tie net that had its tie cell's name; the nets are now
+``spare_gNNN_logic_tie`` and ``spare_gNNN_flop_tie``.
+
+Wires beside the ties
+---------------------
+
+The router moves neighbours' wires aside to reach the spares' pins. On the
+tile 183 nets were routed again for 64 tie nets, on every layer from M1 to
+M6, so only V0 is held in the tile's ``frozen`` table. At the top 327 nets
+moved for 158 tie nets, on M1 to M7; V7 and above are held. The router also
+redrew near-pin pieces of non-default-rule wires as taper (0.4 um of one net
+in the tile, 23.3 um of 21 nets at the top), which are clock nets; the clock
+tree's cells and sinks are unchanged and pass the ``frozen`` check. Three
+ways to hold the neighbours were tried on the tile and changed nothing (183
+nets each time): ``dont_touch`` on every signal net through the database,
+the same through ``set_dont_touch``, and the layout tool's edit session in
+place of the incremental global route and detailed route. Most spares stand
+under M2 wires of their neighbours (422 of the tile's 480, none under M1),
+so the tie pins' M1 to M2 access crosses them. Holding the neighbours would
+need the scratch-session method of routing the tie nets against the others
+made special, which was not tried.
+
+Not run here
+------------
+
+The trials ran no sign-off on the top with spares; the one-command run does.
