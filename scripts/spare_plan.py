@@ -173,10 +173,12 @@ def main():
     def place_group(number, target, window):
         ordered = sorted(ordered_all, key=lambda key: abs(rows[key]["y"] + 0.135 - target[1]))
         spots = []
+        cells = []
         for kind, index, master in members:
             width = sizes[master][0]
             spot = best_spot(rows, ordered, target, width, window)
             if spot is None:
+                # a group that does not fit leaves neither sites nor cells behind
                 for key, x, w in spots:
                     rows[key]["busy"].remove((x, x + w))
                 return None
@@ -185,8 +187,9 @@ def main():
             rows[key]["busy"].sort()
             spots.append((key, x, width))
             name = f"{prefix}g{number:03d}_{kind}" + ("" if kind in tie_kinds else f"_{index}")
-            placed.append({"name": name, "master": master, "x": x, "y": rows[key]["y"],
-                           "orient": rows[key]["orient"], "group": number, "kind": kind})
+            cells.append({"name": name, "master": master, "x": x, "y": rows[key]["y"],
+                          "orient": rows[key]["orient"], "group": number, "kind": kind})
+        placed.extend(cells)
         return spots
 
     for (line, column), members_at in sorted(targets.items()):
@@ -202,14 +205,14 @@ def main():
 
     # cells still out of reach get a group of their own
     def farthest():
-        centres = {}
+        centres = {kind: [] for kind, _, _ in members}
         for item in placed:
             width = sizes[item["master"]][0]
-            centres.setdefault(item["kind"], []).append((item["x"] + width / 2, item["y"] + 0.135))
+            centres[item["kind"]].append((item["x"] + width / 2, item["y"] + 0.135))
         worst = (0.0, None)
         for x, y in points:
             for spots in centres.values():
-                nearest = min(abs(x - sx) + abs(y - sy) for sx, sy in spots)
+                nearest = min((abs(x - sx) + abs(y - sy) for sx, sy in spots), default=math.inf)
                 if nearest > args.reach and nearest > worst[0]:
                     worst = (nearest, (x, y))
         return worst
@@ -221,8 +224,9 @@ def main():
         number = len(groups)
         # a cell in a crowded spot takes the nearest group that fits within its reach
         if place_group(number, point, args.reach / 2) is None:
+            nearest = f"{distance:.1f} um from the nearest spare" if math.isfinite(distance) else "with no spare placed yet"
             raise SystemExit(f"spare_plan: no room for a group within {args.reach / 2} um of "
-                             f"({point[0]:.1f}, {point[1]:.1f}), {distance:.1f} um from the nearest spare")
+                             f"({point[0]:.1f}, {point[1]:.1f}), {nearest}")
         groups.append(point)
     else:
         raise SystemExit("spare_plan: the cover did not close after 200 extra groups")
