@@ -1107,7 +1107,7 @@ Spare cells
 From release 1.4 both levels carry spare cells, so that a late change can be
 made in metal alone, with the base layers of release 1.4 kept. The spares are
 placed in groups in the fill space of release 1.3's routed layouts. Every
-functional cell and the clock tree stay where they are.
+functional cell and every cell of the clock tree stay where they are.
 
 Group
 ~~~~~
@@ -1168,7 +1168,7 @@ register of the design uses.
    * - ``tielo_logic``
      - ``TIELOx1``
      - 1
-     - Ties every input of the group's logic spares (24 pins)
+     - Ties every input of the group's logic spares (26 pins)
    * - ``tielo_flop``
      - ``TIELOx1``
      - 1
@@ -1216,5 +1216,11 @@ layout has fill (``FILLER``, ``DECAP``). Sites are never used under the
 M5 straps' via stacks (the strap and 0.15 um on each side), within 1 um of a
 macro, within 5 um of a memory's pin edge, where the memories' input hold
 buffers go, or under the channels' placement blockages, which keep the
-channels' routing reserve. The tie nets are the only new nets, and the fill
-is placed again in the sites that the groups leave.
+channels' routing reserve. A group needs a free span at least as wide as
+``SDFHx1`` (1.35 um), which the rows between back-to-back class memories do
+not have, because an M5 strap pair splits them into spans of 1.04 um. The
+planner stops with an error when a covered cell has no room for a group
+within 10 um. The tie nets are the only new nets, and the fill is placed
+again in the sites that the groups leave. The router may move the wires of
+other nets beside the tie pins, clock nets among them, so the timing and the
+clock figures are taken again on the layout with spares.
