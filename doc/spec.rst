@@ -1184,6 +1184,13 @@ the group, and the tie nets are ``spare_gNNN_logic_tie`` and
 ``spare_gNNN_flop_tie``. An ECO script finds a level's spares of one kind by
 the pattern ``spare_g*_KIND_*``.
 
+A change that puts a spare flop into service takes its clock pin off the tie
+net and joins it to a leaf of the clock gate that the new register needs.
+That is often not the nearest leaf, because most leaves of the tile lie
+below the configuration gate, and at the top the nearest leaf can belong to
+the ring clock. The wire adds load to the leaf and delay to all its sinks,
+so the flat clock report is taken again after such a change.
+
 Reach
 ~~~~~
 
