@@ -799,3 +799,236 @@ the scan shift, four-state reset and BIST simulations pass on the ECO's
 netlists. The top's ``frozen`` check is refused by the sign-off command
 because ECO 1 leaves the top's DEF byte for byte as released, and stays
 pending with a byte comparison standing in.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 places groups of spare cells in the fill space of release 1.3's
+routed layouts (Lashings-NFA specification, sections Spare cells and Scan).
+The stage was read apart from its writing, with the group file
+``flow/spares/group.json``, the planner ``scripts/spare_plan.py`` and its
+layout reader ``scripts/spare_cells.py``, the reach report
+``scripts/spare_reach.py``, the stage script ``flow/spares/spare_layout.tcl``,
+its make targets and both sign-off configurations. The cases were worked
+through the layouts with small scripts kept outside the repository, on the
+DEF files, netlists, LEF and Liberty of the kit.
+
+Tile figures come from the tile built by ``make flow-tile-spares-final`` at
+commit bbbb0cc on release 1.3's routed tile, and from the sign-off run of
+``signoff/nfa_tile_spares.toml`` on that build, which gives SIGNOFF PASS.
+Top figures come from a trial of the same stage on release 1.3's routed top,
+with the tile's release 1.3 views, and from a run of the sign-off command's
+frozen check alone on that trial. The planner of commit bbbb0cc writes both
+plans byte for byte as the two builds used them, and so does the planner
+after the fix of S7 and S8 (commit ffc9c07). The reach report was run on
+both layouts and gives 15.88 um at the tile and 15.82 um at the top against
+20 um. Not run: the top's sign-off with spares, which waits for a top built
+by make, the scan shift, four-state reset and BIST simulations on the
+netlists with spares, the flat clock report, and any change that puts a
+spare into service.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Case
+     - Risk
+     - Fix or note
+     - Covered by
+   * - S1
+     - A tie cell's fan-out and wire. Every logic tie drives 26 pins (the
+       specification said 24), 13.25 fF of pin capacitance at SS, and every
+       flop tie drives 4. The longest tie net is ``spare_g017_logic_tie``
+       at the tile, 9.60 um on M2 to M4, and ``spare_g041_logic_tie`` at the
+       top, 10.52 um on M2 to M6. All 64 and 158 tie nets are routed, and no
+       tie wire leaves its group's outline by more than 0.37 um (tile) or
+       0.20 um (top). ``TIELOx1`` has no capacitance or transition limit and
+       no timing arc in the Liberty files, and the constraints set no fanout
+       limit, so no limit applies. Sign-off's worst judged load is 10.73 fF
+       (``remap4764/Y``), and the tie nets, at about 15 fF, are not judged.
+     - low
+     - None needed in this kit. A kit with a tie fanout or load limit would
+       take a second logic tie per group. The specification now gives 26
+       pins.
+     - sign-off's ``routing`` and ``electrical`` checks of the tile's spare
+       configuration (passed); not run at the top
+   * - S2
+     - A spare flop's clock pin. ``CLK`` lies on ``spare_gNNN_flop_tie``, a
+       signal net shared with ``D``, ``SE`` and ``SI``, and sign-off's
+       clock check counts the release's 6,712 clock pins and no spare. The
+       nearest leaf buffer is 1.0 to 6.7 um away at the tile (median 3.1)
+       and 0.4 to 11.0 um at the top (median 2.7). But 381 of the tile's
+       470 leaf nets lie below ``u_cfg.u_config_gate``, and for 22 of the 32
+       spare flops the nearest leaf is one of them, which clocks only on
+       configuration writes. The nearest leaf outside that gate is a median
+       8.3 um and at most 33.0 um away (``spare_g031_flop_0`` to
+       ``clknet_leaf_2__06727_``, a ``BUFx4`` below ``u_ctx.u_live_gate``
+       with 15 sinks). That wire and the 0.45 fF clock pin add about 6 fF,
+       which makes the leaf's sinks about 8 ps later at SS. At the top the
+       nearest leaf of ``spare_g000`` and ``spare_g001`` is in the ring clock
+       domain (below ``u_ring_node.u_out_gate``), and the nearest ungated
+       core clock leaf is a median 9.8 um and at most 52.9 um away.
+     - moderate
+     - The specification's section Spare cells now says that the flop is
+       clocked from a leaf of the gate that its register needs and that the
+       flat clock report is taken again. The scan paragraph already asks for
+       the stitch.
+     - open until a change uses a spare flop, then sign-off's ``clocks`` and
+       ``slack`` checks and ``make spares-flat-clock``
+   * - S3
+     - Open outputs and antennas. No output of the 416 logic and flop spares
+       of the tile or the 1,027 of the top has a net, and the netlists list
+       their input pins only. The technology LEF and the cell LEF hold no
+       antenna statement, and sign-off's ``antenna`` check is not applicable
+       ("the kit has no antenna rules"). The tie nets join gates to the tie
+       cell's output within 10.5 um. A later change that takes a spare input
+       off its tie and runs an upper-metal wire to a far driver is checked
+       by nothing here.
+     - low
+     - No check is possible in this kit. A port to a kit with antenna rules
+       must repair antennas after every metal change.
+     - open (the kit has no rules)
+   * - S4
+     - A group beside a tap, an end cap or a row end. Every spare is on the
+       site grid with its row's orientation (N or FS), no cell overlaps
+       another, and no site is left empty in either layout. At the tile
+       ``spare_g003_inv_0`` abuts ``TAP_TAPCELL_ROW_23_482`` and no spare
+       lies within 1 um of a row end. At the top 8 spares abut taps
+       (``spare_g007_nand2_0`` and ``_1`` on both sides of
+       ``TAP_TAPCELL_ROW_253_11029``) and 24 lie within 1 um of a row end,
+       the nearest 0.59 um (``spare_g000_nor2_1`` in ``ROW_211_1``, which
+       ends beside ``u_tile0`` at 32.24 um), with fill between it and the
+       end cap ``PHY_EDGE_ROW_211_1_Right_2435``. The farthest spare from a
+       tap in its own row is 24.9 um (tile) and 24.8 um (top), and the
+       nearest to a macro is 7.9 um (group 35 and ``u_cls_mem0``).
+     - none
+     - None needed.
+     - sign-off's ``placement`` check of the tile (legal, taps at most
+       12.4 um from any cell against 30 um) and the router's 0 violations
+       in the stage log; not run at the top
+   * - S5
+     - A group under a strap. No spare lies in an M5 band, and the nearest
+       spare edge is exactly 0.150 um from a strap edge at both levels
+       (``spare_g000_ao22_0`` beside the strap at 6.972 um in the tile,
+       ``spare_g003_aoi22_0`` beside the one at 39.372 um at the top). The
+       via stacks under the M5 straps reach 0.06 um from the strap's centre,
+       its own half width, and the M3 fill beside them 0.045 um. The top's
+       106 M7 straps meet only M6 and M8, so the 90 spares under them have
+       no stack over them, nor have the spares under M6 straps (102 and
+       80). No signal pin of a spare overlaps a power shape on M1 to M3.
+     - none
+     - None needed.
+     - the planner's band rule; sign-off's ``routing`` check of the tile
+       (passed)
+   * - S6
+     - Equivalence and scan with spares present. Sign-off's ``equiv`` proves
+       all 6,712 registers and 323 outputs of the tile equal to the
+       synthesis, which has no spares, and leaves nothing unproved. The 32
+       spare flops drive nothing and have no counterpart, so they are left
+       out. Against release 1.3's chain reports (two chains of 3,356 at the
+       tile, ten at the top) every chain member is in the netlist with
+       spares, no spare flop is in a chain, the spare flops (32 and 79) are
+       the only scan flops outside the chains, and the ``SI``, ``SE``,
+       ``CLK`` and ``QN`` nets of all 6,712 and 6,552 release flops are
+       unchanged.
+     - low
+     - None needed. The spare flops are untestable until a change stitches
+       them (section Scan).
+     - sign-off's ``equiv``, ``rtl`` and ``structure`` checks of the tile
+       (passed); ``make spares-sim-scan-tile`` and ``make
+       spares-sim-scan-cluster`` (not run)
+   * - S7
+     - A region where no group fits. Between the back-to-back ``u_cls_mem0``
+       (N) and ``u_cls_mem5`` (FN) the rows run from 138.24 to 141.16 um in
+       319 segments, and between ``u_cls_mem2`` and ``u_cls_mem7`` from
+       437.35 to 440.32 um. They hold fill and repeaters only (348 and 164
+       cells) and no spare. An M5 strap pair crosses each strip (at 139.6
+       and 139.8 um in the first) and leaves spans of 1.0 to 1.1 um,
+       narrower than ``SDFHx1`` (1.35 um), so no group fits. With three of
+       the repeaters at 139 to 141 um as the cover, the planner of commit
+       bbbb0cc wrote an empty plan, printed "covered by the extra groups"
+       for each point and exited 0, because it looked for cells out of reach
+       only from kinds that already had a spare.
+     - moderate
+     - Commit ffc9c07 counts a kind with no spare as out of reach. The same
+       probe now stops with "no room for a group within 10.0 um of (140.9,
+       177.5)". Covering every cell of the top stops the same way at (415.6,
+       272.6), in the channel between ``u_tile6`` and ``u_tile7``. The
+       specification gives the span rule.
+     - the planner's own error; the plans of both levels, unchanged by the
+       fix
+   * - S8
+     - A grid point whose group fits only in part. The members placed before
+       the miss stayed in the plan while their sites were freed, and took
+       the number of the next group or no tie at all. With a 1 um window the
+       tile's plan held 439 cells for 25 groups, 12 names twice, and with
+       1.5 um 469 cells with 79 names twice. In release 1.4 every grid
+       point took a whole group (32 at the tile, 79 at the top, no extra
+       group), so the layouts are not affected.
+     - moderate
+     - Commit ffc9c07 keeps a group's cells only when the whole group fits.
+       The 1 um plan now has 29 whole groups (435 cells) and the 1.5 um plan
+       25 (375 cells), with no name twice.
+     - open (no test of the planner); sign-off's ``structure`` check would
+       find a stray cell's untied inputs
+   * - S9
+     - Gates at the top. The top's cover matches cells by name, and in the
+       flat netlist only the registers and clock gates keep their module's
+       name (6,015 cells). The gates are named ``_NNNNN_``. Of the 7,341
+       gates whose nets lead mainly to the six covered modules, 2,822 lie
+       farther than 20 um from a spare of some kind, up to 73.0 um
+       (``_35850_`` at (291.1, 195.9), which feeds
+       ``u_ctx_store.save_beat[181]``). They lie in the west strip (x below
+       40 um, y 80 to 240 um) and above the context memories (x 240 to
+       320 um). The reach report reads the same cover, so it gives 15.82 um.
+     - moderate
+     - The cover of the top must take the gates of the covered modules, from
+       synthesis's hierarchy or by their nets, with the channels' cells left
+       out, and the reach report must read the same set. Not done.
+     - open
+   * - S10
+     - A change the size of ECO 1. ECO 1 added 385 functional cells to the
+       tile (158 ``INVx1`` and 165 AND-OR and OR-AND cells) between x 71.4
+       and 115.4 um and y 9.3 and 39.8 um. Within 20 um of any of them lie 41
+       inverters, 58 NAND2 and NOR2, 40 AOI22, OAI22 and AO22, 14 XOR2, 14
+       buffers and 14 flops, and the whole tile has 96 inverters.
+     - low
+     - The group follows ECO 1's mix, not its count. About a quarter of
+       ECO 1 fits in that region, and a repeat of it needs new base layers.
+     - open
+   * - S11
+     - Nets that the router moved and the frozen layers. A comparison of the
+       wires finds 119 of the tile's 24,969 nets changed (sign-off counts
+       183 against the goal of 256) and 169 of the top's 47,305 (the trial's
+       frozen check counts 327 against 632). Three of them are clock nets at
+       the tile (``clknet_0__06894_``, ``clknet_0__06966_`` and
+       ``clknet_leaf_4__06726_``) and eight at the top
+       (``clknet_leaf_3__11744_`` grew 0.27 um). The changes reach M6 at the
+       tile (6 nets through V5) and M7 at the top (2 nets through V6), so
+       the tile can hold V0 only and the top V7 to Pad. Both lists are true,
+       but no wire of either layout uses V0, so the tile's holds nothing.
+       Supply wiring is unchanged and no start cell moved. The tile's worst
+       setup slack moves from 69.299 to 69.297 ps and its worst hold slack
+       from 7.522 to 7.507 ps at FF.
+     - low
+     - The specification now says that clock wires may move while the
+       tree's cells stay. The configurations' rates of 1.9 and 1.1 moved
+       nets per tie net are the wire comparison's, and sign-off's counts
+       are 2.9 and 2.1, still within the bounds.
+     - sign-off's ``frozen``, ``goals``, ``slack`` and ``clocks`` checks of
+       the tile (passed, skew 26.3 ps); the trial's frozen check at the top
+       (V0 and V7 to Pad unchanged, M1 to M7 changed)
+   * - S12
+     - Fill taken out and laid again. At the tile 547 fill cells (70.4 um2,
+       66.6 um2 of it decoupling) left and 439 came back (26.6 um2) beside
+       43.9 um2 of spares, so the decoupling area falls from 2,163.8 to
+       2,118.2 um2. At the top 1,092 left (201.8 um2) and 1,340 came back
+       (93.5 um2), and the decoupling area falls from 61,064.8 to 60,946.9
+       um2. The cells that left are exactly those in ``fill_removed.txt``,
+       and no site is empty before or after.
+     - none
+     - None needed. Static drop does not depend on decoupling (0.07% at the
+       tile in sign-off).
+     - sign-off's ``placement`` and ``drc`` checks of the tile (passed); not
+       run at the top
