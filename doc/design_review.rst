@@ -866,9 +866,10 @@ spare into service.
        ``clknet_leaf_2__06727_``, a ``BUFx4`` below ``u_ctx.u_live_gate``
        with 15 sinks). That wire and the 0.45 fF clock pin add about 6 fF,
        which makes the leaf's sinks about 8 ps later at SS. At the top the
-       nearest leaf of ``spare_g000`` and ``spare_g001`` is in the ring clock
-       domain (below ``u_ring_node.u_out_gate``), and the nearest ungated
-       core clock leaf is a median 9.8 um and at most 52.9 um away.
+       nearest leaf of 10 of the 79 spare flops is on the ring clock (for
+       ``spare_g000`` and ``spare_g001`` one below
+       ``u_ring_node.u_out_gate``), and the nearest ungated core clock leaf
+       is a median 9.8 um and at most 52.9 um away.
      - moderate
      - The specification's section Spare cells now says that the flop is
        clocked from a leaf of the gate that its register needs and that the
