@@ -1225,7 +1225,7 @@ macro, within 5 um of a memory's pin edge, where the memories' input hold
 buffers go, or under the channels' placement blockages, which keep the
 channels' routing reserve. A group needs a free span at least as wide as
 ``SDFHx1`` (1.35 um), which the rows between back-to-back class memories do
-not have, because an M5 strap pair splits them into spans of 1.04 um. The
+not have, because an M5 strap pair splits them into spans of about 1 um. The
 planner stops with an error when a covered cell has no room for a group
 within 10 um. The tie nets are the only new nets, and the fill is placed
 again in the sites that the groups leave. The router may move the wires of
