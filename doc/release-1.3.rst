@@ -63,14 +63,33 @@ synthesis' fan-in, and may resize or move none. The top may change nothing.
 The tile lost 305 cells and gained 385 (381 and 4 buffers for slew),
 resized and moved none and routed 1,557 nets again. Its setup at SS fell
 from +70.5 ps to +69.3 ps and its hold at FF from +7.9 ps to +7.5 ps. The
-tile's LEF and the top's DEF are byte for byte release 1.2's. The sign-off
-command's frozen check refuses a start whose bytes equal the final DEF, so
-the top's frozen check and the goals on its figures stay pending with a
-byte comparison of the DEF standing in (run record ECO 1 on release 1.2). The Lashings-NFA integration notes, section ECO 1 (release 1.3), give
+tile's LEF and the top's DEF are byte for byte release 1.2's. A frozen check judges a change against the layout that it
+started from, and ECO 1 makes no change in the top's own layout, so the
+top's ECO configuration has no ``[frozen]`` table and no goals on its
+figures. The top's ECO stage compares its DEF with release 1.2's byte for
+byte instead, and fails on any difference. In the first run of this
+release the configuration still froze the top, and the sign-off command
+refused the start because its bytes equal the final DEF (run record ECO 1
+on release 1.2). The Lashings-NFA integration notes, section ECO 1 (release 1.3), give
 the ECO's size and its run time against a full rebuild of each level.
 
-The layouts hold no spare cells, so no later change can be made in metal
-alone. Adding spare cells is a separate, later change.
+The layouts hold no spare cells, so no later change can be made on them
+in metal alone. Release 1.4 adds spare cells.
+
+Release 1.3 is closed. The top's ECO configuration without a ``[frozen]``
+table gives SIGNOFF PASS in the release 1.4 run (``make signoff`` of commit
+38994eb, run record Release 1.4 sign-off run), which builds release 1.3
+again from a clean checkout. Its frozen item reads:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   SIGNOFF PASS nfa_cluster_eco1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A comparison of release 1.2's routed tile netlist with the ECO'd one proves
+that they differ at exactly the data pins of the 136 changed registers, with
+27,926 of 28,062 compare points proved equal and none undecided (run record
+Scope of ECO 1).
 
 Delivered
 ---------
@@ -146,7 +165,8 @@ Results of the release run
        cells
      - SIGNOFF OPEN with the frozen check and the goals on its figures
        pending ('tool:'), every other check passed; setup +91.3 ps, hold
-       +15.5 ps, 42,006 cells
+       +15.5 ps, 42,006 cells. Without the ``[frozen]`` table, SIGNOFF PASS
+       with the same figures in the release 1.4 run
    * - tile ECO: cells removed, added, resized, moved, nets routed again
      -
      - 305, 385, 0, 0, 1,557; every removed cell in the release's fan-in
@@ -203,8 +223,9 @@ Open items
 ----------
 
 The flat clock limits on the sign-off parasitics stay in ``signoff/pending``
-with a tool reason, now with the figures of both releases, and the top's
-frozen check joins them.
+with a tool reason, now with the figures of both releases. The top's frozen
+check stood there too until its configuration dropped the ``[frozen]``
+table, after this release's run.
 
 .. list-table::
    :header-rows: 1
