@@ -123,8 +123,17 @@ frozen check refuses such a start:
 The same check, run with ``--only frozen`` on a copy of the start that
 differs only by a comment line, passes all 29 items (ports, netlist, logic,
 clock tree, placement, base layers, pins, pin order, outline and the 20
-layers). The check stays in ``signoff/pending`` with a 'tool:' reason, and
-the byte comparison of the stage stands in for it.
+layers). The refusal is right: a frozen check judges a change against the
+layout it started from, and ECO 1 makes no change in the top's own layout.
+The top's ECO configuration therefore has no ``[frozen]`` table and no goals
+on its figures, and the byte comparison of the stage is the project's check
+that the top's layout is release 1.2's. Run whole with ``--record`` in the
+release 1.4 run (``make signoff`` of 38994eb), the configuration gives:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   SIGNOFF PASS nfa_cluster_eco1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Checks seen to fail
 -------------------
