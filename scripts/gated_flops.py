@@ -16,6 +16,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 CONSTANT = re.compile(r"^\d*'[bhdo][0-9a-fA-FxzXZ_]+$")
 TIE_HIGH = re.compile(r"^TIEHI")
+TIE_LOW = re.compile(r"^TIELO")
 CONNECTION = re.compile(r"\.([A-Za-z_]\w*)\s*\(([^()]*)\)")
 DECLARATION = re.compile(r"^(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(.+)$", re.S)
 
@@ -139,6 +140,7 @@ def main():
     parser.add_argument("--memory-clock", action="append", default=["fakeram*:clk"], help="MASTER:PIN")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--min", type=float, default=0.92, help="smallest share of flops behind clock gates")
+    parser.add_argument("--spare-prefix", help="flops named so are spares, whose clock must be tied low")
     parser.add_argument("--list", type=int, default=5, help="ungated flops to name at each level")
     args = parser.parse_args()
 
@@ -155,12 +157,25 @@ def main():
         lines.append("     " + text)
 
     untraced = []
+    spares = {"tied": 0, "faults": []}
+
+    # A spare flop takes no clock: its clock pin must be driven by a tie-low
+    # cell, and it is left out of the gated share.
+    def spare(netlist, name):
+        if not args.spare_prefix or not name.startswith(args.spare_prefix):
+            return False
+        source = netlist.driver.get(netlist.pins[name].get("CLK"))
+        if source and source[0] != "PORT" and TIE_LOW.match(netlist.masters[source[0]]):
+            spares["tied"] += 1
+        else:
+            spares["faults"].append(name)
+        return True
 
     # tile
     tile = Netlist(args.tile_netlist, args.tile, library)
     tile_flops = {}
     for name, master in tile.masters.items():
-        if FLOP.match(master):
+        if FLOP.match(master) and not spare(tile, name):
             root, gates, problem = tile.trace(name, "CLK")
             if problem:
                 untraced.append(problem)
@@ -183,6 +198,8 @@ def main():
     memories = {}
     tile_pins = {}
     for name, master in top.masters.items():
+        if FLOP.match(master) and spare(top, name):
+            continue
         if FLOP.match(master):
             root, gates, problem = top.trace(name, "CLK")
             if problem:
@@ -228,6 +245,10 @@ def main():
     # flat design
     result(len(tile_pins) == args.tiles, f"{len(tile_pins)} tiles in the top, {args.tiles} expected")
     result(bool(tile_flops) and bool(top_flops), f"{len(tile_flops)} flops in the tile and {len(top_flops)} in the top")
+    if args.spare_prefix:
+        result(spares["tied"] > 0 and not spares["faults"],
+               f"{spares['tied']} spare flops ({args.spare_prefix}*) with the clock tied low in the tile and the top"
+               + (f"; not tied: {', '.join(spares['faults'][:5])}" if spares["faults"] else ""))
     result(not untraced, f"every clock pin traced to a port" + (f": {len(untraced)} not, such as {untraced[0]}"
                                                                 if untraced else ""))
     flat_flops = len(top_flops)

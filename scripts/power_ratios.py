@@ -107,7 +107,7 @@ def counts(path, pattern):
 
 
 ACTIVITY_LINE = re.compile(r"^(\w+)\s+(\d+)$")
-PARASITIC_LINE = re.compile(r"^(?:(nets) (\d+)|Found (\d+) (unannotated|partially unannotated) drivers\.)$")
+PARASITIC_LINE = re.compile(r"^(?:(nets|open drivers) (\d+)|Found (\d+) (unannotated|partially unannotated) drivers\.)$")
 
 
 def activity(path):
@@ -119,7 +119,7 @@ def activity(path):
 
 
 def parasitics(path):
-    """Drivers without parasitics, and all nets."""
+    """Drivers with loads and without parasitics, and all nets."""
     found = {}
     for line in Path(path).read_text().splitlines():
         if not line.strip():
@@ -128,12 +128,12 @@ def parasitics(path):
         if not match:
             raise ValueError(f"{path}: unparsed line {line!r}")
         if match.group(1):
-            found["nets"] = int(match.group(2))
+            found[match.group(1)] = int(match.group(2))
         else:
             found[match.group(4)] = int(match.group(3))
-    if set(found) != {"nets", "unannotated", "partially unannotated"}:
-        raise ValueError(f"{path}: no count of nets or of unannotated drivers")
-    return found["unannotated"] + found["partially unannotated"], found["nets"]
+    if set(found) != {"nets", "open drivers", "unannotated", "partially unannotated"}:
+        raise ValueError(f"{path}: no count of nets, of unannotated drivers or of open drivers")
+    return found["unannotated"] + found["partially unannotated"] - found["open drivers"], found["nets"]
 
 
 COMPONENTS = ("internal", "switching", "leakage", "total")

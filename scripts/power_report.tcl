@@ -35,6 +35,30 @@ puts $report "nets [llength [get_nets -hierarchical *]]"
 close $report
 report_parasitic_annotation >> $out.parasitics.rpt
 
+# Drivers with no load need no parasitics, such as the open outputs of spare
+# cells, so they are counted apart.
+report_parasitic_annotation -report_unannotated > $out.unannotated.rpt
+set listing [open $out.unannotated.rpt]
+set open_drivers 0
+foreach line [split [read $listing] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+    incr open_drivers
+  }
+}
+close $listing
+set report [open $out.parasitics.rpt a]
+puts $report "open drivers $open_drivers"
+close $report
+
 # One part is the whole design. With the top as RTL the design is the tile,
 # and each copy's activity is read in turn over the one netlist, so its
 # instances are written under the copy's name.
