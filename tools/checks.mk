@@ -15,6 +15,8 @@ CHECK_TILE_LEF ?= $(TILE_VIEWS_DIR)/nfa_tile.lef
 CHECK_CLUSTER_DEF ?= $(CLUSTER_RESULTS)/6_final.def
 CHECK_CLUSTER_NETLIST ?= $(CLUSTER_RESULTS)/6_final.v
 CHECK_LEFS = $(CELL_LEFS) $(MEMORY_LEFS) $(CHECK_TILE_LEF)
+# names the spare flops of a layout that has them
+CHECK_GATED_ARGS ?=
 
 check_inputs = for file in $(1); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
 
@@ -40,7 +42,7 @@ check-gated-flops:
 	@$(call check_inputs,$(CHECK_CLUSTER_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TILE_LEF))
 	mkdir -p $(CHECKS_DIR)
 	set -o pipefail; $(PYTHON) scripts/gated_flops.py --top $(CHECK_CLUSTER_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
-		$(addprefix --lef ,$(CHECK_LEFS)) | tee $(CHECKS_DIR)/gated_flops.rpt
+		$(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_GATED_ARGS) | tee $(CHECKS_DIR)/gated_flops.rpt
 
 # make -k runs every check past a failing one
 layout-checks: check-tile-outline check-channels check-vt-share check-gated-flops

@@ -9,7 +9,6 @@ SPARES_GROUP = flow/spares/group.json
 SPARES_PLAN_INPUTS = scripts/spare_plan.py scripts/spare_cells.py $(SPARES_GROUP)
 SPARES_STAGE = flow/spares/spare_layout.tcl
 SPARE_REACH_UM = 20
-MEMORY_LEFS = $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram_256x128.lef
 
 # tile: every cell is covered
 SPARES_TILE_COVER = '.*'
@@ -155,7 +154,7 @@ SPARES_OWN_ARGS = TILE_SIGNOFF=$(SPARES_TILE_SIGNOFF) CLUSTER_SIGNOFF=$(SPARES_C
 	FLAT_VIEWS_DIR=$(SPARES_TILE_VIEWS_DIR) FLAT_DIR=$(BUILD)/flat-spares FLAT_FLOW_SPEF=$(abspath $(SPARES_CLUSTER_RESULTS))/6_final.spef \
 	CHECKS_DIR=$(BUILD)/checks-spares CHECK_TILE_LEF=$(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef CHECK_TILE_DEF=$(SPARES_TILE_RESULTS)/6_final.def \
 	CHECK_TILE_NETLIST=$(SPARES_TILE_RESULTS)/6_final.v CHECK_CLUSTER_DEF=$(SPARES_CLUSTER_RESULTS)/6_final.def \
-	CHECK_CLUSTER_NETLIST=$(SPARES_CLUSTER_RESULTS)/6_final.v \
+	CHECK_CLUSTER_NETLIST=$(SPARES_CLUSTER_RESULTS)/6_final.v CHECK_GATED_ARGS="--spare-prefix spare_" \
 	POWER_DIR=$(BUILD)/power-spares IR_TILE_LEF=$(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef POWER_CASES_SCRIPT=$(ECO1_POWER_CASES_SCRIPT) \
 	POWER_BENCH="$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_eco1.json"))["bench"]["files"]))')" \
 	SIM_DIR=$(BUILD)/ownsims-spares SIM_RTL_DIR=$(BUILD)/eco1/src/rtl SIM_BENCH=$(BUILD)/eco1/src/tb/nfa_cluster_tb.sv \
