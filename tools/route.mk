@@ -165,11 +165,16 @@ READBACK_CELLS = $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_CORNER_nldm_2111
 	OA_$(vt)VT_CORNER_nldm_211120 SIMPLE_$(vt)VT_CORNER_nldm_211120,$(READBACK_NLDM)/asap7sc7p5t_$(group).lib.gz)) \
 	$(READBACK_SEQ) $(MEMORY_LIBS)
 
-$(READBACK_DIR)/liberty/%.lib: $(READBACK_NLDM)/%.lib
-	mkdir -p $(@D)
-	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
-	! cmp -s $< $@.new
-	mv $@.new $@
+# one rule for each hand-off folder, since the ECOs' hand-offs set HAND_OFF
+# for their own recipe only
+define readback_liberty_rule
+$(1)/readback/liberty/%.lib: $$(READBACK_NLDM)/%.lib
+	mkdir -p $$(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $$< > $$@.new
+	! cmp -s $$< $$@.new
+	mv $$@.new $$@
+endef
+$(eval $(call readback_liberty_rule,$(HAND_OFF)))
 
 # one level's files: name, layout results, views, sign-off folder
 define hand_off_level

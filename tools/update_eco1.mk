@@ -149,8 +149,10 @@ $(ECO1_CLUSTER_VIEW_FILES) &: $(ECO1_CLUSTER_RESULTS)/6_final.gds flow/hand_off/
 .PHONY: hand-off-eco1
 ECO1_HAND_OFF = $(BUILD)/hand-off-eco1
 
+$(eval $(call readback_liberty_rule,$(ECO1_HAND_OFF)))
+
 hand-off-eco1: HAND_OFF = $(ECO1_HAND_OFF)
-hand-off-eco1: $(ECO1_TILE_VIEW_FILES) $(ECO1_CLUSTER_VIEW_FILES) $(READBACK_SEQ_FILES)
+hand-off-eco1: $(ECO1_TILE_VIEW_FILES) $(ECO1_CLUSTER_VIEW_FILES) $(subst $(HAND_OFF)/,$(ECO1_HAND_OFF)/,$(READBACK_SEQ_FILES))
 	$(call signoff_layout,$(ECO1_TILE_SIGNOFF),$(ECO1_TILE_RESULTS)/6_final.def)
 	$(call signoff_layout,$(ECO1_CLUSTER_SIGNOFF),$(ECO1_CLUSTER_RESULTS)/6_final.def)
 	$(call hand_off_level,nfa_tile,$(ECO1_TILE_RESULTS),$(ECO1_TILE_VIEWS_DIR),$(ECO1_TILE_SIGNOFF))

@@ -138,8 +138,10 @@ spare-reach-probe: $(SPARES_TILE_RESULTS)/6_final.gds scripts/spare_reach.py
 # hand-off of both levels with spares
 SPARES_HAND_OFF = $(BUILD)/hand-off-spares
 
+$(eval $(call readback_liberty_rule,$(SPARES_HAND_OFF)))
+
 hand-off-spares: HAND_OFF = $(SPARES_HAND_OFF)
-hand-off-spares: $(SPARES_TILE_VIEW_FILES) $(SPARES_CLUSTER_VIEW_FILES) $(READBACK_SEQ_FILES)
+hand-off-spares: $(SPARES_TILE_VIEW_FILES) $(SPARES_CLUSTER_VIEW_FILES) $(subst $(HAND_OFF)/,$(SPARES_HAND_OFF)/,$(READBACK_SEQ_FILES))
 	$(call signoff_layout,$(SPARES_TILE_SIGNOFF),$(SPARES_TILE_RESULTS)/6_final.def)
 	$(call signoff_layout,$(SPARES_CLUSTER_SIGNOFF),$(SPARES_CLUSTER_RESULTS)/6_final.def)
 	$(call hand_off_level,nfa_tile,$(SPARES_TILE_RESULTS),$(SPARES_TILE_VIEWS_DIR),$(SPARES_TILE_SIGNOFF))
