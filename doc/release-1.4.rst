@@ -1,0 +1,133 @@
+Lashings-NFA release 1.4
+========================
+
+Release 1.4 is release 1.3 with spare cells at both levels, so that the next
+late change can be made in metal alone with the base layers kept. Function,
+ports, register map, timing views' pins, outlines and the scan chains are
+those of release 1.3. Every figure comes from the release 1.4 run, ``make
+signoff`` of commit 38994eb in a clean checkout with an empty build folder,
+which built release 1.2's databases, ECO 1 on them and the spare cells on
+those in one command (run record Release 1.4 sign-off run), unless another
+run is named.
+
+Changes from release 1.3
+------------------------
+
+Each level holds groups of 13 spare cells and two tie cells in the fill
+space of release 1.3's routed layout: three inverters, two NAND2, two NOR2,
+an AOI22, an OAI22, an AO22 (a multiplexer with an inverter on the select),
+an XOR2, a BUFx4f and an SDFHx1 flop, all RVT, with every input tied low
+through a tie cell of the group (Lashings-NFA specification, section Spare
+cells). The tile has 32 groups, which reach every one of its cells within
+15.9 um. The top has 79 groups in its logic regions, which reach the
+registers and clock gates of those regions within 15.8 um, against a reach
+of 20 um at both levels. The spare flops take no clock and are in no scan
+chain. Spare instances are named ``spare_gNNN_KIND_I``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare and tie cells
+     - Area
+     - Share of cells, of cell area
+     - Rows used, without and with spares
+   * - tile
+     - 32
+     - 480
+     - 43.9 um2
+     - 1.93%, 0.99%
+     - 64.52%, 65.16% (57.81% at the floorplan)
+   * - top, own cells
+     - 79
+     - 1,185
+     - 108.3 um2
+     - 2.74%, 1.82%
+     - 9.22%, 9.38%
+
+The top's rows are mostly the channels and the spine, so its share of used
+rows is low. The tile's LEF is byte for byte release 1.3's, and both
+outlines are unchanged.
+
+The stage
+---------
+
+The stage runs on release 1.3's final databases. A planner chooses the
+sites from the final DEF, the stage script takes out the fill under them,
+places the spares and ties with every start cell held, routes the tie nets
+incrementally, lays the fill again beside the groups and writes the
+database, and the flow's final stage writes GDS, DEF, netlist and SPEF. The
+top takes the tile's views and GDS with spares. The router moves some
+neighbours' wires aside to reach the tie pins, so the sign-off
+configurations hold only the layers that the tie routing leaves as they were
+(V0 in the tile, V7 and above at the top).
+
+Each level has its own sign-off configuration, ``nfa_tile_spares`` and
+``nfa_cluster_spares``. Both include the level's locked limits and freeze
+release 1.3's layout in a ``[frozen]`` table: ports, pins, pin order,
+outline, clock tree and placement, with the spare flops excepted from the
+clock tree. Their goals ask for exactly the spare and tie cells added, none
+removed, resized or moved, at most four nets routed again for each tie net,
+and slack within 3 ps of release 1.3's setup and 2 ps of its hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells added, removed, resized, moved
+     - Nets routed again (bound)
+     - Setup at SS, release 1.3 to 1.4
+     - Hold at FF, release 1.3 to 1.4
+   * - tile
+     - 480, 0, 0, 0
+     - 183 (256)
+     - +69.3 ps to +69.3 ps
+     - +7.5 ps to +7.5 ps
+   * - top
+     - 1,185, 0, 0, 0
+     - 327 (632)
+     - +91.3 ps to +90.1 ps
+     - +15.5 ps to +15.5 ps
+
+Release 1.3 closed
+------------------
+
+The top's ECO 1 configuration has no ``[frozen]`` table from this release
+on, since ECO 1 makes no change in the top's own layout, and gives SIGNOFF
+PASS in this run. A comparison of the routed tile netlists proves that ECO 1
+changed only its 136 registers (run record Scope of ECO 1).
+
+Delivered
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - the spare group, planner, stage, reach report and make targets
+     - ``flow/spares/``, ``scripts/spare_*.py``, ``tools/update_spares.mk``
+   * - sign-off configurations of release 1.4
+     - ``signoff/nfa_tile_spares.toml``, ``signoff/nfa_cluster_spares.toml``
+   * - GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF and SDC of both
+       levels with spares
+     - ``make hand-off-spares``, built into ``build/hand-off-spares/`` and
+       not committed
+
+Results of the release run
+--------------------------
+
+@@results@@
+
+Open items
+----------
+
+The flat clock limits on the sign-off parasitics stay in ``signoff/pending``
+with a tool reason, as in releases 1.2 and 1.3; ``signoff/pending`` holds
+nothing else. The review of the stage (Lashings-NFA design review, section
+Spare cells (release 1.4)) leaves case S9 open: the top's cover takes the
+logic regions' registers and clock gates by name, and about 2,800 of their
+gates, which synthesis names by number, lie farther than 20 um from a spare
+of some kind, up to 73 um. A cover of the gates by their module needs the
+top's synthesis hierarchy or a net trace, and a new plan of the top.
