@@ -374,3 +374,29 @@ paths, the causes and the fixes.
      - 28,062 compare points: 27,926 proved equal, 136 differ, exactly the
        listed registers' data pins, 0 undecided; fails with a register
        left off the list
+   * - ``spares-stage.rst``
+     - both levels, on the release 1.3 build of af6ffce, stage scripts of
+       38994eb
+     - spare plan, stage and final stage; frozen check only at the top
+     -
+     -
+     -
+     -
+     - 0
+     - tile 32 groups, 480 cells, reach 15.88 um; top 79 groups, 1,185
+       cells, reach 15.82 um; 183 and 327 nets routed again; fill names
+       refused in the frozen except list
+   * - ``release-1.4-signoff.rst``, run of 38994eb
+     - both levels of releases 1.2, 1.3 and 1.4, 38994eb, clean checkout
+     - ``make signoff``: release 1.2's GDS, ECO 1, spare cells, sign-off of
+       all six configurations, own scripts and hand-off of each design
+     - +69.3 (tile), +90.1 (top), +59.23 and +64.60 (flat, sign-off
+       parasitics and flow's extraction)
+     - 0
+     - +7.5 (tile), +15.5 (top), +7.45 (flat, FF, both extractions)
+     -
+     - 0
+     - 54 passed, 7 failed: the flat clock on the sign-off parasitics
+       (pending), three own checks on the design with spares and the ECO's
+       hand-off (script faults, fixed and run again after the run); every
+       configuration SIGNOFF PASS

@@ -41,6 +41,27 @@ nfa_cluster_eco1,setup_slack_ns,0.091342
 nfa_cluster_eco1,synth_cells,22375
 nfa_cluster_eco1,timed_endpoints,41092
 nfa_cluster_eco1,wire_length_um,1.90465e+06
+nfa_cluster_spares,bench_cycles,7750
+nfa_cluster_spares,bench_match_latency_cycles,11
+nfa_cluster_spares,bench_match_latency_last_byte_cycles,18
+nfa_cluster_spares,bench_result_port_busy_run_max,2
+nfa_cluster_spares,bench_result_port_held_run_max,200
+nfa_cluster_spares,bench_stream_bytes_per_cycle,8
+nfa_cluster_spares,bench_window_end_ns,9115
+nfa_cluster_spares,bench_window_start_ns,123
+nfa_cluster_spares,cell_area_um2,5961.54
+nfa_cluster_spares,core_area_um2,158661
+nfa_cluster_spares,die_area_um2,160471
+nfa_cluster_spares,excepted_endpoints,404
+nfa_cluster_spares,exceptions,14
+nfa_cluster_spares,hold_slack_ns,0.015524
+nfa_cluster_spares,max_delays_ns,11.176
+nfa_cluster_spares,period_ns,1.176
+nfa_cluster_spares,power_mw,72.4397
+nfa_cluster_spares,setup_slack_ns,0.090103
+nfa_cluster_spares,synth_cells,22375
+nfa_cluster_spares,timed_endpoints,41092
+nfa_cluster_spares,wire_length_um,1.90534e+06
 nfa_tile,bench_cycles,7750
 nfa_tile,bench_match_latency_cycles,11
 nfa_tile,bench_match_latency_last_byte_cycles,18
@@ -81,3 +102,23 @@ nfa_tile_eco1,setup_slack_ns,0.069299
 nfa_tile_eco1,synth_cells,19619
 nfa_tile_eco1,timed_endpoints,28078
 nfa_tile_eco1,wire_length_um,284709
+nfa_tile_spares,bench_cycles,7750
+nfa_tile_spares,bench_match_latency_cycles,11
+nfa_tile_spares,bench_match_latency_last_byte_cycles,18
+nfa_tile_spares,bench_result_port_busy_run_max,2
+nfa_tile_spares,bench_result_port_held_run_max,200
+nfa_tile_spares,bench_stream_bytes_per_cycle,8
+nfa_tile_spares,bench_window_end_ns,9115
+nfa_tile_spares,bench_window_start_ns,123
+nfa_tile_spares,cell_area_um2,4444.09
+nfa_tile_spares,core_area_um2,6859.25
+nfa_tile_spares,die_area_um2,7243.34
+nfa_tile_spares,excepted_endpoints,0
+nfa_tile_spares,exceptions,2
+nfa_tile_spares,hold_slack_ns,0.007507
+nfa_tile_spares,period_ns,1.176
+nfa_tile_spares,power_mw,0.285083
+nfa_tile_spares,setup_slack_ns,0.069297
+nfa_tile_spares,synth_cells,19619
+nfa_tile_spares,timed_endpoints,28078
+nfa_tile_spares,wire_length_um,285030
