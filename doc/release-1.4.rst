@@ -118,7 +118,21 @@ Delivered
 Results of the release run
 --------------------------
 
-@@results@@
+Each of the six configurations (release 1.2's, ECO 1's and the spares' at
+both levels) gives SIGNOFF PASS. On the design with spares, flat timing
+passes in both modes at SS and FF on both extractions of the top (setup
++59.23 ps at SS and hold +7.45 ps at FF on the sign-off parasitics), the
+flat clock report meets both limits on the flow's extraction (568.9 ps and
+89.9 ps at SS) and misses them on the sign-off parasitics (619.5 ps and
+106.3 ps, pending as before), the power ratios are 10.5% idle and 29.6% for
+two tiles at SS with the spares' 4.8 uW of leakage in, and IR at 1.25 times
+full load is 2.04% on VDD and 2.02% on VSS. Scan shift through every chain,
+the four-state reset run and BIST pass on the final netlists, and the
+layout checks pass with the 111 spare flops tied. Three of the own checks
+and the ECO's hand-off failed in the run on faults of the project's scripts,
+which were fixed and run again after it; the run record Release 1.4
+sign-off run gives each figure beside release 1.3's, the failures and the
+steps run after the run.
 
 Open items
 ----------
