@@ -854,6 +854,30 @@ columns with the swap controller and the context store's control. No group
 stands within 1 um of a macro, within 5 um of a memory's pin edge, under the
 channels' placement blockages or under an M5 strap's via stack.
 
+In the release 1.4 run (run record Release 1.4 sign-off run) the groups
+reach the covered cells as below, against the specification's 20 um,
+measured between cell centres (``make spare-reach``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Covered cells
+     - Farthest cell from a spare of its worst kind
+   * - tile
+     - 32
+     - all 24,388
+     - 15.88 um (``flop``)
+   * - top
+     - 79
+     - the 6,015 registers and clock gates of the logic regions
+     - 15.82 um (``ao22``)
+
+The top's other gates in those regions are not covered: about 2,800 of
+them lie farther than 20 um from a spare of some kind, up to 73 um
+(Lashings-NFA design review, case S9).
+
 Using a spare in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
