@@ -95,3 +95,17 @@ Not run here
 ------------
 
 The trials ran no sign-off on the top with spares; the one-command run does.
+
+Pictures
+--------
+
+``runs/nfa_tile_spares.png`` and ``runs/nfa_cluster_spares.png`` show the
+release 1.4 run's layouts with the spares in red, drawn by
+``scripts/spare_picture.py`` (``make spare-pictures``); the top's macros are
+blue.
+
+.. image:: nfa_tile_spares.png
+   :width: 500
+
+.. image:: nfa_cluster_spares.png
+   :width: 600
