@@ -169,3 +169,11 @@ SPARES_OWN_TARGETS = $(ECO1_OWN_TARGETS)
 .PHONY: $(addprefix spares-,$(SPARES_OWN_TARGETS))
 $(addprefix spares-,$(SPARES_OWN_TARGETS)): spares-%: $(BUILD)/eco1/src/.applied $(ECO1_POWER_CASES_SCRIPT)
 	$(MAKE) --no-print-directory $(SPARES_OWN_ARGS) $*
+
+# pictures of both levels with the spares marked, as committed in runs/
+.PHONY: spare-pictures
+spare-pictures: $(SPARES_TILE_RESULTS)/6_final.gds $(SPARES_CLUSTER_RESULTS)/6_final.gds scripts/spare_picture.py
+	$(PYTHON) scripts/spare_picture.py --def $(SPARES_TILE_RESULTS)/6_final.def --lef $(CELL_LEFS) --width 1000 --mark 2 \
+		--out runs/nfa_tile_spares.png
+	$(PYTHON) scripts/spare_picture.py --def $(SPARES_CLUSTER_RESULTS)/6_final.def --lef $(CELL_LEFS) \
+		$(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef $(MEMORY_LEFS) --width 1200 --mark 2 --out runs/nfa_cluster_spares.png
