@@ -128,7 +128,9 @@ flat clock report meets both limits on the flow's extraction (568.9 ps and
 two tiles at SS with the spares' 4.8 uW of leakage in, and IR at 1.25 times
 full load is 2.04% on VDD and 2.02% on VSS. Scan shift through every chain,
 the four-state reset run and BIST pass on the final netlists, and the
-layout checks pass with the 111 spare flops tied. Three of the own checks
+layout checks pass with the 111 spare flops tied. The hand-off views of both
+levels read back within 0.71 ps (tile) and 1.07 ps (cluster) of the routed
+design. Three of the own checks
 and the ECO's hand-off failed in the run on faults of the project's scripts,
 which were fixed and run again after it; the run record Release 1.4
 sign-off run gives each figure beside release 1.3's, the failures and the

@@ -139,7 +139,8 @@ byte as before), with the layouts of the run taken as made:
    ok    hand-off-spares (529 s)
    ok    spares-power-report (598 s)
    ok    spares-ir-report (11 s)
-   @@readbacks@@
+   ok    eco1-hand-off-readback (1443 s)
+   ok    spares-hand-off-readback (2313 s)
 
 Figures of release 1.4
 ----------------------
@@ -192,6 +193,10 @@ Figures of release 1.4
    * - bench, coverage, mutants at both levels
      - pass
      - pass; mutants tile 100% and 90%, cluster 100% and 95%
+   * - hand-off readback, largest difference of the views against the
+       routed design
+     - tile 0.69 ps, cluster 1.08 ps (run after the run)
+     - tile 0.71 ps, cluster 1.07 ps (run after the run)
    * - tile LEF against release 1.3, top LEF against release 1.2
      -
      - both byte for byte the same (the views steps' ``cmp``)
