@@ -112,7 +112,20 @@ def cell_box(cell, sizes):
     return cell["x"], cell["y"], cell["x"] + width, cell["y"] + height
 
 
-def functional(cell, sizes, patterns, exclude):
+def read_cover(path):
+    """Names of the cells to cover, one a line, '#' starts a comment."""
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                names.add(line)
+    if not names:
+        raise SystemExit(f"no cell named in {path}")
+    return names
+
+
+def functional(cell, sizes, patterns, exclude, names=frozenset()):
     master = cell["master"]
     if PHYSICAL_MASTER.match(master) or master not in sizes:
         return False
@@ -121,4 +134,4 @@ def functional(cell, sizes, patterns, exclude):
     name = cell["name"]
     if any(re.match(pattern, name) for pattern in exclude):
         return False
-    return any(re.match(pattern, name) for pattern in patterns)
+    return name in names or any(re.match(pattern, name) for pattern in patterns)

@@ -110,7 +110,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--group", required=True)
-    parser.add_argument("--cover", nargs="+", required=True, help="name patterns of the cells to cover")
+    parser.add_argument("--cover", nargs="*", default=[], help="name patterns of the cells to cover")
+    parser.add_argument("--cover-file", help="names of the cells to cover, as scripts/spare_cover.py writes them")
     parser.add_argument("--exclude", nargs="*", default=[], help="name patterns left out of the cover")
     parser.add_argument("--pitch", type=float, required=True)
     parser.add_argument("--reach", type=float, required=True)
@@ -121,6 +122,9 @@ def main():
     parser.add_argument("--window", type=float, default=6.0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if not args.cover and not args.cover_file:
+        parser.error("give --cover or --cover-file")
+    cover_names = spare_cells.read_cover(args.cover_file) if args.cover_file else frozenset()
 
     group = spare_cells.load_group(args.group)
     sizes, pins = spare_cells.read_lef_sizes(args.lef)
@@ -136,7 +140,11 @@ def main():
     rows, fill = build_rows(layout, sizes, args.halo, pin_halo, bands)
 
     exclude = [prefix] + args.exclude
-    covered = [cell for cell in layout["cells"] if spare_cells.functional(cell, sizes, args.cover, exclude)]
+    covered = [cell for cell in layout["cells"] if spare_cells.functional(cell, sizes, args.cover, exclude, cover_names)]
+    absent = cover_names - {cell["name"] for cell in covered}
+    if absent:
+        raise SystemExit(f"spare_plan: {len(absent)} cells of the cover file are not functional cells of the layout, "
+                         f"such as {sorted(absent)[0]}")
     if not covered:
         raise SystemExit("spare_plan: no cell matches the cover patterns")
     points = []

@@ -14,11 +14,16 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--group", required=True)
-    parser.add_argument("--cover", nargs="+", required=True)
+    parser.add_argument("--cover", nargs="*", default=[], help="name patterns of the cells to cover")
+    parser.add_argument("--cover-file", help="names of the cells to cover, as scripts/spare_cover.py writes them")
     parser.add_argument("--exclude", nargs="*", default=[])
+    parser.add_argument("--apart", help="names of cells whose distance is given apart and not judged, with the reason")
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if not args.cover and not args.cover_file:
+        parser.error("give --cover or --cover-file")
+    cover_names = spare_cells.read_cover(args.cover_file) if args.cover_file else frozenset()
 
     group = spare_cells.load_group(args.group)
     sizes, _ = spare_cells.read_lef_sizes(args.lef)
@@ -58,7 +63,11 @@ def main():
 
     row_area = sum(row["sites"] * row["step"] * 0.27 for row in layout["rows"])
     covered = [cell for cell in layout["cells"]
-               if spare_cells.functional(cell, sizes, args.cover, [prefix] + args.exclude)]
+               if spare_cells.functional(cell, sizes, args.cover, [prefix] + args.exclude, cover_names)]
+    absent = cover_names - {cell["name"] for cell in covered}
+    if absent:
+        raise SystemExit(f"spare_reach: {len(absent)} cells of the cover file are not functional cells of the layout, "
+                         f"such as {sorted(absent)[0]}")
     if not covered:
         sys.exit("spare_reach: no cell matches the cover patterns")
     missing = [kind for kind, spots in spares.items() if not spots]
@@ -86,6 +95,17 @@ def main():
                 farthest, where = nearest, cell["name"]
         worst = max(worst, farthest)
         lines.append(f"{kind:<13} {len(spots):>6}  {farthest:>11.2f}  {where}")
+    if args.apart:
+        apart = spare_cells.read_cover(args.apart)
+        lines.append(f"given apart, not judged ({args.apart}):")
+        by_name = {cell["name"]: cell for cell in layout["cells"]}
+        for name in sorted(apart):
+            if name not in by_name:
+                sys.exit(f"spare_reach: {name} of {args.apart} is not in the layout")
+            x0, y0, x1, y1 = spare_cells.cell_box(by_name[name], sizes)
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            far = max(min(abs(x - sx) + abs(y - sy) for sx, sy in spots) for spots in spares.values() if spots)
+            lines.append(f"  {name} at ({x:.1f}, {y:.1f}): farthest kind {far:.2f} um")
     verdict = "pass" if not missing and worst <= args.reach else "fail"
     lines.append(f"spare_reach: {verdict}, farthest {worst:.2f} um against {args.reach:.1f} um"
                  + (f", no spare of kind {', '.join(missing)}" if missing else ""))
