@@ -59,8 +59,11 @@ $(SPARES_TILE_VIEW_FILES) &: $(SPARES_TILE_RESULTS)/6_final.gds flow/hand_off/wr
 
 flow-tile-spares-views: $(SPARES_TILE_VIEW_FILES)
 
-# top: the logic regions are covered; repeaters in the spine and channels are not
-SPARES_CLUSTER_COVER = '^u_(dispatch|swap_ctrl|ctx_store|result_arb|ring_node|cfg_ctrl)\.'
+# top: the logic regions are covered, each module's registers and clock
+# gates by name and its gates by their nets (scripts/spare_cover.py); the
+# layout flow's repeaters are not, and the cells in the 5 um gaps between
+# memories side by side, where no group fits, are given apart
+SPARES_CLUSTER_MODULES = 'u_(dispatch|swap_ctrl|ctx_store|result_arb|ring_node|cfg_ctrl)'
 SPARES_CLUSTER_RESULTS = $(FLOW_WORK)/results/asap7/nfa_cluster/spares
 SPARES_CLUSTER_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_cluster/spares
 SPARES_CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_ROUTE_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) FLOW_VARIANT=spares \
@@ -70,11 +73,22 @@ SPARES_CLUSTER_SIGNOFF = $(BUILD)/signoff/nfa_cluster_spares
 
 # The memories take 5 um in front of their pin edge for the buffers that
 # their hold times need; elsewhere the floorplan's 1 um halo holds.
-$(SPARES_CLUSTER_REPORTS)/plan.tcl: $(ECO1_CLUSTER_RESULTS)/6_final.gds $(SPARES_TILE_VIEW_FILES) $(SPARES_PLAN_INPUTS)
+SPARES_CLUSTER_COVER = $(SPARES_CLUSTER_REPORTS)/cover.txt
+SPARES_CLUSTER_APART = $(SPARES_CLUSTER_REPORTS)/cover_apart.txt
+
+$(SPARES_CLUSTER_COVER) $(SPARES_CLUSTER_APART) &: $(ECO1_CLUSTER_RESULTS)/6_final.gds $(SPARES_TILE_VIEW_FILES) \
+		scripts/spare_cover.py scripts/spare_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/spare_cover.py --def $(ECO1_CLUSTER_RESULTS)/6_final.def \
+		--lef $(CELL_LEFS) $(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef $(MEMORY_LEFS) --modules $(SPARES_CLUSTER_MODULES) \
+		--narrow-gap 6 --left-out $(SPARES_CLUSTER_APART) --out $(SPARES_CLUSTER_COVER)
+
+$(SPARES_CLUSTER_REPORTS)/plan.tcl: $(ECO1_CLUSTER_RESULTS)/6_final.gds $(SPARES_TILE_VIEW_FILES) $(SPARES_PLAN_INPUTS) \
+		$(SPARES_CLUSTER_COVER)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/spare_plan.py --def $(ECO1_CLUSTER_RESULTS)/6_final.def \
 		--lef $(CELL_LEFS) $(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef $(MEMORY_LEFS) --group $(SPARES_GROUP) \
-		--cover $(SPARES_CLUSTER_COVER) --pitch 16 --reach $(SPARE_REACH_UM) --strap-layer M5 --halo 1 \
+		--cover-file $(SPARES_CLUSTER_COVER) --pitch 16 --reach $(SPARE_REACH_UM) --strap-layer M5 --halo 1 \
 		--pin-halo 'fakeram.*:5' --out $@
 
 $(SPARES_CLUSTER_RESULTS)/5_route.odb: $(SPARES_CLUSTER_REPORTS)/plan.tcl $(SPARES_STAGE)
@@ -118,22 +132,33 @@ flow-cluster-spares-views: $(SPARES_CLUSTER_VIEW_FILES)
 SPARE_REACH_DIR = $(BUILD)/spare-reach
 SPARE_REACH = $(PYTHON) scripts/spare_reach.py --group $(SPARES_GROUP) --reach $(SPARE_REACH_UM)
 
-spare-reach: $(SPARES_TILE_RESULTS)/6_final.gds $(SPARES_CLUSTER_RESULTS)/6_final.gds scripts/spare_reach.py
+spare-reach: $(SPARES_TILE_RESULTS)/6_final.gds $(SPARES_CLUSTER_RESULTS)/6_final.gds scripts/spare_reach.py \
+		$(SPARES_CLUSTER_COVER) $(SPARES_CLUSTER_APART)
 	mkdir -p $(SPARE_REACH_DIR)
 	$(SPARE_REACH) --def $(SPARES_TILE_RESULTS)/6_final.def --lef $(CELL_LEFS) --cover $(SPARES_TILE_COVER) \
 		--out $(SPARE_REACH_DIR)/nfa_tile.txt
 	$(SPARE_REACH) --def $(SPARES_CLUSTER_RESULTS)/6_final.def --lef $(CELL_LEFS) $(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef \
-		$(MEMORY_LEFS) --cover $(SPARES_CLUSTER_COVER) --out $(SPARE_REACH_DIR)/nfa_cluster.txt
+		$(MEMORY_LEFS) --cover-file $(SPARES_CLUSTER_COVER) --apart $(SPARES_CLUSTER_APART) \
+		--out $(SPARE_REACH_DIR)/nfa_cluster.txt
 
-# the report must fail on the tile's layout with one group taken out
+# the report must fail on each level's layout with one group taken out
 SPARE_PROBE_GROUP = spare_g005_
+SPARE_PROBE_TOP_GROUP = spare_g100_
 
-spare-reach-probe: $(SPARES_TILE_RESULTS)/6_final.gds scripts/spare_reach.py
+spare-reach-probe: $(SPARES_TILE_RESULTS)/6_final.gds $(SPARES_CLUSTER_RESULTS)/6_final.gds scripts/spare_reach.py \
+		$(SPARES_CLUSTER_COVER) $(SPARES_CLUSTER_APART)
 	mkdir -p $(SPARE_REACH_DIR)
 	grep -v -- '- $(SPARE_PROBE_GROUP)' $(SPARES_TILE_RESULTS)/6_final.def > $(SPARE_REACH_DIR)/probe.def
 	if $(SPARE_REACH) --def $(SPARE_REACH_DIR)/probe.def --lef $(CELL_LEFS) --cover $(SPARES_TILE_COVER) \
 		--out $(SPARE_REACH_DIR)/probe.txt; then echo "spare-reach-probe: the report passed a layout without $(SPARE_PROBE_GROUP)*"; exit 1; fi
 	echo "spare-reach-probe: the report fails without $(SPARE_PROBE_GROUP)*, as it must"
+	grep -v -- '- $(SPARE_PROBE_TOP_GROUP)' $(SPARES_CLUSTER_RESULTS)/6_final.def > $(SPARE_REACH_DIR)/probe_top.def
+	if $(SPARE_REACH) --def $(SPARE_REACH_DIR)/probe_top.def --lef $(CELL_LEFS) $(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef \
+		$(MEMORY_LEFS) --cover-file $(SPARES_CLUSTER_COVER) --apart $(SPARES_CLUSTER_APART) \
+		--out $(SPARE_REACH_DIR)/probe_top.txt; then \
+		echo "spare-reach-probe: the report passed the top without $(SPARE_PROBE_TOP_GROUP)*"; exit 1; fi
+	echo "spare-reach-probe: the report fails on the top without $(SPARE_PROBE_TOP_GROUP)*, as it must"
+	rm -f $(SPARE_REACH_DIR)/probe.def $(SPARE_REACH_DIR)/probe_top.def
 
 # hand-off of both levels with spares
 SPARES_HAND_OFF = $(BUILD)/hand-off-spares
