@@ -1207,9 +1207,21 @@ cell to the nearest spare of each kind.
 In the tile every cell is covered. At the top the logic regions are
 covered: the dispatcher (``u_dispatch``, its beat FIFOs in the spine
 included), the swap controller, the context store's control, the result
-arbiter, the ring node and the configuration controller. The top's
-repeaters, clock buffers, byte issue units and class memory wrappers are
-not covered, since a change of function does not reach them.
+arbiter, the ring node and the configuration controller. In the flat
+netlist only a region's registers and clock gates keep their module's name.
+Each numbered gate takes the module of the named cells nearest to it
+through the netlist, over every net that is not a clock and has at most 64
+pins, and is covered when at least half of those cells belong to the
+covered modules. The top's repeaters and clock tree cells, the byte issue
+units and the class memory wrappers are not covered, since a change of
+function does not reach them.
+
+A covered cell in a gap narrower than 6 um between two memories side by
+side has no group within reach, because the memory's halo and pin reserve
+and an M5 strap leave no free span there. Such cells are reported apart
+with their distance. A change to one of them takes its spares from the
+groups above or below the memory column, through the group's ``BUFx4f``,
+or needs new base layers.
 
 Placement
 ~~~~~~~~~

@@ -91,6 +91,72 @@ so the tie pins' M1 to M2 access crosses them. Holding the neighbours would
 need the scratch-session method of routing the tie nets against the others
 made special, which was not tried.
 
+Top cover by module
+-------------------
+
+The release 1.4 run covered at the top only the cells named after the
+logic regions' modules, which in the flat netlist are the registers and
+clock gates. ``scripts/spare_cover.py`` now takes the regions' gates from
+the netlist as well (Lashings-NFA specification, section Spare cells,
+Reach). It was run at commit 22a3406 on release 1.3's top from the build of
+the release 1.4 run (38994eb), followed by the planner, the stage, the reach
+report and the sign-off command's ``placement``, ``frozen``, ``slack``,
+``routing`` and ``goals`` checks alone (``--only``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Release 1.4 run
+     - Cover by module
+   * - covered cells
+     - 6,015
+     - 14,459 (6,015 named, 8,444 by their nets)
+   * - left out
+     - every numbered gate
+     - 8,369 repeaters and clock tree cells, 2 gates in a narrow gap
+   * - groups, spare and tie cells
+     - 79, 1,185
+     - 182, 2,730 (249.4 um2, 4.09% of the cell area)
+   * - farthest covered cell
+     - 15.82 um (73.0 um over the gates)
+     - 15.93 um (``buf``)
+   * - rows used, without and with spares
+     - 9.22%, 9.38%
+     - 9.22%, 9.59%
+   * - nets rerouted (bound)
+     - 327 (632)
+     - 614 (1,456)
+   * - setup SS, hold FF
+     - +90.1 ps, +15.5 ps
+     - +89.5 ps, +15.5 ps
+
+The first plan with the new cover stopped with no room for a group near
+(138.5, 158.1). That gate (``_43139_``) and one more (``_37912_``) lie in
+the 4.98 um gap between the class memories 0 and 5, where the halo, the
+5 um pin reserve and an M5 strap leave no free span. The cover file now
+leaves such cells out and lists them apart, and the reach report gives
+their distance without judging it (33.3 and 43.3 um). The first cover also
+took 334 clock tree cells, reached over the tree's upper nets, which carry
+no register's clock pin, and one scan output buffer. They are now left out
+with the repeaters. The reach report
+fails on the top without group ``spare_g100_`` (22.17 um), and the tile's
+probe still fails without ``spare_g005_`` (22.33 um). The detailed route of
+the tie nets ended with no violation, and the checks read:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  frozen       14 of 14 items passed, 136 s
+           note: clock_tree: frozen.except allows 182 changes
+   PASS  slack        36 of 36 items passed, 143 s
+   PASS  routing      6 of 6 items passed, 449 s
+   ERROR goals        8 of 10 items passed, 0 s
+
+The two goals that failed are the bench's throughput and latency, which
+``--only`` leaves unmeasured. The whole sign-off of this layout is in the
+one-command run that follows.
+
 Not run here
 ------------
 
