@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: all test lock bench model vectors model-test signoff-function signoff ci clean
+.PHONY: all test lock bench model vectors model-test spare-test signoff-function signoff ci clean
 
 all: test
 
@@ -19,6 +19,9 @@ vectors:
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+spare-test:
+	$(PYTHON) scripts/test_spare_scripts.py
 
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi

@@ -32,9 +32,10 @@ step() {
   fi
 }
 
-# specification's limits and the reference model
+# specification's limits, the reference model and the spare-cell scripts
 step lock signoff lock
 step model-unit make model-test
+step spare-unit make spare-test
 step vectors python3 model/gen_cases.py --check
 
 # function at both levels
