@@ -71,7 +71,7 @@ def main():
         if cell["master"] not in sizes:
             raise SystemExit(f"spare_cover: no LEF for {cell['master']} ({cell['name']})")
         cells[cell["name"]] = cell
-    modules = re.compile(args.modules + r"$")
+    modules = re.compile(f"(?:{args.modules})$")
     repeater = re.compile(args.repeater)
 
     label = {}
@@ -90,14 +90,14 @@ def main():
     neighbours = collections.defaultdict(set)
     skipped = 0
     for net, pairs in read_nets(args.def_path):
+        unknown = [inst for inst, _ in pairs if inst != "PIN" and inst not in cells]
+        if unknown:
+            raise SystemExit(f"spare_cover: net {net} names {unknown[0]}, which is no placed cell")
         members = [inst for inst, pin in pairs if inst in cells]
         if len(pairs) > args.max_pins or any(
                 pin == "CLK" and SEQUENTIAL.match(cells[inst]["master"]) for inst, pin in pairs if inst in cells):
             skipped += 1
             continue
-        unknown = [inst for inst, _ in pairs if inst != "PIN" and inst not in cells]
-        if unknown:
-            raise SystemExit(f"spare_cover: net {net} names {unknown[0]}, which is no placed cell")
         for inst, pin in pairs:
             if inst == "PIN":
                 label["PIN " + pin] = "port"

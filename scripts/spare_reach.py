@@ -104,8 +104,9 @@ def main():
                 sys.exit(f"spare_reach: {name} of {args.apart} is not in the layout")
             x0, y0, x1, y1 = spare_cells.cell_box(by_name[name], sizes)
             x, y = (x0 + x1) / 2, (y0 + y1) / 2
-            far = max(min(abs(x - sx) + abs(y - sy) for sx, sy in spots) for spots in spares.values() if spots)
-            lines.append(f"  {name} at ({x:.1f}, {y:.1f}): farthest kind {far:.2f} um")
+            reached = [min(abs(x - sx) + abs(y - sy) for sx, sy in spots) for spots in spares.values() if spots]
+            far = f"farthest kind {max(reached):.2f} um" if reached else "no spare in the layout"
+            lines.append(f"  {name} at ({x:.1f}, {y:.1f}): {far}")
     verdict = "pass" if not missing and worst <= args.reach else "fail"
     lines.append(f"spare_reach: {verdict}, farthest {worst:.2f} um against {args.reach:.1f} um"
                  + (f", no spare of kind {', '.join(missing)}" if missing else ""))

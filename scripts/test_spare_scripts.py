@@ -276,6 +276,15 @@ class SpareScriptsTest(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertIn("spare_cover: net n6 names _124_, which is no placed cell", output)
 
+    def test_cover_matches_whole_module_names(self):
+        renamed = self.write("renamed.def", self.base.read_text().replace("u_b\\.", "u_ab\\."))
+        out = self.folder / "cover.txt"
+        code, output = self.run_script("spare_cover.py", "--def", renamed, "--lef", self.lef,
+                                       "--modules", "u_a|u_c", "--out", out)
+        self.assertEqual(code, 0, output)
+        self.assertFalse([name for name in names(out) if name.startswith("u_ab.")], names(out))
+        self.assertNotIn("_124_", names(out))
+
     # spare_plan.py
 
     def check_plan(self, *options):
@@ -383,6 +392,16 @@ class SpareScriptsTest(unittest.TestCase):
         self.assertEqual(code, 0, output)
         self.assertIn(f"given apart, not judged ({left_out}):\n  _125_ at (13.8, 1.5): farthest kind 11.23 um", output)
         self.assertIn("spare_reach: pass", output)
+
+    def test_reach_gives_gap_cells_apart_without_spares(self):
+        left_out = self.folder / "apart.txt"
+        code, output, cover = self.cover(self.base, "--narrow-gap", 2, "--left-out", left_out)
+        self.assertEqual(code, 0, output)
+
+        code, output = self.reach(self.base, "--cover-file", cover, "--apart", left_out)
+        self.assertEqual(code, 1, output)
+        self.assertIn("  _125_ at (13.8, 1.5): no spare in the layout", output)
+        self.assertIn("no spare of kind inv", output)
 
 
 if __name__ == "__main__":
