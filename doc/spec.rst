@@ -1206,28 +1206,36 @@ cell to the nearest spare of each kind.
 
 In the tile every cell is covered. At the top the logic regions are
 covered: the dispatcher (``u_dispatch``, its beat FIFOs in the spine
-included), the swap controller, the context store's control, the result
-arbiter, the ring node and the configuration controller. In the flat
-netlist only a region's registers and clock gates keep their module's name.
-Each numbered gate takes the module of the named cells nearest to it
-through the netlist, over every net that is not a clock and has at most 64
-pins, and is covered when at least half of those cells belong to the
+included), the swap controller, the context store with its memories' address
+and data logic, the result arbiter, the ring node and the configuration
+controller. In the flat netlist only a region's registers and clock gates
+keep their module's name. A numbered gate belongs to what it feeds: the
+registers, clock gates and memories nearest to it downstream, over every
+net that is not a clock. A memory belongs to the module of its instance and
+a tile to none, so a gate that feeds only tiles and ports belongs to what
+feeds it. A gate is covered when at least half of its owners lie in the
 covered modules. The top's repeaters and clock tree cells, the byte issue
 units and the class memory wrappers are not covered, since a change of
 function does not reach them.
 
 A covered cell in a gap narrower than 6 um between two memories side by
-side has no group within reach, because the memory's halo and pin reserve
-and an M5 strap leave no free span there. Such cells are reported apart
-with their distance. A change to one of them takes its spares from the
-groups above or below the memory column, through the group's ``BUFx4f``,
-or needs new base layers.
+side has no group within reach. The gap between class memories 0 and 5 is
+4.98 um wide, and the memories' 1 um halos, the taps and an M5 strap pair
+leave spans of about 1 um there, narrower than the spare flop. Such cells
+are reported apart and must lie within 50 um of a spare of each kind. A
+change to one of them runs a wire of up to 100 um through the group's
+``BUFx4f``, and its path's slack must be checked, or it needs new base
+layers.
 
 Placement
 ~~~~~~~~~
 
 Groups are aimed at the points of a grid of about 16 um over the die, one
-for each point that is the nearest to some covered cell. Each member is
+for each point that is the nearest to some covered cell. The reach alone
+would allow a grid of about 20 um. The finer grid puts at least two groups
+within reach of nine covered cells in ten at both levels, three at the
+median, so that a change of a few dozen cells finds enough spares of one
+kind. Each member is
 placed on the free sites nearest to its group's point, within 6 um, and a
 covered cell that is still farther than the reach from some kind gets a
 group of its own within 10 um of it. Sites count as free where the start

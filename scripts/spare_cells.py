@@ -77,9 +77,10 @@ def read_def(path):
     if "\nBLOCKAGES" in text:
         start = text.index("\nBLOCKAGES")
         end = text.index("END BLOCKAGES", start)
-        for match in re.finditer(r"-\s+PLACEMENT[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                                 text[start:end]):
-            blockages.append(tuple(int(value) / units for value in match.groups()))
+        for statement in re.finditer(r"-\s+PLACEMENT[^;]*;", text[start:end]):
+            for match in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                     statement.group(0)):
+                blockages.append(tuple(int(value) / units for value in match.groups()))
 
     straps = []
     if "\nSPECIALNETS" in text:

@@ -2,20 +2,20 @@
 """List the cells of a flat layout that belong to given modules.
 
 In a flat netlist only the registers and clock gates keep their module's
-name; the gates that synthesis made between them are numbered. Each
-unnamed logic cell takes the module of the named cells nearest to it
-through the netlist: a breadth-first walk from every register, clock gate,
-hardened block, memory and port, through the logic cells, over every net
-that is not a clock and has at most --max-pins connections. A cell joins
-the list when at least half of the named cells at its least distance belong
-to the listed modules. Cells that the layout flow added as repeaters or as
-the clock tree (names given by --repeater) are left out unless
---with-repeaters is given.
+name; the gates that synthesis made between them are numbered. A numbered
+gate belongs to the module of what it feeds: the registers, clock gates,
+memories and blocks nearest to it downstream through the logic, over every
+net that is not a clock. A memory or block belongs to the module of its
+instance, and a tile to none, so a gate that feeds only tiles and ports
+belongs to the module of what feeds it, found the same way upstream. A gate
+is listed when at least half of its owners belong to the listed modules.
+Cells that the layout flow added as repeaters or as the clock tree (names
+given by --repeater) are left out unless --with-repeaters is given.
 
 A listed cell that lies in a gap narrower than --narrow-gap between two
-hardened blocks or memories facing each other, where the halo and the pin
-reserve leave no site for a spare group, is written to --left-out instead,
-with the gap, so that the reach report can give its distance apart.
+blocks or memories side by side, where the halos and the straps leave no
+span for a spare group, is written to --left-out instead, with the gap, so
+that the reach report can give its distance apart.
 """
 
 import argparse
@@ -56,13 +56,12 @@ def main():
     parser.add_argument("--repeater", default=r"^((rebuffer|load_slew|hold|remap|wire|max_length|split|input|output)\d+"
                                               r"|clkbuf_\w+|clock_\w+|scan_out_buffer_\d+)$")
     parser.add_argument("--with-repeaters", action="store_true")
-    parser.add_argument("--max-pins", type=int, default=64)
     parser.add_argument("--narrow-gap", type=float, default=0.0, help="um; 0 leaves no cell out")
     parser.add_argument("--left-out", help="file for the cells left out in narrow gaps")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    sizes, _ = spare_cells.read_lef_sizes(args.lef)
+    sizes, pins = spare_cells.read_lef_sizes(args.lef)
     layout = spare_cells.read_def(args.def_path)
     cells = {}
     for cell in layout["cells"]:
@@ -73,71 +72,100 @@ def main():
         cells[cell["name"]] = cell
     modules = re.compile(f"(?:{args.modules})$")
     repeater = re.compile(args.repeater)
+    direction = {master: dict(pin_list) for master, pin_list in pins.items()}
 
+    # a block or memory belongs to the module of its instance, a tile to none
     label = {}
+    blocks = set()
     for name, cell in cells.items():
         master = cell["master"]
         match = MODULE.match(name)
         if not STD_CELL.search(master):
-            label[name] = "block"
+            blocks.add(name)
+            label[name] = match.group(1) if match else "block"
         elif match:
             label[name] = match.group(1)
         elif SEQUENTIAL.match(master):
             label[name] = "top"
 
-    # nets among the cells, without clock nets and wide fan-outs; a port is
-    # a named node of its own
-    neighbours = collections.defaultdict(set)
+    # driver and loads of every net but the clocks; a port is a named node
+    loads_of = collections.defaultdict(set)
+    drivers_of = collections.defaultdict(set)
     skipped = 0
     for net, pairs in read_nets(args.def_path):
         unknown = [inst for inst, _ in pairs if inst != "PIN" and inst not in cells]
         if unknown:
             raise SystemExit(f"spare_cover: net {net} names {unknown[0]}, which is no placed cell")
-        members = [inst for inst, pin in pairs if inst in cells]
-        if len(pairs) > args.max_pins or any(
-                pin == "CLK" and SEQUENTIAL.match(cells[inst]["master"]) for inst, pin in pairs if inst in cells):
+        if any(inst != "PIN" and (pin == "CLK" and SEQUENTIAL.match(cells[inst]["master"])
+                                  or inst in blocks and "clk" in pin.lower()) for inst, pin in pairs):
             skipped += 1
             continue
+        driver = None
+        loads = []
         for inst, pin in pairs:
+            node = "PIN " + pin if inst == "PIN" else inst
             if inst == "PIN":
-                label["PIN " + pin] = "port"
-                members.append("PIN " + pin)
-        for inst in members:
-            neighbours[inst].update(members)
-            neighbours[inst].discard(inst)
+                label[node] = "port"
+            elif direction.get(cells[inst]["master"], {}).get(pin) is None:
+                raise SystemExit(f"spare_cover: no direction for pin {pin} of {cells[inst]['master']} ({inst})")
+            if inst != "PIN" and direction[cells[inst]["master"]][pin] == "OUTPUT":
+                driver = node
+            else:
+                loads.append(node)
+        if driver is None:
+            ports = [node for node in loads if node.startswith("PIN ")]
+            if not ports:
+                skipped += 1
+                continue
+            driver = ports[0]
+            loads.remove(driver)
+        for node in loads:
+            loads_of[driver].add(node)
+            drivers_of[node].add(driver)
 
-    # walk out from every named cell and port at once, one step a round
-    votes = {name: collections.Counter([module]) for name, module in label.items()}
-    frontier = dict(votes)
-    distance = {name: 0 for name in frontier}
-    step = 0
-    while frontier:
-        step += 1
-        following = {}
-        for name, counts in frontier.items():
-            for other in neighbours[name]:
-                if other in label or distance.get(other, step) < step:
-                    continue
-                following.setdefault(other, collections.Counter()).update(counts)
-        for name, counts in following.items():
-            total = sum(counts.values())
-            # keep the shares, not the raw counts, so that wide cones do not swamp narrow ones
-            votes[name] = collections.Counter({key: value / total for key, value in counts.items()})
-            distance[name] = step
-        frontier = {name: votes[name] for name in following}
+    # walk from the named cells against the signal (fan-out owner) or with
+    # it (fan-in owner), one step a round; each cell keeps the shares of the
+    # named cells at its least distance
+    def walk(edges):
+        votes = {}
+        frontier = {name: collections.Counter([module]) for name, module in label.items()}
+        reached = set(frontier)
+        while frontier:
+            following = {}
+            for name, counts in frontier.items():
+                for other in edges.get(name, ()):
+                    if other in reached:
+                        continue
+                    following.setdefault(other, collections.Counter()).update(counts)
+            for name, counts in following.items():
+                total = sum(counts.values())
+                votes[name] = collections.Counter({key: value / total for key, value in counts.items()})
+            reached.update(following)
+            frontier = {name: votes[name] for name in following}
+        return votes
 
+    fan_out = walk(drivers_of)
+    fan_in = walk(loads_of)
+
+    # a gate belongs to what it feeds; one that feeds only tiles and ports
+    # belongs to what feeds it
     listed = []
     unreached = 0
     left_repeaters = 0
+    by_fan_in = 0
     for name, cell in cells.items():
         if name in label:
-            if modules.match(label[name]):
+            if modules.match(label[name]) and name not in blocks:
                 listed.append(name)
             continue
-        if name not in votes:
+        counts = fan_out.get(name)
+        if not counts or set(counts) <= {"block", "port"}:
+            if name in fan_in:
+                counts = fan_in[name]
+                by_fan_in += 1
+        if not counts:
             unreached += 1
             continue
-        counts = votes[name]
         share = sum(value for key, value in counts.items() if modules.match(key)) / sum(counts.values())
         if share < 0.5:
             continue
@@ -150,13 +178,10 @@ def main():
         raise SystemExit("spare_cover: no cell belongs to the listed modules")
 
     # narrow gaps between blocks side by side
-    blocks = []
-    for name, cell in cells.items():
-        if label.get(name) == "block":
-            blocks.append((name,) + spare_cells.cell_box(cell, sizes))
+    boxes = [(name,) + spare_cells.cell_box(cells[name], sizes) for name in sorted(blocks)]
     gaps = []
-    for west in blocks:
-        for east in blocks:
+    for west in boxes:
+        for east in boxes:
             width = east[1] - west[3]
             overlap = (max(west[2], east[2]), min(west[4], east[4]))
             if 0 < width < args.narrow_gap and overlap[1] > overlap[0]:
@@ -186,8 +211,9 @@ def main():
             out.write(name + "\n")
     named = sum(1 for name in listed if name in label)
     print(f"spare_cover: {len(listed)} cells listed ({named} named, {len(listed) - named} by their nets), "
-          f"{left_repeaters} repeaters left out, {unreached} cells reached from no named cell, "
-          f"{skipped} nets not walked, {len(left_out)} cells in narrow gaps left out")
+          f"{by_fan_in} cells owned by their fan-in, {left_repeaters} repeaters left out, "
+          f"{unreached} cells reached from no named cell, {skipped} nets not walked, "
+          f"{len(left_out)} cells in narrow gaps left out")
 
 
 if __name__ == "__main__":

@@ -17,7 +17,8 @@ def main():
     parser.add_argument("--cover", nargs="*", default=[], help="name patterns of the cells to cover")
     parser.add_argument("--cover-file", help="names of the cells to cover, as scripts/spare_cover.py writes them")
     parser.add_argument("--exclude", nargs="*", default=[])
-    parser.add_argument("--apart", help="names of cells whose distance is given apart and not judged, with the reason")
+    parser.add_argument("--apart", help="names of cells whose distance is given apart, with the reason")
+    parser.add_argument("--apart-reach", type=float, help="um; a cell given apart must lie within it")
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -97,7 +98,9 @@ def main():
         lines.append(f"{kind:<13} {len(spots):>6}  {farthest:>11.2f}  {where}")
     if args.apart:
         apart = spare_cells.read_cover(args.apart)
-        lines.append(f"given apart, not judged ({args.apart}):")
+        apart_worst = 0.0
+        bound = f"against {args.apart_reach:.1f} um" if args.apart_reach else "not judged"
+        lines.append(f"given apart, {bound} ({args.apart}):")
         by_name = {cell["name"]: cell for cell in layout["cells"]}
         for name in sorted(apart):
             if name not in by_name:
@@ -107,9 +110,14 @@ def main():
             reached = [min(abs(x - sx) + abs(y - sy) for sx, sy in spots) for spots in spares.values() if spots]
             far = f"farthest kind {max(reached):.2f} um" if reached else "no spare in the layout"
             lines.append(f"  {name} at ({x:.1f}, {y:.1f}): {far}")
-    verdict = "pass" if not missing and worst <= args.reach else "fail"
+            if reached:
+                apart_worst = max(apart_worst, max(reached))
+    apart_over = bool(args.apart and args.apart_reach and apart_worst > args.apart_reach)
+    verdict = "pass" if not missing and worst <= args.reach and not apart_over else "fail"
     lines.append(f"spare_reach: {verdict}, farthest {worst:.2f} um against {args.reach:.1f} um"
-                 + (f", no spare of kind {', '.join(missing)}" if missing else ""))
+                 + (f", no spare of kind {', '.join(missing)}" if missing else "")
+                 + (f", a cell given apart at {apart_worst:.2f} um against {args.apart_reach:.1f} um"
+                    if apart_over else ""))
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))

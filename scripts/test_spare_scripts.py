@@ -240,8 +240,29 @@ class SpareScriptsTest(unittest.TestCase):
         code, output, out = self.cover(self.base)
         self.assertEqual(code, 0, output)
         self.assertEqual(names(out), ["_123_", "_125_", "u_a.clk_gate", "u_a.count_reg_0_", "u_a.count_reg_1_"])
-        self.assertIn("spare_cover: 5 cells listed (3 named, 2 by their nets), 2 repeaters left out, "
-                      "0 cells reached from no named cell, 2 nets not walked, 0 cells in narrow gaps left out", output)
+        self.assertIn("spare_cover: 5 cells listed (3 named, 2 by their nets), 1 cells owned by their fan-in, "
+                      "2 repeaters left out, 0 cells reached from no named cell, 2 nets not walked, "
+                      "0 cells in narrow gaps left out", output)
+
+    def test_cover_owns_a_gate_by_what_it_feeds(self):
+        text = self.base.read_text()
+        feeds_register = "- n5 ( _125_ Y ) ( u_a\\.count_reg_0_ D ) + USE SIGNAL ;"
+        self.assertIn(feeds_register, text)
+
+        # a memory of no module: the gate belongs to what feeds it
+        to_memory = text.replace(feeds_register, "- n5 ( _125_ Y ) ( ram1 addr_in[0] ) + USE SIGNAL ;")
+        code, output, out = self.cover(self.write("memory.def", to_memory))
+        self.assertEqual(code, 0, output)
+        self.assertIn("_125_", names(out))
+
+        # a memory of another module takes the gate
+        for module, listed in (("u_b", False), ("u_a", True)):
+            owned = to_memory.replace("- ram1 fakeram_16x16", f"- {module}\\.ram1 fakeram_16x16")
+            owned = owned.replace("( ram1 addr_in[0] )", f"( {module}\\.ram1 addr_in[0] )")
+            code, output, out = self.cover(self.write("owned.def", owned))
+            self.assertEqual(code, 0, output)
+            self.assertEqual("_125_" in names(out), listed, module)
+            self.assertNotIn(f"{module}.ram1", names(out))
 
     def test_cover_keeps_repeaters_on_request(self):
         code, output, out = self.cover(self.base, "--with-repeaters")
@@ -392,6 +413,17 @@ class SpareScriptsTest(unittest.TestCase):
         self.assertEqual(code, 0, output)
         self.assertIn(f"given apart, not judged ({left_out}):\n  _125_ at (13.8, 1.5): farthest kind 11.23 um", output)
         self.assertIn("spare_reach: pass", output)
+
+        code, output = self.reach(self.without("spare_g001_"), "--cover-file", cover, "--apart", left_out,
+                                  "--apart-reach", 10)
+        self.assertEqual(code, 1, output)
+        self.assertIn(f"given apart, against 10.0 um ({left_out}):", output)
+        self.assertIn("spare_reach: fail, farthest 3.05 um against 10.0 um, a cell given apart at 11.23 um "
+                      "against 10.0 um", output)
+
+        code, output = self.reach(self.without("spare_g001_"), "--cover-file", cover, "--apart", left_out,
+                                  "--apart-reach", 12)
+        self.assertEqual(code, 0, output)
 
     def test_reach_gives_gap_cells_apart_without_spares(self):
         left_out = self.folder / "apart.txt"

@@ -112,8 +112,8 @@ reason = "spare flops, each with its clock pin tied low, so that they take no cl
 # the spare stage's own targets: its groups and ties, and nothing else
 [[goal]]
 figure = "cells_added"
-min = 2730
-max = 2730
+min = 3165
+max = 3165
 
 [[goal]]
 figure = "cells_removed"
@@ -129,10 +129,10 @@ max = 0
 
 # The router moves neighbours' wires aside to reach the tie pins, 1.1 nets
 # for each of the 158 tie nets in the stage's first trial, so the bound is
-# four nets for each of the 364 tie nets.
+# four nets for each of the 422 tie nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 1456
+max = 1688
 
 # Release 1.3 meets setup with 91.3 ps at SS and hold with 15.5 ps at FF. The spares add only tie nets and the wires moved beside them, so
 # each may move by a few ps.
