@@ -9,6 +9,7 @@ SPARES_GROUP = flow/spares/group.json
 SPARES_PLAN_INPUTS = scripts/spare_plan.py scripts/spare_cells.py $(SPARES_GROUP)
 SPARES_STAGE = flow/spares/spare_layout.tcl
 SPARE_REACH_UM = 20
+SPARE_APART_UM = 50
 
 # tile: every cell is covered
 SPARES_TILE_COVER = '.*'
@@ -60,7 +61,7 @@ $(SPARES_TILE_VIEW_FILES) &: $(SPARES_TILE_RESULTS)/6_final.gds flow/hand_off/wr
 flow-tile-spares-views: $(SPARES_TILE_VIEW_FILES)
 
 # top: the logic regions are covered, each module's registers and clock
-# gates by name and its gates by their nets (scripts/spare_cover.py); the
+# gates by name and its gates by what they feed (scripts/spare_cover.py); the
 # layout flow's repeaters are not, and the cells in the 5 um gaps between
 # memories side by side, where no group fits, are given apart
 SPARES_CLUSTER_MODULES = 'u_(dispatch|swap_ctrl|ctx_store|result_arb|ring_node|cfg_ctrl)'
@@ -138,12 +139,12 @@ spare-reach: $(SPARES_TILE_RESULTS)/6_final.gds $(SPARES_CLUSTER_RESULTS)/6_fina
 	$(SPARE_REACH) --def $(SPARES_TILE_RESULTS)/6_final.def --lef $(CELL_LEFS) --cover $(SPARES_TILE_COVER) \
 		--out $(SPARE_REACH_DIR)/nfa_tile.txt
 	$(SPARE_REACH) --def $(SPARES_CLUSTER_RESULTS)/6_final.def --lef $(CELL_LEFS) $(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef \
-		$(MEMORY_LEFS) --cover-file $(SPARES_CLUSTER_COVER) --apart $(SPARES_CLUSTER_APART) \
+		$(MEMORY_LEFS) --cover-file $(SPARES_CLUSTER_COVER) --apart $(SPARES_CLUSTER_APART) --apart-reach $(SPARE_APART_UM) \
 		--out $(SPARE_REACH_DIR)/nfa_cluster.txt
 
 # the report must fail on each level's layout with one group taken out
 SPARE_PROBE_GROUP = spare_g005_
-SPARE_PROBE_TOP_GROUP = spare_g100_
+SPARE_PROBE_TOP_GROUP = spare_g010_
 
 spare-reach-probe: $(SPARES_TILE_RESULTS)/6_final.gds $(SPARES_CLUSTER_RESULTS)/6_final.gds scripts/spare_reach.py \
 		$(SPARES_CLUSTER_COVER) $(SPARES_CLUSTER_APART)
@@ -154,7 +155,7 @@ spare-reach-probe: $(SPARES_TILE_RESULTS)/6_final.gds $(SPARES_CLUSTER_RESULTS)/
 	echo "spare-reach-probe: the report fails without $(SPARE_PROBE_GROUP)*, as it must"
 	grep -v -- '- $(SPARE_PROBE_TOP_GROUP)' $(SPARES_CLUSTER_RESULTS)/6_final.def > $(SPARE_REACH_DIR)/probe_top.def
 	if $(SPARE_REACH) --def $(SPARE_REACH_DIR)/probe_top.def --lef $(CELL_LEFS) $(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef \
-		$(MEMORY_LEFS) --cover-file $(SPARES_CLUSTER_COVER) --apart $(SPARES_CLUSTER_APART) \
+		$(MEMORY_LEFS) --cover-file $(SPARES_CLUSTER_COVER) --apart $(SPARES_CLUSTER_APART) --apart-reach $(SPARE_APART_UM) \
 		--out $(SPARE_REACH_DIR)/probe_top.txt; then \
 		echo "spare-reach-probe: the report passed the top without $(SPARE_PROBE_TOP_GROUP)*"; exit 1; fi
 	echo "spare-reach-probe: the report fails on the top without $(SPARE_PROBE_TOP_GROUP)*, as it must"
