@@ -971,8 +971,10 @@ spare into service.
      - Commit ffc9c07 keeps a group's cells only when the whole group fits.
        The 1 um plan now has 29 whole groups (435 cells) and the 1.5 um plan
        25 (375 cells), with no name twice.
-     - open (no test of the planner); sign-off's ``structure`` check would
-       find a stray cell's untied inputs
+     - the planner's unit tests (``make spare-test``, in CI), which check
+       that every planned cell sits on a free site and that only fill
+       leaves; sign-off's ``structure`` check would find a stray cell's
+       untied inputs
    * - S9
      - Gates at the top. The top's cover matches cells by name, and in the
        flat netlist only the registers and clock gates keep their module's
@@ -984,10 +986,12 @@ spare into service.
        40 um, y 80 to 240 um) and above the context memories (x 240 to
        320 um). The reach report reads the same cover, so it gives 15.82 um.
      - moderate
-     - The cover of the top must take the gates of the covered modules, from
-       synthesis's hierarchy or by their nets, with the channels' cells left
-       out, and the reach report must read the same set. Not done.
-     - open
+     - The top's cover now takes each module's gates by what they feed
+       (``scripts/spare_cover.py``), and the planner and the reach report
+       read the same list. A second reading of that cover follows, cases
+       S13 to S19.
+     - ``make spare-reach`` and ``make spare-reach-probe``; cases S13 to
+       S19
    * - S10
      - A change the size of ECO 1. ECO 1 added 385 functional cells to the
        tile (158 ``INVx1`` and 165 AND-OR and OR-AND cells) between x 71.4
@@ -1033,3 +1037,126 @@ spare into service.
        tile in sign-off).
      - sign-off's ``placement`` and ``drc`` checks of the tile (passed); not
        run at the top
+
+Top cover by module
+~~~~~~~~~~~~~~~~~~~
+
+The fix of S9 was read apart from its writing, with
+``scripts/spare_cover.py``, the changed planner and reach report, and the
+make rules. The first version gave each gate the module of the named cells
+nearest to it through the netlist in either direction. It was worked
+through on release 1.3's top from the build of the release 1.4 run, with
+that version's cover (14,459 cells), plan (182 groups) and a trial layout
+of the stage (commit 22a3406). Cases S13 to S19 give what that reading
+found. Figures after a fix come from the trial of the fixed cover at commit
+32786df on the same top: 15,045 covered cells, 211 groups and 3,165 spare
+and tie cells, with the sign-off command's ``placement``, ``frozen``,
+``slack`` and ``routing`` checks passed (``--only``) and a reach of
+17.04 um. Cases S1, S2, S11 and S12 above give the top's figures of the
+79-group layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Case
+     - Risk
+     - Fix or note
+     - Covered by
+   * - S13
+     - The earlier example is taken. ``_35850_`` (``OR3x2`` at (291.1,
+       195.9), the data input of ``u_ctx_store.save_beat[181]``) is listed
+       and lies 5.6 um from a spare of its worst kind, against 73.0 um in
+       the 79-group layout. Traced back three levels from every register of
+       the six modules, 5,314 of 6,054 gates were listed. Of all 8,902
+       gates that feed the six modules, 107 lay beyond 20 um (up to
+       46.4 um), against 4,549 (up to 79.7 um) in the 79-group layout.
+     - none
+     - None needed beyond S14.
+     - ``make spare-reach``
+   * - S14
+     - Gates beside a macro were lost. 1,986 gates of the covered modules
+       were not listed, 105 of them beyond 20 um, mostly the context
+       store's save path near the context memories (``_35532_``,
+       ``AO332x1`` at (338.2, 227.2), 37.0 um). 1,664 of them lost the
+       vote to a memory or tile pin one net away, because every macro
+       counted as a named cell outside the covered modules, the context
+       memories too, although their wrappers are inside ``u_ctx_store``.
+     - moderate
+     - Fixed. A gate now belongs to what it feeds, found downstream over
+       every net but the clocks. A memory belongs to the module of its
+       instance and a tile to none, and a gate that feeds only tiles and
+       ports belongs to what feeds it. ``_35532_`` and the others are
+       listed, and the trial's reach is 17.04 um over 15,045 cells.
+     - unit test ``test_cover_owns_a_gate_by_what_it_feeds``, which
+       fails on the first version; ``make spare-reach``
+   * - S15
+     - Gates of other modules were taken in. 1,273 listed gates feed only
+       other units: 1,161 the byte issue units' head byte select, fed by
+       the dispatcher's FIFO data (``_32428_``, ``AND5x1`` at (59.5,
+       205.3)), 64 the class memories' write and test paths, 43 the memory
+       test controller and 5 none of the six modules.
+     - low
+     - Fixed by the rule of S14. The five named examples are no longer
+       listed.
+     - ``make spare-reach``
+   * - S16
+     - Repeaters are left out. By the rule of S14, 15,567 repeaters feed
+       the covered modules (rebuffer, load and slew buffers, hold buffers),
+       and 1,718 of them lie beyond 20 um, up to 78.4 um
+       (``load_slew475`` at (541.0, 149.4), on a route to the east ports),
+       each at least 8.6 um from a covered cell. None is a clock tree cell.
+     - low
+     - A change on a long route is made at one of its ends, where the
+       covered logic is, so leaving the repeaters out is the reading of
+       "logic regions" that the specification gives. The integration notes
+       say so.
+     - the integration notes' section Spare cells (release 1.4)
+   * - S17
+     - The gap between class memories 0 and 5. ``u_cls_mem0`` (N) ends at
+       x 137.200 um and ``u_cls_mem5`` (FN) begins at 142.182 um over y
+       103.68 to 187.68 um. The rows run from 138.240 to 141.156 um inside
+       the 1 um halos, the M5 pair bars 139.386 to 139.998 um and the taps
+       stand at both row ends, which leaves spans of about 1.04 um, too
+       narrow for ``SDFHx1`` (1.35 um). No pin edge faces the gap, so the
+       specification's reason was wrong. The gap also holds 20 registers
+       and 28 gates of the top's ``g_column[0]`` configuration stage and
+       280 repeaters, which no covered module owns.
+     - low
+     - The specification now gives the halos, the taps and the strap pair
+       as the cause. The six covered gates in the gap lie 24.2 to 44.5 um
+       from a spare and are given apart, and the reach report now fails
+       when such a cell lies beyond 50 um.
+     - unit test ``test_reach_gives_gap_cells_apart``; ``make
+       spare-reach``
+   * - S18
+     - Placement rules and size. In the 182-group trial no spare lies
+       within a macro's 1 um halo (nearest 1.050 um), within 5 um of a
+       memory's pin edge (nearest 5.022 um), under an M5 strap's via band
+       (nearest edge exactly 0.150 um) or under one of the 12 placement
+       blockages, every spare is on the site grid in its row's
+       orientation, no start cell moved and the 2,337 fill cells taken out
+       are the plan's. The size is set by the 16 um grid, not by the
+       reach: 150 of the 182 groups could each be taken out alone and the
+       report still passes, and a 20 um grid gives 137 groups.
+     - low
+     - The specification now says why the grid is 16 um: at least two
+       groups within reach of nine covered cells in ten at both levels,
+       three at the median (trial at 32786df).
+     - sign-off's ``placement`` and ``frozen`` checks of the top with
+       spares
+   * - S19
+     - What the reach report cannot see. It judges only the listed cells,
+       so a cover that misses cells passes, and cells given apart were
+       never judged. The narrow-gap test looks only at blocks side by side
+       in x, the pin reserve takes the west edge of an unmirrored memory,
+       true of both memory views, and the layout reader took only the
+       first rectangle of a placement blockage (all 12 have one).
+     - moderate
+     - The cover comes from the rule of S14, and cells given apart are
+       bounded at 50 um. The layout reader now takes every rectangle of a
+       blockage. The report still judges only the listed cells.
+     - unit tests (``make spare-test``); open for a cover other than the
+       rule's
+

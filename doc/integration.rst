@@ -847,11 +847,15 @@ Where the groups lie
 
 In the tile the groups stand on a grid of about 15 um by 15 um, eight across
 and four up, each in the fill nearest its grid point. At the top they cover
-the logic regions: the west strip (result arbiter, configuration
-controller, the dispatcher's ingress and the ring node at the south-west),
-the spine bands that hold the dispatcher's beat FIFOs, and the centre
-columns with the swap controller and the context store's control. No group
-stands within 1 um of a macro, within 5 um of a memory's pin edge, under the
+the logic regions, whose registers and clock gates are known by name and
+whose gates are given their module through the netlist (Lashings-NFA
+specification, section Spare cells): the west strip (result arbiter,
+configuration controller, the dispatcher's ingress and the ring node, which reaches
+along the strip beside the outer tiles), the spine bands
+that hold the dispatcher's beat FIFOs, and the columns between the memories
+and the memory band's edges, where the swap controller, the context store's
+control and the gates of their paths to the memories lie. No group stands
+within 1 um of a macro, within 5 um of a memory's pin edge, under the
 channels' placement blockages or under an M5 strap's via stack.
 
 In the release 1.4 run (run record Release 1.4 sign-off run) the groups
@@ -870,13 +874,17 @@ measured between cell centres (``make spare-reach``).
      - all 24,388
      - 15.88 um (``flop``)
    * - top
-     - 79
-     - the 6,015 registers and clock gates of the logic regions
-     - 15.82 um (``ao22``)
+     - 211
+     - 15,045 registers, clock gates and gates of the logic regions
+     - 17.04 um (``tielo_flop``)
 
-The top's other gates in those regions are not covered: about 2,800 of
-them lie farther than 20 um from a spare of some kind, up to 73 um
-(Lashings-NFA design review, case S9).
+Six covered gates lie in the 4.98 um gap between class memories 0 and 5,
+where no group fits. They are 24.2 to 44.5 um from a spare of their worst kind, and
+a change to one of them takes the group's ``BUFx4f`` for the wire. The
+top's repeaters are not covered: 1,718 of those on the covered modules'
+routes lie beyond 20 um, up to 78.4 um, on long routes to the ports and
+between the tile rows and the memory band. A change on such a route is
+made at one of its ends.
 
 Using a spare in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
