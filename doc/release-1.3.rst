@@ -78,7 +78,7 @@ in metal alone. Release 1.4 adds spare cells.
 
 Release 1.3 is closed. The top's ECO configuration without a ``[frozen]``
 table gives SIGNOFF PASS in the release 1.4 run (``make signoff`` of commit
-38994eb, run record Release 1.4 sign-off run), which builds release 1.3
+38994eb, run record Release 1.4 first sign-off run), which builds release 1.3
 again from a clean checkout. Its frozen item reads:
 
 .. code-block:: text

@@ -385,8 +385,11 @@ paths, the causes and the fixes.
      - 0
      - tile 32 groups, 480 cells, reach 15.88 um; top 79 groups, 1,185
        cells, reach 15.82 um; 183 and 327 nets routed again; fill names
-       refused in the frozen except list
-   * - ``release-1.4-signoff.rst``, run of 38994eb
+       refused in the frozen except list; top cover by module (22a3406, 32786df)
+       on the same build: 182 then 211 groups, 3,165 cells, reach 17.04 um,
+       721 nets routed again, checks placement, frozen, slack and routing
+       passed
+   * - ``release-1.4-first-run.rst``, run of 38994eb
      - both levels of releases 1.2, 1.3 and 1.4, 38994eb, clean checkout
      - ``make signoff``: release 1.2's GDS, ECO 1, spare cells, sign-off of
        all six configurations, own scripts and hand-off of each design

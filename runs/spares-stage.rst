@@ -94,73 +94,85 @@ made special, which was not tried.
 Top cover by module
 -------------------
 
-The release 1.4 run covered at the top only the cells named after the
+The first release 1.4 run covered at the top only the cells named after the
 logic regions' modules, which in the flat netlist are the registers and
 clock gates. ``scripts/spare_cover.py`` now takes the regions' gates from
 the netlist as well (Lashings-NFA specification, section Spare cells,
-Reach). It was run at commit 22a3406 on release 1.3's top from the build of
-the release 1.4 run (38994eb), followed by the planner, the stage, the reach
-report and the sign-off command's ``placement``, ``frozen``, ``slack``,
-``routing`` and ``goals`` checks alone (``--only``).
+Reach). Two versions were tried on release 1.3's top from the build of that
+run (38994eb), each followed by the planner, the stage, the reach report and
+the sign-off command's ``placement``, ``frozen``, ``slack`` and ``routing``
+checks alone (``--only``). The first (22a3406) gave a gate the module of the
+named cells nearest to it in either direction. A reading of it (Lashings-NFA
+design review, cases S13 to S19) found gates beside the memories lost to the
+memory's vote and gates of the byte issue units taken in, so the second
+(32786df) gives a gate the owner of what it feeds, a memory the module of
+its instance, and a gate that feeds only tiles and ports the owner of what
+feeds it.
 
 .. list-table::
    :header-rows: 1
 
    * - Top
-     - Release 1.4 run
-     - Cover by module
+     - First release 1.4 run
+     - Nearest named cells
+     - What each gate feeds
    * - covered cells
      - 6,015
-     - 14,459 (6,015 named, 8,444 by their nets)
-   * - left out
-     - every numbered gate
-     - 8,369 repeaters and clock tree cells, 2 gates in a narrow gap
+     - 14,459
+     - 15,045 (6,015 named)
+   * - given apart (narrow gap)
+     - none
+     - 2
+     - 6, 24.2 to 44.5 um
    * - groups, spare and tie cells
      - 79, 1,185
-     - 182, 2,730 (249.4 um2, 4.09% of the cell area)
+     - 182, 2,730
+     - 211, 3,165 (289.2 um2, 4.71% of the cell area)
    * - farthest covered cell
      - 15.82 um (73.0 um over the gates)
-     - 15.93 um (``buf``)
+     - 15.93 um
+     - 17.04 um (``tielo_flop``)
    * - rows used, without and with spares
      - 9.22%, 9.38%
      - 9.22%, 9.59%
+     - 9.22%, 9.64%
    * - nets rerouted (bound)
      - 327 (632)
      - 614 (1,456)
+     - 721 (1,688)
    * - setup SS, hold FF
      - +90.1 ps, +15.5 ps
      - +89.5 ps, +15.5 ps
+     - +90.7 ps, +15.5 ps
 
-The first plan with the new cover stopped with no room for a group near
-(138.5, 158.1). That gate (``_43139_``) and one more (``_37912_``) lie in
-the 4.98 um gap between the class memories 0 and 5, where the halo, the
-5 um pin reserve and an M5 strap leave no free span. The cover file now
-leaves such cells out and lists them apart, and the reach report gives
-their distance without judging it (33.3 and 43.3 um). The first cover also
-took 334 clock tree cells, reached over the tree's upper nets, which carry
-no register's clock pin, and one scan output buffer. They are now left out
-with the repeaters. The reach report
-fails on the top without group ``spare_g100_`` (22.17 um), and the tile's
+The first plan with a cover by module stopped with no room for a group near
+(138.5, 158.1). That gate and the others in the 4.98 um gap between class
+memories 0 and 5 are now left out of the cover and listed apart, and the
+reach report gives their distance against a bound of 50 um. The first
+cover also took 334 clock tree cells, reached over the tree's upper nets,
+which carry no register's clock pin, and one scan output buffer; they are
+now left out with the repeaters. With the second cover the reach report
+fails on the top without group ``spare_g010_`` (22.36 um), and the tile's
 probe still fails without ``spare_g005_`` (22.33 um). The detailed route of
-the tie nets ended with no violation, and the checks read:
+the tie nets ended with no violation both times, and the second trial's
+checks read:
 
 .. code-block:: text
 
-   PASS  placement    4 of 4 items passed, 48 s
-   PASS  frozen       14 of 14 items passed, 136 s
-           note: clock_tree: frozen.except allows 182 changes
-   PASS  slack        36 of 36 items passed, 143 s
-   PASS  routing      6 of 6 items passed, 449 s
-   ERROR goals        8 of 10 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 57 s
+   PASS  frozen       14 of 14 items passed, 140 s
+           note: clock_tree: frozen.except allows 211 changes
+   PASS  slack        36 of 36 items passed, 152 s
+   PASS  routing      6 of 6 items passed, 446 s
 
-The two goals that failed are the bench's throughput and latency, which
-``--only`` leaves unmeasured. The whole sign-off of this layout is in the
-one-command run that follows.
+The whole sign-off of the second layout is in the one-command run that
+follows (run record Release 1.4 sign-off run).
 
 Not run here
 ------------
 
-The trials ran no sign-off on the top with spares; the one-command run does.
+The trials ran no whole sign-off on the top with spares; the one-command
+run does.
 
 Pictures
 --------

@@ -1,7 +1,7 @@
-Release 1.4 sign-off run
-========================
+Release 1.4 first sign-off run
+==============================
 
-One ``make signoff`` run built release 1.2's databases, ECO 1 on them
+The first ``make signoff`` run of release 1.4 built release 1.2's databases, ECO 1 on them
 (release 1.3) and the spare cells on those (release 1.4) from a clean
 checkout of commit 38994eb, with an empty build folder. It started at
 02:12:33 and ended after 11,884 s (3 h 18 min), on 15 cores with eight
