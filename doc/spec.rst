@@ -984,7 +984,7 @@ each, and the longest cluster chain about 7,300, which is 73 us per load at
 the 100 MHz shift clock (plan).
 
 From release 1.4 each group of spare cells holds a spare flop (section Spare
-cells), 32 in the tile and 79 at the top, none of them in a chain. Their
+cells), 32 in the tile and 211 at the top, none of them in a chain. Their
 inputs are tied low and their outputs are open, so no test pattern loads or
 observes them and their faults are untestable by construction. The chains,
 their lengths and the coverage of the functional logic are those of release
