@@ -5,10 +5,13 @@ Release 1.4 is release 1.3 with spare cells at both levels, so that the next
 late change can be made in metal alone with the base layers kept. Function,
 ports, register map, timing views' pins, outlines and the scan chains are
 those of release 1.3. Every figure comes from the release 1.4 run, ``make
-signoff`` of commit 38994eb in a clean checkout with an empty build folder,
+signoff`` of commit 77051b4 in a clean checkout with an empty build folder,
 which built release 1.2's databases, ECO 1 on them and the spare cells on
 those in one command (run record Release 1.4 sign-off run), unless another
-run is named.
+run is named. A first run of release 1.4 (commit 38994eb, run record
+Release 1.4 first sign-off run) covered at the top only the logic regions'
+registers and clock gates; the top's spares were planned again for this
+run.
 
 Changes from release 1.3
 ------------------------
@@ -19,9 +22,11 @@ an AOI22, an OAI22, an AO22 (a multiplexer with an inverter on the select),
 an XOR2, a BUFx4f and an SDFHx1 flop, all RVT, with every input tied low
 through a tie cell of the group (Lashings-NFA specification, section Spare
 cells). The tile has 32 groups, which reach every one of its cells within
-15.9 um. The top has 79 groups in its logic regions, which reach the
-registers and clock gates of those regions within 15.8 um, against a reach
-of 20 um at both levels. The spare flops take no clock and are in no scan
+15.9 um. The top has 211 groups in its logic regions, which reach the
+registers, clock gates and gates of those regions within 17.1 um, against
+a reach of 20 um at both levels. Six gates in the 4.98 um gap between
+class memories 0 and 5, where no group fits, lie 24.2 to 44.5 um from a
+spare and are reported apart. The spare flops take no clock and are in no scan
 chain. Spare instances are named ``spare_gNNN_KIND_I``.
 
 .. list-table::
@@ -40,11 +45,11 @@ chain. Spare instances are named ``spare_gNNN_KIND_I``.
      - 1.93%, 0.99%
      - 64.52%, 65.16% (57.81% at the floorplan)
    * - top, own cells
-     - 79
-     - 1,185
-     - 108.3 um2
-     - 2.74%, 1.82%
-     - 9.22%, 9.38%
+     - 211
+     - 3,165
+     - 289.2 um2
+     - 7.01%, 4.71%
+     - 9.22%, 9.64%
 
 The top's rows are mostly the channels and the spine, so its share of used
 rows is low. The tile's LEF is byte for byte release 1.3's, and both
@@ -53,8 +58,10 @@ outlines are unchanged.
 The stage
 ---------
 
-The stage runs on release 1.3's final databases. A planner chooses the
-sites from the final DEF, the stage script takes out the fill under them,
+The stage runs on release 1.3's final databases. At the top a first step
+lists the cells to cover: the logic regions' registers and clock gates by
+name, and each numbered gate by the registers, clock gates and memories
+that it feeds. A planner chooses the sites from the final DEF, the stage script takes out the fill under them,
 places the spares and ties with every start cell held, routes the tie nets
 incrementally, lays the fill again beside the groups and writes the
 database, and the flow's final stage writes GDS, DEF, netlist and SPEF. The
@@ -85,9 +92,9 @@ and slack within 3 ps of release 1.3's setup and 2 ps of its hold.
      - +69.3 ps to +69.3 ps
      - +7.5 ps to +7.5 ps
    * - top
-     - 1,185, 0, 0, 0
-     - 327 (632)
-     - +91.3 ps to +90.1 ps
+     - 3,165, 0, 0, 0
+     - 721 (1,688)
+     - +91.3 ps to +90.7 ps
      - +15.5 ps to +15.5 ps
 
 Release 1.3 closed
@@ -124,26 +131,23 @@ passes in both modes at SS and FF on both extractions of the top (setup
 +59.23 ps at SS and hold +7.45 ps at FF on the sign-off parasitics), the
 flat clock report meets both limits on the flow's extraction (568.9 ps and
 89.9 ps at SS) and misses them on the sign-off parasitics (619.5 ps and
-106.3 ps, pending as before), the power ratios are 10.5% idle and 29.6% for
-two tiles at SS with the spares' 4.8 uW of leakage in, and IR at 1.25 times
+106.4 ps, pending as before), the power ratios are 10.5% idle and 29.6% for
+two tiles at SS with the spares' 6.7 uW of leakage in, and IR at 1.25 times
 full load is 2.04% on VDD and 2.02% on VSS. Scan shift through every chain,
 the four-state reset run and BIST pass on the final netlists, and the
-layout checks pass with the 111 spare flops tied. The hand-off views of both
-levels read back within 0.71 ps (tile) and 1.07 ps (cluster) of the routed
-design. Three of the own checks
-and the ECO's hand-off failed in the run on faults of the project's scripts,
-which were fixed and run again after it; the run record Release 1.4
-sign-off run gives each figure beside release 1.3's, the failures and the
-steps run after the run.
+layout checks pass with the 243 spare flops tied. The hand-off views of both levels read back within 0.71 ps (tile) and 1.07 ps (cluster) of the routed design. The run
+record Release 1.4 sign-off run gives each figure beside release 1.3's.
 
 Open items
 ----------
 
 The flat clock limits on the sign-off parasitics stay in ``signoff/pending``
 with a tool reason, as in releases 1.2 and 1.3; ``signoff/pending`` holds
-nothing else. The review of the stage (Lashings-NFA design review, section
-Spare cells (release 1.4)) leaves case S9 open: the top's cover takes the
-logic regions' registers and clock gates by name, and about 2,800 of their
-gates, which synthesis names by number, lie farther than 20 um from a spare
-of some kind, up to 73 um. A cover of the gates by their module needs the
-top's synthesis hierarchy or a net trace, and a new plan of the top.
+nothing else. The review of the stage (Lashings-NFA design review, sections
+Spare cells (release 1.4) and Top cover by module) leaves these limits:
+six covered gates in the gap between class memories 0 and 5 lie 24.2 to
+44.5 um from a spare, since no group fits there; the repeaters on the
+covered modules' routes are not covered; and the router moves some
+neighbours' wires beside the tie pins, so the frozen tables hold only V0 in
+the tile and V7 and above at the top. No change that uses a spare has been
+made yet.

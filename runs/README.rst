@@ -403,3 +403,16 @@ paths, the causes and the fixes.
        (pending), three own checks on the design with spares and the ECO's
        hand-off (script faults, fixed and run again after the run); every
        configuration SIGNOFF PASS
+   * - ``release-1.4-signoff.rst``, run of 77051b4
+     - both levels of releases 1.2, 1.3 and 1.4, 77051b4, clean checkout
+     - ``make signoff`` with the top's spares over its logic regions' gates
+       (211 groups): release 1.2's GDS, ECO 1, spare cells, sign-off of all
+       six configurations, own scripts, hand-off of each design and their
+       readbacks
+     - +69.3 (tile), +90.7 (top), +59.23 and +64.60 (flat, sign-off
+       parasitics and flow's extraction)
+     - 0
+     - +7.5 (tile), +15.5 (top), +7.45 (flat, FF, both extractions)
+     -
+     - 0
+     - 61 passed, 3 failed: the three flat clock steps on the sign-off parasitics (pending); every configuration SIGNOFF PASS; readback tile 0.71 ps, cluster 1.07 ps

@@ -49,7 +49,7 @@ nfa_cluster_spares,bench_result_port_held_run_max,200
 nfa_cluster_spares,bench_stream_bytes_per_cycle,8
 nfa_cluster_spares,bench_window_end_ns,9115
 nfa_cluster_spares,bench_window_start_ns,123
-nfa_cluster_spares,cell_area_um2,5961.54
+nfa_cluster_spares,cell_area_um2,6142.45
 nfa_cluster_spares,core_area_um2,158661
 nfa_cluster_spares,die_area_um2,160471
 nfa_cluster_spares,excepted_endpoints,404
@@ -57,11 +57,11 @@ nfa_cluster_spares,exceptions,14
 nfa_cluster_spares,hold_slack_ns,0.015524
 nfa_cluster_spares,max_delays_ns,11.176
 nfa_cluster_spares,period_ns,1.176
-nfa_cluster_spares,power_mw,72.4397
-nfa_cluster_spares,setup_slack_ns,0.090103
+nfa_cluster_spares,power_mw,72.4399
+nfa_cluster_spares,setup_slack_ns,0.090674
 nfa_cluster_spares,synth_cells,22375
 nfa_cluster_spares,timed_endpoints,41092
-nfa_cluster_spares,wire_length_um,1.90534e+06
+nfa_cluster_spares,wire_length_um,1.90624e+06
 nfa_tile,bench_cycles,7750
 nfa_tile,bench_match_latency_cycles,11
 nfa_tile,bench_match_latency_last_byte_cycles,18
