@@ -30,6 +30,41 @@ Delivered
    * - power, IR and clock figures for integration
      - the Lashings-NFA integration notes
 
+Closed
+------
+
+* The Lashings-NFA specification, interface specification and integration
+  notes, and the design review with every finding of the plan's review, of
+  the protocol models and of the review of the tile clock pin buffers.
+* The flow-context protocol models (``make model``), the reference model
+  with its unit tests, and the generated vectors.
+* The whole RTL at full size (eight tiles of 256 states with sixteen
+  counters each, and all twelve SRAM macros) with ``WINDOW`` = 6, frozen at
+  commit ed3974d. The tile's size is planned at its routed 24,308 instances
+  at that window.
+* The self-checking testbench, with every run passing at both levels,
+  coverage and mutants in CI, and the configuration controller's branches
+  reached from the ports (run record Function coverage and mutants).
+* Constraints for both levels and modes, synthesis, scan stitched by
+  location, early sign-off of both levels, equivalence of the placed tile
+  with its RTL, and the placed-design checker in CI.
+* Both levels to GDS from one ``make signoff`` run, with the tile's
+  sign-off passing every check and the top's passing all but the clock
+  slew.
+* The top's repeaters. The layout tool's crosstalk buffering, which no
+  limit asks for, is off at the top, and design repair on global routes
+  runs only where a limit breaks. The top went from 65,131 to 42,895 cells
+  (run record Top-level repeaters).
+* Flat hold. The flat run counts the port budgets from the register that
+  the top's own sign-off takes, so flat hold at FF (+6.93 ps) matches the
+  top's (+6.94 ps) (run record Flat clock skew and the flat hold gap).
+* Power and IR on steady windows of 64-byte packets (run record Power and
+  static IR drop), and scan shift through every chain, the four-state reset
+  run and BIST on the final netlist, each seen to fail on a bad input.
+* The hand-off views with each level's sign-off netlist and SPEF for SS, TT
+  and FF, and the readback of the cluster's views (run record Hand-off views
+  and their readback).
+
 Results of the release run
 --------------------------
 

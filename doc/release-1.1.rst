@@ -21,6 +21,11 @@ common path credited, under its limit of 100 ps. The top's worst setup path
 lost 11 ps, to +64.6 ps at SS. The stage was reviewed (Lashings-NFA design
 review, section Leaf buffer copies at far registers).
 
+Cluster mutant survivor 13 of the release 1.0 run is closed. The mutant
+changes no output in functional mode, and the mutants check sets it aside
+when its proof gets its time (run record Function coverage and mutants,
+section Cluster survivor 13).
+
 Delivered
 ---------
 
