@@ -28,9 +28,12 @@ across the hierarchy).
 
 The tile's timing views now carry its SDC's derates in their checks and are
 written from its sign-off parasitics, and each level hands off an SDC for
-every mode and corner that stands alone (run record Hand-off views and
-their readback). The top's synthesis and the tile's layout are
-unchanged.
+every mode and corner that stands alone. The readback times both levels'
+views against their sign-off netlist and SPEF, and each handed-off SDC
+against the project's (run record Hand-off views and their readback). The
+top's synthesis and the tile's layout are unchanged. The top's 42,006 cells
+exceed the 40,522 that the specification plans by hold buffers and the 161
+buffers of the clock balance stage.
 
 The structure and the stage were read by a reader who had no part in them
 (Lashings-NFA design review, sections Designed clock distribution and leaf

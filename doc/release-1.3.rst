@@ -121,7 +121,10 @@ Verification
 
 Done so far:
 
-* The review of ECO 1 (cases E1 to E11) and the fixes that it asked for.
+* The review of ECO 1 (cases E1 to E11), the fixes that it asked for, and
+  a case in the ECO's vectors for each review case.
+* The bench, coverage and mutants on the patched design at both levels
+  (run record ECO 1 function checks).
 * At commit 0c4ded3 the patched model passes its 44 unit tests, and a fresh
   run of its generator matches all 198 files of ``tests/cases/eco1``
   (``make eco1-model-test`` and ``make eco1-vectors-check``).
