@@ -60,15 +60,26 @@ The stage
 
 The stage runs on release 1.3's final databases. At the top a first step
 lists the cells to cover: the logic regions' registers and clock gates by
-name, and each numbered gate by the registers, clock gates and memories
-that it feeds. A planner chooses the sites from the final DEF, the stage script takes out the fill under them,
-places the spares and ties with every start cell held, routes the tie nets
-incrementally, lays the fill again beside the groups and writes the
-database, and the flow's final stage writes GDS, DEF, netlist and SPEF. The
-top takes the tile's views and GDS with spares. The router moves some
-neighbours' wires aside to reach the tie pins, so the sign-off
-configurations hold only the layers that the tie routing leaves as they were
-(V0 in the tile, V7 and above at the top).
+name, and each numbered gate by the registers, clock gates and memories that
+it feeds (review case S9). A planner chooses the sites from the final DEF,
+the stage script takes out the fill under them, places the spares and ties
+with every start cell held, routes the tie nets incrementally, lays the fill
+again beside the groups and writes the database, and the flow's final stage
+writes GDS, DEF, netlist and SPEF. The top takes the tile's views and GDS
+with spares. The router moves some neighbours' wires aside to reach the tie
+pins, so the sign-off configurations hold only the layers that the tie
+routing leaves as they were (V0 in the tile, V7 and above at the top).
+
+The reach report (``make spare-reach``) gives each covered cell's distance
+to the nearest spare of every kind. Its probe takes one group out of each
+level's DEF and fails unless the report then fails (run record Spare stage
+trials). A unit test of the spare scripts on a small synthetic layout runs
+in CI (``make spare-test``). The stage was read by a reader who had no part
+in it (Lashings-NFA design review, section Spare cells (release 1.4), cases
+S1 to S12), and so was the top's cover (section Top cover by module, cases
+S13 to S19). The Lashings-NFA integration notes, section Using a spare in a
+metal-only change, describe how a later change takes a spare gate or flop
+into service.
 
 Each level has its own sign-off configuration, ``nfa_tile_spares`` and
 ``nfa_cluster_spares``. Both include the level's locked limits and freeze
@@ -135,8 +146,12 @@ flat clock report meets both limits on the flow's extraction (568.9 ps and
 two tiles at SS with the spares' 6.7 uW of leakage in, and IR at 1.25 times
 full load is 2.04% on VDD and 2.02% on VSS. Scan shift through every chain,
 the four-state reset run and BIST pass on the final netlists, and the
-layout checks pass with the 243 spare flops tied. The hand-off views of both levels read back within 0.71 ps (tile) and 1.07 ps (cluster) of the routed design. The run
-record Release 1.4 sign-off run gives each figure beside release 1.3's.
+layout checks pass with the 243 spare flops tied. The hand-off views of
+both levels read back within 0.71 ps (tile) and 1.07 ps (cluster) of the
+routed design. In scan shift mode the tile keeps +4,524.0 ps of setup at SS
+and the top +4,868.6 ps, against +4,524.0 ps and +4,868.4 ps for release 1.3
+in the same run. The run record Release 1.4 sign-off run gives each other
+figure beside release 1.3's.
 
 Open items
 ----------
