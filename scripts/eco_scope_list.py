@@ -12,6 +12,7 @@ from eco_cones import OUTPUT_PINS, REGISTER, Netlist
 PORT = re.compile(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 
 REGISTER_NOTE = "# registers whose next state the change alters; their data pins must differ"
+CLOCK_NOTE = "# registers that take a clock in the change, with the clock port behind their tree"
 PORT_NOTE = ("# output ports that those registers drive; these are read from the registers through\n"
              "# the same cells as before, so their own compare points must stay equal")
 
@@ -68,7 +69,7 @@ def scope(path, patterns):
 
 
 def read_list(path):
-    registers, ports = [], []
+    registers, ports, clocks = [], [], []
     for number, line in enumerate(open(path), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -78,9 +79,11 @@ def read_list(path):
             registers.append(name)
         elif kind == "port":
             ports.append(name)
+        elif kind == "clock":
+            clocks.append(name)
         else:
             sys.exit(f"eco_scope_list: {path}:{number}: unparsed line: {line}")
-    return registers, ports
+    return registers, ports, clocks
 
 
 def main():
@@ -88,6 +91,7 @@ def main():
     parser.add_argument("--release", required=True, help="routed netlist of the release")
     parser.add_argument("--eco", required=True, help="routed netlist after the ECO")
     parser.add_argument("--registers", nargs="+", required=True, help="registers that the change names (* matches)")
+    parser.add_argument("--clocks", nargs="*", default=[], help="REGISTER=PORT for a register that the change clocks")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--write", help="write the list here")
     action.add_argument("--check", help="fail unless this list is what the netlists give")
@@ -106,11 +110,17 @@ def main():
         with open(args.write, "w") as handle:
             handle.write(REGISTER_NOTE + "\n")
             handle.writelines(f"register {name}\n" for name in registers)
+            if args.clocks:
+                handle.write(CLOCK_NOTE + "\n")
+                handle.writelines(f"clock {entry.replace('=', ' ')}\n" for entry in args.clocks)
             handle.write(PORT_NOTE + "\n")
             handle.writelines(f"port {name}\n" for name in ports)
         return
 
-    listed_registers, listed_ports = read_list(args.check)
+    listed_registers, listed_ports, listed_clocks = read_list(args.check)
+    clocks = [entry.replace("=", " ") for entry in args.clocks]
+    if sorted(listed_clocks) != sorted(clocks):
+        sys.exit(f"eco_scope_list: {args.check} lists clocks {listed_clocks}, the change {clocks}")
     for kind, listed, found in (("register", listed_registers, registers), ("port", listed_ports, ports)):
         missing = sorted(set(found) - set(listed), key=sort_key)
         extra = sorted(set(listed) - set(found), key=sort_key)
