@@ -9,6 +9,9 @@ work=$(realpath -m "$4")
 lib_dir=${ASAP7_LIB_DIR:?}
 threads=${EQ_THREADS:-4}
 wall=${EQ_WALL:-600}
+top=${EQ_TOP:-nfa_tile}
+clocks=${EQ_CLOCKS:-core_clk}
+read -r -a macro_libs <<< "${EQ_MACRO_LIBS:-}"
 [[ $wall -ge 1 ]] || { echo "eco_scope: a wall budget of $wall s is no budget" >&2; exit 1; }
 
 libs=()
@@ -18,6 +21,9 @@ for vt in L R; do
   libs+=("$lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz")
   libs+=("$lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz")
   libs+=("$lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz")
+done
+for lib in "${macro_libs[@]}"; do
+  libs+=("$(realpath "$lib")")
 done
 
 # The checker refuses inputs in its own folder and paths through links, so
@@ -34,6 +40,7 @@ import re, sys
 
 release, eco, scope = sys.argv[1:]
 registers = [line.split(None, 1)[1].strip() for line in open(scope) if line.startswith("register ")]
+clocks = dict(line.split()[1:3] for line in open(scope) if line.startswith("clock "))
 
 def without_scan_out(text):
     head, rest = text.split(");", 1)
@@ -44,13 +51,21 @@ def without_scan_out(text):
 
 def cut(text, path):
     for index, name in enumerate(registers):
-        start = text.find(f"\\{name} ")
-        if start < 0 or text.find(f"\\{name} ", start + 1) >= 0:
+        # escaped names carry a backslash, plain ones stand alone before the pins
+        marks = [match.start() for match in re.finditer(
+            rf"\\{re.escape(name)} |(?<=\s){re.escape(name)} \(", text)]
+        if len(marks) != 1:
             sys.exit(f"eco_scope: {name} is not in {path} exactly once")
+        start = marks[0]
         end = text.index(";", start)
         body, count = re.subn(r"\.D\([^()]*\)", f".D(scope_cut[{index}])", text[start:end])
         if count != 1:
             sys.exit(f"eco_scope: {name} in {path} has {count} data pins")
+        # a register that takes a clock in the change takes the port in both
+        if name in clocks:
+            body, count = re.subn(r"\.CLK\([^()]*\)", f".CLK({clocks[name]})", body)
+            if count != 1:
+                sys.exit(f"eco_scope: {name} in {path} has {count} clock pins")
         text = text[:start] + body + text[end:]
     head, rest = text.split(");", 1)
     return f"{head},\n    scope_cut);\n input [{len(registers) - 1}:0] scope_cut;" + rest
@@ -66,13 +81,14 @@ EOF
 write_job() {
   {
     echo "input_paths: ['in/$2.v', 'in/$3.v']"
-    echo "verilog_design1_top: 'nfa_tile'"
-    echo "verilog_design2_top: 'nfa_tile'"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
     printf "liberty_files: ["
     printf "'%s', " "${libs[@]:0:${#libs[@]}-1}"
     printf "'%s']\n" "${libs[-1]}"
     echo "registers: paired"
-    echo "clock: [core_clk]"
+    echo "clock: [${clocks// /, }]"
+    [[ $clocks == *" "* ]] && echo "control_rule: off"
     echo "constants: {scan_en: 0}"
     echo "threads: $threads"
     echo "budget_wall_s: $wall"
@@ -107,6 +123,7 @@ scope = sys.argv[1]
 registers = {line.split(None, 1)[1].strip() for line in open(scope) if line.startswith("register ")}
 ports = {line.split(None, 1)[1].strip() for line in open(scope) if line.startswith("port ")}
 expected = {f"{name}:data" for name in registers}
+expected |= {f"{line.split()[1]}:clock" for line in open(scope) if line.startswith("clock ")}
 faults = []
 reports = {}
 

@@ -65,3 +65,31 @@ flow-cluster-eco2-final: $(ECO2_RESULTS)/6_final.gds $(ECO2_REPORTS)/layers.txt 
 
 flow-cluster-eco2-signoff: $(ECO2_RESULTS)/6_final.gds
 	signoff run signoff/nfa_cluster_eco2.toml -j $(FLOW_THREADS) --out $(ECO2_SIGNOFF)
+
+# Scope proof: the ECO'd top against release 1.4's, register by register,
+# differs only at the flag's spare flop and the response bit that reads it.
+.PHONY: eco2-scope eco2-scope-list eco2-scope-probe
+ECO2_SCOPE_LIST = eco/eco2_scope.txt
+ECO2_SCOPE_DIR = $(BUILD)/eco2-scope
+ECO2_SCOPE_WALL = 1200
+ECO2_SCOPE_ARGS = EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(ECO2_SCOPE_WALL) EQ_TOP=nfa_cluster EQ_CLOCKS="core_clk ring_clk" \
+	EQ_MACRO_LIBS="$(SPARES_TILE_VIEWS_DIR)/nfa_tile.lib $(ASAP7_NLDM)/fakeram7_256x256.lib $(ASAP7_NLDM)/fakeram_256x128.lib"
+ECO2_SCOPE_REGISTERS = 'u_cfg_ctrl.rsp_rdata[16]$$*' "$$(sed -n 's/^set eco_flop //p' $(ECO2_REPORTS)/plan.tcl)"
+ECO2_SCOPE_CLOCKS = "$$(sed -n 's/^set eco_flop //p' $(ECO2_REPORTS)/plan.tcl)=core_clk"
+
+eco2-scope: $(ECO2_RESULTS)/6_final.gds tools/eco_scope.sh scripts/eco_scope_list.py $(ECO2_SCOPE_LIST)
+	$(ECO2_SCOPE_ARGS) tools/eco_scope.sh $(ECO2_BASE)/6_final.v $(ECO2_RESULTS)/6_final.v $(ECO2_SCOPE_LIST) $(ECO2_SCOPE_DIR)
+	$(PYTHON) scripts/eco_scope_list.py --release $(ECO2_BASE)/6_final.v --eco $(ECO2_RESULTS)/6_final.v \
+		--registers $(ECO2_SCOPE_REGISTERS) --clocks $(ECO2_SCOPE_CLOCKS) --check $(ECO2_SCOPE_LIST)
+
+eco2-scope-list: $(ECO2_RESULTS)/6_final.gds
+	$(PYTHON) scripts/eco_scope_list.py --release $(ECO2_BASE)/6_final.v --eco $(ECO2_RESULTS)/6_final.v \
+		--registers $(ECO2_SCOPE_REGISTERS) --clocks $(ECO2_SCOPE_CLOCKS) --write $(ECO2_SCOPE_LIST)
+
+# the proof must fail with the response bit left off the list
+eco2-scope-probe: $(ECO2_RESULTS)/6_final.gds tools/eco_scope.sh $(ECO2_SCOPE_LIST)
+	mkdir -p $(ECO2_SCOPE_DIR)-probe
+	grep -v 'rsp_rdata\[16\]' $(ECO2_SCOPE_LIST) > $(ECO2_SCOPE_DIR)-probe.txt
+	if $(ECO2_SCOPE_ARGS) tools/eco_scope.sh $(ECO2_BASE)/6_final.v $(ECO2_RESULTS)/6_final.v $(ECO2_SCOPE_DIR)-probe.txt \
+		$(ECO2_SCOPE_DIR)-probe; then echo "eco2-scope-probe: the proof passed without the response bit listed"; exit 1; fi
+	echo "eco2-scope-probe: the proof fails without the response bit listed, as it must"
