@@ -56,7 +56,8 @@ Cluster ports
      - in
      - 8
      - core
-     - contiguous mask from lane 0
+     - contiguous mask from lane 0; bit 0 is read only by ``KEEP_ERROR``
+       (from release 1.5)
    * - ``s_axis_tlast``
      - in
      - 1
@@ -395,8 +396,9 @@ Cluster registers
      - 7:0 tile enable, reset 0
    * - ``0x0001``
      - ``STATUS``
-     - R
-     - 7:0 tile drained; 15:8 tile has a bound flow or queued bytes
+     - R, bit 16 W1C
+     - 7:0 tile drained; 15:8 tile has a bound flow or queued bytes; 16
+       ``KEEP_ERROR``, reset 0 (from release 1.5); 31:17 read 0
    * - ``0x0002``
      - ``FLOW_RESET``
      - W
@@ -430,6 +432,20 @@ start, are rejected unless every tile is drained. Writes to ``CLASS_ROW`` and
 ``CLASS_DATA`` words 0 to 6 are always accepted. ``BIST`` reads are always
 accepted.
 
+``KEEP_ERROR`` (``STATUS`` bit 16, release 1.5) is set at the end of every
+core cycle in which a beat is accepted (``s_axis_tvalid`` and
+``s_axis_tready`` both 1) whose ``s_axis_tkeep`` is none of ``8'h01``,
+``8'h03``, ``8'h07``, ``8'h0f``, ``8'h1f``, ``8'h3f``, ``8'h7f`` and
+``8'hff``. An all-zero mask sets it too. The beat itself is processed as in
+release 1.4: the dispatcher takes lane 0 and every lane up to the highest
+kept one, so its results, ``s_axis_tready``, latency and throughput do not
+change. The flag stays set until a write to ``STATUS`` with bit 16 set
+clears it. A write with bit 16 clear leaves it, and every other bit of
+``STATUS`` stays read-only. A ``STATUS`` write is answered ``OK`` with read
+data 0. A read returns the flag as it stands in the core cycle in which the
+configuration controller executes the request, so a beat accepted in cycle n
+shows in a read executed in cycle n+1 or later.
+
 Where requests meet
 -------------------
 
@@ -458,6 +474,15 @@ Where requests meet
      - answered ``ABORTED``
    * - configuration request against a ring reset
      - abandoned, no response; a write already applied stays applied
+   * - a bad keep mask accepted in the cycle in which a ``STATUS`` write
+       with bit 16 set clears ``KEEP_ERROR``
+     - the flag ends set: the set wins over the clear
+   * - ``KEEP_ERROR`` against a core reset
+     - cleared; reads return 0 until the next bad beat is accepted
+   * - ``KEEP_ERROR`` against a ring reset alone
+     - kept
+   * - ``STATUS`` write with bit 16 set, abandoned by a ring reset
+     - no effect, the flag stays as it was
 
 Changes by release
 ------------------
@@ -467,3 +492,11 @@ Release 1.3 (ECO 1) changes one field at the ports. Bits 23:16 of
 accepting state, where release 1.2 gives the lowest. Every port, the
 register map, the ring frames, the flag in bit 15, the flow ID and offset
 fields, result order and latency are the same in both releases.
+
+Release 1.5 (ECO 2) adds ``KEEP_ERROR`` in ``STATUS`` bit 16, a sticky flag
+for accepted beats whose keep mask is not contiguous from lane 0, cleared by
+a write of one to that bit or by a core reset. Bits 31:17 of ``STATUS`` read
+0 as before. ``s_axis_tkeep[0]`` is read by the flag alone. Every result,
+``s_axis_tready``, latency and throughput are those of release 1.4 on every
+stream, streams with bad masks included, and the rest of the register map is
+unchanged.

@@ -52,8 +52,8 @@ every crossing FIFO.
 A core reset clears the dispatcher, the bindings, the beat FIFOs, the flow
 valid bits, the swap controller, the tile state, the result buffers and the
 configuration controller's request in progress. ``CTRL`` returns to 0, so every
-tile comes out of reset disabled. Tile configuration words and SRAM contents
-are kept. While the core domain is in reset ``s_axis_tready`` and
+tile comes out of reset disabled, and ``KEEP_ERROR`` (release 1.5) returns to
+0. Tile configuration words and SRAM contents are kept. While the core domain is in reset ``s_axis_tready`` and
 ``m_res_valid`` are 0. When the ring node sees a core reset, it answers every
 request that it has passed to the core and not yet answered with status
 ``ABORTED``, and it takes no new request for the core until the core reset has
@@ -66,7 +66,8 @@ controller sees a ring reset, it abandons the request that it holds (a write
 that has not yet been applied is dropped, a write already applied stays), it
 discards the response, and it clears the class row assembly buffer and
 ``CLASS_ROW``. It takes no new request until the ring reset has been released
-and seen in the core domain.
+and seen in the core domain. ``KEEP_ERROR`` keeps its value through a ring
+reset, and a ``STATUS`` write abandoned by one does not clear it.
 
 Every clock gate whose flops have a reset is forced on while its domain's
 synchronized reset is asserted, so a gated tile still resets. Every gate is
@@ -95,10 +96,18 @@ Stream input
 
 A beat carries one to eight bytes of one flow, named by ``s_axis_tuser``.
 ``s_axis_tkeep`` is a contiguous mask from lane 0 (``8'h01``, ``8'h03`` up to
-``8'hff``); other values are not supported. The byte in lane j is
-``s_axis_tdata[8j+7:8j]`` and bytes are processed in lane order. ``TLAST``
-ends the flow's packet. A packet is open from its first beat to its TLAST
-beat.
+``8'hff``). The byte in lane j is ``s_axis_tdata[8j+7:8j]`` and bytes are
+processed in lane order. ``TLAST`` ends the flow's packet. A packet is open
+from its first beat to its TLAST beat.
+
+A beat with any other mask, ``8'h00`` included, breaks that rule. It is still
+processed as if its mask ran from lane 0 to its highest kept lane, so lane 0
+is always taken. From
+release 1.5 (ECO 2) such a beat also sets the sticky flag ``KEEP_ERROR`` in
+``STATUS`` bit 16 (Lashings-NFA interface specification, sections Cluster
+registers and Where requests meet). The flag is the only reader of
+``s_axis_tkeep[0]``, and it changes neither the results nor the timing of
+the stream.
 
 The upstream parser must respect two rules:
 
@@ -1100,6 +1109,13 @@ frozen files in the build folder, and has sign-off configurations of its
 own. ECO 1, the change of release 1.3, takes the highest active accepting
 state as the match ID (section Accept reduction). Its vectors are in
 ``tests/cases/eco1/``.
+
+ECO 2, the change of release 1.5, is made in metal alone from the top's spare
+cells on release 1.4's layout. It adds ``KEEP_ERROR`` to ``STATUS`` (section
+Stream input): one register on the free-running core clock in
+``nfa_cfg_ctrl``, set from the keep mask of each accepted beat and read in
+``STATUS`` bit 16. No other register changes and the tile does not change.
+Its vectors are in ``tests/cases/eco2/``.
 
 Spare cells
 -----------
