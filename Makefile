@@ -10,6 +10,7 @@ all: test
 # tool-specific steps (synthesis, layout, equivalence)
 -include tools/*.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 lock:
 	signoff lock
