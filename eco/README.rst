@@ -67,3 +67,109 @@ from the register names that the ECO stage takes.
 
 Scan shift through the changed registers is not simulated on the RTL. It is
 covered by the scan shift simulation of the ECO's netlists.
+
+ECO 2
+-----
+
+ECO 2 is the change of release 1.5, made in metal alone from the top's
+spare cells on release 1.4's layout. ``STATUS`` bit 16 (``KEEP_ERROR``) is
+set by every accepted beat whose keep mask is not contiguous from lane 0,
+and cleared by a write of one to it or by a core reset (Lashings-NFA
+interface specification, sections Cluster registers and Where requests
+meet). The patches apply on top of ECO 1's, so the patched sources are
+release 1.3's with ECO 2 added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``eco2/rtl.patch``
+     - ``nfa_cluster`` forms ``keep_error_set`` from the stream handshake
+       and the mask, and ``nfa_cfg_ctrl`` holds ``keep_error`` on the
+       ungated core clock and reads it in ``STATUS`` bit 16; no other
+       register changes
+   * - ``eco2/model.patch``
+     - the model processes a bad beat from lane 0 to its highest kept lane,
+       keeps the flag and gives bits 31:16 of each ``STATUS`` read; the
+       generator writes them into the ring files and adds the ``keep``
+       cases, and the unit tests cover the flag
+   * - ``eco2/tb.patch``
+     - the testbench takes beats of any mask, checks ``STATUS`` reads
+       against the ring files, runs the ``keep`` cases in ``directed``, and
+       adds the tests of the flag against resets and clears below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco2``
+     - ``build/eco2/src/`` with ``rtl/``, ``tb/`` and ``model/`` of
+       ``build/eco1/src/`` patched, and ``tests/cases`` there linked to
+       ``tests/cases/eco2``
+   * - ``make eco2-vectors``, ``make eco2-vectors-check``
+     - write or compare ``tests/cases/eco2/``
+   * - ``make eco2-model-test``
+     - the patched model's unit tests
+   * - ``make eco2-function``
+     - design, bench, coverage and mutant checks of the top on the patched
+       sources
+
+``make eco2`` builds ECO 1's copy first, keeps a hash of its inputs and of
+ECO 1's, and fails on a hunk that does not apply, as ``make eco1`` does.
+
+The testbench tests that need the flag at a given cycle run in
+``resets_core`` and ``resets_ring``, after the tests of the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - Check
+   * - core reset
+     - ``resets_core``
+     - a bad beat in mid-traffic sets the flag; a core reset alone under
+       traffic clears it, and a read sent in the first ring cycle after
+       the reset reads 0; a bad beat offered in the first core cycle after
+       the next reset sets it
+   * - ring reset
+     - ``resets_ring``
+     - a ring reset alone under traffic keeps the flag, and a read in the
+       first ring cycle after it reads 1; a bad beat in the first core
+       cycle after a ring reset sets it
+   * - set and clear in one cycle
+     - ``resets_ring``
+     - described below; the beat taken in the clear's EXECUTE cycle leaves
+       the flag set, and one taken a cycle earlier does not
+   * - clear abandoned by a ring reset
+     - ``resets_ring``
+     - described below; a clear cut in its EXECUTE cycle leaves the flag
+       set, and one cut a cycle later clears it
+   * - beat waiting on ``s_axis_tready``
+     - ``resets_ring``
+     - with every tile disabled the dispatcher holds two first beats and
+       stops the stream, and a bad third beat that waits does not set the
+       flag until the tiles are enabled and it is taken
+
+Neither the EXECUTE cycle nor the cycle in which a ring reset reaches the
+configuration controller shows at the ports, so the bench finds them. The
+two clocks return to one phase every 147 ring cycles (1.47 us at 1176 ps),
+and a request sent at that point of the pattern reaches EXECUTE the same
+number of core cycles after the ring takes its data word. A ``STATUS`` read
+sent that way shows a bad beat only if the beat is taken before EXECUTE, so
+a search over the beat's delay finds the EXECUTE cycle. The clears
+are then sent the same way with the beat in that cycle and in the one
+before. For the ring reset the bench searches the delay at which a
+``CTRL`` write first survives a reset, since ``CTRL`` is written on the same
+condition as the clear, and then cuts clears at that delay and one before.
+
+The sign-off configuration ``signoff/nfa_cluster_eco2.toml`` includes the
+locked limits of the top and names ``design_eco2.json``, which reads the
+patched files from ``build/eco2/src/`` and runs the bench on
+``tests/cases/eco2``. Its function part is that of the spare stage's
+configuration without the allowance for an unread ``s_axis_tkeep[0]``,
+which the flag now reads. The part after the line ``layout: see below``
+belongs to the layout of the change. The tile does not change and has no
+ECO 2 configuration.
