@@ -79,38 +79,34 @@ from = ["u_tile*.cfg_rdata[25]", "u_tile*.cfg_rdata[26]", "u_tile*.cfg_rdata[27]
 to = ["u_cfg_ctrl.rsp_rdata"]
 reason = "the tile ties its read data above bit 24 low, so its timing view has no arc for them"
 
-# layout: see below
-
-# the spare stage's results; -D NAME=FOLDER reads another build
+# ECO 2's results on release 1.4's top; -D NAME=FOLDER reads another build
 [vars]
 tile_results = "build/flow/results/asap7/nfa_tile/spares"
 tile_views = "build/flow/results/asap7/nfa_tile/spares/views"
-cluster_results = "build/flow/results/asap7/nfa_cluster/spares"
-start_results = "build/flow/results/asap7/nfa_cluster/eco1"
+cluster_results = "build/flow/results/asap7/nfa_cluster/eco2"
+start_results = "build/flow/results/asap7/nfa_cluster/spares"
 
 [files]
-synth = "build/synth/nfa_cluster/nfa_cluster.v"
+synth = "build/synth/nfa_cluster_eco2/nfa_cluster.v"
 def = "$cluster_results/6_final.def"
 gds = "$cluster_results/6_final.gds"
 
-# The spare stage starts from release 1.3's routed top. Ports, pins, outline,
-# clock tree and every functional cell stay. The removed fill cells are not
-# among the placement check's cells, so they are not listed here; the stage
-# lists them in its fill_removed.txt. The tie nets and the wires that the
-# router moves aside for them lie on M1 to M7, so the layers below V7 are not
-# held.
+# ECO 2 starts from release 1.4's routed top and changes metal alone. Every
+# cell and fill cell stays, so base_layers holds. The change's wiring and the
+# wires that the router moves aside lie on M1 to M4 and the vias between them
+# (the mask list in the stage's layers.txt), so V0 and every layer from V4 up
+# are held. The spare flop that holds KEEP_ERROR joins the core clock tree.
 [frozen]
 start = "$start_results/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_g*_flop_*"]
-reason = "spare flops, each with its clock pin tied low, so that they take no clock"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_g103_flop_0"]
+reason = "the spare flop that now holds STATUS bit 16, a new sink on a free-running core leaf"
 
-# the spare stage's own targets: its groups and ties, and nothing else
+# metal only: no cell comes, goes, changes size or moves
 [[goal]]
 figure = "cells_added"
-min = 3165
-max = 3165
+max = 0
 
 [[goal]]
 figure = "cells_removed"
@@ -124,19 +120,22 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The router moves neighbours' wires aside to reach the tie pins, 1.1 nets
-# for each of the 158 tie nets in the stage's first trial, so the bound is
-# four nets for each of the 422 tie nets.
+# The change has 56 nets of its own (nets whose pins it alters) and moves 91
+# pins. The spare stage moved 299 neighbours for its 6,330 new pins, 0.047 a
+# pin, and its goal allowed four times its trial's rate, so the allowance is
+# four times 0.047 for each of the 91 pins: 18 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 1688
+max = 74
 
-# Release 1.3 meets setup with 91.3 ps at SS and hold with 15.5 ps at FF. The spares add only tie nets and the wires moved beside them, so
-# each may move by a few ps.
+# Release 1.4 meets setup with 90.7 ps at SS and hold with 15.5 ps at FF. The
+# new paths have over 0.5 ns of setup slack in the flow's timing, the flop is
+# one more sink on its leaf, and a few nets gain a branch, so each may move
+# by a few ps.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0883
+min = 0.0877
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0135
+min = 0.0125
