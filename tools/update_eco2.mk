@@ -2,7 +2,7 @@
 # of eco/eco2/patch.json is bound to the top's spare cells, and the router
 # wires it on M2 to M4 while M5 and every layer above stay as they are. The
 # tile is release 1.4's.
-.PHONY: eco2-plan flow-cluster-eco2 flow-cluster-eco2-final flow-cluster-eco2-signoff flow-cluster-eco2-views
+.PHONY: synth-cluster-eco2 eco2-plan flow-cluster-eco2 flow-cluster-eco2-final flow-cluster-eco2-signoff flow-cluster-eco2-views
 
 ECO2_PATCH = eco/eco2/patch.json
 ECO2_BASE = $(FLOW_WORK)/results/asap7/nfa_cluster/spares
@@ -13,6 +13,27 @@ ECO2_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_ROUTE_CONFIG) FLOORPLAN_OUT=$(abspat
 	TILE_VIEWS=$(abspath $(SPARES_TILE_VIEWS_DIR)) TILE_GDS=$(abspath $(SPARES_TILE_RESULTS))/6_final.gds \
 	CLUSTER_SDC_PATH=$(abspath $(CLUSTER_SDC))
 ECO2_LIBERTY = '$(ASAP7_NLDM)/asap7sc7p5t_*_SS_nldm_2*.lib*'
+
+# The patched RTL is synthesized by the release's script. Its netlist is
+# what the sign-off's equivalence compares the ECO'd layout with; the layout
+# itself is built from the spares, not from this netlist.
+ECO2_CLUSTER_RTL = $(call design_files,design_eco2.json)
+ECO2_SYNTH = $(SYNTH_DIR)/nfa_cluster_eco2
+ECO2_SYNTH_INPUTS = tools/synth.tcl constraints/nfa_cluster.func.sdc /opt/signoff/sdc.tcl design_eco2.json
+
+$(ECO2_CLUSTER_RTL): $(BUILD)/eco2/src/.applied ;
+
+$(ECO2_SYNTH)/inputs.sha: FORCE $(ECO2_CLUSTER_RTL)
+	$(call content_stamp,$(ECO2_SYNTH_INPUTS) $(ECO2_CLUSTER_RTL),gatesyn --version)
+
+$(ECO2_SYNTH)/nfa_cluster.v: $(ECO2_SYNTH)/inputs.sha
+	printf '%s\n' $(ECO2_CLUSTER_RTL) > $(ECO2_SYNTH)/files.txt
+	rm -rf $(ECO2_SYNTH)/stages
+	gatesyn tools/synth.tcl nfa_cluster $(ECO2_SYNTH) constraints/nfa_cluster.func.sdc $(SYNTH_THREADS) \
+		$(ECO2_SYNTH)/files.txt nfa_tile > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -n 20 $(ECO2_SYNTH)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(ECO2_SYNTH)/synth.log
+
+synth-cluster-eco2: $(ECO2_SYNTH)/nfa_cluster.v
 
 # the change keeps M5 and up, with V4, which lands on M5
 ECO2_HELD_LAYER = M5
