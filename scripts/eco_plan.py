@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--reach", type=float, default=20.0)
     parser.add_argument("--out", required=True, help="plan for the layout stage (Tcl)")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--in-use", required=True, help="list of the spares that the change puts into service")
     args = parser.parse_args()
 
     patch = json.load(open(args.patch))
@@ -370,6 +371,10 @@ def main():
         handle.write("}\n")
         handle.write(f"set eco_flop {spare_flop}\n")
         handle.write(f"set eco_chain {{{chain_from} {spare_flop} {chain_to}}}\n")
+
+    with open(args.in_use, "w") as handle:
+        handle.write("# written by scripts/eco_plan.py\n")
+        handle.writelines(f"{spare}\n" for spare in sorted(list(bound.values()) + [spare_flop]))
 
     with open(args.report, "w") as handle:
         handle.write("gate\tkind\tspare\tx\ty\tinputs\n")

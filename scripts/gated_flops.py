@@ -141,6 +141,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--min", type=float, default=0.92, help="smallest share of flops behind clock gates")
     parser.add_argument("--spare-prefix", help="flops named so are spares, whose clock must be tied low")
+    parser.add_argument("--in-use", help="file naming the spares that a change put into service, one a line")
     parser.add_argument("--list", type=int, default=5, help="ungated flops to name at each level")
     args = parser.parse_args()
 
@@ -158,11 +159,16 @@ def main():
 
     untraced = []
     spares = {"tied": 0, "faults": []}
+    in_use = set()
+    if args.in_use:
+        in_use = {line.strip() for line in open(args.in_use) if line.strip() and not line.startswith("#")}
+        if not in_use:
+            sys.exit(f"gated_flops: {args.in_use} names no spare")
 
     # A spare flop takes no clock: its clock pin must be driven by a tie-low
     # cell, and it is left out of the gated share.
     def spare(netlist, name):
-        if not args.spare_prefix or not name.startswith(args.spare_prefix):
+        if not args.spare_prefix or not name.startswith(args.spare_prefix) or name in in_use:
             return False
         source = netlist.driver.get(netlist.pins[name].get("CLK"))
         if source and source[0] != "PORT" and TIE_LOW.match(netlist.masters[source[0]]):
