@@ -342,9 +342,10 @@ Scan
 To shift, hold ``scan_en`` at 1, which forces every clock gate on, keep both
 resets high, and run ``core_clk`` and ``ring_clk`` at 10 ns. Each chain
 shifts on its own clock, one bit per rising edge. Every scan flop has only
-an inverted output, so a chain's output is inverted when its length is odd,
-as all ten are. The lengths come from the stitch reports of the layouts in
-the run record Own simulations.
+an inverted output, so a chain's output is inverted when its length is odd.
+The lengths are those that the scan shift simulation of each release's
+netlist loads and checks (runs of releases 1.4 and 1.5). Release 1.5 adds the
+flop of ``KEEP_ERROR`` to chain 2.
 
 .. list-table::
    :header-rows: 1
@@ -353,21 +354,25 @@ the run record Own simulations.
      - Clock
      - Flops
      - Content
-   * - 0 to 6
+   * - 0, 1, 3 to 6
      - ``core_clk``
-     - 7,385 each
+     - 7,385 each (odd)
      - the top's flops near tile k, then both chains of ``u_tile<k>``
+   * - 2
+     - ``core_clk``
+     - 7,385 (odd), 7,386 (even) from release 1.5
+     - the same for tile 2
    * - 7
      - ``core_clk``
-     - 7,379
+     - 7,380 (even)
      - the same for tile 7
    * - 8
      - ``core_clk``
-     - 673
+     - 672 (even)
      - the rest of the top's core-domain flops
    * - 9
      - ``ring_clk``
-     - 501
+     - 501 (odd)
      - the ring-domain flops
 
 A load of the longest chain takes 73.9 us at 100 MHz.

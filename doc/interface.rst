@@ -132,6 +132,8 @@ Cluster ports
 Scan chains 0 to 7 are core-domain chains, chain k running through the top's
 flops near tile k and then through ``u_tile<k>``'s two chains. Chain 8 holds
 the rest of the top's core-domain flops and chain 9 the ring-domain flops.
+From release 1.5 chain 2 also holds the flop of ``KEEP_ERROR``, one more bit
+per load.
 The scan outputs are driven only after scan insertion; the RTL ties them to 0.
 
 Tile ports

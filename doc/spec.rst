@@ -1000,6 +1000,13 @@ their lengths and the coverage of the functional logic are those of release
 1.3. A change that puts a spare flop into service must also stitch it into a
 chain, or its register and the logic behind it stay untested.
 
+From release 1.5 the spare flop that holds ``KEEP_ERROR`` (ECO 2) is in
+chain 2, between ``u_dispatch.tile_drained[6]`` and
+``u_dispatch.tile_drained[7]``, which share its clock leaf. Chain 2 then has
+673 top flops and 7,386 in all, an even length, so its output is no longer
+inverted. The other chains are as in release 1.4, and 242 spare flops stay
+out of the chains.
+
 Timing budgets
 --------------
 
