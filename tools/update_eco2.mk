@@ -6,6 +6,8 @@
 
 ECO2_PATCH = eco/eco2/patch.json
 ECO2_BASE = $(FLOW_WORK)/results/asap7/nfa_cluster/spares
+ECO2_TILE_VIEW_FILES = $(addprefix $(FLOW_WORK)/results/asap7/nfa_tile/spares/views/,nfa_tile.lef nfa_tile.lib \
+	nfa_tile_typical.lib nfa_tile_fast.lib)
 ECO2_RESULTS = $(FLOW_WORK)/results/asap7/nfa_cluster/eco2
 ECO2_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_cluster/eco2
 ECO2_SIGNOFF = $(BUILD)/signoff/nfa_cluster_eco2
@@ -48,10 +50,11 @@ $(ECO2_REPORTS)/points.json: $(ECO2_BASE)/6_final.gds $(ECO2_PATCH) scripts/eco_
 	$(PYTHON) scripts/eco_points.py --netlist $(ECO2_BASE)/6_final.v --liberty $(ECO2_LIBERTY) \
 		--points $(ECO2_PATCH) --out $@
 
-$(ECO2_REPORTS)/plan.tcl $(ECO2_REPORTS)/plan.txt &: $(ECO2_REPORTS)/points.json scripts/eco_plan.py
+$(ECO2_REPORTS)/plan.tcl $(ECO2_REPORTS)/plan.txt $(ECO2_REPORTS)/spares_in_use.txt &: $(ECO2_REPORTS)/points.json \
+		scripts/eco_plan.py
 	$(PYTHON) scripts/eco_plan.py --def $(ECO2_BASE)/6_final.def --netlist $(ECO2_BASE)/6_final.v \
 		--patch $(ECO2_PATCH) --points $< --reach $(SPARE_REACH_UM) --held-level 5 \
-		--out $(ECO2_REPORTS)/plan.tcl --report $(ECO2_REPORTS)/plan.txt
+		--out $(ECO2_REPORTS)/plan.tcl --report $(ECO2_REPORTS)/plan.txt --in-use $(ECO2_REPORTS)/spares_in_use.txt
 
 eco2-plan: $(ECO2_REPORTS)/plan.tcl
 
@@ -114,3 +117,69 @@ eco2-scope-probe: $(ECO2_RESULTS)/6_final.gds tools/eco_scope.sh $(ECO2_SCOPE_LI
 	if $(ECO2_SCOPE_ARGS) tools/eco_scope.sh $(ECO2_BASE)/6_final.v $(ECO2_RESULTS)/6_final.v $(ECO2_SCOPE_DIR)-probe.txt \
 		$(ECO2_SCOPE_DIR)-probe; then echo "eco2-scope-probe: the proof passed without the response bit listed"; exit 1; fi
 	echo "eco2-scope-probe: the proof fails without the response bit listed, as it must"
+
+# the start's chain report with the spare flop stitched in
+$(ECO2_REPORTS)/scan_chains.rpt: $(ECO2_REPORTS)/plan.tcl scripts/eco_chains.py
+	set -- $$(sed -n 's/^set eco_chain {\(.*\)}$$/\1/p' $<); \
+	$(PYTHON) scripts/eco_chains.py --report $(CLUSTER_REPORTS)/scan_chains.rpt --after "$$1" --spare "$$2" --before "$$3" --out $@
+
+# views of the ECO'd top from its layout and sign-off parasitics, as release
+# 1.4's were written; the tile is release 1.4's
+ECO2_VIEWS_DIR = $(ECO2_RESULTS)/views
+ECO2_VIEW_FILES = $(addprefix $(ECO2_VIEWS_DIR)/,nfa_cluster.lef nfa_cluster.lib nfa_cluster_typical.lib nfa_cluster_fast.lib)
+
+$(ECO2_VIEW_FILES) &: $(ECO2_RESULTS)/6_final.gds flow/hand_off/write_cluster_views.tcl $(wildcard $(ECO2_SIGNOFF)/report.json)
+	$(call signoff_layout,$(ECO2_SIGNOFF),$(ECO2_RESULTS)/6_final.def)
+	for view in slow:SS:nfa_tile.lib typical:TT:nfa_tile_typical.lib fast:FF:nfa_tile_fast.lib; do \
+		IFS=: read corner spef tile <<< "$$view"; \
+		$(ECO2_ORFS) run RUN_SCRIPT=$(abspath flow/hand_off/write_cluster_views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(ECO2_VIEWS_DIR)) VIEW_DB=$(abspath $(ECO2_RESULTS))/6_final.odb \
+			VIEW_SDC=$(abspath $(ECO2_RESULTS))/6_final.sdc VIEW_SPEF=$(abspath $(ECO2_SIGNOFF))/parasitics/$$spef.spef \
+			VIEW_MACRO_LIBS="$(abspath $(SPARES_TILE_VIEWS_DIR))/$$tile $(MEMORY_LIBS)" || exit 1; \
+	done
+	cmp $(CLUSTER_VIEWS_DIR)/nfa_cluster.lef $(ECO2_VIEWS_DIR)/nfa_cluster.lef
+
+flow-cluster-eco2-views: $(ECO2_VIEW_FILES)
+
+# hand-off of release 1.5: release 1.4's tile and the ECO'd top
+.PHONY: hand-off-eco2
+ECO2_HAND_OFF = $(BUILD)/hand-off-eco2
+
+$(eval $(call readback_liberty_rule,$(ECO2_HAND_OFF)))
+
+hand-off-eco2: HAND_OFF = $(ECO2_HAND_OFF)
+hand-off-eco2: $(ECO2_TILE_VIEW_FILES) $(ECO2_VIEW_FILES) $(subst $(HAND_OFF)/,$(ECO2_HAND_OFF)/,$(READBACK_SEQ_FILES))
+	$(call signoff_layout,$(SPARES_TILE_SIGNOFF),$(SPARES_TILE_RESULTS)/6_final.def)
+	$(call signoff_layout,$(ECO2_SIGNOFF),$(ECO2_RESULTS)/6_final.def)
+	$(call hand_off_level,nfa_tile,$(SPARES_TILE_RESULTS),$(SPARES_TILE_VIEWS_DIR),$(SPARES_TILE_SIGNOFF))
+	$(call hand_off_level,nfa_cluster,$(ECO2_RESULTS),$(ECO2_VIEWS_DIR),$(ECO2_SIGNOFF))
+	cd $(ECO2_HAND_OFF) && sha256sum nfa_tile/* nfa_cluster/* > SHA256SUMS
+	ls -l $(ECO2_HAND_OFF)/nfa_tile $(ECO2_HAND_OFF)/nfa_cluster
+
+# The project's own scripts on the ECO 2 design: release 1.4's tile, the
+# ECO'd top with its sign-off run, views and chain report, and the patched
+# sources of ECO 2.
+ECO2_POWER_CASES_SCRIPT = $(BUILD)/eco2/src/scripts/power_cases.py
+
+$(ECO2_POWER_CASES_SCRIPT): scripts/power_cases.py $(BUILD)/eco2/src/.applied
+	mkdir -p $(@D)
+	cp $< $@
+
+ECO2_OWN_ARGS = TILE_SIGNOFF=$(SPARES_TILE_SIGNOFF) CLUSTER_SIGNOFF=$(ECO2_SIGNOFF) \
+	FLAT_VIEWS_DIR=$(SPARES_TILE_VIEWS_DIR) FLAT_DIR=$(BUILD)/flat-eco2 FLAT_FLOW_SPEF=$(abspath $(ECO2_RESULTS))/6_final.spef \
+	CHECKS_DIR=$(BUILD)/checks-eco2 CHECK_TILE_LEF=$(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef CHECK_TILE_DEF=$(SPARES_TILE_RESULTS)/6_final.def \
+	CHECK_TILE_NETLIST=$(SPARES_TILE_RESULTS)/6_final.v CHECK_CLUSTER_DEF=$(ECO2_RESULTS)/6_final.def \
+	CHECK_CLUSTER_NETLIST=$(ECO2_RESULTS)/6_final.v CHECK_GATED_ARGS="--spare-prefix spare_ --in-use $(ECO2_REPORTS)/spares_in_use.txt" \
+	POWER_DIR=$(BUILD)/power-eco2 IR_TILE_LEF=$(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef POWER_CASES_SCRIPT=$(ECO2_POWER_CASES_SCRIPT) \
+	POWER_BENCH="$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_eco2.json"))["bench"]["files"]))')" \
+	SIM_DIR=$(BUILD)/ownsims-eco2 SIM_RTL_DIR=$(BUILD)/eco2/src/rtl SIM_BENCH=$(BUILD)/eco2/src/tb/nfa_cluster_tb.sv \
+	SCAN_TILE_NETLIST=$(SPARES_TILE_RESULTS)/6_final.v SCAN_TILE_CHAINS=$(TILE_REPORTS)/scan_chains.rpt \
+	SIM_CLUSTER_NETLIST=$(ECO2_RESULTS)/6_final.v SIM_CLUSTER_CHAINS=$(ECO2_REPORTS)/scan_chains.rpt \
+	HAND_OFF=$(ECO2_HAND_OFF)
+
+ECO2_OWN_TARGETS = $(ECO1_OWN_TARGETS)
+
+.PHONY: $(addprefix eco2-,$(ECO2_OWN_TARGETS))
+$(addprefix eco2-,$(ECO2_OWN_TARGETS)): eco2-%: $(BUILD)/eco2/src/.applied $(ECO2_POWER_CASES_SCRIPT) \
+		$(ECO2_REPORTS)/scan_chains.rpt $(ECO2_REPORTS)/spares_in_use.txt
+	$(MAKE) --no-print-directory $(ECO2_OWN_ARGS) $*
