@@ -901,8 +901,10 @@ the output to the functional nets, and leaves the other inputs on the tie
 net. Only wires and vias change, so the change's configuration can keep
 ``base_layers`` in its ``frozen`` table, with release 1.4's DEF as the start.
 A spare that is used keeps its name, which the change's records must map to
-its new function. A wire of more than the reach should go through the
-group's ``BUFx4f``.
+its new function. A wire longer than the reach is judged by the slack and
+slew of its paths at SS and takes the group's ``BUFx4f`` only where it fails
+that test, since a change of some 20 spares takes them from several groups
+and each group has one ``BUFx4f``.
 
 A spare flop is harder. Its ``CLK`` must leave the tie net and join a leaf
 net of the register tree in its clock domain, normally the output of the
@@ -915,3 +917,64 @@ stitches the flop into a scan chain, and an unstitched flop and the logic
 that only it observes are untested (Lashings-NFA specification, section
 Scan). The flop has no reset, so a change that needs one must build it into
 ``D``.
+
+ECO 2 (release 1.5)
+-------------------
+
+Release 1.5 adds one register bit at the top and changes nothing else that
+the chip sees. ``STATUS`` bit 16, ``KEEP_ERROR``, is set after a core cycle
+that accepts a beat whose ``s_axis_tkeep`` is not contiguous from lane 0,
+and is cleared by writing 1 to it or by a core reset (Lashings-NFA interface
+specification, sections Cluster registers and Where requests meet). Results,
+``s_axis_tready``, latency, throughput, the ports, the pins, the outline, the
+tile and both abstracts are release 1.4's, and the top's LEF is byte for byte
+the same.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 is made in metal alone on release 1.4's routed top, from 26 spare gates
+and one spare flop in nine groups (run record ECO 2 stage on release 1.4's
+top). Every cell and fill cell stays where release 1.4 put it. The change's
+wiring, and the few wires that the router moved aside for it, lie on M1 to
+M4 and the vias V1 to V3, so its mask list is M1, V1, M2, V2, M3, V3 and M4.
+V0 and every layer from V4 up are release 1.4's, and the sign-off
+configuration ``nfa_cluster_eco2`` holds them with ``base_layers`` against
+release 1.4's DEF. Nets that gain a pin and have wire on M5 or above keep
+that wire and gain a branch on the lower layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function in release 1.5
+   * - ``spare_g113_inv_0``, ``spare_g124_inv_0``, ``spare_g134_inv_2``,
+       ``spare_g134_inv_0``, ``spare_g125_inv_0``, ``spare_g125_inv_2``,
+       ``spare_g124_inv_1``
+     - ``s_axis_tkeep[1]`` to ``[7]`` inverted
+   * - ``spare_g113_oai22_0``, ``spare_g134_oai22_0``,
+       ``spare_g125_oai22_0``, ``spare_g124_oai22_0``
+     - a hole in lanes 0 to 2, 2 to 4, 4 to 6, and lane 7 over a gap or
+       lane 0 clear
+   * - ``spare_g113_nor2_0``, ``spare_g124_nor2_1``, ``spare_g113_aoi22_0``
+     - legal mask, and the set term of an accepted beat with a bad mask
+   * - ``spare_g126_nor2_0``, ``spare_g115_nand2_0``, ``spare_g115_nor2_1``,
+       ``spare_g115_nand2_1``, ``spare_g115_inv_0``
+     - the clear term of a ``STATUS`` write with bit 16 set, while the ring
+       is up
+   * - ``spare_g115_nor2_0``, ``spare_g115_ao22_0``
+     - next state with the core reset
+   * - ``spare_g126_nor2_1``, ``spare_g116_nand2_1``, ``spare_g116_nor2_0``,
+       ``spare_g127_nand2_1``, ``spare_g127_ao22_0``
+     - the flag on response bit 16 of a ``STATUS`` read
+   * - ``spare_g103_flop_0``
+     - the ``KEEP_ERROR`` register
+
+The flop's clock is ``clknet_leaf_46_clock_top_root19136``, a leaf of the
+free-running core tree, and its reset and enable are built into its data
+input. It is stitched into scan chain 2 between
+``u_dispatch.tile_drained[6]`` and ``u_dispatch.tile_drained[7]``, on the
+same leaf, so chain 2 has 7,386 flops and its output is no longer inverted
+(section Scan). The other 3,138 spare and tie cells of the top, 242 flops
+among them, remain for later changes.
+
