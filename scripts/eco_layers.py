@@ -72,7 +72,7 @@ def net_shapes(body):
         elif word.startswith("+") or word in ("USE", "SIGNAL", "CLOCK", "NONDEFAULTRULE", "SOURCE", "TIMING",
                                              "PROPERTY", "MASK", "WEIGHT"):
             pass
-        elif layer is not None and last is not None and (VIA.match(word)):
+        elif layer is not None and last is not None:
             for via_layer in via_layers(word):
                 shapes.add((via_layer, ("via", word, last[:2])))
         index += 1
