@@ -118,7 +118,7 @@ def main():
         for layer, _ in difference:
             changed[layer].add(net)
 
-    order = lambda layer: (int(layer[1:]), layer[0] == "M")
+    order = lambda layer: (int(layer[1:]), layer[0] == "V")
     lines = [f"nets with other pins: {len(connected)}", f"nets with other wiring: {len(rerouted)}"]
     for layer in sorted(changed, key=order):
         lines.append(f"layer {layer}: {len(changed[layer])} nets, such as {' '.join(sorted(changed[layer])[:5])}")
