@@ -112,22 +112,22 @@ class Simulator:
 def source_values(netlist, variables, samples, rng):
     """Values of register outputs and ports from the variables."""
     values = {}
+    mask = (1 << samples) - 1
     for name, (cell, pins) in netlist.cells.items():
+        if cell.startswith("TIELO"):
+            values[pins["L"]] = 0
+        if cell.startswith("TIEHI"):
+            values[pins["H"]] = mask
         if not REGISTER.match(cell):
             continue
         register = REGISTER_SUFFIX.sub("", name)
         value = variables.get(register)
         if value is None:
             value = variables.setdefault(register, rng.getrandbits(samples))
-        mask = (1 << samples) - 1
         if "Q" in pins:
             values[pins["Q"]] = value
         if "QN" in pins:
             values[pins["QN"]] = ~value & mask
-        if cell.startswith("TIELO"):
-            values[pins["L"]] = 0
-        if cell.startswith("TIEHI"):
-            values[pins["H"]] = (1 << samples) - 1
     for name, value in variables.items():
         values.setdefault(name, value)
     return values
