@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: all test lock bench model vectors model-test spare-test signoff-function signoff ci clean
+.PHONY: all test lock bench model vectors model-test spare-test eco-test signoff-function signoff ci clean
 
 all: test
 
@@ -23,6 +23,9 @@ model-test:
 
 spare-test:
 	$(PYTHON) scripts/test_spare_scripts.py
+
+eco-test:
+	$(PYTHON) scripts/test_eco_scripts.py
 
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
