@@ -72,7 +72,7 @@ def net_shapes(body):
         elif word.startswith("+") or word in ("USE", "SIGNAL", "CLOCK", "NONDEFAULTRULE", "SOURCE", "TIMING",
                                              "PROPERTY", "MASK", "WEIGHT"):
             pass
-        elif layer is not None and last is not None and (VIA.match(word)):
+        elif layer is not None and last is not None:
             for via_layer in via_layers(word):
                 shapes.add((via_layer, ("via", word, last[:2])))
         index += 1
@@ -118,7 +118,7 @@ def main():
         for layer, _ in difference:
             changed[layer].add(net)
 
-    order = lambda layer: (int(layer[1:]), layer[0] == "M")
+    order = lambda layer: (int(layer[1:]), layer[0] == "V")
     lines = [f"nets with other pins: {len(connected)}", f"nets with other wiring: {len(rerouted)}"]
     for layer in sorted(changed, key=order):
         lines.append(f"layer {layer}: {len(changed[layer])} nets, such as {' '.join(sorted(changed[layer])[:5])}")
