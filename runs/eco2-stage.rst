@@ -83,7 +83,7 @@ Results of the development run
 
    nets with other pins: 56
    nets with other wiring: 58
-   mask list: V1 M1 V2 M2 V3 M3 M4
+   mask list: M1 V1 M2 V2 M3 V3 M4
    scan link u_dispatch.tile_drained[6]$_DFF_P_ -> spare_g103_flop_0: hold slack 48.2 ps at the fast corner, pass
    scan link spare_g103_flop_0 -> u_dispatch.tile_drained[7]$_DFF_P_: hold slack 47.5 ps at the fast corner, pass
    eco_scope: 34856 compare points (68 outputs), 34853 proved equal, 3 of 3 listed differences found, 0 unlisted, 0 undecided
