@@ -8,138 +8,203 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow_work="${FLOW_WORK:-build/flow}"
-jobs="${SIGNOFF_JOBS:-6}"
 threads="${FLOW_THREADS:-8}"
 log_dir="build/signoff-all"
 mkdir -p "$log_dir"
 
 tile_results="$flow_work/results/asap7/nfa_tile/base"
 cluster_results="$flow_work/results/asap7/nfa_cluster/base"
-make_args=(FLOW_WORK="$flow_work" FLOW_THREADS="$threads")
+
+# cores
+# The three tile sign-off runs share the 15 cores at the start, and the
+# release's takes most of them, because the top waits for it. ECO 1's and the
+# spares' tiles are laid out on as many threads as their sign-off runs take.
+# The first top-level run can start beside those two, and two top-level runs
+# take 12. The scripts beside them run on two threads each, of which they use
+# little more than one.
+release_tile_jobs=7
+tile_jobs=4
+top_jobs=6
+make_args=(FLOW_WORK="$flow_work" FLOW_THREADS="$threads" SYNTH_THREADS="$threads" EQ_THREADS=4 FLAT_THREADS=2
+  POWER_THREADS=2 POWER_JOBS=1 SIM_THREADS=2 HAND_OFF_THREADS=2 READBACK_THREADS=2)
 
 steps="$log_dir/steps.txt"
 : > "$steps"
 
-# Steps of the release and of the ECO run side by side, so each notes its
-# verdict in the steps file, and the counts are taken from it at the end.
+# The chains below run side by side, so each step notes its verdict in the
+# steps file, the counts are taken from it at the end, and a step prints its
+# lines at once.
 step() {
   local name="$1"
   shift
   local log="$log_dir/$name.log"
   local start=$SECONDS
+  local lines
   if "$@" >"$log" 2>&1; then
     echo "ok $name" >> "$steps"
-    echo "ok    $name ($((SECONDS - start)) s)"
+    lines="ok    $name ($((SECONDS - start)) s)"
   else
     echo "FAIL $name" >> "$steps"
-    echo "FAIL  $name ($((SECONDS - start)) s), see $log"
-    tail -n 15 "$log" | sed 's/^/      /'
+    lines="FAIL  $name ($((SECONDS - start)) s), see $log"$'\n'"$(tail -n 15 "$log" | sed 's/^/      /')"
   fi
-  grep -E '^SIGNOFF ' "$log" | sed 's/^/      /'
+  lines+=$'\n'"$(grep -E '^SIGNOFF ' "$log" | sed 's/^/      /')"
+  printf '%s\n' "${lines%$'\n'}"
 }
 
-# ECO 1 on release 1.2's layouts, once the release's tile and top are laid
-# out. Its make calls take the release's GDS as made, so that they never
-# look into the release's own stages while those run.
-eco_make=(make "${make_args[@]}" -o "$tile_results/6_final.gds" -o "$cluster_results/6_final.gds")
+# waits until each named step has ended, passed or failed
+after() {
+  local name
+  for name in "$@"; do
+    until grep -qxF -e "ok $name" -e "FAIL $name" "$steps"; do
+      sleep 5
+    done
+  done
+}
 
-eco_tile() {
-  step tile-eco1-layout "${eco_make[@]}" synth-tile-eco1 flow-tile-eco1-final
-  step tile-eco1-scope "${eco_make[@]}" eco1-scope
-  spares_tile &
-  local spares_tile_job=$!
-  step tile-eco1-signoff signoff run signoff/nfa_tile_eco1.toml --record -j "$jobs" --out build/signoff/nfa_tile_eco1
-  step tile-eco1-views "${eco_make[@]}" flow-tile-eco1-views
-  wait "$spares_tile_job"
+# Top-level sign-off runs go two at a time, since three at once were ended by
+# the out-of-memory killer, and in this order. The spares' run goes ahead of
+# ECO 1's, which is laid out first, because the spares' hand-off readback is
+# the longest step after a sign-off run.
+top_queue=(cluster-signoff cluster-spares-signoff cluster-eco1-signoff)
+top_runs="$log_dir/top-runs"
+rm -rf "$top_runs"
+mkdir -p "$top_runs"
+
+top_signoff() {
+  local name="$1"
+  local earlier
+  for earlier in "${top_queue[@]}"; do
+    [ "$earlier" = "$name" ] && break
+    until [ -e "$top_runs/$earlier.started" ]; do
+      sleep 5
+    done
+  done
+  until [ "$(compgen -G "$top_runs/*.running" | wc -l)" -lt 2 ]; do
+    sleep 5
+  done
+  touch "$top_runs/$name.started" "$top_runs/$name.running"
+  step "$@"
+  rm "$top_runs/$name.running"
+}
+
+# the project's own scripts on one design, one at a time, because they share
+# its cell models and the IR report reads the power report's results
+own_scripts() {
+  local prefix="$1"
+  shift
+  local target
+  for target in flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
+      flat-clock-flow-extraction-fast layout-checks power-report ir-report sim-reset-x sim-scan-tile sim-scan-cluster \
+      sim-bist-cluster; do
+    step "$prefix$target" "$@" "$prefix$target"
+  done
+}
+
+# release 1.2
+release() {
+  step tile-layout make "${make_args[@]}" synth-tile flow-tile-final flow-tile-routed-image
+  step tile-signoff signoff run signoff/nfa_tile.toml --record -j "$release_tile_jobs" -D tile_results="$tile_results" \
+    --out build/signoff/nfa_tile
+
+  # the tile's views come from its sign-off parasitics
+  step tile-views make "${make_args[@]}" flow-tile-views
+
+  step cluster-layout make "${make_args[@]}" synth-cluster flow-cluster-final flow-cluster-routed-image
+  top_signoff cluster-signoff signoff run signoff/nfa_cluster.toml --record -j "$top_jobs" \
+    -D tile_results="$tile_results" -D tile_views="$tile_results/views" -D cluster_results="$cluster_results" \
+    --out build/signoff/nfa_cluster
+
+  {
+    own_scripts "" make "${make_args[@]}"
+    step extraction-compare make "${make_args[@]}" extraction-compare
+  } &
+
+  # views for integration, and the cluster's views read back against its layout
+  step hand-off make "${make_args[@]}" hand-off
+  step hand-off-readback make "${make_args[@]}" hand-off-readback
+  wait
+}
+
+# ECO 1 on release 1.2's layouts. Its make calls take the release's GDS as
+# made, so that they never look into the release's own stages while those
+# run. Once the ECO's tile is laid out, they take its GDS and the patched
+# sources as made too, so that two calls never rewrite the same stamp.
+eco1_results="$flow_work/results/asap7/nfa_tile/eco1"
+eco_make=(make "${make_args[@]}" -o "$tile_results/6_final.gds" -o "$cluster_results/6_final.gds")
+eco1_make=("${eco_make[@]}" -o build/eco1/src/.applied -o "$eco1_results/6_final.gds")
+
+eco1_tile() {
+  after tile-layout
+  step tile-eco1-layout "${eco_make[@]}" FLOW_THREADS="$tile_jobs" SYNTH_THREADS="$tile_jobs" synth-tile-eco1 \
+    flow-tile-eco1-final
+  step tile-eco1-scope "${eco1_make[@]}" eco1-scope
+  step tile-eco1-signoff signoff run signoff/nfa_tile_eco1.toml --record -j "$tile_jobs" \
+    --out build/signoff/nfa_tile_eco1
+
+  # the ECO's tile views are compared with the release's
+  after tile-views
+  step tile-eco1-views "${eco1_make[@]}" flow-tile-eco1-views
+}
+
+# The ECO's top views are compared with the release's, so its hand-off
+# follows the release's.
+eco1_top() {
+  after cluster-layout tile-eco1-views
+  step cluster-eco1-layout "${eco1_make[@]}" flow-cluster-eco1-final
+  top_signoff cluster-eco1-signoff signoff run signoff/nfa_cluster_eco1.toml --record -j "$top_jobs" \
+    --out build/signoff/nfa_cluster_eco1
+  own_scripts eco1- "${eco1_make[@]}" &
+  after hand-off
+  step hand-off-eco1 "${eco1_make[@]}" hand-off-eco1
+  step eco1-hand-off-readback "${eco1_make[@]}" eco1-hand-off-readback
+  wait
 }
 
 # Spare cells on release 1.3's layouts. Their make calls take ECO 1's GDS
 # and views as made.
-eco1_results="$flow_work/results/asap7/nfa_tile/eco1"
-spares_make=("${eco_make[@]}" -o "$eco1_results/6_final.gds" -o "$flow_work/results/asap7/nfa_cluster/eco1/6_final.gds")
+spares_make=("${eco1_make[@]}" -o "$flow_work/results/asap7/nfa_cluster/eco1/6_final.gds")
 for view in nfa_tile.lef nfa_tile.lib nfa_tile_typical.lib nfa_tile_fast.lib; do
   spares_make+=(-o "$eco1_results/views/$view")
 done
 
 spares_tile() {
-  step tile-spares-layout "${spares_make[@]}" flow-tile-spares-final
-  step tile-spares-signoff signoff run signoff/nfa_tile_spares.toml --record -j "$jobs" --out build/signoff/nfa_tile_spares
+  after tile-eco1-layout
+  step tile-spares-layout "${spares_make[@]}" FLOW_THREADS="$tile_jobs" flow-tile-spares-final
+  step tile-spares-signoff signoff run signoff/nfa_tile_spares.toml --record -j "$tile_jobs" \
+    --out build/signoff/nfa_tile_spares
+
+  # compared with ECO 1's tile views
+  after tile-eco1-views
   step tile-spares-views "${spares_make[@]}" flow-tile-spares-views
 }
 
-# The top's sign-off runs of the release and ECO 1 take most of the memory,
-# so the one with spares follows ECO 1's.
-spares_cluster() {
+spares_top() {
+  after cluster-eco1-layout tile-spares-views
   step cluster-spares-layout "${spares_make[@]}" flow-cluster-spares-final
-  step spare-reach "${spares_make[@]}" spare-reach
-  step spare-reach-probe "${spares_make[@]}" spare-reach-probe
-  step cluster-spares-signoff signoff run signoff/nfa_cluster_spares.toml --record -j "$jobs" \
+  {
+    step spare-reach "${spares_make[@]}" spare-reach
+    step spare-reach-probe "${spares_make[@]}" spare-reach-probe
+  } &
+  top_signoff cluster-spares-signoff signoff run signoff/nfa_cluster_spares.toml --record -j "$top_jobs" \
     --out build/signoff/nfa_cluster_spares
-  for target in flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
-      flat-clock-flow-extraction-fast layout-checks power-report ir-report sim-reset-x sim-scan-tile sim-scan-cluster \
-      sim-bist-cluster; do
-    step "spares-$target" "${spares_make[@]}" "spares-$target"
-  done
-}
-
-spares_hand_off() {
+  own_scripts spares- "${spares_make[@]}" &
+  after hand-off
   step hand-off-spares "${spares_make[@]}" hand-off-spares
   step spares-hand-off-readback "${spares_make[@]}" spares-hand-off-readback
+  wait
 }
 
-eco_cluster() {
-  step cluster-eco1-layout "${eco_make[@]}" flow-cluster-eco1-final
-  step cluster-eco1-signoff signoff run signoff/nfa_cluster_eco1.toml --record -j "$jobs" --out build/signoff/nfa_cluster_eco1
-  spares_cluster &
-  local spares_cluster_job=$!
-  for target in flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
-      flat-clock-flow-extraction-fast layout-checks power-report ir-report sim-reset-x sim-scan-tile sim-scan-cluster \
-      sim-bist-cluster; do
-    step "eco1-$target" "${eco_make[@]}" "eco1-$target"
-  done
-  wait "$spares_cluster_job"
-}
-
-# The ECO's views are compared with the release's, so its hand-off follows
-# the release's.
-eco_hand_off() {
-  step hand-off-eco1 "${eco_make[@]}" hand-off-eco1
-  step eco1-hand-off-readback "${eco_make[@]}" eco1-hand-off-readback
-  spares_hand_off
-}
-
-# tile
-step tile-layout make "${make_args[@]}" synth-tile flow-tile-final flow-tile-routed-image
-eco_tile &
-eco_tile_job=$!
-step tile-signoff signoff run signoff/nfa_tile.toml --record -j "$jobs" -D tile_results="$tile_results" \
-  --out build/signoff/nfa_tile
-
-# the tile's views come from its sign-off parasitics
-step tile-views make "${make_args[@]}" flow-tile-views
-
-# top level
-step cluster-layout make "${make_args[@]}" synth-cluster flow-cluster-final flow-cluster-routed-image
-wait "$eco_tile_job"
-eco_cluster &
-eco_cluster_job=$!
-step cluster-signoff signoff run signoff/nfa_cluster.toml --record -j "$jobs" -D tile_results="$tile_results" \
-  -D tile_views="$tile_results/views" -D cluster_results="$cluster_results" --out build/signoff/nfa_cluster
-
-# the project's own scripts
-for target in flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
-    flat-clock-flow-extraction-fast extraction-compare layout-checks power-report ir-report sim-reset-x sim-scan-tile \
-    sim-scan-cluster sim-bist-cluster; do
-  step "$target" make "${make_args[@]}" "$target"
-done
-
-# views for integration, and the cluster's views read back against its layout
-step hand-off make "${make_args[@]}" hand-off
-wait "$eco_cluster_job"
-eco_hand_off &
-eco_hand_off_job=$!
-step hand-off-readback make "${make_args[@]}" hand-off-readback
-wait "$eco_hand_off_job"
+# ECO 2 on release 1.4's top goes in as one more chain like spares_top,
+# started here. It waits for cluster-spares-layout, and its make calls take
+# the spares' GDS as made. Its layout runs beside two top-level sign-off runs,
+# on three threads. Its top sign-off stands in top_queue ahead of ECO 1's,
+# and its hand-off follows the release's.
+release &
+eco1_tile &
+spares_tile &
+eco1_top &
+spares_top &
+wait
 
 passed=$(grep -c '^ok ' "$steps")
 failed=$(grep -c '^FAIL ' "$steps")
