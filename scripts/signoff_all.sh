@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # make signoff: both levels of release 1.2 from the checkout to GDS, ECO 1 on
-# their layouts (release 1.3), spare cells on those (release 1.4), the
-# sign-off command at each level of all three, the project's own scripts and
+# their layouts (release 1.3), spare cells on those (release 1.4), ECO 2 on
+# the top with spares (release 1.5), the sign-off command at each level of
+# all four, the project's own scripts and
 # the hand-off views of each. Every step runs even when an earlier one fails,
 # so that one run lists all that fails.
 set -uo pipefail
@@ -65,7 +66,7 @@ after() {
 # the out-of-memory killer, and in this order. The spares' run goes ahead of
 # ECO 1's, which is laid out first, because the spares' hand-off readback is
 # the longest step after a sign-off run.
-top_queue=(cluster-signoff cluster-spares-signoff cluster-eco1-signoff)
+top_queue=(cluster-signoff cluster-spares-signoff cluster-eco2-signoff cluster-eco1-signoff)
 top_runs="$log_dir/top-runs"
 rm -rf "$top_runs"
 mkdir -p "$top_runs"
@@ -194,16 +195,39 @@ spares_top() {
   wait
 }
 
-# ECO 2 on release 1.4's top goes in as one more chain like spares_top,
-# started here. It waits for cluster-spares-layout, and its make calls take
-# the spares' GDS as made. Its layout runs beside two top-level sign-off runs,
-# on three threads. Its top sign-off stands in top_queue ahead of ECO 1's,
-# and its hand-off follows the release's.
+# ECO 2 on release 1.4's top (release 1.5), in metal alone. Its make calls
+# take the spares' GDS and views as made, and once its top is laid out, its
+# own GDS and patched sources too. Its layout runs beside two top-level
+# sign-off runs, on three threads.
+spares_results="$flow_work/results/asap7/nfa_tile/spares"
+eco2_make=("${spares_make[@]}" -o "$spares_results/6_final.gds" -o "$flow_work/results/asap7/nfa_cluster/spares/6_final.gds")
+for view in nfa_tile.lef nfa_tile.lib nfa_tile_typical.lib nfa_tile_fast.lib; do
+  eco2_make+=(-o "$spares_results/views/$view")
+done
+eco2_done_make=("${eco2_make[@]}" -o build/eco2/src/.applied -o "$flow_work/results/asap7/nfa_cluster/eco2/6_final.gds")
+
+eco2_top() {
+  after cluster-spares-layout tile-spares-views
+  step cluster-eco2-layout "${eco2_make[@]}" FLOW_THREADS=3 SYNTH_THREADS=3 synth-cluster-eco2 flow-cluster-eco2-final
+  {
+    step eco2-scope "${eco2_done_make[@]}" eco2-scope
+    step eco2-scope-probe "${eco2_done_make[@]}" eco2-scope-probe
+  } &
+  top_signoff cluster-eco2-signoff signoff run signoff/nfa_cluster_eco2.toml --record -j "$top_jobs" \
+    --out build/signoff/nfa_cluster_eco2
+  own_scripts eco2- "${eco2_done_make[@]}" &
+  after hand-off
+  step hand-off-eco2 "${eco2_done_make[@]}" hand-off-eco2
+  step eco2-hand-off-readback "${eco2_done_make[@]}" eco2-hand-off-readback
+  wait
+}
+
 release &
 eco1_tile &
 spares_tile &
 eco1_top &
 spares_top &
+eco2_top &
 wait
 
 passed=$(grep -c '^ok ' "$steps")

@@ -34,6 +34,14 @@ DURATIONS = {
     "spares-sim-bist-cluster": 41,
     "hand-off": 524, "hand-off-readback": 1383, "hand-off-eco1": 523, "eco1-hand-off-readback": 1435,
     "hand-off-spares": 678, "spares-hand-off-readback": 3836,
+    # ECO 2, not yet run in a release run: its layout and scope proofs as in
+    # its development run, the rest as the spares'
+    "cluster-eco2-layout": 180, "eco2-scope": 10, "eco2-scope-probe": 10, "cluster-eco2-signoff": 3404,
+    "eco2-flat-timing": 81, "eco2-flat-timing-flow-extraction": 93, "eco2-flat-clock": 26,
+    "eco2-flat-clock-fast": 30, "eco2-flat-clock-flow-extraction": 28, "eco2-flat-clock-flow-extraction-fast": 30,
+    "eco2-layout-checks": 20, "eco2-power-report": 692, "eco2-ir-report": 12, "eco2-sim-reset-x": 3,
+    "eco2-sim-scan-tile": 28, "eco2-sim-scan-cluster": 40, "eco2-sim-bist-cluster": 41,
+    "hand-off-eco2": 678, "eco2-hand-off-readback": 3836,
 }
 
 OWN_SCRIPTS = ["flat-timing", "flat-timing-flow-extraction", "flat-clock", "flat-clock-fast",
@@ -76,13 +84,20 @@ NEEDS = {
     "cluster-spares-signoff": ["cluster-spares-layout"],
     "hand-off-spares": ["cluster-spares-signoff", "hand-off"],
     "spares-hand-off-readback": ["hand-off-spares"],
+    "cluster-eco2-layout": ["cluster-spares-layout", "tile-spares-views"],
+    "eco2-scope": ["cluster-eco2-layout"],
+    "eco2-scope-probe": ["cluster-eco2-layout"],
+    "cluster-eco2-signoff": ["cluster-eco2-layout"],
+    "hand-off-eco2": ["cluster-eco2-signoff", "hand-off"],
+    "eco2-hand-off-readback": ["hand-off-eco2"],
     "extraction-compare": ["cluster-signoff"],
     **own_scripts("", "cluster-signoff"),
     **own_scripts("eco1-", "cluster-eco1-signoff"),
     **own_scripts("spares-", "cluster-spares-signoff"),
+    **own_scripts("eco2-", "cluster-eco2-signoff"),
 }
 
-TOPS = {"cluster-signoff", "cluster-eco1-signoff", "cluster-spares-signoff"}
+TOPS = {"cluster-signoff", "cluster-eco1-signoff", "cluster-spares-signoff", "cluster-eco2-signoff"}
 MAX_TOPS = 2
 CORES = 15
 
