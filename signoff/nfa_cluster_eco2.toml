@@ -120,13 +120,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change has 56 nets of its own (nets whose pins it alters) and moves 91
+# The change has 57 nets of its own (nets whose pins it alters) and moves 93
 # pins. The spare stage moved 299 neighbours for its 6,330 new pins, 0.047 a
 # pin, and its goal allowed four times its trial's rate, so the allowance is
-# four times 0.047 for each of the 91 pins: 18 nets.
+# four times 0.047 for each of the 93 pins: 18 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 74
+max = 75
 
 # Release 1.4 meets setup with 90.7 ps at SS and hold with 15.5 ps at FF. The
 # new paths have over 0.5 ns of setup slack in the flow's timing, the flop is

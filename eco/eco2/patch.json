@@ -33,10 +33,11 @@
   {"name": "keep5_n", "kind": "inv", "inputs": {"A": "keep5"}},
   {"name": "keep6_n", "kind": "inv", "inputs": {"A": "keep6"}},
   {"name": "keep7_n", "kind": "inv", "inputs": {"A": "keep7"}},
-  {"name": "hole12", "kind": "oai22", "inputs": {"A1": "keep0", "A2": "keep1_n", "B1": "keep1", "B2": "keep2_n"}},
+  {"name": "keep0_port", "kind": "buf", "inputs": {"A": "keep0"}},
+  {"name": "hole12", "kind": "oai22", "inputs": {"A1": "keep0_port", "A2": "keep1_n", "B1": "keep1", "B2": "keep2_n"}},
   {"name": "hole34", "kind": "oai22", "inputs": {"A1": "keep2", "A2": "keep3_n", "B1": "keep3", "B2": "keep4_n"}},
   {"name": "hole56", "kind": "oai22", "inputs": {"A1": "keep4", "A2": "keep5_n", "B1": "keep5", "B2": "keep6_n"}},
-  {"name": "hole7", "kind": "oai22", "inputs": {"A1": "keep6", "A2": "keep7_n", "B1": "keep0", "B2": "keep0"}},
+  {"name": "hole7", "kind": "oai22", "inputs": {"A1": "keep6", "A2": "keep7_n", "B1": "keep0_port", "B2": "keep0_port"}},
   {"name": "legal_low", "kind": "nor2", "inputs": {"A": "hole12", "B": "hole34"}},
   {"name": "legal_high", "kind": "nor2", "inputs": {"A": "hole56", "B": "hole7"}},
   {"name": "keep_set", "kind": "aoi22", "inputs": {"A1": "legal_low", "A2": "legal_high", "B1": "~accept", "B2": "~accept"}},
