@@ -933,7 +933,7 @@ the same.
 How the change is made
 ~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 2 is made in metal alone on release 1.4's routed top, from 26 spare gates
+ECO 2 is made in metal alone on release 1.4's routed top, from 27 spare gates
 and one spare flop in nine groups (run record ECO 2 stage on release 1.4's
 top). Every cell and fill cell stays where release 1.4 put it. The change's
 wiring, and the few wires that the router moved aside for it, lie on M1 to
@@ -948,15 +948,17 @@ that wire and gain a branch on the lower layers.
 
    * - Spare
      - Function in release 1.5
-   * - ``spare_g113_inv_0``, ``spare_g124_inv_0``, ``spare_g134_inv_2``,
-       ``spare_g134_inv_0``, ``spare_g125_inv_0``, ``spare_g125_inv_2``,
-       ``spare_g124_inv_1``
+   * - ``spare_g134_inv_2``, ``spare_g134_inv_0``, ``spare_g124_inv_1``,
+       ``spare_g124_inv_2``, ``spare_g113_inv_0``, ``spare_g113_inv_2``,
+       ``spare_g113_inv_1``
      - ``s_axis_tkeep[1]`` to ``[7]`` inverted
-   * - ``spare_g113_oai22_0``, ``spare_g134_oai22_0``,
-       ``spare_g125_oai22_0``, ``spare_g124_oai22_0``
+   * - ``spare_g113_buf_0``
+     - the input buffer of ``s_axis_tkeep[0]``, which no cell read before
+   * - ``spare_g134_oai22_0``, ``spare_g124_oai22_0``,
+       ``spare_g113_oai22_0``, ``spare_g114_oai22_0``
      - a hole in lanes 0 to 2, 2 to 4, 4 to 6, and lane 7 over a gap or
        lane 0 clear
-   * - ``spare_g113_nor2_0``, ``spare_g124_nor2_1``, ``spare_g113_aoi22_0``
+   * - ``spare_g124_nor2_1``, ``spare_g113_nor2_0``, ``spare_g113_aoi22_0``
      - legal mask, and the set term of an accepted beat with a bad mask
    * - ``spare_g126_nor2_0``, ``spare_g115_nand2_0``, ``spare_g115_nor2_1``,
        ``spare_g115_nand2_1``, ``spare_g115_inv_0``
@@ -975,6 +977,6 @@ free-running core tree, and its reset and enable are built into its data
 input. It is stitched into scan chain 2 between
 ``u_dispatch.tile_drained[6]`` and ``u_dispatch.tile_drained[7]``, on the
 same leaf, so chain 2 has 7,386 flops and its output is no longer inverted
-(section Scan). The other 3,138 spare and tie cells of the top, 242 flops
+(section Scan). The other 3,137 spare and tie cells of the top, 242 flops
 among them, remain for later changes.
 

@@ -40,26 +40,30 @@ flop tie of group 103 keeps its tie cell with nothing left to drive.
 The patch and its spares
 ------------------------
 
-``eco/eco2/patch.json`` gives the flag as 26 gates of the spare kinds and
+``eco/eco2/patch.json`` gives the flag as 27 gates of the spare kinds and
 one spare flop, written from the RTL difference (``eco/eco2/rtl.patch``):
-seven inverters and four ``OAI22`` find a hole or lane 0 clear in the mask,
-two ``NOR2`` and an ``AOI22`` make the set term from the accepted beat, six
-gates make the clear term of a ``STATUS`` write, an ``AO22`` takes the next
-state with the core reset, and five gates put the flag on the response bit.
-``scripts/eco_points.py`` finds every release net that carries one of the
-patch's 15 inputs by simulating the release netlist on 4,096 random samples
-twice. ``scripts/eco_plan.py`` binds each gate to the nearest free spare of
-its kind, then moves and swaps spares while the estimated wire falls.
+a buffer takes ``s_axis_tkeep[0]``, which no cell read before, seven
+inverters and four ``OAI22`` find a hole or lane 0 clear in the mask, two
+``NOR2`` and an ``AOI22`` make the set term from the accepted beat, five
+gates make the clear term of a ``STATUS`` write, a ``NOR2`` and an ``AO22``
+take the next state with the core reset, and five gates put the flag on the
+response bit. ``scripts/eco_points.py`` finds every release net that carries
+one of the patch's 15 inputs by simulating the release netlist on 4,096
+random samples twice. ``scripts/eco_plan.py`` binds each gate to the nearest
+free spare of its kind, then moves and swaps spares while the estimated wire
+falls.
 
 .. list-table::
    :header-rows: 1
 
    * - Function
      - Spares (group)
+   * - input buffer of lane 0
+     - ``buf`` of 113
    * - mask inverters, lanes 1 to 7
-     - ``inv`` of 113, 124 (2), 125 (2), 134 (2)
+     - ``inv`` of 113 (3), 124 (2), 134 (2)
    * - holes in the mask
-     - ``oai22`` of 113, 124, 125, 134
+     - ``oai22`` of 113, 114, 124, 134
    * - legal mask, set term
      - ``nor2`` of 113 and 124, ``aoi22`` of 113
    * - clear term
@@ -79,21 +83,30 @@ enable are in its data input.
 Results of the development run
 ------------------------------
 
+The first plan read ``s_axis_tkeep[0]`` straight into two ``OAI22``, and the
+sign-off's electrical check failed on it:
+
 .. code-block:: text
 
-   nets with other pins: 56
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axis_tkeep[0]
+
+Every other input has the buffer that the layout flow put on each port, but
+this port was read by no cell before. The patch now takes it through a spare
+``BUFx4f`` next to the port, and the stage was run again:
+
+.. code-block:: text
+
+   nets with other pins: 57
    nets with other wiring: 58
    mask list: M1 V1 M2 V2 M3 V3 M4
    scan link u_dispatch.tile_drained[6]$_DFF_P_ -> spare_g103_flop_0: hold slack 48.2 ps at the fast corner, pass
-   scan link spare_g103_flop_0 -> u_dispatch.tile_drained[7]$_DFF_P_: hold slack 47.5 ps at the fast corner, pass
+   scan link spare_g103_flop_0 -> u_dispatch.tile_drained[7]$_DFF_P_: hold slack 46.9 ps at the fast corner, pass
    eco_scope: 34856 compare points (68 outputs), 34853 proved equal, 3 of 3 listed differences found, 0 unlisted, 0 undecided
 
-Cells, pins and special nets are unchanged, and the router moved two nets
-beside the change. The frozen check of ``nfa_cluster_eco2`` with
-``base_layers`` and the held layers passed with ``nets_rerouted`` at 58.
-Four new wires are longer than the spares' 20 um reach. Each was judged by
-the setup slack and slew of its paths at SS on the flow's extraction, against
-the kit's 320 ps slew limit, and none needed a buffer:
+Cells, pins and special nets are unchanged, and the router moved one net
+beside the change. Four new wires are longer than the spares' 20 um reach.
+Each was judged by the setup slack and slew of its paths at SS on the flow's
+extraction, against the kit's 320 ps slew limit, and none needed a buffer:
 
 .. list-table::
    :header-rows: 1
@@ -104,20 +117,20 @@ the kit's 320 ps slew limit, and none needed a buffer:
      - Slew
    * - accepted beat (``net17646``) to ``spare_g113_aoi22_0``
      - 61.3 um
-     - 586.3 ps
-     - 123.4 ps
-   * - ``eco2_hole34``
-     - 32.0 um
-     - 614.1 ps
-     - 214.1 ps
+     - 591.9 ps
+     - 123.5 ps
+   * - ``eco2_keep0_port``
+     - 32.2 um
+     - 665.8 ps
+     - 52.9 ps
    * - ``eco2_keep_set``
      - 30.1 um
-     - 586.3 ps
-     - 272.3 ps
-   * - lane 4 (``net128``) to ``spare_g125_oai22_0``
-     - 23.4 um
-     - 627.2 ps
-     - 65.5 ps
+     - 591.9 ps
+     - 262.6 ps
+   * - lane 7 (``net131``) to ``spare_g113_inv_1``
+     - 20.3 um
+     - 645.6 ps
+     - 54.7 ps
 
 The scope proof fails, as it must, when the response bit is left off the
 list (``make eco2-scope-probe``).
