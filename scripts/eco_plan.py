@@ -377,6 +377,7 @@ def main():
         handle.writelines(f"{spare}\n" for spare in sorted(list(bound.values()) + [spare_flop]))
 
     with open(args.report, "w") as handle:
+        handle.write("# written by scripts/eco_plan.py\n")
         handle.write("gate\tkind\tspare\tx\ty\tinputs\n")
         for name, gate in gates.items():
             x, y = layout.where(bound[name])
