@@ -342,8 +342,8 @@ def main():
         if held(net):
             sys.exit(f"eco_plan: {net} would lose a pin but has wire on M{highest[net]}")
 
-    # new wires longer than the reach: from each moved input pin to the
-    # nearest other pin of its net, and from each new output to its loads
+    # an estimate of the new wires longer than the reach, from each moved pin
+    # to the nearest other pin of its net; the layout stage measures them
     def long_wires():
         spans = []
         for instance, pin, net in moves:
@@ -364,10 +364,6 @@ def main():
         handle.write("set eco_moves {\n")
         for instance, pin, net in moves:
             handle.write(f"  {{{instance} {pin} {{{net}}}}}\n")
-        handle.write("}\n")
-        handle.write("set eco_long_wires {\n")
-        for span, net, pin in sorted(long_wires(), reverse=True):
-            handle.write(f"  {{{pin} {{{net}}} {span:.1f}}}\n")
         handle.write("}\n")
         handle.write(f"set eco_flop {spare_flop}\n")
         handle.write(f"set eco_chain {{{chain_from} {spare_flop} {chain_to}}}\n")
@@ -394,7 +390,7 @@ def main():
             level = highest.get(net, 0)
             handle.write(f"# tap {net} (M{level}{', held: branch' if level >= args.held_level else ''}): {' '.join(users)}\n")
         for span, net, pin in sorted(long_wires(), reverse=True):
-            handle.write(f"# beyond reach: {pin} on {net}, {span:.1f} um to the nearest pin of the net\n")
+            handle.write(f"# beyond reach by estimate: {pin} on {net}, {span:.1f} um to the nearest pin of the net\n")
     print(f"eco_plan: {len(bound)} gates and the flop bound, chain {chain_from} -> {spare_flop} -> {chain_to}")
 
 

@@ -93,6 +93,17 @@ set ys [lmap {x y} $window {set y}]
 set window_box [odb::Rect [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
   [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 
+# wire of the nets that the change touches, before it
+set length_before {}
+foreach move $eco_moves {
+  set net [[iterm [lindex $move 0] [lindex $move 1]] getNet]
+  foreach candidate [list $net [$block findNet [lindex $move 2]]] {
+    if {$candidate ne "NULL" && [$candidate getWire] ne "NULL"} {
+      dict set length_before [$candidate getName] [[$candidate getWire] getLength]
+    }
+  }
+}
+
 # hold every net with wire on the kept layers as fixed shapes
 set held {}
 set near {}
@@ -227,6 +238,31 @@ set_net_routing -layers $route_layers [concat [dict values $routed] $near]
 
 global_route -end_incremental
 detailed_route -output_drc $reports/eco2_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# new wire of each net that the change touches: whole for a net routed anew
+# or made by the change, the branch for a held net, and what was added for a
+# free net that kept its wire
+set wires [open $reports/wires.txt w]
+puts $wires "# net, new wire in um, how it was routed"
+dict for {net_name net} $routed {
+  if {[string match eco2_branch_* $net_name]} continue
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  if {[dict exists $losers $net_name] || ![dict exists $length_before $net_name]} {
+    set how "routed anew"
+  } else {
+    set length [expr {$length - [dict get $length_before $net_name]}]
+    set how "added to its wire"
+  }
+  puts $wires [format "%s %.2f %s" $net_name [expr {$length / double($dbu)}] $how]
+}
+foreach entry $branch_nets {
+  lassign $entry branch net
+  set wire [$branch getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  puts $wires [format "%s %.2f branch of a held net" [$net getName] [expr {$length / double($dbu)}]]
+}
+close $wires
 
 # held wiring back, and each branch joins its net
 dict for {net_name wire} $held {

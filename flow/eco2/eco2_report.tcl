@@ -1,11 +1,14 @@
 # Timing of a metal-only change on its routed layout, by the flow's
-# extraction: in functional mode each new wire beyond the spares' reach by the
-# setup slack and slew of its paths at the slow corner, which fail below 0 or
-# above the kit's slew limit; in shift mode the hold of both scan links of the
-# spare flop at the fast corner. The sign-off command times the whole design.
+# extraction: in functional mode every input pin that the change connects,
+# with the new wire of its net, by the setup slack and slew of its paths at
+# the slow corner, which fail below 0 or above the kit's slew limit; in shift
+# mode the hold of both scan links of the spare flop at the fast corner. The
+# sign-off command times the whole design.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
+# the tree is built, so port delays count from the clock's mean arrival
+set ::clock_tree_built 1
 read_sdc $::env(ECO_MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -28,16 +31,36 @@ proc slack_ps {paths} {
 }
 
 if {$mode eq "func"} {
-  foreach entry $eco_long_wires {
-    lassign $entry pin net span
-    set paths [find_timing_paths -through [get_pins $pin] -path_delay max -corner slow -group_path_count 1]
+  # every input pin that the change connects, by the new wire of its net
+  set added {}
+  set wires [open $::env(ECO_WIRES)]
+  foreach line [split [read $wires] \n] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    lassign $line net length
+    dict set added $net [expr {max($length, [expr {[dict exists $added $net] ? [dict get $added $net] : 0}])}]
+  }
+  close $wires
+  set reach $::env(ECO_REACH)
+  foreach move $eco_moves {
+    lassign $move instance pin net
+    set term [get_pins -quiet [escape $instance]/$pin]
+    if {[llength $term] != 1} {
+      utl::error FLW 1214 "eco2_report: no pin $instance/$pin"
+    }
+    if {[get_property $term direction] ne "input" || $pin in {CLK SE SI}} continue
+    if {![dict exists $added $net]} {
+      utl::error FLW 1215 "eco2_report: no new wire is known for $net"
+    }
+    set length [dict get $added $net]
+    set paths [find_timing_paths -through $term -path_delay max -corner slow -group_path_count 1]
     set slack [slack_ps $paths]
     if {$slack eq ""} {
-      utl::error FLW 1211 "eco2_report: no timed path through $pin"
+      utl::error FLW 1211 "eco2_report: no timed path through $instance/$pin"
     }
-    set slew [format %.1f [get_property [get_pins $pin] slew_max]]
+    set slew [format %.1f [get_property $term slew_max]]
     set verdict [expr {$slack < 0 || $slew > $::env(ECO_SLEW_LIMIT) ? "fail" : "pass"}]
-    puts $out "long wire $net to $pin, $span um: setup slack $slack ps, slew $slew ps at the slow corner, $verdict"
+    set where [expr {$length > $reach ? "beyond the reach" : "within the reach"}]
+    puts $out "$net to $instance/$pin: $length um of new wire, $where, setup slack $slack ps, slew $slew ps at the slow corner, $verdict"
     if {$verdict eq "fail"} {
       incr failures
     }
