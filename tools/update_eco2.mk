@@ -41,7 +41,7 @@ synth-cluster-eco2: $(ECO2_SYNTH)/nfa_cluster.v
 ECO2_HELD_LAYER = M5
 ECO2_ROUTE_LAYERS = M2-M4
 
-# the kit's max_transition at SS, for the new wires beyond the reach
+# the kit's max_transition at SS, for the new wires
 ECO2_SLEW_LIMIT_PS = 320
 ECO2_HELD_LAYERS = V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
 
@@ -79,7 +79,8 @@ $(ECO2_REPORTS)/layers.txt: $(ECO2_RESULTS)/6_final.gds scripts/eco_layers.py
 $(ECO2_REPORTS)/timing_%.txt: $(ECO2_RESULTS)/6_final.gds flow/eco2/eco2_report.tcl
 	$(ECO2_ORFS) run RUN_SCRIPT=$(abspath flow/eco2/eco2_report.tcl) RUN_LOG_NAME_STEM=6_eco2_timing_$* \
 		ECO_DB=$(abspath $(ECO2_RESULTS))/6_final.odb ECO_MODE=$* ECO_MODE_SDC=$(abspath constraints/nfa_cluster.$*.sdc) \
-		ECO_PLAN=$(abspath $(ECO2_REPORTS))/plan.tcl ECO_SLEW_LIMIT=$(ECO2_SLEW_LIMIT_PS) ECO_REPORT=$(abspath $@)
+		ECO_PLAN=$(abspath $(ECO2_REPORTS))/plan.tcl ECO_WIRES=$(abspath $(ECO2_REPORTS))/wires.txt \
+		ECO_REACH=$(SPARE_REACH_UM) ECO_SLEW_LIMIT=$(ECO2_SLEW_LIMIT_PS) ECO_REPORT=$(abspath $@)
 	cat $@
 
 flow-cluster-eco2: $(ECO2_RESULTS)/5_route.odb
