@@ -1160,3 +1160,277 @@ and tie cells, with the sign-off command's ``placement``, ``frozen``,
      - unit tests (``make spare-test``); open for a cover other than the
        rule's
 
+Keep-mask error flag (ECO 2)
+----------------------------
+
+ECO 2 adds ``KEEP_ERROR`` in ``STATUS`` bit 16 (Lashings-NFA interface
+specification, sections Cluster registers and Where requests meet) and is
+made in metal alone on release 1.4's routed top. The bound patch takes 26
+spare gates from eight groups and the spare flop of group 103. The flop
+joins the core clock leaf ``clknet_leaf_46_clock_top_root19136`` and chain 2
+between ``u_dispatch.tile_drained[6]`` and ``u_dispatch.tile_drained[7]``,
+and the read path enters at one moved pin, ``_33900_/A2``, in front of
+``u_cfg_ctrl.rsp_rdata[16]``.
+
+The review of the plan's section on ECO 2 gave cases M1 to M4 before the
+stage was written. The stage was then read by a reader who had no part in
+it, with the RTL patch, the gate-level patch ``eco/eco2/patch.json``, the
+point finder, the planner, the layout and report scripts in ``flow/eco2``,
+the mask list, the scope proof and the sign-off configuration of commit
+e13916d. The cases were worked through a development build of the stage
+whose patches match commit e13916d byte for byte: its final netlist, DEF
+and database, its plan and reports, release 1.4's top from the same build,
+the synthesis of the patched RTL, and a full run of the sign-off command on
+``signoff/nfa_cluster_eco2.toml`` in that build. The reader's own runs used
+scripts kept outside the repository:
+
+* a trace of every tapped net back to registers and ports in the final
+  netlist, compared with its point for every value of its inputs
+* an equivalence check of the final netlist against the synthesis of the
+  patched RTL, register by register, with ``scan_en`` held at 0, the scan
+  outputs removed and the tiles' ``scan_in`` pins tied to 0 in both, and a
+  probe with one pin moved
+* static timing of the final database and of release 1.4's with the flow's
+  parasitics, the functional and shift constraints read with the clock tree
+  built, at SS and FF
+* the router's own violation check and the wiring check on the final
+  database, with a probe
+* ``make sim-scan-cluster`` on the final netlist with the chain report that
+  ``scripts/eco_chains.py`` writes for the plan's chain position
+* a comparison of the routed nets of the final DEF with release 1.4's
+
+Not run by the reader: the four-state reset and BIST simulations of the
+final netlist and the flat clock and flat timing reports.
+
+M5 is a fault that fails sign-off: the sign-off run gives SIGNOFF FAIL on
+its ``electrical`` check (and on a missing row in ``runs/signoff.csv``,
+because the run was not recorded). Every other check passed, among them
+``equiv`` (6,553 of 6,553 registers), ``frozen``, ``structure``, ``drc``
+(0 violations, the deck on 330 of the die's 1,650 windows), ``lvs`` and
+``goals``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Holding every other net's wiring leaves a used spare no landing, and a
+       touched net routed again in full changes M5 and M6. The final DEF
+       differs from release 1.4's in 58 nets, all of them on M1 to M4 and the
+       vias ``VIA12`` to ``VIA34``. Components, pins and special nets are
+       identical. The four held nets that gain pins (``_00877_``,
+       ``_13252_``, ``_13297_`` and ``net4690``) keep every shape they had
+       and gain a branch. The mask list (V1, M1, V2, M2, V3, M3, M4) and the
+       ``[frozen]`` layers (V0, V4 and up) are complementary.
+     - none
+     - Held by layer, as planned. The 58 nets are 56 of the change's own and
+       two neighbours (``_00511_`` and ``_00593_``).
+     - sign-off's ``frozen`` check (passed, ``nets_rerouted`` 58 against
+       74)
+   * - M2
+     - The flop's two scan links are flop to flop, and no cell can be added.
+       Both links lie on one free-running leaf. At FF in shift mode their
+       hold slacks are 48.2 ps (``tile_drained[6]`` to the spare) and
+       47.5 ps (the spare to ``tile_drained[7]``), against 47.1 ps for the
+       link that they replace, as the stage's ``timing_shift.txt`` gives.
+     - none
+     - None needed. No spare is needed as hold delay.
+     - ``timing_shift.txt``; sign-off's ``slack`` check (hold 15.5 ps
+       over both modes)
+   * - M3
+     - A wire beyond the reach is judged by its path's slack and slew. The
+       rule was applied with the wrong slack (M6), and the planner measures
+       a pin's distance to the nearest other pin of its net, not the wire
+       that the change adds (M11).
+     - moderate
+     - See M6 and M11.
+     - open
+   * - M4
+     - The flat clock reports. The stand-ins on the flow's extraction must
+       be taken again on the ECO's layout at SS and FF: late-derated
+       insertion (568.9 ps in release 1.4), credited skew (89.9 ps) and the
+       mean clock arrival that the port budgets count from. The leaf that the
+       flop joins arrives 2.1 to 2.4 ps later at SS (M12), so the figures
+       move by at most that much, and only if this leaf is at an end of the
+       worst pair. The two ``tool:`` rows in ``signoff/pending`` must then
+       name release 1.5's figures.
+     - moderate
+     - Commit 8d94bb0 adds the ``eco2-`` targets of the project's own
+       scripts, which commit e13916d lacks.
+     - open (not run)
+   * - M5
+     - An input port without a buffer. Release 1.4 reads no
+       ``s_axis_tkeep[0]``, so the port has no input buffer, and the change
+       ties it straight to ``spare_g113_oai22_0/A1`` and
+       ``spare_g124_oai22_0/B1`` and ``B2``. Sign-off's ``electrical``
+       check fails with "1 ports meet logic with no buffer or pad between:
+       s_axis_tkeep[0]". The plan lists the tap with no wire (M0), and no
+       step of the stage looks at port nets.
+     - serious
+     - In metal, through the free ``BUFx4f`` of the same group,
+       ``spare_g113_buf_0``, 11.8 um from the port pin. Its delay adds to a
+       path with 202.1 ps of setup slack and 47.0 ps of hold slack (M9).
+       The planner should refuse a port as a tap unless a buffer lies
+       between.
+     - sign-off's ``electrical`` check (failed)
+   * - M6
+     - Stream paths timed from the ideal clock edge. The stage's timing
+       report reads the functional constraints without marking the clock
+       tree as built, so the stream ports' input delays count from time 0
+       instead of the mean clock arrival, about 550 ps later at SS. Read that
+       way, the timer gives exactly the report's 614.1, 586.3 and 627.2 ps.
+       Read as the constraints mean, the path from ``s_axis_tkeep[4]``
+       through ``spare_g134_oai22_0`` (34.4 um of wire to group 113),
+       ``spare_g113_nor2_0``, ``spare_g113_aoi22_0`` (33.5 um to group 115)
+       and ``spare_g115_ao22_0`` has 64.8 ps of setup slack at SS on the
+       flow's parasitics, against 96.9 ps for release 1.4's worst path in the
+       same timing. In sign-off the same kind of path, from
+       ``s_axis_tkeep[6]``, is the top's worst at 90.0 ps, against 90.7 ps
+       in release 1.4 and the goal of 87.7 ps. The two ``xp5`` gates that
+       drive the long wires take 106.6 and 146.0 ps with slews of 213.7 and
+       271.9 ps. The configuration's comment on the goal rests on "over
+       0.5 ns".
+     - moderate
+     - The report must mark the clock tree as built before it reads the
+       constraints, as the flat timing does. A spare ``BUFx4f`` on the two
+       long wires, or gates bound closer, restores the margin, and the goal's
+       comment should give the measured figure.
+     - sign-off's ``goals`` check (passed by 2.3 ps); the stage's report
+       (open)
+   * - M7
+     - The set and the clear in one cycle. In the final netlist
+       ``eco2_keep_next`` is ``net4823`` and (``eco2_keep_set`` or
+       ``eco2_keep_hold``), with ``eco2_keep_set`` the accepted beat with a
+       bad mask (all 1,024 cases of its ten inputs) and ``eco2_keep_hold``
+       the flag without ``eco2_clear``. The set term does not depend on the
+       clear, so a bad beat in the clear's cycle leaves the flop at 1. An
+       all-zero mask is caught by ``hole7``, which takes the inverse of
+       ``s_axis_tkeep[0]``. The flop's QN is the inverted flag in
+       ``keep_hold`` and ``flag_ready``. The moved pin gives
+       ``rsp_rdata[16]`` the old value or the flag, because ``net9811`` is
+       0 in every EXECUTE cycle out of core reset (all 128 cases of its
+       inputs).
+     - none
+     - None needed.
+     - equivalence of the final netlist with the patched RTL's synthesis
+       (proved, 20,910 points); the bench's ``keep_masks`` and
+       ``keep_traffic`` cases and its set-and-clear trials
+   * - M8
+     - Each reset alone. A core reset holds ``net4823`` (the buffered
+       ``u_core_sync.stage2``) at 0, and the flop's clock is not gated, so
+       the flop loads 0 on every edge of the reset. The dispatcher's reset
+       is one register later, so ``s_axis_tready`` can still be 1 in the
+       first two cycles of the core reset. A bad beat taken then is lost to
+       the core reset like any beat in flight and is not flagged, as the row "cleared"
+       of the interface specification asks. In the first cycle after the
+       reset ends the controller runs while ``s_axis_tready`` is still 0,
+       and a STATUS read executes two cycles after the release at the
+       earliest and returns 0. A ring reset alone gates only the clear,
+       through ``net4818`` (``u_ring_in_core_sync.stage2``), and leaves the
+       flag. A bad beat in the first cycle after it sets the flag as usual.
+     - none
+     - None needed. The flop has no reset pin and needs none.
+     - the equivalence of M7; the bench's ``resets_core``, ``resets_ring``
+       and ``resets_both`` runs with the ECO vectors
+   * - M9
+     - Hold into the flop from the stream ports. At FF the worst is 47.0 ps
+       from ``s_axis_tkeep[0]`` (M5). The other keep bits give 64.9 to
+       113.5 ps and ``s_axis_tvalid`` 87.9 ps, and the top's worst hold stays
+       15.8 ps in the same timing. The response bit's data pin has 139.4 ps
+       of setup at SS and 99.8 ps of hold at FF.
+     - none
+     - None needed.
+     - sign-off's ``slack`` check (passed)
+   * - M10
+     - A point equal only under the random samples. The point finder keeps
+       a net that matches on 2 x 4,096 samples and proves nothing. Each of
+       the 15 nets tapped in the build matches its point on every value of
+       its inputs, up to the 16 address bits behind ``_13284_`` (65,536
+       cases).
+     - low
+     - None needed for this build. The equivalence of M13 closes the gap
+       for any later binding.
+     - the equivalence of M13
+   * - M11
+     - Long wires. The planner lists seven pins on four nets beyond 20 um,
+       but the wire that the change adds is longer, and some long nets are
+       not listed: ``net17646`` gains 62.1 um, ``net128`` 39.2 um (listed at
+       23.4 um), ``eco2_hole34`` 34.4 um, ``eco2_keep_set`` 33.5 um,
+       ``eco2_keep_error_n`` 32.4 um, ``s_axis_tkeep[0]`` 28.8 um, and the
+       buffered keep bits ``net125`` to ``net130`` 21.4 to 23.9 um. The
+       worst slew at a new input is 272.3 ps at SS, against 320 ps.
+     - low
+     - The record should list each new net's routed length from the DEF and
+       judge it by the slack of M6.
+     - sign-off's ``electrical`` slew items (passed)
+   * - M12
+     - The leaf. ``clkbuf_leaf_46_clock_top_root19136`` (``BUFx4``) is fed
+       from ``core_clk`` through buffers alone, so the flop is on the
+       free-running clock that the RTL names. Its sinks go from 8 to 9, and
+       their arrival rises by 2.1 to 2.4 ps at SS (549.1 to about 551.3 ps)
+       and by 1.0 to 1.2 ps at FF. The flop arrives at 551.6 and 347.7 ps,
+       within 0.4 ps of the others. The top's latest arrival, 567.6 ps, lies
+       on another leaf.
+     - none
+     - None needed. The flat reports of M4 remain.
+     - sign-off's ``equiv`` clocks (6,553 of 6,553) and ``clocks`` checks;
+       flat clock reports (open)
+   * - M13
+     - Equivalence with the new register. The scope proof compares release
+       1.4's top with the ECO's and proves every point equal but the flop's
+       data and clock and the response bit's data. It says nothing of the
+       new function, gives the flop the ``core_clk`` port in both netlists,
+       and holds ``scan_en`` at 0 with the scan outputs removed, so neither
+       the leaf nor the chain is checked. Against the patched RTL's
+       synthesis the final netlist is proved equal register by register,
+       the checker pairing ``spare_g103_flop_0`` with
+       ``u_cfg_ctrl.keep_error`` by behaviour and leaving 210 spare flops
+       unpaired. With ``keep_next``'s A1 moved to the inverted reset net the
+       check does not pass.
+     - none
+     - None needed. Sign-off pairs the flop too.
+     - sign-off's ``equiv`` check (6,553 of 6,553 registers' next states,
+       clocks and resets)
+   * - M14
+     - Tie cells. ``spare_g103_tielo_flop`` lost all four pins and drives
+       nothing. The eight logic ties of the used groups keep 13 to 22 of
+       their 26 pins. No used spare has an input left on a tie. Release 1.4
+       already has two tie cells without loads (``_43146__1`` and
+       ``_43147__2``).
+     - low
+     - None needed. The tie stays as an open output, like an unused spare's.
+     - sign-off's ``structure`` check (passed)
+   * - M15
+     - The held-net branch. While the router runs, the held shapes over each
+       tap pin are taken away, and the route's report lists three minimum-area
+       violations on the branch nets ``_00877_`` (M4), ``_13297_`` and
+       ``net4690`` (M2). Once the held wiring is back, the router's own
+       check finds no violation in the final database and the wiring check
+       finds no open. A probe that lays 0.1 um of ``net4690`` over
+       ``_13297_`` on M2 gives five violations, a short among them. The
+       stage does not check that no other net was routed where a tap's
+       shapes were taken away.
+     - low
+     - The record should quote the check of the final database, not the
+       route's report, and the stage should run that check.
+     - sign-off's ``drc`` and ``lvs`` checks (passed)
+   * - M16
+     - The chain. Chain 2 holds 673 top flops and 7,386 in all, an even
+       length, so its output is no longer inverted. The scan shift
+       simulation of the final netlist with the chain report of
+       ``scripts/eco_chains.py`` passes all ten chains. At commit e13916d
+       no make rule writes that report or runs the project's own scripts on
+       ECO 2, the specification still gives release 1.3's chains, and the
+       gated-flop check would fail on the flop as a spare whose clock is not
+       tied.
+     - moderate
+     - Commits 8d94bb0, f7347ef and e783dd3 add the chain report and the
+       ``eco2-`` targets, release 1.5's chain lengths and the list of spares
+       in service.
+     - ``make sim-scan-cluster`` on the build (passed); ``make
+       eco2-sim-scan-cluster`` (not run)
