@@ -1249,7 +1249,7 @@ because the run was not recorded). Every other check passed, among them
        that the change adds (M11).
      - moderate
      - See M6 and M11.
-     - open
+     - the stage's ``timing_func.txt`` from commit 577be97 on
    * - M4
      - The flat clock reports. The stand-ins on the flow's extraction must
        be taken again on the ECO's layout at SS and FF: late-derated
@@ -1262,7 +1262,7 @@ because the run was not recorded). Every other check passed, among them
      - moderate
      - Commit 8d94bb0 adds the ``eco2-`` targets of the project's own
        scripts, which commit e13916d lacks.
-     - open (not run)
+     - ``eco2-flat-clock*`` in the release 1.5 run
    * - M5
      - An input port without a buffer. Release 1.4 reads no
        ``s_axis_tkeep[0]``, so the port has no input buffer, and the change
@@ -1276,8 +1276,9 @@ because the run was not recorded). Every other check passed, among them
        ``spare_g113_buf_0``, 11.8 um from the port pin. Its delay adds to a
        path with 202.1 ps of setup slack and 47.0 ps of hold slack (M9).
        The planner should refuse a port as a tap unless a buffer lies
-       between.
-     - sign-off's ``electrical`` check (failed)
+       between. Fixed in commit 20a40bd: the patch takes the port through
+       ``spare_g113_buf_0``. The planner still takes a port as a tap.
+     - sign-off's ``electrical`` check
    * - M6
      - Stream paths timed from the ideal clock edge. The stage's timing
        report reads the functional constraints without marking the clock
@@ -1300,8 +1301,11 @@ because the run was not recorded). Every other check passed, among them
        constraints, as the flat timing does. A spare ``BUFx4f`` on the two
        long wires, or gates bound closer, restores the margin, and the goal's
        comment should give the measured figure.
-     - sign-off's ``goals`` check (passed by 2.3 ps); the stage's report
-       (open)
+       Fixed in commit 577be97: the report reads the constraints with the
+       tree built, and the comment gives 90.0 ps. No buffer was added,
+       since every path passes.
+     - sign-off's ``goals`` check (passed by 2.3 ps); the stage's
+       ``timing_func.txt``
    * - M7
      - The set and the clear in one cycle. In the final netlist
        ``eco2_keep_next`` is ``net4823`` and (``eco2_keep_set`` or
@@ -1366,8 +1370,12 @@ because the run was not recorded). Every other check passed, among them
        worst slew at a new input is 272.3 ps at SS, against 320 ps.
      - low
      - The record should list each new net's routed length from the DEF and
-       judge it by the slack of M6.
-     - sign-off's ``electrical`` slew items (passed)
+       judge it by the slack of M6. Fixed in commit 577be97: the stage
+       writes the new wire of every net that the change touches
+       (``wires.txt``), and the report judges every input that the change
+       connects.
+     - sign-off's ``electrical`` slew items (passed); the stage's
+       ``timing_func.txt``
    * - M12
      - The leaf. ``clkbuf_leaf_46_clock_top_root19136`` (``BUFx4``) is fed
        from ``core_clk`` through buffers alone, so the flop is on the
@@ -1417,7 +1425,8 @@ because the run was not recorded). Every other check passed, among them
        shapes were taken away.
      - low
      - The record should quote the check of the final database, not the
-       route's report, and the stage should run that check.
+       route's report, and the stage should run that check. The record
+       quotes the sign-off's checks. The stage still does not run it.
      - sign-off's ``drc`` and ``lvs`` checks (passed)
    * - M16
      - The chain. Chain 2 holds 673 top flops and 7,386 in all, an even
@@ -1433,4 +1442,10 @@ because the run was not recorded). Every other check passed, among them
        ``eco2-`` targets, release 1.5's chain lengths and the list of spares
        in service.
      - ``make sim-scan-cluster`` on the build (passed); ``make
-       eco2-sim-scan-cluster`` (not run)
+       eco2-sim-scan-cluster`` on the development build (passed) and in the
+       release 1.5 run
+
+After the review the patch gained the port buffer of M5, so the bound patch
+takes 27 spare gates from nine groups (run record ECO 2 stage on release
+1.4's top), and the report and stage changed for M6 and M11. A second
+development sign-off was not run; the release 1.5 run signs the change off.
