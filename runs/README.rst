@@ -416,3 +416,14 @@ paths, the causes and the fixes.
      -
      - 0
      - 61 passed, 3 failed: the three flat clock steps on the sign-off parasitics (pending); every configuration SIGNOFF PASS; readback tile 0.71 ps, cluster 1.07 ps
+   * - ``eco2-function.rst``
+     - top, ECO 2 on 42bb123, RTL
+     - bench, coverage, mutants of ECO 2
+     -
+     -
+     -
+     -
+     -
+     - pass; lines 100% (995), branches 99.75% (398 of 399), mutants 30 of
+       30 and 19 of 20, latency 11 cycles, stream rate 8.000 bytes per
+       cycle
