@@ -124,7 +124,7 @@
    endtask
  
    // the workload's phase 0 is loaded once, since configuration survives every reset
-@@ -1350,6 +1372,288 @@
+@@ -1350,6 +1372,290 @@
      wait_ring_idle();
    endtask
  
@@ -234,6 +234,7 @@
 +    aligned_bad_beat(start, delay);
 +    finish_quiet_beats();
 +    wait_ring_idle();
++    if (answer_status[id] != STATUS_OK) fail($sformatf("aligned read answered status %0d", answer_status[id]));
 +    seen = answer_data[id][16];
 +    keep_error_clear();
 +  endtask
@@ -247,6 +248,7 @@
 +    aligned_bad_beat(start, delay);
 +    finish_quiet_beats();
 +    wait_ring_idle();
++    if (answer_status[id] != STATUS_OK) fail($sformatf("aligned clear answered status %0d", answer_status[id]));
 +    ring_read(ADDR_STATUS, value);
 +    kept = value[16];
 +    if (kept) keep_error_clear();
@@ -413,7 +415,7 @@
    task automatic test_resets_core();
      int flow;
      int flow_reset_id;
-@@ -1419,6 +1723,7 @@
+@@ -1419,6 +1725,7 @@
        if (answer_status[id] == STATUS_LOST) fail($sformatf("read lost to a core reset at core cycle %0d", delay));
      end
      $display("%0d requests answered ABORTED", aborted_count);
@@ -421,7 +423,7 @@
    endtask
  
    task automatic test_resets_ring();
-@@ -1463,6 +1768,7 @@
+@@ -1463,6 +1770,7 @@
      end
      if (stream_index >= workload_beats) fail("the stream ended before the last ring reset");
      finish_workload();
