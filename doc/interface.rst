@@ -476,9 +476,9 @@ Where requests meet
      - abandoned, no response; a write already applied stays applied
    * - a bad keep mask accepted in the cycle in which a ``STATUS`` write
        with bit 16 set clears ``KEEP_ERROR``
-     - the flag ends set: the set wins over the clear
+     - the flag ends set, because a set wins over a clear in the same cycle
    * - ``KEEP_ERROR`` against a core reset
-     - cleared; reads return 0 until the next bad beat is accepted
+     - cleared, and reads return 0 until the next bad beat is accepted
    * - ``KEEP_ERROR`` against a ring reset alone
      - kept
    * - ``STATUS`` write with bit 16 set, abandoned by a ring reset

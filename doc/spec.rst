@@ -67,7 +67,7 @@ that has not yet been applied is dropped, a write already applied stays), it
 discards the response, and it clears the class row assembly buffer and
 ``CLASS_ROW``. It takes no new request until the ring reset has been released
 and seen in the core domain. ``KEEP_ERROR`` keeps its value through a ring
-reset, and a ``STATUS`` write abandoned by one does not clear it.
+reset, and a ``STATUS`` write that a ring reset abandons does not clear it.
 
 Every clock gate whose flops have a reset is forced on while its domain's
 synchronized reset is asserted, so a gated tile still resets. Every gate is
