@@ -81,8 +81,8 @@
      if (request.header[26] && data != 0)
        fail($sformatf("write %08x answered with data %08x", request.header, data));
 +    if (!request.header[26] && request.header[15:0] == ADDR_STATUS && status == STATUS_OK) begin
-+      if (data[31:17] != 0) fail($sformatf("STATUS read %08x, bits 31:17 are not 0", data));
-+      if (request.expect_read[1] && data[16] != request.expect_read[0])
++      if (data[31:17] !== 0) fail($sformatf("STATUS read %08x, bits 31:17 are not 0", data));
++      if (request.expect_read[1] && data[16] !== request.expect_read[0])
 +        fail($sformatf("STATUS read %08x, KEEP_ERROR expected %0d", data, request.expect_read[0]));
 +    end
      if (status == STATUS_ABORTED) aborted_count++;
@@ -163,7 +163,7 @@
 +    logic [31:0] data;
 +    ring_access(ADDR_STATUS, 1'b0, 0, STATUS_OK, status, data);
 +    if (status != STATUS_OK) fail($sformatf("STATUS read %s answered status %0d", where, status));
-+    else if (data[16] != value) fail($sformatf("KEEP_ERROR read %0d %s, expected %0d", data[16], where, value));
++    else if (data[16] !== value) fail($sformatf("KEEP_ERROR read %0d %s, expected %0d", data[16], where, value));
 +  endtask
 +
 +  task automatic keep_error_clear();
