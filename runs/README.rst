@@ -417,7 +417,7 @@ paths, the causes and the fixes.
      - 0
      - 61 passed, 3 failed: the three flat clock steps on the sign-off parasitics (pending); every configuration SIGNOFF PASS; readback tile 0.71 ps, cluster 1.07 ps
    * - ``eco2-function.rst``
-     - top, ECO 2 on 42bb123, RTL
+     - top, ECO 2 on ce0aef0, RTL
      - bench, coverage, mutants of ECO 2
      -
      -

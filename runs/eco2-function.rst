@@ -2,7 +2,7 @@ ECO 2 function checks
 =====================
 
 ECO 2 adds ``KEEP_ERROR`` in ``STATUS`` bit 16 at the top. The function
-checks of the top were run at commit 42bb123 on the copy that ``make eco2``
+checks of the top were run at commit ce0aef0 on the copy that ``make eco2``
 builds (``build/eco2/src/``, release 1.3's sources with ECO 2 added, and
 ``tests/cases/eco2``), at four jobs:
 
@@ -10,28 +10,32 @@ builds (``build/eco2/src/``, release 1.3's sources with ECO 2 added, and
 
    signoff run signoff/nfa_cluster_eco2.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/nfa_cluster_eco2.function
 
-Every check that ran passed, in 25 min 54 s.
+Every check that ran passed, in 24 min 23 s, while another sign-off run at
+eight jobs shared the machine (load 13 to 20).
 
 .. code-block:: text
 
    PASS  lock         1 of 1 items passed, 0 s
-   PASS  design       14 of 14 items passed, 8 s
-   PASS  bench        16 of 16 items passed, 134 s
-   PASS  coverage     3 of 3 items passed, 140 s
-   PASS  mutants      2 of 2 items passed, 1552 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 121 s
+   PASS  coverage     3 of 3 items passed, 141 s
+   PASS  mutants      2 of 2 items passed, 1461 s
            note: all: set aside by rule, without proof, and redrawn: 13, 18. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 96 (control): ../../var/cache/lashings-nfa/h-func-build/eco2/src/rtl/nfa_cluster.sv:52: swap_rst_n stuck at 1
 
-The patched model's unit tests (``make eco2-model-test``, 50 tests, 25 s)
+The patched model's unit tests (``make eco2-model-test``, 50 tests, 27 s)
 and the vectors' check (``make eco2-vectors-check``, all 243 files and the
-figures table match, 2 s) passed at the same commit.
+figures table match, 2 s) passed at the same commit. A first run of the
+same command at 42bb123, before two changes that make the bench's reads of
+the flag stricter, gave the same verdicts, figures and draw.
 
 Results
 -------
 
 The ECO 1 column of coverage and mutants is the run record ECO 1 function
 checks (966d8f1). Its simulated time is from the bench alone, run at 42bb123
-(``signoff run signoff/nfa_cluster_eco1.toml --only design,bench -j 2``).
+(``signoff run signoff/nfa_cluster_eco1.toml --only design,bench -j 2``),
+whose ECO 1 sources are those of ce0aef0.
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +88,14 @@ listed in the ECO notes, section ECO 2. In this run the clear's EXECUTE
 cycle was found at delay 10 and the ring reset's abandoning cycle at delay
 8 (bench lines ``KEEP_ERROR: set and clear met at delay 10`` and
 ``KEEP_ERROR: a ring reset at delay 8 abandons a write``). The added tests
-cost 38.5 us of simulated time, 28.2 us of it in ``resets_ring``, which
+cost 38.5 us of simulated time, 28.3 us of it in ``resets_ring``, which
 rises to 53.5 us against 126.5 us for ``directed``.
 
 Because the draw missed the new logic, twelve faults were put into it by
-hand, one at a time, in one-off builds of the bench outside the sign-off
-command (not committed), and the runs ``directed``, ``resets_core`` and
-``resets_ring`` were run on each. Every fault failed at least one run.
+hand, one at a time, in one-off builds of the bench of ce0aef0 outside the
+sign-off command (not committed), and the runs ``directed``,
+``resets_core`` and ``resets_ring`` were run on each. Every fault failed at
+least one run.
 
 .. list-table::
    :header-rows: 1
@@ -129,22 +134,36 @@ Cost in CI
 ----------
 
 The test command gains four steps: the patched copy (under 1 s), the
-patched model's unit tests (25 s), the vectors' check (2 s) and the ECO's
-function step, which took 1,554 s here at four jobs. The test command's run
+patched model's unit tests (27 s), the vectors' check (2 s) and the ECO's
+function step, which took 1,463 s here at four jobs. The test command's run
 that the README names (commit 8b74bdd, six sign-off jobs) took 1,770 s,
 1,092 s of it in the release top's function step, which took 1,454 s at
 four jobs in the run record ECO 1 function checks. Scaled the same way, the
-ECO 2 step takes about 1,170 s at six jobs, so the test command would take
-about 49 min, against the aim of about 25 min, which it already passed
-before ECO 2.
+ECO 2 step takes about 1,100 s at six jobs, so the test command would take
+about 48 min, against the aim of about 25 min, which the release's steps
+alone already exceed.
 
-Mutants are most of that cost (1,552 s of the step here). Leaving ECO 2's
+Mutants are most of that cost (1,461 s of the step here). Leaving ECO 2's
 mutants to the whole run of its configuration in ``make signoff``, as ECO
 1's top is left there, and keeping its lock, design, bench and coverage in
-CI, would add about 4 min instead of 20, for a test command of about 34
+CI, would add about 4 min instead of 19, for a test command of about 34
 min. ``make signoff`` does not run the ECO 2 configuration yet, since its
 layout part is still to come. The rest of the excess lies in the
 release steps, whose sources are frozen, and is not changed here.
+
+Four-state simulation
+---------------------
+
+The three runs that test the flag were also run once in the project's
+four-state simulator, on the patched RTL and bench of ce0aef0 with the
+kit's clock gate model and no timing, outside the sign-off command.
+``directed``, ``resets_core`` and ``resets_ring`` printed ``BENCH PASS``
+with the same delays, and the bench compares the flag with ``!==``, so it
+is never unknown where a read takes it.
+``make sim-reset-x SIM_RTL_DIR=build/eco2/src/rtl
+SIM_MODEL_DIR=build/eco2/src/tb/models`` passed on the patched RTL
+(``reset_x: 4 of 4 control outputs unknown before reset, 2579 core samples,
+300 ring samples, 0 failures``).
 
 Not run
 -------
