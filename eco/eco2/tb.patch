@@ -81,8 +81,8 @@
      if (request.header[26] && data != 0)
        fail($sformatf("write %08x answered with data %08x", request.header, data));
 +    if (!request.header[26] && request.header[15:0] == ADDR_STATUS && status == STATUS_OK) begin
-+      if (data[31:17] != 0) fail($sformatf("STATUS read %08x, bits 31:17 are not 0", data));
-+      if (request.expect_read[1] && data[16] != request.expect_read[0])
++      if (data[31:17] !== 0) fail($sformatf("STATUS read %08x, bits 31:17 are not 0", data));
++      if (request.expect_read[1] && data[16] !== request.expect_read[0])
 +        fail($sformatf("STATUS read %08x, KEEP_ERROR expected %0d", data, request.expect_read[0]));
 +    end
      if (status == STATUS_ABORTED) aborted_count++;
@@ -124,7 +124,7 @@
    endtask
  
    // the workload's phase 0 is loaded once, since configuration survives every reset
-@@ -1350,6 +1372,288 @@
+@@ -1350,6 +1372,290 @@
      wait_ring_idle();
    endtask
  
@@ -163,7 +163,7 @@
 +    logic [31:0] data;
 +    ring_access(ADDR_STATUS, 1'b0, 0, STATUS_OK, status, data);
 +    if (status != STATUS_OK) fail($sformatf("STATUS read %s answered status %0d", where, status));
-+    else if (data[16] != value) fail($sformatf("KEEP_ERROR read %0d %s, expected %0d", data[16], where, value));
++    else if (data[16] !== value) fail($sformatf("KEEP_ERROR read %0d %s, expected %0d", data[16], where, value));
 +  endtask
 +
 +  task automatic keep_error_clear();
@@ -234,6 +234,7 @@
 +    aligned_bad_beat(start, delay);
 +    finish_quiet_beats();
 +    wait_ring_idle();
++    if (answer_status[id] != STATUS_OK) fail($sformatf("aligned read answered status %0d", answer_status[id]));
 +    seen = answer_data[id][16];
 +    keep_error_clear();
 +  endtask
@@ -247,6 +248,7 @@
 +    aligned_bad_beat(start, delay);
 +    finish_quiet_beats();
 +    wait_ring_idle();
++    if (answer_status[id] != STATUS_OK) fail($sformatf("aligned clear answered status %0d", answer_status[id]));
 +    ring_read(ADDR_STATUS, value);
 +    kept = value[16];
 +    if (kept) keep_error_clear();
@@ -413,7 +415,7 @@
    task automatic test_resets_core();
      int flow;
      int flow_reset_id;
-@@ -1419,6 +1723,7 @@
+@@ -1419,6 +1725,7 @@
        if (answer_status[id] == STATUS_LOST) fail($sformatf("read lost to a core reset at core cycle %0d", delay));
      end
      $display("%0d requests answered ABORTED", aborted_count);
@@ -421,7 +423,7 @@
    endtask
  
    task automatic test_resets_ring();
-@@ -1463,6 +1768,7 @@
+@@ -1463,6 +1770,7 @@
      end
      if (stream_index >= workload_beats) fail("the stream ended before the last ring reset");
      finish_workload();
