@@ -55,11 +55,12 @@ step function-tile-eco1 signoff run signoff/nfa_tile_eco1.toml --only lock,desig
   --out build/ci/signoff-tile-eco1
 
 # ECO 2 on ECO 1's patched copy. It changes the top alone, so the top's own
-# function checks run on it, coverage and mutants included.
+# bench and coverage run on it here; its mutants, which would take CI well
+# past its time, run in make signoff with the rest of its sign-off.
 step eco2-sources make eco2
 step eco2-model-unit make eco2-model-test
 step eco2-vectors make eco2-vectors-check
-step function-cluster-eco2 signoff run signoff/nfa_cluster_eco2.toml --only lock,design,bench,mutants,coverage \
+step function-cluster-eco2 signoff run signoff/nfa_cluster_eco2.toml --only lock,design,bench,coverage \
   -j "$jobs" --out build/ci/signoff-cluster-eco2
 
 # tile through placement, its checks and its equivalence
