@@ -427,3 +427,17 @@ paths, the causes and the fixes.
      - pass; lines 100% (995), branches 99.75% (398 of 399), mutants 30 of
        30 and 19 of 20, latency 11 cycles, stream rate 8.000 bytes per
        cycle
+   * - ``eco2-stage.rst``
+     - top, ECO 2 on release 1.4's layouts, 634227a to 577be97, copy of the
+       1.4 run's build
+     - metal-only stage, final stage, scope proof, sign-off of
+       ``nfa_cluster_eco2``
+     - +90.0 (sign-off, the flag's set path)
+     -
+     - +15.5
+     -
+     - passed
+     - 27 gates and 1 flop from 9 groups; only M1 to M4 and V1 to V3
+       changed, 58 nets; first sign-off failed electrical (no buffer on
+       ``s_axis_tkeep[0]``), fixed with a spare ``BUFx4f``; routing all
+       nets below M4 by a top-layer limit gave 180,016 violations
