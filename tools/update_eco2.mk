@@ -184,3 +184,10 @@ ECO2_OWN_TARGETS = $(ECO1_OWN_TARGETS)
 $(addprefix eco2-,$(ECO2_OWN_TARGETS)): eco2-%: $(BUILD)/eco2/src/.applied $(ECO2_POWER_CASES_SCRIPT) \
 		$(ECO2_REPORTS)/scan_chains.rpt $(ECO2_REPORTS)/spares_in_use.txt
 	$(MAKE) --no-print-directory $(ECO2_OWN_ARGS) $*
+
+# the top of release 1.5 with its spares, those in service apart, as committed in runs/
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_RESULTS)/6_final.gds $(ECO2_REPORTS)/spares_in_use.txt scripts/spare_picture.py
+	$(PYTHON) scripts/spare_picture.py --def $(ECO2_RESULTS)/6_final.def --lef $(CELL_LEFS) \
+		$(dir $(word 1,$(ECO2_TILE_VIEW_FILES)))nfa_tile.lef $(MEMORY_LEFS) --width 1200 --mark 2 \
+		--in-use $(ECO2_REPORTS)/spares_in_use.txt --out runs/nfa_cluster_eco2.png
