@@ -75,6 +75,13 @@ falls.
    * - flag register
      - ``flop`` of 103
 
+.. figure:: nfa_cluster_eco2.png
+   :width: 600
+
+   The top of release 1.5 (``make eco2-picture``): spare and tie cells in
+   red, the 28 in service in green, all in the west strip beside the
+   stream ports and the configuration controller.
+
 The flop joins ``clknet_leaf_46_clock_top_root19136``, a leaf of the
 free-running core tree, and chain 2 between ``u_dispatch.tile_drained[6]``
 and ``u_dispatch.tile_drained[7]``, which sit on the same leaf. Its reset and
