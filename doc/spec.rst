@@ -1214,6 +1214,12 @@ below the configuration gate, and at the top the nearest leaf can belong to
 the ring clock. The wire adds load to the leaf and delay to all its sinks,
 so the flat clock report is taken again after such a change.
 
+ECO 2 (release 1.5) is the first change that uses spares. It takes 27 gates
+and one flop at the top and leaves 3,137 spare and tie cells there and the
+tile's 480 as they were. Its flop joins a leaf of the free-running core tree
+with its enable built into its data input, and it is stitched into scan
+chain 2 (section Scan).
+
 Reach
 ~~~~~
 
@@ -1223,7 +1229,8 @@ At SS an ``INVx1`` spare drives 20 um of wire (0.17 fF/um) and one pin in
 about 36 ps, and the path's own driver takes about 11 ps more for the wire
 into the spare, so such a change fits a path with 50 ps of slack, which is
 most of the tile's paths (worst setup slack 69.3 ps at SS in release 1.3).
-A longer wire takes the group's ``BUFx4f``. The reach is therefore 20 um,
+A longer wire is judged by the slack and slew of its paths at SS, and takes
+the group's ``BUFx4f`` only where it fails that test. The reach is therefore 20 um,
 taken as the Manhattan distance between cell centres, from every covered
 cell to the nearest spare of each kind.
 
