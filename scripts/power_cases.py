@@ -1,6 +1,7 @@
 """Long cases for the power windows, written by the reference model outside the repository's own cases."""
 
 import argparse
+import inspect
 import random
 import sys
 from pathlib import Path
@@ -46,8 +47,15 @@ def main():
             phases = gen_cases.with_configuration(rules, phases)
         cluster = Cluster(window)
         for index, (requests, beats) in enumerate(phases):
-            statuses, results = run_phase(cluster, requests, beats)
-            (args.out / f"{name}.{index}.ring.hex").write_text(gen_cases.ring_text(requests, statuses))
+            # from ECO 2 on the ring files carry the modelled bits of each read
+            if "reads" in inspect.signature(gen_cases.ring_text).parameters:
+                reads = []
+                statuses, results = run_phase(cluster, requests, beats, reads)
+                ring = gen_cases.ring_text(requests, statuses, reads)
+            else:
+                statuses, results = run_phase(cluster, requests, beats)
+                ring = gen_cases.ring_text(requests, statuses)
+            (args.out / f"{name}.{index}.ring.hex").write_text(ring)
             (args.out / f"{name}.{index}.beats.hex").write_text(gen_cases.beats_text(beats))
             (args.out / f"{name}.{index}.results.hex").write_text(gen_cases.results_text(results))
         print(f"power_cases: {name}, {cluster.packet_count} packets, {cluster.byte_count} bytes, "
