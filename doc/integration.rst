@@ -14,8 +14,11 @@ the hierarchy meet the specification's limits on the layout flow's
 extraction and miss them on the sign-off command's, whose extraction takes
 the wide clock wires at the default width, so the design is not signed off.
 Figures marked with a run come from the run record of that title. The
-release run (run record Release 1.2 sign-off run) built the layouts that
-these notes describe, from commit f53da28.
+release 1.2 run (run record Release 1.2 sign-off run) built the layouts that
+these notes describe, from commit f53da28, and the later sections give what
+releases 1.3 to 1.5 change; the release 1.5 run (run record Release 1.5
+sign-off run) rebuilt all four releases from commit 3f5b651 with the same
+figures where a release did not change them.
 
 Physical interface
 ------------------
@@ -559,7 +562,9 @@ The design is not signed off. The flat clock report on the sign-off
 parasitics misses the clock insertion and skew limits across the hierarchy,
 as above, and both stand in ``signoff/pending`` with the sign-off command's
 extraction as their reason. The same report on the layout flow's
-extraction meets both.
+extraction meets both. Release 1.5 leaves both figures as release 1.4 had them
+(619.5 ps and 106.4 ps on the sign-off parasitics, 568.9 ps and 89.9 ps on
+the flow's extraction, run record Release 1.5 sign-off run).
 
 ECO 1 (release 1.3)
 -------------------
@@ -979,4 +984,10 @@ input. It is stitched into scan chain 2 between
 same leaf, so chain 2 has 7,386 flops and its output is no longer inverted
 (section Scan). The other 3,137 spare and tie cells of the top, 242 flops
 among them, remain for later changes.
+
+In the release 1.5 run the top meets setup with 91.3 ps at SS and hold with
+15.5 ps at FF (release 1.4: 90.7 ps and 15.5 ps), and the flag's set path
+from the stream ports is among the top's slowest. Nothing that the chip
+times at the top's pins changes: the port budgets, the timing views' arcs
+and the flat clock figures are release 1.4's.
 
