@@ -986,8 +986,9 @@ same leaf, so chain 2 has 7,386 flops and its output is no longer inverted
 among them, remain for later changes.
 
 In the release 1.5 run the top meets setup with 91.3 ps at SS and hold with
-15.5 ps at FF (release 1.4: 90.7 ps and 15.5 ps), and the flag's set path
-from the stream ports is among the top's slowest. Nothing that the chip
+15.5 ps at FF (release 1.4: 90.7 ps and 15.5 ps). Its worst setup path is
+release 1.4's, from ``m_res_ready`` into the result arbiter, and the flag's
+paths are not among the 15 worst that the sign-off reports. Nothing that the chip
 times at the top's pins changes: the port budgets, the timing views' arcs
 and the flat clock figures are release 1.4's.
 

@@ -128,12 +128,12 @@ max = 0
 figure = "nets_rerouted"
 max = 75
 
-# Release 1.4 meets setup with 90.7 ps at SS and hold with 15.5 ps at FF. The
-# flag's set path from the stream ports through the mask check becomes the
-# top's worst setup path, at 90.0 ps in the development sign-off, since the
-# ports' budget leaves the same 440 ps as to the dispatcher and two weak
-# spares drive 30 um wires on it. The flop is one more sink on its leaf and a
-# few nets gain a branch, so each slack may move by a few ps.
+# Release 1.4 meets setup with 90.7 ps at SS and hold with 15.5 ps at FF.
+# Before the port buffer, the flag's set path from the stream ports was the
+# top's worst setup path at 90.0 ps in a development sign-off, because two
+# weak spares drive 30 um wires on it; with the buffer the worst is release
+# 1.4's own path from m_res_ready again. The flop is one more sink on its
+# leaf and a few nets gain a branch, so each slack may move by a few ps.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0877
