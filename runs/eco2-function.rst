@@ -143,12 +143,10 @@ ECO 2 step takes about 1,100 s at six jobs, so the test command would take
 about 48 min, against the aim of about 25 min, which the release's steps
 alone already exceed.
 
-Mutants are most of that cost (1,461 s of the step here). Leaving ECO 2's
-mutants to the whole run of its configuration in ``make signoff``, as ECO
-1's top is left there, and keeping its lock, design, bench and coverage in
-CI, would add about 4 min instead of 19, for a test command of about 34
-min. ``make signoff`` does not run the ECO 2 configuration yet, since its
-layout part is still to come. The rest of the excess lies in the
+Mutants are most of that cost (1,461 s of the step here). CI therefore
+keeps ECO 2's lock, design, bench and coverage and leaves its mutants to the
+whole run of its configuration in ``make signoff`` (commit b82f334), as
+ECO 1's top is left there, which adds about 4 min instead of 19. The rest of the excess lies in the
 release steps, whose sources are frozen, and is not changed here.
 
 Four-state simulation
@@ -165,11 +163,28 @@ SIM_MODEL_DIR=build/eco2/src/tb/models`` passed on the patched RTL
 (``reset_x: 4 of 4 control outputs unknown before reset, 2579 core samples,
 300 ring samples, 0 failures``).
 
+The bench on the final netlist
+------------------------------
+
+The release 1.5 run (run record Release 1.5 sign-off run) signed ECO 2 off
+at commit 3f5b651, whose bench is that of b0f9557, before the two bench
+fixes above. The bench of commit b82f334 was then run through the design,
+bench and gate-level checks of ``nfa_cluster_eco2`` on the ECO'd top of a
+development build whose DEF and netlist are byte for byte those of the
+release run (``signoff run signoff/nfa_cluster_eco2.toml --only
+lock,design,bench,gatesim -j 2``):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 301 s
+   PASS  gatesim      24 of 24 items passed, 614 s
+
+A clean-clone run of the test command at b82f334 ran the ECO's lock,
+design, bench and coverage as the ``function-cluster-eco2`` step (144 s at
+three jobs), and CI leaves its mutants to ``make signoff``.
+
 Not run
 -------
 
-Gate-level simulation and every check after synthesis were not run for
-ECO 2, and neither were the tile's checks, since the tile does not change.
-The new register's place in a scan chain belongs to the layout of the
-change and is not simulated here. ``scripts/ci_test.sh`` was not run as a
-whole, and the ECO's function step was not timed at six jobs.
+The tile's checks were not run for ECO 2, since the tile does not change.
+The ECO's function step was not timed at six jobs.
