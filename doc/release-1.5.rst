@@ -127,8 +127,11 @@ BIST pass on the final netlist, and the layout checks pass with 242 spare
 flops tied and the flag's flop counted as a functional flop (98.95% of the
 flat flops behind clock gates). The power ratios are 10.5% idle and 29.6% for two tiles at SS
 (7.6% and 27.3% at TT), and IR at 1.25 times full load is 2.04% on VDD and
-2.02% on VSS, as in release 1.4. The scope proof passes on 34,856 compare
-points and its probe fails as it must. The function checks of the patched
+2.02% on VSS, as in release 1.4. The hand-off views read back within
+0.71 ps (tile) and 1.07 ps (top) of the routed design, and the top's LEF is
+byte for byte release 1.2's. The scope proof passes on 34,856 compare points
+and its probe fails as it must. The run took 3 h 21 min with the four
+releases' chains side by side. The function checks of the patched
 design (bench, coverage 100% of lines and 398 of 399 branches, mutants 30 of
 30 and 19 of 20) pass in the ECO's sign-off.
 

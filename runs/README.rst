@@ -441,3 +441,19 @@ paths, the causes and the fixes.
        changed, 58 nets; first sign-off failed electrical (no buffer on
        ``s_axis_tkeep[0]``), fixed with a spare ``BUFx4f``; routing all
        nets below M4 by a top-layer limit gave 180,016 violations
+   * - ``release-1.5-signoff.rst``, run of 3f5b651
+     - both levels of releases 1.2 to 1.5, 3f5b651, clean checkout
+     - ``make signoff`` with the four releases' chains side by side:
+       release 1.2's GDS, ECO 1, spare cells, ECO 2 on the top in metal
+       alone, sign-off of all seven configurations, own scripts, hand-off
+       of each release and their readbacks
+     - +69.3 (tile), +91.3 (top with ECO 2), +59.23 and +64.60 (flat,
+       sign-off parasitics and flow's extraction)
+     - 0
+     - +7.5 (tile), +15.5 (top), +7.45 (flat, FF, both extractions)
+     -
+     - 0
+     - 77 passed, 6 failed: four flat clock steps on the sign-off
+       parasitics (pending) and ECO 2's power and IR (script fault, passed
+       when run again); every configuration SIGNOFF PASS; ECO 2: 0 cells
+       changed, 58 nets routed again, only M1 to M4 and V1 to V3 changed

@@ -41,6 +41,27 @@ nfa_cluster_eco1,setup_slack_ns,0.091342
 nfa_cluster_eco1,synth_cells,22375
 nfa_cluster_eco1,timed_endpoints,41092
 nfa_cluster_eco1,wire_length_um,1.90465e+06
+nfa_cluster_eco2,bench_cycles,7750
+nfa_cluster_eco2,bench_match_latency_cycles,11
+nfa_cluster_eco2,bench_match_latency_last_byte_cycles,18
+nfa_cluster_eco2,bench_result_port_busy_run_max,2
+nfa_cluster_eco2,bench_result_port_held_run_max,200
+nfa_cluster_eco2,bench_stream_bytes_per_cycle,8
+nfa_cluster_eco2,bench_window_end_ns,9115
+nfa_cluster_eco2,bench_window_start_ns,123
+nfa_cluster_eco2,cell_area_um2,6142.45
+nfa_cluster_eco2,core_area_um2,158661
+nfa_cluster_eco2,die_area_um2,160471
+nfa_cluster_eco2,excepted_endpoints,404
+nfa_cluster_eco2,exceptions,14
+nfa_cluster_eco2,hold_slack_ns,0.015524
+nfa_cluster_eco2,max_delays_ns,11.176
+nfa_cluster_eco2,period_ns,1.176
+nfa_cluster_eco2,power_mw,72.4417
+nfa_cluster_eco2,setup_slack_ns,0.091309
+nfa_cluster_eco2,synth_cells,22186
+nfa_cluster_eco2,timed_endpoints,41096
+nfa_cluster_eco2,wire_length_um,1.90681e+06
 nfa_cluster_spares,bench_cycles,7750
 nfa_cluster_spares,bench_match_latency_cycles,11
 nfa_cluster_spares,bench_match_latency_last_byte_cycles,18
