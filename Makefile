@@ -11,6 +11,7 @@ all: test
 -include tools/*.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 lock:
 	signoff lock
