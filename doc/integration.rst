@@ -236,8 +236,10 @@ least 40 ns. Release is synchronized inside the cluster.
      - Ports during reset
    * - ``core_rst_n``
      - stream and result traffic, flow bindings and contexts in the tiles,
-       flow valid bits, ``CTRL`` (every tile disabled)
-     - class rows, tile configuration, the context store's rows
+       flow valid bits, ``CTRL`` (every tile disabled), a BIST run and
+       ``BIST`` (the rules must then be loaded again)
+     - class rows, tile configuration, the context store's rows,
+       ``CLASS_ROW`` and the class row being assembled
      - ``s_axis_tready`` and ``m_res_valid`` are 0
    * - ``ring_rst_n``
      - the ring node, the request in the configuration controller, the class
@@ -263,10 +265,14 @@ The parser must keep this contract, which the testbench asserts:
   Beats of different flows may interleave freely.
 * ``s_axis_tkeep`` is contiguous from lane 0.
 
-With more open packets than enabled tiles the port can block for good,
-because a first beat that no tile can take holds up the last beats of the
-open packets behind it. The rated rate of at least seven bytes per cycle
-holds for 256-byte packets from 64 flows with eight packets open.
+A packet counts as open from the cycle in which its first beat is first
+offered until its TLAST beat is transferred. With more open packets than
+enabled tiles the port can block for good, because a first beat that no tile
+can take holds up the last beats of the open packets behind it. The rated
+rate of at least seven bytes per cycle holds for 256-byte packets from 64
+flows with eight packets open. The rated rate assumes that the open packets' beats are taken in turn. With each beat
+from a random open packet the rate falls to about 5.3 bytes per cycle,
+because the input blocks behind a full beat FIFO.
 
 Results
 -------
@@ -275,7 +281,7 @@ At most one result leaves per cycle on ``m_res_*``. Results of one packet leave 
 different tiles in a free order. When a flow's successive packets run in
 different tiles, the byte offset in the result gives their order. No result
 is dropped: when ``m_res_ready`` stays low the cluster stops taking beats.
-The latency limit of 12 cycles applies to the first byte of a beat (10
+The latency limit of 12 cycles applies to the first byte of a beat (11
 cycles in the plan). Rule sets are expected to fire about once per packet,
 because eight busy tiles can produce more results than one per cycle.
 
@@ -565,6 +571,9 @@ extraction as their reason. The same report on the layout flow's
 extraction meets both. Release 1.5 leaves both figures as release 1.4 had them
 (619.5 ps and 106.4 ps on the sign-off parasitics, 568.9 ps and 89.9 ps on
 the flow's extraction, run record Release 1.5 sign-off run).
+
+Timing figures leave out crosstalk: the top's crosstalk repair is off and no
+crosstalk analysis is run.
 
 ECO 1 (release 1.3)
 -------------------

@@ -72,7 +72,8 @@ Cluster ports
      - out
      - 1
      - core
-     - result valid; 0 in core reset
+     - result valid; a result stays valid and unchanged until it is taken;
+       0 in core reset
    * - ``m_res_ready``
      - in
      - 1
@@ -312,8 +313,9 @@ Configuration words are not reset.
 Ring frames
 -----------
 
-The ring is a daisy chain of 32-bit stages with valid and ready. A frame is
-two words, header then data, and a node never interleaves the words of two
+The ring is a daisy chain of 32-bit stages with valid and ready. On both ring
+ports a word, once valid, stays valid and unchanged until it is taken. A frame
+is two words, header then data, and a node never interleaves the words of two
 frames on its output.
 
 .. list-table::
@@ -350,12 +352,13 @@ frames on its output.
    * - data
      - 31:0
      - write data (reads: ignored)
-     - read data (writes: 0)
+     - read data (writes, and every status but ``OK``: 0)
 
 A node takes a request whose hop count is 0 and forwards any other request
-with its hop count lowered by one. Responses are forwarded unchanged. The
-cluster answers every request it takes with one response, in the order the
-requests were taken. It holds at most four requests that are not yet
+with its hop count lowered by one. Responses are forwarded unchanged. Frames
+for other nodes leave in the order in which they arrived. The cluster answers
+every request it takes with one response, in the order the requests were
+taken. It holds at most four requests that are not yet
 answered, counting those still in its input buffer and a response still on
 its output. While it holds four, ``ring_in_ready`` is 0 before every header
 word, so a fifth request waits on ``ring_in_ready``, and so do frames for
@@ -408,7 +411,8 @@ Cluster registers
    * - ``0x0003``
      - ``BIST``
      - RW
-     - write bit 0 = 1 starts; read 0 running, 1 done, 2 pass, 15:4 fail
+     - write bit 0 = 1 starts, and a write with bit 0 clear is answered
+       ``OK`` and starts nothing; read 0 running, 1 done, 2 pass, 15:4 fail
        by macro (4 to 11 class macros 0 to 7, 12 to 15 context macros 0
        to 3)
    * - ``0x0004``
@@ -426,10 +430,13 @@ Cluster registers
      - tile configuration word a (0 to ``0x3FF``) of tile t (t = 8 for all
        tiles, write only)
 
+Bits not listed in ``CTRL``, ``CLASS_ROW`` and ``BIST`` read 0 and ignore
+writes.
+
 A tile is drained when it is disabled, its FIFO and byte issue are empty, it
 is not busy, it holds no bound flow (its last flow has been saved and
 released), and no first beat accepted while it was enabled waits in the
-dispatcher's input register. Writes to ``CLASS_DATA`` word 7 and to ``TILE_CFG``, and a BIST
+dispatcher's input register or its skid entry. Writes to ``CLASS_DATA`` word 7 and to ``TILE_CFG``, and a BIST
 start, are rejected unless every tile is drained. Writes to ``CLASS_ROW`` and
 ``CLASS_DATA`` words 0 to 6 are always accepted. ``BIST`` reads are always
 accepted.
@@ -498,7 +505,8 @@ fields, result order and latency are the same in both releases.
 Release 1.5 (ECO 2) adds ``KEEP_ERROR`` in ``STATUS`` bit 16, a sticky flag
 for accepted beats whose keep mask is not contiguous from lane 0, cleared by
 a write of one to that bit or by a core reset. Bits 31:17 of ``STATUS`` read
-0 as before. ``s_axis_tkeep[0]`` is read by the flag alone. Every result,
+0 as before. In releases 1.2 to 1.4 a ``STATUS`` write is answered ``OK`` and
+has no effect. ``s_axis_tkeep[0]`` is read by the flag alone. Every result,
 ``s_axis_tready``, latency and throughput are those of release 1.4 on every
 stream, streams with bad masks included, and the rest of the register map is
 unchanged.

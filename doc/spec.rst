@@ -51,13 +51,17 @@ every crossing FIFO.
 
 A core reset clears the dispatcher, the bindings, the beat FIFOs, the flow
 valid bits, the swap controller, the tile state, the result buffers and the
-configuration controller's request in progress. ``CTRL`` returns to 0, so every
-tile comes out of reset disabled, and ``KEEP_ERROR`` (release 1.5) returns to
-0. Tile configuration words and SRAM contents are kept. While the core domain is in reset ``s_axis_tready`` and
-``m_res_valid`` are 0. When the ring node sees a core reset, it answers every
-request that it has passed to the core and not yet answered with status
-``ABORTED``, and it takes no new request for the core until the core reset has
-been released and seen in the ring domain.
+configuration controller's request in progress. ``CTRL`` returns to 0, so
+every tile comes out of reset disabled, and ``KEEP_ERROR`` (release 1.5)
+returns to 0. Tile configuration words, SRAM contents, ``CLASS_ROW`` and the
+class row being assembled are kept. A core reset stops BIST and clears
+``BIST`` to 0. The rules must then be loaded again. While the core domain is
+in reset ``s_axis_tready`` and ``m_res_valid`` are 0. When the ring node sees
+a core reset, it answers every request that it has passed to the core and not
+yet answered with status ``ABORTED``. A request that it takes during the core
+reset waits in its input buffer, with the frames behind it, until the release
+has been seen in the ring domain, and is then passed to the core and answered
+normally.
 
 A ring reset clears the ring node and the ring side of the crossing FIFOs.
 Traffic on the stream and result ports continues. While the ring node is in
@@ -97,8 +101,9 @@ Stream input
 A beat carries one to eight bytes of one flow, named by ``s_axis_tuser``.
 ``s_axis_tkeep`` is a contiguous mask from lane 0 (``8'h01``, ``8'h03`` up to
 ``8'hff``). The byte in lane j is ``s_axis_tdata[8j+7:8j]`` and bytes are
-processed in lane order. ``TLAST`` ends the flow's packet. A packet is open
-from its first beat to its TLAST beat.
+processed in lane order. ``TLAST`` ends the flow's packet. A packet counts as
+open from the cycle in which its first beat is first offered until its TLAST
+beat is transferred.
 
 A beat with any other mask, ``8'h00`` included, breaks that rule. It is still
 processed as if its mask ran from lane 0 to its highest kept lane, so lane 0
@@ -261,13 +266,17 @@ first beat of flow f is placed by the first rule that applies:
    marked as a swap, and a restore of f is requested.
 
 A first beat may bind to a tile that was enabled when the beat was accepted,
-and such a tile is not drained while that beat waits in the input register.
+and such a tile is not drained while that beat waits in the input register
+or its skid entry.
 Rule 1 also applies to a disabled tile that is not yet drained, so a resident
 flow's next packet continues there and the tile drains after it.
 
-``s_axis_tready`` is 0 while the target FIFO is full, while a first beat
-waits under rule 2, and while a first beat finds no tile under rule 3. Each
-beat FIFO holds four beats, enough to cover the decision and issue loop.
+``s_axis_tready`` is registered, and the input register has one skid entry.
+When its beat cannot be placed (the target FIFO is full, or a first beat waits
+under rule 2 or finds no tile under rule 3), one more beat is taken into the
+skid entry, and ``s_axis_tready`` is then 0 until the input register's beat
+moves. Each beat FIFO holds four beats, enough to cover the decision and issue
+loop.
 
 Byte issue
 ~~~~~~~~~~
@@ -338,10 +347,12 @@ Configuration and rule changes
 
 All tiles run one rule set. Class rows and tile configuration are written only
 while every tile is disabled and drained; a write at any other time is
-answered ``REJECTED`` and has no effect. BIST starts only under the same
-condition. After an accepted rule write or a BIST run, the next write to
-``CTRL`` that enables any tile first clears every flow's valid bit, so no
-context saved under the old rules is restored under the new ones.
+answered ``REJECTED`` and has no effect. Every accepted write to
+``CLASS_DATA`` word 7 or to ``TILE_CFG`` counts as a rule write, whatever tile
+or word it selects. BIST starts only under the same condition. After an
+accepted rule write or a BIST run, the next write to ``CTRL`` that enables
+any tile first clears every flow's valid bit, so no context saved under the
+old rules is restored under the new ones.
 
 Flow-context protocol
 ---------------------
@@ -400,15 +411,15 @@ rules above carry its fixes:
   not drained until the beat is placed.
 
 The models leave out the bytes and the automaton (a context is only its flow
-and version), class rows, results, credits and ``res_full``, the core and
-ring resets, scan and BIST. Their beat FIFOs hold two beats instead of four.
-The regular pipeline run keeps one tile enabled and so has no rule write,
-which the message model checks, and it leaves out the reachability proof of
-the quiet state, which takes about eight minutes more. The state counts,
-run times and the seeded faults that each model must find are recorded with
-the models (Flow-context protocol models, sections Results and What the
-models leave out), and each counterexample is named there as a directed
-bench case.
+and version), the input register's skid entry, class rows, results, credits
+and ``res_full``, the core and ring resets, scan and BIST. Their beat FIFOs
+hold two beats instead of four. The regular pipeline run keeps one tile
+enabled and so has no rule write, which the message model checks, and it
+leaves out the reachability proof of the quiet state, which takes about eight
+minutes more. The state counts, run times and the seeded faults that each
+model must find are recorded with the models (Flow-context protocol models,
+sections Results and What the models leave out), and each counterexample is
+named there as a directed bench case.
 
 Tile boundary timing
 --------------------
@@ -495,9 +506,10 @@ of the rule.
 Latency
 -------
 
-For the first byte of a beat whose flow has a saved context, with the cluster
-otherwise idle and ``m_res_ready`` high, counted in core cycles from the
-beat's transfer:
+Latency counts from the beat's transfer to its result's transfer. For the
+first byte of a beat whose flow has a saved context, with the cluster
+otherwise idle and ``m_res_ready`` high, the steps fall on these core clock
+edges:
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +532,8 @@ beat's transfer:
      - accept reduction, tile result register
    * - 9, 10
      - result buffer, arbiter and output register
+   * - 11
+     - result transferred on ``m_res_*`` (``m_res_ready`` high)
 
 The limit of 12 cycles applies to a byte that finds its tile free, which is
 the first byte of a beat. Byte k of the same beat waits k cycles behind the
@@ -533,7 +547,9 @@ The peak rate of the cluster is eight bytes per cycle, since the stream port
 takes one 64-bit beat per cycle and each of the eight tiles consumes one byte
 per cycle. The requirement is at least seven bytes per cycle on the rated
 workload: 256-byte packets drawn from 64 flows, with eight packets open and
-their beats interleaved.
+their beats interleaved. The rated rate assumes that the open packets' beats
+are taken in turn. With each beat from a random open packet the rate falls to
+about 5.3 bytes per cycle, because the input blocks behind a full beat FIFO.
 
 With 64 flows on eight tiles nearly every packet needs a swap. The restore is
 hidden behind the drain of the previous packet. A first beat binds as the
