@@ -1,6 +1,6 @@
 # the project's own simulations on Poppy, outside CI
 .PHONY: sim-reset-x sim-scan-tile sim-cluster-netlist sim-cluster-cells sim-scan-cluster sim-bist-cluster \
-	sim-reset-x-netlist
+	sim-reset-x-netlist throughput-interleave
 
 SIM_DIR = $(BUILD)/ownsims
 SIM_SEED ?= 1
@@ -114,3 +114,33 @@ sim-reset-x-netlist: sim-cluster-cells
 		> $(RESET_X_NETLIST_DIR)/sim.log 2>&1 || { tail -n 30 $(RESET_X_NETLIST_DIR)/sim.log; exit 1; }
 	grep -h "^reset_x:" $(RESET_X_NETLIST_DIR)/sim.log
 	grep -q "^RESET_X PASS" $(RESET_X_NETLIST_DIR)/sim.log
+
+# The bench's throughput run on ECO 3's RTL with each beat from a random open
+# packet, one run a seed. The bench fails such a run for its rate below the
+# rated bound, so a run passes here when it prints its rate and its only
+# error is that bound.
+INTERLEAVE_DIR = $(BUILD)/throughput-interleave
+INTERLEAVE_SEEDS ?= 1 2 3 7
+INTERLEAVE_THREADS ?= 2
+INTERLEAVE_CASES ?= $(PYTHON) scripts/throughput_interleave.py --model $(ECO3_SRC)/model
+INTERLEAVE_FILES = $(patsubst build/eco3/src/%,$(ECO3_SRC)/%,$(shell $(PYTHON) -c 'import json; \
+	design = json.load(open("design_eco3.json")); print(" ".join(design["files"] + design["bench"]["files"]))'))
+
+throughput-interleave: eco3
+	set -e; for seed in $(INTERLEAVE_SEEDS); do \
+		run=$(INTERLEAVE_DIR)/s$$seed; \
+		rm -rf $$run; \
+		mkdir -p $$run/cases; \
+		$(INTERLEAVE_CASES) --seed $$seed --out $$run/cases; \
+		poppy sim --seed $(SIM_SEED) --threads $(INTERLEAVE_THREADS) --build-threads $(INTERLEAVE_THREADS) \
+			$(INTERLEAVE_FILES) -v $(SIM_STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v --top nfa_cluster_tb \
+			+test=throughput +cases=$$run/cases > $$run/sim.log 2>&1 || { tail -n 20 $$run/sim.log; exit 1; }; \
+	done
+	@failed=0; for seed in $(INTERLEAVE_SEEDS); do \
+		log=$(INTERLEAVE_DIR)/s$$seed/sim.log; \
+		rate=$$(sed -n 's/^FIGURE stream_bytes_per_cycle //p' $$log); \
+		others=$$(grep "^ERROR" $$log | grep -vc "bytes per cycle is below"); \
+		if [ -z "$$rate" ]; then echo "seed $$seed: no rate in $$log"; failed=1; \
+		elif [ "$$others" != 0 ]; then echo "seed $$seed: $$rate bytes per cycle, $$others other errors in $$log"; failed=1; \
+		else echo "seed $$seed: $$rate bytes per cycle"; fi; \
+	done; exit $$failed
