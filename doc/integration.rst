@@ -270,9 +270,10 @@ offered until its TLAST beat is transferred. With more open packets than
 enabled tiles the port can block for good, because a first beat that no tile
 can take holds up the last beats of the open packets behind it. The rated
 rate of at least seven bytes per cycle holds for 256-byte packets from 64
-flows with eight packets open. The rated rate assumes that the open packets' beats are taken in turn. With each beat
-from a random open packet the rate falls to about 5.3 bytes per cycle,
-because the input blocks behind a full beat FIFO.
+flows with eight packets open. The rated rate assumes that the open packets'
+beats are taken in turn. With each beat from a random open packet the rate
+falls to about 5.3 bytes per cycle, because the input blocks behind a full
+beat FIFO (run record Throughput with random interleave).
 
 Results
 -------

@@ -549,7 +549,8 @@ per cycle. The requirement is at least seven bytes per cycle on the rated
 workload: 256-byte packets drawn from 64 flows, with eight packets open and
 their beats interleaved. The rated rate assumes that the open packets' beats
 are taken in turn. With each beat from a random open packet the rate falls to
-about 5.3 bytes per cycle, because the input blocks behind a full beat FIFO.
+about 5.3 bytes per cycle, because the input blocks behind a full beat FIFO
+(run record Throughput with random interleave).
 
 With 64 flows on eight tiles nearly every packet needs a swap. The restore is
 hidden behind the drain of the previous packet. A first beat binds as the

@@ -457,3 +457,14 @@ paths, the causes and the fixes.
        parasitics (pending) and ECO 2's power and IR (script fault, passed
        when run again); every configuration SIGNOFF PASS; ECO 2: 0 cells
        changed, 58 nets routed again, only M1 to M4 and V1 to V3 changed
+   * - ``throughput-interleave.rst``
+     - top, ECO 3 RTL, each beat from a random open packet, seeds 1, 2, 3
+       and 7
+     - bench ``throughput`` run, ``make throughput-interleave``
+     -
+     -
+     -
+     -
+     -
+     - 5.337, 5.378, 5.313 and 5.336 bytes per cycle, outside the rated
+       case (8.000 in turn); fails on a seed folder with no cases
