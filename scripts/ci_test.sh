@@ -32,11 +32,10 @@ step() {
   fi
 }
 
-# specification's limits, the reference model, the spare-cell and ECO scripts
+# specification's limits, the reference model and the spare-cell scripts
 step lock signoff lock
 step model-unit make model-test
 step spare-unit make spare-test
-step eco-unit make eco-test
 step vectors python3 model/gen_cases.py --check
 
 # function at both levels
@@ -54,14 +53,15 @@ step eco1-vectors make eco1-vectors-check
 step function-tile-eco1 signoff run signoff/nfa_tile_eco1.toml --only lock,design,bench -j "$jobs" \
   --out build/ci/signoff-tile-eco1
 
-# ECO 2 on ECO 1's patched copy. It changes the top alone, so the top's own
-# bench and coverage run on it here; its mutants, which would take CI well
-# past its time, run in make signoff with the rest of its sign-off.
-step eco2-sources make eco2
-step eco2-model-unit make eco2-model-test
+# ECO 3 on ECO 2's patched copy, which ECO 2's vectors still check. It
+# changes the top alone, so the top's own bench and coverage run on it here;
+# its mutants, which would take CI well past its time, run in make signoff
+# with the rest of its sign-off.
+step eco3-sources make eco3
 step eco2-vectors make eco2-vectors-check
-step function-cluster-eco2 signoff run signoff/nfa_cluster_eco2.toml --only lock,design,bench,coverage \
-  -j "$jobs" --out build/ci/signoff-cluster-eco2
+step eco3-model-unit make eco3-model-test
+step function-cluster-eco3 signoff run signoff/nfa_cluster_eco3.toml --only lock,design,bench,coverage \
+  -j "$jobs" --out build/ci/signoff-cluster-eco3
 
 # tile through placement, its checks and its equivalence
 step synth-tile make synth-tile
@@ -70,9 +70,9 @@ step flow-tile make flow-tile-check
 step early-tile make flow-tile-early
 step eq-tile make eq-tile
 
-# top level on its synthesized netlist
-step synth-cluster make synth-cluster
-step early-cluster make early-cluster
+# release 1.6's top on its synthesized netlist
+step synth-cluster-eco3 make synth-cluster-eco3
+step early-cluster-eco3 make early-cluster-eco3
 
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

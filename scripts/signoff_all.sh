@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# make signoff: both levels of release 1.2 from the checkout to GDS, ECO 1 on
-# their layouts (release 1.3), spare cells on those (release 1.4), ECO 2 on
-# the top with spares (release 1.5), the sign-off command at each level of
-# all four, the project's own scripts and
-# the hand-off views of each. Every step runs even when an earlier one fails,
-# so that one run lists all that fails.
+# make signoff: release 1.6 from the checkout to GDS. The tile is built as
+# release 1.4's (release 1.2's flow, ECO 1 and the spare stage on its
+# layout), the top is a new run of the release's flow on ECO 3's patched
+# RTL with the spare stage on it, and release 1.2's top is laid out for the
+# abstract that the new top must repeat. Then the sign-off command on each
+# tile configuration and on the new top, the project's own scripts and the
+# hand-off views. Every step runs even when an earlier one fails, so that
+# one run lists all that fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,18 +16,18 @@ log_dir="build/signoff-all"
 mkdir -p "$log_dir"
 
 tile_results="$flow_work/results/asap7/nfa_tile/base"
-cluster_results="$flow_work/results/asap7/nfa_cluster/base"
+eco1_results="$flow_work/results/asap7/nfa_tile/eco1"
+spares_results="$flow_work/results/asap7/nfa_tile/spares"
+eco3_results="$flow_work/results/asap7/nfa_cluster/eco3"
 
 # cores
 # The three tile sign-off runs share the 15 cores at the start, and the
-# release's takes most of them, because the top waits for it. ECO 1's and the
-# spares' tiles are laid out on as many threads as their sign-off runs take.
-# The first top-level run can start beside those two, and two top-level runs
-# take 12. The scripts beside them run on two threads each, of which they use
-# little more than one.
+# release's takes most of them, because every later tile step waits for it.
+# The top's sign-off runs alone and takes 8; the scripts beside it run on
+# two threads each, of which they use little more than one.
 release_tile_jobs=7
 tile_jobs=4
-top_jobs=6
+top_jobs=8
 make_args=(FLOW_WORK="$flow_work" FLOW_THREADS="$threads" SYNTH_THREADS="$threads" EQ_THREADS=4 FLAT_THREADS=2
   POWER_THREADS=2 POWER_JOBS=1 SIM_THREADS=2 HAND_OFF_THREADS=2 READBACK_THREADS=2)
 
@@ -62,77 +64,26 @@ after() {
   done
 }
 
-# Top-level sign-off runs go two at a time, since three at once were ended by
-# the out-of-memory killer, and in this order. The spares' run goes ahead of
-# ECO 1's, which is laid out first, because the spares' hand-off readback is
-# the longest step after a sign-off run.
-top_queue=(cluster-signoff cluster-spares-signoff cluster-eco2-signoff cluster-eco1-signoff)
-top_runs="$log_dir/top-runs"
-rm -rf "$top_runs"
-mkdir -p "$top_runs"
+# The patched copies are made once, before the chains start, and every later
+# make call takes them as made, so that two calls never rewrite one stamp.
+step sources make "${make_args[@]}" eco3
+made=(-o build/eco1/src/.applied -o build/eco2/src/.applied -o build/eco3/src/.applied)
 
-top_signoff() {
-  local name="$1"
-  local earlier
-  for earlier in "${top_queue[@]}"; do
-    [ "$earlier" = "$name" ] && break
-    until [ -e "$top_runs/$earlier.started" ]; do
-      sleep 5
-    done
-  done
-  until [ "$(compgen -G "$top_runs/*.running" | wc -l)" -lt 2 ]; do
-    sleep 5
-  done
-  touch "$top_runs/$name.started" "$top_runs/$name.running"
-  step "$@"
-  rm "$top_runs/$name.running"
-}
-
-# the project's own scripts on one design, one at a time, because they share
-# its cell models and the IR report reads the power report's results
-own_scripts() {
-  local prefix="$1"
-  shift
-  local target
-  for target in flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
-      flat-clock-flow-extraction-fast layout-checks power-report ir-report sim-reset-x sim-scan-tile sim-scan-cluster \
-      sim-bist-cluster; do
-    step "$prefix$target" "$@" "$prefix$target"
-  done
-}
-
-# release 1.2
-release() {
-  step tile-layout make "${make_args[@]}" synth-tile flow-tile-final flow-tile-routed-image
+# release 1.2's tile
+release_tile() {
+  step tile-layout make "${make_args[@]}" "${made[@]}" synth-tile flow-tile-final flow-tile-routed-image
   step tile-signoff signoff run signoff/nfa_tile.toml --record -j "$release_tile_jobs" -D tile_results="$tile_results" \
     --out build/signoff/nfa_tile
 
   # the tile's views come from its sign-off parasitics
-  step tile-views make "${make_args[@]}" flow-tile-views
-
-  step cluster-layout make "${make_args[@]}" synth-cluster flow-cluster-final flow-cluster-routed-image
-  top_signoff cluster-signoff signoff run signoff/nfa_cluster.toml --record -j "$top_jobs" \
-    -D tile_results="$tile_results" -D tile_views="$tile_results/views" -D cluster_results="$cluster_results" \
-    --out build/signoff/nfa_cluster
-
-  {
-    own_scripts "" make "${make_args[@]}"
-    step extraction-compare make "${make_args[@]}" extraction-compare
-  } &
-
-  # views for integration, and the cluster's views read back against its layout
-  step hand-off make "${make_args[@]}" hand-off
-  step hand-off-readback make "${make_args[@]}" hand-off-readback
-  wait
+  step tile-views make "${make_args[@]}" "${made[@]}" flow-tile-views
 }
 
-# ECO 1 on release 1.2's layouts. Its make calls take the release's GDS as
+# ECO 1 on release 1.2's tile. Its make calls take the release's tile as
 # made, so that they never look into the release's own stages while those
-# run. Once the ECO's tile is laid out, they take its GDS and the patched
-# sources as made too, so that two calls never rewrite the same stamp.
-eco1_results="$flow_work/results/asap7/nfa_tile/eco1"
-eco_make=(make "${make_args[@]}" -o "$tile_results/6_final.gds" -o "$cluster_results/6_final.gds")
-eco1_make=("${eco_make[@]}" -o build/eco1/src/.applied -o "$eco1_results/6_final.gds")
+# run, and once the ECO's tile is laid out, they take it as made too.
+eco_make=(make "${make_args[@]}" "${made[@]}" -o "$tile_results/6_final.gds")
+eco1_make=("${eco_make[@]}" -o "$eco1_results/6_final.gds")
 
 eco1_tile() {
   after tile-layout
@@ -147,23 +98,9 @@ eco1_tile() {
   step tile-eco1-views "${eco1_make[@]}" flow-tile-eco1-views
 }
 
-# The ECO's top views are compared with the release's, so its hand-off
-# follows the release's.
-eco1_top() {
-  after cluster-layout tile-eco1-views
-  step cluster-eco1-layout "${eco1_make[@]}" flow-cluster-eco1-final
-  top_signoff cluster-eco1-signoff signoff run signoff/nfa_cluster_eco1.toml --record -j "$top_jobs" \
-    --out build/signoff/nfa_cluster_eco1
-  own_scripts eco1- "${eco1_make[@]}" &
-  after hand-off
-  step hand-off-eco1 "${eco1_make[@]}" hand-off-eco1
-  step eco1-hand-off-readback "${eco1_make[@]}" eco1-hand-off-readback
-  wait
-}
-
-# Spare cells on release 1.3's layouts. Their make calls take ECO 1's GDS
-# and views as made.
-spares_make=("${eco1_make[@]}" -o "$flow_work/results/asap7/nfa_cluster/eco1/6_final.gds")
+# spare cells on ECO 1's tile (release 1.4's tile); the calls take ECO 1's
+# views as made
+spares_make=("${eco1_make[@]}")
 for view in nfa_tile.lef nfa_tile.lib nfa_tile_typical.lib nfa_tile_fast.lib; do
   spares_make+=(-o "$eco1_results/views/$view")
 done
@@ -179,55 +116,56 @@ spares_tile() {
   step tile-spares-views "${spares_make[@]}" flow-tile-spares-views
 }
 
-spares_top() {
-  after cluster-eco1-layout tile-spares-views
-  step cluster-spares-layout "${spares_make[@]}" flow-cluster-spares-final
-  {
-    step spare-reach "${spares_make[@]}" spare-reach
-    step spare-reach-probe "${spares_make[@]}" spare-reach-probe
-  } &
-  top_signoff cluster-spares-signoff signoff run signoff/nfa_cluster_spares.toml --record -j "$top_jobs" \
-    --out build/signoff/nfa_cluster_spares
-  own_scripts spares- "${spares_make[@]}" &
-  after hand-off
-  step hand-off-spares "${spares_make[@]}" hand-off-spares
-  step spares-hand-off-readback "${spares_make[@]}" spares-hand-off-readback
-  wait
+# release 1.2's top, laid out for its abstract alone, with release 1.2's tile
+reference_top() {
+  after tile-views
+  step cluster-layout make "${make_args[@]}" "${made[@]}" -o "$tile_results/6_final.gds" synth-cluster \
+    flow-cluster-final flow-cluster-lef
 }
 
-# ECO 2 on release 1.4's top (release 1.5), in metal alone. Its make calls
-# take the spares' GDS and views as made, and once its top is laid out, its
-# own GDS and patched sources too. Its layout runs beside two top-level
-# sign-off runs, on three threads.
-spares_results="$flow_work/results/asap7/nfa_tile/spares"
-eco2_make=("${spares_make[@]}" -o "$spares_results/6_final.gds" -o "$flow_work/results/asap7/nfa_cluster/spares/6_final.gds")
+# ECO 3: the new top. Its make calls take the tile of release 1.4 as made,
+# and once the top is laid out, its own results too.
+eco3_make=("${spares_make[@]}" -o "$spares_results/6_final.gds")
 for view in nfa_tile.lef nfa_tile.lib nfa_tile_typical.lib nfa_tile_fast.lib; do
-  eco2_make+=(-o "$spares_results/views/$view")
+  eco3_make+=(-o "$spares_results/views/$view")
 done
-eco2_done_make=("${eco2_make[@]}" -o build/eco2/src/.applied -o "$flow_work/results/asap7/nfa_cluster/eco2/6_final.gds")
+eco3_done_make=("${eco3_make[@]}" -o "$eco3_results/6_final.gds")
 
-eco2_top() {
-  after cluster-spares-layout tile-spares-views
-  step cluster-eco2-layout "${eco2_make[@]}" FLOW_THREADS=3 SYNTH_THREADS=3 synth-cluster-eco2 flow-cluster-eco2-final
+eco3_top() {
+  after tile-spares-views
+  step cluster-eco3-layout "${eco3_make[@]}" synth-cluster-eco3 flow-cluster-eco3-final
   {
-    step eco2-scope "${eco2_done_make[@]}" eco2-scope
-    step eco2-scope-probe "${eco2_done_make[@]}" eco2-scope-probe
+    step eco3-spare-reach "${eco3_done_make[@]}" eco3-spare-reach
+    step eco3-spare-reach-probe "${eco3_done_make[@]}" eco3-spare-reach-probe
   } &
-  top_signoff cluster-eco2-signoff signoff run signoff/nfa_cluster_eco2.toml --record -j "$top_jobs" \
-    --out build/signoff/nfa_cluster_eco2
-  own_scripts eco2- "${eco2_done_make[@]}" &
-  after hand-off
-  step hand-off-eco2 "${eco2_done_make[@]}" hand-off-eco2
-  step eco2-hand-off-readback "${eco2_done_make[@]}" eco2-hand-off-readback
+  step cluster-eco3-signoff signoff run signoff/nfa_cluster_eco3.toml --record -j "$top_jobs" \
+    --out build/signoff/nfa_cluster_eco3
+
+  # the project's own scripts, one at a time, because they share the cell
+  # models and the IR report reads the power report's results
+  {
+    local target
+    for target in flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
+        flat-clock-flow-extraction-fast layout-checks power-report ir-report sim-reset-x sim-scan-tile \
+        sim-scan-cluster sim-bist-cluster extraction-compare; do
+      step "eco3-$target" "${eco3_done_make[@]}" "eco3-$target"
+    done
+  } &
+
+  # views for integration, compared with release 1.2's abstract, and read
+  # back against the routed design
+  after cluster-layout
+  step cluster-eco3-views "${eco3_done_make[@]}" flow-cluster-eco3-views
+  step hand-off-eco3 "${eco3_done_make[@]}" hand-off-eco3
+  step eco3-hand-off-readback "${eco3_done_make[@]}" eco3-hand-off-readback
   wait
 }
 
-release &
+release_tile &
 eco1_tile &
 spares_tile &
-eco1_top &
-spares_top &
-eco2_top &
+reference_top &
+eco3_top &
 wait
 
 passed=$(grep -c '^ok ' "$steps")
