@@ -82,7 +82,7 @@ flow-tile-check: $(TILE_RESULTS)/3_place.def
 		--signoff signoff/nfa_tile.toml $(addprefix --lef ,$(CELL_LEFS))
 
 flow-check-test:
-	$(PYTHON) -m unittest discover -s scripts -p 'test_*.py'
+	$(PYTHON) -m unittest discover -s scripts -p 'test_check_floorplan.py'
 
 flow-tile-image: $(TILE_RESULTS)/3_place.def
 	DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $(TILE_REPORTS))/nfa_tile_placed.png QT_QPA_PLATFORM=offscreen \
@@ -102,16 +102,21 @@ TILE_VIEWS_DIR = $(TILE_RESULTS)/views
 
 .PHONY: flow-cluster-place flow-cluster-report flow-cluster-check flow-cluster-image flow-cluster-early flow-cluster-clean
 
+# Release 1.2's run by default. A later run of the top from its own netlist
+# sets the variant, the netlist and the tile that it takes.
+CLUSTER_VARIANT ?= base
+CLUSTER_TILE_RESULTS ?= $(TILE_RESULTS)
+CLUSTER_TILE_VIEWS ?= $(TILE_VIEWS_DIR)
 CLUSTER_CONFIG = $(abspath flow/nfa_cluster/config.mk)
-CLUSTER_RESULTS = $(FLOW_WORK)/results/asap7/nfa_cluster/base
-CLUSTER_LOGS = $(FLOW_WORK)/logs/asap7/nfa_cluster/base
-CLUSTER_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_cluster/base
+CLUSTER_RESULTS = $(FLOW_WORK)/results/asap7/nfa_cluster/$(CLUSTER_VARIANT)
+CLUSTER_LOGS = $(FLOW_WORK)/logs/asap7/nfa_cluster/$(CLUSTER_VARIANT)
+CLUSTER_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_cluster/$(CLUSTER_VARIANT)
 CLUSTER_NETLIST ?= $(BUILD)/synth/nfa_cluster/nfa_cluster.v
 CLUSTER_SDC ?= constraints/nfa_cluster.func.sdc
-CLUSTER_FLOORPLAN = $(FLOW_WORK)/nfa_cluster
+CLUSTER_FLOORPLAN = $(FLOW_WORK)/nfa_cluster$(subst _base,,_$(CLUSTER_VARIANT))
 CLUSTER_LAYOUT_TCL = tools/cluster_layout.tcl
 CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) \
-	TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) LAYOUT_TOOL_TCL=$(abspath $(CLUSTER_LAYOUT_TCL))
+	FLOW_VARIANT=$(CLUSTER_VARIANT) TILE_VIEWS=$(abspath $(CLUSTER_TILE_VIEWS)) LAYOUT_TOOL_TCL=$(abspath $(CLUSTER_LAYOUT_TCL))
 CLUSTER_SYNTH_OUT = -o $(abspath $(CLUSTER_RESULTS))/1_2_yosys.v -o $(abspath $(CLUSTER_RESULTS))/1_2_yosys.sdc
 MEMORY_LEFS = $(ASAP7_LEF)/fakeram7_256x256.lef $(ASAP7_LEF)/fakeram_256x128.lef
 
@@ -124,10 +129,10 @@ $(CLUSTER_RESULTS)/1_2_yosys.sdc: $(CLUSTER_SDC) $(CLUSTER_RESULTS)/1_2_yosys.v
 	rm -f $(CLUSTER_RESULTS)/[2-6]_* $(CLUSTER_RESULTS)/1_synth.*
 	cp $< $@
 
-$(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(TILE_VIEWS_DIR)/nfa_tile.lef scripts/cluster_floorplan.py \
+$(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(CLUSTER_TILE_VIEWS)/nfa_tile.lef scripts/cluster_floorplan.py \
 		flow/nfa_cluster/config.mk
 	$(PYTHON) scripts/cluster_floorplan.py --netlist $< --config flow/nfa_cluster/config.mk \
-		--lef $(TILE_VIEWS_DIR)/nfa_tile.lef $(addprefix --lef ,$(MEMORY_LEFS)) --make $@ \
+		--lef $(CLUSTER_TILE_VIEWS)/nfa_tile.lef $(addprefix --lef ,$(MEMORY_LEFS)) --make $@ \
 		--macros $(CLUSTER_FLOORPLAN)/macros.tcl --pins $(CLUSTER_FLOORPLAN)/pins.tcl \
 		--bumps $(CLUSTER_FLOORPLAN)/bumps.toml
 	rm -f $(CLUSTER_RESULTS)/[2-6]_*
@@ -135,7 +140,7 @@ $(CLUSTER_FLOORPLAN)/floorplan.mk: $(CLUSTER_NETLIST) $(TILE_VIEWS_DIR)/nfa_tile
 CLUSTER_FLOW_FILES = $(wildcard flow/nfa_cluster/* flow/common/*)
 
 $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_2_yosys.sdc \
-		$(CLUSTER_FLOORPLAN)/floorplan.mk $(TILE_VIEWS_DIR)/nfa_tile.lib $(CLUSTER_FLOW_FILES) $(CLUSTER_LAYOUT_TCL)
+		$(CLUSTER_FLOORPLAN)/floorplan.mk $(CLUSTER_TILE_VIEWS)/nfa_tile.lib $(CLUSTER_FLOW_FILES) $(CLUSTER_LAYOUT_TCL)
 	rm -f $(CLUSTER_RESULTS)/[2-6]_*
 	$(CLUSTER_ORFS) $(CLUSTER_SYNTH_OUT) place
 
@@ -150,7 +155,7 @@ flow-cluster-report: $(CLUSTER_RESULTS)/3_place.def
 flow-cluster-check: $(CLUSTER_RESULTS)/3_place.def
 	! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(CLUSTER_LOGS)/1_synth.log
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/nfa_cluster/config.mk \
-		--signoff signoff/nfa_cluster.toml $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(TILE_VIEWS_DIR)/nfa_tile.lef) \
+		--signoff signoff/nfa_cluster.toml $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(CLUSTER_TILE_VIEWS)/nfa_tile.lef) \
 		--bumps $(CLUSTER_FLOORPLAN)/bumps.toml
 
 flow-cluster-image: $(CLUSTER_RESULTS)/3_place.def

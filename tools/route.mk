@@ -71,18 +71,20 @@ flow-tile-clock-paths: $(TILE_RESULTS)/6_final.gds scripts/tile_clock_paths.tcl
 		CLOCK_PATHS_SPEF=$(abspath $(TILE_RESULTS))/6_final.spef | grep -E '^(tile_clock_paths| )'
 
 # cluster stages after placement, with the routed tile's views and GDS
-.PHONY: flow-cluster-cts flow-cluster-grt flow-cluster-route flow-cluster-final flow-cluster-routed-image
+.PHONY: flow-cluster-cts flow-cluster-grt flow-cluster-route flow-cluster-final flow-cluster-routed-image flow-cluster-lef
 
 CLUSTER_ROUTE_CONFIG = $(abspath flow/nfa_cluster/route.mk)
 CLUSTER_ROUTE_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_ROUTE_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) \
-	TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) TILE_GDS=$(abspath $(TILE_RESULTS))/6_final.gds \
+	FLOW_VARIANT=$(CLUSTER_VARIANT) TILE_VIEWS=$(abspath $(CLUSTER_TILE_VIEWS)) \
+	TILE_GDS=$(abspath $(CLUSTER_TILE_RESULTS))/6_final.gds \
 	CLUSTER_SDC_PATH=$(abspath $(CLUSTER_SDC)) $(CLUSTER_SYNTH_OUT) \
 	-o $(abspath $(CLUSTER_RESULTS))/3_place.odb -o $(abspath $(CLUSTER_RESULTS))/3_place.sdc
 CLUSTER_ROUTE_FILES = flow/nfa_cluster/route.mk flow/nfa_cluster/pre_cts.tcl flow/nfa_cluster/clock_trunk.tcl \
 	flow/nfa_cluster/post_cts.tcl flow/nfa_cluster/pre_global_route.tcl \
 	flow/nfa_cluster/post_global_route.tcl flow/nfa_cluster/clock_balance.tcl flow/nfa_cluster/post_detail_route.tcl
 
-$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.def $(CLUSTER_ROUTE_FILES) $(TILE_VIEW_FILES)
+$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.def $(CLUSTER_ROUTE_FILES) \
+		$(addprefix $(CLUSTER_TILE_VIEWS)/,nfa_tile.lef nfa_tile.lib nfa_tile_typical.lib nfa_tile_fast.lib)
 	rm -f $(CLUSTER_RESULTS)/[4-6]_*
 	$(CLUSTER_ROUTE_ORFS) cts
 
@@ -94,10 +96,17 @@ $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb
 	rm -f $(CLUSTER_RESULTS)/5_[2-9]_* $(CLUSTER_RESULTS)/5_route.* $(CLUSTER_RESULTS)/6_*
 	$(CLUSTER_ROUTE_ORFS) -o $(abspath $<) -o $(abspath $(CLUSTER_RESULTS))/4_cts.odb route
 
-$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final.gds
+$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_TILE_RESULTS)/6_final.gds
 	rm -f $(CLUSTER_RESULTS)/6_*
 	$(CLUSTER_ROUTE_ORFS) -o $(abspath $<) -o $(abspath $(CLUSTER_RESULTS))/5_1_grt.odb \
 		-o $(abspath $(CLUSTER_RESULTS))/4_cts.odb finish
+
+# the routed top's abstract alone, which a later run of the top must repeat
+$(CLUSTER_RESULTS)/lef/nfa_cluster.lef: $(CLUSTER_RESULTS)/6_final.gds flow/hand_off/write_lef.tcl
+	$(CLUSTER_ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/hand_off/write_lef.tcl) RUN_LOG_NAME_STEM=6_lef \
+		VIEW_DB=$(abspath $(CLUSTER_RESULTS))/6_final.odb VIEW_LEF=$(abspath $@)
+
+flow-cluster-lef: $(CLUSTER_RESULTS)/lef/nfa_cluster.lef
 
 flow-cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
 

@@ -64,30 +64,36 @@ flow-tile-spares-views: $(SPARES_TILE_VIEW_FILES)
 # gates by name and its gates by what they feed (scripts/spare_cover.py); the
 # layout flow's repeaters are not, and the cells in the 5 um gaps between
 # memories side by side, where no group fits, are given apart
+# Release 1.3's top by default; a later run of the top sets its own start,
+# variant, sign-off folder and the LEF that its views must repeat.
 SPARES_CLUSTER_MODULES = 'u_(dispatch|swap_ctrl|ctx_store|result_arb|ring_node|cfg_ctrl)'
-SPARES_CLUSTER_RESULTS = $(FLOW_WORK)/results/asap7/nfa_cluster/spares
-SPARES_CLUSTER_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_cluster/spares
-SPARES_CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_ROUTE_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) FLOW_VARIANT=spares \
+SPARES_CLUSTER_BASE ?= $(ECO1_CLUSTER_RESULTS)
+SPARES_CLUSTER_VARIANT ?= spares
+SPARES_CLUSTER_RESULTS = $(FLOW_WORK)/results/asap7/nfa_cluster/$(SPARES_CLUSTER_VARIANT)
+SPARES_CLUSTER_REPORTS = $(FLOW_WORK)/reports/asap7/nfa_cluster/$(SPARES_CLUSTER_VARIANT)
+SPARES_CLUSTER_ORFS = $(ORFS) DESIGN_CONFIG=$(CLUSTER_ROUTE_CONFIG) FLOORPLAN_OUT=$(abspath $(CLUSTER_FLOORPLAN)) \
+	FLOW_VARIANT=$(SPARES_CLUSTER_VARIANT) \
 	TILE_VIEWS=$(abspath $(SPARES_TILE_VIEWS_DIR)) TILE_GDS=$(abspath $(SPARES_TILE_RESULTS))/6_final.gds \
 	CLUSTER_SDC_PATH=$(abspath $(CLUSTER_SDC))
-SPARES_CLUSTER_SIGNOFF = $(BUILD)/signoff/nfa_cluster_spares
+SPARES_CLUSTER_SIGNOFF ?= $(BUILD)/signoff/nfa_cluster_spares
+SPARES_CLUSTER_LEF_REFERENCE ?= $(CLUSTER_VIEWS_DIR)/nfa_cluster.lef
 
 # The memories take 5 um in front of their pin edge for the buffers that
 # their hold times need; elsewhere the floorplan's 1 um halo holds.
 SPARES_CLUSTER_COVER = $(SPARES_CLUSTER_REPORTS)/cover.txt
 SPARES_CLUSTER_APART = $(SPARES_CLUSTER_REPORTS)/cover_apart.txt
 
-$(SPARES_CLUSTER_COVER) $(SPARES_CLUSTER_APART) &: $(ECO1_CLUSTER_RESULTS)/6_final.gds $(SPARES_TILE_VIEW_FILES) \
+$(SPARES_CLUSTER_COVER) $(SPARES_CLUSTER_APART) &: $(SPARES_CLUSTER_BASE)/6_final.gds $(SPARES_TILE_VIEW_FILES) \
 		scripts/spare_cover.py scripts/spare_cells.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/spare_cover.py --def $(ECO1_CLUSTER_RESULTS)/6_final.def \
+	$(PYTHON) scripts/spare_cover.py --def $(SPARES_CLUSTER_BASE)/6_final.def \
 		--lef $(CELL_LEFS) $(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef $(MEMORY_LEFS) --modules $(SPARES_CLUSTER_MODULES) \
 		--narrow-gap 6 --left-out $(SPARES_CLUSTER_APART) --out $(SPARES_CLUSTER_COVER)
 
-$(SPARES_CLUSTER_REPORTS)/plan.tcl: $(ECO1_CLUSTER_RESULTS)/6_final.gds $(SPARES_TILE_VIEW_FILES) $(SPARES_PLAN_INPUTS) \
+$(SPARES_CLUSTER_REPORTS)/plan.tcl: $(SPARES_CLUSTER_BASE)/6_final.gds $(SPARES_TILE_VIEW_FILES) $(SPARES_PLAN_INPUTS) \
 		$(SPARES_CLUSTER_COVER)
 	mkdir -p $(@D)
-	$(PYTHON) scripts/spare_plan.py --def $(ECO1_CLUSTER_RESULTS)/6_final.def \
+	$(PYTHON) scripts/spare_plan.py --def $(SPARES_CLUSTER_BASE)/6_final.def \
 		--lef $(CELL_LEFS) $(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef $(MEMORY_LEFS) --group $(SPARES_GROUP) \
 		--cover-file $(SPARES_CLUSTER_COVER) --pitch 16 --reach $(SPARE_REACH_UM) --strap-layer M5 --halo 1 \
 		--pin-halo 'fakeram.*:5' --out $@
@@ -96,7 +102,7 @@ $(SPARES_CLUSTER_RESULTS)/5_route.odb: $(SPARES_CLUSTER_REPORTS)/plan.tcl $(SPAR
 	rm -rf $(SPARES_CLUSTER_RESULTS)
 	mkdir -p $(SPARES_CLUSTER_RESULTS)
 	set -o pipefail; $(SPARES_CLUSTER_ORFS) run RUN_SCRIPT=$(abspath $(SPARES_STAGE)) RUN_LOG_NAME_STEM=5_spares \
-		SPARE_BASE_DB=$(abspath $(ECO1_CLUSTER_RESULTS))/6_final.odb SPARE_SDC=$(abspath $(ECO1_CLUSTER_RESULTS))/6_final.sdc \
+		SPARE_BASE_DB=$(abspath $(SPARES_CLUSTER_BASE))/6_final.odb SPARE_SDC=$(abspath $(SPARES_CLUSTER_BASE))/6_final.sdc \
 		SPARE_PLAN=$(abspath $<) SPARE_OUT=$(abspath $(SPARES_CLUSTER_RESULTS)) \
 		SPARE_REPORTS=$(abspath $(SPARES_CLUSTER_REPORTS)) | grep -E "DRT-0199|DPL-0001|FLW-"
 
@@ -125,7 +131,7 @@ $(SPARES_CLUSTER_VIEW_FILES) &: $(SPARES_CLUSTER_RESULTS)/6_final.gds flow/hand_
 			VIEW_SDC=$(abspath $(SPARES_CLUSTER_RESULTS))/6_final.sdc VIEW_SPEF=$(abspath $(SPARES_CLUSTER_SIGNOFF))/parasitics/$$spef.spef \
 			VIEW_MACRO_LIBS="$(abspath $(SPARES_TILE_VIEWS_DIR))/$$tile $(MEMORY_LIBS)" || exit 1; \
 	done
-	cmp $(CLUSTER_VIEWS_DIR)/nfa_cluster.lef $(SPARES_CLUSTER_VIEWS_DIR)/nfa_cluster.lef
+	cmp $(SPARES_CLUSTER_LEF_REFERENCE) $(SPARES_CLUSTER_VIEWS_DIR)/nfa_cluster.lef
 
 flow-cluster-spares-views: $(SPARES_CLUSTER_VIEW_FILES)
 
