@@ -4,7 +4,7 @@
 
 ECO3_DIR = $(BUILD)/eco3
 ECO3_SRC = $(ECO3_DIR)/src
-ECO3_PATCHES = eco/eco3/rtl.patch
+ECO3_PATCHES = eco/eco3/rtl.patch eco/eco3/tb.patch
 ECO3_INPUTS = eco/eco3.mk $(ECO3_PATCHES) $(ECO2_SRC)/.applied
 ECO3_STAMP = $(ECO3_DIR)/inputs.sha256
 
