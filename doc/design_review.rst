@@ -1449,3 +1449,104 @@ After the review the patch gained the port buffer of M5, so the bound patch
 takes 27 spare gates from nine groups (run record ECO 2 stage on release
 1.4's top), and the report and stage changed for M6 and M11. A second
 development sign-off was not run; the release 1.5 run signs the change off.
+
+First beats and disabled tiles (ECO 3)
+--------------------------------------
+
+ECO 3 lets a first beat bind to a tile that was enabled when the beat was
+accepted. Each beat in the input register and the skid entry carries the
+tile enables of its acceptance cycle, rule 3 offers the tiles enabled then
+or now, a tile is not drained while such a beat waits in either entry, and
+a live save of a tile waits while the beat in the input register may still
+bind to it. The change was read by a reader who had no part in it, with the
+RTL patch, the rest of ``nfa_dispatch``, the swap controller's ordering of
+saves and restores, the pipeline model and the specification. The reader
+ran the fault's input and the cases below in a copy of the testbench kept
+outside the repository, with monitors on the dispatcher, and the sign-off
+command's ``lock``, ``design`` and ``bench`` checks of
+``signoff/nfa_cluster_eco3.toml`` (all passed). Not run by the reader: the
+two-beat form of E2, E6 in simulation, a core reset while a beat with old
+enables waits, gate-level and equivalence runs and the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The enables travel with every beat, so drained and the live save
+       are held for continuation beats too, where the pipeline model counts
+       first beats only. With results held and a flow's continuation beats
+       waiting in both entries, a disabled tile with nothing bound reads
+       undrained until they move.
+     - minor
+     - The documents say "no beat accepted while it was enabled". The
+       pipeline model still counts first beats only.
+     - reader's run (``STATUS`` 0x1fc while the beats waited, 0x1fe after)
+   * - E2
+     - A flow reset is answered while a first beat of that flow waits in
+       the skid entry, because the reset checks only the input register.
+       The beat then binds on the initial context, so the packet's offsets
+       restart at 0 where the specification gives the reset after it.
+       Releases 1.2 to 1.5 behave the same.
+     - serious
+     - Not fixed: the reset should also wait for a beat of its flow in the
+       skid entry. Listed as open.
+     - reader's run (offsets 0 to 7 twice)
+   * - E3
+     - A live save can start while a first beat accepted under the tile's
+       enable waits in the skid entry, and the beat then binds the tile
+       during the save, a timing that the pipeline model cannot reach.
+     - none
+     - None: the swap controller holds the restore until the tile's own
+       save has started, and runs one operation at a time.
+     - reader's runs (packets of 8 to 24 bytes, every one complete and in
+       order)
+   * - E4
+     - The live save is held for as long as the beat waits, where the model
+       holds it only in the cycle of placement. No wait of the beat needs
+       that save: a tile ready for a live save is a free slot, its beat
+       FIFO is empty, and a flow waits only for its own save.
+     - none
+     - None.
+     - reading
+   * - E5
+     - Rule 3 also offers tiles enabled after the beat was accepted, where
+       the model offers the acceptance enables only.
+     - none
+     - None: such a tile is enabled, and a live save needs it disabled.
+     - reading
+   * - E6
+     - ``CTRL`` written to 0 while a first beat waits is legal and must
+       finish. The pipeline model does not check it: its stuck check is off
+       with no tile enabled and its regular run keeps tile 0 enabled.
+     - minor
+     - Not done: a directed case with a rule write answered ``REJECTED``
+       while the beat waits, and a model run with no tile always enabled.
+     - not covered
+   * - E7
+     - ECO 3 first carried no testbench change.
+     - minor
+     - ``eco/eco3/tb.patch`` adds the fault's input, one-beat and two-beat
+       (run record ECO 3 function).
+     - the bench's ``late_disable`` test
+   * - E8
+     - While any flow reset waits, every live save is held, and the reset
+       releases a disabled tile's resident flow without a save, where the
+       specification says that the reset waits for that save and does not
+       hold the swap controller. The outcome for the flow is the same.
+       Releases 1.2 to 1.5 behave the same.
+     - minor
+     - Not fixed. Listed as open.
+     - reading
+   * - E9
+     - Resets and BIST while a beat with old enables waits: the beat's
+       valid bits are reset and qualify every use, and BIST and rule writes
+       wait for every tile to drain.
+     - none
+     - None.
+     - the bench's reset tests; no directed case

@@ -435,8 +435,9 @@ writes.
 
 A tile is drained when it is disabled, its FIFO and byte issue are empty, it
 is not busy, it holds no bound flow (its last flow has been saved and
-released), and no first beat accepted while it was enabled waits in the
-dispatcher's input register or its skid entry. Writes to ``CLASS_DATA`` word 7 and to ``TILE_CFG``, and a BIST
+released), and no beat accepted while it was enabled waits in the
+dispatcher's input register or its skid entry. Writes to ``CLASS_DATA`` word
+7 and to ``TILE_CFG``, and a BIST
 start, are rejected unless every tile is drained. Writes to ``CLASS_ROW`` and
 ``CLASS_DATA`` words 0 to 6 are always accepted. ``BIST`` reads are always
 accepted.
@@ -510,3 +511,13 @@ has no effect. ``s_axis_tkeep[0]`` is read by the flag alone. Every result,
 ``s_axis_tready``, latency and throughput are those of release 1.4 on every
 stream, streams with bad masks included, and the rest of the register map is
 unchanged.
+
+Release 1.6 (ECO 3) changes when a tile reads drained and where a first beat
+may bind. A first beat may bind to a tile that was enabled when it was
+accepted, and a tile is not drained while a beat accepted under its enable
+waits in the dispatcher's input register or its skid entry. In releases 1.2
+to 1.5 a first beat binds only to a tile enabled at the time of its binding,
+and a tile may read drained while such a beat waits, so a packet accepted
+just before a tile is disabled can wait behind an open packet whose TLAST
+beat stands behind it, and the stream stops. Ports, the register map, ring
+frames, results, latency and throughput are those of release 1.5.

@@ -265,9 +265,11 @@ first beat of flow f is placed by the first rule that applies:
    no live flow, then the lowest tile number. It goes to that tile's FIFO
    marked as a swap, and a restore of f is requested.
 
-A first beat may bind to a tile that was enabled when the beat was accepted,
-and such a tile is not drained while that beat waits in the input register
-or its skid entry.
+A first beat may bind to a tile that was enabled when the beat was accepted.
+Every beat carries the tile enables of its acceptance cycle. A tile is not
+drained while a beat accepted under its enable waits in the input register or
+its skid entry, and it starts no live save while such a beat waits in the
+input register.
 Rule 1 also applies to a disabled tile that is not yet drained, so a resident
 flow's next packet continues there and the tile drains after it.
 
