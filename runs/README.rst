@@ -468,3 +468,15 @@ paths, the causes and the fixes.
      -
      - 5.337, 5.378, 5.313 and 5.336 bytes per cycle, outside the rated
        case (8.000 in turn); fails on a seed folder with no cases
+   * - ``eco3-function.rst``
+     - top, ECO 3 on 65a4ee6, RTL
+     - bench, coverage, mutants of ECO 3; the ``late_disable`` cases on
+       ECO 2's and ECO 3's RTL
+     -
+     -
+     -
+     -
+     -
+     - pass; lines 100% (997), branches 99.75% (398 of 399), mutants 30 of
+       30 and 19 of 20, latency 11 cycles, stream rate 8.000 bytes per
+       cycle; the four cases fail on ECO 2's RTL and pass on ECO 3's
