@@ -469,7 +469,7 @@ paths, the causes and the fixes.
      - 5.337, 5.378, 5.313 and 5.336 bytes per cycle, outside the rated
        case (8.000 in turn); fails on a seed folder with no cases
    * - ``eco3-function.rst``
-     - top, ECO 3 on 65a4ee6, RTL
+     - top, ECO 3 on de6d87b, RTL
      - bench, coverage, mutants of ECO 3; the ``late_disable`` cases on
        ECO 2's and ECO 3's RTL
      -

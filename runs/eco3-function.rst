@@ -120,7 +120,7 @@ which both would start differs, and no case places it.
 Function sign-off
 -----------------
 
-The function checks were run at commit 65a4ee6 on the copy that
+The function checks were run at commit de6d87b on the copy that
 ``make eco3`` builds (``build/eco3/src/``, ECO 2's sources with both patches
 of ECO 3, and ``tests/cases/eco2``), at four jobs:
 
