@@ -173,3 +173,53 @@ configuration without the allowance for an unread ``s_axis_tkeep[0]``,
 which the flag now reads. The part after the line ``layout: see below``
 belongs to the layout of the change. The tile does not change and has no
 ECO 2 configuration.
+
+ECO 3
+-----
+
+ECO 3 is the change of release 1.6. A first beat may bind to a tile that
+was enabled when the beat was accepted, and a tile is not drained while a
+beat accepted under its enable waits in the dispatcher's input register or
+its skid entry (Lashings-NFA specification, section Dispatcher). The
+patches apply on top of ECO 2's. The change needs registers that the spare
+cells can't give, so the top is laid out again from the patched RTL, with
+release 1.4's tile and the spare stage on the new top
+(``tools/update_eco3.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``eco3/rtl.patch``
+     - each beat of ``nfa_dispatch``'s input register and skid entry
+       carries the tile enables of its acceptance cycle; rule 3 offers the
+       tiles enabled then or now, the drain status waits for such a beat in
+       either entry, and a live save waits for one in the input register
+   * - ``eco3/tb.patch``
+     - the ``late_disable`` test, with ``m_res_ready`` held at 0 and tile 1
+       disabled while a first beat accepted under its enable waits, at the
+       end of the ``directed`` run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco3``
+     - ``build/eco3/src/`` with ``rtl/`` and ``tb/`` of ``build/eco2/src/``
+       patched, and ``tests/cases`` there linked to ``tests/cases/eco2``,
+       since the change needs no new vector
+   * - ``make eco3-model-test``
+     - the model's unit tests on the copy
+   * - ``make eco3-function``
+     - design, bench, coverage and mutant checks of the top on the patched
+       sources
+
+The sign-off configuration ``signoff/nfa_cluster_eco3.toml`` includes the
+locked limits of the top and names ``design_eco3.json``. Its layout part
+freezes the new run's own top before the spare stage, as release 1.4's
+configuration froze release 1.3's. ECO 1's top stage, the spare stage on
+release 1.3's top and ECO 2's metal stage are no longer built by ``make
+signoff`` or run in CI; they run as ``make signoff`` ran them at commit
+1d9c197.
