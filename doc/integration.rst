@@ -16,9 +16,10 @@ the wide clock wires at the default width, so the design is not signed off.
 Figures marked with a run come from the run record of that title. The
 release 1.2 run (run record Release 1.2 sign-off run) built the layouts that
 these notes describe, from commit f53da28, and the later sections give what
-releases 1.3 to 1.5 change; the release 1.5 run (run record Release 1.5
-sign-off run) rebuilt all four releases from commit 3f5b651 with the same
-figures where a release did not change them.
+releases 1.3 to 1.6 change; the release 1.5 run (run record Release 1.5
+sign-off run) rebuilt releases 1.2 to 1.5 from commit 3f5b651, and the
+release 1.6 run (run record Release 1.6 sign-off run) built release 1.4's
+tile and release 1.6's new top from commit 8df2343.
 
 Physical interface
 ------------------
@@ -353,9 +354,11 @@ To shift, hold ``scan_en`` at 1, which forces every clock gate on, keep both
 resets high, and run ``core_clk`` and ``ring_clk`` at 10 ns. Each chain
 shifts on its own clock, one bit per rising edge. Every scan flop has only
 an inverted output, so a chain's output is inverted when its length is odd.
-The lengths are those that the scan shift simulation of each release's
-netlist loads and checks (runs of releases 1.4 and 1.5). Release 1.5 adds the
-flop of ``KEEP_ERROR`` to chain 2.
+The lengths below are release 1.6's, whose new run of the top stitched the
+top's flops again, and which the scan shift simulation of its netlist loads
+and checks (release 1.6 run). In releases 1.2 to 1.5 chains 0 to 6 hold
+7,385 flops (7,386 in chain 2 from release 1.5), chain 7 holds 7,380 and
+chain 8 holds 672.
 
 .. list-table::
    :header-rows: 1
@@ -364,21 +367,17 @@ flop of ``KEEP_ERROR`` to chain 2.
      - Clock
      - Flops
      - Content
-   * - 0, 1, 3 to 6
+   * - 0 to 6
      - ``core_clk``
-     - 7,385 each (odd)
+     - 7,387 each (odd)
      - the top's flops near tile k, then both chains of ``u_tile<k>``
-   * - 2
-     - ``core_clk``
-     - 7,385 (odd), 7,386 (even) from release 1.5
-     - the same for tile 2
    * - 7
      - ``core_clk``
-     - 7,380 (even)
+     - 7,381 (odd)
      - the same for tile 7
    * - 8
      - ``core_clk``
-     - 672 (even)
+     - 674 (even)
      - the rest of the top's core-domain flops
    * - 9
      - ``ring_clk``
@@ -567,11 +566,14 @@ Status
 
 The design is not signed off. The flat clock report on the sign-off
 parasitics misses the clock insertion and skew limits across the hierarchy,
-as above, and both stand in ``signoff/pending`` with the sign-off command's
-extraction as their reason. The same report on the layout flow's
-extraction meets both. Release 1.5 leaves both figures as release 1.4 had them
-(619.5 ps and 106.4 ps on the sign-off parasitics, 568.9 ps and 89.9 ps on
-the flow's extraction, run record Release 1.5 sign-off run).
+as above, and both stand in ``signoff/pending``. In releases 1.2 to 1.5 the
+same report on the layout flow's extraction met both (568.9 ps and
+89.9 ps), so the sign-off command's extraction was their only reason.
+Release 1.6's new top misses the skew on the flow's extraction too
+(109.8 ps, with the insertion at 595.9 ps), and 635.6 ps and 112.5 ps on
+the sign-off parasitics (run record Release 1.6 sign-off run, section Flat
+clock of the new top). Setup and hold across the hierarchy are met in
+every mode at SS and FF on both extractions.
 
 Timing figures leave out crosstalk: the top's crosstalk repair is off and no
 crosstalk analysis is run.
@@ -897,9 +899,14 @@ measured between cell centres (``make spare-reach``).
      - 211
      - 15,045 registers, clock gates and gates of the logic regions
      - 17.04 um (``tielo_flop``)
+   * - top of release 1.6 (release 1.6 run)
+     - 209
+     - 15,032, as above
+     - 16.55 um (``tielo_flop``)
 
 Six covered gates lie in the 4.98 um gap between class memories 0 and 5,
-where no group fits. They are 24.2 to 44.5 um from a spare of their worst kind, and
+where no group fits (one in release 1.6's new top, 43.52 um from a spare
+of its worst kind). They are 24.2 to 44.5 um from a spare of their worst kind, and
 a change to one of them takes the group's ``BUFx4f`` for the wire. The
 top's repeaters are not covered: 1,718 of those on the covered modules'
 routes lie beyond 20 um, up to 78.4 um, on long routes to the ports and
@@ -1002,3 +1009,32 @@ paths are not among the 15 worst that the sign-off reports. Nothing that the chi
 times at the top's pins changes: the port budgets, the timing views' arcs
 and the flat clock figures are release 1.4's.
 
+ECO 3 (release 1.6)
+-------------------
+
+Release 1.6 changes where a first beat may bind and when a tile reads
+drained. A first beat may bind to a tile that was enabled when the beat was
+accepted, and a tile is not drained while a beat accepted under its enable
+waits in the dispatcher's input register or its skid entry (Lashings-NFA
+interface specification, sections Cluster registers and Changes by
+release). Software that disables a tile and waits for ``STATUS`` to show
+it drained needs no change: the wait now also covers beats that the
+dispatcher had already accepted. Ports, the register map, results,
+latency and throughput are those of release 1.5.
+
+The change adds 16 registers to the dispatcher, which the top's spare
+cells can't give, so the top of release 1.6 is a new run of the release's
+flow on the patched RTL, with release 1.4's tile, and with release 1.4's
+spare stage on the new routed top. Its floorplan, pins and outline are
+release 1.2's, and its LEF is byte for byte the same. Its netlist, GDS,
+SPEF, Liberty and SDC are new, and so are the top's scan chains (section
+Scan) and its 209 spare groups, all free, which a later metal-only change
+uses as section Using a spare in a metal-only change gives. ECO 2's flag
+``KEEP_ERROR`` is built of synthesized cells in release 1.6, and the spare
+map of section ECO 2 (release 1.5) holds for release 1.5 alone.
+
+In the release 1.6 run the top meets setup with 48.9 ps at SS and hold
+with 12.9 ps at FF (release 1.5: 91.3 ps and 15.5 ps), and flat timing
+gives +48.57 ps and +7.45 ps on the sign-off parasitics. The port budgets
+and the timing views' pins are unchanged. The flat clock figures are worse
+than release 1.5's (section Status).

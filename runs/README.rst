@@ -480,3 +480,18 @@ paths, the causes and the fixes.
      - pass; lines 100% (997), branches 99.75% (398 of 399), mutants 30 of
        30 and 19 of 20, latency 11 cycles, stream rate 8.000 bytes per
        cycle; the four cases fail on ECO 2's RTL and pass on ECO 3's
+   * - ``release-1.6-signoff.rst``, run of 8df2343
+     - release 1.4's tile and release 1.6's new top, 8df2343, clean
+       checkout
+     - ``make signoff``: the tile's three stages and sign-offs, release
+       1.2's top for its abstract, a new run of the top on ECO 3's RTL with
+       the spare stage, its sign-off, own scripts, hand-off and readback
+     - +69.3 (tile), +48.9 (top), +48.57 and +38.86 (flat, sign-off
+       parasitics and flow's extraction)
+     - 0
+     - +7.5 (tile), +12.9 (top), +7.45 (flat, FF, both extractions)
+     -
+     - 0
+     - 31 passed, 2 failed: the flat clock at SS on both extractions (skew
+       112.5 and 109.8 ps); every configuration SIGNOFF PASS; spare stage
+       3,135 cells added, the top's LEF release 1.2's
