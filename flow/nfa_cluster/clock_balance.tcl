@@ -51,6 +51,19 @@ proc tree_wires {} {
 }
 set tree_before [tree_wires]
 
+# wire of every clock net before the stage
+proc clock_wires {} {
+  set lengths [dict create]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      dict set lengths [$net getName] [expr {[[$net getWire] getLength] / double($dbu)}]
+    }
+  }
+  return $lengths
+}
+set clock_before [clock_wires]
+
 # objects pass from the timer to the database by handle, because the two
 # spell escaped names differently
 global_route -start_incremental
@@ -97,11 +110,14 @@ proc leaf_mean {pins} {
   expr {$sum / [llength $pins]}
 }
 
-# band buffers of the H-tree against the latest band
-# A band buffer whose four tile pins take the edge more than the bound
-# before those of the other band is taken down in size. That delays its
-# pins by a few ps without another stage, and the pair buffers below it
-# keep the edge at the tile pins sharp.
+# band buffers of the H-tree matched on the extracted wires
+# When the bands' tile pins differ by more than the bound, every band
+# buffer is tried at each listed size together with every size of the
+# others, and the sizes that leave the tile pins the least spread with their
+# clock slew within its limit are kept; of spreads within half a ps of the
+# least, the one with the earliest latest pin. Sizing the early band alone
+# down moved the new run's pins by 19 ps between neighbouring sizes and left
+# the bands 6 to 9 ps apart.
 set bands [dict create]
 foreach pin $tile_pins {
   set pair [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
@@ -109,41 +125,62 @@ foreach pin $tile_pins {
   set band [get_cells -of_objects [get_pins -of_objects $band_net -filter "direction == output"]]
   dict lappend bands [get_full_name $band] $pin
 }
-set band_target -1e9
-dict for {band pins} $bands {
-  set band_target [expr {max($band_target, [leaf_mean $pins])}]
-}
-dict for {band pins} $bands {
-  set before [leaf_mean $pins]
-  if {$band_target - $before <= $::env(CLOCK_BAND_MATCH_PS)} {
-    continue
+set band_means [lmap {band pins} $bands {leaf_mean $pins}]
+if {[tcl::mathfunc::max {*}$band_means] - [tcl::mathfunc::min {*}$band_means] > $::env(CLOCK_BAND_MATCH_PS)} {
+  set band_names [dict keys $bands]
+  set originals {}
+  foreach band $band_names {
+    set cell [get_cells $band]
+    set input_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    set output_net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+    unset_dont_touch [list $cell $input_net $output_net]
+    lappend originals [get_property $cell ref_name]
   }
-  set cell [get_cells $band]
-  set input_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
-  set output_net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
-  unset_dont_touch [list $cell $input_net $output_net]
-  set original [get_property $cell ref_name]
-  set best {}
-  foreach choice [concat $original $::env(CLOCK_BAND_CELLS)] {
-    replace_cell $cell $choice
-    set miss [expr {abs($band_target - [leaf_mean $pins])}]
-    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  # every combination of sizes, as a count in base of the list's length
+  set choices [lsort -unique [concat $originals $::env(CLOCK_BAND_CELLS)]]
+  set combinations [expr {int(pow([llength $choices], [llength $band_names]))}]
+  set found {}
+  for {set index 0} {$index < $combinations} {incr index} {
+    set sizes {}
+    set rest $index
+    foreach band $band_names {
+      lappend sizes [lindex $choices [expr {$rest % [llength $choices]}]]
+      set rest [expr {$rest / [llength $choices]}]
+    }
+    foreach band $band_names size $sizes {
+      replace_cell [get_cells $band] $size
+    }
+    set arrivals [lmap pin $tile_pins {get_property $pin arrival_max_rise}]
+    set slew [tcl::mathfunc::max {*}[lmap pin $tile_pins {get_property $pin slew_max}]]
     if {$slew > $::env(CLOCK_TILE_SLEW_PS)} {
       continue
     }
-    if {$best eq "" || $miss < [lindex $best 1]} {
-      set best [list $choice $miss]
+    lappend found [list $sizes [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+      [tcl::mathfunc::max {*}$arrivals]]
+  }
+  if {![llength $found]} {
+    set best [list $originals]
+  } else {
+    set least [lindex [lsort -real -index 1 $found] 0 1]
+    set best [lindex [lsort -real -index 2 [lmap row $found {
+      expr {[lindex $row 1] <= $least + 0.5 ? $row : [continue]}
+    }]] 0]
+  }
+  foreach band $band_names size [lindex $best 0] original $originals {
+    set cell [get_cells $band]
+    replace_cell $cell $size
+    set input_net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    set output_net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+    set_dont_touch [list $cell $input_net $output_net]
+    if {$size ne $original} {
+      lappend added [sta::sta_to_db_inst $cell]
+      lappend nets [[sta::sta_to_db_net $input_net] getName] [[sta::sta_to_db_net $output_net] getName]
     }
   }
-  if {$best eq ""} {
-    set best [list $original 0.0]
+  foreach band $band_names original $originals before $band_means {
+    utl::info FLW 982 [format "%s, a %s, now a %s, moves its tile pins from %.1f to %.1f ps" $band $original \
+      [get_property [get_cells $band] ref_name] $before [leaf_mean [dict get $bands $band]]]
   }
-  replace_cell $cell [lindex $best 0]
-  set_dont_touch [list $cell $input_net $output_net]
-  lappend added [sta::sta_to_db_inst $cell]
-  lappend nets [[sta::sta_to_db_net $input_net] getName] [[sta::sta_to_db_net $output_net] getName]
-  utl::info FLW 982 [format "%s, now a %s, moves its tile pins from %.1f to %.1f ps against %.1f ps" $band \
-    [lindex $best 0] $before [leaf_mean $pins] $band_target]
 }
 # top leaves against the tile flops
 # The top's tree is balanced on placement estimates, and on routed wires
@@ -384,6 +421,40 @@ foreach name [lsort -unique $nets] {
 global_route -end_incremental
 utl::info FLW 973 "[llength $added] clock buffers added, [llength [lsort -unique $nets]] nets routed again, $kept_low of them on $::env(CLOCK_BALANCE_LAYERS)"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock_balance.rpt -verbose 0
+
+# clock nets that the pass above lengthened, routed once more alone
+# Routed again with some 550 others, a gate subtree's net of release 1.6's
+# top came out at 167 um where it had 76 um before the stage, and its
+# registers took the clock 15 ps after the rest of the top. A net of the
+# stage that comes out more than a tenth plus 10 um longer than before it is
+# routed again alone, held to that length.
+set detoured {}
+set after [clock_wires]
+foreach name [lsort -unique $nets] {
+  if {![dict exists $clock_before $name] || ![dict exists $after $name]} {
+    continue
+  }
+  set before [dict get $clock_before $name]
+  set length [dict get $after $name]
+  if {$length > 1.1 * $before + 10.0} {
+    lappend detoured $name
+    utl::info FLW 991 [format "%s came out at %.1f um against %.1f um before the stage, routed again" $name $length $before]
+  }
+}
+if {[llength $detoured]} {
+  global_route -start_incremental
+  foreach name $detoured {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    set_net_routing -max_length [expr {1.1 * [dict get $clock_before $name] + 10.0}] [get_nets $name]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_clock_detour.rpt -verbose 0
+  set after [clock_wires]
+  foreach name $detoured {
+    utl::info FLW 991 [format "%s now %.1f um against %.1f um before the stage" $name [dict get $after $name] \
+      [dict get $clock_before $name]]
+  }
+}
 
 # setup and hold on the new clock
 repair_routed_timing -hold_margin $::env(CLOCK_BALANCE_HOLD_PS) -extract_args [list -ext_model_file $::env(RCX_RULES)]

@@ -67,11 +67,12 @@ export CLOCK_BALANCE_LOW_SPAN = 60
 # these buffers, weakest first, as far as the registers' clock slew allows.
 export CLOCK_LEAF_FAST_CELLS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
 	BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-# A band buffer of the H-tree whose tile pins lead the other band by more
-# than 3 ps is taken down in size.
+# When the H-tree's two bands reach their tile pins more than 3 ps apart,
+# both band buffers are sized together among these, for the least spread.
 export CLOCK_BAND_MATCH_PS = 3
 # The tile pins' clock slew is held to 75 ps at SS, about 60 ps at TT.
 export CLOCK_TILE_SLEW_PS = 75
-export CLOCK_BAND_CELLS = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CLOCK_BAND_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+	BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CLOCK_BALANCE_HOLD_PS = $(HOLD_SLACK_MARGIN)
 export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
