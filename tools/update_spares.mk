@@ -83,14 +83,23 @@ SPARES_CLUSTER_LEF_REFERENCE ?= $(CLUSTER_VIEWS_DIR)/nfa_cluster.lef
 SPARES_CLUSTER_COVER = $(SPARES_CLUSTER_REPORTS)/cover.txt
 SPARES_CLUSTER_APART = $(SPARES_CLUSTER_REPORTS)/cover_apart.txt
 
-$(SPARES_CLUSTER_COVER) $(SPARES_CLUSTER_APART) &: $(SPARES_CLUSTER_BASE)/6_final.gds $(SPARES_TILE_VIEW_FILES) \
+# The later runs name their base as made (-o), so the stage follows the
+# base's content through a stamp of its final layout.
+SPARES_CLUSTER_BASE_STAMP = $(SPARES_CLUSTER_REPORTS)/base.sha
+
+$(SPARES_CLUSTER_BASE_STAMP): FORCE | $(SPARES_CLUSTER_BASE)/6_final.gds
+	$(call content_stamp,$(SPARES_CLUSTER_BASE)/6_final.def $(SPARES_CLUSTER_BASE)/6_final.odb,true)
+
+$(SPARES_CLUSTER_COVER) $(SPARES_CLUSTER_APART) &: $(SPARES_CLUSTER_BASE)/6_final.gds $(SPARES_CLUSTER_BASE_STAMP) \
+		$(SPARES_TILE_VIEW_FILES) \
 		scripts/spare_cover.py scripts/spare_cells.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/spare_cover.py --def $(SPARES_CLUSTER_BASE)/6_final.def \
 		--lef $(CELL_LEFS) $(SPARES_TILE_VIEWS_DIR)/nfa_tile.lef $(MEMORY_LEFS) --modules $(SPARES_CLUSTER_MODULES) \
 		--narrow-gap 6 --left-out $(SPARES_CLUSTER_APART) --out $(SPARES_CLUSTER_COVER)
 
-$(SPARES_CLUSTER_REPORTS)/plan.tcl: $(SPARES_CLUSTER_BASE)/6_final.gds $(SPARES_TILE_VIEW_FILES) $(SPARES_PLAN_INPUTS) \
+$(SPARES_CLUSTER_REPORTS)/plan.tcl: $(SPARES_CLUSTER_BASE)/6_final.gds $(SPARES_CLUSTER_BASE_STAMP) $(SPARES_TILE_VIEW_FILES) \
+		$(SPARES_PLAN_INPUTS) \
 		$(SPARES_CLUSTER_COVER)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/spare_plan.py --def $(SPARES_CLUSTER_BASE)/6_final.def \
