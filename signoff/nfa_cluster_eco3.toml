@@ -105,12 +105,12 @@ layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_g*_flop_*"]
 reason = "spare flops, each with its clock pin tied low, so that they take no clock"
 
-# the spare stage's own targets: its 209 groups of 13 spares and two ties,
+# the spare stage's own targets: its 210 groups of 13 spares and two ties,
 # and nothing else
 [[goal]]
 figure = "cells_added"
-min = 3135
-max = 3135
+min = 3150
+max = 3150
 
 [[goal]]
 figure = "cells_removed"
@@ -124,11 +124,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# As in release 1.4's stage, four nets moved aside for each of the 418 tie
+# As in release 1.4's stage, four nets moved aside for each of the 420 tie
 # nets. The run before the stage is not signed off, so its timing is judged
-# by the flow's final reports before and after the stage, which give 38.85
-# and 38.86 ps of setup slack at SS and 13.02 and 13.03 ps of hold slack at
-# FF in the development run.
+# by the flow's final reports before and after the stage, which give 38.77
+# and 38.78 ps of setup slack at SS and 14.10 ps of hold slack at FF in the
+# development run.
 [[goal]]
 figure = "nets_rerouted"
-max = 1672
+max = 1680
