@@ -116,8 +116,8 @@ proc leaf_mean {pins} {
 # others, and the sizes that leave the tile pins the least spread with their
 # clock slew within its limit are kept; of spreads within half a ps of the
 # least, the one with the earliest latest pin. Sizing the early band alone
-# down moved the new run's pins by 19 ps between neighbouring sizes and left
-# the bands 6 to 9 ps apart.
+# down, from BUFx24 to BUFx10, moved the pins of release 1.6's top by 19 ps
+# and left the bands 6 to 9 ps apart.
 set bands [dict create]
 foreach pin $tile_pins {
   set pair [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
