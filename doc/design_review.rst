@@ -578,6 +578,168 @@ sees; the DEF carries the 0.16 um rule and the GDS draws the trunk at
 reader: setup at SS on the flow's extraction, and the count of the
 stage's hold buffers against the top's cell limit.
 
+Band sizing and lone reroute in the clock balance
+-------------------------------------------------
+
+Release 1.6's second run changes the clock balance after routing in two
+ways (commit e3e602c). Both
+band buffers of the H-tree are now sized together over every pair of the
+listed cells. A clock net of the stage that its routing lengthened by more
+than a tenth plus 10 um is then routed again alone. The change was read by a
+reader who had no part in it, with the stage's script and settings, the
+earlier sections of this review, the run record of the first release 1.6
+run and the draft record of the second, and the new top's route logs of both
+runs. The reader ran the stage again on a copy of the second run's database
+after global routing, with length dumps after each of its routes, and it gave
+the release run's log lines exactly. The band sizes were also timed on a copy
+of the database after the stage, with the stage's own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D13
+     - The lone reroute compares a net only with its own length before the
+       stage, so every net that the stage creates is skipped. Of the 552
+       nets routed again in the release run (FLW-0973), 370 are new nets of
+       delay buffers. They are two thirds of the batch in which
+       ``clknet_0__11755_`` went from 75.6 to 167.4 um, and none of them is
+       compared. A net whose loads the stage changes is held to its old
+       length, so a leaf input net that gains a far-register copy (F2) would
+       be routed again to a limit that its new branch cannot meet. In the
+       trial no new net came out more than 3.3 um over the span of its pins,
+       and neither run made a far copy.
+     - moderate
+     - Open. Holding nets without a length before the stage, and nets whose
+       pins the stage moved, to 1.1 times their pin span plus 10 um, as the
+       trunk and tile nets are held before global routing, would remove it.
+     - ``make flat-clock-flow-extraction``
+   * - D14
+     - After the lone reroute the stage logs the new length (FLW-0991) and
+       goes on, although the router keeps a length limit only as far as it
+       can. A net that comes out long again leaves its registers late, as in
+       the first run (595.8 ps against 581.0 ps for the rest of the top),
+       and FLW-0986 fails on nothing (D9). In the release run the net met
+       its limit, 87.8 um against 93.2 um.
+     - minor
+     - Open. Failing the stage when a net routed alone is still over its
+       limit would remove it.
+     - FLW-0991 in the route log; ``make flat-clock-flow-extraction``
+   * - D15
+     - Both band buffers now change size, so both band nets are routed
+       again, and the trunk pass after the hold repair routes both once more
+       (FLW-0989: 276.5 and 272.0 um against 269.2 and 264.7 um). The first
+       run routed only the north one there. ``clock_tile_south19792`` ends
+       at 274.7 um, still over the stage's own bound of 2% (5.4 um), with
+       0.42 um of wire off M6 and M7. The router's warning on routing rules
+       names two nets after the trunk pass, where the stage's earlier routes
+       and the whole first run named only ``clock_tile_root19796``. The
+       flow's extraction gives the south band net 1,192.5 ohm against
+       983.8 ohm in the first run, 21% more for 2% more wire (extraction
+       comparison of each run). The tile pins still end within 3.4 ps
+       (FLW-0976).
+     - minor
+     - Open. Failing FLW-0989 when a net is still over its bound, or off
+       its layers, after the second route would remove it.
+     - FLW-0989 in the route log; ``make extraction-compare``
+   * - D16
+     - The lone reroute sets a maximum length on every net that it catches,
+       trunk and H-tree nets too, and that replaces the limit of 1.1 times
+       the pin span plus 10 um that those nets take before global routing.
+       On a copy of the stage's database the call took
+       ``clock_tile_south19792`` from 298.1 to 306.0 um and kept its layers
+       and match group. The trunk pass sets the limits back only when it
+       routes again, so a band net caught by FLW-0991 and brought within 2%
+       keeps the looser limit for every later route. Neither run caught a
+       trunk or H-tree net there.
+     - minor
+     - Open. Leaving ``clock_trunk_*`` and ``clock_tile_*`` nets to the
+       trunk pass, or keeping the smaller of the two limits, would remove
+       it.
+     - FLW-0991 and FLW-0989 in the route log
+   * - D17
+     - The script's comment says that sizing the early band alone moved the
+       pins by 19 ps between neighbouring sizes. The 19 ps is the move from
+       ``BUFx24`` to ``BUFx10`` (308.1 to 327.4 ps, FLW-0982 of the first
+       run). On the wires after the stage, the old list's neighbouring sizes
+       ``BUFx16f``, ``BUFx12f``, ``BUFx10`` and ``BUFx8`` move the north
+       band's mean by 4.7, 14.1 and 14.4 ps (trial).
+     - minor
+     - Corrected: the comment gives the move from ``BUFx24`` to
+       ``BUFx10``.
+     -
+   * - D18
+     - The draft record says that the balance sized up two leaves of
+       ``clknet_0__11755_``. In the second run FLW-0987 sized up three of
+       its five leaves (``clkbuf_leaf_1__11755_`` to ``BUFx24``, leaf 3 to
+       ``BUFx12f`` and leaf 4 to ``BUFx16f``), and the legalizer moved
+       leaf 1, new in this run, by 3.3 um before the reroute (its warning in
+       the route log).
+     - minor
+     - Corrected: the record names the three leaves.
+     - run record Release 1.6 second sign-off run
+   * - D19
+     - The draft record says that the two extractions differ only on the
+       trunk and H-tree's 0.16 um wires. This run's extraction comparison
+       gives the other 48,860 nets 360,476 fF in the flow's extraction
+       against 332,173 fF, 8.5% more, as D12 found on the trial build.
+     - minor
+     - Corrected: the record says that the other nets' capacitance differs
+       too.
+     - ``make extraction-compare``
+   * - D20
+     - The first run's record explains the detour by the balance routing
+       ``clknet_0__11755_`` again below M6 with the other short nets. The
+       net's pins span 61.7 um between centres, over the 60 um of
+       ``CLOCK_BALANCE_LOW_SPAN``, and neither run's database gives it a
+       layer rule (trial), so in both runs it was routed again without the
+       M2 to M6 rule. FLW-0973 counts 532 and 531 nets held low.
+     - minor
+     - Corrected in that record's section Flat clock of the new top.
+     - run record Release 1.6 sign-off run
+
+Several cases were worked through without a fault. The loop counts through
+the 36 pairs of six cells once each. On the wires before the stage the
+least spread was 3.46 ps for ``BUFx16f`` and ``BUFx12``, and the next,
+3.50 ps for ``BUFx12f`` and ``BUFx10``, had its latest pin 4.4 ps later, so
+the half-ps window chose by the latest pin as written. On the wires after
+the stage the same pair stays best at 3.4 ps, and the choice made before
+the reroute held to 0.1 ps of spread and 1.9 ps at the latest pin (325.6
+against 327.5 ps). No pair exceeded the 75 ps slew limit (67.0 ps at most).
+Each band cell and its two nets are freed and then held again, also at an
+unchanged size, and release 1.2's top, whose south buffer kept its
+``BUFx24``, has the first run's DEF, netlist and SPEF byte for byte. All
+1,201 clock nets of the new top are found by ``get_nets`` under their
+database names. In the trial the lone reroute lengthened no other clock
+net, the hold repair's route no clock net by more than 0.3 um, and the
+trunk pass none by more than 1.4 um. The main route lengthened no clock net
+that the stage had not touched by more than 2.5 um, and ``clknet_0__11755_``
+kept its 87.8 um to the end of the stage. The trunk pass moved the tile
+pins 0.2 to 0.8 ps earlier after the hold repair. A maximum length added to
+a net keeps its layer rule, so a net held low stays on M2 to M6 when it is
+routed alone. The 36 pairs took 1.6 s in the stage (about 45 ms each). At that
+rate four bands would take about a minute and eight about 21 hours, and
+the floorplan has two. The draft record's stage lines, flat clock figures at SS
+and FF on both extractions, flat timing, and byte-for-byte claims (DEF, netlist, SPEF and scan chain
+report) agree
+with the logs, and its 167.4 um "as in the first run" agrees with the
+165.0 um that the first run's database holds after the stage. At FF the
+tile pins spread over 5.3 ps in both runs, since the sizes are chosen at
+SS, and the flat clock at FF passes with 65.4 ps. On the sign-off
+parasitics the bands stay 16.4 ps apart, which D1 covers.
+
+Not checked by the reader: setup and hold after the trunk pass (the trial's
+slack readout gave no figure), a build with far registers, with bands
+within 3 ps, or with a clock net whose name the timer spells differently,
+the run time of more than two bands beyond the estimate above, the spare
+stage's routes with the maximum length that stays on ``clknet_0__11755_``,
+and the sign-off checks of the new layout beyond the release run's log.
+
 Highest accepting state (ECO 1)
 -------------------------------
 

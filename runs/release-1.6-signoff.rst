@@ -159,8 +159,10 @@ Without the work gate's registers the latest pin would be a flop of tile 4
 at 584.8 ps and the skew about 99 ps; with the south tiles brought to the
 north band as well, about 92 ps.
 
-The long net is a detour. ``clknet_0__11755_`` spans about 55 um, and the
-balance routed it again below M6 with the other short nets it changed.
+The long net is a detour. The pins of ``clknet_0__11755_`` span 61.7 um
+between their centres, over the 60 um under which the balance holds a net
+below M6, and the balance routed it again, with no layer rule, together
+with the other nets it changed.
 In a trial session on this run's new top, outside the build, routing that
 one net again alone gave 85 um of wire, 41 ps of slew at the leaf inputs
 and the top's latest register at 581.0 ps, the dispatcher's; sizing the
