@@ -18,8 +18,8 @@ release 1.2 run (run record Release 1.2 sign-off run) built the layouts that
 these notes describe, from commit f53da28, and the later sections give what
 releases 1.3 to 1.6 change; the release 1.5 run (run record Release 1.5
 sign-off run) rebuilt releases 1.2 to 1.5 from commit 3f5b651, and the
-release 1.6 run (run record Release 1.6 sign-off run) built release 1.4's
-tile and release 1.6's new top from commit 8df2343.
+second release 1.6 run (run record Release 1.6 second sign-off run) built
+release 1.4's tile and release 1.6's new top from commit 84cbcba.
 
 Physical interface
 ------------------
@@ -569,11 +569,11 @@ parasitics misses the clock insertion and skew limits across the hierarchy,
 as above, and both stand in ``signoff/pending``. In releases 1.2 to 1.5 the
 same report on the layout flow's extraction met both (568.9 ps and
 89.9 ps), so the sign-off command's extraction was their only reason.
-Release 1.6's new top misses the skew on the flow's extraction too
-(109.8 ps, with the insertion at 595.9 ps), and 635.6 ps and 112.5 ps on
-the sign-off parasitics (run record Release 1.6 sign-off run, section Flat
-clock of the new top). Setup and hold across the hierarchy are met in
-every mode at SS and FF on both extractions.
+Release 1.6's new top gives 581.6 ps and 91.4 ps on the flow's extraction
+and 634.0 ps and 111.4 ps on the sign-off parasitics (run record Release
+1.6 second sign-off run, section Clock of the new top), for the same
+reason. Setup and hold across the hierarchy are met in every mode at SS
+and FF on both extractions.
 
 Timing figures leave out crosstalk: the top's crosstalk repair is off and no
 crosstalk analysis is run.
@@ -900,9 +900,9 @@ measured between cell centres (``make spare-reach``).
      - 15,045 registers, clock gates and gates of the logic regions
      - 17.04 um (``tielo_flop``)
    * - top of release 1.6 (release 1.6 run)
-     - 209
+     - 210
      - 15,032, as above
-     - 16.55 um (``tielo_flop``)
+     - 16.79 um (``tielo_flop``)
 
 Six covered gates lie in the 4.98 um gap between class memories 0 and 5,
 where no group fits (one in release 1.6's new top, 43.52 um from a spare
@@ -1028,13 +1028,15 @@ flow on the patched RTL, with release 1.4's tile, and with release 1.4's
 spare stage on the new routed top. Its floorplan, pins and outline are
 release 1.2's, and its LEF is byte for byte the same. Its netlist, GDS,
 SPEF, Liberty and SDC are new, and so are the top's scan chains (section
-Scan) and its 209 spare groups, all free, which a later metal-only change
+Scan) and its 210 spare groups, all free, which a later metal-only change
 uses as section Using a spare in a metal-only change gives. ECO 2's flag
 ``KEEP_ERROR`` is built of synthesized cells in release 1.6, and the spare
 map of section ECO 2 (release 1.5) holds for release 1.5 alone.
 
-In the release 1.6 run the top meets setup with 48.9 ps at SS and hold
-with 12.9 ps at FF (release 1.5: 91.3 ps and 15.5 ps), and flat timing
-gives +48.57 ps and +7.45 ps on the sign-off parasitics. The port budgets
-and the timing views' pins are unchanged. The flat clock figures are worse
-than release 1.5's (section Status).
+In the release 1.6 run the top meets setup with 48.8 ps at SS and hold
+with 14.0 ps at FF (release 1.5: 91.3 ps and 15.5 ps), and flat timing
+gives +48.51 ps and +7.45 ps on the sign-off parasitics. The port budgets
+and the timing views' pins are unchanged. The flat clock insertion is
+later than release 1.5's by 12.7 ps on the flow's extraction and 14.5 ps
+on the sign-off parasitics, and the skew wider by 1.5 ps and 5.0 ps
+(section Status).

@@ -1029,7 +1029,7 @@ out of the chains.
 Release 1.6's new run of the top stitches the top's flops again by
 location, with ECO 3's 16 registers and ``KEEP_ERROR`` among them: chains 0
 to 6 hold 674 top flops and 7,387 in all, chain 7 holds 668 and 7,381,
-chain 8 holds 674 and chain 9 501. Its 209 spare flops and the tile's 32
+chain 8 holds 674 and chain 9 501. Its 210 spare flops and the tile's 32
 stay out of the chains.
 
 Timing budgets

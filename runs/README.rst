@@ -495,3 +495,18 @@ paths, the causes and the fixes.
      - 31 passed, 2 failed: the flat clock at SS on both extractions (skew
        112.5 and 109.8 ps); every configuration SIGNOFF PASS; spare stage
        3,135 cells added, the top's LEF release 1.2's
+   * - ``release-1.6-signoff-2.rst``, run of 84cbcba
+     - release 1.4's tile and release 1.6's new top, 84cbcba, clean
+       checkout
+     - ``make signoff`` as the first release 1.6 run, with the clock
+       balance's band match and its second routing of lengthened nets
+     - +69.3 (tile), +48.8 (top), +48.51 and +38.78 (flat, sign-off
+       parasitics and flow's extraction)
+     - 0
+     - +7.5 (tile), +14.0 (top), +7.45 (flat, FF, both extractions)
+     -
+     - 0
+     - 32 passed, 1 failed: the flat clock at SS on the sign-off parasitics; every configuration SIGNOFF PASS; flat clock on the
+       flow's extraction 581.6 ps and 91.4 ps (sign-off parasitics 634.0
+       and 111.4 ps, pending with a tool reason); spare stage 3,150 cells
+       added, the top's LEF release 1.2's

@@ -70,19 +70,19 @@ nfa_cluster_eco3,bench_result_port_held_run_max,200
 nfa_cluster_eco3,bench_stream_bytes_per_cycle,8
 nfa_cluster_eco3,bench_window_end_ns,9115
 nfa_cluster_eco3,bench_window_start_ns,123
-nfa_cluster_eco3,cell_area_um2,6516.17
+nfa_cluster_eco3,cell_area_um2,6516.3
 nfa_cluster_eco3,core_area_um2,158661
 nfa_cluster_eco3,die_area_um2,160471
 nfa_cluster_eco3,excepted_endpoints,404
 nfa_cluster_eco3,exceptions,14
-nfa_cluster_eco3,hold_slack_ns,0.012856
+nfa_cluster_eco3,hold_slack_ns,0.014036
 nfa_cluster_eco3,max_delays_ns,11.176
 nfa_cluster_eco3,period_ns,1.176
-nfa_cluster_eco3,power_mw,72.6372
-nfa_cluster_eco3,setup_slack_ns,0.048895
+nfa_cluster_eco3,power_mw,72.6397
+nfa_cluster_eco3,setup_slack_ns,0.048821
 nfa_cluster_eco3,synth_cells,22362
 nfa_cluster_eco3,timed_endpoints,41160
-nfa_cluster_eco3,wire_length_um,1.91914e+06
+nfa_cluster_eco3,wire_length_um,1.91907e+06
 nfa_cluster_spares,bench_cycles,7750
 nfa_cluster_spares,bench_match_latency_cycles,11
 nfa_cluster_spares,bench_match_latency_last_byte_cycles,18
