@@ -356,7 +356,7 @@ shifts on its own clock, one bit per rising edge. Every scan flop has only
 an inverted output, so a chain's output is inverted when its length is odd.
 The lengths below are release 1.6's, whose new run of the top stitched the
 top's flops again, and which the scan shift simulation of its netlist loads
-and checks (release 1.6 run). In releases 1.2 to 1.5 chains 0 to 6 hold
+and checks (second release 1.6 run). In releases 1.2 to 1.5 chains 0 to 6 hold
 7,385 flops (7,386 in chain 2 from release 1.5), chain 7 holds 7,380 and
 chain 8 holds 672.
 
@@ -899,7 +899,7 @@ measured between cell centres (``make spare-reach``).
      - 211
      - 15,045 registers, clock gates and gates of the logic regions
      - 17.04 um (``tielo_flop``)
-   * - top of release 1.6 (release 1.6 run)
+   * - top of release 1.6 (second release 1.6 run)
      - 210
      - 15,032, as above
      - 16.79 um (``tielo_flop``)
@@ -1033,7 +1033,7 @@ uses as section Using a spare in a metal-only change gives. ECO 2's flag
 ``KEEP_ERROR`` is built of synthesized cells in release 1.6, and the spare
 map of section ECO 2 (release 1.5) holds for release 1.5 alone.
 
-In the release 1.6 run the top meets setup with 48.8 ps at SS and hold
+In the second release 1.6 run the top meets setup with 48.8 ps at SS and hold
 with 14.0 ps at FF (release 1.5: 91.3 ps and 15.5 ps), and flat timing
 gives +48.51 ps and +7.45 ps on the sign-off parasitics. The port budgets
 and the timing views' pins are unchanged. The flat clock insertion is
