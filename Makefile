@@ -12,6 +12,7 @@ all: test
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk
 
 lock:
 	signoff lock
