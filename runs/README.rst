@@ -510,3 +510,15 @@ paths, the causes and the fixes.
        flow's extraction 581.6 ps and 91.4 ps (sign-off parasitics 634.0
        and 111.4 ps, pending with a tool reason); spare stage 3,150 cells
        added, the top's LEF release 1.2's
+   * - ``eco4-function.rst``
+     - top, ECO 4 on 377b3ae, RTL
+     - bench and coverage of ECO 4; the ``reset_skid`` cases on ECO 3's
+       and ECO 4's RTL
+     -
+     -
+     -
+     -
+     -
+     - pass; lines 100% (997), branches 99.75% (398 of 399), latency 11
+       cycles, stream rate 8.000 bytes per cycle; mutants not run; the
+       skid entry case fails on ECO 3's RTL and both cases pass on ECO 4's
