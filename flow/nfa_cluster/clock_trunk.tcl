@@ -1,10 +1,11 @@
 # The core clock enters at the south-west corner and runs as a trunk of two
 # buffers to the root at the centre of the spine. From the root a placed
-# H-tree reaches the eight tile clock pins over equal wire: one buffer for
-# each band of the spine, one for each pair of columns in a band, and each
-# of those drives its two tile pins. Beside the H-tree's root a buffer of
-# its own feeds the top's registers and SRAMs, from which the tree builder
-# grows the top's tree. Trunk and H-tree run on a wide rule.
+# H-tree reaches the eight tile clock pins over equal wire: a buffer at the
+# root for each band of the spine, one in each band, one for each pair of
+# columns in a band, and each of those drives its two tile pins. Beside the
+# H-tree's root buffers a buffer of its own feeds the top's registers and
+# SRAMs, from which the tree builder grows the top's tree. Trunk and H-tree
+# run on a wide rule.
 # the flow sources this inside a procedure, and the procedures below share
 # these names
 global block dbu tile_cell tile_cells tile_nets
@@ -115,7 +116,7 @@ proc tile_buffer {name loads x y} {
   return [$inst getName]/A
 }
 
-set band_inputs {}
+set root_inputs {}
 foreach row {south north} {
   set pair_inputs {}
   foreach side {west east} low {0 2} {
@@ -128,16 +129,20 @@ foreach row {south north} {
     }
     lappend pair_inputs [tile_buffer clock_tile_${row}_$side $loads [set ${side}_x] [dict get $band_y $row]]
   }
-  lappend band_inputs [tile_buffer clock_tile_$row $pair_inputs $centre_x [dict get $band_y $row]]
+  set band_input [tile_buffer clock_tile_$row $pair_inputs $centre_x [dict get $band_y $row]]
+
+  # Each band has a root buffer and a net of its own, because on one net
+  # for both the router once joined the south band through the north one
+  # and took that band's way from 82 to 163 um.
+  lappend root_inputs [tile_buffer clock_tile_root_$row [list $band_input] $root_x $centre_y]
 }
-set tile_root [tile_buffer clock_tile_root $band_inputs $root_x $centre_y]
 
 # the top's registers and SRAMs hang on a buffer of their own at the root,
 # beside the H-tree's, so that both take the edge from the trunk's last
 # buffer and the tree builder grows nothing between the trunk and the H-tree
 set top_loads {}
 foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
-  if {[get_full_name $pin] ne $tile_root} {
+  if {[get_full_name $pin] ni $root_inputs} {
     lappend top_loads $pin
   }
 }

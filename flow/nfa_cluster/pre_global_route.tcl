@@ -30,16 +30,21 @@ foreach net $clock_nets {
 }
 utl::info FLW 954 "[llength $clock_nets] trunk and tile clock nets on $::env(CLOCK_TRUNK_LAYERS)"
 
-# the four nets at the tile pins alike, and the two band nets alike
+# the four nets at the tile pins alike, the two band nets alike, and the
+# two nets from the root alike
 set pair_nets {}
 set band_nets {}
+set root_nets {}
 foreach net [get_nets -quiet clock_tile_*] {
   set name [get_full_name $net]
   if {[regexp {^clock_tile_(south|north)_(west|east)} $name]} {
     lappend pair_nets $net
   } elseif {[regexp {^clock_tile_(south|north)} $name]} {
     lappend band_nets $net
+  } elseif {[regexp {^clock_tile_root_(south|north)} $name]} {
+    lappend root_nets $net
   }
 }
 set_net_routing -match_length 5 $pair_nets
 set_net_routing -match_length 5 $band_nets
+set_net_routing -match_length 5 $root_nets
