@@ -74,13 +74,17 @@ def read_def(path):
                       "orient": place.group(4), "status": place.group(1)})
 
     blockages = []
+    soft_blockages = []
     if "\nBLOCKAGES" in text:
         start = text.index("\nBLOCKAGES")
         end = text.index("END BLOCKAGES", start)
         for statement in re.finditer(r"-\s+PLACEMENT[^;]*;", text[start:end]):
             for match in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                      statement.group(0)):
-                blockages.append(tuple(int(value) / units for value in match.groups()))
+                rectangle = tuple(int(value) / units for value in match.groups())
+                blockages.append(rectangle)
+                if re.search(r"\+\s*SOFT\b", statement.group(0)):
+                    soft_blockages.append(rectangle)
 
     straps = []
     if "\nSPECIALNETS" in text:
@@ -93,7 +97,8 @@ def read_def(path):
             x1 = x0 if match.group(5) == "*" else int(match.group(5)) / units
             y1 = y0 if match.group(6) == "*" else int(match.group(6)) / units
             straps.append({"layer": layer, "width": width, "x0": x0, "y0": y0, "x1": x1, "y1": y1})
-    return {"units": units, "die": die, "rows": rows, "cells": cells, "blockages": blockages, "straps": straps}
+    return {"units": units, "die": die, "rows": rows, "cells": cells, "blockages": blockages,
+            "soft_blockages": soft_blockages, "straps": straps}
 
 
 def vertical_strap_bands(layout, layer, margin):

@@ -4,7 +4,8 @@
 Groups are aimed at the points of a grid over the functional cells and each
 member goes to the free sites nearest its group's point. Sites count as free
 where the start has only fill; sites under the lowest vertical straps' via
-stacks, inside a macro's halo or under a placement blockage are never used.
+stacks, inside a macro's halo or under a placement blockage are never used,
+except under a soft blockage by the group of a cell that lies under it.
 The plan is a Tcl file that the spare stage sources.
 """
 
@@ -177,6 +178,7 @@ def main():
     placed = []
     groups = []
     missed = []
+    under_soft = []
 
     def place_group(number, target, window):
         ordered = sorted(ordered_all, key=lambda key: abs(rows[key]["y"] + 0.135 - target[1]))
@@ -225,6 +227,20 @@ def main():
                     worst = (nearest, (x, y))
         return worst
 
+    # A cell that optimization left under a soft blockage, such as a channel
+    # between tiles, may have no free site outside it within reach, so its
+    # group may take the free sites under that blockage.
+    def lift(point):
+        lifted = []
+        for x0, y0, x1, y1 in layout["soft_blockages"]:
+            if not (x0 <= point[0] <= x1 and y0 <= point[1] <= y1):
+                continue
+            for row in rows.values():
+                if row["y"] < y1 - 1e-6 and row["y"] + 0.27 > y0 + 1e-6 and (x0, x1) in row["busy"]:
+                    row["busy"].remove((x0, x1))
+                    lifted.append((row, (x0, x1)))
+        return lifted
+
     for _ in range(200):
         distance, point = farthest()
         if point is None:
@@ -232,9 +248,16 @@ def main():
         number = len(groups)
         # a cell in a crowded spot takes the nearest group that fits within its reach
         if place_group(number, point, args.reach / 2) is None:
-            nearest = f"{distance:.1f} um from the nearest spare" if math.isfinite(distance) else "with no spare placed yet"
-            raise SystemExit(f"spare_plan: no room for a group within {args.reach / 2} um of "
-                             f"({point[0]:.1f}, {point[1]:.1f}), {nearest}")
+            lifted = lift(point)
+            spots = place_group(number, point, args.reach / 2) if lifted else None
+            for row, span in lifted:
+                row["busy"].append(span)
+                row["busy"].sort()
+            if spots is None:
+                nearest = f"{distance:.1f} um from the nearest spare" if math.isfinite(distance) else "with no spare placed yet"
+                raise SystemExit(f"spare_plan: no room for a group within {args.reach / 2} um of "
+                                 f"({point[0]:.1f}, {point[1]:.1f}), {nearest}")
+            under_soft.append(point)
         groups.append(point)
     else:
         raise SystemExit("spare_plan: the cover did not close after 200 extra groups")
@@ -278,6 +301,8 @@ def main():
           f"{len(missed)} grid points without room")
     for target in missed:
         print(f"spare_plan: no room at ({target[0]:.1f}, {target[1]:.1f}); covered by the extra groups")
+    for point in under_soft:
+        print(f"spare_plan: group for ({point[0]:.1f}, {point[1]:.1f}) placed under its soft blockage")
 
 
 if __name__ == "__main__":

@@ -162,7 +162,7 @@ def layout_cells(spares=()):
     return cells
 
 
-def def_text(cells, blockages=()):
+def def_text(cells, blockages=(), soft=False):
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spare_block ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;"]
     for index in range(ROWS):
@@ -177,7 +177,7 @@ def def_text(cells, blockages=()):
     if blockages:
         lines.append(f"BLOCKAGES {len(blockages)} ;")
         for x0, y0, x1, y1 in blockages:
-            lines.append(f"    - PLACEMENT RECT ( {x0} {y0} ) ( {x1} {y1} ) ;")
+            lines.append(f"    - PLACEMENT{' + SOFT' if soft else ''} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;")
         lines.append("END BLOCKAGES")
     lines.append("SPECIALNETS 2 ;")
     for net, use, straps in (("VDD", "POWER", STRAPS[0::2]), ("VSS", "GROUND", STRAPS[1::2])):
@@ -371,6 +371,15 @@ class SpareScriptsTest(unittest.TestCase):
         self.assertRegex(output, r"spare_plan: no room for a group within 5\.0 um of \(\d+\.\d, \d+\.\d\), "
                                  r"\d+\.\d um from the nearest spare")
         self.assertFalse(plan.exists())
+
+    def test_plan_places_under_a_soft_blockage_over_a_cell(self):
+        # the same keep-out as above, soft: the cells under it take groups there
+        blocked = self.write("blocked.def", def_text(layout_cells(), blockages=[(0, 0, 9720, DIE[1])], soft=True))
+        code, output, plan = self.plan(blocked, "--cover", ".*")
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"spare_plan: group for \(\d+\.\d, \d+\.\d\) placed under its soft blockage")
+        cells = [(name, float(x)) for name, _, x, _, _ in PLANNED.findall(plan.read_text())]
+        self.assertTrue(any(x < 9.72 for _, x in cells), cells)
 
     def test_plan_needs_vertical_straps(self):
         code, output, _ = self.plan(self.base, "--cover", ".*", "--strap-layer", "M6")
