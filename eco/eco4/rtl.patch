@@ -1,6 +1,34 @@
 --- a/rtl/nfa_dispatch.sv
 +++ b/rtl/nfa_dispatch.sv
-@@ -466,7 +466,8 @@
+@@ -140,10 +140,17 @@
+     .gated_clk   (written_clk)
+   );
+ 
++  // A beat taken in the cycle in which a reset of its flow completes binds
++  // while the flow's valid bit is being cleared, and reads it still set; it
++  // counts as after the reset and starts the flow afresh.
++  logic head_saved;
++
++  assign head_saved = lookup_valid & ~(valid_clear & (valid_clear_flow == head.flow));
++
+   always_ff @(posedge written_clk) begin
+     written_beat <= {head.data, head.size, head.last, push_swap};
+     bind_flow <= head.flow;
+-    bind_saved <= lookup_valid;
++    bind_saved <= head_saved;
+   end
+ 
+   assign bind_tile = write_next & {NUM_TILES{written_beat.swap}};
+@@ -439,7 +446,7 @@
+         if (new_binding) begin
+           next_flow_q <= head.flow;
+           next_open_q <= ~head.last;
+-          next_saved_q <= lookup_valid;
++          next_saved_q <= head_saved;
+         end else if (next_valid[tile] & ~exchange[tile]) begin
+           next_open_q <= ~head.last;
+         end else begin
+@@ -466,7 +473,8 @@
    assign save_flow = saving_flow;
    assign save_live = saving_live;
  
@@ -10,7 +38,7 @@
    logic                 reset_ready;
    logic [NUM_TILES-1:0] reset_live;
    logic [NUM_TILES-1:0] reset_busy;
-@@ -481,7 +482,7 @@
+@@ -481,7 +489,7 @@
    end
  
    assign reset_ready = flow_reset_valid & ~flow_reset_done & ~(|reset_busy)
