@@ -223,3 +223,47 @@ configuration froze release 1.3's. ECO 1's top stage, the spare stage on
 release 1.3's top and ECO 2's metal stage are no longer built by ``make
 signoff`` or run in CI; they run as ``make signoff`` ran them at commit
 1d9c197.
+
+ECO 4
+-----
+
+ECO 4 is the change of release 1.7. A flow reset waits for a beat of its
+flow in the dispatcher's skid entry as well as in its input register
+(Lashings-NFA specification, section Swap controller and context store). The
+patches apply on top of ECO 3's. The top is laid out again from the patched
+RTL with release 1.4's tile and the spare stage on the new top
+(``tools/update_eco4.mk``), so that the layout carries ECO 3's change and
+ECO 4's together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``eco4/rtl.patch``
+     - ``nfa_dispatch`` holds the flow reset while the skid entry holds a
+       beat of the reset's flow
+   * - ``eco4/tb.patch``
+     - the ``reset_skid`` test at the end of the ``directed`` run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco4``
+     - ``build/eco4/src/`` with ``rtl/`` and ``tb/`` of ``build/eco3/src/``
+       patched, and ``tests/cases`` there linked to ``tests/cases/eco2``,
+       since the change needs no new vector
+   * - ``make eco4-model-test``
+     - the model's unit tests on the copy
+   * - ``make eco4-function``
+     - design, bench, coverage and mutant checks of the top on the patched
+       sources
+
+The sign-off configuration ``signoff/nfa_cluster_eco4.toml`` includes the
+locked limits of the top and names ``design_eco4.json``. Its layout part
+freezes the new run's own top before the spare stage. ECO 3's top stage
+(release 1.6's layout, ``tools/update_eco3.mk`` and
+``signoff/nfa_cluster_eco3.toml``) is no longer built by ``make signoff`` or
+run in CI; it runs as ``make signoff`` ran it at commit be56b9f.

@@ -53,15 +53,15 @@ step eco1-vectors make eco1-vectors-check
 step function-tile-eco1 signoff run signoff/nfa_tile_eco1.toml --only lock,design,bench -j "$jobs" \
   --out build/ci/signoff-tile-eco1
 
-# ECO 3 on ECO 2's patched copy, which ECO 2's vectors still check. It
-# changes the top alone, so the top's own bench and coverage run on it here;
-# its mutants, which would take CI well past its time, run in make signoff
-# with the rest of its sign-off.
-step eco3-sources make eco3
+# ECO 4 on ECO 3's patched copy, itself on ECO 2's, whose vectors still
+# check both. They change the top alone, so the top's own bench and coverage
+# run on it here; its mutants, which would take CI well past its time, run
+# in make signoff with the rest of its sign-off.
+step eco4-sources make eco4
 step eco2-vectors make eco2-vectors-check
-step eco3-model-unit make eco3-model-test
-step function-cluster-eco3 signoff run signoff/nfa_cluster_eco3.toml --only lock,design,bench,coverage \
-  -j "$jobs" --out build/ci/signoff-cluster-eco3
+step eco4-model-unit make eco4-model-test
+step function-cluster-eco4 signoff run signoff/nfa_cluster_eco4.toml --only lock,design,bench,coverage \
+  -j "$jobs" --out build/ci/signoff-cluster-eco4
 
 # tile through placement, its checks and its equivalence
 step synth-tile make synth-tile
@@ -70,9 +70,9 @@ step flow-tile make flow-tile-check
 step early-tile make flow-tile-early
 step eq-tile make eq-tile
 
-# release 1.6's top on its synthesized netlist
-step synth-cluster-eco3 make synth-cluster-eco3
-step early-cluster-eco3 make early-cluster-eco3
+# release 1.7's top on its synthesized netlist
+step synth-cluster-eco4 make synth-cluster-eco4
+step early-cluster-eco4 make early-cluster-eco4
 
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

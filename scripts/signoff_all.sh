@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# make signoff: release 1.6 from the checkout to GDS. The tile is built as
+# make signoff: release 1.7 from the checkout to GDS. The tile is built as
 # release 1.4's (release 1.2's flow, ECO 1 and the spare stage on its
-# layout), the top is a new run of the release's flow on ECO 3's patched
-# RTL with the spare stage on it, and release 1.2's top is laid out for the
-# abstract that the new top must repeat. Then the sign-off command on each
-# tile configuration and on the new top, the project's own scripts and the
-# hand-off views. Every step runs even when an earlier one fails, so that
+# layout), the top is a new run of the release's flow on the RTL with ECO 3's
+# and ECO 4's patches, with the spare stage on it, and release 1.2's top is
+# laid out for the abstract that the new top must repeat. Then the sign-off
+# command on each tile configuration and on the new top, the project's own
+# scripts and the hand-off views. Every step runs even when an earlier one fails, so that
 # one run lists all that fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -18,7 +18,7 @@ mkdir -p "$log_dir"
 tile_results="$flow_work/results/asap7/nfa_tile/base"
 eco1_results="$flow_work/results/asap7/nfa_tile/eco1"
 spares_results="$flow_work/results/asap7/nfa_tile/spares"
-eco3_results="$flow_work/results/asap7/nfa_cluster/eco3"
+eco4_results="$flow_work/results/asap7/nfa_cluster/eco4"
 
 # cores
 # The three tile sign-off runs share the 15 cores at the start, and the
@@ -66,8 +66,8 @@ after() {
 
 # The patched copies are made once, before the chains start, and every later
 # make call takes them as made, so that two calls never rewrite one stamp.
-step sources make "${make_args[@]}" eco3
-made=(-o build/eco1/src/.applied -o build/eco2/src/.applied -o build/eco3/src/.applied)
+step sources make "${make_args[@]}" eco4
+made=(-o build/eco1/src/.applied -o build/eco2/src/.applied -o build/eco3/src/.applied -o build/eco4/src/.applied)
 
 # release 1.2's tile
 release_tile() {
@@ -123,23 +123,23 @@ reference_top() {
     flow-cluster-final flow-cluster-lef
 }
 
-# ECO 3: the new top. Its make calls take the tile of release 1.4 as made,
+# ECO 4: the new top. Its make calls take the tile of release 1.4 as made,
 # and once the top is laid out, its own results too.
-eco3_make=("${spares_make[@]}" -o "$spares_results/6_final.gds")
+eco4_make=("${spares_make[@]}" -o "$spares_results/6_final.gds")
 for view in nfa_tile.lef nfa_tile.lib nfa_tile_typical.lib nfa_tile_fast.lib; do
-  eco3_make+=(-o "$spares_results/views/$view")
+  eco4_make+=(-o "$spares_results/views/$view")
 done
-eco3_done_make=("${eco3_make[@]}" -o "$eco3_results/6_final.gds")
+eco4_done_make=("${eco4_make[@]}" -o "$eco4_results/6_final.gds")
 
-eco3_top() {
+eco4_top() {
   after tile-spares-views
-  step cluster-eco3-layout "${eco3_make[@]}" synth-cluster-eco3 flow-cluster-eco3-final
+  step cluster-eco4-layout "${eco4_make[@]}" synth-cluster-eco4 flow-cluster-eco4-final
   {
-    step eco3-spare-reach "${eco3_done_make[@]}" eco3-spare-reach
-    step eco3-spare-reach-probe "${eco3_done_make[@]}" eco3-spare-reach-probe
+    step eco4-spare-reach "${eco4_done_make[@]}" eco4-spare-reach
+    step eco4-spare-reach-probe "${eco4_done_make[@]}" eco4-spare-reach-probe
   } &
-  step cluster-eco3-signoff signoff run signoff/nfa_cluster_eco3.toml --record -j "$top_jobs" \
-    --out build/signoff/nfa_cluster_eco3
+  step cluster-eco4-signoff signoff run signoff/nfa_cluster_eco4.toml --record -j "$top_jobs" \
+    --out build/signoff/nfa_cluster_eco4
 
   # the project's own scripts, one at a time, because they share the cell
   # models and the IR report reads the power report's results
@@ -148,16 +148,16 @@ eco3_top() {
     for target in flat-timing flat-timing-flow-extraction flat-clock flat-clock-fast flat-clock-flow-extraction \
         flat-clock-flow-extraction-fast layout-checks power-report ir-report sim-reset-x sim-scan-tile \
         sim-scan-cluster sim-bist-cluster extraction-compare; do
-      step "eco3-$target" "${eco3_done_make[@]}" "eco3-$target"
+      step "eco4-$target" "${eco4_done_make[@]}" "eco4-$target"
     done
   } &
 
   # views for integration, compared with release 1.2's abstract, and read
   # back against the routed design
   after cluster-layout
-  step cluster-eco3-views "${eco3_done_make[@]}" flow-cluster-eco3-views
-  step hand-off-eco3 "${eco3_done_make[@]}" hand-off-eco3
-  step eco3-hand-off-readback "${eco3_done_make[@]}" eco3-hand-off-readback
+  step cluster-eco4-views "${eco4_done_make[@]}" flow-cluster-eco4-views
+  step hand-off-eco4 "${eco4_done_make[@]}" hand-off-eco4
+  step eco4-hand-off-readback "${eco4_done_make[@]}" eco4-hand-off-readback
   wait
 }
 
@@ -165,7 +165,7 @@ release_tile &
 eco1_tile &
 spares_tile &
 reference_top &
-eco3_top &
+eco4_top &
 wait
 
 passed=$(grep -c '^ok ' "$steps")
