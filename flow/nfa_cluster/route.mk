@@ -21,7 +21,10 @@ export CLOCK_TILE_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_SPAN = 250
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_TRUNK_WIDTH = M6:M7 0.16
-export CLOCK_TRUNK_SPACING = M6:M7 0.072
+# At the width table's 0.072 um the band nets carried up to 11 fF of
+# coupling to signal wires beside them, the south band twice the north's;
+# at 0.2 um they keep about 1 fF, and the tile pins come 8 ps earlier.
+export CLOCK_TRUNK_SPACING = M6:M7 0.2
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
 	-root_buf BUFx16f_ASAP7_75t_L -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
