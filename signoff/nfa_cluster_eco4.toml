@@ -105,12 +105,12 @@ layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_g*_flop_*"]
 reason = "spare flops, each with its clock pin tied low, so that they take no clock"
 
-# the spare stage's own targets: its 203 groups of 13 spares and two ties,
+# the spare stage's own targets: its 207 groups of 13 spares and two ties,
 # and nothing else
 [[goal]]
 figure = "cells_added"
-min = 3045
-max = 3045
+min = 3105
+max = 3105
 
 [[goal]]
 figure = "cells_removed"
@@ -124,11 +124,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# As in release 1.4's stage, four nets moved aside for each of the 406 tie
+# As in release 1.4's stage, four nets moved aside for each of the 414 tie
 # nets. The run before the stage is not signed off, so its timing is judged
-# by the flow's final reports before and after the stage, which give 77.79
-# and 77.73 ps of setup slack at SS and 15.14 ps of hold slack at FF in the
-# development run.
+# by the flow's final reports before and after the stage, which give 33.73
+# and 33.55 ps of setup slack at SS and 16.20 and 16.19 ps of hold slack at
+# FF in the development run.
 [[goal]]
 figure = "nets_rerouted"
-max = 1624
+max = 1656
