@@ -1656,9 +1656,10 @@ enables waits, gate-level and equivalence runs and the protocol models.
        restart at 0 where the specification gives the reset after it.
        Releases 1.2 to 1.5 behave the same.
      - serious
-     - Not fixed: the reset should also wait for a beat of its flow in the
-       skid entry. Listed as open.
-     - reader's run (offsets 0 to 7 twice)
+     - Fixed in release 1.7 (ECO 4): the reset also waits for a beat of its
+       flow in the skid entry.
+     - reader's run (offsets 0 to 7 twice); the bench's ``reset_skid`` test
+       (run record ECO 4 function checks)
    * - E3
      - A live save can start while a first beat accepted under the tile's
        enable waits in the skid entry, and the beat then binds the tile
@@ -1712,3 +1713,62 @@ enables waits, gate-level and equivalence runs and the protocol models.
      - none
      - None.
      - the bench's reset tests; no directed case
+
+Flow reset and waiting beats (ECO 4)
+------------------------------------
+
+ECO 4 holds a flow reset while a beat of its flow waits in the dispatcher's
+skid entry, and binds a beat taken in the cycle in which the reset completes
+as unsaved. The cases below were found while the change and its test were
+written, by runs of the bench with the fault's input, a search over the
+delay of a packet behind the reset, and reading of ``nfa_dispatch``. No
+reader without a part in the change has read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A packet of the flow taken in the cycle in which the reset completes
+       reaches the input register a cycle later and binds while the flow's
+       valid bit is being cleared. It reads the bit still set and restores
+       the cleared context, so the reset is answered ``OK`` and has no
+       effect: the flow's next packet continued at offset 29, not 0.
+       Releases 1.2 to 1.6 and ECO 4's first change alone behave the same.
+     - serious
+     - ``head_saved`` in ``nfa_dispatch``: a beat of the flow that the
+       valid-bit clear names binds as unsaved, and its packet starts the
+       flow afresh.
+     - the bench's ``reset_skid`` test, completion cycle case (fails on
+       the first change alone)
+   * - G2
+     - The live save of a disabled tile looks at the input register alone.
+       When the live flow's first beat waits in the skid entry, the save
+       starts, and the beat then waits under rule 2 and binds again on the
+       context just saved.
+     - none
+     - None: only the tile chosen and the timing differ, and the drain
+       status looks at both entries.
+     - bench runs; no case places the exact cycle
+   * - G3
+     - The reset is answered once the flow's bytes have passed the tile's
+       state update, not once their results have left ``m_res_data``. With
+       results held, the answer can come before them. The specifications
+       do not say whether that order is fixed.
+     - minor
+     - Not fixed. Listed as open.
+     - the ``reset_skid`` test orders the answer after the results only
+       through the ring clock's crossing delay (28 to 30 cycles of margin)
+   * - G4
+     - The input register case of ``reset_skid`` cannot show at the ports
+       that the packet still waits there when the reset is sent; that rests
+       on the tiles' occupancy. The skid entry case checks
+       ``s_axis_tready`` at 0 before the release.
+     - minor
+     - None.
+     - the test's own ``s_axis_tready`` check

@@ -479,7 +479,10 @@ Where requests meet
    * - configuration or BIST against traffic
      - rejected unless every tile is drained
    * - flow reset against traffic of that flow
-     - the reset waits for the flow's open or queued packet and its save
+     - the reset waits for the flow's open or queued packet and its save,
+       a packet still waiting in the dispatcher included (release 1.7); a
+       packet taken in the core cycle in which the reset completes counts
+       as after it and starts the flow at offset 0
    * - ring request against a core reset
      - answered ``ABORTED``
    * - configuration request against a ring reset
@@ -521,3 +524,13 @@ and a tile may read drained while such a beat waits, so a packet accepted
 just before a tile is disabled can wait behind an open packet whose TLAST
 beat stands behind it, and the stream stops. Ports, the register map, ring
 frames, results, latency and throughput are those of release 1.5.
+
+Release 1.7 (ECO 4) changes when a flow reset is answered. The reset waits
+for a first beat of its flow in the dispatcher's skid entry as well as in
+its input register, and a packet of the flow taken in the cycle in which
+the reset completes starts at offset 0. In releases 1.2 to 1.6 the reset
+is answered while such a beat waits in the skid entry, so that packet
+starts at offset 0 where it should continue from the flow's saved context,
+and a packet taken in the completion cycle continues from the context that
+the reset has just cleared. Ports, the register map, ring frames, latency
+and throughput are those of release 1.6.

@@ -321,12 +321,14 @@ along the spine. Each tile's beat is merged only in the cycle that its
 registered grant names, and a tile drives zeros in every other cycle.
 
 A flow reset of f waits until f has no open or queued packet, no byte between
-the byte issue and the tile's state update, no beat in the input register and
-no save requested or in progress. If f is the resident live flow of a tile
-that has a next flow, or of a disabled tile, the reset also waits until f's
-save has been written. If f is then the resident live flow of an enabled tile,
-its binding is released without a save. The valid bit of f is then cleared
-and the reset is answered. A waiting reset does not hold the swap controller.
+the byte issue and the tile's state update, no beat in the input register or
+its skid entry and no save requested or in progress. If f is the resident
+live flow of a tile that has a next flow, or of a disabled tile, the reset
+also waits until f's save has been written. If f is then the resident live
+flow of an enabled tile, its binding is released without a save. The valid
+bit of f is then cleared and the reset is answered. A first beat of f taken
+in the cycle in which the reset completes counts as after the reset, and its
+packet starts f afresh. A waiting reset does not hold the swap controller.
 The parser must not send f's packets while the reset is pending; if it does,
 the reset waits for them.
 
@@ -761,8 +763,10 @@ the root at the centre of the spine, and from the root two designed branches
 leave side by side: an H-tree to the eight tile clock pins and the top's own
 tree to its registers and SRAMs. The trunk and the H-tree are placed by
 script, sized from the wire's RC at SS and routed on M6 and M7 at 0.16 um
-with 0.072 um spacing (the layers' width table), each net held to the
-length of its pins' box plus a tenth so that the router does not detour it.
+(the layers' width table) with 0.2 um spacing, each net held to the length
+of its pins' box plus a tenth so that the router does not detour it. At the
+table's own 0.072 um spacing the band nets took up to 11 fF of coupling to
+the signal wires beside them, and the south band twice the north's.
 
 .. list-table::
    :header-rows: 1
@@ -775,8 +779,8 @@ length of its pins' box plus a tenth so that the router does not detour it.
      - two spans of 198 um: north through the west strip to the south
        band's line, east along it and north to the root
    * - H-tree root
-     - one at the root
-     - 20 um east and 63 um north and south to the band buffers
+     - two at the root, one for each band
+     - each 20 um east and 63 um north or south to its band buffer
    * - band buffers
      - one in each band, midway between the tile pins and the SRAM row
      - 131 um east and west to the pair buffers
@@ -789,7 +793,10 @@ length of its pins' box plus a tenth so that the router does not detour it.
        the balance after routing matches its leaves to the tile flops
 
 Every tile pin is 301 um of wire from the root, so the H-tree reaches all
-eight over equal wire by construction. The south band holds rows at every
+eight over equal wire by construction. Each band has a root buffer and a
+net of its own, because on one net for both bands the router once joined
+the south band through the north one, and that band's way from the root
+grew from 82 to 163 um. The south band holds rows at every
 point of the trunk's way, and each span can take any monotone route.
 
 The wide rule is what makes this fast. On the extracted wires a 197 um span
@@ -1300,9 +1307,11 @@ macro, within 5 um of a memory's pin edge, where the memories' input hold
 buffers go, or under the channels' placement blockages, which keep the
 channels' routing reserve. A group needs a free span at least as wide as
 ``SDFHx1`` (1.35 um), which the rows between back-to-back class memories do
-not have, because an M5 strap pair splits them into spans of about 1 um. The
-planner stops with an error when a covered cell has no room for a group
-within 10 um. The tie nets are the only new nets, and the fill is placed
+not have, because an M5 strap pair splits them into spans of about 1 um. A
+covered cell that timing repair left under a channel's blockage, with no room
+outside it within 10 um, takes its group on the free sites under that
+blockage. The planner stops with an error when a covered cell has no room
+for a group within 10 um. The tie nets are the only new nets, and the fill is placed
 again in the sites that the groups leave. The router may move the wires of
 other nets beside the tie pins, clock nets among them, so the timing and the
 clock figures are taken again on the layout with spares.

@@ -228,9 +228,10 @@ ECO 4
 -----
 
 ECO 4 is the change of release 1.7. A flow reset waits for a beat of its
-flow in the dispatcher's skid entry as well as in its input register
-(Lashings-NFA specification, section Swap controller and context store). The
-patches apply on top of ECO 3's. The top is laid out again from the patched
+flow in the dispatcher's skid entry as well as in its input register, and a
+beat of the flow taken in the cycle in which the reset completes starts the
+flow afresh (Lashings-NFA specification, section Swap controller and context
+store). The patches apply on top of ECO 3's. The top is laid out again from the patched
 RTL with release 1.4's tile and the spare stage on the new top
 (``tools/update_eco4.mk``), so that the layout carries ECO 3's change and
 ECO 4's together.
@@ -242,9 +243,13 @@ ECO 4's together.
      - Change
    * - ``eco4/rtl.patch``
      - ``nfa_dispatch`` holds the flow reset while the skid entry holds a
-       beat of the reset's flow
+       beat of the reset's flow, and binds a beat of a flow whose valid bit
+       is being cleared as unsaved (``head_saved``)
    * - ``eco4/tb.patch``
-     - the ``reset_skid`` test at the end of the ``directed`` run
+     - the ``reset_skid`` test at the end of the ``directed`` run: a packet
+       waiting in the skid entry and in the input register when the reset
+       is sent, and packets taken in the cycle in which the reset completes
+       and a cycle earlier
 
 .. list-table::
    :header-rows: 1
