@@ -511,9 +511,9 @@ paths, the causes and the fixes.
        and 111.4 ps, pending with a tool reason); spare stage 3,150 cells
        added, the top's LEF release 1.2's
    * - ``eco4-function.rst``
-     - top, ECO 4 on 377b3ae, RTL
+     - top, ECO 4 on eeefff8, RTL
      - bench and coverage of ECO 4; the ``reset_skid`` cases on ECO 3's
-       and ECO 4's RTL
+       RTL, on ECO 4's first change alone and on ECO 4's
      -
      -
      -
@@ -521,4 +521,19 @@ paths, the causes and the fixes.
      -
      - pass; lines 100% (997), branches 99.75% (398 of 399), latency 11
        cycles, stream rate 8.000 bytes per cycle; mutants not run; the
-       skid entry case fails on ECO 3's RTL and both cases pass on ECO 4's
+       skid entry case fails on ECO 3's RTL, the completion cycle case on
+       the first change alone, and every case passes on ECO 4's
+   * - ``eco4-clock.rst``
+     - top, ECO 4's first development run, from its placement
+     - clock tree, routing and final report of nine trials of the clock
+       trunk, H-tree and leaf balance; flat clock on both extractions
+     -
+     -
+     -
+     -
+     - 0
+     - kept: a root buffer for each band and 0.2 um spacing of the wide
+       clock rule (flat clock 560.3 and 93.7 ps on the flow's extraction,
+       616.7 and 114.7 ps on the sign-off parasitics, against 565.4 and
+       92.6, 622.0 and 118.0 without the spacing); no trial meets 106.4 ps
+       on the sign-off parasitics with the skew limit on the flow's
