@@ -5,7 +5,7 @@
    );
  
 +  // A beat taken in the cycle in which a reset of its flow completes binds
-+  // while the flow's valid bit is being cleared, and reads it still set; it
++  // while the flow's valid bit is being cleared and still reads it set. It
 +  // counts as after the reset and starts the flow afresh.
 +  logic head_saved;
 +
@@ -28,7 +28,19 @@
          end else if (next_valid[tile] & ~exchange[tile]) begin
            next_open_q <= ~head.last;
          end else begin
-@@ -466,7 +473,8 @@
+@@ -457,8 +464,9 @@
+     assign saving_live[tile] = saving_live_q;
+   end
+ 
+-  // A flow binds only while unbound, so no save of it is in flight and its
+-  // valid bit holds until the restore; the bit is read here, a cycle early.
++  // A flow binds only while unbound, so no save of it is in flight, and only
++  // a flow reset can clear its valid bit before the restore (head_saved).
++  // The bit is read here, a cycle early.
+   assign lookup_flow = head.flow;
+   assign rest_req = rest_wait;
+   assign rest_flow = next_flow;
+@@ -466,7 +474,8 @@
    assign save_flow = saving_flow;
    assign save_live = saving_live;
  
@@ -38,7 +50,7 @@
    logic                 reset_ready;
    logic [NUM_TILES-1:0] reset_live;
    logic [NUM_TILES-1:0] reset_busy;
-@@ -481,7 +489,7 @@
+@@ -481,7 +490,7 @@
    end
  
    assign reset_ready = flow_reset_valid & ~flow_reset_done & ~(|reset_busy)
