@@ -1721,8 +1721,20 @@ ECO 4 holds a flow reset while a beat of its flow waits in the dispatcher's
 skid entry, and binds a beat taken in the cycle in which the reset completes
 as unsaved. The cases below were found while the change and its test were
 written, by runs of the bench with the fault's input, a search over the
-delay of a packet behind the reset, and reading of ``nfa_dispatch``. No
-reader without a part in the change has read it.
+delay of a packet behind the reset, and reading of ``nfa_dispatch``. A
+reader with no part in the change then read the patch with the rest of
+``nfa_dispatch``, the swap controller and the context store's valid bits,
+and ran the sign-off command's ``lock``, ``design`` and ``bench`` checks
+(passed) and a copy of the bench with monitors: at every restore the saved
+flag against the valid bit, and at every ready reset no beat of its flow
+in a beat FIFO or the placement register. Over eight bench runs it saw
+1,775 restores and 26 resets without a mismatch, and on the first change
+alone it caught G1. It found no fault in the RTL (cases H1 to H5). Not
+run by the reader: mutants, coverage, gate-level, four-state and layout
+checks, the protocol models, and three variants read only: a
+completion-cycle beat that lands in the skid entry, a completion-cycle
+bind of a flow resident on a tile with an older saved context, and a ring
+reset while a reset waits on a skid-entry beat.
 
 .. list-table::
    :header-rows: 1
@@ -1772,3 +1784,43 @@ reader without a part in the change has read it.
      - minor
      - None.
      - the test's own ``s_axis_tready`` check
+   * - H1
+     - The pipeline model clears the flow's valid bit in the step that
+       finds the reset ready, the RTL a cycle later, so the model could not
+       reach G1 and does not model ``head_saved``.
+     - minor
+     - The specification says so (section Flow-context protocol). The
+       model is unchanged and was not run again for ECO 4.
+     - reading
+   * - H2
+     - The interface specification named the completion cycle, which no
+       port shows.
+     - minor
+     - The outcome is stated at the ports: every packet taken before the
+       answer is waited for and continues the saved context, or starts at
+       offset 0.
+     - reading
+   * - H3
+     - The completion-cycle search checks only the next packet's first
+       offset at the delays it tries, and the whole outcome only at the
+       last two.
+     - minor
+     - Not changed: each trial could require one of the two allowed
+       outcomes at no cost in run time. Listed as open.
+     - reading
+   * - H4
+     - A comment of ``nfa_dispatch`` said that a binding flow's valid bit
+       holds until the restore, which the completion-cycle bind
+       contradicts.
+     - none
+     - The comment names the reset's clear (comments of the patch only).
+     - reading
+   * - H5
+     - The reset was seen ready 3 cycles after its flow's last beat left
+       the FIFO, with that byte in the tile's boundary register and its
+       state update at the end of the cycle. The tile's context is dropped
+       without a save, so no harm results.
+     - none
+     - The specification says "no byte that has left the byte issue and not
+       yet reached the tile's state update".
+     - reader's monitor on ``directed``

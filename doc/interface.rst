@@ -480,9 +480,10 @@ Where requests meet
      - rejected unless every tile is drained
    * - flow reset against traffic of that flow
      - the reset waits for the flow's open or queued packet and its save,
-       a packet still waiting in the dispatcher included (release 1.7); a
-       packet taken in the core cycle in which the reset completes counts
-       as after it and starts the flow at offset 0
+       a packet still waiting in the dispatcher included (release 1.7).
+       Every packet of the flow taken before the answer either is waited
+       for and continues the flow's saved context, or starts the flow at
+       offset 0; none continues from the context that the reset cleared
    * - ring request against a core reset
      - answered ``ABORTED``
    * - configuration request against a ring reset

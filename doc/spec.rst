@@ -320,9 +320,10 @@ until the save has been written. Save data reaches the store on an OR bus
 along the spine. Each tile's beat is merged only in the cycle that its
 registered grant names, and a tile drives zeros in every other cycle.
 
-A flow reset of f waits until f has no open or queued packet, no byte between
-the byte issue and the tile's state update, no beat in the input register or
-its skid entry and no save requested or in progress. If f is the resident
+A flow reset of f waits until f has no open or queued packet, no byte that
+has left the byte issue and not yet reached the tile's state update, no beat
+in the input register or its skid entry and no save requested or in
+progress. If f is the resident
 live flow of a tile that has a next flow, or of a disabled tile, the reset
 also waits until f's save has been written. If f is then the resident live
 flow of an enabled tile, its binding is released without a save. The valid
@@ -417,7 +418,10 @@ rules above carry its fixes:
 The models leave out the bytes and the automaton (a context is only its flow
 and version), the input register's skid entry, class rows, results, credits
 and ``res_full``, the core and ring resets, scan and BIST. Their beat FIFOs
-hold two beats instead of four. The regular pipeline run keeps one tile
+hold two beats instead of four. They clear a reset flow's valid bit in the
+cycle in which the reset completes, where the RTL clears it a cycle later
+and binds a beat of the flow in that cycle as unsaved, so they cannot reach
+that cycle. The regular pipeline run keeps one tile
 enabled and so has no rule write, which the message model checks, and it
 leaves out the reachability proof of the quiet state, which takes about eight
 minutes more. The state counts, run times and the seeded faults that each
