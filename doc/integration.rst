@@ -16,10 +16,12 @@ the wide clock wires at the default width, so the design is not signed off.
 Figures marked with a run come from the run record of that title. The
 release 1.2 run (run record Release 1.2 sign-off run) built the layouts that
 these notes describe, from commit f53da28, and the later sections give what
-releases 1.3 to 1.6 change; the release 1.5 run (run record Release 1.5
-sign-off run) rebuilt releases 1.2 to 1.5 from commit 3f5b651, and the
-second release 1.6 run (run record Release 1.6 second sign-off run) built
-release 1.4's tile and release 1.6's new top from commit 84cbcba.
+releases 1.3 to 1.7 change; the release 1.5 run (run record Release 1.5
+sign-off run) rebuilt releases 1.2 to 1.5 from commit 3f5b651, the second
+release 1.6 run (run record Release 1.6 second sign-off run) built release
+1.4's tile and release 1.6's new top from commit 84cbcba, and the release
+1.7 run (run record Release 1.7 sign-off run) built release 1.4's tile and
+release 1.7's new top from commit 14659c6.
 
 Physical interface
 ------------------
@@ -354,9 +356,10 @@ To shift, hold ``scan_en`` at 1, which forces every clock gate on, keep both
 resets high, and run ``core_clk`` and ``ring_clk`` at 10 ns. Each chain
 shifts on its own clock, one bit per rising edge. Every scan flop has only
 an inverted output, so a chain's output is inverted when its length is odd.
-The lengths below are release 1.6's, whose new run of the top stitched the
-top's flops again, and which the scan shift simulation of its netlist loads
-and checks (second release 1.6 run). In releases 1.2 to 1.5 chains 0 to 6 hold
+The lengths below are those of releases 1.6 and 1.7, whose new runs of the
+top stitched the top's flops again to the same counts, and which the scan
+shift simulation of each netlist loads and checks (second release 1.6 run,
+release 1.7 run). In releases 1.2 to 1.5 chains 0 to 6 hold
 7,385 flops (7,386 in chain 2 from release 1.5), chain 7 holds 7,380 and
 chain 8 holds 672.
 
@@ -571,8 +574,12 @@ same report on the layout flow's extraction met both (568.9 ps and
 89.9 ps), so the sign-off command's extraction was their only reason.
 Release 1.6's new top gives 581.6 ps and 91.4 ps on the flow's extraction
 and 634.0 ps and 111.4 ps on the sign-off parasitics (run record Release
-1.6 second sign-off run, section Clock of the new top), for the same
-reason. Setup and hold across the hierarchy are met in every mode at SS
+1.6 second sign-off run, section Clock of the new top), and release 1.7's
+562.4 ps and 93.6 ps, and 636.2 ps and 123.1 ps (run record Release 1.7
+sign-off run), for the same reason. On the sign-off parasitics the tile
+pins of release 1.7 spread over 21.9 ps where the flow's extraction has
+4.7 ps, through the routes of single H-tree nets (run record Clock of
+ECO 4's top). Setup and hold across the hierarchy are met in every mode at SS
 and FF on both extractions.
 
 Timing figures leave out crosstalk: the top's crosstalk repair is off and no
@@ -903,10 +910,15 @@ measured between cell centres (``make spare-reach``).
      - 210
      - 15,032, as above
      - 16.79 um (``tielo_flop``)
+   * - top of release 1.7 (release 1.7 run)
+     - 207
+     - 15,243, as above
+     - 18.09 um (``tielo_flop``)
 
 Six covered gates lie in the 4.98 um gap between class memories 0 and 5,
 where no group fits (one in release 1.6's new top, 43.52 um from a spare
-of its worst kind). They are 24.2 to 44.5 um from a spare of their worst kind, and
+of its worst kind; in release 1.7's new top three gates lie in gaps under
+6 um between memories, 38.48 to 43.66 um from a spare). They are 24.2 to 44.5 um from a spare of their worst kind, and
 a change to one of them takes the group's ``BUFx4f`` for the wire. The
 top's repeaters are not covered: 1,718 of those on the covered modules'
 routes lie beyond 20 um, up to 78.4 um, on long routes to the ports and
@@ -1040,3 +1052,33 @@ and the timing views' pins are unchanged. The flat clock insertion is
 later than release 1.5's by 12.7 ps on the flow's extraction and 14.5 ps
 on the sign-off parasitics, and the skew wider by 1.5 ps and 5.0 ps
 (section Status).
+
+ECO 4 (release 1.7)
+-------------------
+
+Release 1.7 changes when a flow reset is answered. The reset waits for a
+packet of its flow that still waits in the dispatcher's skid entry, and a
+packet of the flow taken as the reset completes starts the flow at offset
+0 (Lashings-NFA interface specification, sections Where requests meet and
+Changes by release). Software that resets a flow and keeps its packets back
+until the answer, as the parser must, sees no change. Ports, the register
+map, results, latency and throughput are those of release 1.6.
+
+The top of release 1.7 is again a new run of the release's flow, on the RTL
+with ECO 3's and ECO 4's patches, with release 1.4's tile and the spare
+stage on the new routed top. Its floorplan, pins, outline and LEF are
+release 1.2's, and its scan chain lengths release 1.6's. Its netlist, GDS,
+SPEF, Liberty and SDC are new, and so are its 207 spare groups, all free.
+Each band of the H-tree has a root buffer of its own, and the wide clock
+rule keeps 0.2 um to other wires (Lashings-NFA specification, section
+Clocking).
+
+In the release 1.7 run the top meets setup with 26.0 ps at SS and hold
+with 15.9 ps at FF (release 1.6: 48.8 ps and 14.0 ps), and flat timing
+gives +25.46 ps and +7.41 ps on the sign-off parasitics. The port budgets and the timing views' pins are
+unchanged. On the flow's extraction the flat clock insertion is 562.4 ps
+and the skew 93.6 ps (release 1.6: 581.6 ps and 91.4 ps), with the tile
+pins at 290.7 to 295.4 ps nominal. On the sign-off parasitics the same
+report reads 636.2 ps and 123.1 ps (release 1.6: 634.0 ps and 111.4 ps):
+that extraction puts the tile pins 47 to 67 ps later than the flow's and
+21.9 ps apart, the south pair of tiles 0 and 1 the latest (section Status).

@@ -854,9 +854,10 @@ all other nets agree within 1% in resistance and the flow's build gives
 them 7.6% more capacitance (``make extraction-compare``, run record
 Sign-off extraction of the wide clock rule): 2,579 ohm for a 196 um span,
 13.2 ohm a micron, where the sheet resistance at 0.16 um gives about
-2.4 ohm a micron before vias. On its parasitics the tile pins arrive 28 to
-45 ps later than on the flow's, and the flat clock report misses both
-limits. The flat clock report runs on both extractions (``make flat-clock``
+2.4 ohm a micron before vias. On its parasitics the tile pins of release
+1.7 arrive 47 to 67 ps later than on the flow's and 21.9 ps apart, a branch
+that jogs on its way to a pin the latest, and the flat clock report misses
+both limits. The flat clock report runs on both extractions (``make flat-clock``
 and ``make flat-clock-flow-extraction``); the one on the flow's extraction
 stands in for the limits, which stay in ``signoff/pending`` with a reason
 that names the sign-off command's extraction.
@@ -881,15 +882,15 @@ tile pins and the top's registers.
      - Limit
    * - trunk, port to the root buffers, nominal
      - 125 ps
-     - 121.0 ps
+     - 107.0 ps
      -
    * - H-tree, root to the tile pins, nominal
      - 190 ps
-     - 175.8 to 178.2 ps
+     - 164.1 to 168.8 ps
      -
    * - tile pins, nominal
      - 315 ps
-     - 299.5 to 301.8 ps
+     - 290.7 to 295.4 ps
      -
    * - tile tree, nominal (the view's shortest and longest path)
      - 190 to 245 ps
@@ -897,28 +898,29 @@ tile pins and the top's registers.
      -
    * - top's registers and SRAMs, nominal
      - within the tile flops' band
-     - 511.4 to 540.5 ps
+     - 503.9 to 534.8 ps
      -
    * - insertion with the 5% late derate
      - 580 ps
-     - 568.1 ps
+     - 562.4 ps
      - 600 ps
    * - skew, nominal, over every flop and SRAM clock pin of the flat design
      - 35 ps
-     - 29.9 ps
+     - 33.2 ps
      -
    * - skew with OCV, the common path credited
      - 95 ps
-     - 89.9 ps
+     - 93.6 ps
      - 100 ps
 
 The measured figures come from the flat clock report on the flow's own
-extraction of the release run of f53da28 (run record Release 1.2 sign-off
-run). The trunk and H-tree rows are the same layout timed stage by stage
-without derates in the router's own timer, which reads the tile pins about
-2 ps earlier than the flat report. On the sign-off parasitics the tile pins
-come at 327.5 to 346.4 ps, the insertion at 618.6 ps and the skew at
-105.5 ps, as above. The tile's
+extraction of the release 1.7 run (run record Release 1.7 sign-off run).
+The trunk and H-tree rows are the same layout timed stage by stage without
+derates in OpenSTA with the tile's timing view, which reads the tile pins
+about 20 ps earlier than the flat report, whose pins carry the tiles' own
+clock nets. On the sign-off parasitics the tile pins come at 340.2 to
+362.1 ps, the insertion at 636.2 ps and the skew at 123.1 ps, as above. The
+tile's
 tree stays as it was: a placed tree of word-gate copies reached 204 ps at
 its latest register but widened the tile's own spread, which the skew
 cannot take (run record Clock tree inside the tile).
@@ -1041,7 +1043,8 @@ Release 1.6's new run of the top stitches the top's flops again by
 location, with ECO 3's 16 registers and ``KEEP_ERROR`` among them: chains 0
 to 6 hold 674 top flops and 7,387 in all, chain 7 holds 668 and 7,381,
 chain 8 holds 674 and chain 9 501. Its 210 spare flops and the tile's 32
-stay out of the chains.
+stay out of the chains. Release 1.7's new run of the top stitches them
+again to the same counts, and its 207 spare flops stay out.
 
 Timing budgets
 --------------

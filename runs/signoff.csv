@@ -83,6 +83,27 @@ nfa_cluster_eco3,setup_slack_ns,0.048821
 nfa_cluster_eco3,synth_cells,22362
 nfa_cluster_eco3,timed_endpoints,41160
 nfa_cluster_eco3,wire_length_um,1.91907e+06
+nfa_cluster_eco4,bench_cycles,7750
+nfa_cluster_eco4,bench_match_latency_cycles,11
+nfa_cluster_eco4,bench_match_latency_last_byte_cycles,18
+nfa_cluster_eco4,bench_result_port_busy_run_max,2
+nfa_cluster_eco4,bench_result_port_held_run_max,200
+nfa_cluster_eco4,bench_stream_bytes_per_cycle,8
+nfa_cluster_eco4,bench_window_end_ns,9115
+nfa_cluster_eco4,bench_window_start_ns,123
+nfa_cluster_eco4,cell_area_um2,6308.84
+nfa_cluster_eco4,core_area_um2,158661
+nfa_cluster_eco4,die_area_um2,160471
+nfa_cluster_eco4,excepted_endpoints,404
+nfa_cluster_eco4,exceptions,14
+nfa_cluster_eco4,hold_slack_ns,0.015908
+nfa_cluster_eco4,max_delays_ns,11.176
+nfa_cluster_eco4,period_ns,1.176
+nfa_cluster_eco4,power_mw,72.4163
+nfa_cluster_eco4,setup_slack_ns,0.025962
+nfa_cluster_eco4,synth_cells,22470
+nfa_cluster_eco4,timed_endpoints,41160
+nfa_cluster_eco4,wire_length_um,1.98761e+06
 nfa_cluster_spares,bench_cycles,7750
 nfa_cluster_spares,bench_match_latency_cycles,11
 nfa_cluster_spares,bench_match_latency_last_byte_cycles,18
