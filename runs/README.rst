@@ -537,3 +537,21 @@ paths, the causes and the fixes.
        616.7 and 114.7 ps on the sign-off parasitics, against 565.4 and
        92.6, 622.0 and 118.0 without the spacing); no trial meets 106.4 ps
        on the sign-off parasitics with the skew limit on the flow's
+   * - ``release-1.7-signoff.rst``, run of 14659c6
+     - release 1.4's tile and release 1.7's new top, 14659c6, clean
+       checkout
+     - ``make signoff``: the tile's three stages and sign-offs, release
+       1.2's top for its abstract, a new run of the top on ECO 4's RTL with
+       a root buffer for each band and 0.2 um clock spacing, the spare
+       stage, its sign-off, own scripts, hand-off and readback
+     - +69.3 (tile), +26.0 (top), +25.46 and +32.86 (flat, sign-off
+       parasitics and flow's extraction)
+     - 0
+     - +7.5 (tile), +15.9 (top), +7.41 and +7.45 (flat, FF)
+     -
+     - 0
+     - 32 passed, 1 failed: the flat clock at SS on the sign-off parasitics; every
+       configuration SIGNOFF PASS; flat clock on the flow's extraction
+       562.4 ps and 93.6 ps (sign-off parasitics 636.2 and 123.1 ps,
+       pending with a tool reason); spare stage 3,105 cells added, the
+       top's LEF release 1.2's
