@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: all test lock bench model vectors model-test spare-test eco-test signoff-function signoff ci clean
+.PHONY: all test lock bench model vectors model-test spare-test eco-test analysis-test signoff-function signoff ci clean
 
 all: test
 
@@ -28,6 +28,9 @@ spare-test:
 
 eco-test:
 	$(PYTHON) scripts/test_eco_scripts.py
+
+analysis-test:
+	$(PYTHON) scripts/test_analysis_scripts.py
 
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
@@ -190,3 +193,28 @@ flat-clock-flow-extraction:
 
 flat-clock-flow-extraction-fast:
 	$(MAKE) --no-print-directory flat-clock-flow-extraction FLAT_CLOCK_CORNER=FF
+
+# Clock arrival at each pin of the trunk and H-tree buffers and at the tile
+# clock pins at SS, nominal, on the sign-off command's parasitics and on the
+# layout flow's own extraction of the same layout, with the resistance and
+# wire delay from each of those nets' drivers to its loads (run record Clock
+# of ECO 4's top). An analysis, with no limit.
+.PHONY: clock-stages
+CLOCK_STAGES_DIR = $(FLAT_DIR)/clock-stages
+
+clock-stages: $(subst %,SS,$(FLAT_SEQ_LIBERTY))
+	mkdir -p $(CLOCK_STAGES_DIR)
+	for source in signoff:$(CLUSTER_SIGNOFF)/parasitics/SS.spef flow:$(FLAT_FLOW_SPEF); do \
+		IFS=: read name spef <<< "$$source"; \
+		STAGES_LIBERTY="$(subst %,SS,$(FLAT_LIBERTY)) $(abspath $(FLAT_VIEWS_DIR))/$(FLAT_VIEW_SS)" \
+			STAGES_NETLIST=$(CLUSTER_SIGNOFF)/layout/final.v STAGES_DESIGN=nfa_cluster STAGES_SPEF=$$spef \
+			STAGES_SDC=$(FLAT_SDC_DIR)/nfa_cluster.func.sdc STAGES_REPORT=$(CLOCK_STAGES_DIR)/$$name.rpt \
+			$(STA) -threads $(FLAT_THREADS) -no_splash -exit scripts/clock_stages.tcl > $(CLOCK_STAGES_DIR)/$$name.log 2>&1 \
+			|| { tail -n 5 $(CLOCK_STAGES_DIR)/$$name.log; exit 1; }; \
+		grep -h "^clock_stages" $(CLOCK_STAGES_DIR)/$$name.log; \
+		$(PYTHON) scripts/spef_paths.py $$spef --pattern '^(clock_trunk_|clock_tile_|clock_top_root)' \
+			> $(CLOCK_STAGES_DIR)/$$name.paths || exit 1; \
+	done
+	paste $(CLOCK_STAGES_DIR)/signoff.rpt $(CLOCK_STAGES_DIR)/flow.rpt | awk '/^#/ {next} \
+		{ printf "%-36s %-22s %8.1f %8.1f %7.1f\n", $$1, $$2, $$3, $$7, $$3 - $$7 }' > $(CLOCK_STAGES_DIR)/stages.rpt
+	cat $(CLOCK_STAGES_DIR)/stages.rpt

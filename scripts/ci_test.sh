@@ -32,10 +32,11 @@ step() {
   fi
 }
 
-# specification's limits, the reference model and the spare-cell scripts
+# specification's limits, the reference model, the spare-cell scripts and the clock analysis script
 step lock signoff lock
 step model-unit make model-test
 step spare-unit make spare-test
+step analysis-unit make analysis-test
 step vectors python3 model/gen_cases.py --check
 
 # function at both levels
