@@ -323,3 +323,17 @@ extraction-compare: $(CLUSTER_RESULTS)/6_final.def scripts/extract_def.tcl scrip
 		--pattern '^(clock_trunk_|clock_tile_|clock_top_root|core_clk$$)' --labels laypnr,openroad \
 		> $(EXTRACTION_COMPARE)/compare.rpt
 	cat $(EXTRACTION_COMPARE)/compare.rpt
+
+# Wire of the trunk and H-tree nets and the wires and straps beside them, in
+# laypnr on the routed database (run record Clock of ECO 4's top). An
+# analysis, with no limit.
+.PHONY: clock-wires
+CLOCK_WIRES_DB ?= $(CLUSTER_RESULTS)/6_final.odb
+CLOCK_WIRES_REPORT = $(FLAT_DIR)/clock-stages/wires.rpt
+clock-wires: $(CLOCK_WIRES_DB) scripts/clock_wire_environment.tcl
+	mkdir -p $(dir $(CLOCK_WIRES_REPORT))
+	WIRE_DB=$(abspath $<) WIRE_REPORT=$(abspath $(CLOCK_WIRES_REPORT)) \
+	WIRE_NETS="$$(sed -n -E 's/^ *wire (clock_(trunk|tile)_[^ ;]+|clock_top_root[^ ;]*);.*/\1/p' $(basename $<).v | sort -u | tr '\n' ' ')" \
+		$(LAYPNR) -exit -no_init scripts/clock_wire_environment.tcl > $(dir $(CLOCK_WIRES_REPORT))/wires.log 2>&1 \
+		|| { tail -n 5 $(dir $(CLOCK_WIRES_REPORT))/wires.log; exit 1; }
+	cat $(CLOCK_WIRES_REPORT)

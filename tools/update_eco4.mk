@@ -96,9 +96,9 @@ ECO4_OWN_ARGS = CLUSTER_VARIANT=eco4base TILE_SIGNOFF=$(SPARES_TILE_SIGNOFF) CLU
 	SIM_DIR=$(BUILD)/ownsims-eco4 SIM_RTL_DIR=$(BUILD)/eco4/src/rtl SIM_BENCH=$(BUILD)/eco4/src/tb/nfa_cluster_tb.sv \
 	SCAN_TILE_NETLIST=$(SPARES_TILE_RESULTS)/6_final.v SCAN_TILE_CHAINS=$(TILE_REPORTS)/scan_chains.rpt \
 	SIM_CLUSTER_NETLIST=$(ECO4_RESULTS)/6_final.v SIM_CLUSTER_CHAINS=$(ECO4_BASE_REPORTS)/scan_chains.rpt \
-	HAND_OFF=$(ECO4_HAND_OFF)
+	HAND_OFF=$(ECO4_HAND_OFF) CLOCK_WIRES_DB=$(ECO4_RESULTS)/6_final.odb
 
-ECO4_OWN_TARGETS = $(ECO1_OWN_TARGETS) extraction-compare
+ECO4_OWN_TARGETS = $(ECO1_OWN_TARGETS) extraction-compare clock-stages clock-wires
 
 .PHONY: $(addprefix eco4-,$(ECO4_OWN_TARGETS))
 $(addprefix eco4-,$(ECO4_OWN_TARGETS)): eco4-%: $(BUILD)/eco4/src/.applied $(ECO4_POWER_CASES_SCRIPT)
