@@ -555,3 +555,19 @@ paths, the causes and the fixes.
        562.4 ps and 93.6 ps (sign-off parasitics 636.2 and 123.1 ps,
        pending with a tool reason); spare stage 3,105 cells added, the
        top's LEF release 1.2's
+   * - ``eco4-clock.rst``, trials from release 1.7's placement
+     - top, release 1.7's placed top from the run of 14659c6, trial flows
+       on 347059f
+     - clock tree, routing and final report of a control and nine trials
+       of the trunk's line, the band lines, the band match and the top's
+       leaf balance; flat clock on both extractions; clock stages and wires
+       of release 1.7's top
+     - not read
+     - not read
+     - not read
+     -
+     - not read
+     - control equal to the release run to 0.01 ps; best trial 561.9 and
+       96.7 ps on the flow's extraction, 615.7 and 117.9 ps on the sign-off
+       parasitics, with one register at 65.2 ps of clock slew over the
+       flow's 60 ps bound; none kept
