@@ -296,11 +296,14 @@ fifth) reads 615.7 ps and 117.9 ps there. None was kept, and release 1.7's
 flow is unchanged.
 
 Not done in these trials: why those leaves come late after each change of
-the trunk or H-tree was not examined net by net (the root's leaves lie
-where the trunk, both root nets and the top's root net, three of them on
-the wide rule, climb between the SRAMs); the balance's copy of a leaf
-buffer beside far registers, started at 52 ps of clock slew in place of
-60 ps, was tried with the sixth and the last trials' flows and changed
-nothing, since no register was over 52 ps before the balance (these two
-runs are not in the table); an H-tree held to fixed, mirrored wires, or run
-on M8 and M9, was not tried.
+the trunk or H-tree was not examined net by net (the root's leaves lie where
+the trunk, both root nets and the top's root net, three of them on the wide
+rule, climb between the SRAMs). One path was read: in the fourth trial the
+latest register, ``u_mbist.bist_we``, took its clock through nine buffers of
+the top's tree from its eastern first branch, 83.6 ps on the first stage and
+86.9 ps on the last, into ``clkbuf_leaf_127`` near the root from a buffer
+whose ten loads carry 52 fF. The balance's copy of a leaf buffer beside far
+registers, started at 52 ps of clock slew in place of 60 ps, was tried with
+the sixth and the last trials' flows and changed nothing, since no register
+was over 52 ps before the balance (these two runs are not in the table). An
+H-tree held to fixed, mirrored wires, or run on M8 and M9, was not tried.
